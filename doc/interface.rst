@@ -231,9 +231,11 @@ alone in operation, software must quiesce the engine: clear ``CTRL.ENABLE``,
 then wait for ``STATUS.IDLE``. Payload that arrives without a quiesce is lost
 in the same way as in a reset of the whole port.
 
-In the first ``clk`` cycle after ``rst_n`` is released, the engine is ready
-(``s_axis_tready`` may be high) only if ``ENABLE`` has already arrived again.
-The first APB access after ``presetn`` is released completes normally.
+After ``rst_n`` is released, ``s_axis_tready`` stays low until ``ENABLE`` has
+arrived again from the register file, which takes at most eight ``pclk``
+cycles. A beat offered in the first ``clk`` cycle after the release waits and
+is then accepted and written like any other. The first APB access after
+``presetn`` is released completes normally.
 
 Datatype model
 --------------
@@ -401,7 +403,9 @@ accepted, so the peer must accept write data ahead of its address. At most 16
 bursts are outstanding. ``m_axi_wr_bready`` is high outside reset. A response
 other than OKAY sets ``ERR_STATUS.WRITE``; the write is not repeated.
 
-Writes leave in message order within the engine. The order in which the host
+How beats are grouped into bursts within these rules is free, so a peer must
+not expect any particular burst length. Writes leave in the order in which
+their beats were accepted, across packets too. The order in which the host
 sees them complete is that of the AXI link.
 
 Descriptor reads
@@ -412,6 +416,10 @@ then reads the header (``arlen`` = 0). If the list is not resident it reads the
 ``N`` node beats in one burst (``arlen`` = ``N`` - 1) from the next 32-byte
 beat. At most one read is outstanding. ``m_axi_rd_rready`` is high while a
 read is outstanding.
+
+The peer must return exactly ``arlen`` + 1 beats with ``rlast`` on the last.
+A response other than OKAY on any beat fails the fill, and the engine still
+takes every beat of the burst.
 
 Each missing handle is fetched once, however many of its beats are waiting. A
 hit or miss is decided at the tag compare. The beat that missed and every
@@ -566,9 +574,15 @@ that arrives at an idle engine with the host ready takes at most
 ``19 + 3 * LEVELS`` cycles (28 in this build).
 
 With the host always ready and every handle cached, the write data channel
-carries a beat in every cycle while there is work for it. Where blocks are 64
-bytes or more, fill whole host lines and lie on 64-byte host boundaries, the
-ingress takes one beat in every cycle. A block that straddles host lines needs
-one write beat for each line that it touches, and the ingress slows by exactly
-that. Full rate for blocks under 64 bytes needs leaf nodes that cover at least
-32 message bytes each.
+carries a beat in every cycle while there is work for it, provided that every
+leaf node covers at least 32 message bytes. Where blocks are 64 bytes or more,
+fill whole host lines and lie on 64-byte host boundaries, the ingress then
+takes one beat in every cycle. A block that straddles host lines needs one
+write beat for each line that it touches, and the ingress slows by exactly
+that.
+
+A beat that spans more than two leaf nodes waits for a re-walk for each
+further leaf, about 20 cycles each, so leaf nodes under 32 bytes run below
+one cycle per block. A descriptor can avoid this for a short element, such as
+one 8-byte block, by repeating the element four times in one node (four
+times the extent and the stride).

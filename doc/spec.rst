@@ -143,7 +143,7 @@ Latency of a hit of depth ``LEVELS`` on an idle engine:
    * - Merge, rotator (two stages) and output register
      - 3
    * - Margin
-     - 3
+     - 4
    * - Total
      - 28
 

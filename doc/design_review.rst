@@ -1,0 +1,239 @@
+rx_dte design review
+====================
+
+The plan of ``rx_dte`` was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults that could be shown with a failing case were kept, and
+the plan was then fixed.
+
+Rows DR-1 to DR-17 are the findings of the Design review of the rx_dte plan.
+Rows C-1 to C-4 come from a second review of the fixed plan. Each row names
+the testbench run (``+test=NAME``) or the flow check that covers it. The
+Result column names the run that showed the case handled, and reads "not run
+yet" until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - DR-1
+     - A cold handle's packet of four beats. Beats 2 to 4 pass the walk front
+       before beat 1's miss shows at the tag compare, miss as well, and a
+       second fill can install the handle in both ways.
+     - serious
+     - Requests stay in the walk queue until their tag compare. A miss drops
+       that request and every younger one, and they are issued again in
+       order after the fill. Each missing handle is fetched once, and a fill
+       for a tag already present writes that way.
+     - ``miss`` (one read burst, correct writes, no tag in both ways of a
+       set)
+     - not run yet
+   * - DR-2
+     - 257 one-node handles need 257 level-0 rows out of 256. A refill can
+       rewrite a row that a walk or an owed re-walk still reads. An
+       invalidation during a fill is undone when the fill sets the valid bit.
+     - serious
+     - The fill unit hands out rows per level and rewrites child numbers. A
+       fill that does not fit flushes the cache. Rows are written only while
+       the walker and the sequencer are empty. An invalidation cancels a
+       fill in flight for its handle.
+     - ``capacity`` (flush, then correct addresses), ``inval`` (invalidation
+       during a fill), assertion that no row is written while a request is
+       in flight
+     - not run yet
+   * - DR-3
+     - ``presetn`` alone after one or two configuration writes leaves the
+       domains disagreeing. After an error is cleared it raises ``irq``
+       again. In the cycle after an invalidation toggle it gives a mixed
+       handle and a second request.
+     - serious
+     - Each reset, synchronized into the other domain, clears that domain's
+       half of every crossing. Held data is not reset. ``csr`` sends the
+       whole configuration again after either reset.
+     - ``resets`` (each reset alone at its minimum length, in each cycle of
+       each crossing transfer)
+     - not run yet
+   * - DR-4
+     - ``rst_n`` falls between edges while ``s_axis_tvalid`` and
+       ``s_axis_tready`` are high. The synchronous reset acts only at the
+       next edge, so the source counts a transfer that the engine drops.
+     - serious
+     - Registers reset synchronously, and every handshake output is gated by
+       the asynchronously asserted internal reset. Clocks run during reset.
+       Minimum lengths are given in edges of each reset's own clock (rx_dte
+       interface, Clocks and resets).
+     - ``resets`` (resets between edges in mid-traffic, assertion on every
+       handshake output, an access in the first cycle after each reset)
+     - not run yet
+   * - DR-5
+     - ``rst_n`` alone with three of eight R beats of a fill received. After
+       the release the old beats are taken as the next descriptor, and old
+       W beats complete an old burst.
+     - serious
+     - ``rst_n`` also resets the AXI peers of all three links (rx_dte
+       integration notes, Resets). Software quiesces the engine before a
+       reset of the ``clk`` domain alone.
+     - ``resets`` (AXI models reset with ``rst_n`` mid-burst and mid-fill,
+       and a quiesce, reset and restart)
+     - not run yet
+   * - DR-6
+     - 64 beats of 8-byte blocks are accepted in 64 cycles but leave at one
+       beat per 8 cycles, so a sequencer queue of about 10 entries
+       overflows. The same happens with ``m_axi_wr_wready`` low or during a
+       miss.
+     - serious
+     - ``s_axis_tready`` needs a payload credit and a walk credit. Each beat
+       holds a result entry from its request, and the queue covers the round
+       trip (rx_dte specification, Flow control).
+     - ``small``, ``backpressure`` (``wready`` low for 1,000 cycles),
+       assertion that no queue overflows
+     - not run yet
+   * - DR-7
+     - The root's extent read and the level-0 read of a request three cycles
+       older meet on the single-port level-0 sums macro, which halves the
+       hit rate.
+     - serious
+     - The root row read during the multiply is the request's level-0
+       access and is held for the compare. Re-walks and recirculation enter
+       at that slot.
+     - ``workload`` (both rate figures), assertion of at most one access per
+       macro per cycle
+     - not run yet
+   * - DR-8
+     - 100-byte blocks at a stride of 128. The last beat of a 7-beat packet
+       ends in element 4, whose bytes would wait for, or take, the next
+       packet's walk result.
+     - serious
+     - A last beat that runs past its block and the leaf's siblings always
+       issues a re-walk, at an element end as the next element at
+       remainder 0.
+     - ``boundaries`` (last beats across a block end and an element end,
+       with and without a following packet)
+     - not run yet
+   * - DR-9
+     - 64-byte blocks on 8-byte host alignment need two write beats for each
+       ingress beat, so the ingress cannot reach 544 Gb/s, and a write-beat
+       figure would read 1000 regardless.
+     - serious
+     - The rate is stated per write beat, and 544 Gb/s at the ingress only
+       where blocks fill whole host lines. Two figures,
+       ``hit_beats_per_kcycle`` (aligned window) and
+       ``write_beats_per_kcycle`` (mixed window).
+     - ``workload`` (both windows)
+     - not run yet
+   * - DR-10
+     - A hit packet behind 64 write beats of small blocks waits 84 cycles.
+     - minor
+     - The bound is stated for a hit that arrives at an idle engine with the
+       host ready.
+     - ``latency``
+     - not run yet
+   * - DR-11
+     - The remainder needs index times extent, a second two-stage multiply
+       that the latency table left out.
+     - minor
+     - The table was retimed, with 3 cycles of margin.
+     - ``latency`` (``hit_latency_cycles``)
+     - not run yet
+   * - DR-12
+     - The cell limit of 100,000 lets the design grow far past its estimate
+       of about 50,000 cells.
+     - serious as reported
+     - No change. The limit is a ceiling of twice the estimate, because
+       synthesis settings alone move the count by half. ``LEVELS`` is set at
+       the first synthesis to hold the size near the estimate.
+     - first-synthesis count and ``LEVELS`` choice in ``runs/``
+     - not run yet
+   * - DR-13
+     - A clock trunk fed from the southwest end puts about 90 ps between its
+       first and last taps, over the 80 ps skew budget and the 47 ps
+       port-register window.
+     - serious
+     - The pin's wire runs to the middle of the logic band, and a balanced
+       tree of equal branches feeds the taps (rx_dte floorplan and clocking,
+       Clock).
+     - own clock insertion and skew script, after the clock tree
+     - not run yet
+   * - DR-14
+     - Buffering 64 keep bits with each of 512 beats takes 32,768 flops,
+       because the 128-bit macros have no spare bits.
+     - serious
+     - The ingress turns ``tkeep`` into a byte count for the last beat and
+       buffers data only. A ``tkeep`` that is not a run from byte 0, or a
+       partial beat before ``tlast``, is an error.
+     - ``boundaries`` (every last-beat length), ``errors`` (malformed
+       ``tkeep`` counted, nothing written)
+     - not run yet
+   * - DR-15
+     - 691 ingress pins in the logic band's 66 um of west edge need 691 M4
+       slots at a two-track step, against about 687.
+     - serious
+     - The ingress takes the whole west edge, and the ingress and write
+       master pins use M4 and M6 (rx_dte floorplan and clocking, Pins).
+     - floorplan check script in CI (pin sides and layers)
+     - not run yet
+   * - DR-16
+     - The limits set no goal on clock insertion delay and skew.
+     - minor
+     - No change to the limits. The sign-off's clock figures count registers
+       only, not SRAM clock pins, so our own script measures every sink
+       against 350 ps and 80 ps.
+     - own clock insertion and skew script
+     - not run yet
+   * - DR-17
+     - Feeding every M9 strap along its length reads under 1% of drop and
+       shows little.
+     - minor
+     - Feed points on the M9 straps at a 50 um pitch, stated in the
+       integration notes (rx_dte integration notes, Supply).
+     - sign-off's ir check with those feed points
+     - not run yet
+   * - C-1
+     - An invalidation in the middle of a packet. A beat waits in the
+       sequencer for its successor's result, the successor misses and waits
+       for a fill, and the fill waits for an empty sequencer.
+     - serious
+     - A beat whose successor was dropped by a miss never waits for a next
+       beat and re-walks itself. Re-walks carry their own fields and never
+       look up the cache, so they cannot miss (rx_dte specification, Block
+       sequencer).
+     - ``inval``
+     - not run yet
+   * - C-2
+     - Re-walks that need result-queue credits, while the beats waiting for
+       them hold every credit, hang a full queue.
+     - serious
+     - A beat's result entry is reserved at its request, and its re-walks'
+       results land in that entry, so re-walks need no credit (rx_dte
+       specification, Flow control).
+     - ``small`` (full queue, host paused, every beat needs a re-walk)
+     - not run yet
+   * - C-3
+     - With a root row written by every fill, the 256 level-0 rows hold the
+       512-handle cache to 256 handles.
+     - serious
+     - A descriptor names a node list, and a handle whose list is resident
+       is installed by writing only its handle entry (rx_dte interface,
+       Descriptor format).
+     - ``capacity``, ``miss``
+     - not run yet
+   * - C-4
+     - Every leaf holds one small block (a column of doubles), so each block
+       needs a chained re-walk and the rate falls far below one block per
+       cycle.
+     - serious
+     - Open for a leaf with a single small block. Full rate needs leaves
+       that cover at least 32 message bytes (rx_dte interface, Latency and
+       throughput). A descriptor meets that by repeating a short element
+       four times in one node (extent and stride times four), which the
+       host's descriptor builder does. The engine does not repack.
+     - ``workload`` mixed window (leaves of 32 bytes or more). No run covers
+       the open case.
+     - not run yet

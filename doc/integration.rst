@@ -1,0 +1,226 @@
+rx_dte integration notes
+========================
+
+The chip carries two instances of ``rx_dte``, one for each port, as a hard
+block of about 377 x 151 um (rx_dte floorplan and clocking, Outline). Each
+takes the port's validated RDMA WRITE payload at its west edge, fetches
+descriptors over a read master at its north edge and writes to the host
+interface from its east edge. These notes give what the chip top needs to
+place, connect, time and supply the block. The behaviour at the ports is
+specified in the rx_dte interface.
+
+Views
+-----
+
+The Makefile builds every view from the routed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the routed block
+   * - LEF
+     - outline, pins with their layers, obstructions on M1 to M8, supply pins
+       on M9
+   * - Liberty, slow
+     - SS, 0.63 V, 100 C, timing of every port against ``clk`` and ``pclk``
+   * - Liberty, fast
+     - FF, 0.77 V, 0 C, the same arcs for hold
+   * - Netlist
+     - final Verilog with scan and the clock tree
+   * - SPEF
+     - one for each corner, from the routed block
+   * - SDC
+     - one for each mode (``func`` and ``shift``), with the port budgets below
+
+Each Liberty view is written in a session with only its own corner loaded.
+With both corners loaded, the fast view would get the slow clock-to-output
+and hide hold misses at the top. The views are written from an SDC without
+``set_driving_cell`` on the clock, because the timing model would otherwise
+count the clock port's driver into every arc.
+
+The SRAM macros have a Liberty view at one corner only (0.7 V, 25 C), so the
+arcs that pass through them are estimates at both corners.
+
+The Liberty views leave out the paths inside the block. For flat timing the
+chip reads the block's final netlist and its SPEF for each corner under the
+instance's path.
+
+Pins
+----
+
+The spans, layers and spacing of every pin are derived in the floorplan
+(rx_dte floorplan and clocking, Pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Interface
+     - Layers
+   * - West, whole edge
+     - ``s_axis_`` (691 pins)
+     - M4 and M6
+   * - East, within the logic band (y = 86 to 141 um)
+     - ``m_axi_wr_`` (669 pins)
+     - M4 and M6
+   * - North, above the walker (x = 49 to 186 um)
+     - ``m_axi_rd_`` (347 pins)
+     - M5
+   * - South, west end (x = 2 to 19 um)
+     - ``apb_``, ``irq``, ``pclk``, ``rst_n``, ``presetn``, ``scan_``,
+       ``test_mode``
+     - M5
+   * - South, southwest corner (x = 1 um)
+     - ``clk``
+     - M7
+
+Signals route on M1 to M7 inside the block, and M8 and M9 carry its supply
+straps over the whole outline, so the chip routes no signals over the block.
+
+Clock
+-----
+
+``clk`` enters at the southwest corner, where the chip's port clock spine
+must end. Inside, one wide wire takes it to the middle of the logic band and a
+balanced tree spreads it over the block. The write side sits at the far east,
+so the host interface's paths to and from the east pins cross the die outside
+the block.
+
+Our estimate of the insertion delay is about 310 ps (limit 350 ps), with at
+most 80 ps of skew over every sink. The routed figures come with the Liberty
+views. ``pclk`` is asynchronous to ``clk`` and needs no balance with it.
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of ``clk`` (or ``pclk``) at the
+block's registers, not from the clock pin. An input budget is the latest
+time after that arrival at which the chip's data may reach our pin. An output
+budget is the time that the path outside needs after our pin, so our outputs
+are valid at the pin by one period less the budget. The least delays are 0 ps
+in both directions. Each interface's budget applies to both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input (ns)
+     - Output (ns)
+     - Outputs valid at the pin after the mean arrival (ns)
+   * - ``s_axis_``
+     - ``clk``
+     - 0.380
+     - 0.380
+     - 0.561
+   * - ``m_axi_rd_``
+     - ``clk``
+     - 0.420
+     - 0.420
+     - 0.521
+   * - ``m_axi_wr_``
+     - ``clk``
+     - 0.510
+     - 0.510
+     - 0.431
+   * - ``apb_``, ``irq``
+     - ``pclk``
+     - 5.0
+     - 5.0
+     - 5.0
+   * - every port in ``shift``
+     - both, 10 ns
+     - 5.0
+     - 5.0
+     - 5.0
+
+The Liberty arcs count from the clock pin, so they include the block's
+insertion delay. The chip's own registers on these paths must be clocked
+near the block's mean arrival, about 310 ps after our clock pin by our
+estimate.
+
+The budgets assume that a BUFx4_ASAP7_75t_L drives every input, clocks
+included, and that every output drives 5 fF. A longer wire or a weaker
+driver on the chip side needs a buffer next to our pin.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide with 5.2 um between
+straps of one net, over the whole block. The static drop in the block is at
+most 3% of the supply on each rail, from these feed points to every cell and
+SRAM:
+
+- x = 25, 75, 125, 175, 225, 275, 325 and 375 um
+- y = 25, 75 and 125 um
+- each point on the nearest M9 strap of its net, 24 for each net
+
+The points stand for the chip grid's contacts. The chip's grid must reach our
+M9 at least that densely, since fewer contacts raise our drop.
+
+The drops of the two levels add. Our 3% is counted from the feed points, and
+the chip's drop from its bumps to those points comes on top. The chip's own
+budget must therefore leave 3% for the block.
+
+At full rate the SRAMs draw 92 mW (6 mW for each of the fourteen 256x128 and
+4 mW for each of the two 256x64). We carry 40 mW for the logic until the
+workload run gives its figure (from run ...).
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and is also the reset of the AXI peers on
+the three links, which are the stream source on ``s_axis_``, the read peer
+on ``m_axi_rd_`` and the write peer on ``m_axi_wr_``. The chip must drive all
+four from the same reset, because a transfer in flight when ``rst_n`` falls
+is abandoned on both sides. ``presetn`` resets the ``pclk`` domain.
+
+- Both resets are asserted asynchronously and released synchronously inside
+  the block.
+- Both clocks must run while either reset is asserted.
+- The minimum lengths are 48 rising edges of ``clk`` for ``rst_n`` and 4
+  rising edges of ``pclk`` for ``presetn`` (rx_dte interface, Clocks and
+  resets).
+- Before ``rst_n`` is asserted alone, software must quiesce the engine: clear
+  ``CTRL.ENABLE``, then wait for ``STATUS.IDLE``.
+
+Write master
+------------
+
+The write master may raise ``m_axi_wr_wvalid`` before the address of the same
+burst has been accepted. The host interface, and any interconnect between,
+must accept write data ahead of its address. A peer that waits for AW before
+it takes W deadlocks with the block. Bursts are INCR, up to 16 beats of
+64 bytes, never across 4 KiB, with at most 16 outstanding and every ID 0.
+The read master has at most one read outstanding.
+
+Scan
+----
+
+The block has full scan in 16 chains, ``scan_in[15:0]`` to
+``scan_out[15:0]``. Chain 15 holds the ``pclk`` flops. Synchronizer flops are
+not in any chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 941 ps, ``pclk`` 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns (100 MHz)
+
+``test_mode`` bypasses the reset synchronizers, and clock gates take
+``scan_en`` on their test enable. Both pins are static in functional
+operation. The chip's test controller needs each chain's length and the
+inversion along it, which follow from the final netlist.
