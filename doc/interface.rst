@@ -235,7 +235,9 @@ After ``rst_n`` is released, ``s_axis_tready`` stays low until ``ENABLE`` has
 arrived again from the register file, which takes at most eight ``pclk``
 cycles. A beat offered in the first ``clk`` cycle after the release waits and
 is then accepted and written like any other. The first APB access after
-``presetn`` is released completes normally.
+``presetn`` is released completes normally. An access that starts in the first
+two ``pclk`` cycles after the release can see up to two wait states, while the
+release passes the reset synchronizer of the register file.
 
 Datatype model
 --------------
@@ -352,7 +354,8 @@ given to another node list only after an invalidation of all handles.
 The engine checks each descriptor as it arrives. It is malformed if ``N`` is 0
 or more than 63, if a node's depth exceeds 15, if a child number is not
 smaller than the node's own number, if a child's depth is not its parent's
-plus one, if the last node's depth is not 0, if the sums of a node decrease, or
+plus one, if the last node's depth is not 0, if the sums of a node decrease, if a
+child's ``sum[3]`` differs from the length of the slot that points to it, or
 if the root's ``sum[3]`` is 0. A malformed descriptor, or a read with a
 response other than OKAY, sets ``ERR_STATUS.DESC`` or ``ERR_STATUS.READ``, and
 the handle is not installed. The beats waiting for it, up to the end of their
@@ -403,7 +406,9 @@ accepted, so the peer must accept write data ahead of its address. At most 16
 bursts are outstanding. ``m_axi_wr_bready`` is high outside reset. A response
 other than OKAY sets ``ERR_STATUS.WRITE``; the write is not repeated.
 
-How beats are grouped into bursts within these rules is free, so a peer must
+Where the stream pauses between two beats of a packet, the bytes of one block
+in one host line can take two write beats, one for each payload beat. How
+beats are grouped into bursts within these rules is free, so a peer must
 not expect any particular burst length. Writes leave in the order in which
 their beats were accepted, across packets too. The order in which the host
 sees them complete is that of the AXI link.
@@ -430,7 +435,7 @@ Registers
 
 The register file is on ``pclk``. Accesses complete without wait states.
 An access to an address outside the map returns ``apb_pslverr`` = 1 and reads
-0. Writes to read-only bits are ignored.
+0. Writes to read-only bits are ignored, and write-only registers read 0.
 
 .. list-table::
    :header-rows: 1
@@ -569,7 +574,8 @@ Latency and throughput
 ----------------------
 
 From the cycle in which the first beat of a packet is accepted to the cycle
-in which its first write beat is valid, a hit on a tree of depth ``LEVELS``
+in which its first write beat is valid, a hit on a tree of ``LEVELS`` levels
+of nodes (depths 0 to ``LEVELS`` - 1)
 that arrives at an idle engine with the host ready takes at most
 ``19 + 3 * LEVELS`` cycles (28 in this build).
 

@@ -154,6 +154,27 @@ passes the remaining levels without a read. A request that reaches a child
 entry at the last level recirculates with the child row as its level-0 row,
 its displacement so far and its remainder within the child.
 
+Every stage register of the walker is loaded in every cycle and qualified by
+a valid bit. A re-walk or recirculation takes the slot that a new request
+would have used, and the front issues no new request in that cycle. The
+cache and divider stages pass such a walk through unchanged. Its level-0 row
+is the root row for a re-walk and the child row for a recirculation, and the
+address stage adds the stride to its element address when a re-walk steps
+into the next element.
+
+An invalidation of one handle takes a lookup slot of its own at the front.
+Both ways are read, and the matching valid bit is cleared at the compare
+stage, so a lookup ahead of it hits and every lookup behind it misses. An
+``INVAL.ALL`` clears every valid bit at once. The handle entry of a fill is
+written only while no lookup is between its read and its compare, because
+such a lookup would pair an old tag with a new valid bit.
+
+A new request is taken as the continuation of the one before it when the
+earlier request was not a last beat and both have the same handle and base
+at offsets 64 bytes apart. A packet cut short by a ``tkeep`` error therefore
+ends at its last good beat as soon as any later request arrives, and also at
+once when no further request is waiting.
+
 Block sequencer
 ---------------
 
@@ -180,6 +201,40 @@ leaf. A last beat, or a beat whose successor was dropped by a miss, never
 waits for a next beat. This removes the wait in which a beat holds the
 sequencer for a result that only a fill can bring, which would deadlock with
 the fill's wait for an empty walker.
+
+The sequencer keeps one decision for each beat, made in beat order as soon
+as the beat's result is present:
+
+- The beat is terminal when it is a last beat, when the next request is not
+  its continuation or was dropped by a miss, or when no next request has
+  been pushed and none is waiting. Otherwise it waits until the next request
+  has hit at its tag compare, and, where its own leaf ends inside the beat,
+  until the next result is present.
+- A beat that runs past its leaf continues with the next result when that
+  result's run of leaf slots starts exactly at the end (rule 1), and issues
+  an early re-walk otherwise. Only one early re-walk is issued for each
+  beat. Should the re-walk's leaf end inside the beat again, a further
+  re-walk is issued when the sequencer reaches it, and the pieces wait for
+  it.
+
+A piece never runs into a beat whose request has not hit, so every byte of
+a beat that is later discarded stays unwritten. A piece that would cross the
+end of a terminal beat is cut there. A beat taken as terminal because no
+request was waiting can therefore give two write beats for one block in one
+host line, once for each payload beat.
+
+Re-walk results are kept in a buffer of eight entries, taken in beat order.
+The decision stalls while the buffer is full, which leaves the sequencer
+time to consume older entries, so it never waits for an entry that only it
+can free. With leaf nodes of 32 bytes or more, a beat needs at most one
+re-walk, and the early re-walks keep the write channel busy in every cycle.
+Shorter leaf nodes need a chain of re-walks, and each further link costs a
+round trip of the walker.
+
+Result queue entries are taken at the walk request and freed as the
+scatter accepts the pieces that release them. The queue has 22 entries,
+three more than the 19 cycles from a request to its first piece, so a
+stream of hits does not stop on credits.
 
 Piece interface to the scatter:
 
@@ -224,6 +279,30 @@ is recorded for the list, and the handle entry is written last. A level that
 runs out of rows flushes the cache and starts the descriptor again from its
 header.
 
+The fill starts only when no walk is in the walker, no re-walk is owed and
+the oldest beat in the result queue is the one that missed. The header is
+then read, and the resident-list table is looked up by its list identifier.
+Each node beat is checked as it arrives. In addition to the rules of the
+descriptor format, we take a descriptor as malformed when a child's total
+(its ``sum[3]``) differs from the length of the slot that points to it,
+since a walk through such a child could find no slot. Slots with
+``sum[k]`` equal to ``sum[k-1]`` are never selected, and their entries are
+not checked.
+
+After a read error or a malformed node, the rest of the burst is received
+and dropped, and no further node is written. The fill then ends as failed,
+the beat that missed and the rest of its packet become discards, and a
+later packet of that handle fetches the descriptor again. A fill that is
+cancelled by an invalidation also receives its whole burst, but writes no
+further node, no resident list and no handle entry. The beats waiting for
+it are replayed and miss again.
+
+A node whose level has no free row stops the node writes. Once the burst has
+ended, the cache is flushed (valid bits, resident lists and row pointers) and
+the descriptor is fetched again from its header. The install picks the way
+that already holds the handle's tag, else an invalid way, else the least
+recently used way of the set.
+
 Handle cache entry (one 64-bit word in the way's memory, set = ``handle[7:0]``):
 
 .. list-table::
@@ -249,11 +328,249 @@ Payload path
 
 The ingress sends each accepted beat over two payload stations to the payload
 buffer, which puts beat ``n`` in bank ``n mod 2`` at row ``n / 2``. A read has
-priority over a write to the same bank, and the write then waits one cycle in
-a holding register. The scatter reads beats in order into a window of two
-beats, each beat exactly once, so reads alternate between the banks while
-both sides stream, and the delayed write finds the other bank free.
+priority over a write to the same bank, and the write then waits in a holding
+register. The scatter reads beats in order into a window of two beats, each
+beat exactly once, so reads alternate between the banks while both sides
+stream, and the delayed write finds the other bank free.
 
 The scatter aligns a piece's bytes to their host line in a 64-byte rotator in
 two stages, with the rotate amount replicated for each lane group, and sets
 ``wstrb`` for exactly the piece's bytes.
+
+Ingress
+~~~~~~~
+
+Every ``s_axis`` input goes straight into a capture register, and
+``s_axis_tready`` comes straight from a flop. The captured beat is the head
+of the ingress while the two-entry skid buffer is empty, and enters the skid
+buffer otherwise. The head beat leaves in the cycle in which the walk engine
+takes its request, and the same cycle loads the first payload station, so the
+request and the payload leave together.
+
+The ``tkeep`` check and the byte count are worked out on the capture
+register. A valid last beat has a single falling edge in ``tkeep``, and its
+byte count is the position of that edge. A beat that fails the check, and
+every later beat of its packet, leaves the head without a request and without
+a payload write, and pulses a discard event. Dropped beats take no payload
+beat number, so ``req_beat`` and the payload buffer count the same beats. The
+offset of the next beat is prepared before the head select, so that the
+packet state needs no adder behind it.
+
+``s_axis_tready`` is set for the next cycle when all of the following hold:
+
+- ``ENABLE`` is set in the ``clk`` domain.
+- The walk engine shows ``req_ready``.
+- The skid buffer holds at most one beat after this cycle, counting one more
+  while ``s_axis_tready`` is high, since that beat may still arrive.
+- At least two payload credits are free.
+
+Payload credits start at 512. A credit is taken for each accepted beat and
+given back when the scatter releases the beat or the ingress drops it. Two
+must be free, because the ready decision is made one cycle ahead of the
+acceptance it allows, and the beat accepted in the current cycle is not yet
+counted. Releases reach the credit count two cycles after the scatter takes
+the releasing piece.
+
+Payload buffer
+~~~~~~~~~~~~~~
+
+Each bank is four 256x128 macros, one for each lane group. Writes come from
+the second payload station. When the scatter reads the bank of a write in the
+same cycle, the write moves to the holding register and is written in the
+next cycle in which its bank is not read. The held write and the station
+write are always consecutive beats, so they never share a bank, and one
+holding register is enough. The write data select follows from the holding
+register alone, so only the enables and addresses of the macros depend on the
+read in the same cycle.
+
+Read data is taken from the macro outputs through a bank select that is
+registered once for each lane group. Assertions check that the buffer never
+holds more than 512 beats, that no beat is read before it was written or
+while its write is held, and that no macro is read and written in one cycle.
+
+Scatter
+~~~~~~~
+
+A piece is registered in the walk-result station and is then taken at once
+or put in a piece queue of four entries, whose entry 0 is the head. The
+``piece_ready`` flop is set when the queue holds at most two pieces after the
+cycle, since two more can still arrive. With the piece, the station
+registers three values that keep the head logic short: whether the piece
+reaches into the next beat, its rotate amount, and whether it goes to the
+host line after that of the previous write piece.
+
+Payload beats are read in order, at most one in each cycle. Pieces come in
+beat order, and every beat below the head piece's beat has been released, so
+the read pointer is always zero, one or two beats past the head beat, and an
+assertion checks this. A piece that needs two unread beats waits one cycle at
+the head. Beats that are released without being read, by pieces with
+``len`` = 0, are skipped. The release count of a piece goes to the payload
+buffer and to the ingress credits in the cycle after the piece is taken.
+
+The window holds beat ``n`` in slot ``n mod 2``. A read lands in its slot two
+cycles after it is issued, which is the cycle in which the piece taken with
+it reaches the rotator, so every piece taken earlier still finds the beats it
+needs.
+
+With the rotate amount ``a = (64 * (beat mod 2) + src - dst) mod 128``, output
+byte ``j`` is window byte ``(j + a) mod 128``, taking slot 0 as window bytes 0
+to 63. The first stage shifts by ``a[6:3]`` in steps of eight bytes and keeps
+71 bytes, and the second shifts by ``a[2:0]`` in single bytes. Each stage has
+its own copy of its control for each lane group, registered as a one-hot
+select, so that every byte is an AND-OR of its candidates and no select
+decoder sits in the data path. The strobes are carried as ``dst`` and
+``len`` and are decoded at the W port register.
+
+The scatter takes a piece with ``len`` > 0 only when the write master shows
+room for it, and a piece with ``len`` = 0 at any time.
+
+Write master
+~~~~~~~~~~~~
+
+A write beat extends the open burst when it goes to the line after the
+previous write beat and the burst is not full. A burst is full at 16 beats, or
+when its last line is the last of a 4 KiB page. The open burst is closed, and
+its address queued, in the cycle of a write beat that does not extend it, in
+the cycle after it became full, or after two cycles without a write beat.
+The last flag of every beat is therefore settled within three cycles of the
+beat, two cycles before the beat can reach the W channel.
+
+The write master shows room when it has a credit and, for a beat that starts
+a burst, when fewer than 16 bursts are outstanding and fewer than six
+addresses are pending. A burst counts as outstanding from its first beat to
+its response, and an address as pending from the first beat until its AW
+transfer has been seen. Credits cover the beats from the scatter to the W
+channel:
+
+- Seven credits cover the seven cycles from the piece to the return of its
+  credit, so the W channel can carry a beat in every cycle.
+- Every beat is written into a W queue of six entries. While the queue is
+  empty, the W port register takes the arriving beat in the same cycle.
+- Six pending addresses cover the five cycles from the start of a burst to
+  the return of its AW transfer, so one-beat bursts can follow each other in
+  every cycle.
+
+``awready``, ``wready`` and ``bvalid`` go into flops and into the enables of
+the clock gates of the AW and W port registers, and nowhere else.
+
+Latency from a piece at the walk engine to its W beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Walk-result station
+     - 1
+   * - Payload read, macro output
+     - 1
+   * - Bank select into the window (write-data station)
+     - 1
+   * - Rotator, first stage
+     - 1
+   * - Rotator, second stage
+     - 1
+   * - W port register
+     - 1
+   * - Total
+     - 6
+
+Register file and crossings
+---------------------------
+
+The register file runs on ``pclk``. The counters and the ``clk`` half of
+every crossing are in ``csr`` too, on ``clk``. Each crossing is a toggle
+through ``sync_bit`` with its data held in registers of the sending domain,
+and the receiver reads the held data only in the cycle in which it takes the
+toggle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Held data
+     - Acknowledge
+   * - Configuration
+     - ``pclk`` to ``clk``
+     - ``ENABLE`` and ``DESC_BASE`` (54 bits)
+     - When the ``clk`` registers are loaded
+   * - Invalidation
+     - ``pclk`` to ``clk``
+     - Handle and ``ALL`` (17 bits)
+     - On ``inval_done``
+   * - Counter snapshot
+     - ``pclk`` to ``clk``
+     - Eight counters, held in the ``clk`` domain (256 bits)
+     - In the copy cycle
+   * - Errors
+     - ``clk`` to ``pclk``
+     - Four error bits
+     - When ``ERR_STATUS`` is set
+   * - ``IDLE``
+     - ``clk`` to ``pclk``
+     - Level
+     - None
+   * - Reset state
+     - Both ways
+     - Synchronized reset of the other domain
+     - None
+
+A receiver takes a toggle one cycle after its synchronizer shows the change,
+and only while it sees the sending domain out of reset. A reset clears the
+sender's toggle in the first edge after the reset falls, and the reset
+itself reaches the receiver at most one cycle after the cleared toggle, even
+when the two synchronizers resolve a near edge differently. A toggle cleared
+by reset is therefore never taken as a transfer. An RTL simulation has no
+metastability, so this ordering is not visible in the testbench.
+
+While a domain sees the other in reset, it holds its own half of every
+crossing cleared: toggles, received values and busy flags are 0, and errors
+pending in the ``clk`` domain are dropped. The configuration sender marks
+the configuration as changed during a reset of the ``clk`` domain, and its
+reset value marks it changed too, so a transfer follows the end of either
+reset.
+
+Configuration
+  A transfer carries ``CTRL`` and both ``DESC_BASE`` registers as they stood
+  in the cycle in which it started. A write to any of them marks the
+  configuration as changed, and a further transfer starts when the current
+  one has been acknowledged. ``CONFIG_BUSY`` is set while the configuration
+  is marked or a transfer is in flight.
+
+Errors
+  Error pulses collect in a pending word in the ``clk`` domain. When no
+  transfer is in flight, the word moves to the held register and is sent with
+  one toggle, so every error reaches ``ERR_STATUS`` however close together
+  the pulses are.
+
+Invalidation and snapshot
+  A write to ``INVAL`` or ``SNAP`` is ignored while its busy bit is set or
+  while ``CLK_RESET`` is set. The ``clk`` domain registers the handle before
+  it pulses ``inval_valid``. On a snapshot request all eight counters,
+  including an event of the copy cycle, are copied in one cycle into the held
+  registers. ``COUNT_0`` to ``COUNT_7`` read 0 until the first snapshot has
+  completed and while ``SNAP_BUSY`` is set. The held values stay readable
+  through a reset of the ``clk`` domain alone, and ``presetn`` makes them read
+  0 until the next snapshot.
+
+Counters
+  The event pulses are registered once beside the counters, so a count
+  follows its event by one cycle. ``DISCARDS`` counts the beats dropped by
+  the ingress and the beats discarded by the walk engine, up to two in one
+  cycle.
+
+APB
+  Read data is registered in every cycle in which ``apb_psel`` is high, also
+  during reset, so a read returns the register as it stood at the end of the
+  cycle before the access completes, and an access that waits for the end of
+  ``presetn`` returns reset values. ``apb_pslverr`` is decoded from the
+  address in the access phase. ``INVAL`` and ``SNAP`` read 0. ``irq`` is
+  registered, one ``pclk`` cycle after ``ERR_STATUS`` and ``IRQ_ENABLE``.
+
+Status
+  ``IDLE`` is registered in the ``clk`` domain from ``ENABLE`` clear, an
+  empty walk engine, an empty ingress (capture register, skid buffer and
+  stations), an empty payload buffer, an empty scatter, and a write master
+  with all credits back, no open burst, no address pending and no burst
+  outstanding. It reads 0 while the ``clk`` domain is in reset.

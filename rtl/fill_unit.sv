@@ -1,0 +1,421 @@
+// Descriptor fetch on a miss, descriptor checks and node-row allocation.
+module fill_unit #(
+  parameter int LEVELS = 3
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [63:11] desc_base,
+
+  // miss to fetch, and the engine state that allows it
+  input  logic         start,
+  input  logic [15:0]  start_handle,
+  input  logic         engine_idle,
+
+  // invalidation of the handle in flight, or of all handles
+  input  logic         cancel,
+  input  logic         flush_all,
+
+  // descriptor read master
+  output logic [63:0]  rd_araddr,
+  output logic [7:0]   rd_arlen,
+  output logic         rd_arvalid,
+  input  logic         rd_arready,
+  input  logic [255:0] rd_rdata,
+  input  logic [1:0]   rd_rresp,
+  input  logic         rd_rlast,
+  input  logic         rd_rvalid,
+  output logic         rd_rready,
+
+  // node-fill bus, first station
+  output logic         node_valid,
+  output logic [1:0]   node_level,
+  output logic [7:0]   node_row,
+  output logic [127:0] node_sums,
+  output logic [127:0] node_entries,
+
+  // handle entry
+  output logic         install_request,
+  input  logic         install_grant,
+  output logic [15:0]  install_handle,
+  output logic [7:0]   install_root,
+  output logic [15:0]  install_stride,
+  output logic [31:0]  install_recip,
+
+  // outcome
+  output logic         flush_cache,
+  output logic         busy,
+  output logic         done,
+  output logic         failed,
+  output logic         ev_fill,
+  output logic         ev_read_error,
+  output logic         ev_desc_error
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    WAIT_IDLE,
+    HEADER_ADDRESS,
+    HEADER_DATA,
+    NODE_ADDRESS,
+    NODE_DATA,
+    RESTART,
+    INSTALL,
+    FAIL_READ,
+    FAIL_DESC,
+    FINISH
+  } state_t;
+
+  state_t state;
+
+  function automatic logic [1:0] level_of(input logic [3:0] depth);
+    level_of = 2'(int'(depth) % LEVELS);
+  endfunction
+
+  // READ DATA STATION
+  logic         beat_valid;
+  logic [255:0] beat_data;
+  logic [1:0]   beat_resp;
+  logic         beat_last;
+  logic         outstanding;
+  logic         beat_take;
+  logic         beat_clk;
+
+  assign beat_take = rd_rvalid & rd_rready;
+  assign rd_rready = outstanding;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_take),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= rd_rdata;
+    beat_resp <= rd_rresp;
+    beat_last <= rd_rlast;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= beat_take;
+    end
+  end
+
+  // HEADER
+  logic [15:0] handle;
+  logic [31:0] recip;
+  logic [15:0] stride;
+  logic [5:0]  nodes;
+  logic [7:0]  list;
+  logic [63:0] header_address;
+
+  assign header_address = {desc_base[63:11] + {37'd0, handle}, 11'd0};
+
+  // RESIDENT LISTS AND ROW POINTERS
+  logic [255:0] resident_valid;
+  logic [7:0]   resident_row [256];
+  logic [8:0]   pointer [4];  // one for each level in use
+  logic         flush_now;
+
+  assign flush_now = flush_all | (state == RESTART);
+
+  // NODE MAP
+  logic [7:0]  map_row [63];
+  logic [3:0]  map_depth [63];
+  logic [15:0] map_total [63];
+  logic [5:0]  node_index;
+
+  // NODE CHECKS
+  logic [15:0] sum [4];
+  logic [15:0] sum_before [4];
+  logic [15:0] slot_disp [4];
+  logic [5:0]  slot_child [4];
+  logic        slot_leaf [4];
+  logic [3:0]  depth;
+  logic [1:0]  level;
+  logic        level_full;
+  logic        node_bad;
+  logic        is_root;
+  logic [127:0] entries_word;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      sum[k]        = beat_data[32*k +: 16];
+      sum_before[k] = (k == 0) ? 16'd0 : beat_data[32*(k-1) +: 16];
+      slot_disp[k]  = beat_data[128+32*k +: 16];
+      slot_child[k] = beat_data[128+32*k+16 +: 6];
+      slot_leaf[k]  = beat_data[128+32*k+31];
+    end
+  end
+
+  assign depth      = beat_data[19:16];
+  assign level      = level_of(depth);
+  assign level_full = pointer[level][8];
+  assign is_root    = node_index == nodes - 6'd1;
+
+  always_comb begin
+    node_bad = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (sum[k] < sum_before[k]) begin
+        node_bad = 1'b1;
+      end
+      // Empty slots are never selected, so their entries are not checked
+      if (!slot_leaf[k] && sum[k] != sum_before[k]) begin
+        if (slot_child[k] >= node_index) begin
+          node_bad = 1'b1;
+        end else if ({1'b0, map_depth[slot_child[k]]} != {1'b0, depth} + 5'd1) begin
+          node_bad = 1'b1;
+        end else if (map_total[slot_child[k]] != sum[k] - sum_before[k]) begin
+          node_bad = 1'b1;
+        end
+      end
+    end
+    if (is_root && (depth != 4'd0 || sum[3] == 16'd0)) begin
+      node_bad = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      entries_word[32*k +: 16]   = slot_disp[k];
+      entries_word[32*k+16 +: 8] = slot_leaf[k] ? 8'd0 : map_row[slot_child[k]];
+      entries_word[32*k+24 +: 7] = 7'd0;
+      entries_word[32*k+31]      = slot_leaf[k];
+    end
+  end
+
+  // FETCH SEQUENCE
+  logic read_error;
+  logic desc_error;
+  logic overflow;
+  logic cancelled;
+  logic node_beat;
+  logic node_write;
+
+  assign node_beat  = (state == NODE_DATA) & beat_valid;
+  assign node_write = node_beat & ~read_error & ~desc_error & ~overflow & ~cancelled
+                    & (beat_resp == 2'b00) & ~node_bad & ~level_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state       <= IDLE;
+      rd_arvalid  <= 1'b0;
+      outstanding <= 1'b0;
+      read_error  <= 1'b0;
+      desc_error  <= 1'b0;
+      overflow    <= 1'b0;
+      cancelled   <= 1'b0;
+      node_index  <= 6'd0;
+    end else begin
+      if (rd_arvalid && rd_arready) begin
+        rd_arvalid  <= 1'b0;
+        outstanding <= 1'b1;
+      end
+      if (beat_take && rd_rlast) begin
+        outstanding <= 1'b0;
+      end
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state     <= WAIT_IDLE;
+            cancelled <= 1'b0;
+          end
+        end
+        WAIT_IDLE: begin
+          if (engine_idle) begin
+            state      <= HEADER_ADDRESS;
+            rd_arvalid <= 1'b1;
+          end
+        end
+        HEADER_ADDRESS: begin
+          if (rd_arready) begin
+            state <= HEADER_DATA;
+          end
+        end
+        HEADER_DATA: begin
+          if (beat_valid) begin
+            if (beat_resp != 2'b00) begin
+              state <= FAIL_READ;
+            end else if (beat_data[53:48] == 6'd0) begin
+              state <= FAIL_DESC;
+            end else if (resident_valid[beat_data[63:56]]) begin
+              state <= INSTALL;
+            end else begin
+              state      <= NODE_ADDRESS;
+              rd_arvalid <= 1'b1;
+            end
+          end
+        end
+        NODE_ADDRESS: begin
+          node_index <= 6'd0;
+          read_error <= 1'b0;
+          desc_error <= 1'b0;
+          overflow   <= 1'b0;
+          if (rd_arready) begin
+            state <= NODE_DATA;
+          end
+        end
+        NODE_DATA: begin
+          if (beat_valid) begin
+            node_index <= node_index + 6'd1;
+            if (beat_resp != 2'b00) begin
+              read_error <= 1'b1;
+            end
+            if (node_bad) begin
+              desc_error <= 1'b1;
+            end
+            if (level_full) begin
+              overflow <= 1'b1;
+            end
+            if (beat_last) begin
+              if (read_error || beat_resp != 2'b00) begin
+                state <= FAIL_READ;
+              end else if (desc_error || node_bad) begin
+                state <= FAIL_DESC;
+              end else if (overflow || level_full) begin
+                state <= RESTART;
+              end else begin
+                state <= INSTALL;
+              end
+            end
+          end
+        end
+        RESTART: begin
+          state      <= HEADER_ADDRESS;
+          rd_arvalid <= 1'b1;
+        end
+        INSTALL: begin
+          if (!install_request || install_grant) begin
+            state <= FINISH;
+          end
+        end
+        FAIL_READ: begin
+          state <= FINISH;
+        end
+        FAIL_DESC: begin
+          state <= FINISH;
+        end
+        FINISH: begin
+          state <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+      if (cancel) begin
+        cancelled <= 1'b1;
+      end
+    end
+  end
+
+  // Cancelled fills still drain their burst and end normally, so their beats are replayed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      failed <= 1'b0;
+    end else if (state == FAIL_READ || state == FAIL_DESC) begin
+      failed <= ~cancelled;
+    end else if (state == IDLE) begin
+      failed <= 1'b0;
+    end
+  end
+
+  // HEADER REGISTER
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      handle <= start_handle;
+    end
+    if (state == HEADER_DATA && beat_valid) begin
+      recip  <= beat_data[31:0];
+      stride <= beat_data[47:32];
+      nodes  <= beat_data[53:48];
+      list   <= beat_data[63:56];
+    end
+  end
+
+  // ADDRESS CHANNEL
+  always_ff @(posedge clk) begin
+    if (state == WAIT_IDLE || state == RESTART) begin
+      rd_araddr <= header_address;
+      rd_arlen  <= 8'd0;
+    end else if (state == HEADER_DATA) begin
+      rd_araddr <= header_address + 64'd32;
+      rd_arlen  <= {2'd0, beat_data[53:48] - 6'd1};
+    end
+  end
+
+  // ROWS AND MAP
+  logic [7:0] root_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resident_valid <= '0;
+      for (int l = 0; l < 4; l++) begin
+        pointer[l] <= 9'd0;
+      end
+    end else if (flush_now) begin
+      resident_valid <= '0;
+      for (int l = 0; l < 4; l++) begin
+        pointer[l] <= 9'd0;
+      end
+    end else begin
+      if (node_write) begin
+        pointer[level] <= pointer[level] + 9'd1;
+      end
+      if (ev_fill && !resident_valid[list]) begin
+        resident_valid[list] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_write) begin
+      map_row[node_index]   <= pointer[level][7:0];
+      map_depth[node_index] <= depth;
+      map_total[node_index] <= sum[3];
+    end
+    if (node_write && is_root) begin
+      root_row <= pointer[level][7:0];
+    end
+    if (state == HEADER_DATA && beat_valid) begin
+      root_row <= resident_row[beat_data[63:56]];
+    end
+    if (ev_fill && !resident_valid[list]) begin
+      resident_row[list] <= root_row;
+    end
+  end
+
+  // NODE-FILL STATION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      node_valid <= 1'b0;
+    end else begin
+      node_valid <= node_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    node_level   <= level;
+    node_row     <= pointer[level][7:0];
+    node_sums    <= beat_data[127:0];
+    node_entries <= entries_word;
+  end
+
+  // INSTALL AND EVENTS
+  assign install_request = (state == INSTALL) & ~cancelled & ~cancel;
+  assign install_handle  = handle;
+  assign install_root    = root_row;
+  assign install_stride  = stride;
+  assign install_recip   = recip;
+
+  assign busy          = state != IDLE;
+  assign done          = state == FINISH;
+  assign flush_cache   = state == RESTART;
+  assign ev_fill       = install_request & install_grant;
+  assign ev_read_error = (state == FAIL_READ) & ~cancelled;
+  assign ev_desc_error = (state == FAIL_DESC) & ~cancelled;
+
+endmodule

@@ -1,0 +1,407 @@
+// Ingress capture, tkeep check, walk requests and payload stations.
+module ingress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         enable,
+
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  input  logic [511:0] s_axis_tdata,
+  input  logic [63:0]  s_axis_tkeep,
+  input  logic         s_axis_tlast,
+  input  logic [111:0] s_axis_tuser,
+
+  output logic         req_valid,
+  input  logic         req_ready,
+  output logic [15:0]  req_handle,
+  output logic [31:0]  req_offset,
+  output logic [63:0]  req_base,
+  output logic [6:0]   req_bytes,
+  output logic         req_last,
+  output logic [8:0]   req_beat,
+
+  output logic         payload_valid,
+  output logic [8:0]   payload_beat,
+  output logic [511:0] payload_data,
+
+  input  logic [1:0]   release_count,
+
+  output logic         empty,
+  output logic         event_beat,
+  output logic         event_packet,
+  output logic         event_discard,
+  output logic         error_tkeep
+);
+
+  localparam int BUFFER_BEATS = 512;
+
+  // CAPTURE REGISTER
+
+  logic         capture_tvalid;
+  logic         capture_tready;
+  logic [511:0] capture_data;
+  logic [63:0]  capture_keep;
+  logic         capture_last;
+  logic [111:0] capture_user;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_tvalid <= 1'b0;
+      capture_tready <= 1'b0;
+    end else begin
+      capture_tvalid <= s_axis_tvalid;
+      capture_tready <= s_axis_tready;
+    end
+  end
+
+  // Data is loaded every cycle and qualified by the handshake
+  always_ff @(posedge clk) begin
+    capture_data <= s_axis_tdata;
+    capture_keep <= s_axis_tkeep;
+    capture_last <= s_axis_tlast;
+    capture_user <= s_axis_tuser;
+  end
+
+  logic capture_valid;
+
+  assign capture_valid = capture_tvalid & capture_tready;
+
+  // TKEEP CHECK AND BYTE COUNT
+
+  logic       keep_full;
+  logic       keep_run;
+  logic       capture_keep_ok;
+  logic [6:0] run_length;
+  logic [6:0] capture_bytes;
+
+  assign keep_full = &capture_keep;
+
+  always_comb begin
+    keep_run = capture_keep[0];
+    for (int i = 0; i < 63; i++) begin
+      keep_run = keep_run & (capture_keep[i] | ~capture_keep[i + 1]);
+    end
+  end
+
+  // A valid run has exactly one falling edge, so the count is an OR of edges
+  always_comb begin
+    run_length = capture_keep[63] ? 7'd64 : 7'd0;
+    for (int k = 1; k < 64; k++) begin
+      if (capture_keep[k - 1] && !capture_keep[k]) begin
+        run_length = run_length | 7'(k);
+      end
+    end
+  end
+
+  assign capture_keep_ok = capture_last ? keep_run : keep_full;
+  assign capture_bytes   = capture_last ? run_length : 7'd64;
+
+  // Offset of the beat after a first beat, ready before the head select
+  logic [31:0] capture_offset_next;
+
+  assign capture_offset_next = capture_user[47:16] + 32'd64;
+
+  // SKID BUFFER
+
+  logic [511:0] skid_data  [2];
+  logic [111:0] skid_user  [2];
+  logic         skid_last  [2];
+  logic         skid_keep_ok [2];
+  logic [6:0]   skid_bytes [2];
+  logic [31:0]  skid_offset_next [2];
+  logic         skid_read;
+  logic         skid_write;
+  logic [1:0]   skid_count;
+  logic         skid_nonempty;
+  logic         skid_push;
+  logic         skid_pop;
+  logic [1:0]   skid_count_next;
+
+  logic         head_valid;
+  logic [511:0] head_data;
+  logic [111:0] head_user;
+  logic         head_last;
+  logic         head_keep_ok;
+  logic [6:0]   head_bytes;
+  logic [31:0]  head_offset_next;
+  logic         head_leaves;
+
+  // The wide fields have their own copy of the head select, so that the
+  // control fields see a select with a small load. The keep attribute stops
+  // synthesis from merging the copies.
+  logic data_nonempty;
+  logic data_read;
+
+  always_comb begin
+    if (skid_nonempty) begin
+      head_valid       = 1'b1;
+      head_last        = skid_last[skid_read];
+      head_keep_ok     = skid_keep_ok[skid_read];
+      head_bytes       = skid_bytes[skid_read];
+      head_offset_next = skid_offset_next[skid_read];
+    end else begin
+      head_valid       = capture_valid;
+      head_last        = capture_last;
+      head_keep_ok     = capture_keep_ok;
+      head_bytes       = capture_bytes;
+      head_offset_next = capture_offset_next;
+    end
+  end
+
+  always_comb begin
+    if (data_nonempty) begin
+      head_data = skid_data[data_read];
+      head_user = skid_user[data_read];
+    end else begin
+      head_data = capture_data;
+      head_user = capture_user;
+    end
+  end
+
+  assign skid_pop  = skid_nonempty & head_leaves;
+  assign skid_push = capture_valid & ~(~skid_nonempty & head_leaves);
+
+  always_comb begin
+    skid_count_next = skid_count;
+    if (skid_push && !skid_pop) begin
+      skid_count_next = skid_count + 2'd1;
+    end else if (skid_pop && !skid_push) begin
+      skid_count_next = skid_count - 2'd1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_read     <= 1'b0;
+      skid_write    <= 1'b0;
+      skid_count    <= 2'd0;
+      skid_nonempty <= 1'b0;
+    end else begin
+      skid_count    <= skid_count_next;
+      skid_nonempty <= skid_count_next != 2'd0;
+      if (skid_pop) begin
+        skid_read <= ~skid_read;
+      end
+      if (skid_push) begin
+        skid_write <= ~skid_write;
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_read     <= 1'b0;
+      data_nonempty <= 1'b0;
+    end else begin
+      data_nonempty <= skid_count_next != 2'd0;
+      if (skid_pop) begin
+        data_read <= ~data_read;
+      end
+    end
+  end
+
+  // Entries load through their own clock gates
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    logic entry_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (skid_push & (skid_write == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [511:0] entry_data;
+    logic [111:0] entry_user;
+    logic         entry_last;
+    logic         entry_keep_ok;
+    logic [6:0]   entry_bytes;
+    logic [31:0]  entry_offset_next;
+
+    always_ff @(posedge entry_clk) begin
+      entry_data        <= capture_data;
+      entry_user        <= capture_user;
+      entry_last        <= capture_last;
+      entry_keep_ok     <= capture_keep_ok;
+      entry_bytes       <= capture_bytes;
+      entry_offset_next <= capture_offset_next;
+    end
+
+    assign skid_data[e]        = entry_data;
+    assign skid_user[e]        = entry_user;
+    assign skid_last[e]        = entry_last;
+    assign skid_keep_ok[e]     = entry_keep_ok;
+    assign skid_bytes[e]       = entry_bytes;
+    assign skid_offset_next[e] = entry_offset_next;
+  end
+
+  // PACKET STATE
+
+  logic        in_packet;
+  logic        dropping;
+  logic [15:0] packet_handle;
+  logic [63:0] packet_base;
+  logic [31:0] next_offset;
+  logic [8:0]  beat_count;
+  logic        head_drop;
+  logic        head_push;
+
+  assign head_drop   = head_valid & (dropping | ~head_keep_ok);
+  assign head_push   = head_valid & ~head_drop & req_ready;
+  assign head_leaves = head_drop | head_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_packet  <= 1'b0;
+      dropping   <= 1'b0;
+      beat_count <= 9'd0;
+    end else begin
+      if (head_leaves) begin
+        in_packet <= ~head_last;
+        dropping  <= head_drop & ~head_last;
+      end
+      if (head_push) begin
+        beat_count <= beat_count + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_push) begin
+      next_offset <= in_packet ? next_offset + 32'd64 : head_offset_next;
+    end
+  end
+
+  logic packet_clk;
+
+  clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (head_push & ~in_packet),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
+    packet_handle <= head_user[15:0];
+    packet_base   <= head_user[111:48];
+  end
+
+  // WALK REQUEST
+
+  assign req_valid  = head_valid & ~head_drop;
+  assign req_handle = in_packet ? packet_handle : head_user[15:0];
+  assign req_offset = in_packet ? next_offset : head_user[47:16];
+  assign req_base   = in_packet ? packet_base : head_user[111:48];
+  assign req_bytes  = head_bytes;
+  assign req_last   = head_last;
+  assign req_beat   = beat_count;
+
+  // PAYLOAD STATIONS
+
+  logic         station_valid [2];
+  logic [8:0]   station_beat  [2];
+  logic [511:0] station_data  [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      station_valid[0] <= 1'b0;
+      station_valid[1] <= 1'b0;
+    end else begin
+      station_valid[0] <= head_push;
+      station_valid[1] <= station_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    station_beat[0] <= beat_count;
+    station_data[0] <= head_data;
+    station_beat[1] <= station_beat[0];
+    station_data[1] <= station_data[0];
+  end
+
+  assign payload_valid = station_valid[1];
+  assign payload_beat  = station_beat[1];
+  assign payload_data  = station_data[1];
+
+  // PAYLOAD CREDITS
+
+  // A credit is taken when a beat is accepted and returned when the scatter
+  // releases it or the ingress drops it. The ready decision is one cycle
+  // ahead of the acceptance it allows, so two credits must be free.
+  logic [9:0] free_beats;
+  logic [9:0] free_beats_next;
+  logic [1:0] release_held;
+  logic       drop_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_held <= 2'd0;
+      drop_held    <= 1'b0;
+    end else begin
+      release_held <= release_count;
+      drop_held    <= head_drop;
+    end
+  end
+
+  assign free_beats_next = free_beats
+                         - {9'd0, capture_valid}
+                         + {9'd0, drop_held}
+                         + {8'd0, release_held};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_beats <= 10'(BUFFER_BEATS);
+    end else begin
+      free_beats <= free_beats_next;
+    end
+  end
+
+  // READY
+
+  // At most one beat may be held besides the one that the current ready
+  // can still bring, so the skid buffer never holds more than two.
+  logic tready;
+  logic held_room;
+
+  assign held_room = ({1'b0, skid_count_next} + {2'd0, tready}) <= 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tready <= 1'b0;
+    end else begin
+      tready <= enable & req_ready & held_room & (free_beats_next >= 10'd2);
+    end
+  end
+
+  assign s_axis_tready = tready;
+
+  // EVENTS
+
+  assign event_beat    = capture_valid;
+  assign event_packet  = capture_valid & capture_last;
+  assign event_discard = head_drop;
+  assign error_tkeep   = head_valid & ~head_keep_ok;
+  assign empty         = ~capture_valid
+                       & ~skid_nonempty
+                       & ~station_valid[0]
+                       & ~station_valid[1];
+
+  // ASSERTIONS
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (skid_count <= 2'd2)
+        else $error("ingress skid buffer overflow");
+      assert (!(skid_push && skid_count == 2'd2 && !skid_pop))
+        else $error("ingress push into a full skid buffer");
+      assert (free_beats <= 10'(BUFFER_BEATS))
+        else $error("ingress payload credits above the buffer size");
+      assert (!(capture_valid && free_beats == 10'd0))
+        else $error("ingress beat accepted without a payload credit");
+    end
+  end
+
+endmodule

@@ -1,0 +1,174 @@
+// One walker level: node read, compare with the four sums, slot select.
+module walk_level #(
+  parameter bit FIRST = 1'b0  // sums read three cycles ahead of the entries read
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // node fill writes
+  input  logic         fill_valid,
+  input  logic [7:0]   fill_row,
+  input  logic [127:0] fill_sums,
+  input  logic [127:0] fill_entries,
+
+  // early sums read, first level only
+  input  logic         early_read,
+  input  logic [7:0]   early_row,
+  output logic [15:0]  early_extent,
+
+  // stage A
+  input  logic         a_read,
+  input  logic [7:0]   a_row,
+
+  // stage C
+  input  logic         c_valid,
+  input  logic         c_done,
+  input  logic [15:0]  c_rem,
+  input  logic [19:0]  c_disp,
+  input  logic [149:0] c_leaf,
+
+  // registered after stage C
+  output logic         o_valid,
+  output logic         o_done,
+  output logic [7:0]   o_row,
+  output logic [15:0]  o_rem,
+  output logic [19:0]  o_disp,
+  output logic [149:0] o_leaf
+);
+
+  // MEMORY PORTS
+  logic         sums_ce;
+  logic [7:0]   sums_addr;
+  logic [127:0] sums_rdata;
+  logic         entries_ce;
+  logic [7:0]   entries_addr;
+  logic [127:0] entries_rdata;
+  logic         sums_read;
+
+  assign sums_read    = FIRST ? early_read : a_read;
+  assign sums_ce      = fill_valid | sums_read;
+  assign sums_addr    = fill_valid ? fill_row : (FIRST ? early_row : a_row);
+  assign entries_ce   = fill_valid | a_read;
+  assign entries_addr = fill_valid ? fill_row : a_row;
+
+  sram_256x128 u_sums (
+    .clk   (clk),
+    .ce    (sums_ce),
+    .we    (fill_valid),
+    .addr  (sums_addr),
+    .wdata (fill_sums),
+    .rdata (sums_rdata)
+  );
+
+  sram_256x128 u_entries (
+    .clk   (clk),
+    .ce    (entries_ce),
+    .we    (fill_valid),
+    .addr  (entries_addr),
+    .wdata (fill_entries),
+    .rdata (entries_rdata)
+  );
+
+  // NODE REGISTERS
+  logic [63:0] sums_q;     // sum[k] at bits 16k+15:16k
+  logic [99:0] entries_q;  // {leaf, row[7:0], disp[15:0]} per slot
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      sums_q[16*k +: 16]    <= sums_rdata[32*k +: 16];
+      entries_q[25*k +: 16] <= entries_rdata[32*k +: 16];
+      entries_q[25*k+16 +: 8] <= entries_rdata[32*k+16 +: 8];
+      entries_q[25*k+24]    <= entries_rdata[32*k+31];
+    end
+  end
+
+  // Sums of the first level are read with the multiply and held for the compare
+  logic [63:0] node_sums;
+
+  if (FIRST) begin : g_hold
+    logic [63:0] hold_1;
+    logic [63:0] hold_2;
+    logic [63:0] hold_3;
+
+    always_ff @(posedge clk) begin
+      hold_1 <= sums_q;
+      hold_2 <= hold_1;
+      hold_3 <= hold_2;
+    end
+
+    assign node_sums = hold_3;
+  end else begin : g_direct
+    assign node_sums = sums_q;
+  end
+
+  assign early_extent = sums_q[63:48];
+
+  // COMPARE AND SELECT
+  logic [2:0]  below;
+  logic [1:0]  slot;
+  logic [15:0] slot_start;
+  logic [15:0] slot_disp;
+  logic [7:0]  slot_row;
+  logic        slot_leaf;
+  logic        walk;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      below[k] = c_rem < node_sums[16*k +: 16];
+    end
+  end
+
+  always_comb begin
+    if (below[0]) begin
+      slot = 2'd0;
+    end else if (below[1]) begin
+      slot = 2'd1;
+    end else if (below[2]) begin
+      slot = 2'd2;
+    end else begin
+      slot = 2'd3;
+    end
+  end
+
+  always_comb begin
+    case (slot)
+      2'd1:    slot_start = node_sums[15:0];
+      2'd2:    slot_start = node_sums[31:16];
+      2'd3:    slot_start = node_sums[47:32];
+      default: slot_start = 16'd0;
+    endcase
+  end
+  assign slot_disp  = entries_q[25*slot +: 16];
+  assign slot_row   = entries_q[25*slot+16 +: 8];
+  assign slot_leaf  = entries_q[25*slot+24];
+  assign walk       = c_valid & ~c_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      o_valid <= 1'b0;
+    end else begin
+      o_valid <= c_valid;
+    end
+  end
+
+  logic [149:0] leaf_here;
+
+  always_comb begin
+    leaf_here[63:0]    = node_sums;
+    for (int k = 0; k < 4; k++) begin
+      leaf_here[64+16*k +: 16] = entries_q[25*k +: 16];
+      leaf_here[128+k]         = entries_q[25*k+24];
+    end
+    leaf_here[133:132] = slot;
+    leaf_here[149:134] = c_rem;
+  end
+
+  always_ff @(posedge clk) begin
+    o_done <= c_done | (walk & slot_leaf);
+    o_row  <= slot_row;
+    o_rem  <= walk ? c_rem - slot_start : c_rem;
+    o_disp <= (walk & ~slot_leaf) ? c_disp + {4'd0, slot_disp} : c_disp;
+    o_leaf <= (walk & slot_leaf) ? leaf_here : c_leaf;
+  end
+
+endmodule
