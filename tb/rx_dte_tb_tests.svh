@@ -1,0 +1,1554 @@
+  // HELPERS FOR TESTS
+  function automatic int reads_of(int handle);
+    return header_reads.exists(handle) ? header_reads[handle] : 0;
+  endfunction
+
+  function automatic int node_reads_of(int handle);
+    return node_reads.exists(handle) ? node_reads[handle] : 0;
+  endfunction
+
+  function automatic descriptor with_stride(descriptor item, int stride);
+    descriptor copy;
+    copy = new();
+    copy.nodes = item.nodes;
+    copy.stride = 16'(stride);
+    copy.list = item.list;
+    return copy;
+  endfunction
+
+  // Leaves at depth LEVELS - 1
+  function automatic descriptor full_depth_descriptor(int list, int length_min, int length_max);
+    int unsigned lengths [$];
+    int fanout;
+    int blocks;
+    fanout = 4;
+    blocks = 1;
+    for (int l = 0; l < levels; l++)
+      blocks *= fanout;
+    if ((blocks - 1) / (fanout - 1) > MAX_NODES) begin
+      fanout = 2;
+      blocks = 1 << levels;
+    end
+    for (int b = 0; b < blocks; b++)
+      lengths.push_back(pick(length_min, length_max));
+    return block_descriptor(lengths, 16, 1, fanout, list);
+  endfunction
+
+  // One node per depth
+  function automatic descriptor chain_descriptor(int depth, int list);
+    tree_node root;
+    tree_node item;
+    longint position;
+    descriptor built;
+    root = new();
+    item = root;
+    for (int d = 0; d < depth; d++) begin
+      tree_node next;
+      int slot;
+      next = new();
+      for (int k = 0; k < 4; k++)
+        item.length[k] = pick(8, 40);
+      slot = pick(0, 3);
+      item.leaf[slot] = 1'b0;
+      item.child[slot] = next;
+      item = next;
+    end
+    for (int k = 0; k < 4; k++)
+      item.length[k] = pick(8, 40);
+    position = 0;
+    root.lay_out(position, 8, 1);
+    built = new();
+    built.build(root, 16'(position), 8'(list));
+    return built;
+  endfunction
+
+  function automatic descriptor one_node_descriptor(int list);
+    return chain_descriptor(0, list);
+  endfunction
+
+  function automatic int random_bytes(int max_bytes);
+    if (chance(30))
+      return pick(1, 64);
+    return pick(1, max_bytes);
+  endfunction
+
+  // Random packets
+  function automatic void send_random(int handles [$], int count, int max_bytes, int far_percent = 10);
+    for (int i = 0; i < count; i++) begin
+      int handle;
+      int bytes;
+      handle = handles[pick(0, handles.size() - 1)];
+      bytes = random_bytes(max_bytes);
+      void'(send(handle, random_offset(handle, bytes, far_percent), random_base(), bytes));
+    end
+  endfunction
+
+  task automatic host_ready();
+    arready_percent = 100;
+    rvalid_percent = 100;
+    awready_percent = 100;
+    wready_percent = 100;
+    bresp_delay_max = 2;
+    stream_gap_percent = 0;
+  endtask
+
+  task automatic host_random(int level);
+    arready_percent = 100 - pick(0, level);
+    rvalid_percent = 100 - pick(0, level);
+    awready_percent = 100 - pick(0, level);
+    wready_percent = 100 - pick(0, level);
+    bresp_delay_max = pick(0, level / 2);
+    stream_gap_percent = pick(0, level);
+    stream_gap_max = pick(1, 8);
+  endtask
+
+  function automatic int rate(longint events, longint cycles);
+    if (cycles <= 0)
+      return 0;
+    return int'((events * 1000 + cycles / 2) / cycles);
+  endfunction
+
+  // WORKLOAD
+  // Each window starts once the traffic has run long enough to fill the pipeline (400 ingress beats in
+  // window 1, 300 write beats in window 2) and ends with the last ingress beat, while the engine still
+  // holds work, so neither the fill nor the drain is counted. Beats are counted from cycle stamps taken
+  // at each handshake.
+  function automatic int window_count(longint unsigned stamps [$], longint unsigned first, longint unsigned last);
+    int count;
+    count = 0;
+    foreach (stamps[i])
+      if (stamps[i] > first && stamps[i] <= last)
+        count++;
+    return count;
+  endfunction
+
+  task automatic test_workload();
+    int aligned [$];
+    int mixed [$];
+    int first;
+    longint unsigned start_cycle;
+    longint unsigned end_cycle;
+    int hit_rate;
+    int write_rate;
+    int count;
+    watchdog_cycles = 40000;
+    start_up();
+    host_ready();
+
+    // Whole host lines on 64-byte boundaries
+    for (int h = 0; h < 8; h++) begin
+      store(h, random_descriptor(pick(0, levels - 1), 1, 6, 30, 3, 64, h, 0, 64));
+      aligned.push_back(h);
+    end
+
+    // Mixed blocks from 8 bytes, each leaf node at least 32 bytes
+    for (int h = 8; h < 16; h++) begin
+      int unsigned lengths [$];
+      int blocks;
+      blocks = 4 * pick(4, 16);
+      for (int b = 0; b < blocks; b++)
+        lengths.push_back(chance(50) ? pick(8, 63) : pick(64, 256));
+      store(h, block_descriptor(lengths, 40, 1, 4, h, pick(0, 64)));
+      mixed.push_back(h);
+    end
+    warm(aligned);
+    warm(mixed);
+
+    // WINDOW 1
+    first = accept_log.size();
+    for (int p = 0; p < 48; p++) begin
+      int handle;
+      int beats;
+      handle = aligned[pick(0, aligned.size() - 1)];
+      beats = pick(16, 64);
+      void'(send(handle, 32'(64 * pick(0, desc_of[handle].extent() / 16)), random_base(64), 64 * beats));
+    end
+    while (accept_log.size() <= first + 400)
+      @(posedge clk);
+    start_cycle = accept_log[first + 400];
+    wait_stream(100000);
+    end_cycle = accept_log[accept_log.size() - 1];
+    count = window_count(accept_log, start_cycle, end_cycle);
+    hit_rate = rate(count, longint'(end_cycle - start_cycle));
+    note($sformatf("window 1: %0d beats in %0d cycles", count, end_cycle - start_cycle));
+    drain(40000, "window 1");
+
+    // WINDOW 2
+    first = write_log.size();
+    for (int p = 0; p < 40; p++) begin
+      int handle;
+      int bytes;
+      handle = mixed[pick(0, mixed.size() - 1)];
+      bytes = 64 * pick(8, 48) - pick(0, 63);
+      void'(send(handle, random_offset(handle, bytes, 5), random_base(), bytes));
+    end
+    while (write_log.size() <= first + 300)
+      @(posedge clk);
+    start_cycle = write_log[first + 300];
+    wait_stream(200000);
+    end_cycle = accept_log[accept_log.size() - 1];
+    count = window_count(write_log, start_cycle, end_cycle);
+    write_rate = rate(count, longint'(end_cycle - start_cycle));
+    note($sformatf("window 2: %0d write beats in %0d cycles", count, end_cycle - start_cycle));
+    drain(60000, "window 2");
+    check_counters();
+
+    $display("FIGURE hit_beats_per_kcycle %0d", hit_rate);
+    $display("FIGURE write_beats_per_kcycle %0d", write_rate);
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int handles [$];
+    int worst;
+    watchdog_cycles = 20000;
+    start_up();
+    host_ready();
+    for (int h = 0; h < 4; h++) begin
+      store(h, full_depth_descriptor(h, 16, 128));
+      if (desc_of[h].depth() != levels - 1)
+        fail("bench: latency descriptor of the wrong depth");
+      handles.push_back(h);
+    end
+    warm(handles);
+    worst = 0;
+    for (int p = 0; p < 24; p++) begin
+      int handle;
+      int id;
+      int bytes;
+      int waited;
+      longint latency;
+      drain(20000, "latency packet");
+      wait_cycles(40);
+      handle = handles[pick(0, handles.size() - 1)];
+      bytes = pick(1, 256);
+      id = send(handle, random_offset(handle, bytes, 20), random_base(), bytes);
+      while (packets[id].accepted == 0)
+        @(posedge clk);
+      waited = 0;
+      while (!(wvalid_seen && wvalid_cycle >= packets[id].first_cycle) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 1000) begin
+        fail("no write beat within 1000 cycles of a hit");
+        continue;
+      end
+      latency = longint'(wvalid_cycle) - longint'(packets[id].first_cycle);
+      if (latency > worst)
+        worst = int'(latency);
+    end
+    drain(20000, "latency");
+    check_counters();
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    $display("FIGURE levels %0d", levels);
+  endtask
+
+  // MISS
+  task automatic test_miss();
+    descriptor lists [256];
+    int order [$];
+    int reads_before;
+    int list_reads [int];
+    watchdog_cycles = 80000;
+    start_up();
+    host_ready();
+    strict = 1'b1;
+
+    // Lists shared by handles l and l + 256
+    for (int l = 0; l < 256; l++) begin
+      lists[l] = random_descriptor(pick(0, 1), 1, 120, 0, 16, 1, l);
+      store(l, lists[l]);
+      store(l + 256, with_stride(lists[l], pick(0, 65535)));
+    end
+
+    // DR-1 cold handle
+    void'(send(0, 0, random_base(), 256));
+    for (int i = 0; i < 4; i++)
+      void'(send(0, random_offset(0, 16, 0), random_base(), pick(1, 64)));
+    drain(20000, "cold handle");
+    if (reads_of(0) != 1 || node_reads_of(0) != 1)
+      fail($sformatf("cold handle 0: %0d header reads and %0d node reads, expected one each", reads_of(0),
+                     node_reads_of(0)));
+
+    // Other handles in batches
+    for (int h = 1; h < 512; h++)
+      order.push_back(h);
+    order.shuffle();
+    while (order.size() > 0) begin
+      for (int i = 0; i < 24 && order.size() > 0; i++) begin
+        int handle;
+        int bytes;
+        handle = order.pop_front();
+        bytes = pick(1, 128);
+        void'(send(handle, random_offset(handle, bytes, 5), random_base(), bytes));
+      end
+      drain(40000, "shared lists");
+    end
+    for (int h = 0; h < 512; h++) begin
+      if (reads_of(h) != 1)
+        fail($sformatf("handle %0d: %0d header reads, expected 1", h, reads_of(h)));
+      list_reads[h % 256] = (list_reads.exists(h % 256) ? list_reads[h % 256] : 0) + node_reads_of(h);
+    end
+    for (int l = 0; l < 256; l++)
+      if (list_reads[l] != 1)
+        fail($sformatf("list %0d: %0d node reads, expected 1", l, list_reads[l]));
+
+    // Second round of hits
+    reads_before = reads_total;
+    for (int h = 0; h < 512; h++)
+      order.push_back(h);
+    order.shuffle();
+    foreach (order[i]) begin
+      int bytes;
+      bytes = pick(1, 128);
+      void'(send(order[i], random_offset(order[i], bytes, 5), random_base(), bytes));
+    end
+    drain(60000, "second round");
+    if (reads_total != reads_before)
+      fail($sformatf("%0d descriptor reads in a round of cached handles", reads_total - reads_before));
+    check_counters(-1, -1, 1'b1);
+  endtask
+
+  // DEEP
+  task automatic test_deep();
+    int handles [$];
+    watchdog_cycles = 60000;
+    start_up();
+    host_ready();
+    for (int h = 0; h < 12; h++) begin
+      int depth;
+      depth = (h < 7) ? pick(levels, MAX_DEPTH) : pick(0, levels - 1);
+      if (h == 0)
+        depth = MAX_DEPTH;
+      store(h, random_descriptor(depth, 4, 160, 20, 24, 1, h, pick(0, 2)));
+      handles.push_back(h);
+    end
+
+    store(12, chain_descriptor(MAX_DEPTH, 12));
+    handles.push_back(12);
+    send_random(handles, 120, 1024);
+    drain(100000, "deep trees");
+    host_random(40);
+    send_random(handles, 60, 512);
+    drain(100000, "deep trees with backpressure");
+    check_counters();
+  endtask
+
+  // SMALL
+  task automatic test_small();
+    int handles [$];
+    int beats_before;
+    int high_late;
+    watchdog_cycles = 50000;
+    start_up();
+    host_ready();
+    for (int h = 0; h < 8; h++) begin
+      store(h, random_descriptor(pick(0, 2), 8, 63, 30, 20, 1, h));
+      handles.push_back(h);
+    end
+    warm(handles);
+    send_random(handles, 60, 512);
+    drain(100000, "small blocks");
+
+    // DR-6 host pause
+    for (int p = 0; p < 16; p++) begin
+      int handle;
+      handle = handles[pick(0, handles.size() - 1)];
+      void'(send(handle, random_offset(handle, 4096, 0), random_base(), 64 * pick(48, 64)));
+    end
+    while (count_writes < 20)
+      @(posedge clk);
+    wready_low = 1'b1;
+    beats_before = int'(count_beats);
+    high_late = 0;
+    for (int i = 0; i < 1000; i++) begin
+      @(posedge clk);
+      if (i >= 900 && s_axis_tready)
+        high_late++;
+    end
+    if (high_late > 0)
+      fail($sformatf("ingress still ready %0d cycles into a host pause", high_late));
+    if (int'(count_beats) - beats_before > 520)
+      fail($sformatf("%0d beats accepted during a host pause", int'(count_beats) - beats_before));
+    wready_low = 1'b0;
+    drain(200000, "after the pause");
+
+    // Eight-byte blocks, host paused
+    begin
+      int unsigned lengths [$];
+      for (int b = 0; b < 64; b++)
+        lengths.push_back(8);
+      store(8, block_descriptor(lengths, 24, 1, 4, 8));
+      warm('{8});
+      for (int p = 0; p < 6; p++)
+        void'(send(8, random_offset(8, 4096, 0), random_base(), 64 * pick(32, 64)));
+      while (count_beats < beats_before + 20)
+        @(posedge clk);
+      wready_low = 1'b1;
+      wait_cycles(1000);
+      wready_low = 1'b0;
+      drain(200000, "eight-byte blocks after the pause");
+    end
+    check_counters();
+  endtask
+
+  // INVAL
+  task automatic test_inval();
+    int handles [$];
+    int prior;
+    descriptor fresh;
+    watchdog_cycles = 60000;
+    start_up();
+    host_ready();
+    for (int h = 0; h < 6; h++) begin
+      store(h, random_descriptor(pick(0, 3), 8, 200, 30, 20, 1, h));
+      handles.push_back(h);
+    end
+    warm(handles);
+    strict = 1'b1;
+
+    // Between packets
+    for (int round = 0; round < 3; round++) begin
+      int handle;
+      handle = handles[pick(0, handles.size() - 1)];
+      send_random('{handle}, 6, 512);
+      drain(40000, "before invalidation");
+      store(handle, random_descriptor(pick(0, 3), 8, 200, 30, 20, 1, 100 + round));
+      prior = reads_of(handle);
+      invalidate(handle);
+      send_random('{handle}, 6, 512);
+      drain(40000, "after invalidation");
+      if (reads_of(handle) != prior + 1)
+        fail($sformatf("handle %0d: %0d header reads after an invalidation, expected 1", handle,
+                       reads_of(handle) - prior));
+    end
+    strict = 1'b0;
+
+    // DR-2 during a fill
+    for (int round = 0; round < 4; round++) begin
+      int handle;
+      bit all;
+      handle = 20 + round;
+      all = (round >= 2);
+      store(handle, random_descriptor(2, 8, 200, 40, 20, 1, 110 + round));
+      desc_of[handle].store(stale, desc_base, handle);
+      fresh = random_descriptor(pick(0, 3), 8, 200, 30, 20, 1, 120 + round);
+      store(handle, fresh);
+      stale_reads[handle] = 2;
+      read_hold = 1'b1;
+      read_hold_after = (round % 2 == 0) ? 0 : 3;
+      prior = reads_of(handle);
+      send_random('{handle}, 3, 256);
+      while (reads_of(handle) == prior)
+        @(posedge clk);
+      apb_write(ADDR_INVAL, {all, 15'h0, 16'(handle)});
+      wait_cycles(600);
+      read_hold = 1'b0;
+      read_hold_after = -1;
+      wait_status(STATUS_INVAL_BUSY, 0, 50, "INVAL_BUSY clear");
+      drain(40000, "fill after invalidation");
+      if (reads_of(handle) < prior + 2)
+        fail($sformatf("handle %0d: an invalidation during its fill did not fetch the descriptor again", handle));
+      stale_reads.delete(handle);
+    end
+
+    // Inside a packet across leaves
+    for (int round = 0; round < 8; round++) begin
+      int unsigned lengths [$];
+      int handle;
+      handle = 30 + (round % 2);
+      if (round < 2) begin
+        for (int b = 0; b < 32; b++)
+          lengths.push_back(pick(8, 40));
+        store(handle, block_descriptor(lengths, 16, 1, 4, 130 + round));
+        warm('{handle});
+      end
+      stream_gap_percent = 60;
+      stream_gap_max = 12;
+      prior = reads_of(handle);
+      void'(send(handle, random_offset(handle, 4096, 0), random_base(), 4096));
+      void'(send(handle, random_offset(handle, 1024, 0), random_base(), 1024));
+      wait_cycles(pick(20, 300));
+      invalidate(handle);
+      drain(60000, "invalidation inside a packet");
+      if (reads_of(handle) == prior)
+        fail($sformatf("handle %0d: no fetch after an invalidation inside a packet", handle));
+    end
+    stream_gap_percent = 0;
+
+    // INVAL.ALL during traffic
+    for (int round = 0; round < 3; round++) begin
+      send_random(handles, 40, 1024);
+      wait_cycles(pick(50, 800));
+      invalidate(0, 1'b1);
+      drain(100000, "INVAL.ALL during traffic");
+    end
+    check_counters();
+  endtask
+
+  // ERRORS
+  task automatic check_err_status(input bit [31:0] expected, input string what);
+    bit [31:0] value;
+    wait_cycles(100);
+    apb_read(ADDR_ERR_STATUS, value);
+    if (value != expected)
+      fail($sformatf("ERR_STATUS %h after %s, expected %h", value, what, expected));
+  endtask
+
+  task automatic clear_errors();
+    apb_write(ADDR_ERR_STATUS, 32'hF);
+    check_err_status(0, "a clear");
+  endtask
+
+  task automatic check_irq(input string what);
+    bit [31:0] status;
+    bit [31:0] enable;
+    apb_read(ADDR_ERR_STATUS, status);
+    apb_read(ADDR_IRQ_ENABLE, enable);
+    @(posedge pclk);
+    if (irq !== ((status & enable) != 0))
+      fail($sformatf("irq %b with ERR_STATUS %h and IRQ_ENABLE %h (%s)", irq, status, enable, what));
+  endtask
+
+  // Malformed descriptor by rule
+  function automatic void store_malformed(int handle, int rule, int list);
+    longint unsigned start;
+    logic [255:0] header;
+    node parts [$];
+    start = desc_base + longint'(handle) * HANDLE_BYTES;
+    for (int n = 0; n < 3; n++) begin
+      node item;
+      item = new();
+      parts.push_back(item);
+    end
+    // Nodes 0 and 1 under root 2
+    for (int n = 0; n < 2; n++) begin
+      parts[n].depth = 1;
+      for (int k = 0; k < 4; k++) begin
+        parts[n].sum[k] = 16 * (k + 1);
+        parts[n].disp[k] = 20 * k;
+      end
+    end
+    parts[2].depth = 0;
+    parts[2].leaf[0] = 0;
+    parts[2].child[0] = 0;
+    parts[2].leaf[1] = 0;
+    parts[2].child[1] = 1;
+    parts[2].disp[1] = 100;
+    for (int k = 0; k < 4; k++)
+      parts[2].sum[k] = (k == 0) ? 64 : 128;
+    case (rule)
+      1: ;
+      3: begin
+        // Child numbered above its parent
+        parts[1].depth = 2;
+        parts[0].leaf[0] = 0;
+        parts[0].child[0] = 1;
+        for (int k = 0; k < 4; k++)
+          parts[0].sum[k] = 64;
+        parts[2].leaf[1] = 1;
+        parts[2].disp[1] = 0;
+      end
+      4: parts[1].depth = 2;
+      5: begin
+        parts[0].depth = 2;
+        parts[1].depth = 2;
+        parts[2].depth = 1;
+      end
+      6: parts[0].sum[2] = 8;
+      7: begin
+        for (int k = 0; k < 4; k++)
+          parts[2].sum[k] = 0;
+      end
+      8: parts[1].sum[3] = 72;
+      default: ;
+    endcase
+    header = header_beat(reciprocal(128), 16'd256, (rule == 1) ? 0 : 3, 8'(list));
+    memory.write_beat(start, header);
+    foreach (parts[n])
+      memory.write_beat(start + longint'(32 * (n + 1)), parts[n].encode());
+  endfunction
+
+  task automatic test_errors();
+    int handles [$];
+    int rules [$];
+    logic [63:0] keeps [$];
+    watchdog_cycles = 60000;
+    rules = '{1, 3, 4, 5, 6, 7, 8};
+    start_up();
+    host_ready();
+    for (int h = 0; h < 4; h++) begin
+      store(h, random_descriptor(pick(0, 2), 8, 200, 30, 20, 1, h));
+      handles.push_back(h);
+    end
+    warm(handles);
+    check_err_status(0, "start-up");
+
+    // Read error responses
+    for (int round = 0; round < 4; round++) begin
+      int handle;
+      handle = 40 + round;
+      store(handle, random_descriptor(1, 8, 200, 30, 20, 1, 40 + round));
+      read_error_beat[handle] = (round % 2 == 0) ? 0 : pick(1, desc_of[handle].nodes.size());
+      read_error_response[handle] = (round < 2) ? 2 : 3;
+      void'(send(handle, random_offset(handle, 200, 0), random_base(), pick(1, 300), 0));
+      drain(20000, "read error");
+      check_err_status(ERR_READ, "a read error");
+      clear_errors();
+      send_random('{handle}, 2, 256);
+      drain(20000, "after a read error");
+    end
+
+    // Malformed descriptors
+    foreach (rules[i]) begin
+      int rule;
+      int handle;
+      rule = rules[i];
+      handle = 50 + rule;
+      store_malformed(handle, rule, 50 + rule);
+      begin
+        descriptor_view view;
+        view = new(memory, desc_base, handle);
+        if (view.malformed() == 0)
+          fail($sformatf("bench: rule %0d copy is well formed", rule));
+      end
+      void'(send(handle, 0, random_base(), pick(1, 200), 0));
+      void'(send(handle, 32, random_base(), pick(1, 200), 0));
+      drain(20000, "malformed descriptor");
+      check_err_status(ERR_DESC, $sformatf("a descriptor breaking rule %0d", rule));
+      clear_errors();
+      store_malformed(handle, 0, 50 + rule);
+      void'(send(handle, 0, random_base(), pick(1, 128)));
+      drain(20000, "corrected descriptor");
+      check_err_status(0, "a corrected descriptor");
+    end
+
+    // Write error responses
+    write_error_bursts = 3;
+    send_random(handles, 4, 512);
+    drain(20000, "write errors");
+    check_err_status(ERR_WRITE, "write errors");
+    clear_errors();
+
+    // Malformed tkeep
+    for (int rule = 0; rule < 5; rule++)
+      for (int place = 0; place < 3; place++) begin
+        int beats;
+        int bad;
+        logic [63:0] keep;
+        beats = 4;
+        bad = (place == 0) ? 0 : (place == 1) ? 2 : 3;
+        keeps.delete();
+        for (int b = 0; b < beats; b++)
+          keeps.push_back('1);
+        keeps[beats - 1] = 64'((65'h1 << pick(1, 64)) - 65'h1);
+        case (rule)
+          0: keep = 64'((65'h1 << pick(1, 63)) - 65'h1);
+          1: keep = ~(64'h1 << pick(0, 63));
+          2: keep = '0;
+          3: keep = 64'((65'h1 << pick(2, 64)) - 65'h1) & ~64'h1;
+          default: begin
+            int run;
+            run = pick(3, 63);
+            keep = 64'((65'h1 << run) - 65'h1) ^ (64'h1 << pick(1, run - 2));
+          end
+        endcase
+        if (bad == beats - 1 && rule < 2)
+          keep = keep ^ 64'h3;
+        keeps[bad] = keep;
+        if (keep_violation(keeps) != bad) begin
+          fail($sformatf("bench: tkeep rule %0d case not broken at beat %0d", rule, bad));
+          continue;
+        end
+        void'(send_keeps(handles[pick(0, 3)], random_offset(0, 256, 0), random_base(), keeps));
+        void'(send(handles[pick(0, 3)], random_offset(0, 256, 0), random_base(), pick(1, 256)));
+        drain(20000, "malformed tkeep");
+        check_err_status(ERR_TKEEP, "a malformed tkeep");
+        clear_errors();
+      end
+
+    // Every last-beat length
+    for (int length = 1; length <= 64; length++) begin
+      int handle;
+      handle = handles[pick(0, 3)];
+      void'(send(handle, random_offset(handle, 256, 5), random_base(), 64 * pick(0, 3) + length));
+    end
+    drain(40000, "last-beat lengths");
+    check_err_status(0, "every last-beat length");
+
+    // Interrupt enables
+    apb_write(ADDR_IRQ_ENABLE, 32'hF);
+    check_irq("no error");
+    keeps = '{64'hFFFF_FFFF_FFFF_FFFF, 64'h0000_0000_0000_00F0};
+    void'(send_keeps(handles[0], 0, random_base(), keeps));
+    drain(20000, "interrupt error");
+    wait_cycles(100);
+    check_irq("a tkeep error");
+    if (!irq)
+      fail("irq low with ERR_STATUS.TKEEP enabled");
+    apb_write(ADDR_IRQ_ENABLE, 32'hE);
+    check_irq("TKEEP masked");
+    if (irq)
+      fail("irq high with ERR_STATUS.TKEEP masked");
+    apb_write(ADDR_IRQ_ENABLE, 32'h1);
+    write_error_bursts = 1;
+    send_random('{handles[1]}, 1, 64);
+    drain(20000, "write error");
+    check_err_status(ERR_TKEEP | ERR_WRITE, "two errors");
+    apb_write(ADDR_ERR_STATUS, ERR_TKEEP);
+    check_irq("TKEEP cleared, WRITE masked");
+    if (irq)
+      fail("irq high with only a masked error left");
+    check_err_status(ERR_WRITE, "a clear of TKEEP");
+    apb_write(ADDR_IRQ_ENABLE, 32'h8);
+    check_irq("WRITE enabled");
+    clear_errors();
+    check_irq("all clear");
+
+    // Clears against new errors
+    begin
+      bit running;
+      running = 1'b1;
+      stream_gap_percent = 0;
+      fork
+        begin
+          while (running) begin
+            keeps = '{64'h0000_0000_0000_00FF, 64'h0000_0000_0000_00FF};
+            void'(send_keeps(handles[0], 0, random_base(), keeps));
+            wait_cycles(pick(2, 30));
+          end
+        end
+        begin
+          for (int i = 0; i < 24; i++) begin
+            apb_write(ADDR_ERR_STATUS, ERR_TKEEP);
+            repeat (pick(0, 3))
+              @(posedge pclk);
+          end
+          wait_cycles(20);
+          check_err_status(ERR_TKEEP, "clears while errors arrive");
+          running = 1'b0;
+        end
+      join
+      drain(20000, "error stream");
+      wait_cycles(200);
+      clear_errors();
+      wait_cycles(200);
+      check_err_status(0, "the last clear");
+    end
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    check_counters();
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    int handles [$];
+    watchdog_cycles = 100000;
+    start_up();
+    for (int h = 0; h < 16; h++) begin
+      store(h, random_descriptor(pick(0, 4), 1, 300, 30, 40, 1, h, pick(0, 2)));
+      handles.push_back(h);
+    end
+    for (int round = 0; round < 4; round++) begin
+      host_random(70);
+      send_random(handles, 40, 1024);
+      drain(200000, "backpressure");
+      if (round == 1)
+        invalidate(0, 1'b1);
+    end
+    host_ready();
+    check_counters();
+  endtask
+
+  // REGISTERS
+  task automatic check_register(input bit [11:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] value;
+    apb_read(address, value);
+    if (value != expected)
+      fail($sformatf("%s: %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  task automatic check_reset_values(input string what);
+    check_register(ADDR_ID, ID_VALUE, what);
+    check_register(ADDR_CTRL, 0, what);
+    check_register(ADDR_DESC_BASE_LO, 0, what);
+    check_register(ADDR_DESC_BASE_HI, 0, what);
+    check_register(ADDR_ERR_STATUS, 0, what);
+    check_register(ADDR_IRQ_ENABLE, 0, what);
+    for (int i = 0; i < 8; i++)
+      check_register(ADDR_COUNT + 12'(4 * i), 0, what);
+  endtask
+
+  // Write, then STATUS at once
+  task automatic write_then_status(input bit [11:0] address, input bit [31:0] data, output bit [31:0] status);
+    bit [31:0] rdata;
+    bit error;
+    apb_access(1'b1, address, data, rdata, error);
+    apb_access(1'b0, ADDR_STATUS, 0, status, error, 1'b0);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] status;
+    bit error;
+    bit [11:0] unmapped [$];
+    int handles [$];
+    int hits;
+    int misses;
+    bit busy_seen;
+    watchdog_cycles = 40000;
+    while (!resets_started)
+      #0.1;
+    wait_cycles(RST_N_EDGES + 4);
+    #(release_delay);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    wait_cycles(8);
+
+    // Reset values
+    apb_read(ADDR_ID, value);
+    levels = int'(value[3:0]);
+    check_reset_values("reset value");
+    wait_cycles(100);
+    apb_read(ADDR_STATUS, status);
+    if (status != STATUS_IDLE)
+      fail($sformatf("STATUS %h after reset, expected IDLE alone", status));
+    check_register(ADDR_INVAL, 0, "write-only register");
+    check_register(ADDR_SNAP, 0, "write-only register");
+
+    // Access types
+    apb_write(ADDR_ID, 32'hFFFF_FFFF);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    for (int i = 0; i < 8; i++)
+      apb_write(ADDR_COUNT + 12'(4 * i), 32'hFFFF_FFFF);
+    apb_write(ADDR_ERR_STATUS, 32'hFFFF_FFFF);
+    check_reset_values("read-only after writes");
+    apb_write(ADDR_DESC_BASE_LO, 32'hFFFF_FFFF);
+    apb_write(ADDR_DESC_BASE_HI, 32'hFFFF_FFFF);
+    apb_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    check_register(ADDR_DESC_BASE_LO, 32'hFFFF_F800, "DESC_BASE_LO");
+    check_register(ADDR_DESC_BASE_HI, 32'hFFFF_FFFF, "DESC_BASE_HI");
+    check_register(ADDR_IRQ_ENABLE, 32'hF, "IRQ_ENABLE");
+    apb_write(ADDR_DESC_BASE_LO, 32'h1234_5ABC);
+    apb_write(ADDR_DESC_BASE_HI, 32'h0000_00A5);
+    apb_write(ADDR_IRQ_ENABLE, 32'h5);
+    check_register(ADDR_DESC_BASE_LO, 32'h1234_5800, "DESC_BASE_LO");
+    check_register(ADDR_DESC_BASE_HI, 32'h0000_00A5, "DESC_BASE_HI");
+    check_register(ADDR_IRQ_ENABLE, 32'h5, "IRQ_ENABLE");
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    if (irq)
+      fail("irq high without errors");
+
+    // Byte address bits
+    for (int i = 1; i < 4; i++)
+      check_register(ADDR_ID + 12'(i), ID_VALUE, "ID at an unaligned address");
+    apb_write(ADDR_IRQ_ENABLE + 12'h3, 32'hA);
+    check_register(ADDR_IRQ_ENABLE, 32'hA, "IRQ_ENABLE written at an unaligned address");
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // Unmapped addresses
+    unmapped = '{12'h00C, 12'h018, 12'h01C, 12'h024, 12'h02C, 12'h038, 12'h03C, 12'h044, 12'h07C, 12'h0A0,
+                 12'h100, 12'h400, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_access(1'b0, unmapped[i], 0, value, error);
+      if (!error || value != 0)
+        fail($sformatf("read of unmapped %h: pslverr %b data %h", unmapped[i], error, value));
+      apb_access(1'b1, unmapped[i], 32'hFFFF_FFFF, value, error);
+      if (!error)
+        fail($sformatf("write of unmapped %h without pslverr", unmapped[i]));
+    end
+    for (int i = 0; i < 40; i++) begin
+      bit [11:0] address;
+      address = 12'(pick(0, 4095));
+      if (address[11:2] inside {10'h000, 10'h001, 10'h002, 10'h004, 10'h005, 10'h008, 10'h00C, 10'h00D, 10'h010} ||
+          (address[11:2] >= 10'h020 && address[11:2] <= 10'h027))
+        continue;
+      apb_access(1'b0, address, 0, value, error);
+      if (!error || value != 0)
+        fail($sformatf("read of unmapped %h: pslverr %b data %h", address, error, value));
+    end
+    check_register(ADDR_DESC_BASE_LO, 32'h1234_5800, "DESC_BASE_LO after unmapped writes");
+    check_register(ADDR_DESC_BASE_HI, 32'h0000_00A5, "DESC_BASE_HI after unmapped writes");
+    check_register(ADDR_CTRL, 0, "CTRL after unmapped writes");
+
+    // CONFIG_BUSY and ENABLE
+    desc_base = 64'h0000_00A5_1234_5800;
+    write_then_status(ADDR_CTRL, 32'hFFFF_FFFF, status);
+    if (!(status & STATUS_CONFIG_BUSY))
+      fail($sformatf("STATUS %h straight after a CTRL write, expected CONFIG_BUSY", status));
+    wait_status(STATUS_CONFIG_BUSY, 0, 50, "CONFIG_BUSY clear");
+    check_register(ADDR_CTRL, 1, "CTRL");
+    wait_status(STATUS_IDLE, 0, 10, "IDLE clear while enabled");
+    set_enable(1'b0);
+    wait_status(STATUS_IDLE, STATUS_IDLE, 10, "IDLE with enable clear");
+    for (int h = 0; h < 4; h++) begin
+      store(h, random_descriptor(pick(0, 2), 8, 200, 30, 20, 1, h));
+      handles.push_back(h);
+    end
+    void'(send(0, 0, random_base(), 64));
+    for (int i = 0; i < 300; i++) begin
+      @(posedge clk);
+      if (s_axis_tready)
+        fail("tready high with ENABLE clear");
+    end
+    set_enable(1'b1);
+    drain(20000, "first packet");
+
+    // Exact counters
+    hits = 1;
+    misses = 1;
+    for (int h = 1; h < 4; h++) begin
+      void'(send(h, 0, random_base(), 32));
+      drain(20000, "one-beat miss");
+      hits++;
+      misses++;
+    end
+    for (int p = 0; p < 40; p++) begin
+      int handle;
+      int bytes;
+      handle = handles[pick(0, 3)];
+      bytes = pick(1, 700);
+      void'(send(handle, random_offset(handle, bytes, 10), random_base(), bytes));
+      hits += (bytes + 63) / 64;
+    end
+    drain(40000, "hits");
+    predicted_fills = 4;
+    predicted_flushes = 0;
+    check_counters(hits, misses, 1'b1);
+
+    // Snapshot holds
+    send_random(handles, 10, 256);
+    drain(20000, "traffic after a snapshot");
+    apb_read(ADDR_COUNT + 4 * COUNT_PACKETS, value);
+    if (value != 32'(count_packets - 10))
+      fail($sformatf("COUNT PACKETS %0d without a new snapshot, expected %0d", value, count_packets - 10));
+
+    // Busy bits after their writes
+    write_then_status(ADDR_SNAP, 32'h1, status);
+    if (!(status & STATUS_SNAP_BUSY))
+      fail($sformatf("STATUS %h straight after a SNAP write, expected SNAP_BUSY", status));
+    wait_status(STATUS_SNAP_BUSY, 0, 50, "SNAP_BUSY clear");
+    write_then_status(ADDR_INVAL, 32'h0000_0001, status);
+    busy_seen = (status & STATUS_INVAL_BUSY) != 0;
+    if (!busy_seen)
+      fail($sformatf("STATUS %h straight after an INVAL write, expected INVAL_BUSY", status));
+    wait_status(STATUS_INVAL_BUSY, 0, 50, "INVAL_BUSY clear");
+
+    // INVAL while busy
+    warm('{1});
+    begin
+      int reads_one;
+      int reads_two;
+      apb_access(1'b1, ADDR_INVAL, 32'h0000_0001, value, error);
+      apb_access(1'b1, ADDR_INVAL, 32'h0000_0002, value, error, 1'b0);
+      wait_status(STATUS_INVAL_BUSY, 0, 50, "INVAL_BUSY clear");
+      reads_one = reads_of(1);
+      reads_two = reads_of(2);
+      void'(send(1, 0, random_base(), 16));
+      void'(send(2, 0, random_base(), 16));
+      drain(20000, "after two invalidations");
+      if (reads_of(1) != reads_one + 1)
+        fail("handle 1 still cached after its invalidation");
+      if (busy_seen && reads_of(2) != reads_two)
+        fail("an INVAL written while INVAL_BUSY was set took effect");
+    end
+
+    // IDLE waits for a fill
+    read_hold = 1'b1;
+    read_hold_after = 0;
+    store(5, random_descriptor(1, 8, 200, 30, 20, 1, 5));
+    void'(send(5, 0, random_base(), 64));
+    while (reads_of(5) == 0)
+      @(posedge clk);
+    set_enable(1'b0);
+    for (int i = 0; i < 6; i++) begin
+      read_status(status);
+      if (status & STATUS_IDLE)
+        fail("IDLE during a fill");
+    end
+    read_hold = 1'b0;
+    read_hold_after = -1;
+    wait_status(STATUS_IDLE, STATUS_IDLE, 40, "IDLE after the fill");
+    if (pending_bytes != 0 || !host_idle())
+      fail("IDLE before every accepted beat was written and answered");
+    set_enable(1'b1);
+
+    // Quiesce inside a packet
+    wready_percent = 30;
+    bresp_delay_max = 40;
+    for (int p = 0; p < 4; p++)
+      void'(send(handles[pick(0, 3)], random_offset(0, 4096, 0), random_base(), 4096));
+    begin
+      longint unsigned start;
+      start = count_beats;
+      while (count_beats < start + 30)
+        @(posedge clk);
+    end
+    set_enable(1'b0);
+    for (int i = 0; i < 200; i++) begin
+      @(posedge clk);
+      if (s_axis_tready)
+        fail("tready high after ENABLE was cleared");
+    end
+    wait_status(STATUS_IDLE, STATUS_IDLE, 400, "IDLE after a quiesce");
+    if (pending_bytes != 0 || !host_idle())
+      fail($sformatf("IDLE with %0d bytes unwritten or responses open", pending_bytes));
+    if (stream_idle())
+      fail("bench: quiesce came after the last beat");
+    host_ready();
+    set_enable(1'b1);
+    drain(40000, "after a quiesce");
+    check_counters();
+  endtask
+
+  // RESETS
+  // Tables at two bases, so that a fetch at a stale base is seen. After presetn the engine takes
+  // DESC_BASE as 0, so the tables stand at 0 as well.
+  longint unsigned base_one = 64'h0000_0040_0000_0000;
+  longint unsigned base_two = 64'h0000_1000_0000_0000;
+
+  function automatic void store_both(int handle, descriptor item);
+    item.store(memory, 0, handle);
+    item.store(memory, base_one, handle);
+    item.store(memory, base_two, handle);
+    desc_of[handle] = item;
+  endfunction
+
+  // ENABLE resend bound
+  function automatic int resend_cycles();
+    return int'(8.0 * 2.0 * PCLK_HALF / period_ns) + 4;
+  endfunction
+
+  task automatic wait_ready(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!s_axis_tready) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("tready never rose %s", what));
+        return;
+      end
+    end
+  endtask
+
+  // presetn, then an access at once
+  task automatic pclk_reset_with_access();
+    bit [31:0] value;
+    bit error;
+    @(posedge pclk);
+    #(realtime'(pick(5, 95)) / 10.0);
+    presetn = 1'b0;
+    repeat (PRESETN_EDGES)
+      @(posedge pclk);
+    #(PRELEASE);
+    presetn = 1'b1;
+    apb_waits_allowed = 2;
+    apb_access(1'b0, ADDR_ID, 0, value, error, 1'b0);
+    apb_waits_allowed = 0;
+    if (error || value != ID_VALUE)
+      fail($sformatf("first access after presetn: pslverr %b data %h", error, value));
+  endtask
+
+  // Configuration agreement
+  task automatic check_agreement(input string what);
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] control;
+    int handle;
+    int prior;
+    apb_read(ADDR_DESC_BASE_LO, low);
+    apb_read(ADDR_DESC_BASE_HI, high);
+    apb_read(ADDR_CTRL, control);
+    wait_status(STATUS_CONFIG_BUSY, 0, 50, "CONFIG_BUSY clear");
+    desc_base = {high, low};
+    mirror_bases.delete();
+    if (desc_base != base_one && desc_base != base_two) begin
+      fail($sformatf("DESC_BASE %h after %s is neither value written", desc_base, what));
+      return;
+    end
+    if (!control[0]) begin
+      void'(send(60, 0, random_base(), 64));
+      for (int i = 0; i < 200; i++) begin
+        @(posedge clk);
+        if (s_axis_tready)
+          fail($sformatf("tready high with ENABLE clear after %s", what));
+      end
+      set_enable(1'b1);
+    end
+    handle = 60 + pick(0, 3);
+    invalidate(handle);
+    prior = reads_of(handle);
+    void'(send(handle, 0, random_base(), pick(1, 256)));
+    drain(20000, what);
+    if (reads_of(handle) != prior + 1)
+      fail($sformatf("no fetch at base %h after %s", desc_base, what));
+    mirror_bases = '{0, base_one, base_two};
+  endtask
+
+  task automatic test_resets();
+    int handles [$];
+    bit [31:0] value;
+    bit [31:0] status;
+    bit seen;
+    watchdog_cycles = 300000;
+    start_up(base_one);
+    host_ready();
+    mirror_bases = '{0, base_one, base_two};
+    for (int h = 0; h < 64; h++) begin
+      store_both(h, random_descriptor(pick(0, 2), 8, 200, 30, 20, 1, h));
+      if (h < 8)
+        handles.push_back(h);
+    end
+    warm(handles);
+
+    // Quiesced rst_n
+    send_random(handles, 20, 1024);
+    wait_cycles(pick(50, 400));
+    set_enable(1'b0);
+    wait_status(STATUS_IDLE, STATUS_IDLE, 400, "IDLE before rst_n");
+    drop_on_clk_reset = 1'b0;
+    seen = 1'b0;
+    fork
+      clk_reset(600);
+      begin
+        wait_cycles(60);
+        for (int i = 0; i < 8; i++) begin
+          read_status(status);
+          seen |= (status & STATUS_CLK_RESET) != 0;
+        end
+      end
+    join
+    drop_on_clk_reset = 1'b1;
+    if (!seen)
+      fail("STATUS.CLK_RESET never read 1 during rst_n");
+    wait_status(STATUS_CLK_RESET, 0, 20, "CLK_RESET clear");
+    check_register(ADDR_CTRL, 0, "CTRL after rst_n");
+    check_register(ADDR_DESC_BASE_LO, base_one[31:0], "DESC_BASE_LO kept over rst_n");
+    set_enable(1'b1);
+    drain(200000, "traffic after a quiesced rst_n");
+    send_random(handles, 20, 1024);
+    drain(100000, "traffic after a quiesced rst_n");
+    check_counters();
+
+    // DR-4 rst_n during a stream handshake
+    for (int round = 0; round < 3; round++) begin
+      int waited;
+      warm(handles);
+      for (int p = 0; p < 4; p++)
+        void'(send(handles[pick(0, 7)], 0, random_base(), 2048));
+      waited = 0;
+      do begin
+        @(posedge clk);
+        #(drive + realtime'(pick(10, 50)) / 1000.0);
+        waited++;
+      end while (!(s_axis_tvalid && s_axis_tready) && waited < 4000);
+      if (waited >= 4000)
+        fail("bench: no stream handshake to reset into");
+      rst_n = 1'b0;
+      repeat (RST_N_EDGES)
+        @(posedge clk);
+      #(release_delay);
+      rst_n = 1'b1;
+      wait_ready(resend_cycles(), "after rst_n during a handshake");
+      drain(40000, "traffic after rst_n during a handshake");
+      check_counters();
+    end
+
+    // DR-5 rst_n alone mid-fill
+    for (int round = 0; round < 3; round++) begin
+      int handle;
+      handle = 70 + round;
+      store_both(handle, random_descriptor(3, 8, 100, 60, 20, 1, 70 + round));
+      rvalid_percent = 30;
+      wready_percent = 40;
+      send_random(handles, 6, 2048, 0);
+      void'(send(handle, 0, random_base(), 1024));
+      send_random(handles, 10, 2048, 0);
+      begin
+        int waited;
+        waited = 0;
+        while (!(reads_outstanding > 0 && read_current.data.size() >= 3 && !read_current.header) &&
+               waited < 40000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (waited >= 40000)
+          fail("no node burst under way for the rst_n case");
+      end
+      if (!(address_queue.size() > 0 || data_queue.size() > 0 || bursts_outstanding > 0))
+        note("rst_n falls with no write burst open");
+      clk_reset(RST_N_EDGES);
+      @(posedge clk);
+      if (!s_axis_tvalid)
+        fail("bench: no stream beat offered in the first cycle after rst_n");
+      host_ready();
+      wait_ready(resend_cycles(), "within eight pclk cycles of rst_n alone with ENABLE set");
+      drain(200000, "traffic after rst_n alone");
+      check_counters();
+    end
+
+    // presetn alone
+    for (int round = 0; round < 3; round++) begin
+      longint unsigned beats_at_reset;
+      int waited;
+      warm(handles);
+      for (int p = 0; p < 10; p++)
+        void'(send(handles[pick(0, 7)], random_offset(0, 2048, 0), random_base(), 2048));
+      wait_cycles(pick(20, 300));
+      beats_at_reset = count_beats;
+      pclk_reset_with_access();
+      waited = 0;
+      while (s_axis_tready && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (s_axis_tready)
+        fail("tready still high 200 cycles after presetn");
+      begin
+        longint unsigned beats_now;
+        beats_now = count_beats;
+        waited = 0;
+        while (!(pending_bytes == 0 && host_idle()) && waited < 40000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (pending_bytes != 0)
+          fail($sformatf("%0d bytes accepted before presetn never written", pending_bytes));
+        if (count_beats != beats_now)
+          fail("beats accepted after presetn without ENABLE");
+      end
+      check_reset_values("after presetn");
+      desc_base = base_one;
+      configure(base_one, 1'b1);
+      drain(100000, "traffic after presetn");
+      check_counters();
+    end
+
+    // Both resets at minimum length
+    for (int round = 0; round < 4; round++) begin
+      bit running;
+      host_random(50);
+      send_random(handles, 12, 2048, 0);
+      for (int h = 8; h < 16; h++)
+        invalidate(h);
+      send_random('{8, 9, 10, 11, 12, 13, 14, 15}, 8, 512, 0);
+      wait_cycles(pick(50, 1500));
+      fork
+        begin
+          wait_cycles(pick(0, 40));
+          clk_reset(RST_N_EDGES);
+        end
+        begin
+          #(realtime'(pick(0, 400)) / 10.0);
+          pclk_reset(PRESETN_EDGES);
+        end
+      join
+      host_ready();
+      check_reset_values("after both resets");
+      configure(base_one, 1'b1);
+      drain(200000, "traffic after both resets");
+      send_random(handles, 10, 1024);
+      drain(100000, "traffic after both resets");
+      check_counters();
+    end
+
+    // Resets inside crossing transfers
+    for (int kind = 0; kind < 4; kind++)
+      for (int which = 0; which < 2; which++)
+        for (int step = 0; step < 8; step++)
+          reset_in_transfer(kind, which, step);
+  endtask
+
+  // Kind: configuration, invalidation, snapshot, error
+  task automatic reset_in_transfer(input int kind, input int which, input int step);
+    string what;
+    int target;
+    int group [$];
+    int prior [int];
+    bit [31:0] value;
+    what = $sformatf("%s in pclk cycle %0d of a %s transfer", (which == 0) ? "rst_n" : "presetn", step,
+                     (kind == 0) ? "configuration" : (kind == 1) ? "invalidation" : (kind == 2) ? "snapshot" :
+                     "error");
+    target = 16 + 8 * pick(0, 3);
+    for (int m = 0; m < 8; m++)
+      group.push_back(target ^ m);
+    if (kind == 1) begin
+      invalidate(target ^ 7);
+      warm(group);
+    end
+    foreach (group[i])
+      prior[group[i]] = reads_of(group[i]);
+    apb_write(ADDR_ERR_STATUS, 32'hF);
+
+    fork
+      begin
+        case (kind)
+          0: begin
+            longint unsigned base;
+            base = (desc_base == base_one) ? base_two : base_one;
+            apb_write(ADDR_DESC_BASE_LO, base[31:0]);
+            apb_write(ADDR_DESC_BASE_HI, base[63:32]);
+          end
+          1: apb_write(ADDR_INVAL, 32'(target));
+          2: apb_write(ADDR_SNAP, 32'h1);
+          default: begin
+            logic [63:0] keeps [$];
+            keeps = '{64'h0000_0000_0000_0F0F};
+            void'(send_keeps(group[0], 0, random_base(), keeps));
+          end
+        endcase
+      end
+      begin
+        if (kind == 3)
+          while (stream_queue.size() > 0 || source_valid)
+            @(posedge clk);
+        else
+          @(posedge apb_penable);
+        repeat (step)
+          @(posedge pclk);
+        if (which == 0)
+          clk_reset(RST_N_EDGES);
+        else
+          pclk_reset(PRESETN_EDGES);
+      end
+    join
+    wait_cycles(20);
+
+    // Recovery
+    if (which == 1) begin
+      wait_cycles(200);
+      check_reset_values(what);
+      desc_base = base_one;
+      configure(base_one, 1'b1);
+    end
+    else
+      wait_ready(resend_cycles(), what);
+    drain(40000, what);
+
+    case (kind)
+      0: check_agreement(what);
+      1: begin
+        wait_status(STATUS_INVAL_BUSY, 0, 50, "INVAL_BUSY clear");
+        if (which == 1) begin
+          foreach (group[i])
+            void'(send(group[i], 0, random_base(), 16));
+          drain(20000, what);
+          foreach (group[i])
+            if (group[i] != target && reads_of(group[i]) != prior[group[i]])
+              fail($sformatf("handle %0d invalidated by %s of handle %0d", group[i], what, target));
+        end
+        invalidate(target);
+        begin
+          int reads_target;
+          void'(send(target, 0, random_base(), 16));
+          drain(20000, what);
+          reads_target = reads_of(target);
+          invalidate(target);
+          void'(send(target, 0, random_base(), 16));
+          drain(20000, what);
+          if (reads_of(target) != reads_target + 1)
+            fail($sformatf("an invalidation after %s did not take effect", what));
+        end
+      end
+      2: begin
+        wait_status(STATUS_SNAP_BUSY, 0, 50, "SNAP_BUSY clear");
+        if (which == 1)
+          for (int i = 0; i < 8; i++)
+            check_register(ADDR_COUNT + 12'(4 * i), 0, $sformatf("COUNT after %s", what));
+        send_random('{group[1]}, 2, 256);
+        drain(20000, what);
+        check_counters();
+      end
+      default: begin
+        wait_cycles(300);
+        apb_read(ADDR_ERR_STATUS, value);
+        if (which == 1 && value != 0)
+          fail($sformatf("ERR_STATUS %h after %s", value, what));
+        if (value & ~ERR_TKEEP)
+          fail($sformatf("ERR_STATUS %h after %s", value, what));
+        apb_write(ADDR_IRQ_ENABLE, 32'hF);
+        apb_write(ADDR_ERR_STATUS, 32'hF);
+        wait_cycles(600);
+        check_err_status(0, $sformatf("a clear after %s", what));
+        check_irq(what);
+        begin
+          logic [63:0] keeps [$];
+          keeps = '{64'hFFFF_FFFF_FFFF_FFFF, 64'h0};
+          void'(send_keeps(group[2], 0, random_base(), keeps));
+        end
+        drain(20000, what);
+        wait_cycles(100);
+        check_err_status(ERR_TKEEP, $sformatf("an error after %s", what));
+        check_irq(what);
+        apb_write(ADDR_ERR_STATUS, 32'hF);
+        apb_write(ADDR_IRQ_ENABLE, 32'h0);
+      end
+    endcase
+  endtask
+
+  // CAPACITY
+  task automatic test_capacity();
+    int handles [$];
+    int prior;
+    watchdog_cycles = 250000;
+    start_up();
+    host_ready();
+    strict = 1'b1;
+
+    // Level overflow
+    for (int h = 0; h < 10; h++) begin
+      int unsigned lengths [$];
+      for (int b = 0; b < 4 * pick(36, 44); b++)
+        lengths.push_back(pick(4, 60));
+      store(h, block_descriptor(lengths, 8, 1, 4, h));
+      handles.push_back(h);
+    end
+    for (int round = 0; round < 2; round++) begin
+      foreach (handles[i]) begin
+        send_random('{handles[i]}, 2, 512);
+        drain(40000, "large descriptors");
+      end
+    end
+    if (predicted_flushes == 0)
+      fail("bench: large descriptors predicted no flush");
+    check_counters(-1, -1, 1'b1);
+
+    // 300 handles in rotation
+    invalidate(0, 1'b1);
+    handles.delete();
+    for (int l = 0; l < 50; l++) begin
+      descriptor shape;
+      shape = random_descriptor(pick(0, 2), 8, 150, 20, 20, 1, 200 + l);
+      for (int h = 100 + l; h < 400; h += 50)
+        store(h, with_stride(shape, pick(0, 65535)));
+    end
+    for (int h = 100; h < 400; h++)
+      handles.push_back(h);
+    for (int round = 0; round < 3; round++) begin
+      handles.shuffle();
+      if (round == 1)
+        prior = reads_total;
+      for (int i = 0; i < handles.size(); i += 20) begin
+        for (int j = i; j < i + 20 && j < handles.size(); j++)
+          void'(send(handles[j], random_offset(handles[j], 128, 5), random_base(), pick(1, 128)));
+        drain(40000, "rotation");
+      end
+    end
+    if (reads_total != prior)
+      fail($sformatf("%0d descriptor reads while 300 resident handles rotate", reads_total - prior));
+    check_counters(-1, -1, 1'b1);
+
+    // 257 root rows
+    invalidate(0, 1'b1);
+    handles.delete();
+    for (int i = 0; i < 256; i++) begin
+      store(1000 + i, (i < 255) ? one_node_descriptor(i) : chain_descriptor(levels, 255));
+      handles.push_back(1000 + i);
+    end
+    prior = predicted_flushes;
+    for (int i = 0; i < 255; i++) begin
+      void'(send(handles[i], random_offset(handles[i], 64, 5), random_base(), pick(1, 64)));
+      if (i % 16 == 15)
+        drain(40000, "255 lists");
+    end
+    drain(40000, "255 lists");
+    if (predicted_flushes != prior)
+      fail("bench: 255 one-node lists predicted a flush");
+    send_random('{1255}, 3, 256);
+    drain(40000, "the 257th root row");
+    if (predicted_flushes != prior + 1)
+      fail("bench: the 257th root row predicted no flush");
+    for (int i = 0; i < 8; i++)
+      void'(send(handles[i], random_offset(handles[i], 64, 5), random_base(), 64));
+    send_random('{1255}, 2, 256);
+    drain(40000, "lists after the flush");
+    check_counters(-1, -1, 1'b1);
+  endtask
+
+  // BOUNDARIES
+  task automatic test_boundaries();
+    int handles [$];
+    watchdog_cycles = 200000;
+    start_up();
+    host_ready();
+
+    // DR-8 last beat past a block
+    begin
+      tree_node root;
+      descriptor item;
+      root = new();
+      root.length[0] = 100;
+      root.position[0] = 0;
+      item = new();
+      item.build(root, 16'd128, 8'd0);
+      store(0, item);
+      root = new();
+      root.length[0] = 60;
+      root.length[1] = 40;
+      root.position[0] = 0;
+      root.position[1] = 60;
+      item = new();
+      item.build(root, 16'd128, 8'd1);
+      store(1, item);
+    end
+    warm('{0, 1});
+    for (int round = 0; round < 12; round++) begin
+      int handle;
+      handle = round % 2;
+      void'(send(handle, 32'(100 * pick(0, 20) + ((round < 6) ? 0 : pick(0, 99))), random_base(),
+                 448 - ((round % 3 == 0) ? 0 : pick(1, 63))));
+      if (round % 4 < 2)
+        drain(20000, "last beat past its block");
+      else
+        void'(send(1 - handle, random_offset(1 - handle, 448, 0), random_base(), 448));
+    end
+    drain(20000, "last beat past its block");
+
+    // Limits of extent, stride and displacement
+    begin
+      tree_node root;
+      descriptor item;
+      int unsigned lengths [$];
+      root = new();
+      root.length[3] = 1;
+      item = new();
+      item.build(root, 16'd0, 8'd20);
+      store(20, item);
+      root = new();
+      root.length[0] = 1;
+      item = new();
+      item.build(root, 16'd3, 8'd21);
+      store(21, item);
+      for (int k = 0; k < 4; k++)
+        lengths.push_back((k < 3) ? 16384 : 16383);
+      item = block_descriptor(lengths, 0, 1, 4, 22);
+      item.stride = 16'd65535;
+      store(22, item);
+      root = new();
+      root.length[1] = 200;
+      root.position[1] = 65535;
+      item = new();
+      item.build(root, 16'd65535, 8'd23);
+      store(23, item);
+    end
+    send_random('{20, 21, 22, 23}, 24, 512, 30);
+    drain(100000, "limit descriptors");
+
+    // Random soak, four handles sharing cache set 2
+    for (int h = 2; h < 20; h++) begin
+      store(h, random_descriptor(pick(0, 6), 1, 400, 30, 64, (h % 5 == 0) ? 8 : 1, h, pick(0, 3)));
+      handles.push_back(h);
+    end
+    for (int h = 258; h < 1024; h += 256) begin
+      store(h, random_descriptor(pick(0, 3), 1, 400, 30, 64, 1, 24 + h / 256, pick(0, 3)));
+      handles.push_back(h);
+    end
+    for (int round = 0; round < 3; round++) begin
+      host_random(40);
+      send_random(handles, 50, 2048, 15);
+      drain(200000, "random soak");
+    end
+    host_ready();
+    check_counters();
+  endtask
