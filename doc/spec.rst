@@ -102,8 +102,9 @@ Walk pipeline
 A new request, a re-walk or a recirculation enters at the walk front. The
 front gives priority to recirculation, then to re-walks, then to new requests
 from the walk queue, and issues at most one per cycle. Re-walks and
-recirculation carry their own element index, remainder, root row, stride and
-base, so they pass the cache and the divider without a lookup and never miss.
+recirculation carry their own remainder, root row, stride and extent, so they
+pass the cache and the divider without a lookup and never miss. A
+recirculation also carries the element address of its new request.
 
 New requests stay in the walk queue until their tag compare. On a miss, that
 request and every younger new request are dropped from the pipeline, the
@@ -134,8 +135,8 @@ Latency of a hit of depth ``LEVELS`` on an idle engine:
      - 6
    * - Address add
      - 1
-   * - Block sequencer
-     - 1
+   * - Block sequencer (prepare, then segment build)
+     - 2
    * - Walk-result bus station
      - 1
    * - Payload buffer read, bank select and write-data station
@@ -143,7 +144,7 @@ Latency of a hit of depth ``LEVELS`` on an idle engine:
    * - Merge, rotator (two stages) and output register
      - 3
    * - Margin
-     - 4
+     - 3
    * - Total
      - 28
 
@@ -158,9 +159,9 @@ Every stage register of the walker is loaded in every cycle and qualified by
 a valid bit. A re-walk or recirculation takes the slot that a new request
 would have used, and the front issues no new request in that cycle. The
 cache and divider stages pass such a walk through unchanged. Its level-0 row
-is the root row for a re-walk and the child row for a recirculation, and the
-address stage adds the stride to its element address when a re-walk steps
-into the next element.
+is the root row for a re-walk and the child row for a recirculation. A
+re-walk carries no host address. It carries a flag that is set when it steps
+into the next element, and the flag comes back with its result.
 
 An invalidation of one handle takes a lookup slot of its own at the front.
 Both ways are read, and the matching valid bit is cleared at the compare
@@ -217,13 +218,22 @@ as the beat's result is present:
   re-walk is issued when the sequencer reaches it, and the pieces wait for
   it.
 
+A beat's entry is freed only after its decision is made. This also holds for
+a beat that a piece of the beat before it covers completely, so that piece
+waits until the later beat is decided. Without this rule the decider could
+fall behind a freed entry and take the next beat pushed into it for the old
+one.
+
 A piece never runs into a beat whose request has not hit, so every byte of
 a beat that is later discarded stays unwritten. A piece that would cross the
 end of a terminal beat is cut there. A beat taken as terminal because no
 request was waiting can therefore give two write beats for one block in one
 host line, once for each payload beat.
 
-Re-walk results are kept in a buffer of eight entries, taken in beat order.
+Re-walk results are kept in a buffer of four entries, taken in beat order.
+The sequencer keeps the element address of the beat that it prepares, and a
+re-walk result whose step flag is set adds the stride to it. A chain of
+re-walks that crosses several elements therefore adds one stride per step.
 The decision stalls while the buffer is full, which leaves the sequencer
 time to consume older entries, so it never waits for an entry that only it
 can free. With leaf nodes of 32 bytes or more, a beat needs at most one
@@ -231,10 +241,18 @@ re-walk, and the early re-walks keep the write channel busy in every cycle.
 Shorter leaf nodes need a chain of re-walks, and each further link costs a
 round trip of the walker.
 
+The sequencer decides the next run of leaf slots in one cycle and builds its
+segment (block addresses, lengths and the first piece) in the next. The
+build reads the result queue through a single port, which serves the
+beat's own run and the continuation from its successor, so the two never
+meet in one cycle. The segment queue has three entries, because its space
+check also counts the segment in the build stage.
+
 Result queue entries are taken at the walk request and freed as the
-scatter accepts the pieces that release them. The queue has 22 entries,
-three more than the 19 cycles from a request to its first piece, so a
-stream of hits does not stop on credits.
+scatter accepts the pieces that release them. The queue has
+``3 * LEVELS + 13`` entries (22 at three levels), two more than the
+``3 * LEVELS + 11`` cycles from a request to its first piece, so a stream of
+hits does not stop on credits at any number of levels.
 
 Piece interface to the scatter:
 
@@ -281,13 +299,13 @@ header.
 
 The fill starts only when no walk is in the walker, no re-walk is owed and
 the oldest beat in the result queue is the one that missed. The header is
-then read, and the resident-list table is looked up by its list identifier.
-Each node beat is checked as it arrives. In addition to the rules of the
-descriptor format, we take a descriptor as malformed when a child's total
-(its ``sum[3]``) differs from the length of the slot that points to it,
-since a walk through such a child could find no slot. Slots with
-``sum[k]`` equal to ``sum[k-1]`` are never selected, and their entries are
-not checked.
+then read, and the resident-list table is looked up in the next cycle by
+the registered list identifier. Each node beat is checked as it arrives.
+In addition to the rules of the descriptor format, we take a descriptor as
+malformed when a child's total (its ``sum[3]``) differs from the length of
+the slot that points to it, since a walk through such a child could find no
+slot. Slots with ``sum[k]`` equal to ``sum[k-1]`` are never selected, and
+their entries are not checked.
 
 After a read error or a malformed node, the rest of the burst is received
 and dropped, and no further node is written. The fill then ends as failed,

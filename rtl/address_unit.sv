@@ -2,8 +2,7 @@
 module address_unit (
   input  logic        clk,
 
-  input  logic        use_index,  // new request: base + index * stride
-  input  logic        step,       // re-walk into the next element: base + stride
+  input  logic        use_index,  // new request: base + index * stride, else base
   input  logic [31:0] index,
   input  logic [15:0] stride,
   input  logic [63:0] base,
@@ -13,35 +12,28 @@ module address_unit (
 );
 
   // PARTIAL PRODUCTS
-  logic [31:0] part_low;
-  logic [31:0] part_high;
-  logic [15:0] stride_1;
+  logic [23:0] part [4];  // index byte k times stride
   logic [63:0] base_1;
   logic        use_index_1;
-  logic        step_1;
 
   always_ff @(posedge clk) begin
-    part_low    <= index[15:0] * stride;
-    part_high   <= index[31:16] * stride;
-    stride_1    <= stride;
+    for (int k = 0; k < 4; k++) begin
+      part[k] <= {16'd0, index[8*k +: 8]} * {8'd0, stride};
+    end
     base_1      <= base;
     use_index_1 <= use_index;
-    step_1      <= step;
   end
 
   // PRODUCT
   logic [47:0] addend_2;
   logic [63:0] base_2;
+  logic [47:0] part_sum;
+
+  assign part_sum = {24'd0, part[0]} + {16'd0, part[1], 8'd0} + {8'd0, part[2], 16'd0} + {part[3], 24'd0};
 
   always_ff @(posedge clk) begin
-    if (use_index_1) begin
-      addend_2 <= {16'd0, part_low} + {part_high, 16'd0};
-    end else if (step_1) begin
-      addend_2 <= {32'd0, stride_1};
-    end else begin
-      addend_2 <= 48'd0;
-    end
-    base_2 <= base_1;
+    addend_2 <= use_index_1 ? part_sum : 48'd0;
+    base_2   <= base_1;
   end
 
   // ADDRESS ADD

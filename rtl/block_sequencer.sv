@@ -1,7 +1,7 @@
 // Result queue in beat order, re-walk decisions and pieces of one host write beat each.
 module block_sequencer #(
   parameter int RESULTS = 22,  // result queue entries, one per beat in flight
-  parameter int REWALKS = 8    // re-walk result buffer
+  parameter int REWALKS = 4    // re-walk result buffer
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,6 +32,7 @@ module block_sequencer #(
   input  logic [149:0] result_leaf,
   input  logic [19:0]  result_disp,
   input  logic [63:0]  result_element,
+  input  logic         result_step,  // re-walk result in the element after its beat's
   input  logic [15:0]  result_element_rem,
   input  logic [15:0]  result_stride,
   input  logic [7:0]   result_root,
@@ -41,7 +42,6 @@ module block_sequencer #(
   output logic         rewalk_valid,
   input  logic         rewalk_ready,
   output logic [2:0]   rewalk_slot,
-  output logic [63:0]  rewalk_element,
   output logic         rewalk_step,
   output logic [15:0]  rewalk_rem,
   output logic [7:0]   rewalk_root,
@@ -63,22 +63,24 @@ module block_sequencer #(
   output logic         empty
 );
 
+  localparam int REWALK_BITS = $clog2(REWALKS);
+  localparam int SEGMENTS    = 3;
+
   typedef struct packed {
     logic [15:0] extent;
     logic [7:0]  root;
     logic [15:0] stride;
-    logic [19:0] disp_path;
     logic [63:0] element;
+    logic        step;
     logic [15:0] element_rem;  // element remainder at the walk point
     logic [15:0] back;         // run bytes before the walk point
     logic [15:0] reach;        // run bytes from the walk point on
-    logic [15:0] node_rem;     // walk point within the leaf node
+    logic [15:0] slot_offset;  // walk point within its slot
     logic [2:0]  run_end;      // first slot after the run
     logic [1:0]  run_start;
     logic [1:0]  slot;
-    logic [3:0]  leaf;
-    logic [63:0] disp;
-    logic [63:0] sums;
+    logic [83:0] low;          // path displacement plus the slot's own, 21 bits a slot
+    logic [63:0] length;       // slot lengths
   } result_t;
 
   typedef struct packed {
@@ -110,6 +112,10 @@ module block_sequencer #(
       sum = sum - 6'(RESULTS);
     end
     wrap = sum[4:0];
+  endfunction
+
+  function automatic logic [2:0] rewalk_step_next(input logic [2:0] index);
+    rewalk_step_next = (index == 3'(REWALKS - 1)) ? 3'd0 : index + 3'd1;
   endfunction
 
   // RESULT FORMAT
@@ -145,22 +151,32 @@ module block_sequencer #(
     end
   end
 
+  // Lengths and displacements are formed here, so the segment build only selects
+  logic [15:0] in_before [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      in_before[k] = (k == 0) ? 16'd0 : in_sum[k-1];
+    end
+  end
+
   always_comb begin
     incoming.extent      = result_extent;
     incoming.root        = result_root;
     incoming.stride      = result_stride;
-    incoming.disp_path   = result_disp;
     incoming.element     = result_element;
+    incoming.step        = result_step;
     incoming.element_rem = result_element_rem;
     incoming.back        = in_rem - ((in_start == 2'd0) ? 16'd0 : in_sum[in_start - 2'd1]);
     incoming.reach       = in_sum[2'(in_end - 3'd1)] - in_rem;
-    incoming.node_rem    = in_rem;
+    incoming.slot_offset = in_rem - in_before[in_slot];
     incoming.run_end     = in_end;
     incoming.run_start   = in_start;
     incoming.slot        = in_slot;
-    incoming.leaf        = in_leaf;
-    incoming.disp        = result_leaf[127:64];
-    incoming.sums        = result_leaf[63:0];
+    for (int k = 0; k < 4; k++) begin
+      incoming.low[21*k +: 21]    = {1'b0, result_disp} + {5'd0, result_leaf[64+16*k +: 16]};
+      incoming.length[16*k +: 16] = in_sum[k] - in_before[k];
+    end
   end
 
   // RESULT QUEUE
@@ -220,6 +236,9 @@ module block_sequencer #(
   logic [2:0]         rewalk_alloc;
   logic [2:0]         rewalk_take;
   logic [3:0]         rewalk_used;
+  logic [REWALK_BITS-1:0] take_index;
+
+  assign take_index = rewalk_take[REWALK_BITS-1:0];
 
   for (genvar i = 0; i < REWALKS; i++) begin : g_rewalk
     logic rewalk_clk;
@@ -259,8 +278,6 @@ module block_sequencer #(
   logic       chain_valid;
   logic [2:0] early_slot;
   logic [2:0] chain_slot;
-  logic [63:0] early_element;
-  logic [63:0] chain_element;
   logic [39:0] early_shape;   // {extent, root, stride}
   logic [39:0] chain_shape;
   logic [16:0] early_end;
@@ -268,8 +285,25 @@ module block_sequencer #(
 
   assign decide_next      = wrap(decide_ptr, 2'd1);
   assign successor_pushed = allocated[decide_next] & (decide_next != head);
-  assign need_more        = entry[decide_ptr].reach < {9'd0, entry_bytes[decide_ptr]};
-  assign decide_end       = {1'b0, entry[decide_ptr].element_rem} + {1'b0, entry[decide_ptr].reach};
+  // The decider reads its beat and the next one through one-hot selects kept beside the pointer
+  logic [RESULTS-1:0] decide_select;
+  logic [RESULTS-1:0] decide_next_select;
+  result_t            decide_entry;
+  logic [15:0]        decide_next_back;
+
+  assign decide_next_select = {decide_select[RESULTS-2:0], decide_select[RESULTS-1]};
+
+  always_comb begin
+    decide_entry     = '0;
+    decide_next_back = 16'd0;
+    for (int i = 0; i < RESULTS; i++) begin
+      decide_entry     = decide_entry | (entry[i] & {$bits(result_t){decide_select[i]}});
+      decide_next_back = decide_next_back | (entry[i].back & {16{decide_next_select[i]}});
+    end
+  end
+
+  assign need_more        = decide_entry.reach < {9'd0, entry_bytes[decide_ptr]};
+  assign decide_end       = {1'b0, decide_entry.element_rem} + {1'b0, decide_entry.reach};
   assign request_free     = ~early_valid & (rewalk_used < 4'(REWALKS));
 
   always_comb begin
@@ -292,7 +326,7 @@ module block_sequencer #(
   end
 
   assign decide_continue = ~decide_terminal & need_more & ~discarded[decide_ptr]
-                         & ({1'b0, entry[decide_ptr].reach} + {1'b0, entry[decide_next].back} == 17'd64);
+                         & ({1'b0, decide_entry.reach} + {1'b0, decide_next_back} == 17'd64);
   assign decide_rewalk   = need_more & ~decide_continue & ~discarded[decide_ptr];
   assign decide_go       = allocated[decide_ptr] & present[decide_ptr] & ~decided[decide_ptr]
                          & decide_known & (~decide_rewalk | request_free);
@@ -313,7 +347,6 @@ module block_sequencer #(
   logic        prepare_push;
   logic        prepare_use_rewalk;
   logic        prepare_from_start;
-  logic        prepare_from_successor;
   logic        prepare_discard;
   logic        prepare_advance;
   logic        prepare_fresh;
@@ -323,10 +356,11 @@ module block_sequencer #(
   logic        chain_issue;
   logic        segment_space;
   logic [1:0]  segment_used;
+  logic        build_valid;
 
   assign prepare_next      = wrap(prepare_ptr, 2'd1);
-  assign segment_space     = segment_used != 2'd2;
-  assign rewalk_reach      = prepare_reach + {1'b0, rewalk_entry[rewalk_take].reach};
+  assign segment_space     = ({1'b0, segment_used} + {2'd0, build_valid}) < 3'(SEGMENTS);
+  assign rewalk_reach      = prepare_reach + {1'b0, rewalk_entry[take_index].reach};
   assign rewalk_done       = rewalk_reach >= {10'd0, entry_bytes[prepare_ptr]};
   assign rewalk_joins      = ~terminal[prepare_ptr]
                            & (rewalk_reach + {1'b0, entry[prepare_next].back} == 17'd64);
@@ -342,14 +376,13 @@ module block_sequencer #(
   assign after_simple     = ~rewalked[prepare_ptr] & ~continued[prepare_ptr];
   assign after_fresh      = terminal[prepare_ptr]
                           | (entry[prepare_ptr].reach == {9'd0, entry_bytes[prepare_ptr]});
-  assign rewalk_ready_now = rewalk_present[rewalk_take] & segment_space
+  assign rewalk_ready_now = rewalk_present[take_index] & segment_space
                           & (rewalk_done | rewalk_joins | ~chain_valid);
 
   always_comb begin
     prepare_push           = 1'b0;
     prepare_use_rewalk     = 1'b0;
     prepare_from_start     = 1'b0;
-    prepare_from_successor = 1'b0;
     prepare_discard        = 1'b0;
     prepare_advance        = 1'b0;
     prepare_fresh          = 1'b1;
@@ -372,7 +405,6 @@ module block_sequencer #(
         end else if (after_ready && continued[prepare_ptr] && segment_space) begin
           prepare_push           = 1'b1;
           prepare_from_start     = 1'b1;
-          prepare_from_successor = 1'b1;
           prepare_advance        = 1'b1;
           prepare_fresh          = 1'b0;
         end
@@ -393,7 +425,6 @@ module block_sequencer #(
         if (segment_space) begin
           prepare_push           = 1'b1;
           prepare_from_start     = 1'b1;
-          prepare_from_successor = 1'b1;
           prepare_advance        = 1'b1;
           prepare_fresh          = 1'b0;
         end
@@ -441,84 +472,114 @@ module block_sequencer #(
   end
 
   // SEGMENT BUILD
-  logic [63:0] source_sums;
-  logic [63:0] source_disp;
+  logic [63:0] source_length;
+  logic [83:0] source_low_all;
   logic [63:0] source_element;
-  logic [19:0] source_disp_path;
-  logic [15:0] source_node_rem;
+  logic [15:0] source_offset;
   logic [1:0]  source_slot;
   logic [1:0]  source_run_start;
   logic [2:0]  source_run_end;
   logic [1:0]  source_lower;
   segment_t    built;
-  logic [15:0] source_sum [4];
-  logic [15:0] source_before [4];
   logic [1:0]  first_slot;
-  logic [15:0] start_rem;
+  logic [15:0] first_offset;
   logic [3:0]  in_run;
-  logic [20:0] source_low [4];
+  logic [23:0] block_dst;  // host byte of each block start within its line
 
-  always_comb begin
-    if (prepare_use_rewalk) begin
-      source_sums      = rewalk_entry[rewalk_take].sums;
-      source_disp      = rewalk_entry[rewalk_take].disp;
-      source_element   = rewalk_entry[rewalk_take].element;
-      source_disp_path = rewalk_entry[rewalk_take].disp_path;
-      source_node_rem  = rewalk_entry[rewalk_take].node_rem;
-      source_slot      = rewalk_entry[rewalk_take].slot;
-      source_run_start = rewalk_entry[rewalk_take].run_start;
-      source_run_end   = rewalk_entry[rewalk_take].run_end;
-    end else if (prepare_from_successor) begin
-      source_sums      = entry[prepare_next].sums;
-      source_disp      = entry[prepare_next].disp;
-      source_element   = entry[prepare_next].element;
-      source_disp_path = entry[prepare_next].disp_path;
-      source_node_rem  = entry[prepare_next].node_rem;
-      source_slot      = entry[prepare_next].slot;
-      source_run_start = entry[prepare_next].run_start;
-      source_run_end   = entry[prepare_next].run_end;
+  logic [63:0] prepare_element;
+  logic [63:0] rewalk_element;
+
+  // BUILD STAGE
+  // The prepare stage decides in one cycle and the segment is built from the queue in the next one
+  logic [4:0]             prepare_read;
+  logic                   build_use_rewalk;
+  logic                   build_from_start;
+  logic                   build_discard;
+  logic [RESULTS-1:0]     build_select;  // one-hot, so the read is an AND-OR without a decoder
+  logic [REWALK_BITS-1:0] build_take;
+
+  assign prepare_read = (prepare_state == P_AFTER || prepare_state == P_CONTINUE) ? prepare_next : prepare_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      build_valid <= 1'b0;
     end else begin
-      source_sums      = entry[prepare_ptr].sums;
-      source_disp      = entry[prepare_ptr].disp;
-      source_element   = entry[prepare_ptr].element;
-      source_disp_path = entry[prepare_ptr].disp_path;
-      source_node_rem  = entry[prepare_ptr].node_rem;
-      source_slot      = entry[prepare_ptr].slot;
-      source_run_start = entry[prepare_ptr].run_start;
-      source_run_end   = entry[prepare_ptr].run_end;
+      build_valid <= prepare_push;
     end
   end
 
-  assign source_lower = prepare_from_start ? source_run_start : source_slot;
+  always_ff @(posedge clk) begin
+    build_use_rewalk <= prepare_use_rewalk;
+    build_from_start <= prepare_from_start;
+    build_discard    <= prepare_discard;
+    for (int i = 0; i < RESULTS; i++) begin
+      build_select[i] <= prepare_read == 5'(i);
+    end
+    build_take       <= take_index;
+  end
+
+  result_t build_entry;
+
+  always_comb begin
+    build_entry = '0;
+    for (int i = 0; i < RESULTS; i++) begin
+      build_entry = build_entry | (entry[i] & {$bits(result_t){build_select[i]}});
+    end
+  end
+
+  assign source_length    = build_use_rewalk ? rewalk_entry[build_take].length : build_entry.length;
+  assign source_low_all   = build_use_rewalk ? rewalk_entry[build_take].low : build_entry.low;
+  assign source_element   = build_use_rewalk ? rewalk_element : build_entry.element;
+  assign source_offset    = build_use_rewalk ? rewalk_entry[build_take].slot_offset : build_entry.slot_offset;
+  assign source_slot      = build_use_rewalk ? rewalk_entry[build_take].slot : build_entry.slot;
+  assign source_run_start = build_use_rewalk ? rewalk_entry[build_take].run_start : build_entry.run_start;
+  assign source_run_end   = build_use_rewalk ? rewalk_entry[build_take].run_end : build_entry.run_end;
+
+  // RE-WALK ELEMENT
+  // Re-walks carry no address. Their element is the beat's own, plus one stride for each re-walk that
+  // stepped into the next element, so the prepare stage keeps the element of the beat it works on.
+  assign rewalk_element = rewalk_entry[build_take].step
+                        ? prepare_element + {48'd0, rewalk_entry[build_take].stride}
+                        : prepare_element;
+
+  always_ff @(posedge clk) begin
+    if (build_valid) begin
+      prepare_element <= source_element;
+    end
+  end
+
+  assign source_lower = build_from_start ? source_run_start : source_slot;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      source_sum[k]    = source_sums[16*k +: 16];
-      source_before[k] = (k == 0) ? 16'd0 : source_sums[16*(k-1) +: 16];
-      in_run[k]        = (2'(k) >= source_lower) & (3'(k) < source_run_end)
-                       & (source_sum[k] != source_before[k]);
-      source_low[k]    = {1'b0, source_disp_path} + {5'd0, source_disp[16*k +: 16]};
+      in_run[k] = (2'(k) >= source_lower) & (3'(k) < source_run_end) & (source_length[16*k +: 16] != 16'd0);
     end
   end
 
   always_comb begin
     first_slot = source_slot;
     for (int k = 3; k >= 0; k--) begin
-      if (prepare_from_start && in_run[k]) begin
+      if (build_from_start && in_run[k]) begin
         first_slot = 2'(k);
       end
     end
-    start_rem = prepare_from_start ? source_before[first_slot] : source_node_rem;
+    first_offset = build_from_start ? 16'd0 : source_offset;
   end
 
   always_comb begin
-    built.discard = prepare_discard;
-    built.element = source_element;
     for (int k = 0; k < 4; k++) begin
-      built.low[21*k +: 21]   = source_low[k];
-      built.dst[6*k +: 6]     = source_element[5:0] + source_low[k][5:0];
-      built.length[16*k +: 16] = source_sum[k] - source_before[k];
-      built.next[3*k +: 3]    = 3'b100;
+      block_dst[6*k +: 6] = source_element[5:0] + source_low_all[21*k +: 6];
+    end
+  end
+
+  always_comb begin
+    built.discard = build_discard;
+    built.element = source_element;
+    built.low     = source_low_all;
+    built.length  = source_length;
+    built.dst     = block_dst;
+    for (int k = 0; k < 4; k++) begin
+      built.next[3*k +: 3] = 3'b100;
       for (int n = 3; n > k; n--) begin
         if (in_run[n]) begin
           built.next[3*k +: 3] = 3'(n);
@@ -526,23 +587,24 @@ module block_sequencer #(
       end
     end
     built.slot0   = first_slot;
-    built.offset0 = start_rem - source_before[first_slot];
-    built.left0   = source_sum[first_slot] - start_rem;
-    built.dst0    = built.dst[6*first_slot +: 6] + built.offset0[5:0];
+    built.offset0 = first_offset;
+    built.left0   = source_length[16*first_slot +: 16] - first_offset;
+    built.dst0    = block_dst[6*first_slot +: 6] + first_offset[5:0];
   end
 
   // SEGMENT QUEUE
-  segment_t segment [2];
-  logic     segment_write;
-  logic     segment_read;
-  logic     segment_pop;
+  // Three entries, because the space check counts the segment in the build stage
+  segment_t   segment [SEGMENTS];
+  logic [1:0] segment_write;
+  logic [1:0] segment_read;
+  logic       segment_pop;
 
-  for (genvar i = 0; i < 2; i++) begin : g_segment
+  for (genvar i = 0; i < SEGMENTS; i++) begin : g_segment
     logic segment_clk;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (prepare_push & (segment_write == 1'(i))),
+      .enable      (build_valid & (segment_write == 2'(i))),
       .test_enable (scan_en),
       .gated_clk   (segment_clk)
     );
@@ -558,17 +620,17 @@ module block_sequencer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      segment_write <= 1'b0;
-      segment_read  <= 1'b0;
+      segment_write <= 2'd0;
+      segment_read  <= 2'd0;
       segment_used  <= 2'd0;
     end else begin
-      if (prepare_push) begin
-        segment_write <= ~segment_write;
+      if (build_valid) begin
+        segment_write <= (segment_write == 2'(SEGMENTS - 1)) ? 2'd0 : segment_write + 2'd1;
       end
       if (segment_pop) begin
-        segment_read <= ~segment_read;
+        segment_read <= (segment_read == 2'(SEGMENTS - 1)) ? 2'd0 : segment_read + 2'd1;
       end
-      segment_used <= segment_used + {1'b0, prepare_push} - {1'b0, segment_pop};
+      segment_used <= segment_used + {1'b0, build_valid} - {1'b0, segment_pop};
     end
   end
 
@@ -618,7 +680,7 @@ module block_sequencer #(
   assign beat_next     = wrap(beat_ptr, 2'd1);
   assign beat_bytes    = entry_bytes[beat_ptr];
   assign next_bytes    = entry_bytes[beat_next];
-  assign beat_known    = decided[beat_ptr] | entry_last[beat_ptr];
+  assign beat_known    = decided[beat_ptr];  // a beat is freed only after the decider has passed it
   assign beat_terminal = entry_last[beat_ptr] | terminal[beat_ptr];
   assign beat_rest     = beat_bytes - beat_pos;
   assign line_room     = 7'd64 - {1'b0, cur_dst};
@@ -657,7 +719,9 @@ module block_sequencer #(
   assign run_end     = run.discard | (block_end & next_slot[2])
                      | ((release_count != 2'd0) & beat_terminal)
                      | (release_count == 2'd2);
-  assign loop_go     = (segment_used != 2'd0) & out_space & (~need_known | beat_known);
+  // A piece that releases the next beat waits until that beat is decided, so its entry is not freed ahead of the decider
+  assign loop_go     = (segment_used != 2'd0) & out_space & (~need_known | beat_known)
+                     & ((release_count != 2'd2) | decided[beat_next]);
   assign segment_pop = loop_go & run_end;
 
   assign piece_address = run.element + {43'd0, run.low[21*cur_slot +: 21]} + {48'd0, cur_offset};
@@ -790,17 +854,15 @@ module block_sequencer #(
   always_ff @(posedge clk) begin
     if (decide_go && decide_rewalk) begin
       early_slot    <= rewalk_alloc;
-      early_element <= entry[decide_ptr].element;
-      early_shape   <= {entry[decide_ptr].extent, entry[decide_ptr].root, entry[decide_ptr].stride};
+      early_shape   <= {decide_entry.extent, decide_entry.root, decide_entry.stride};
       early_end     <= decide_end;
     end
     if (chain_issue) begin
       chain_slot    <= rewalk_take;
-      chain_element <= rewalk_entry[rewalk_take].element;
-      chain_shape   <= {rewalk_entry[rewalk_take].extent, rewalk_entry[rewalk_take].root,
-                        rewalk_entry[rewalk_take].stride};
-      chain_end     <= {1'b0, rewalk_entry[rewalk_take].element_rem}
-                     + {1'b0, rewalk_entry[rewalk_take].reach};
+      chain_shape   <= {rewalk_entry[take_index].extent, rewalk_entry[take_index].root,
+                        rewalk_entry[take_index].stride};
+      chain_end     <= {1'b0, rewalk_entry[take_index].element_rem}
+                     + {1'b0, rewalk_entry[take_index].reach};
     end
   end
 
@@ -813,7 +875,6 @@ module block_sequencer #(
 
   assign rewalk_valid   = chain_valid | early_valid;
   assign rewalk_slot    = chain_valid ? chain_slot : early_slot;
-  assign rewalk_element = chain_valid ? chain_element : early_element;
   assign rewalk_step    = request_end >= {1'b0, request_shape[39:24]};
   assign rewalk_rem     = rewalk_step ? 16'd0 : request_end[15:0];
   assign rewalk_root    = request_shape[23:16];
@@ -827,6 +888,7 @@ module block_sequencer #(
       tail           <= 5'd0;
       used           <= 6'd0;
       decide_ptr     <= 5'd0;
+      decide_select  <= RESULTS'(1);
       allocated      <= '0;
       hit            <= '0;
       present        <= '0;
@@ -875,6 +937,7 @@ module block_sequencer #(
 
       if (decide_go) begin
         decide_ptr            <= decide_next;
+        decide_select         <= decide_next_select;
         decided[decide_ptr]   <= 1'b1;
         terminal[decide_ptr]  <= decide_terminal;
         rewalked[decide_ptr]  <= decide_rewalk;
@@ -882,17 +945,17 @@ module block_sequencer #(
       end
 
       if (result_valid && result_rewalk) begin
-        rewalk_present[result_slot[2:0]] <= 1'b1;
+        rewalk_present[result_slot[REWALK_BITS-1:0]] <= 1'b1;
       end
       if (chain_issue) begin
-        rewalk_present[rewalk_take] <= 1'b0;
+        rewalk_present[take_index] <= 1'b0;
       end
       if (decide_go && decide_rewalk) begin
-        rewalk_alloc <= rewalk_alloc + 3'd1;
+        rewalk_alloc <= rewalk_step_next(rewalk_alloc);
       end
       if (prepare_use_rewalk && !chain_issue) begin
-        rewalk_present[rewalk_take] <= 1'b0;
-        rewalk_take                 <= rewalk_take + 3'd1;
+        rewalk_present[take_index] <= 1'b0;
+        rewalk_take                 <= rewalk_step_next(rewalk_take);
       end
       rewalk_used <= rewalk_used + {3'd0, decide_go & decide_rewalk}
                    - {3'd0, prepare_use_rewalk & ~chain_issue};
@@ -900,9 +963,9 @@ module block_sequencer #(
   end
 
   // STATUS
-  assign idle  = (out_used == 2'd0) & (segment_used == 2'd0) & (rewalk_used == 4'd0)
+  assign idle  = (out_used == 2'd0) & (segment_used == 2'd0) & ~build_valid & (rewalk_used == 4'd0)
                & ~early_valid & ~chain_valid & ((used == 6'd0) | ~present[head]);
-  assign empty = (used == 6'd0) & (out_used == 2'd0) & (segment_used == 2'd0)
+  assign empty = (used == 6'd0) & (out_used == 2'd0) & (segment_used == 2'd0) & ~build_valid
                & (rewalk_used == 4'd0) & ~early_valid & ~chain_valid;
 
   // ASSERTIONS

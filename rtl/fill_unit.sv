@@ -14,6 +14,7 @@ module fill_unit #(
 
   // invalidation of the handle in flight, or of all handles
   input  logic         cancel,
+  input  logic         cancel_busy,  // the part of cancel that can meet the install step
   input  logic         flush_all,
 
   // descriptor read master
@@ -60,6 +61,7 @@ module fill_unit #(
     NODE_ADDRESS,
     NODE_DATA,
     RESTART,
+    LOOKUP,
     INSTALL,
     FAIL_READ,
     FAIL_DESC,
@@ -111,23 +113,54 @@ module fill_unit #(
   logic [15:0] stride;
   logic [5:0]  nodes;
   logic [7:0]  list;
-  logic [63:0] header_address;
+  logic [63:0] header_start;
+  logic [63:0] header_address;  // kept for the node burst and a restart
 
-  assign header_address = {desc_base[63:11] + {37'd0, handle}, 11'd0};
+  assign header_start = {desc_base[63:11] + {37'd0, handle}, 11'd0};
+
 
   // RESIDENT LISTS AND ROW POINTERS
   logic [255:0] resident_valid;
   logic [7:0]   resident_row [256];
   logic [8:0]   pointer [4];  // one for each level in use
   logic         flush_now;
+  logic         resident_write;
+  logic [7:0]   root_row;
 
-  assign flush_now = flush_all | (state == RESTART);
+  assign flush_now      = flush_all | (state == RESTART);
+  // The table is written in the cycle after the install, from the list and root registers that hold until the next fill
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resident_write <= 1'b0;
+    end else begin
+      resident_write <= ev_fill & ~resident_valid[list];
+    end
+  end
+
+  for (genvar i = 0; i < 256; i++) begin : g_resident
+    logic resident_clk;
+    logic [7:0] row_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (resident_write & (list == 8'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (resident_clk)
+    );
+
+    always_ff @(posedge resident_clk) begin
+      row_q <= root_row;
+    end
+
+    assign resident_row[i] = row_q;
+  end
 
   // NODE MAP
   logic [7:0]  map_row [63];
   logic [3:0]  map_depth [63];
   logic [15:0] map_total [63];
   logic [5:0]  node_index;
+  logic        node_write;
 
   // NODE CHECKS
   logic [15:0] sum [4];
@@ -157,6 +190,15 @@ module fill_unit #(
   assign level_full = pointer[level][8];
   assign is_root    = node_index == nodes - 6'd1;
 
+  // Child 63 does not exist, and the index check below rejects it
+  logic [5:0] map_index [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      map_index[k] = (slot_child[k] == 6'd63) ? 6'd0 : slot_child[k];
+    end
+  end
+
   always_comb begin
     node_bad = 1'b0;
     for (int k = 0; k < 4; k++) begin
@@ -167,9 +209,9 @@ module fill_unit #(
       if (!slot_leaf[k] && sum[k] != sum_before[k]) begin
         if (slot_child[k] >= node_index) begin
           node_bad = 1'b1;
-        end else if ({1'b0, map_depth[slot_child[k]]} != {1'b0, depth} + 5'd1) begin
+        end else if ({1'b0, map_depth[map_index[k]]} != {1'b0, depth} + 5'd1) begin
           node_bad = 1'b1;
-        end else if (map_total[slot_child[k]] != sum[k] - sum_before[k]) begin
+        end else if (map_total[map_index[k]] != sum[k] - sum_before[k]) begin
           node_bad = 1'b1;
         end
       end
@@ -182,10 +224,35 @@ module fill_unit #(
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       entries_word[32*k +: 16]   = slot_disp[k];
-      entries_word[32*k+16 +: 8] = slot_leaf[k] ? 8'd0 : map_row[slot_child[k]];
+      entries_word[32*k+16 +: 8] = slot_leaf[k] ? 8'd0 : map_row[map_index[k]];
       entries_word[32*k+24 +: 7] = 7'd0;
       entries_word[32*k+31]      = slot_leaf[k];
     end
+  end
+
+  // MAP ENTRIES
+  for (genvar i = 0; i < 63; i++) begin : g_map
+    logic map_clk;
+    logic [7:0]  row_q;
+    logic [3:0]  depth_q;
+    logic [15:0] total_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (node_write & (node_index == 6'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk)
+    );
+
+    always_ff @(posedge map_clk) begin
+      row_q   <= pointer[level][7:0];
+      depth_q <= depth;
+      total_q <= sum[3];
+    end
+
+    assign map_row[i]   = row_q;
+    assign map_depth[i] = depth_q;
+    assign map_total[i] = total_q;
   end
 
   // FETCH SEQUENCE
@@ -194,7 +261,6 @@ module fill_unit #(
   logic overflow;
   logic cancelled;
   logic node_beat;
-  logic node_write;
 
   assign node_beat  = (state == NODE_DATA) & beat_valid;
   assign node_write = node_beat & ~read_error & ~desc_error & ~overflow & ~cancelled
@@ -242,11 +308,8 @@ module fill_unit #(
               state <= FAIL_READ;
             end else if (beat_data[53:48] == 6'd0) begin
               state <= FAIL_DESC;
-            end else if (resident_valid[beat_data[63:56]]) begin
-              state <= INSTALL;
             end else begin
-              state      <= NODE_ADDRESS;
-              rd_arvalid <= 1'b1;
+              state <= LOOKUP;
             end
           end
         end
@@ -288,6 +351,14 @@ module fill_unit #(
           state      <= HEADER_ADDRESS;
           rd_arvalid <= 1'b1;
         end
+        LOOKUP: begin
+          if (resident_valid[list]) begin
+            state <= INSTALL;
+          end else begin
+            state      <= NODE_ADDRESS;
+            rd_arvalid <= 1'b1;
+          end
+        end
         INSTALL: begin
           if (!install_request || install_grant) begin
             state <= FINISH;
@@ -328,6 +399,9 @@ module fill_unit #(
     if (state == IDLE && start) begin
       handle <= start_handle;
     end
+    if (state == WAIT_IDLE) begin
+      header_address <= header_start;
+    end
     if (state == HEADER_DATA && beat_valid) begin
       recip  <= beat_data[31:0];
       stride <= beat_data[47:32];
@@ -338,7 +412,10 @@ module fill_unit #(
 
   // ADDRESS CHANNEL
   always_ff @(posedge clk) begin
-    if (state == WAIT_IDLE || state == RESTART) begin
+    if (state == WAIT_IDLE) begin
+      rd_araddr <= header_start;
+      rd_arlen  <= 8'd0;
+    end else if (state == RESTART) begin
       rd_araddr <= header_address;
       rd_arlen  <= 8'd0;
     end else if (state == HEADER_DATA) begin
@@ -348,8 +425,6 @@ module fill_unit #(
   end
 
   // ROWS AND MAP
-  logic [7:0] root_row;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resident_valid <= '0;
@@ -365,26 +440,19 @@ module fill_unit #(
       if (node_write) begin
         pointer[level] <= pointer[level] + 9'd1;
       end
-      if (ev_fill && !resident_valid[list]) begin
+      if (resident_write) begin
         resident_valid[list] <= 1'b1;
       end
     end
   end
 
+  // The resident table is read from the list register, in the cycle after the header
   always_ff @(posedge clk) begin
-    if (node_write) begin
-      map_row[node_index]   <= pointer[level][7:0];
-      map_depth[node_index] <= depth;
-      map_total[node_index] <= sum[3];
-    end
     if (node_write && is_root) begin
       root_row <= pointer[level][7:0];
     end
-    if (state == HEADER_DATA && beat_valid) begin
-      root_row <= resident_row[beat_data[63:56]];
-    end
-    if (ev_fill && !resident_valid[list]) begin
-      resident_row[list] <= root_row;
+    if (state == LOOKUP) begin
+      root_row <= resident_row[list];
     end
   end
 
@@ -405,7 +473,7 @@ module fill_unit #(
   end
 
   // INSTALL AND EVENTS
-  assign install_request = (state == INSTALL) & ~cancelled & ~cancel;
+  assign install_request = (state == INSTALL) & ~cancelled & ~cancel_busy;
   assign install_handle  = handle;
   assign install_root    = root_row;
   assign install_stride  = stride;

@@ -15,21 +15,23 @@ module offset_divider (
 );
 
   // MULTIPLY BY THE RECIPROCAL
-  logic [47:0] product_low;
-  logic [47:0] product_high;
+  // Four byte-wide products, so the first stage holds an 8-row multiply and the second a four-input sum
+  logic [39:0] product [4];
   logic [16:0] offset_1;
 
   always_ff @(posedge clk) begin
-    product_low  <= offset * {16'd0, recip[15:0]};
-    product_high <= offset * {16'd0, recip[31:16]};
-    offset_1     <= offset[16:0];
+    for (int k = 0; k < 4; k++) begin
+      product[k] <= offset * {24'd0, recip[8*k +: 8]};
+    end
+    offset_1 <= offset[16:0];
   end
 
   logic [31:0] estimate_2;
   logic [16:0] offset_2;
 
   always_ff @(posedge clk) begin
-    estimate_2 <= 32'(({16'd0, product_low} + {product_high, 16'd0}) >> 32);
+    estimate_2 <= 32'(({24'd0, product[0]} + {16'd0, product[1], 8'd0}
+                     + {8'd0, product[2], 16'd0} + {product[3], 24'd0}) >> 32);
     offset_2   <= offset_1;
   end
 

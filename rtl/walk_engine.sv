@@ -52,7 +52,7 @@ module walk_engine #(
 );
 
   localparam int QUEUE   = 8;
-  localparam int RESULTS = 22;
+  localparam int RESULTS = 3 * LEVELS + 13;  // two more than the cycles from a request to its first piece
   localparam int STAGES  = 3 * LEVELS + 6;  // last stage holds the walker output
 
   typedef enum logic [1:0] {
@@ -68,7 +68,7 @@ module walk_engine #(
     logic        rewalk;       // result goes to the re-walk buffer
     logic [15:0] handle;
     logic [31:0] offset;
-    logic [63:0] base;         // request base, element address from the address stage on
+    logic [63:0] base;         // request base, element address from the address stage on (new requests only)
     logic [15:0] rem;          // remainder within the level-0 node
     logic [15:0] element_rem;  // element remainder at the walk point
     logic [7:0]  row;          // level-0 row
@@ -197,7 +197,6 @@ module walk_engine #(
   logic        rewalk_valid;
   logic        rewalk_ready;
   logic [2:0]  rewalk_slot;
-  logic [63:0] rewalk_element;
   logic        rewalk_step;
   logic [15:0] rewalk_rem;
   logic [7:0]  rewalk_root;
@@ -263,6 +262,7 @@ module walk_engine #(
       front.slot        = stage[STAGES].slot;
       front.rewalk      = stage[STAGES].rewalk;
       front.base        = stage[STAGES].base;
+      front.step        = stage[STAGES].step;
       front.element_rem = stage[STAGES].element_rem;
       front.root        = stage[STAGES].root;
       front.stride      = stage[STAGES].stride;
@@ -274,7 +274,6 @@ module walk_engine #(
       front.kind        = K_REWALK;
       front.slot        = {2'd0, rewalk_slot};
       front.rewalk      = 1'b1;
-      front.base        = rewalk_element;
       front.step        = rewalk_step;
       front.rem         = rewalk_rem;
       front.element_rem = rewalk_rem;
@@ -386,7 +385,6 @@ module walk_engine #(
   address_unit u_address_unit (
     .clk             (clk),
     .use_index       (stage[8].kind == K_NEW),
-    .step            (stage[8].kind == K_REWALK && stage[8].step),
     .index           (divide_index),
     .stride          (stage[8].stride),
     .base            (stage[8].base),
@@ -541,6 +539,7 @@ module walk_engine #(
     .result_leaf        (last_leaf),
     .result_disp        (last_disp),
     .result_element     (stage[STAGES].base),
+    .result_step        (stage[STAGES].step),
     .result_element_rem (stage[STAGES].element_rem),
     .result_stride      (stage[STAGES].stride),
     .result_root        (stage[STAGES].root),
@@ -548,7 +547,6 @@ module walk_engine #(
     .rewalk_valid       (rewalk_valid),
     .rewalk_ready       (rewalk_ready),
     .rewalk_slot        (rewalk_slot),
-    .rewalk_element     (rewalk_element),
     .rewalk_step        (rewalk_step),
     .rewalk_rem         (rewalk_rem),
     .rewalk_root        (rewalk_root),
@@ -570,6 +568,8 @@ module walk_engine #(
   logic walker_walks;
   logic walker_empty;
   logic fill_cancel;
+  logic fill_cancel_busy;
+  logic fill_installed;
 
   always_comb begin
     walker_walks = 1'b0;
@@ -581,8 +581,11 @@ module walk_engine #(
   end
 
   assign walker_empty = ~walker_walks & ~rewalk_valid;
-  assign fill_cancel  = inval_valid & (fill_busy | miss_now)
-                      & (inval_all | inval_handle == (miss_now ? stage[2].handle : miss_handle));
+  // A fill in its install step can only be cancelled by the handle it fetches, since no lookup is then in
+  // flight, so the install sees only that compare and not the tag compare of this cycle
+  assign fill_cancel_busy = inval_valid & fill_busy & (inval_all | inval_handle == miss_handle);
+  assign fill_cancel      = fill_cancel_busy
+                          | (inval_valid & miss_now & (inval_all | inval_handle == stage[2].handle));
 
   fill_unit #(
     .LEVELS (LEVELS)
@@ -595,6 +598,7 @@ module walk_engine #(
     .start_handle    (stage[2].handle),
     .engine_idle     (walker_empty & sequencer_idle),
     .cancel          (fill_cancel),
+    .cancel_busy     (fill_cancel_busy),
     .flush_all       (inval_valid & inval_all),
     .rd_araddr       (rd_araddr),
     .rd_arlen        (rd_arlen),
@@ -620,7 +624,7 @@ module walk_engine #(
     .busy            (fill_busy),
     .done            (fill_done),
     .failed          (fill_failed),
-    .ev_fill         (ev_fill),
+    .ev_fill         (fill_installed),
     .ev_read_error   (ev_read_error),
     .ev_desc_error   (ev_desc_error)
   );
@@ -714,12 +718,14 @@ module walk_engine #(
     if (!rst_n) begin
       ev_hit     <= 1'b0;
       ev_miss    <= 1'b0;
+      ev_fill    <= 1'b0;
       ev_flush   <= 1'b0;
       ev_discard <= 1'b0;
       walk_empty <= 1'b1;
     end else begin
       ev_hit     <= hit_now;
       ev_miss    <= miss_now;
+      ev_fill    <= fill_installed;
       ev_flush   <= fill_flush | (inval_valid & inval_all);
       ev_discard <= discard_now;
       walk_empty <= (queue_used == 4'd0) & walker_empty & ~(|stage_valid) & sequencer_empty

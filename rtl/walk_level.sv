@@ -106,7 +106,7 @@ module walk_level #(
   // COMPARE AND SELECT
   logic [2:0]  below;
   logic [1:0]  slot;
-  logic [15:0] slot_start;
+  logic [15:0] slot_rem;
   logic [15:0] slot_disp;
   logic [7:0]  slot_row;
   logic        slot_leaf;
@@ -130,14 +130,17 @@ module walk_level #(
     end
   end
 
+  // The remainder is taken for every slot next to the compares, then selected
+  logic [15:0] rem_after [4];
+
   always_comb begin
-    case (slot)
-      2'd1:    slot_start = node_sums[15:0];
-      2'd2:    slot_start = node_sums[31:16];
-      2'd3:    slot_start = node_sums[47:32];
-      default: slot_start = 16'd0;
-    endcase
+    rem_after[0] = c_rem;
+    for (int k = 1; k < 4; k++) begin
+      rem_after[k] = c_rem - node_sums[16*(k-1) +: 16];
+    end
   end
+
+  assign slot_rem   = rem_after[slot];
   assign slot_disp  = entries_q[25*slot +: 16];
   assign slot_row   = entries_q[25*slot+16 +: 8];
   assign slot_leaf  = entries_q[25*slot+24];
@@ -166,7 +169,7 @@ module walk_level #(
   always_ff @(posedge clk) begin
     o_done <= c_done | (walk & slot_leaf);
     o_row  <= slot_row;
-    o_rem  <= walk ? c_rem - slot_start : c_rem;
+    o_rem  <= walk ? slot_rem : c_rem;
     o_disp <= (walk & ~slot_leaf) ? c_disp + {4'd0, slot_disp} : c_disp;
     o_leaf <= (walk & slot_leaf) ? leaf_here : c_leaf;
   end
