@@ -1,0 +1,48 @@
+PROJECT_DIR := $(abspath $(CURDIR)/..)
+WORK_HOME ?= $(PROJECT_DIR)/build/flow
+NUM_CORES := 8
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile -f $(CURDIR)/checks.mk \
+  DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place check checks check-place check-floorplan check-bad report image clean
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+# Synthesis through detailed placement, then the gate on constraints, macros and supplies
+place:
+	$(ORFS) place
+	$(ORFS) check-place
+	cp $(WORK_HOME)/results/asap7/rx_dte/base/3_place.odb $(WORK_HOME)/placed.odb
+
+# Floorplan and scan targets, and the same checks on broken inputs
+check: check-floorplan check-bad
+
+checks: check-place check-floorplan
+
+check-place:
+	$(ORFS) check-place
+
+check-floorplan:
+	$(ORFS) check-floorplan
+
+# Each check must fail on its broken inputs
+check-bad:
+	$(ORFS) check-bad
+
+report:
+	$(ORFS) report-paths
+
+image:
+	$(ORFS) image
+
+clean:
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports

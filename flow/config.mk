@@ -1,0 +1,52 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = rx_dte
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/rx_dte.sdc
+export RX_DTE_SDC = $(PROJECT_DIR)/constraints/rx_dte.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+# The stock metrics reports take about four minutes a stage at this size; make report reads
+# the placed timing instead
+export SKIP_REPORT_METRICS = 1
+
+# LIBRARIES
+# LVT gives the flops and clock buffers. With RVT in the list as well, ABC mapped most logic
+# to RVT, and the same placed netlist was 85 ps slower than with those cells in LVT.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# FLOORPLAN
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.4
+export CORE_MARGIN = 1
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_detail_place.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20

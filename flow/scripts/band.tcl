@@ -1,0 +1,121 @@
+# MACRO BAND
+# The macro band runs along the south edge. West to east it holds the handle cache column,
+# the walker pairs in level order and the payload pairs in lane group order. Each pair faces
+# its pins over a shared channel, and neighbouring pairs stand back to back.
+
+set ::band_height 84.0
+set ::band_west_column 20.0
+set ::band_channel_min 10.0
+set ::band_channel_max 15.0
+
+proc band_micron {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc band_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Macro instances by name and master; escaped brackets in odb names are dropped first
+proc band_find_macro {pattern master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp "^${pattern}\$" $name]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "band: [llength $found] instances of $master match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc band_level_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^u_walk_engine\.g_level\[[0-9]+\]\.u_walk_level\.u_sums\.u_sram$} $name]} {
+      incr count
+    }
+  }
+  if {$count < 2 || $count > 4} {
+    error "band: found $count walker levels, expected 2 to 4"
+  }
+  return $count
+}
+
+# Columns from west to east: {kind label {instances south to north}}
+proc band_columns {} {
+  set columns {}
+  lappend columns [list column handle_cache [list \
+    [band_find_macro {u_walk_engine\.u_handle_cache\.u_way_0\.u_sram} fakeram_256x64] \
+    [band_find_macro {u_walk_engine\.u_handle_cache\.u_way_1\.u_sram} fakeram_256x64]]]
+  for {set level 0} {$level < [band_level_count]} {incr level} {
+    set prefix "u_walk_engine\\.g_level\\\[$level\\\]\\.u_walk_level"
+    lappend columns [list pair level_$level [list \
+      [band_find_macro "$prefix\\.u_sums\\.u_sram" fakeram_256x128] \
+      [band_find_macro "$prefix\\.u_entries\\.u_sram" fakeram_256x128]]]
+  }
+  for {set lane 0} {$lane < 4} {incr lane} {
+    lappend columns [list pair lane_$lane [list \
+      [band_find_macro "u_payload_buffer\\.g_bank\\\[0\\\]\\.g_lane\\\[$lane\\\]\\.u_ram\\.u_sram" fakeram_256x128] \
+      [band_find_macro "u_payload_buffer\\.g_bank\\\[1\\\]\\.g_lane\\\[$lane\\\]\\.u_ram\\.u_sram" fakeram_256x128]]]
+  }
+  return $columns
+}
+
+# Placement of every macro: {instance x y orientation} in microns, and the band's x extents
+proc band_layout {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set core_lx [band_micron [$core xMin]]
+  set core_ly [band_micron [$core yMin]]
+  set core_width [band_micron [$core dx]]
+  set columns [band_columns]
+
+  set macro_width 0.0
+  set pair_count 0
+  foreach column $columns {
+    lassign $column kind label instances
+    if {$kind eq "pair"} {
+      incr pair_count
+      set macro_width [expr {$macro_width + 2 * [band_micron [[[lindex $instances 0] getMaster] getWidth]]}]
+    } else {
+      set macro_width [expr {$macro_width + [band_micron [[[lindex $instances 0] getMaster] getWidth]]}]
+    }
+  }
+
+  # Channels take the width left after the west column, up to their maximum
+  set channel [expr {($core_width - $::band_west_column - $macro_width) / $pair_count}]
+  if {$channel < $::band_channel_min} {
+    error [format "band: core width %.2f um leaves %.2f um channels, below %.1f" $core_width $channel $::band_channel_min]
+  }
+  set channel [expr {min($channel, $::band_channel_max)}]
+  set channel [expr {floor($channel * 1000) / 1000.0}]
+  set west_column [expr {$core_width - $macro_width - $pair_count * $channel}]
+
+  set placements {}
+  set spans {}
+  set x [expr {$core_lx + $west_column}]
+  foreach column $columns {
+    lassign $column kind label instances
+    set width [band_micron [[[lindex $instances 0] getMaster] getWidth]]
+    set start $x
+    if {$kind eq "column"} {
+      set y $core_ly
+      foreach inst $instances {
+        lappend placements [list $inst $x $y R0]
+        set y [expr {$y + [band_micron [[$inst getMaster] getHeight]]}]
+      }
+      set x [expr {$x + $width}]
+    } else {
+      lassign $instances west east
+      lappend placements [list $west $x $core_ly MY]
+      lappend placements [list $east [expr {$x + $width + $channel}] $core_ly R0]
+      set x [expr {$x + 2 * $width + $channel}]
+    }
+    dict set spans $label [list $start $x]
+  }
+  return [list $placements $spans $channel $west_column]
+}

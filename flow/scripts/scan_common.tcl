@@ -1,0 +1,116 @@
+# SCAN HELPERS
+
+# Plain flop masters and their scan twins
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
+    return SDFHx${drive}_ASAP7_75t_$vt
+  }
+  if {[regexp {^DFFLQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
+    return SDFLx${drive}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+proc scan_is_scan_master {master_name} {
+  return [regexp {^SDF[HL]x[1-4]_ASAP7_75t_(L|R|SL)$} $master_name]
+}
+
+proc scan_plain_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+# The instance that drives a net, or "" for a port or an undriven net
+proc scan_net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc scan_is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Flops whose D input comes from the given flop's output through buffers and inverters only
+proc scan_followers {flop} {
+  set found {}
+  set nets [list [[$flop findITerm QN] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[scan_is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# Synchronizer stages: the first stage of every sync_bit (its register meta) and the flops that it feeds.
+# reset_sync flops have an asynchronous reset and no scan twin, so they stay out on their own.
+proc scan_synchronizers {} {
+  set stages {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    if {[regexp {(^|\.)meta(\$|$)} [scan_plain_name $inst]]} {
+      dict set stages [$inst getName] first
+      foreach follower [scan_followers $inst] {
+        dict set stages [$follower getName] second
+      }
+    }
+  }
+  return $stages
+}
+
+proc scan_port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  return [$bterm getNet]
+}
+
+# The port that clocks a flop, traced back through clock gates, buffers and inverters
+proc scan_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [scan_net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[scan_is_buffer $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
