@@ -170,6 +170,16 @@ stage, so a lookup ahead of it hits and every lookup behind it misses. An
 written only while no lookup is between its read and its compare, because
 such a lookup would pair an old tag with a new valid bit.
 
+The valid bits of a lookup's set are read one stage before its compare. An
+invalidation at the compare or a flush in that cycle clears the bit on its
+way. The way of a handle entry is chosen in the cycle of the grant, the entry is
+written in the next, and the front takes no lookup in either cycle.
+
+The element address of a new request is its base plus the divider's
+estimate times the stride, plus the stride when the correction steps the
+index. The product starts from the estimate, three cycles before the
+correction, so the address is ready two cycles after it.
+
 A new request is taken as the continuation of the one before it when the
 earlier request was not a last beat and both have the same handle and base
 at offsets 64 bytes apart. A packet cut short by a ``tkeep`` error therefore
@@ -243,10 +253,26 @@ round trip of the walker.
 
 The sequencer decides the next run of leaf slots in one cycle and builds its
 segment (block addresses, lengths and the first piece) in the next. The
-build reads the result queue through a single port, which serves the
-beat's own run and the continuation from its successor, so the two never
-meet in one cycle. The segment queue has three entries, because its space
-check also counts the segment in the build stage.
+build reads the result queue and the re-walk buffer through a single one-hot
+port, which serves the beat's own run, a re-walk run and the continuation
+from its successor, so these never meet in one cycle. The segment queue has
+three entries, because its space check also counts the segment in the build
+stage. Entry 0 holds the run of the piece loop, and the entries move down
+when that run ends.
+
+The piece loop keeps the place of its next piece in registers: the slot,
+the address relative to the element, the block bytes left, the bytes to the
+line end and the smaller of the two. A run goes on only after a piece of
+that smaller length, which ends at the block end or at the line end, so the
+next place follows from these registers and not from the piece length.
+
+- The byte counts of the beat at the loop and of the next beat are kept one
+  cycle ahead. A count read in the cycle after its beat's push is never
+  used, because a beat reaches the loop long after its push.
+- The element of a re-walk that steps into the next element (the beat's
+  element plus the stride) is summed in the cycle after the beat's own
+  segment is built. A re-walk segment is built at least two cycles after
+  that segment, so the sum is always ready.
 
 Result queue entries are taken at the walk request and freed as the
 scatter accepts the pieces that release them. The queue has
@@ -300,7 +326,15 @@ header.
 The fill starts only when no walk is in the walker, no re-walk is owed and
 the oldest beat in the result queue is the one that missed. The header is
 then read, and the resident-list table is looked up in the next cycle by
-the registered list identifier. Each node beat is checked as it arrives.
+the registered list identifier. The header address is added in two stages
+after the miss, low bits first, while the fill waits for the engine.
+
+Each node beat is checked in two stages. In the cycle after the beat, the
+map is read for its children, and a child that is in the check station is
+taken from there, since the map is written in that cycle. In the next cycle
+the checks end and the node is written. The map entry of a checked node is
+written whether or not the node is, because a node that is not written ends
+the fill or starts it again.
 In addition to the rules of the descriptor format, we take a descriptor as
 malformed when a child's total (its ``sum[3]``) differs from the length of
 the slot that points to it, since a walk through such a child could find no
@@ -317,7 +351,10 @@ it are replayed and miss again.
 
 A node whose level has no free row stops the node writes. Once the burst has
 ended, the cache is flushed (valid bits, resident lists and row pointers) and
-the descriptor is fetched again from its header. The install picks the way
+the descriptor is fetched again from its header. The nodes after the first
+one without a row are not checked, because the map lacks the nodes that were
+not written. The fetch after the flush checks every node, and a descriptor
+of at most 63 nodes always fits the empty rows. The install picks the way
 that already holds the handle's tag, else an invalid way, else the least
 recently used way of the set.
 

@@ -14,7 +14,6 @@ module fill_unit #(
 
   // invalidation of the handle in flight, or of all handles
   input  logic         cancel,
-  input  logic         cancel_busy,  // the part of cancel that can meet the install step
   input  logic         flush_all,
 
   // descriptor read master
@@ -28,7 +27,7 @@ module fill_unit #(
   input  logic         rd_rvalid,
   output logic         rd_rready,
 
-  // node-fill bus, first station
+  // node-fill bus, from the check station
   output logic         node_valid,
   output logic [1:0]   node_level,
   output logic [7:0]   node_row,
@@ -55,6 +54,8 @@ module fill_unit #(
 
   typedef enum logic [3:0] {
     IDLE,
+    ADDRESS_LOW,
+    ADDRESS_HIGH,
     WAIT_IDLE,
     HEADER_ADDRESS,
     HEADER_DATA,
@@ -113,10 +114,8 @@ module fill_unit #(
   logic [15:0] stride;
   logic [5:0]  nodes;
   logic [7:0]  list;
-  logic [63:0] header_start;
   logic [63:0] header_address;  // kept for the node burst and a restart
-
-  assign header_start = {desc_base[63:11] + {37'd0, handle}, 11'd0};
+  logic        header_carry;
 
 
   // RESIDENT LISTS AND ROW POINTERS
@@ -162,6 +161,23 @@ module fill_unit #(
   logic [5:0]  node_index;
   logic        node_write;
 
+  // CHECK STATION
+  // map read, then checks and node write
+  logic        check_valid;
+  logic        check_last;
+  logic        check_resp_bad;
+  logic        check_early_bad;  // checks without the map
+  logic        check_bad;
+  logic        check_root;
+  logic [5:0]  check_index;
+  logic [3:0]  check_depth;
+  logic [1:0]  check_level;
+  logic [15:0] check_total;
+  logic        check_child [4];  // slot points to a child
+  logic [15:0] check_length [4];
+  logic [3:0]  check_child_depth [4];
+  logic [15:0] check_child_total [4];
+
   // NODE CHECKS
   logic [15:0] sum [4];
   logic [15:0] sum_before [4];
@@ -187,7 +203,7 @@ module fill_unit #(
 
   assign depth      = beat_data[19:16];
   assign level      = level_of(depth);
-  assign level_full = pointer[level][8];
+  assign level_full = pointer[check_level][8];
   assign is_root    = node_index == nodes - 6'd1;
 
   // Child 63 does not exist, and the index check below rejects it
@@ -199,21 +215,33 @@ module fill_unit #(
     end
   end
 
+  // bypass for a child in the check station
+  logic       child_bypass [4];
+  logic [7:0] child_row [4];
+  logic [3:0] child_depth [4];
+  logic [15:0] child_total [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      child_bypass[k] = check_valid & (slot_child[k] == check_index);
+      child_row[k]    = child_bypass[k] ? pointer[check_level][7:0] : map_row[map_index[k]];
+      child_depth[k]  = child_bypass[k] ? check_depth : map_depth[map_index[k]];
+      child_total[k]  = child_bypass[k] ? check_total : map_total[map_index[k]];
+    end
+  end
+
+  // Empty slots are never selected, so their entries are not checked
+  logic slot_child_used [4];
+
   always_comb begin
     node_bad = 1'b0;
     for (int k = 0; k < 4; k++) begin
+      slot_child_used[k] = !slot_leaf[k] && sum[k] != sum_before[k];
       if (sum[k] < sum_before[k]) begin
         node_bad = 1'b1;
       end
-      // Empty slots are never selected, so their entries are not checked
-      if (!slot_leaf[k] && sum[k] != sum_before[k]) begin
-        if (slot_child[k] >= node_index) begin
-          node_bad = 1'b1;
-        end else if ({1'b0, map_depth[map_index[k]]} != {1'b0, depth} + 5'd1) begin
-          node_bad = 1'b1;
-        end else if (map_total[map_index[k]] != sum[k] - sum_before[k]) begin
-          node_bad = 1'b1;
-        end
+      if (slot_child_used[k] && slot_child[k] >= node_index) begin
+        node_bad = 1'b1;
       end
     end
     if (is_root && (depth != 4'd0 || sum[3] == 16'd0)) begin
@@ -221,10 +249,25 @@ module fill_unit #(
     end
   end
 
+  // child depth and length checks
+  always_comb begin
+    check_bad = check_early_bad;
+    for (int k = 0; k < 4; k++) begin
+      if (check_child[k]) begin
+        if ({1'b0, check_child_depth[k]} != {1'b0, check_depth} + 5'd1) begin
+          check_bad = 1'b1;
+        end
+        if (check_child_total[k] != check_length[k]) begin
+          check_bad = 1'b1;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       entries_word[32*k +: 16]   = slot_disp[k];
-      entries_word[32*k+16 +: 8] = slot_leaf[k] ? 8'd0 : map_row[map_index[k]];
+      entries_word[32*k+16 +: 8] = slot_leaf[k] ? 8'd0 : child_row[k];
       entries_word[32*k+24 +: 7] = 7'd0;
       entries_word[32*k+31]      = slot_leaf[k];
     end
@@ -239,15 +282,15 @@ module fill_unit #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (node_write & (node_index == 6'(i))),
+      .enable      (check_valid & (check_index == 6'(i))),
       .test_enable (scan_en),
       .gated_clk   (map_clk)
     );
 
     always_ff @(posedge map_clk) begin
-      row_q   <= pointer[level][7:0];
-      depth_q <= depth;
-      total_q <= sum[3];
+      row_q   <= pointer[check_level][7:0];
+      depth_q <= check_depth;
+      total_q <= check_total;
     end
 
     assign map_row[i]   = row_q;
@@ -263,8 +306,33 @@ module fill_unit #(
   logic node_beat;
 
   assign node_beat  = (state == NODE_DATA) & beat_valid;
-  assign node_write = node_beat & ~read_error & ~desc_error & ~overflow & ~cancelled
-                    & (beat_resp == 2'b00) & ~node_bad & ~level_full;
+  assign node_write = check_valid & ~read_error & ~desc_error & ~overflow & ~cancelled
+                    & ~check_resp_bad & ~check_bad & ~level_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= node_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_last      <= beat_last;
+    check_resp_bad  <= beat_resp != 2'b00;
+    check_early_bad <= node_bad;
+    check_root      <= is_root;
+    check_index     <= node_index;
+    check_depth     <= depth;
+    check_level     <= level;
+    check_total     <= sum[3];
+    for (int k = 0; k < 4; k++) begin
+      check_child[k]       <= slot_child_used[k];
+      check_length[k]      <= sum[k] - sum_before[k];
+      check_child_depth[k] <= child_depth[k];
+      check_child_total[k] <= child_total[k];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -287,9 +355,15 @@ module fill_unit #(
       case (state)
         IDLE: begin
           if (start) begin
-            state     <= WAIT_IDLE;
+            state     <= ADDRESS_LOW;
             cancelled <= 1'b0;
           end
+        end
+        ADDRESS_LOW: begin
+          state <= ADDRESS_HIGH;
+        end
+        ADDRESS_HIGH: begin
+          state <= WAIT_IDLE;
         end
         WAIT_IDLE: begin
           if (engine_idle) begin
@@ -325,19 +399,22 @@ module fill_unit #(
         NODE_DATA: begin
           if (beat_valid) begin
             node_index <= node_index + 6'd1;
-            if (beat_resp != 2'b00) begin
+          end
+          if (check_valid) begin
+            if (check_resp_bad) begin
               read_error <= 1'b1;
             end
-            if (node_bad) begin
+            // no checks after an overflow
+            if (check_bad && !overflow) begin
               desc_error <= 1'b1;
             end
             if (level_full) begin
               overflow <= 1'b1;
             end
-            if (beat_last) begin
-              if (read_error || beat_resp != 2'b00) begin
+            if (check_last) begin
+              if (read_error || check_resp_bad) begin
                 state <= FAIL_READ;
-              end else if (desc_error || node_bad) begin
+              end else if (desc_error || (check_bad && !overflow)) begin
                 state <= FAIL_DESC;
               end else if (overflow || level_full) begin
                 state <= RESTART;
@@ -399,8 +476,13 @@ module fill_unit #(
     if (state == IDLE && start) begin
       handle <= start_handle;
     end
-    if (state == WAIT_IDLE) begin
-      header_address <= header_start;
+    // header address, two add stages
+    if (state == ADDRESS_LOW) begin
+      {header_carry, header_address[26:11]} <= {1'b0, desc_base[26:11]} + {1'b0, handle};
+      header_address[10:0] <= 11'd0;
+    end
+    if (state == ADDRESS_HIGH) begin
+      header_address[63:27] <= desc_base[63:27] + {36'd0, header_carry};
     end
     if (state == HEADER_DATA && beat_valid) begin
       recip  <= beat_data[31:0];
@@ -412,14 +494,12 @@ module fill_unit #(
 
   // ADDRESS CHANNEL
   always_ff @(posedge clk) begin
-    if (state == WAIT_IDLE) begin
-      rd_araddr <= header_start;
-      rd_arlen  <= 8'd0;
-    end else if (state == RESTART) begin
+    // nodes at header plus 32
+    if (state == WAIT_IDLE || state == RESTART) begin
       rd_araddr <= header_address;
       rd_arlen  <= 8'd0;
     end else if (state == HEADER_DATA) begin
-      rd_araddr <= header_address + 64'd32;
+      rd_araddr <= {header_address[63:11], 11'd32};
       rd_arlen  <= {2'd0, beat_data[53:48] - 6'd1};
     end
   end
@@ -438,7 +518,7 @@ module fill_unit #(
       end
     end else begin
       if (node_write) begin
-        pointer[level] <= pointer[level] + 9'd1;
+        pointer[check_level] <= pointer[check_level] + 9'd1;
       end
       if (resident_write) begin
         resident_valid[list] <= 1'b1;
@@ -448,32 +528,28 @@ module fill_unit #(
 
   // The resident table is read from the list register, in the cycle after the header
   always_ff @(posedge clk) begin
-    if (node_write && is_root) begin
-      root_row <= pointer[level][7:0];
+    if (node_write && check_root) begin
+      root_row <= pointer[check_level][7:0];
     end
     if (state == LOOKUP) begin
       root_row <= resident_row[list];
     end
   end
 
-  // NODE-FILL STATION
+  // NODE WORDS
+  // written from the check station
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      node_valid <= 1'b0;
-    end else begin
-      node_valid <= node_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    node_level   <= level;
-    node_row     <= pointer[level][7:0];
     node_sums    <= beat_data[127:0];
     node_entries <= entries_word;
   end
 
+  assign node_valid = node_write;
+  assign node_level = check_level;
+  assign node_row   = pointer[check_level][7:0];
+
   // INSTALL AND EVENTS
-  assign install_request = (state == INSTALL) & ~cancelled & ~cancel_busy;
+  // grant waits out invalidations
+  assign install_request = (state == INSTALL) & ~cancelled;
   assign install_handle  = handle;
   assign install_root    = root_row;
   assign install_stride  = stride;

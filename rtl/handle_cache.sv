@@ -7,6 +7,9 @@ module handle_cache (
   input  logic        read_valid,
   input  logic [7:0]  read_set,
 
+  // valid bits read one stage before the compare
+  input  logic [7:0]  early_set,
+
   // tag compare, two cycles after the read
   input  logic        compare_lookup,
   input  logic        compare_inval,
@@ -16,7 +19,7 @@ module handle_cache (
   output logic [15:0] compare_stride,
   output logic [31:0] compare_recip,
 
-  // install of a fetched descriptor
+  // install, written a cycle after its grant
   input  logic        install_valid,
   input  logic [15:0] install_handle,
   input  logic [7:0]  install_root,
@@ -31,6 +34,8 @@ module handle_cache (
   logic [255:0] valid_0;
   logic [255:0] valid_1;
   logic [255:0] recent_1;  // way 1 used last
+  logic         valid_q_0;  // valid bits of the set at the compare
+  logic         valid_q_1;
   logic [7:0]   miss_tag_0;
   logic [7:0]   miss_tag_1;
 
@@ -82,8 +87,8 @@ module handle_cache (
 
   assign compare_set = compare_handle[7:0];
   assign compare_tag = compare_handle[15:8];
-  assign match_0     = valid_0[compare_set] & (way_q_0[63:56] == compare_tag);
-  assign match_1     = valid_1[compare_set] & (way_q_1[63:56] == compare_tag);
+  assign match_0     = valid_q_0 & (way_q_0[63:56] == compare_tag);
+  assign match_1     = valid_q_1 & (way_q_1[63:56] == compare_tag);
   assign compare_any = compare_lookup | compare_inval;
 
   assign compare_hit    = match_0 | match_1;
@@ -91,20 +96,42 @@ module handle_cache (
   assign compare_stride = match_0 ? way_q_0[47:32] : way_q_1[47:32];
   assign compare_recip  = match_0 ? way_q_0[31:0] : way_q_1[31:0];
 
+  // EARLY VALID BITS
+  // invalidation and flush bypass
+  logic clear_0;
+  logic clear_1;
+  logic same_set;
+
+  assign same_set = compare_inval & (compare_handle[7:0] == early_set);
+  assign clear_0  = flush | (same_set & match_0);
+  assign clear_1  = flush | (same_set & match_1);
+
+  always_ff @(posedge clk) begin
+    valid_q_0 <= valid_0[early_set] & ~clear_0;
+    valid_q_1 <= valid_1[early_set] & ~clear_1;
+  end
+
   // REPLACEMENT
   // A tag still held in a way is rewritten there, so one tag never sits in both ways
+  // way chosen a cycle before the write
+  logic way_next;
+
   always_comb begin
     if (miss_tag_0 == install_tag) begin
-      install_way = 1'b0;
+      way_next = 1'b0;
     end else if (miss_tag_1 == install_tag) begin
-      install_way = 1'b1;
+      way_next = 1'b1;
     end else if (!valid_0[install_set]) begin
-      install_way = 1'b0;
+      way_next = 1'b0;
     end else if (!valid_1[install_set]) begin
-      install_way = 1'b1;
+      way_next = 1'b1;
     end else begin
-      install_way = ~recent_1[install_set];
+      way_next = ~recent_1[install_set];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    install_way <= way_next;
   end
 
   always_ff @(posedge clk) begin

@@ -9,8 +9,15 @@ module offset_divider (
   // first extent stage, two cycles later
   input  logic [15:0] extent,
 
+  // carried remainder, correction stage
+  input  logic        pass,
+  input  logic [15:0] pass_rem,
+
+  // estimate of the index, two cycles after the offset
+  output logic [31:0] estimate,
+
   // registered after the correction stage, five cycles after the offset
-  output logic [31:0] index,
+  output logic        step,  // index is the estimate plus one
   output logic [15:0] remainder
 );
 
@@ -19,9 +26,21 @@ module offset_divider (
   logic [39:0] product [4];
   logic [16:0] offset_1;
 
+  // eight shifted rows per product
+  logic [39:0] rows [4][8];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        rows[k][i] = {8'd0, offset & {32{recip[8*k+i]}}} << i;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      product[k] <= offset * {24'd0, recip[8*k +: 8]};
+      product[k] <= ((rows[k][0] + rows[k][1]) + (rows[k][2] + rows[k][3]))
+                  + ((rows[k][4] + rows[k][5]) + (rows[k][6] + rows[k][7]));
     end
     offset_1 <= offset[16:0];
   end
@@ -37,41 +56,50 @@ module offset_divider (
 
   // INDEX TIMES EXTENT
   // The remainder before correction lies below twice the extent, so 17 bits of the product suffice
-  logic [16:0] part_low;
-  logic [8:0]  part_high;
-  logic [31:0] estimate_3;
+  // nibble products up to bit 16
+  logic [16:0] part_0;
+  logic [12:0] part_1;
+  logic [8:0]  part_2;
+  logic [4:0]  part_3;
+  logic        part_4;
   logic [16:0] offset_3;
   logic [15:0] extent_3;
 
+  assign estimate = estimate_2;
+
   always_ff @(posedge clk) begin
-    part_low   <= 17'(estimate_2[7:0] * extent);
-    part_high  <= 9'(estimate_2[16:8] * extent[8:0]);
-    estimate_3 <= estimate_2;
-    offset_3   <= offset_2;
-    extent_3   <= extent;
+    part_0   <= 17'(estimate_2[3:0] * extent);
+    part_1   <= 13'(estimate_2[7:4] * extent[12:0]);
+    part_2   <= 9'(estimate_2[11:8] * extent[8:0]);
+    part_3   <= 5'(estimate_2[15:12] * extent[4:0]);
+    part_4   <= estimate_2[16] & extent[0];
+    offset_3 <= offset_2;
+    extent_3 <= extent;
   end
 
   logic [16:0] estimate_product;
   logic [16:0] remainder_4;
-  logic [31:0] estimate_4;
   logic [15:0] extent_4;
 
-  assign estimate_product = part_low + {part_high, 8'd0};
+  assign estimate_product = (part_0 + {part_1, 4'd0}) + ({part_2, 8'd0} + {part_3, 12'd0})
+                          + {part_4, 16'd0};
 
   always_ff @(posedge clk) begin
     remainder_4 <= offset_3 - estimate_product;
-    estimate_4  <= estimate_3;
     extent_4    <= extent_3;
   end
 
   // CORRECTION
   always_ff @(posedge clk) begin
     if (remainder_4 >= {1'b0, extent_4}) begin
-      index     <= estimate_4 + 32'd1;
+      step      <= 1'b1;
       remainder <= 16'(remainder_4 - {1'b0, extent_4});
     end else begin
-      index     <= estimate_4;
+      step      <= 1'b0;
       remainder <= remainder_4[15:0];
+    end
+    if (pass) begin
+      remainder <= pass_rem;
     end
   end
 

@@ -184,6 +184,7 @@ module walk_engine #(
   logic        fill_flush;
   logic        install_request;
   logic        install_grant;
+  logic        install_write;  // handle entry written one cycle after the grant
   logic [15:0] install_handle;
   logic [7:0]  install_root;
   logic [15:0] install_stride;
@@ -240,7 +241,7 @@ module walk_engine #(
   assign queue_pending = queue_read != queue_tail;
 
   logic front_busy;
-  assign front_busy  = recirculate | rewalk_valid | install_request;
+  assign front_busy  = recirculate | rewalk_valid | install_request | install_write;
   assign front_inval = ~front_busy & inval_pending;
   assign discard_now = ~front_busy & ~inval_pending & discard_mode & queue_pending
                      & (discard_first | queue_joined[queue_read[2:0]]);
@@ -299,6 +300,7 @@ module walk_engine #(
     .rst_n          (rst_n),
     .read_valid     (front_lookup),
     .read_set       (front.handle[7:0]),
+    .early_set      (stage[1].handle[7:0]),
     .compare_lookup (compare_new),
     .compare_inval  (compare_inval),
     .compare_handle (stage[2].handle),
@@ -306,7 +308,7 @@ module walk_engine #(
     .compare_root   (compare_root),
     .compare_stride (compare_stride),
     .compare_recip  (compare_recip),
-    .install_valid  (install_grant),
+    .install_valid  (install_write),
     .install_handle (install_handle),
     .install_root   (install_root),
     .install_stride (install_stride),
@@ -314,9 +316,18 @@ module walk_engine #(
     .flush          (fill_flush | (inval_valid & inval_all))
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      install_write <= 1'b0;
+    end else begin
+      install_write <= install_grant;
+    end
+  end
+
   // STAGE SHIFT
   logic [15:0] level0_extent;
-  logic [31:0] divide_index;
+  logic [31:0] divide_estimate;
+  logic        divide_step;
   logic [15:0] divide_rem;
   logic [63:0] element_address;
 
@@ -362,11 +373,13 @@ module walk_engine #(
       if (s == 5 && stage[5].kind == K_NEW) begin
         stage[s+1].extent <= level0_extent;
       end
+      if (s == 8) begin
+        stage[s+1].rem <= divide_rem;
+      end
       if (s == 8 && stage[8].kind == K_NEW) begin
-        stage[s+1].rem         <= divide_rem;
         stage[s+1].element_rem <= divide_rem;
       end
-      if (s == 11) begin
+      if (s == 9) begin
         stage[s+1].base <= element_address;
       end
     end
@@ -378,16 +391,21 @@ module walk_engine #(
     .offset    (stage[3].offset),
     .recip     (stage[3].recip),
     .extent    (level0_extent),
-    .index     (divide_index),
+    .pass      (stage[7].kind != K_NEW),
+    .pass_rem  (stage[7].rem),
+    .estimate  (divide_estimate),
+    .step      (divide_step),
     .remainder (divide_rem)
   );
 
   address_unit u_address_unit (
     .clk             (clk),
+    .estimate        (divide_estimate),
+    .stride          (stage[5].stride),
     .use_index       (stage[8].kind == K_NEW),
-    .index           (divide_index),
-    .stride          (stage[8].stride),
-    .base            (stage[8].base),
+    .step            (divide_step),
+    .step_stride     (stage[8].stride),
+    .base            (stage[9].base),
     .element_address (element_address)
   );
 
@@ -436,8 +454,9 @@ module walk_engine #(
       assign a_row  = stage[6].row;
       assign c_valid = stage_valid[8];
       assign c_done  = 1'b0;
-      assign c_rem   = (stage[8].kind == K_NEW) ? divide_rem : stage[8].rem;
-      assign c_disp  = (stage[8].kind == K_RECIRCULATE) ? stage[8].disp : 20'd0;
+      // remainder passed by the divider
+      assign c_rem   = divide_rem;
+      assign c_disp  = stage[8].disp;
       assign c_leaf  = '0;
       assign level0_extent = level_extent[0];
     end else begin : g_next
@@ -598,7 +617,6 @@ module walk_engine #(
     .start_handle    (stage[2].handle),
     .engine_idle     (walker_empty & sequencer_idle),
     .cancel          (fill_cancel),
-    .cancel_busy     (fill_cancel_busy),
     .flush_all       (inval_valid & inval_all),
     .rd_araddr       (rd_araddr),
     .rd_arlen        (rd_arlen),

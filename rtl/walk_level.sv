@@ -107,7 +107,7 @@ module walk_level #(
   logic [2:0]  below;
   logic [1:0]  slot;
   logic [15:0] slot_rem;
-  logic [15:0] slot_disp;
+  logic [19:0] slot_disp;
   logic [7:0]  slot_row;
   logic        slot_leaf;
   logic        walk;
@@ -140,8 +140,17 @@ module walk_level #(
     end
   end
 
+  // displacement sum per slot
+  logic [19:0] disp_after [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      disp_after[k] = c_disp + {4'd0, entries_q[25*k +: 16]};
+    end
+  end
+
   assign slot_rem   = rem_after[slot];
-  assign slot_disp  = entries_q[25*slot +: 16];
+  assign slot_disp  = disp_after[slot];
   assign slot_row   = entries_q[25*slot+16 +: 8];
   assign slot_leaf  = entries_q[25*slot+24];
   assign walk       = c_valid & ~c_done;
@@ -170,7 +179,7 @@ module walk_level #(
     o_done <= c_done | (walk & slot_leaf);
     o_row  <= slot_row;
     o_rem  <= walk ? slot_rem : c_rem;
-    o_disp <= (walk & ~slot_leaf) ? c_disp + {4'd0, slot_disp} : c_disp;
+    o_disp <= (walk & ~slot_leaf) ? slot_disp : c_disp;
     o_leaf <= (walk & slot_leaf) ? leaf_here : c_leaf;
   end
 
