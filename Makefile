@@ -7,7 +7,7 @@ NUM_CORES      ?= 8
 .PHONY: test bench mutants coverage four_state flow_place floorplan_check early signoff views clean
 
 # CI entry point
-test: bench four_state flow_place floorplan_check early
+test: bench mutants four_state flow_place floorplan_check early
 
 # FUNCTION
 bench:
