@@ -178,7 +178,19 @@ written in the next, and the front takes no lookup in either cycle.
 The element address of a new request is its base plus the divider's
 estimate times the stride, plus the stride when the correction steps the
 index. The product starts from the estimate, three cycles before the
-correction, so the address is ready two cycles after it.
+correction, so the address is ready two cycles after it. In the first of
+these two cycles the base, the product and the stride are added in
+carry-save form, and only the low 32 bits are propagated. The high half is
+added in the second cycle with the registered carry out of the low half,
+which can be 2. The low half of the base is therefore taken one stage
+earlier than the high half.
+
+Both multiplies keep their partial products in carry-save form across stage
+boundaries, so each of their stages holds at most one carry-propagate add. The
+divider reduces the 32 rows of offset times reciprocal to four rows in its
+first stage, and its second stage reduces them to two and adds them. The
+address unit reduces the 16 rows of estimate times stride to four rows and
+then to two, and adds them in its third stage.
 
 A new request is taken as the continuation of the one before it when the
 earlier request was not a last beat and both have the same handle and base
@@ -586,6 +598,32 @@ the configuration as changed during a reset of the ``clk`` domain, and its
 reset value marks it changed too, so a transfer follows the end of either
 reset.
 
+``u_reset_clk`` synchronizes ``rst_n`` for the units, and its output is
+registered once more in one copy for each unit (ingress, walk engine, payload
+buffer, scatter, write master and the ``clk`` half of ``csr``). Each copy is
+placed among its own loads, so no reset net has to cross the die in one
+cycle. The copies are marked to be kept, because synthesis would otherwise
+merge them into one flop. They all have the same delay, so every unit enters
+and leaves reset in the same cycle, one cycle later than the synchronizer.
+The minimum length of ``rst_n`` leaves ample room for this.
+
+Each AXI interface has its own synchronizer beside its pins
+(``u_reset_ingress``, ``u_reset_read`` and ``u_reset_write``). Its output
+clears with ``rst_n`` and gates the handshake outputs of that interface, so
+they are low from the moment ``rst_n`` falls, before the units take the
+reset. These synchronizers have the same inputs as ``u_reset_clk``, so they
+keep their own hierarchy through synthesis, which would otherwise merge them
+into one. ``m_axi_wr_bready`` is high outside reset. It comes from a copy of
+its own, gated in the same way, so it rises in the cycle in which the write
+master leaves reset.
+
+A port synchronizer and ``u_reset_clk`` can resolve a release one cycle
+apart. No transfer is lost by this, because every other handshake output
+comes from a register of its unit that is cleared in reset and stays low for
+many cycles after it. ``s_axis_tready`` waits for ``ENABLE`` from the
+register file, the valid outputs wait for traffic and ``m_axi_rd_rready``
+waits for a read address.
+
 Configuration
   A transfer carries ``CTRL`` and both ``DESC_BASE`` registers as they stood
   in the cycle in which it started. A write to any of them marks the
@@ -619,9 +657,11 @@ APB
   Read data is registered in every cycle in which ``apb_psel`` is high, also
   during reset, so a read returns the register as it stood at the end of the
   cycle before the access completes, and an access that waits for the end of
-  ``presetn`` returns reset values. ``apb_pslverr`` is decoded from the
-  address in the access phase. ``INVAL`` and ``SNAP`` read 0. ``irq`` is
-  registered, one ``pclk`` cycle after ``ERR_STATUS`` and ``IRQ_ENABLE``.
+  ``presetn`` returns reset values. ``apb_pslverr`` is registered from the
+  address decode in the same cycles and cleared while ``apb_psel`` is low, so
+  no APB output has a path from an input. ``INVAL`` and ``SNAP`` read 0.
+  ``irq`` is registered, one ``pclk`` cycle after ``ERR_STATUS`` and
+  ``IRQ_ENABLE``.
 
 Status
   ``IDLE`` is registered in the ``clk`` domain from ``ENABLE`` clear, an

@@ -65,6 +65,7 @@ module block_sequencer #(
 
   localparam int REWALK_BITS = $clog2(REWALKS);
   localparam int SEGMENTS    = 3;
+  localparam int READS       = RESULTS + REWALKS;
 
   typedef struct packed {
     logic [15:0] extent;
@@ -75,25 +76,35 @@ module block_sequencer #(
     logic [15:0] element_rem;  // element remainder at the walk point
     logic [15:0] back;         // run bytes before the walk point
     logic [15:0] reach;        // run bytes from the walk point on
+    logic [15:0] slot_left;    // slot bytes from the walk point on
     logic [15:0] slot_offset;  // walk point within its slot
     logic [2:0]  run_end;      // first slot after the run
     logic [1:0]  run_start;
     logic [1:0]  slot;
     logic [83:0] low;          // path displacement plus the slot's own, 21 bits a slot
     logic [63:0] length;       // slot lengths
+    logic [3:0]  filled;       // slots of nonzero length
   } result_t;
+
+  // Place of the next piece. The loop keeps it in the form that its length select needs.
+  typedef struct packed {
+    logic [1:0]  slot;
+    logic [3:0]  slot_select;  // one-hot copy of slot
+    logic [21:0] relative;     // slot displacement plus bytes into the block
+    logic [15:0] left;         // block bytes from here on
+    logic [6:0]  room;         // bytes to the end of the host line, 1 to 64
+    logic [6:0]  limit;        // smaller of left and room
+    logic        last;         // the block ends within this line
+  } position_t;
 
   typedef struct packed {
     logic        discard;
     logic [63:0] element;
-    logic [83:0] low;      // disp_path + disp[k], 21 bits a slot
-    logic [23:0] dst;      // host byte of each block start within its line
-    logic [63:0] length;   // block lengths
-    logic [11:0] next;     // next block of the run, bit 2 set at the run end
-    logic [5:0]  dst0;
-    logic [15:0] left0;
-    logic [15:0] offset0;
-    logic [1:0]  slot0;
+    logic [83:0] low;          // disp_path + disp[k], 21 bits a slot
+    logic [27:0] room;         // line bytes from each block start, 7 bits a slot
+    logic [63:0] length;       // block lengths
+    logic [11:0] next;         // next block of the run, bit 2 set at the run end
+    position_t   start;
   } segment_t;
 
   typedef struct packed {
@@ -116,6 +127,35 @@ module block_sequencer #(
 
   function automatic logic [2:0] rewalk_step_next(input logic [2:0] index);
     rewalk_step_next = (index == 3'(REWALKS - 1)) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  function automatic logic [RESULTS-1:0] rotate(input logic [RESULTS-1:0] select, input int step);
+    rotate = (select << step) | (select >> (RESULTS - step));
+  endfunction
+
+  // Compares a + b with k without a carry chain, because the carry into each bit follows from the target
+  function automatic logic sum_is(input logic [16:0] a, input logic [16:0] b, input logic [16:0] k);
+    logic [17:0] carry_in;
+    logic [17:0] carry_out;
+    carry_in  = {1'b0, a ^ b ^ k};
+    carry_out = {(a & b) | ((a ^ b) & carry_in[16:0]), 1'b0};
+    sum_is    = carry_in == carry_out;
+  endfunction
+
+  // Bytes from a line position to the line end
+  function automatic logic [6:0] line_room(input logic [5:0] dst);
+    logic [5:0] rest;
+    rest      = 6'd0 - dst;
+    line_room = (rest == 6'd0) ? 7'd64 : {1'b0, rest};
+  endfunction
+
+  // Smaller of a block length and a line room, and whether the block ends within the line
+  function automatic logic [6:0] first_limit(input logic [15:0] left, input logic [6:0] room);
+    first_limit = (left[15:7] == 9'd0 && left[6:0] < room) ? left[6:0] : room;
+  endfunction
+
+  function automatic logic ends_within(input logic [15:0] left, input logic [6:0] room);
+    ends_within = left[15:7] == 9'd0 && left[6:0] <= room;
   endfunction
 
   // RESULT FORMAT
@@ -169,6 +209,7 @@ module block_sequencer #(
     incoming.element_rem = result_element_rem;
     incoming.back        = in_rem - ((in_start == 2'd0) ? 16'd0 : in_sum[in_start - 2'd1]);
     incoming.reach       = in_sum[2'(in_end - 3'd1)] - in_rem;
+    incoming.slot_left   = in_sum[in_slot] - in_rem;
     incoming.slot_offset = in_rem - in_before[in_slot];
     incoming.run_end     = in_end;
     incoming.run_start   = in_start;
@@ -176,6 +217,7 @@ module block_sequencer #(
     for (int k = 0; k < 4; k++) begin
       incoming.low[21*k +: 21]    = {1'b0, result_disp} + {5'd0, result_leaf[64+16*k +: 16]};
       incoming.length[16*k +: 16] = in_sum[k] - in_before[k];
+      incoming.filled[k]          = in_sum[k] != in_before[k];
     end
   end
 
@@ -193,6 +235,8 @@ module block_sequencer #(
   logic [RESULTS-1:0] terminal;
   logic [RESULTS-1:0] rewalked;
   logic [RESULTS-1:0] continued;
+  logic [RESULTS-1:0] last_flag;
+  logic [RESULTS-1:0] joined_flag;
 
   logic [4:0] head;
   logic [4:0] tail;
@@ -228,13 +272,39 @@ module block_sequencer #(
         entry_joined[i] <= push_joined;
       end
     end
+
+    assign last_flag[i]   = entry_last[i];
+    assign joined_flag[i] = entry_joined[i];
   end
+
+  // One-hot reads of the beat fields
+  function automatic logic [6:0] bytes_at(input logic [RESULTS-1:0] select);
+    bytes_at = 7'd0;
+    for (int i = 0; i < RESULTS; i++) begin
+      bytes_at = bytes_at | (entry_bytes[i] & {7{select[i]}});
+    end
+  endfunction
+
+  function automatic logic [15:0] reach_at(input logic [RESULTS-1:0] select);
+    reach_at = 16'd0;
+    for (int i = 0; i < RESULTS; i++) begin
+      reach_at = reach_at | (entry[i].reach & {16{select[i]}});
+    end
+  endfunction
+
+  function automatic logic [15:0] back_at(input logic [RESULTS-1:0] select);
+    back_at = 16'd0;
+    for (int i = 0; i < RESULTS; i++) begin
+      back_at = back_at | (entry[i].back & {16{select[i]}});
+    end
+  endfunction
 
   // REWALK BUFFER
   result_t            rewalk_entry [REWALKS];
   logic [REWALKS-1:0] rewalk_present;
   logic [2:0]         rewalk_alloc;
   logic [2:0]         rewalk_take;
+  logic [REWALKS-1:0] take_select;  // one-hot copy of rewalk_take
   logic [3:0]         rewalk_used;
   logic [REWALK_BITS-1:0] take_index;
 
@@ -259,9 +329,20 @@ module block_sequencer #(
     assign rewalk_entry[i] = rewalk_q;
   end
 
+  logic [15:0] take_reach;
+  logic        take_present;
+
+  always_comb begin
+    take_reach   = 16'd0;
+    take_present = 1'b0;
+    for (int i = 0; i < REWALKS; i++) begin
+      take_reach   = take_reach | (rewalk_entry[i].reach & {16{take_select[i]}});
+      take_present = take_present | (rewalk_present[i] & take_select[i]);
+    end
+  end
+
   // DECIDER
   // Runs ahead in beat order and settles for each beat whether its successor continues it
-  logic [4:0] decide_ptr;
   logic [4:0] decide_next;
   logic       decide_go;
   logic       decide_terminal;
@@ -283,40 +364,43 @@ module block_sequencer #(
   logic [16:0] early_end;
   logic [16:0] chain_end;
 
-  assign decide_next      = wrap(decide_ptr, 2'd1);
-  assign successor_pushed = allocated[decide_next] & (decide_next != head);
-  // The decider reads its beat and the next one through one-hot selects kept beside the pointer
+  // The decider reads its beat and the next one through one-hot selects kept beside the pointers
   logic [RESULTS-1:0] decide_select;
   logic [RESULTS-1:0] decide_next_select;
   result_t            decide_entry;
   logic [15:0]        decide_next_back;
+  logic [6:0]         decide_bytes;
+  logic               decide_present;
 
-  assign decide_next_select = {decide_select[RESULTS-2:0], decide_select[RESULTS-1]};
+  assign decide_next_select = rotate(decide_select, 1);
 
   always_comb begin
-    decide_entry     = '0;
-    decide_next_back = 16'd0;
+    decide_entry = '0;
     for (int i = 0; i < RESULTS; i++) begin
-      decide_entry     = decide_entry | (entry[i] & {$bits(result_t){decide_select[i]}});
-      decide_next_back = decide_next_back | (entry[i].back & {16{decide_next_select[i]}});
+      decide_entry = decide_entry | (entry[i] & {$bits(result_t){decide_select[i]}});
     end
   end
 
-  assign need_more        = decide_entry.reach < {9'd0, entry_bytes[decide_ptr]};
+  assign decide_next_back = back_at(decide_next_select);
+  assign decide_bytes     = bytes_at(decide_select);
+  assign decide_present   = |(allocated & present & ~decided & decide_select);
+  assign successor_pushed = |(allocated & decide_next_select) & (decide_next != head);
+
+  assign need_more        = (decide_entry.reach[15:7] == 9'd0) & (decide_entry.reach[6:0] < decide_bytes);
   assign decide_end       = {1'b0, decide_entry.element_rem} + {1'b0, decide_entry.reach};
   assign request_free     = ~early_valid & (rewalk_used < 4'(REWALKS));
 
   always_comb begin
     decide_known    = 1'b0;
     decide_terminal = 1'b1;
-    if (entry_last[decide_ptr] || discarded[decide_ptr]) begin
+    if (|((last_flag | discarded) & decide_select)) begin
       decide_known = 1'b1;
     end else if (successor_pushed) begin
-      if (!entry_joined[decide_next]) begin
+      if (!(|(joined_flag & decide_next_select))) begin
         decide_known = 1'b1;
       end else if (miss_pending && miss_slot == decide_next) begin
         decide_known = 1'b1;
-      end else if (hit[decide_next] && (!need_more || present[decide_next])) begin
+      end else if (|(hit & decide_next_select) && (!need_more || |(present & decide_next_select))) begin
         decide_known    = 1'b1;
         decide_terminal = 1'b0;
       end
@@ -325,11 +409,13 @@ module block_sequencer #(
     end
   end
 
-  assign decide_continue = ~decide_terminal & need_more & ~discarded[decide_ptr]
-                         & ({1'b0, decide_entry.reach} + {1'b0, decide_next_back} == 17'd64);
-  assign decide_rewalk   = need_more & ~decide_continue & ~discarded[decide_ptr];
-  assign decide_go       = allocated[decide_ptr] & present[decide_ptr] & ~decided[decide_ptr]
-                         & decide_known & (~decide_rewalk | request_free);
+  logic decide_discarded;
+
+  assign decide_discarded = |(discarded & decide_select);
+  assign decide_continue  = ~decide_terminal & need_more & ~decide_discarded
+                          & sum_is({1'b0, decide_entry.reach}, {1'b0, decide_next_back}, 17'd64);
+  assign decide_rewalk    = need_more & ~decide_continue & ~decide_discarded;
+  assign decide_go        = decide_present & decide_known & (~decide_rewalk | request_free);
 
   // PREPARE
   // Turns results into runs for the piece loop, in message order
@@ -340,17 +426,17 @@ module block_sequencer #(
     P_CONTINUE
   } prepare_t;
 
-  prepare_t    prepare_state;
-  logic [4:0]  prepare_ptr;
-  logic [4:0]  prepare_next;
-  logic [16:0] prepare_reach;
+  prepare_t           prepare_state;
+  logic [RESULTS-1:0] prepare_select;
+  logic [RESULTS-1:0] prepare_next_select;
+  logic [6:0]         prepare_rest;  // beat bytes after the runs so far
+  logic [6:0]         prepare_gap;   // 64 less the run bytes so far
   logic        prepare_push;
   logic        prepare_use_rewalk;
   logic        prepare_from_start;
   logic        prepare_discard;
   logic        prepare_advance;
   logic        prepare_fresh;
-  logic [16:0] rewalk_reach;
   logic        rewalk_done;
   logic        rewalk_joins;
   logic        chain_issue;
@@ -358,26 +444,41 @@ module block_sequencer #(
   logic [1:0]  segment_used;
   logic        build_valid;
 
-  assign prepare_next      = wrap(prepare_ptr, 2'd1);
-  assign segment_space     = ({1'b0, segment_used} + {2'd0, build_valid}) < 3'(SEGMENTS);
-  assign rewalk_reach      = prepare_reach + {1'b0, rewalk_entry[take_index].reach};
-  assign rewalk_done       = rewalk_reach >= {10'd0, entry_bytes[prepare_ptr]};
-  assign rewalk_joins      = ~terminal[prepare_ptr]
-                           & (rewalk_reach + {1'b0, entry[prepare_next].back} == 17'd64);
+  logic        prepare_present;
+  logic        prepare_decided;
+  logic        prepare_terminal;
+  logic        prepare_rewalked;
+  logic        prepare_continued;
+  logic        prepare_discarded;
+  logic [6:0]  prepare_bytes;
+  logic [15:0] prepare_reach;
+  logic [15:0] prepare_next_back;
 
-  logic own_ready;
+  assign prepare_next_select = rotate(prepare_select, 1);
+  assign prepare_present     = |(allocated & present & prepare_select);
+  assign prepare_decided     = |(decided & prepare_select);
+  assign prepare_terminal    = |(terminal & prepare_select);
+  assign prepare_rewalked    = |(rewalked & prepare_select);
+  assign prepare_continued   = |(continued & prepare_select);
+  assign prepare_discarded   = |(discarded & prepare_select);
+  assign prepare_bytes       = bytes_at(prepare_select);
+  assign prepare_reach       = reach_at(prepare_select);
+  assign prepare_next_back   = back_at(prepare_next_select);
+
+  assign segment_space     = ({1'b0, segment_used} + {2'd0, build_valid}) < 3'(SEGMENTS);
+  assign rewalk_done       = take_reach >= {9'd0, prepare_rest};
+  assign rewalk_joins      = ~prepare_terminal
+                           & sum_is({1'b0, take_reach}, {1'b0, prepare_next_back}, {10'd0, prepare_gap});
+
   logic after_ready;
   logic after_simple;
   logic after_fresh;
   logic rewalk_ready_now;
 
-  assign own_ready        = allocated[prepare_ptr] & present[prepare_ptr];
-  assign after_ready      = decided[prepare_ptr];
-  assign after_simple     = ~rewalked[prepare_ptr] & ~continued[prepare_ptr];
-  assign after_fresh      = terminal[prepare_ptr]
-                          | (entry[prepare_ptr].reach == {9'd0, entry_bytes[prepare_ptr]});
-  assign rewalk_ready_now = rewalk_present[take_index] & segment_space
-                          & (rewalk_done | rewalk_joins | ~chain_valid);
+  assign after_ready      = prepare_decided;
+  assign after_simple     = ~prepare_rewalked & ~prepare_continued;
+  assign after_fresh      = prepare_terminal | (prepare_reach == {9'd0, prepare_bytes});
+  assign rewalk_ready_now = take_present & segment_space & (rewalk_done | rewalk_joins | ~chain_valid);
 
   always_comb begin
     prepare_push           = 1'b0;
@@ -389,12 +490,12 @@ module block_sequencer #(
     chain_issue            = 1'b0;
     case (prepare_state)
       P_OWN: begin
-        if (own_ready && segment_space) begin
+        if (prepare_present && segment_space) begin
           prepare_push    = 1'b1;
-          prepare_discard = discarded[prepare_ptr];
-          if (discarded[prepare_ptr] || (after_ready && after_simple)) begin
+          prepare_discard = prepare_discarded;
+          if (prepare_discarded || (after_ready && after_simple)) begin
             prepare_advance = 1'b1;
-            prepare_fresh   = discarded[prepare_ptr] | after_fresh;
+            prepare_fresh   = prepare_discarded | after_fresh;
           end
         end
       end
@@ -402,7 +503,7 @@ module block_sequencer #(
         if (after_ready && after_simple) begin
           prepare_advance = 1'b1;
           prepare_fresh   = after_fresh;
-        end else if (after_ready && continued[prepare_ptr] && segment_space) begin
+        end else if (after_ready && prepare_continued && segment_space) begin
           prepare_push           = 1'b1;
           prepare_from_start     = 1'b1;
           prepare_advance        = 1'b1;
@@ -436,13 +537,14 @@ module block_sequencer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prepare_state <= P_OWN;
-      prepare_ptr   <= 5'd0;
-      prepare_reach <= 17'd0;
+      prepare_state  <= P_OWN;
+      prepare_select <= RESULTS'(1);
+      prepare_rest   <= 7'd0;
+      prepare_gap    <= 7'd0;
     end else begin
       if (prepare_advance) begin
-        prepare_ptr   <= prepare_next;
-        prepare_state <= prepare_fresh ? P_OWN : P_AFTER;
+        prepare_select <= prepare_next_select;
+        prepare_state  <= prepare_fresh ? P_OWN : P_AFTER;
       end else begin
         case (prepare_state)
           P_OWN: begin
@@ -451,14 +553,16 @@ module block_sequencer #(
             end
           end
           P_AFTER: begin
-            if (after_ready && rewalked[prepare_ptr]) begin
+            if (after_ready && prepare_rewalked) begin
               prepare_state <= P_REWALK;
-              prepare_reach <= {1'b0, entry[prepare_ptr].reach};
+              prepare_rest  <= prepare_bytes - prepare_reach[6:0];
+              prepare_gap   <= 7'd64 - prepare_reach[6:0];
             end
           end
           P_REWALK: begin
             if (prepare_push) begin
-              prepare_reach <= rewalk_reach;
+              prepare_rest <= prepare_rest - take_reach[6:0];
+              prepare_gap  <= prepare_gap - take_reach[6:0];
               if (!chain_issue) begin
                 prepare_state <= P_CONTINUE;
               end
@@ -472,33 +576,11 @@ module block_sequencer #(
   end
 
   // SEGMENT BUILD
-  logic [63:0] source_length;
-  logic [83:0] source_low_all;
-  logic [63:0] source_element;
-  logic [15:0] source_offset;
-  logic [1:0]  source_slot;
-  logic [1:0]  source_run_start;
-  logic [2:0]  source_run_end;
-  logic [1:0]  source_lower;
-  segment_t    built;
-  logic [1:0]  first_slot;
-  logic [15:0] first_offset;
-  logic [3:0]  in_run;
-  logic [23:0] block_dst;  // host byte of each block start within its line
-
-  logic [63:0] prepare_element;
-  logic [63:0] rewalk_element;
-
-  // BUILD STAGE
   // The prepare stage decides in one cycle and the segment is built from the queue in the next one
-  logic [4:0]             prepare_read;
-  logic                   build_use_rewalk;
-  logic                   build_from_start;
-  logic                   build_discard;
-  logic [RESULTS-1:0]     build_select;  // one-hot, so the read is an AND-OR without a decoder
-  logic [REWALK_BITS-1:0] build_take;
-
-  assign prepare_read = (prepare_state == P_AFTER || prepare_state == P_CONTINUE) ? prepare_next : prepare_ptr;
+  logic [READS-1:0] build_select;  // one-hot over the result queue and the re-walk buffer
+  logic             build_use_rewalk;
+  logic             build_from_start;
+  logic             build_discard;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -512,72 +594,113 @@ module block_sequencer #(
     build_use_rewalk <= prepare_use_rewalk;
     build_from_start <= prepare_from_start;
     build_discard    <= prepare_discard;
-    for (int i = 0; i < RESULTS; i++) begin
-      build_select[i] <= prepare_read == 5'(i);
+    if (prepare_state == P_REWALK) begin
+      build_select <= {take_select, RESULTS'(0)};
+    end else if (prepare_state == P_AFTER || prepare_state == P_CONTINUE) begin
+      build_select <= {REWALKS'(0), prepare_next_select};
+    end else begin
+      build_select <= {REWALKS'(0), prepare_select};
     end
-    build_take       <= take_index;
   end
 
   result_t build_entry;
+  result_t rewalk_read;
 
+  // A re-walk result has no element of its own, so its element field is left out of the read
   always_comb begin
     build_entry = '0;
     for (int i = 0; i < RESULTS; i++) begin
       build_entry = build_entry | (entry[i] & {$bits(result_t){build_select[i]}});
     end
+    for (int i = 0; i < REWALKS; i++) begin
+      rewalk_read         = rewalk_entry[i];
+      rewalk_read.element = 64'd0;
+      build_entry         = build_entry | (rewalk_read & {$bits(result_t){build_select[RESULTS+i]}});
+    end
   end
-
-  assign source_length    = build_use_rewalk ? rewalk_entry[build_take].length : build_entry.length;
-  assign source_low_all   = build_use_rewalk ? rewalk_entry[build_take].low : build_entry.low;
-  assign source_element   = build_use_rewalk ? rewalk_element : build_entry.element;
-  assign source_offset    = build_use_rewalk ? rewalk_entry[build_take].slot_offset : build_entry.slot_offset;
-  assign source_slot      = build_use_rewalk ? rewalk_entry[build_take].slot : build_entry.slot;
-  assign source_run_start = build_use_rewalk ? rewalk_entry[build_take].run_start : build_entry.run_start;
-  assign source_run_end   = build_use_rewalk ? rewalk_entry[build_take].run_end : build_entry.run_end;
 
   // RE-WALK ELEMENT
   // Re-walks carry no address. Their element is the beat's own, plus one stride for each re-walk that
-  // stepped into the next element, so the prepare stage keeps the element of the beat it works on.
-  assign rewalk_element = rewalk_entry[build_take].step
-                        ? prepare_element + {48'd0, rewalk_entry[build_take].stride}
-                        : prepare_element;
+  // stepped into the next element, so the build stage keeps the element of the segment it built last.
+  // The stepped element is summed from registers in the cycle after, which is always before the next
+  // re-walk build, because a re-walk segment follows its beat's own segment by at least two cycles.
+  logic [63:0] prepare_element;
+  logic [15:0] prepare_stride;
+  logic [16:0] stepped_low;
+  logic [47:0] stepped_high;
+  logic [63:0] stepped_element;
+  logic [63:0] source_element;
+  logic [5:0]  source_line_byte;
+
+  always_ff @(posedge clk) begin
+    stepped_low  <= {1'b0, prepare_element[15:0]} + {1'b0, prepare_stride};
+    stepped_high <= prepare_element[63:16] + 48'd1;
+  end
+
+  assign stepped_element  = {stepped_low[16] ? stepped_high : prepare_element[63:16], stepped_low[15:0]};
+  assign source_element   = ~build_use_rewalk ? build_entry.element
+                          : build_entry.step ? stepped_element
+                          : prepare_element;
+  assign source_line_byte = ~build_use_rewalk ? build_entry.element[5:0]
+                          : build_entry.step ? stepped_low[5:0]
+                          : prepare_element[5:0];
 
   always_ff @(posedge clk) begin
     if (build_valid) begin
       prepare_element <= source_element;
+      prepare_stride  <= build_entry.stride;
     end
   end
 
-  assign source_lower = build_from_start ? source_run_start : source_slot;
+  segment_t    built;
+  logic [1:0]  source_lower;
+  logic [3:0]  in_run;
+  logic [1:0]  first_slot;
+  logic [1:0]  run_first;
+  logic [5:0]  slot_low;
+  logic [15:0] first_left;
+  logic [5:0]  first_dst;
+  logic [6:0]  first_room;
+  logic [27:0] block_room;
+
+  assign source_lower = build_from_start ? build_entry.run_start : build_entry.slot;
+  assign slot_low     = build_entry.low[21*build_entry.slot +: 6];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      in_run[k] = (2'(k) >= source_lower) & (3'(k) < source_run_end) & (source_length[16*k +: 16] != 16'd0);
+      in_run[k] = (2'(k) >= source_lower) & (3'(k) < build_entry.run_end) & build_entry.filled[k];
+      block_room[7*k +: 7] = line_room(source_line_byte + build_entry.low[21*k +: 6]);
     end
   end
 
   always_comb begin
-    first_slot = source_slot;
+    run_first = build_entry.slot;
     for (int k = 3; k >= 0; k--) begin
-      if (build_from_start && in_run[k]) begin
-        first_slot = 2'(k);
+      if (in_run[k]) begin
+        run_first = 2'(k);
       end
     end
-    first_offset = build_from_start ? 16'd0 : source_offset;
+    first_slot = build_from_start ? run_first : build_entry.slot;
   end
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      block_dst[6*k +: 6] = source_element[5:0] + source_low_all[21*k +: 6];
-    end
-  end
+  // The walk point of an own or re-walk run is slot_left bytes before its slot end
+  assign first_left = build_from_start ? build_entry.length[16*run_first +: 16] : build_entry.slot_left;
+  assign first_dst  = source_line_byte + slot_low + build_entry.slot_offset[5:0];
+  assign first_room = build_from_start ? block_room[7*run_first +: 7] : line_room(first_dst);
+
+  // Relative address of the first piece, formed for both kinds of run before the select
+  logic [21:0] point_relative;
+  logic [20:0] start_low;
+
+  assign point_relative = {1'b0, build_entry.low[21*build_entry.slot +: 21]} + {6'd0, build_entry.slot_offset};
+  assign start_low      = build_entry.low[21*run_first +: 21];
 
   always_comb begin
     built.discard = build_discard;
     built.element = source_element;
-    built.low     = source_low_all;
-    built.length  = source_length;
-    built.dst     = block_dst;
+    built.low     = build_entry.low;
+    built.length  = build_entry.length;
+    built.room    = block_room;
     for (int k = 0; k < 4; k++) begin
       built.next[3*k +: 3] = 3'b100;
       for (int n = 3; n > k; n--) begin
@@ -586,25 +709,41 @@ module block_sequencer #(
         end
       end
     end
-    built.slot0   = first_slot;
-    built.offset0 = first_offset;
-    built.left0   = source_length[16*first_slot +: 16] - first_offset;
-    built.dst0    = block_dst[6*first_slot +: 6] + first_offset[5:0];
+    built.start.slot        = first_slot;
+    built.start.slot_select = 4'b0001 << first_slot;
+    built.start.relative    = build_from_start ? {1'b0, start_low} : point_relative;
+    built.start.left        = first_left;
+    built.start.room        = first_room;
+    built.start.limit       = first_limit(first_left, first_room);
+    built.start.last        = ends_within(first_left, first_room);
   end
 
   // SEGMENT QUEUE
-  // Three entries, because the space check counts the segment in the build stage
+  // Entry 0 is the segment of the piece loop. Entries move down when it ends, and the data select
+  // follows from the count alone, so the loop's end decision only drives the clock gate enables.
   segment_t   segment [SEGMENTS];
-  logic [1:0] segment_write;
-  logic [1:0] segment_read;
   logic       segment_pop;
+  logic [1:0] segment_base;  // entries that stay after the pop
+  logic [SEGMENTS-1:0] segment_load;
+  segment_t   segment_in [SEGMENTS];
+
+  assign segment_base = segment_used - {1'b0, segment_pop};
 
   for (genvar i = 0; i < SEGMENTS; i++) begin : g_segment
     logic segment_clk;
 
+    assign segment_load[i] = (segment_pop & (segment_used > 2'(i)))
+                           | (build_valid & (segment_base == 2'(i)));
+
+    if (i < SEGMENTS - 1) begin : g_shift
+      assign segment_in[i] = (segment_used > 2'(i + 1)) ? segment[i + 1] : built;
+    end else begin : g_last
+      assign segment_in[i] = built;
+    end
+
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (build_valid & (segment_write == 2'(i))),
+      .enable      (segment_load[i]),
       .test_enable (scan_en),
       .gated_clk   (segment_clk)
     );
@@ -612,7 +751,7 @@ module block_sequencer #(
     segment_t segment_q;
 
     always_ff @(posedge segment_clk) begin
-      segment_q <= built;
+      segment_q <= segment_in[i];
     end
 
     assign segment[i] = segment_q;
@@ -620,158 +759,254 @@ module block_sequencer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      segment_write <= 2'd0;
-      segment_read  <= 2'd0;
-      segment_used  <= 2'd0;
+      segment_used <= 2'd0;
     end else begin
-      if (build_valid) begin
-        segment_write <= (segment_write == 2'(SEGMENTS - 1)) ? 2'd0 : segment_write + 2'd1;
-      end
-      if (segment_pop) begin
-        segment_read <= (segment_read == 2'(SEGMENTS - 1)) ? 2'd0 : segment_read + 2'd1;
-      end
       segment_used <= segment_used + {1'b0, build_valid} - {1'b0, segment_pop};
     end
   end
 
   // PIECE LOOP
-  segment_t    run;
-  logic        loaded;
-  logic [1:0]  loop_slot;
-  logic [15:0] loop_offset;
-  logic [15:0] loop_left;
-  logic [5:0]  loop_dst;
-  logic [4:0]  beat_ptr;
+  logic        run_discard;
+  logic [63:0] run_element;
+  logic [83:0] run_low;
+  logic [27:0] run_room;
+  logic [63:0] run_length;
+  logic [11:0] run_next;
+  position_t   at;
+  position_t   at_next;
+  logic [RESULTS-1:0] beat_select;  // one-hot beat of the next piece
   logic [6:0]  beat_pos;
-
-  logic [1:0]  cur_slot;
-  logic [15:0] cur_offset;
-  logic [15:0] cur_left;
-  logic [5:0]  cur_dst;
-  logic [4:0]  beat_next;
-  logic [6:0]  beat_bytes;
-  logic [6:0]  next_bytes;
+  logic [6:0]  beat_rest;           // bytes of the beat from beat_pos on
+  logic [7:0]  beat_window;         // beat_rest plus the bytes of the next beat
   logic        beat_known;
   logic        beat_terminal;
-  logic [6:0]  beat_rest;
-  logic [6:0]  line_room;
-  logic [6:0]  block_room;
-  logic [6:0]  limit;
-  logic [7:0]  window;
+  logic        next_known;
+
+  logic [RESULTS-1:0] select_1;
+  logic [RESULTS-1:0] select_2;
+  logic [RESULTS-1:0] select_3;
+  logic [6:0]  bytes_0;
+  logic [6:0]  bytes_1;
+  logic [6:0]  bytes_2;
+  logic [6:0]  bytes_3;
+  logic [RESULTS-1:0] ends;
+
   logic        spans;
+  logic        cut;
   logic        need_known;
   logic [6:0]  len;
   logic [1:0]  release_count;
-  logic        block_end;
   logic        run_end;
   logic        loop_go;
   logic        out_space;
   logic [1:0]  out_used;
   logic [2:0]  next_slot;
-  logic [63:0] piece_address;
   piece_t      piece;
 
-  assign run        = segment[segment_read];
-  assign cur_slot   = loaded ? loop_slot : run.slot0;
-  assign cur_offset = loaded ? loop_offset : run.offset0;
-  assign cur_left   = loaded ? loop_left : run.left0;
-  assign cur_dst    = loaded ? loop_dst : run.dst0;
+  assign run_discard = segment[0].discard;
+  assign run_element = segment[0].element;
+  assign run_low     = segment[0].low;
+  assign run_room    = segment[0].room;
+  assign run_length  = segment[0].length;
+  assign run_next    = segment[0].next;
+  assign select_1 = rotate(beat_select, 1);
+  assign select_2 = rotate(beat_select, 2);
+  assign select_3 = rotate(beat_select, 3);
+  assign bytes_0  = bytes_at(beat_select);
+  assign bytes_1  = bytes_at(select_1);
+  assign bytes_2  = bytes_at(select_2);
+  assign bytes_3  = bytes_at(select_3);
+  assign ends     = last_flag | terminal;
 
-  assign beat_next     = wrap(beat_ptr, 2'd1);
-  assign beat_bytes    = entry_bytes[beat_ptr];
-  assign next_bytes    = entry_bytes[beat_next];
-  assign beat_known    = decided[beat_ptr];  // a beat is freed only after the decider has passed it
-  assign beat_terminal = entry_last[beat_ptr] | terminal[beat_ptr];
-  assign beat_rest     = beat_bytes - beat_pos;
-  assign line_room     = 7'd64 - {1'b0, cur_dst};
-  assign block_room    = (cur_left > 16'd64) ? 7'd64 : cur_left[6:0];
-  assign limit         = (block_room < line_room) ? block_room : line_room;
-  assign window        = {1'b0, beat_rest} + {1'b0, next_bytes};
-  assign spans         = limit > beat_rest;
-  assign out_space     = out_used != 2'd2;
+  assign out_space = out_used != 2'd2;
+  assign spans     = at.limit > beat_rest;
+  assign cut       = spans & ~beat_terminal & ({1'b0, at.limit} < beat_window);
 
   always_comb begin
-    if (run.discard) begin
+    if (run_discard) begin
       len           = 7'd0;
       release_count = 2'd1;
       need_known    = 1'b0;
     end else if (!spans) begin
-      len           = limit;
-      release_count = {1'b0, limit == beat_rest};
-      need_known    = limit == beat_rest;
+      len           = at.limit;
+      release_count = {1'b0, at.limit == beat_rest};
+      need_known    = at.limit == beat_rest;
     end else if (beat_terminal) begin
       len           = beat_rest;
       release_count = 2'd1;
       need_known    = 1'b1;
-    end else if ({1'b0, limit} >= window) begin
-      len           = window[6:0];
+    end else if (!cut) begin
+      len           = beat_window[6:0];
       release_count = 2'd2;
       need_known    = 1'b1;
     end else begin
-      len           = limit;
+      len           = at.limit;
       release_count = 2'd1;
       need_known    = 1'b1;
     end
   end
 
-  assign next_slot   = run.next[3*cur_slot +: 3];
-  assign block_end   = (cur_left <= 16'd64) & (len == cur_left[6:0]);
-  assign run_end     = run.discard | (block_end & next_slot[2])
+  always_comb begin
+    next_slot = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      next_slot = next_slot | (run_next[3*k +: 3] & {3{at.slot_select[k]}});
+    end
+  end
+
+  // A run goes on only after a piece of at.limit bytes, which ends at the block end or at the line end
+  assign run_end     = run_discard | (at.last & next_slot[2])
                      | ((release_count != 2'd0) & beat_terminal)
                      | (release_count == 2'd2);
   // A piece that releases the next beat waits until that beat is decided, so its entry is not freed ahead of the decider
   assign loop_go     = (segment_used != 2'd0) & out_space & (~need_known | beat_known)
-                     & ((release_count != 2'd2) | decided[beat_next]);
+                     & ((release_count != 2'd2) | next_known);
   assign segment_pop = loop_go & run_end;
 
-  assign piece_address = run.element + {43'd0, run.low[21*cur_slot +: 21]} + {48'd0, cur_offset};
+  // Next place: the next block of the run, or the next line of this block
+  logic [15:0] next_length;
+  logic [6:0]  next_room;
+  logic [20:0] next_low;
+  logic [15:0] line_left;
+
+  assign next_length = run_length[16*next_slot[1:0] +: 16];
+  assign next_room   = run_room[7*next_slot[1:0] +: 7];
+  assign next_low    = run_low[21*next_slot[1:0] +: 21];
+  assign line_left   = at.left - {9'd0, at.room};
 
   always_comb begin
-    piece.line          = piece_address[63:6];
-    piece.dst           = run.discard ? 6'd0 : piece_address[5:0];
-    piece.len           = len;
-    piece.beat          = entry_beat[beat_ptr];
-    piece.src           = beat_pos[5:0];
-    piece.release_count = release_count;
+    if (at.last) begin
+      at_next.slot        = next_slot[1:0];
+      at_next.slot_select = 4'b0001 << next_slot[1:0];
+      at_next.relative    = {1'b0, next_low};
+      at_next.left        = next_length;
+      at_next.room        = next_room;
+      at_next.limit       = first_limit(next_length, next_room);
+      at_next.last        = ends_within(next_length, next_room);
+    end else begin
+      at_next.slot        = at.slot;
+      at_next.slot_select = at.slot_select;
+      at_next.relative    = at.relative + {15'd0, at.room};
+      at_next.left        = line_left;
+      at_next.room        = 7'd64;
+      at_next.limit       = first_limit(line_left, 7'd64);
+      at_next.last        = ends_within(line_left, 7'd64);
+    end
   end
 
+  logic at_load;
+  logic at_clk;
+
+  assign at_load = loop_go | segment_load[0];
+
+  clock_gate u_at_gate (
+    .clk         (clk),
+    .enable      (at_load),
+    .test_enable (scan_en),
+    .gated_clk   (at_clk)
+  );
+
+  always_ff @(posedge at_clk) begin
+    if (run_end || segment_used == 2'd0) begin
+      at <= segment_in[0].start;
+    end else begin
+      at <= at_next;
+    end
+  end
+
+  // Beat place and its byte counts, kept one cycle ahead. A beat is used only long after its push, so
+  // counts read from an entry in the cycle after its push are never used.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      loaded   <= 1'b0;
-      beat_ptr <= 5'd0;
-      beat_pos <= 7'd0;
+      beat_select <= RESULTS'(1);
+      beat_pos    <= 7'd0;
     end else if (loop_go) begin
-      loaded <= ~run_end;
       case (release_count)
         2'd0: begin
-          beat_pos <= beat_pos + len;
+          beat_pos <= beat_pos + at.limit;
         end
         2'd1: begin
-          beat_ptr <= beat_next;
-          beat_pos <= run.discard ? 7'd0 : beat_pos + len - beat_bytes;
+          beat_select <= select_1;
+          beat_pos    <= cut ? at.limit - beat_rest : 7'd0;
         end
         default: begin
-          beat_ptr <= wrap(beat_ptr, 2'd2);
-          beat_pos <= 7'd0;
+          beat_select <= select_2;
+          beat_pos    <= 7'd0;
         end
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (loop_go) begin
-      if (block_end) begin
-        loop_slot   <= next_slot[1:0];
-        loop_offset <= 16'd0;
-        loop_left   <= run.length[16*next_slot[1:0] +: 16];
-        loop_dst    <= run.dst[6*next_slot[1:0] +: 6];
-      end else begin
-        loop_slot   <= cur_slot;
-        loop_offset <= cur_offset + {9'd0, len};
-        loop_left   <= cur_left - {9'd0, len};
-        loop_dst    <= cur_dst + len[5:0];
-      end
+    if (!loop_go) begin
+      beat_rest     <= bytes_0 - beat_pos;
+      beat_window   <= {1'b0, bytes_0 - beat_pos} + {1'b0, bytes_1};
+      beat_known    <= |(decided & beat_select);
+      next_known    <= |(decided & select_1);
+      beat_terminal <= |(ends & beat_select);
+    end else begin
+      case (release_count)
+        2'd0: begin
+          beat_rest     <= beat_rest - at.limit;
+          beat_window   <= beat_window - {1'b0, at.limit};
+          beat_known    <= |(decided & beat_select);
+          next_known    <= |(decided & select_1);
+          beat_terminal <= |(ends & beat_select);
+        end
+        2'd1: begin
+          if (cut) begin
+            beat_rest   <= beat_window[6:0] - at.limit;
+            beat_window <= beat_window - {1'b0, at.limit} + {1'b0, bytes_2};
+          end else begin
+            beat_rest   <= bytes_1;
+            beat_window <= {1'b0, bytes_1} + {1'b0, bytes_2};
+          end
+          beat_known    <= |(decided & select_1);
+          next_known    <= |(decided & select_2);
+          beat_terminal <= |(ends & select_1);
+        end
+        default: begin
+          beat_rest     <= bytes_2;
+          beat_window   <= {1'b0, bytes_2} + {1'b0, bytes_3};
+          beat_known    <= |(decided & select_2);
+          next_known    <= |(decided & select_3);
+          beat_terminal <= |(ends & select_2);
+        end
+      endcase
     end
+  end
+
+  // Piece address: the element plus the relative address. The sums are split with carry selects, and
+  // the parts are kept, because otherwise synthesis chains the carries into one long path.
+  (* keep *) logic [11:0] sum_low;
+  (* keep *) logic [11:0] sum_middle;
+  (* keep *) logic [11:0] sum_middle_next;
+  (* keep *) logic [41:0] element_next;
+  logic [11:0] middle;
+  logic [22:0] address_low;
+
+  assign sum_low         = {1'b0, run_element[10:0]} + {1'b0, at.relative[10:0]};
+  assign sum_middle      = {1'b0, run_element[21:11]} + {1'b0, at.relative[21:11]};
+  assign sum_middle_next = {1'b0, run_element[21:11]} + {1'b0, at.relative[21:11]} + 12'd1;
+  assign element_next    = run_element[63:22] + 42'd1;
+  assign middle          = sum_low[11] ? sum_middle_next : sum_middle;
+  assign address_low     = {middle, sum_low[10:0]};
+
+  logic [8:0] beat_number;
+
+  always_comb begin
+    beat_number = 9'd0;
+    for (int i = 0; i < RESULTS; i++) begin
+      beat_number = beat_number | (entry_beat[i] & {9{beat_select[i]}});
+    end
+  end
+
+  always_comb begin
+    piece.line          = {address_low[22] ? element_next : run_element[63:22], address_low[21:6]};
+    piece.dst           = run_discard ? 6'd0 : address_low[5:0];
+    piece.len           = len;
+    piece.beat          = beat_number;
+    piece.src           = beat_pos[5:0];
+    piece.release_count = release_count;
   end
 
   // PIECE QUEUE
@@ -851,8 +1086,9 @@ module block_sequencer #(
     end
   end
 
+  // The early request is loaded in every cycle without one, so it holds the decision that set it
   always_ff @(posedge clk) begin
-    if (decide_go && decide_rewalk) begin
+    if (!early_valid) begin
       early_slot    <= rewalk_alloc;
       early_shape   <= {decide_entry.extent, decide_entry.root, decide_entry.stride};
       early_end     <= decide_end;
@@ -887,7 +1123,7 @@ module block_sequencer #(
       head           <= 5'd0;
       tail           <= 5'd0;
       used           <= 6'd0;
-      decide_ptr     <= 5'd0;
+      decide_next    <= 5'd1;
       decide_select  <= RESULTS'(1);
       allocated      <= '0;
       hit            <= '0;
@@ -900,6 +1136,7 @@ module block_sequencer #(
       rewalk_present <= '0;
       rewalk_alloc   <= 3'd0;
       rewalk_take    <= 3'd0;
+      take_select    <= REWALKS'(1);
       rewalk_used    <= 4'd0;
     end else begin
       used <= used_next;
@@ -936,26 +1173,34 @@ module block_sequencer #(
       end
 
       if (decide_go) begin
-        decide_ptr            <= decide_next;
-        decide_select         <= decide_next_select;
-        decided[decide_ptr]   <= 1'b1;
-        terminal[decide_ptr]  <= decide_terminal;
-        rewalked[decide_ptr]  <= decide_rewalk;
-        continued[decide_ptr] <= decide_continue;
+        decide_next   <= wrap(decide_next, 2'd1);
+        decide_select <= decide_next_select;
+        for (int i = 0; i < RESULTS; i++) begin
+          if (decide_select[i]) begin
+            decided[i]   <= 1'b1;
+            terminal[i]  <= decide_terminal;
+            rewalked[i]  <= decide_rewalk;
+            continued[i] <= decide_continue;
+          end
+        end
       end
 
       if (result_valid && result_rewalk) begin
         rewalk_present[result_slot[REWALK_BITS-1:0]] <= 1'b1;
       end
-      if (chain_issue) begin
-        rewalk_present[take_index] <= 1'b0;
+      if (prepare_use_rewalk) begin
+        for (int i = 0; i < REWALKS; i++) begin
+          if (take_select[i]) begin
+            rewalk_present[i] <= 1'b0;
+          end
+        end
       end
       if (decide_go && decide_rewalk) begin
         rewalk_alloc <= rewalk_step_next(rewalk_alloc);
       end
       if (prepare_use_rewalk && !chain_issue) begin
-        rewalk_present[take_index] <= 1'b0;
-        rewalk_take                 <= rewalk_step_next(rewalk_take);
+        rewalk_take <= rewalk_step_next(rewalk_take);
+        take_select <= {take_select[REWALKS-2:0], take_select[REWALKS-1]};
       end
       rewalk_used <= rewalk_used + {3'd0, decide_go & decide_rewalk}
                    - {3'd0, prepare_use_rewalk & ~chain_issue};
