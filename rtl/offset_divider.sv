@@ -22,35 +22,78 @@ module offset_divider (
 );
 
   // MULTIPLY BY THE RECIPROCAL
-  // Four byte-wide products, so the first stage holds an 8-row multiply and the second a four-input sum
-  logic [39:0] product [4];
-  logic [16:0] offset_1;
+  // The 32 rows are reduced by carry-save adders to four rows in the first stage. The second
+  // stage reduces them to two and makes the only carry-propagate add of the product.
+  localparam int LAYERS = 6;
+  localparam int ROWS [LAYERS+1] = '{32, 22, 15, 10, 7, 5, 4};
 
-  // eight shifted rows per product
-  logic [39:0] rows [4][8];
+  logic [63:0] rows [32];
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      for (int i = 0; i < 8; i++) begin
-        rows[k][i] = {8'd0, offset & {32{recip[8*k+i]}}} << i;
-      end
+  for (genvar i = 0; i < 32; i++) begin : g_row
+    assign rows[i] = {32'd0, offset & {32{recip[i]}}} << i;
+  end
+
+  for (genvar l = 0; l < LAYERS; l++) begin : g_layer
+    localparam int GROUPS = ROWS[l] / 3;
+
+    logic [63:0] prior [32];
+    logic [63:0] next [32];
+
+    if (l == 0) begin : g_first
+      assign prior = rows;
+    end else begin : g_later
+      assign prior = g_layer[l-1].next;
+    end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic [63:0] a;
+      logic [63:0] b;
+      logic [63:0] c;
+
+      assign a = prior[3*g];
+      assign b = prior[3*g+1];
+      assign c = prior[3*g+2];
+      assign next[2*g]   = a ^ b ^ c;
+      assign next[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+
+    for (genvar r = 3*GROUPS; r < ROWS[l]; r++) begin : g_pass
+      assign next[r-GROUPS] = prior[r];
+    end
+
+    for (genvar r = ROWS[l+1]; r < 32; r++) begin : g_unused
+      assign next[r] = '0;
     end
   end
+
+  logic [63:0] partial [4];
+  logic [16:0] offset_1;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      product[k] <= ((rows[k][0] + rows[k][1]) + (rows[k][2] + rows[k][3]))
-                  + ((rows[k][4] + rows[k][5]) + (rows[k][6] + rows[k][7]));
+      partial[k] <= g_layer[LAYERS-1].next[k];
     end
     offset_1 <= offset[16:0];
   end
+
+  // last two carry-save layers
+  logic [63:0] merge_sum;
+  logic [63:0] merge_carry;
+  logic [63:0] final_sum;
+  logic [63:0] final_carry;
+
+  assign merge_sum   = partial[0] ^ partial[1] ^ partial[2];
+  assign merge_carry = ((partial[0] & partial[1]) | (partial[0] & partial[2])
+                     | (partial[1] & partial[2])) << 1;
+  assign final_sum   = merge_sum ^ merge_carry ^ partial[3];
+  assign final_carry = ((merge_sum & merge_carry) | (merge_sum & partial[3])
+                     | (merge_carry & partial[3])) << 1;
 
   logic [31:0] estimate_2;
   logic [16:0] offset_2;
 
   always_ff @(posedge clk) begin
-    estimate_2 <= 32'(({24'd0, product[0]} + {16'd0, product[1], 8'd0}
-                     + {8'd0, product[2], 16'd0} + {product[3], 24'd0}) >> 32);
+    estimate_2 <= 32'((final_sum + final_carry) >> 32);
     offset_2   <= offset_1;
   end
 

@@ -405,7 +405,8 @@ module walk_engine #(
     .use_index       (stage[8].kind == K_NEW),
     .step            (divide_step),
     .step_stride     (stage[8].stride),
-    .base            (stage[9].base),
+    .base_low        (stage[8].base[31:0]),
+    .base_high       (stage[9].base[63:32]),
     .element_address (element_address)
   );
 
