@@ -288,9 +288,11 @@ next place follows from these registers and not from the piece length.
 
 Result queue entries are taken at the walk request and freed as the
 scatter accepts the pieces that release them. The queue has
-``3 * LEVELS + 13`` entries (22 at three levels), two more than the
-``3 * LEVELS + 11`` cycles from a request to its first piece, so a stream of
-hits does not stop on credits at any number of levels.
+``3 * LEVELS + 16`` entries (25 at three levels), five more than the
+``3 * LEVELS + 11`` cycles from a request to its first piece. Two more would
+keep a stream of hits going, and the other three give a last beat's early
+re-walk (about 17 cycles to its piece) enough backlog ahead of it that the
+piece stream does not stop while it is out.
 
 Piece interface to the scatter:
 
