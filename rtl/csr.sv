@@ -170,8 +170,6 @@ module csr #(
                            | select_snap
                            | select_count;
 
-  assign apb_pslverr = access & ~mapped;
-
   // CONTROL REGISTERS
 
   logic        ctrl_enable;
@@ -412,6 +410,15 @@ module csr #(
       apb_prdata <= read_value;
     end else if (!presetn) begin
       apb_prdata <= 32'd0;
+    end
+  end
+
+  // The error flag is registered in the same cycles, from the address alone
+  always_ff @(posedge pclk) begin
+    if (apb_psel) begin
+      apb_pslverr <= ~mapped;
+    end else begin
+      apb_pslverr <= 1'b0;
     end
   end
 

@@ -127,11 +127,14 @@ module ingress (
   logic [31:0]  head_offset_next;
   logic         head_leaves;
 
-  // The wide fields have their own copy of the head select, so that the
-  // control fields see a select with a small load. The keep attribute stops
-  // synthesis from merging the copies.
+  // The payload and the user field each have their own copy of the head
+  // select, so that the control fields and the walk request see a select
+  // with a small load. The keep attribute stops synthesis from merging the
+  // copies.
   logic data_nonempty;
   logic data_read;
+  logic user_nonempty;
+  logic user_read;
 
   always_comb begin
     if (skid_nonempty) begin
@@ -152,9 +155,15 @@ module ingress (
   always_comb begin
     if (data_nonempty) begin
       head_data = skid_data[data_read];
-      head_user = skid_user[data_read];
     end else begin
       head_data = capture_data;
+    end
+  end
+
+  always_comb begin
+    if (user_nonempty) begin
+      head_user = skid_user[user_read];
+    end else begin
       head_user = capture_user;
     end
   end
@@ -199,6 +208,19 @@ module ingress (
       data_nonempty <= skid_count_next != 2'd0;
       if (skid_pop) begin
         data_read <= ~data_read;
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      user_read     <= 1'b0;
+      user_nonempty <= 1'b0;
+    end else begin
+      user_nonempty <= skid_count_next != 2'd0;
+      if (skid_pop) begin
+        user_read <= ~user_read;
       end
     end
   end

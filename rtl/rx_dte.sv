@@ -63,14 +63,17 @@ module rx_dte #(
 
   // RESETS
 
-  logic rst_sync_n;
+  logic rst_clk_n;
   logic prst_sync_n;
+  logic port_ingress_n;
+  logic port_read_n;
+  logic port_write_n;
 
   reset_sync u_reset_clk (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (rst_sync_n)
+    .rst_sync_n (rst_clk_n)
   );
 
   reset_sync u_reset_pclk (
@@ -79,6 +82,83 @@ module rx_dte #(
     .test_mode  (test_mode),
     .rst_sync_n (prst_sync_n)
   );
+
+  // Each AXI interface has its own synchronizer, placed beside its ports, to
+  // gate the handshake outputs. The units leave reset from u_reset_clk alone.
+  // The synchronizers have the same inputs as u_reset_clk, so they keep their
+  // hierarchy to stop synthesis from merging them into it.
+  (* keep_hierarchy *)
+  reset_sync u_reset_ingress (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (port_ingress_n)
+  );
+
+  (* keep_hierarchy *)
+  reset_sync u_reset_read (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (port_read_n)
+  );
+
+  (* keep_hierarchy *)
+  reset_sync u_reset_write (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (port_write_n)
+  );
+
+  // RESET DISTRIBUTION
+
+  // One registered copy of the clk reset for each unit, so that each copy is
+  // placed among its own loads. The keep attribute stops synthesis from
+  // merging the copies. Every copy has the same delay, so all units leave
+  // reset in the same cycle.
+  logic rst_sync_n;     // walk engine
+  logic rst_ingress_n;
+  logic rst_payload_n;
+  logic rst_scatter_n;
+  logic rst_write_n;
+  logic rst_csr_n;
+  logic bready_enable;  // m_axi_wr_bready alone
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_sync_n <= rst_clk_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_ingress_n <= rst_clk_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_payload_n <= rst_clk_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_scatter_n <= rst_clk_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_write_n <= rst_clk_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_csr_n <= rst_clk_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    bready_enable <= rst_clk_n;
+  end
 
   // CONFIGURATION AND EVENTS
 
@@ -127,7 +207,7 @@ module rx_dte #(
 
   ingress u_ingress (
     .clk            (clk),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_ingress_n),
     .scan_en        (scan_en),
     .enable         (cfg_enable),
     .s_axis_tvalid  (s_axis_tvalid),
@@ -223,7 +303,7 @@ module rx_dte #(
 
   payload_buffer u_payload_buffer (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (rst_payload_n),
     .scan_en       (scan_en),
     .write_valid   (payload_valid),
     .write_beat    (payload_beat),
@@ -248,7 +328,7 @@ module rx_dte #(
 
   scatter u_scatter (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (rst_scatter_n),
     .scan_en       (scan_en),
     .piece_valid   (piece_valid),
     .piece_ready   (piece_ready),
@@ -280,7 +360,7 @@ module rx_dte #(
 
   write_master u_write_master (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (rst_write_n),
     .scan_en       (scan_en),
     .issue_line    (issue_line),
     .issue_follows (issue_follows),
@@ -319,7 +399,7 @@ module rx_dte #(
     .pclk                  (pclk),
     .presetn               (prst_sync_n),
     .clk                   (clk),
-    .rst_n                 (rst_sync_n),
+    .rst_n                 (rst_csr_n),
     .scan_en               (scan_en),
     .apb_psel              (apb_psel),
     .apb_penable           (apb_penable),
@@ -354,12 +434,12 @@ module rx_dte #(
   // HANDSHAKE OUTPUTS
 
   // Gated by the synchronized resets, which assert without a clock edge
-  assign s_axis_tready    = ingress_tready & rst_sync_n;
-  assign m_axi_rd_arvalid = walk_arvalid & rst_sync_n;
-  assign m_axi_rd_rready  = walk_rready & rst_sync_n;
-  assign m_axi_wr_awvalid = write_awvalid & rst_sync_n;
-  assign m_axi_wr_wvalid  = write_wvalid & rst_sync_n;
-  assign m_axi_wr_bready  = rst_sync_n;
+  assign s_axis_tready    = ingress_tready & port_ingress_n;
+  assign m_axi_rd_arvalid = walk_arvalid & port_read_n;
+  assign m_axi_rd_rready  = walk_rready & port_read_n;
+  assign m_axi_wr_awvalid = write_awvalid & port_write_n;
+  assign m_axi_wr_wvalid  = write_wvalid & port_write_n;
+  assign m_axi_wr_bready  = bready_enable & port_write_n;
   assign apb_pready       = prst_sync_n;
   assign irq              = csr_irq & prst_sync_n;
 
