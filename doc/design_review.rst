@@ -34,7 +34,7 @@ yet" until then.
        for a tag already present writes that way.
      - ``miss`` (one read burst, correct writes, no tag in both ways of a
        set)
-     - not run yet
+     - passed, bench at 95463ea
    * - DR-2
      - 257 one-node handles need 257 level-0 rows out of 256. A refill can
        rewrite a row that a walk or an owed re-walk still reads. An
@@ -47,7 +47,7 @@ yet" until then.
      - ``capacity`` (flush, then correct addresses), ``inval`` (invalidation
        during a fill), assertion that no row is written while a request is
        in flight
-     - not run yet
+     - passed, bench at 95463ea
    * - DR-3
      - ``presetn`` alone after one or two configuration writes leaves the
        domains disagreeing. After an error is cleared it raises ``irq``
@@ -59,7 +59,7 @@ yet" until then.
        whole configuration again after either reset.
      - ``resets`` (each reset alone at its minimum length, in each cycle of
        each crossing transfer)
-     - not run yet
+     - passed, bench at 95463ea
    * - DR-4
      - ``rst_n`` falls between edges while ``s_axis_tvalid`` and
        ``s_axis_tready`` are high. The synchronous reset acts only at the
@@ -71,7 +71,7 @@ yet" until then.
        interface, Clocks and resets).
      - ``resets`` (resets between edges in mid-traffic, assertion on every
        handshake output, an access in the first cycle after each reset)
-     - not run yet
+     - passed, bench at 95463ea
    * - DR-5
      - ``rst_n`` alone with three of eight R beats of a fill received. After
        the release the old beats are taken as the next descriptor, and old
@@ -82,7 +82,7 @@ yet" until then.
        reset of the ``clk`` domain alone.
      - ``resets`` (AXI models reset with ``rst_n`` mid-burst and mid-fill,
        and a quiesce, reset and restart)
-     - not run yet
+     - passed, bench at 95463ea
    * - DR-6
      - 64 beats of 8-byte blocks are accepted in 64 cycles but leave at one
        beat per 8 cycles, so a sequencer queue of about 10 entries
@@ -94,7 +94,7 @@ yet" until then.
        trip (rx_dte specification, Flow control).
      - ``small``, ``backpressure`` (``wready`` low for 1,000 cycles),
        assertion that no queue overflows
-     - not run yet
+     - passed, bench at 95463ea
    * - DR-7
      - The root's extent read and the level-0 read of a request three cycles
        older meet on the single-port level-0 sums macro, which halves the
@@ -105,7 +105,7 @@ yet" until then.
        at that slot.
      - ``workload`` (both rate figures), assertion of at most one access per
        macro per cycle
-     - not run yet
+     - passed, bench at 95463ea
    * - DR-8
      - 100-byte blocks at a stride of 128. The last beat of a 7-beat packet
        ends in element 4, whose bytes would wait for, or take, the next
@@ -116,7 +116,7 @@ yet" until then.
        remainder 0.
      - ``boundaries`` (last beats across a block end and an element end,
        with and without a following packet)
-     - not run yet
+     - passed, bench at 95463ea
    * - DR-9
      - 64-byte blocks on 8-byte host alignment need two write beats for each
        ingress beat, so the ingress cannot reach 544 Gb/s, and a write-beat
@@ -127,21 +127,21 @@ yet" until then.
        ``hit_beats_per_kcycle`` (aligned window) and
        ``write_beats_per_kcycle`` (mixed window).
      - ``workload`` (both windows)
-     - not run yet
+     - 1000 and 1000, bench at 95463ea
    * - DR-10
      - A hit packet behind 64 write beats of small blocks waits 84 cycles.
      - minor
      - The bound is stated for a hit that arrives at an idle engine with the
        host ready.
      - ``latency``
-     - not run yet
+     - 27 cycles, bench at 95463ea
    * - DR-11
      - The remainder needs index times extent, a second two-stage multiply
        that the latency table left out.
      - minor
      - The table was retimed, with 3 cycles of margin.
      - ``latency`` (``hit_latency_cycles``)
-     - not run yet
+     - 27 cycles, bench at 95463ea
    * - DR-12
      - The cell limit of 100,000 lets the design grow far past its estimate
        of about 50,000 cells.
@@ -150,7 +150,7 @@ yet" until then.
        synthesis settings alone move the count by half. ``LEVELS`` is set at
        the first synthesis to hold the size near the estimate.
      - first-synthesis count and ``LEVELS`` choice in ``runs/``
-     - not run yet
+     - counted in r01; about twice the estimate at every LEVELS, open
    * - DR-13
      - A clock trunk fed from the southwest end puts about 90 ps between its
        first and last taps, over the 80 ps skew budget and the 47 ps
@@ -160,7 +160,7 @@ yet" until then.
        tree of equal branches feeds the taps (rx_dte floorplan and clocking,
        Clock).
      - own clock insertion and skew script, after the clock tree
-     - not run yet
+     - not run yet (no clock tree)
    * - DR-14
      - Buffering 64 keep bits with each of 512 beats takes 32,768 flops,
        because the 128-bit macros have no spare bits.
@@ -170,7 +170,7 @@ yet" until then.
        partial beat before ``tlast``, is an error.
      - ``boundaries`` (every last-beat length), ``errors`` (malformed
        ``tkeep`` counted, nothing written)
-     - not run yet
+     - passed, bench at 95463ea
    * - DR-15
      - 691 ingress pins in the logic band's 66 um of west edge need 691 M4
        slots at a two-track step, against about 687.
@@ -178,7 +178,7 @@ yet" until then.
      - The ingress takes the whole west edge, and the ingress and write
        master pins use M4 and M6 (rx_dte floorplan and clocking, Pins).
      - floorplan check script in CI (pin sides and layers)
-     - not run yet
+     - passed, floorplan check in r03
    * - DR-16
      - The limits set no goal on clock insertion delay and skew.
      - minor
@@ -186,7 +186,7 @@ yet" until then.
        only, not SRAM clock pins, so our own script measures every sink
        against 350 ps and 80 ps.
      - own clock insertion and skew script
-     - not run yet
+     - not run yet (no clock tree)
    * - DR-17
      - Feeding every M9 strap along its length reads under 1% of drop and
        shows little.
@@ -194,7 +194,7 @@ yet" until then.
      - Feed points on the M9 straps at a 50 um pitch, stated in the
        integration notes (rx_dte integration notes, Supply).
      - sign-off's ir check with those feed points
-     - not run yet
+     - not run yet (no routed block)
    * - C-1
      - An invalidation in the middle of a packet. A beat waits in the
        sequencer for its successor's result, the successor misses and waits
@@ -205,7 +205,7 @@ yet" until then.
        look up the cache, so they cannot miss (rx_dte specification, Block
        sequencer).
      - ``inval``
-     - not run yet
+     - passed, bench at 95463ea
    * - C-2
      - Re-walks that need result-queue credits, while the beats waiting for
        them hold every credit, hang a full queue.
@@ -214,7 +214,7 @@ yet" until then.
        results land in that entry, so re-walks need no credit (rx_dte
        specification, Flow control).
      - ``small`` (full queue, host paused, every beat needs a re-walk)
-     - not run yet
+     - passed, bench at 95463ea
    * - C-3
      - With a root row written by every fill, the 256 level-0 rows hold the
        512-handle cache to 256 handles.
@@ -223,7 +223,7 @@ yet" until then.
        is installed by writing only its handle entry (rx_dte interface,
        Descriptor format).
      - ``capacity``, ``miss``
-     - not run yet
+     - passed, bench at 95463ea
    * - C-4
      - Every leaf holds one small block (a column of doubles), so each block
        needs a chained re-walk and the rate falls far below one block per
@@ -236,4 +236,4 @@ yet" until then.
        host's descriptor builder does. The engine does not repack.
      - ``workload`` mixed window (leaves of 32 bytes or more). No run covers
        the open case.
-     - not run yet
+     - open for leaves under 32 bytes

@@ -300,6 +300,44 @@ module rx_dte_tb;
     if (resets_started && !presetn && pclk_handshakes !== 1'b0)
       fail("pready or irq high at a pclk edge while presetn is low");
 
+  // RELEASE OF EACH RESET
+  // A release passes a two-flop synchronizer, and the write master leaves reset one cycle after it, so
+  // m_axi_wr_bready cannot rise before the third rising clk edge after rst_n rises. Nothing changes
+  // between edges at a release.
+  localparam int BREADY_EDGES_MAX = 8;
+
+  initial begin : rst_n_release
+    forever begin
+      @(posedge rst_n);
+      #0.001;
+      if (resets_started && (clk_handshakes !== 1'b0 || m_axi_wr_bready !== 1'b0))
+        fail("clk handshake output high at the release of rst_n, between clk edges");
+      for (int edges = 1; edges <= BREADY_EDGES_MAX && resets_started; edges++) begin
+        @(posedge clk);
+        #0.001;
+        if (!rst_n)
+          break;
+        if (edges <= 2 && m_axi_wr_bready !== 1'b0)
+          fail($sformatf("bready high at rising edge %0d after rst_n rose, before the reset synchronizer", edges));
+        if (edges == BREADY_EDGES_MAX && m_axi_wr_bready !== 1'b1)
+          fail($sformatf("bready still low %0d edges after rst_n rose", edges));
+      end
+    end
+  end
+
+  initial begin : presetn_release
+    forever begin
+      @(posedge presetn);
+      #0.001;
+      if (resets_started && pclk_handshakes !== 1'b0)
+        fail("pready or irq high at the release of presetn, between pclk edges");
+      @(posedge pclk);
+      #0.001;
+      if (resets_started && presetn && apb_pready !== 1'b0)
+        fail("pready high at the first pclk edge after presetn rose, before the reset synchronizer");
+    end
+  end
+
   // NO UNKNOWN CONTROL OUTPUTS
   int clk_up_cycles = 0;
   int pclk_up_cycles = 0;

@@ -1464,6 +1464,62 @@
     send_random('{1255}, 2, 256);
     drain(40000, "lists after the flush");
     check_counters(-1, -1, 1'b1);
+
+    // Level 2 past row 128
+    // Fifteen lists of 16 depth-2 nodes and one of 12 fill level 2 up to row 252. Every list is walked
+    // again once all are installed, so rows 0 to 127 are read after rows 128 to 255 were written.
+    invalidate(0, 1'b1);
+    handles.delete();
+    for (int i = 0; i < 17; i++) begin
+      int unsigned lengths [$];
+      for (int b = 0; b < ((i == 15) ? 48 : 64); b++)
+        lengths.push_back(pick(16, 48));
+      store(2000 + i, block_descriptor(lengths, 8, 1, 4, i));
+      handles.push_back(2000 + i);
+    end
+    prior = predicted_flushes;
+    for (int i = 0; i < 16; i++) begin
+      void'(send(handles[i], 0, random_base(), pick(1, 64)));
+      drain(40000, "lists of depth 2");
+    end
+    if (predicted_flushes != prior)
+      fail("bench: sixteen lists of depth 2 predicted a flush");
+    if (levels == 3 && level_used[2] != 252)
+      fail($sformatf("bench: level 2 holds %0d rows, expected 252", level_used[2]));
+    for (int i = 0; i < 16; i++) begin
+      int extent;
+      extent = int'(desc_of[handles[i]].extent());
+      void'(send(handles[i], 0, random_base(), extent));
+      void'(send(handles[i], 32'(extent * pick(1, 40)), random_base(), extent));
+    end
+    drain(100000, "level 2 rows past 128");
+    check_counters(-1, -1, 1'b1);
+
+    // Overflow inside a node burst
+    // The fifth depth-2 node of the last list finds level 2 full, in beat 6 of 21, while the root
+    // level still has room. The fill must flush and fetch the whole descriptor again.
+    begin
+      int header_before;
+      int nodes_before;
+      int extent;
+      header_before = reads_of(handles[16]);
+      nodes_before = node_reads_of(handles[16]);
+      extent = int'(desc_of[handles[16]].extent());
+      void'(send(handles[16], 0, random_base(), extent));
+      void'(send(handles[16], 32'(extent * pick(1, 40)), random_base(), extent));
+      drain(40000, "level overflow inside a burst");
+      if (predicted_flushes != prior + 1)
+        fail("bench: the overflow inside a burst predicted no flush");
+      if (reads_of(handles[16]) != header_before + 2 || node_reads_of(handles[16]) != nodes_before + 2)
+        fail($sformatf("handle %0d: %0d header and %0d node reads over a level overflow, expected 2 each",
+                       handles[16], reads_of(handles[16]) - header_before,
+                       node_reads_of(handles[16]) - nodes_before));
+      check_counters(-1, -1, 1'b1);
+    end
+    for (int i = 0; i < 17; i += 4)
+      void'(send(handles[i], 0, random_base(), int'(desc_of[handles[i]].extent())));
+    drain(40000, "lists after the overflow");
+    check_counters(-1, -1, 1'b1);
   endtask
 
   // BOUNDARIES
