@@ -165,8 +165,10 @@ unit sits above the macros it uses.
      - ``scatter`` with the rotator, ``write_master``, next to the east pins
 
 The west column (x = 0 to 20 um, y = 0 to 84 um) holds ``csr``, the reset
-synchronizers and the first buffers of ``clk`` and ``pclk``, beside the south
-pins at the southwest corner.
+synchronizer of the ``clk`` domain and the first buffers of ``clk`` and
+``pclk``, beside the south pins at the southwest corner. Each AXI interface
+has its own reset synchronizer for its handshake outputs, which belongs next
+to its pins (ingress west, read master north, write master east).
 
 With the planned cell area the logic band and the west column hold cells at
 about 32% density, before scan, the clock tree and repair add their share.
@@ -201,15 +203,28 @@ from 52%, and the aspect ratio rises above 2.5.
      - 56,860, rounded to 56,946
      - 377.30 x 150.93 (559 rows)
      - 51.9%
-   * - First synthesis, from run ...
-     - from run ...
-     - from run ...
-     - from run ...
-     - from run ...
+   * - First synthesis (r01, commit 66bf6ae)
+     - 21,573
+     - about 82,000
+     - about 453 x 181
+     - 52%
+   * - Placed run r03 (commit 95463ea)
+     - 19,687
+     - 79,032
+     - 444.85 x 177.66
+     - 51.6%
 
 The plan's figure of about 376 x 150 um is the estimate row before rounding
 to rows and sites. The figures in this document use the estimate row. The
 outline is frozen from the first synthesis at RTL freeze.
+
+The synthesized cell area is more than twice the estimate (runs r01 and
+r03), so the outline is wider than the macro band. The flow keeps the
+channels at their 15 um maximum, ends the band at the east edge, and gives
+the remaining width to the west column, which is 89 um wide in r03 instead
+of 20 um. The west column then also holds the ingress and handle cache logic
+next to the west pins. This is an open item until the cell area comes down
+or the plan moves the spare width elsewhere.
 
 Pins
 ----
