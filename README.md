@@ -90,12 +90,12 @@ signed off.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | transaction-level reference model |
-| `tb/` | self-checking top-level testbench and its pending list |
+| `tb/` | self-checking top-level testbench |
 | `tests/` | four-state simulation and the inputs that the checks are seen to fail on |
 | `constraints/` | timing constraints by mode |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and pending list |
+| `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, floorplan and clocking, bus plan, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something |
 
