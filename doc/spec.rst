@@ -267,10 +267,13 @@ The sequencer decides the next run of leaf slots in one cycle and builds its
 segment (block addresses, lengths and the first piece) in the next. The
 build reads the result queue and the re-walk buffer through a single one-hot
 port, which serves the beat's own run, a re-walk run and the continuation
-from its successor, so these never meet in one cycle. The segment queue has
-three entries, because its space check also counts the segment in the build
-stage. Entry 0 holds the run of the piece loop, and the entries move down
-when that run ends.
+from its successor, so these never meet in one cycle. The select of this
+port is held in eight identical copies, each of which reads its own share of
+the entry bits, because a single select bit would drive some 250 bits and
+its buffer tree alone would take half the cycle. The segment queue has three
+entries, because its space check also counts the segment in the build stage.
+Entry 0 holds the run of the piece loop, and the entries move down when that
+run ends.
 
 The piece loop keeps the place of its next piece in registers: the slot,
 the address relative to the element, the block bytes left, the bytes to the
@@ -409,15 +412,18 @@ two stages, with the rotate amount replicated for each lane group, and sets
 Ingress
 ~~~~~~~
 
-Every ``s_axis`` input goes straight into a capture register, and
+Every ``s_axis`` input is registered in a capture register, and
 ``s_axis_tready`` comes straight from a flop. The captured beat is the head
 of the ingress while the two-entry skid buffer is empty, and enters the skid
 buffer otherwise. The head beat leaves in the cycle in which the walk engine
 takes its request, and the same cycle loads the first payload station, so the
 request and the payload leave together.
 
-The ``tkeep`` check and the byte count are worked out on the capture
-register. A valid last beat has a single falling edge in ``tkeep``, and its
+The ``tkeep`` check is begun on the inputs, in eight groups of eight bits
+whose results are captured with the beat, and is finished on the capture
+register with an AND of the groups. This keeps the check short ahead of the
+request handshake. The byte count is worked out on the capture register. A
+valid last beat has a single falling edge in ``tkeep``, and its
 byte count is the position of that edge. A beat that fails the check, and
 every later beat of its packet, leaves the head without a request and without
 a payload write, and pulses a discard event. Dropped beats take no payload

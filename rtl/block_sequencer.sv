@@ -577,7 +577,7 @@ module block_sequencer #(
 
   // SEGMENT BUILD
   // The prepare stage decides in one cycle and the segment is built from the queue in the next one
-  logic [READS-1:0] build_select;  // one-hot over the result queue and the re-walk buffer
+  logic [READS-1:0] build_select_next;  // one-hot over the result queue and the re-walk buffer
   logic             build_use_rewalk;
   logic             build_from_start;
   logic             build_discard;
@@ -594,28 +594,61 @@ module block_sequencer #(
     build_use_rewalk <= prepare_use_rewalk;
     build_from_start <= prepare_from_start;
     build_discard    <= prepare_discard;
+  end
+
+  always_comb begin
     if (prepare_state == P_REWALK) begin
-      build_select <= {take_select, RESULTS'(0)};
+      build_select_next = {take_select, RESULTS'(0)};
     end else if (prepare_state == P_AFTER || prepare_state == P_CONTINUE) begin
-      build_select <= {REWALKS'(0), prepare_next_select};
+      build_select_next = {REWALKS'(0), prepare_next_select};
     end else begin
-      build_select <= {REWALKS'(0), prepare_select};
+      build_select_next = {REWALKS'(0), prepare_select};
     end
+  end
+
+  // The select is held in eight copies, each reading its own share of the entry bits, because a single
+  // copy drives some 250 bits and its buffer tree alone takes half the cycle. The keep attribute
+  // stops synthesis from merging the copies.
+  localparam int READ_COPIES = 8;
+  localparam int READ_SHARE  = ($bits(result_t) + READ_COPIES - 1) / READ_COPIES;
+
+  logic [READS-1:0] build_select [READ_COPIES];
+
+  for (genvar c = 0; c < READ_COPIES; c++) begin : g_build_select
+    logic [READS-1:0] select_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select_q <= build_select_next;
+    end
+
+    assign build_select[c] = select_q;
   end
 
   result_t build_entry;
   result_t rewalk_read;
 
+  // Copy c reads entry bits c * READ_SHARE and up
+  logic [READ_COPIES*READ_SHARE-1:0] read_mask [READS];
+
+  always_comb begin
+    for (int i = 0; i < READS; i++) begin
+      for (int c = 0; c < READ_COPIES; c++) begin
+        read_mask[i][c*READ_SHARE +: READ_SHARE] = {READ_SHARE{build_select[c][i]}};
+      end
+    end
+  end
+
   // A re-walk result has no element of its own, so its element field is left out of the read
   always_comb begin
     build_entry = '0;
     for (int i = 0; i < RESULTS; i++) begin
-      build_entry = build_entry | (entry[i] & {$bits(result_t){build_select[i]}});
+      build_entry = build_entry | (entry[i] & read_mask[i][$bits(result_t)-1:0]);
     end
     for (int i = 0; i < REWALKS; i++) begin
       rewalk_read         = rewalk_entry[i];
       rewalk_read.element = 64'd0;
-      build_entry         = build_entry | (rewalk_read & {$bits(result_t){build_select[RESULTS+i]}});
+      build_entry         = build_entry | (rewalk_read & read_mask[RESULTS+i][$bits(result_t)-1:0]);
     end
   end
 

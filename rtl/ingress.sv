@@ -55,12 +55,33 @@ module ingress (
     end
   end
 
+  // The tkeep check is begun on the inputs in groups of eight bits, so that only a short AND remains
+  // between the capture register and the request handshake. A group's run term includes the pair
+  // across its upper boundary.
+  logic [7:0] input_run;
+  logic [7:0] input_full;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      input_run[g]  = 1'b1;
+      input_full[g] = &s_axis_tkeep[8*g +: 8];
+      for (int i = 8 * g; i < 8 * g + 8 && i < 63; i++) begin
+        input_run[g] = input_run[g] & (s_axis_tkeep[i] | ~s_axis_tkeep[i + 1]);
+      end
+    end
+  end
+
+  logic [7:0] capture_run;
+  logic [7:0] capture_full;
+
   // Data is loaded every cycle and qualified by the handshake
   always_ff @(posedge clk) begin
     capture_data <= s_axis_tdata;
     capture_keep <= s_axis_tkeep;
     capture_last <= s_axis_tlast;
     capture_user <= s_axis_tuser;
+    capture_run  <= input_run;
+    capture_full <= input_full;
   end
 
   logic capture_valid;
@@ -75,14 +96,8 @@ module ingress (
   logic [6:0] run_length;
   logic [6:0] capture_bytes;
 
-  assign keep_full = &capture_keep;
-
-  always_comb begin
-    keep_run = capture_keep[0];
-    for (int i = 0; i < 63; i++) begin
-      keep_run = keep_run & (capture_keep[i] | ~capture_keep[i + 1]);
-    end
-  end
+  assign keep_full = &capture_full;
+  assign keep_run  = capture_keep[0] & (&capture_run);
 
   // A valid run has exactly one falling edge, so the count is an OR of edges
   always_comb begin
