@@ -12,7 +12,7 @@ port.
 
 ![Placement](doc/placement.png)
 
-The picture is the placed block of run r03 (commit 95463ea): the macro band
+The picture is the placed block of run r04 (commit acdd232): the macro band
 along the south edge, the logic above it, ingress at the west and the write
 master at the east.
 
@@ -25,23 +25,23 @@ is not signed off.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -125.3 ps (total -10.6 ns), ideal clocks | r03, 95463ea | open |
-| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 6ab5b7e | met |
-| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 6ab5b7e | met |
-| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 27 | bench `latency`, 6ab5b7e | met |
-| Size | about 50,000 cells (sign-off's size check: 150,000) | 132,310 cells, 19,687 um2 | r03, 95463ea | open |
-| SLVT share | at most 35% of cells | 4.8% | r03, 95463ea | met |
+| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -90.6 ps (total -10.65 ns), ideal clocks | r04, acdd232 | open |
+| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, acdd232 | met |
+| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, acdd232 | met |
+| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 27 | bench `latency`, acdd232 | met |
+| Size | about 50,000 cells (sign-off's size check: 150,000) | 131,658 cells, 19,659 um2 | r04, acdd232 | open |
+| SLVT share | at most 35% of cells | 4.7% | r04, acdd232 | met |
 | Start utilization | 52% | 51.6% | r03, 95463ea | met |
 | Outline | about 2.5:1, long side east-west | 444.85 x 177.66 um, 2.504:1 | r03, 95463ea | met |
 | West column | 20 um | 89 um (the outline is wider than the macro band) | r03, 95463ea | open |
 | Floorplan and scan targets | channels, halos, pin sides and layers, macro order, 16 chains, pclk flops on chain 15 | 16 of 16 checks pass | r03, 95463ea | met |
-| Testbench | every run passes under the sign-off | 16 of 16 items | 6ab5b7e | met |
+| Testbench | every run passes under the sign-off | 16 of 16 items | acdd232 | met |
 | Mutants | 26 of 30 and 14 of 20 caught | passed, 46 of 53 caught, 4 survivors explained in `runs/m01_mutants.rst` | m01, 6ab5b7e | met |
 | Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | 6ab5b7e | met |
 | Clock insertion and skew | at most 350 ps and 80 ps over every sink | no clock tree yet | | open |
 | Setup and hold in both modes and corners | no negative slack after routing | not run | | open |
 | Static IR drop | at most 3% per rail | not run | | open |
-| Coverage | 90% of lines and branches | not run | | open |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches (not yet in CI) | sign-off coverage, acdd232 | met |
 | DRC, LVS, antennas | no marker | not run | | open |
 
 `LEVELS` stays at the planned 3, although the plan sets it to the value
