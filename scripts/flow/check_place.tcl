@@ -59,41 +59,6 @@ foreach line [split $messages "\n"] {
   }
 }
 
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so in shift the
-# registers behind the gates are unclocked. Those endpoints are counted apart: an endpoint
-# is behind a gate when its own register is, or when every startpoint of its fan-in is.
-proc behind_clock_gate {inst_name} {
-  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
-  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
-    return 0
-  }
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return 1
-    }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
-proc pin_instance {pin_name} {
-  return [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-}
-
 # check_setup lists every endpoint that no clocked path reaches. Three kinds of them are timed
 # or left untimed on purpose, and are counted apart:
 # - endpoints that only a set_max_delay bounds, such as the first scan flop of a chain in func
