@@ -103,4 +103,4 @@ signed off.
 
 The rows of `signoff/pending` list what is missed, with its figure. CI runs
 the flow through placement at full size, so `make test` takes about 40
-minutes on 8 cores, over the aim of 20.
+minutes on 8 cores (48 minutes for the fresh-clone run of commit e23a76b), over the aim of 20.
