@@ -102,5 +102,5 @@ signed off.
 ## Open items
 
 The rows of `signoff/pending` list what is missed, with its figure. CI runs
-the flow through placement at full size, so `make test` takes about 40
+the flow through placement at full size, so `make test` takes about 50
 minutes on 8 cores (48 minutes for the fresh-clone run of commit e23a76b), over the aim of 20.
