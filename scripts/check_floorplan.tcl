@@ -2,22 +2,7 @@ set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. flow scripts band.tcl]
 source [file join $script_dir .. flow scripts scan_common.tcl]
 
-set passed 0
-set failed 0
-proc verdict {name ok detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
-
-proc finish {} {
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed > 0}]
-}
+source [file join $script_dir flow verdict.tcl]
 
 foreach variable {CHECK_ODB CHECK_SYNTH_STAT CHECK_SETTINGS} {
   if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {

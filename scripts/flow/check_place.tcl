@@ -1,19 +1,4 @@
-set passed 0
-set failed 0
-proc verdict {name ok detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
-
-proc finish {} {
-  puts "$::passed passed, $::failed failed"
-  exit [expr {$::failed > 0}]
-}
+source [file join [file dirname [file normalize [info script]]] verdict.tcl]
 
 foreach variable {CHECK_ODB CHECK_SDC CHECK_MODE} {
   if {![info exists ::env($variable)] || ($variable ne "CHECK_MODE" && ![file exists $::env($variable)])} {
