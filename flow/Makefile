@@ -9,7 +9,7 @@ ORFS = $(MAKE) -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile -f $(CURDIR)/checks.mk
   DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place check checks check-place check-floorplan check-bad report image clean
+.PHONY: synth floorplan place final from-cts from-grt from-route from-finish check checks check-place check-floorplan check-bad check-backend check-bad-backend report image clean
 
 synth:
 	$(ORFS) synth
@@ -22,6 +22,27 @@ place:
 	$(ORFS) place
 	$(ORFS) check-place
 	cp $(WORK_HOME)/results/asap7/rx_dte/base/3_place.odb $(WORK_HOME)/placed.odb
+
+# Clock tree, routing, fill, final report and GDS
+final:
+	$(ORFS) finish
+	$(ORFS) gds
+
+# Restart from a stage whose inputs changed, on the databases already in WORK_HOME
+from-cts:
+	$(ORFS) do-cts
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) from-grt
+
+from-grt:
+	$(ORFS) do-route
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) from-finish
+
+from-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) from-finish
+
+from-finish:
+	$(ORFS) do-finish do-gds
 
 # Floorplan and scan targets, and the same checks on broken inputs
 check: check-floorplan check-bad
@@ -37,6 +58,13 @@ check-floorplan:
 # Each check must fail on its broken inputs
 check-bad:
 	$(ORFS) check-bad
+
+# Clock tree, Vt share and bus plan; the databases come from the command line
+check-backend:
+	$(ORFS) check-backend
+
+check-bad-backend:
+	$(ORFS) check-bad-backend
 
 report:
 	$(ORFS) report-paths

@@ -51,3 +51,57 @@ image:
 	  $(OPENROAD_CMD) $(CHECK_DIR)/placement_image.tcl
 	IMAGE_BOXES=$(OBJECTS_DIR)/placement_boxes.txt IMAGE_PNG=$(REPORTS_DIR)/placement.png \
 	  klayout -zz -r $(CHECK_DIR)/placement_image.py
+
+# BACK-END CHECKS
+# Clock tree at each corner, Vt share and bus plan. The databases default to the flow's own
+# results and can be named on the command line.
+CLOCK_TREE_ODB ?= $(RESULTS_DIR)/4_1_cts.odb
+CLOCK_TREE_SPEF ?=
+VT_ODB ?= $(RESULTS_DIR)/5_2_route.odb
+BUS_PLAN_ODB ?= $(RESULTS_DIR)/5_2_route.odb
+CHECK_LOG_DIR ?= $(LOG_DIR)
+BAD_DIR ?= $(OBJECTS_DIR)/bad
+
+.PHONY: check-backend check-clock-tree check-vt check-bus-plan check-bad-backend
+
+check-backend: check-clock-tree check-vt check-bus-plan
+
+# One corner a run, so that the latencies of the two corners do not mix
+check-clock-tree:
+	mkdir -p $(CHECK_LOG_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  CHECK_ODB=$(CLOCK_TREE_ODB) CHECK_CORNER=$$corner CHECK_SPEF=$(CLOCK_TREE_SPEF) \
+	    $(OPENROAD_CMD) $(CHECK_DIR)/check_clock_tree.tcl > $(CHECK_LOG_DIR)/check_clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|INFO|NOT APPLICABLE) |passed," $(CHECK_LOG_DIR)/check_clock_tree_$$corner.log; \
+	done; \
+	test $$status -eq 0
+
+check-vt:
+	mkdir -p $(CHECK_LOG_DIR)
+	@CHECK_ODB=$(VT_ODB) $(OPENROAD_CMD) $(CHECK_DIR)/check_vt.tcl > $(CHECK_LOG_DIR)/check_vt.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|INFO) |passed," $(CHECK_LOG_DIR)/check_vt.log; test $$status -eq 0
+
+check-bus-plan:
+	mkdir -p $(CHECK_LOG_DIR)
+	@CHECK_ODB=$(BUS_PLAN_ODB) $(OPENROAD_CMD) $(CHECK_DIR)/check_bus_plan.tcl > $(CHECK_LOG_DIR)/check_bus_plan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|INFO) |passed," $(CHECK_LOG_DIR)/check_bus_plan.log; test $$status -eq 0
+
+# A check passes here only when it fails on its broken input
+check-bad-backend:
+	mkdir -p $(BAD_DIR) $(CHECK_LOG_DIR)
+	CHECK_ODB=$(CLOCK_TREE_ODB) BAD_ODB=$(BAD_DIR)/clock_tree.odb \
+	  $(OPENROAD_CMD) $(CASE_DIR)/break_clock_tree.tcl > $(CHECK_LOG_DIR)/break_clock_tree.log 2>&1
+	$(CHECK_DIR)/expect_failures.sh $(CHECK_LOG_DIR)/bad_clock_tree.log \
+	  "clock_tree:slow:clk:insertion clock_tree:slow:clk:skew" -- \
+	  env CHECK_ODB=$(BAD_DIR)/clock_tree.odb CHECK_CORNER=slow CHECK_SPEF= \
+	  $(OPENROAD_CMD) $(CHECK_DIR)/check_clock_tree.tcl
+	CHECK_ODB=$(VT_ODB) BAD_ODB=$(BAD_DIR)/vt.odb \
+	  $(OPENROAD_CMD) $(CASE_DIR)/break_vt.tcl > $(CHECK_LOG_DIR)/break_vt.log 2>&1
+	$(CHECK_DIR)/expect_failures.sh $(CHECK_LOG_DIR)/bad_vt.log "vt:slvt_share" -- \
+	  env CHECK_ODB=$(BAD_DIR)/vt.odb $(OPENROAD_CMD) $(CHECK_DIR)/check_vt.tcl
+	CHECK_ODB=$(BUS_PLAN_ODB) BAD_ODB=$(BAD_DIR)/bus_plan.odb \
+	  $(OPENROAD_CMD) $(CASE_DIR)/break_bus_plan.tcl > $(CHECK_LOG_DIR)/break_bus_plan.log 2>&1
+	$(CHECK_DIR)/expect_failures.sh $(CHECK_LOG_DIR)/bad_bus_plan.log \
+	  "bus_plan:payload:stations bus_plan:payload:structure bus_plan:payload:repeaters bus_plan:walk_result:layers" -- \
+	  env CHECK_ODB=$(BAD_DIR)/bus_plan.odb $(OPENROAD_CMD) $(CHECK_DIR)/check_bus_plan.tcl

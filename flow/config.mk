@@ -48,5 +48,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_detail_place.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# Hold margin on top of the 8 ps uncertainty: flat timing of a top reads hold inside a block
+# 4 to 6 ps worse than the block alone
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+# Signals on M2 to M7; M8 and M9 carry the supply straps only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

@@ -16,3 +16,6 @@ foreach placement $placements {
 foreach placement $placements {
   [lindex $placement 0] setPlacementStatus FIRM
 }
+
+# PORT REGIONS
+source [file join [file dirname [info script]] regions.tcl]

@@ -1,9 +1,237 @@
+# CLONED GATES
+# The tree builder splits a clock gate with many registers into copies, whose nets it then
+# leaves without a tree, since they were not in its list; they get one here. A second run of
+# the tree builder in the same session stops (CTS-0065).
+proc rx_dte_bare_gate_nets {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr flops
+      }
+    }
+    if {$flops > 16} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+# A two-level tree of our own: sinks in groups of about twenty by position, a leaf buffer at
+# each group's middle, and one buffer beside the gate that drives the leaf buffers
+proc rx_dte_gate_tree {net_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set groups [expr {max(1, round([llength $sinks] / 20.0))}]
+  set columns [expr {max(1, round(sqrt($groups)))}]
+  set rows [expr {int(ceil($groups / double($columns)))}]
+  set by_x [lsort -integer -index 0 $sinks]
+  set per_column [expr {int(ceil([llength $by_x] / double($columns)))}]
+  set source_inst ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source_inst [$iterm getInst]
+    }
+  }
+  lassign [$source_inst getLocation] gx gy
+  set top [odb::dbInst_create $block $master gatetree_top_[$source_inst getId]]
+  $top setLocation $gx $gy
+  $top setPlacementStatus PLACED
+  set top_net [odb::dbNet_create $block gatetree_top_[$source_inst getId]_net]
+  $top_net setSigType CLOCK
+  [$top findITerm Y] connect $top_net
+  set leaves 0
+  for {set c 0} {$c < $columns} {incr c} {
+    set column [lsort -integer -index 1 [lrange $by_x [expr {$c * $per_column}] [expr {($c + 1) * $per_column - 1}]]]
+    set per_row [expr {int(ceil([llength $column] / double($rows)))}]
+    for {set r 0} {$r < $rows} {incr r} {
+      set members [lrange $column [expr {$r * $per_row}] [expr {($r + 1) * $per_row - 1}]]
+      if {[llength $members] == 0} {
+        continue
+      }
+      set sx 0
+      set sy 0
+      foreach member $members {
+        incr sx [lindex $member 0]
+        incr sy [lindex $member 1]
+      }
+      set leaf [odb::dbInst_create $block $master gatetree_leaf_[$source_inst getId]_$leaves]
+      $leaf setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+      $leaf setPlacementStatus PLACED
+      set leaf_net [odb::dbNet_create $block gatetree_leaf_[$source_inst getId]_${leaves}_net]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm A] connect $top_net
+      [$leaf findITerm Y] connect $leaf_net
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      incr leaves
+    }
+  }
+  [$top findITerm A] connect $net
+  puts "post_cts: $net_name gets a tree of $leaves leaf buffers over [llength $sinks] sinks"
+}
+
+set bare [rx_dte_bare_gate_nets]
+puts "post_cts: [llength $bare] clock gate nets without a tree"
+foreach name $bare {
+  rx_dte_gate_tree $name
+}
+global_connect
+detailed_placement
+set bare [rx_dte_bare_gate_nets]
+if {[llength $bare] > 0} {
+  error "post_cts: clock gate nets still without a tree: $bare"
+}
+
+# SRAM CLOCK PINS
+# Each SRAM joins the nearest leaf net of the register tree whose path from the clock port
+# passes buffers only, so that it is clocked with the registers around it
+proc rx_dte_buffer_only_path {inst port_name} {
+  set steps 0
+  while {$steps < 64} {
+    set master [$inst getMaster]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1 || ![string match BUF* [$master getName]]} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port_name} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst $driver
+    incr steps
+  }
+  return 0
+}
+
+proc rx_dte_leaf_nets {port_name} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+          && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {$flops == 0 || ![rx_dte_buffer_only_path $inst $port_name]} {
+      continue
+    }
+    lappend leaves [list $net {*}[$inst getLocation]]
+  }
+  return $leaves
+}
+
+set leaves [rx_dte_leaf_nets clk]
+if {[llength $leaves] == 0} {
+  error "post_cts: no leaf net of the clk tree found"
+}
+set joined 0
+foreach entry $::rx_dte_sram_clock_pins {
+  lassign $entry inst_name net_name
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "post_cts: $inst_name clk on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+  incr joined
+}
+if {$joined != 16} {
+  error "post_cts: $joined SRAM clock pins joined the tree, expected 16"
+}
+
+# TRUNK RULE
+# The trunk's nets and the upper levels of the leaf trees carry double width and spacing; the
+# trees behind clock gates keep the default rule
+create_ndr -name rx_dte_trunk -spacing {*2} -width {*2}
+set trunk 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![string match clktrunk_* $name]
+      && (![string match clkbuf_* $name] || [string match *leaf* $name] || [string match *u_* $name])} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      assign_ndr -ndr rx_dte_trunk -net [[$iterm getNet] getName]
+      incr trunk
+    }
+  }
+}
+puts "post_cts: trunk rule on $trunk nets"
+
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean clock arrival, so the constraints are read again once
 # the tree exists. ORFS clears SDC_FILE by this stage, so the path comes under its own name.
 set ::clock_tree_built 1
 source $::env(RX_DTE_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+report_clock_min_period
+# A first pass through routing may cap the repair's iterations
+if {[info exists ::env(RX_DTE_REPAIR_ITERATIONS)] && $::env(RX_DTE_REPAIR_ITERATIONS) ne ""} {
+  repair_timing_helper -max_iterations $::env(RX_DTE_REPAIR_ITERATIONS)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,5 @@
+# TOP LAYERS
+# The platform gives M8 and M9 no resistance, which stops the drop analysis; values from the
+# extraction rules
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,52 @@
+# INTERFACE RESET SYNCHRONIZERS
+# Each interface's synchronizer gates that interface's handshake outputs, so a region keeps it
+# in a strip along the interface's pins. The region holds other cells too.
+proc rx_dte_port_region {inst_prefix port_pattern depth} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set x0 ""
+  foreach bterm [$block getBTerms] {
+    if {![string match $port_pattern [$bterm getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    } else {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+  }
+  if {$x0 eq ""} {
+    error "regions: no port matches $port_pattern"
+  }
+  set reach [expr {round($depth * $dbu)}]
+  set x0 [expr {max([$core xMin], $x0 - $reach)}]
+  set y0 [expr {max([$core yMin], $y0 - $reach)}]
+  set x1 [expr {min([$core xMax], $x1 + $reach)}]
+  set y1 [expr {min([$core yMax], $y1 + $reach)}]
+  set name "region_$inst_prefix"
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[string match "${inst_prefix}/*" $inst_name] || [string match "${inst_prefix}.*" $inst_name]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "regions: no instance under $inst_prefix"
+  }
+  puts [format "regions: %s, %d cells, (%.1f %.1f) to (%.1f %.1f) um" $inst_prefix $members \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
+rx_dte_port_region u_reset_write m_axi_wr_* 12
+rx_dte_port_region u_reset_read m_axi_rd_* 12
+rx_dte_port_region u_reset_ingress s_axis_* 12

@@ -1,0 +1,14 @@
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  // Random read data, because no chain may depend on it
+  always_ff @(posedge clk)
+    rd_out <= {$urandom, $urandom};
+
+endmodule
