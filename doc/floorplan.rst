@@ -481,6 +481,22 @@ M6 trunk takes 0.34 ps/um. The last tap would then arrive about 107 ps after
 the first (86 ps at 0.160 um width), over the skew budget and the
 port-register window before any leaf tree adds its own spread.
 
+As built
+~~~~~~~~
+
+``flow/scripts/clock_trunk.tcl`` builds the trunk before the tree builder
+runs. The outline is wider than the plan's (444.85 um), so the trunk has
+eight taps at the middles of eight equal slices, reached from the root by a
+binary tree of equal branches (root, two, four, then the taps), all
+BUFx16f_ASAP7_75t_SL. Three buffers carry the pin's net to the root, the
+first beside the pin. The tree builder gets only the taps' leaf nets and the
+nets behind the clock gates. The clock gates of each slice hang on gate nets
+of twelve, each with a BUFx24_ASAP7_75t_SL fed from the branch above the
+taps, so that a gate and its own tree start early; gates with over 64
+registers are ICGx4. The SRAM clock pins join the nearest leaf net of their
+slice after the tree is built. Run r05 (runs/r05_clock_tree.rst) gives the
+measured latencies: the trunk misses both the insertion and the skew limit.
+
 ``pclk`` enters on M5 at the south edge and has its own small tree in the
 west column, for ``csr`` and the ``pclk`` halves of the crossings. It is not
 balanced with ``clk``. In the mode ``shift`` both clocks run at 10 ns through

@@ -135,8 +135,8 @@ Latency of a hit of depth ``LEVELS`` on an idle engine:
      - 6
    * - Address add
      - 1
-   * - Block sequencer (prepare, then segment build)
-     - 2
+   * - Block sequencer (prepare, entry read, segment build)
+     - 3
    * - Walk-result bus station
      - 1
    * - Payload buffer read, bank select and write-data station
@@ -144,7 +144,7 @@ Latency of a hit of depth ``LEVELS`` on an idle engine:
    * - Merge, rotator (two stages) and output register
      - 3
    * - Margin
-     - 3
+     - 2
    * - Total
      - 28
 
@@ -263,17 +263,42 @@ re-walk, and the early re-walks keep the write channel busy in every cycle.
 Shorter leaf nodes need a chain of re-walks, and each further link costs a
 round trip of the walker.
 
-The sequencer decides the next run of leaf slots in one cycle and builds its
-segment (block addresses, lengths and the first piece) in the next. The
-build reads the result queue and the re-walk buffer through a single one-hot
-port, which serves the beat's own run, a re-walk run and the continuation
-from its successor, so these never meet in one cycle. The select of this
-port is held in eight identical copies, each of which reads its own share of
-the entry bits, because a single select bit would drive some 250 bits and
-its buffer tree alone would take half the cycle. The segment queue has three
-entries, because its space check also counts the segment in the build stage.
-Entry 0 holds the run of the piece loop, and the entries move down when that
-run ends.
+The sequencer decides the next run of leaf slots in one cycle, reads the
+entry of that run in the next, and builds its segment (block addresses,
+lengths and the first piece) in the third. The read takes the result queue
+and the re-walk buffer through a single one-hot port, which serves the
+beat's own run, the continuation from its successor and a re-walk run, so
+these never meet in one cycle. The select of this port is held in eight
+identical copies, each of which reads its own share of the entry bits,
+because a single select bit would drive some 270 bits and its buffer tree
+alone would take half the cycle. The fields that the build needs are
+registered at the end of the read. The build then starts from registers, so
+the line room and the first piece's length (the smaller of the block bytes
+and the line room) fit in its cycle. The entries hold the leaf's sums and
+slot displacements as the walker gives them, and the read forms the slot
+lengths and block displacements on their way into the build registers, so
+the result input of the queue carries no adders for them.
+
+A re-walk run is read in its prepare cycle and skips the read stage, so a
+re-walk result reaches the piece loop two cycles after the prepare stage
+takes it. It never meets a read from the result queue, because the cycle
+before it either moves the prepare stage to the re-walk or prepares another
+re-walk run. The port's select is therefore set to the re-walk buffer from
+the cycle before the prepare stage reaches the re-walk. Assertions check
+both rules.
+
+The segment queue has four entries, because its space check also counts the
+segments in the read and build stages, and a run of one piece can then be
+prepared in every cycle. Entry 0 holds the run of the piece loop, and the
+entries move down when that run ends.
+
+The decider's tests do not read the 16-bit fields of its beat. Two tests
+are made beside every entry of the result queue: whether the entry's run
+ends inside its beat (its reach is below the beat's byte count), and whether
+the next entry's run starts where this one ends (the reach and the next
+entry's bytes before its walk point add up to 64). The decider selects one
+bit of each, so its decision and the update of the beat's flags fit in one
+cycle.
 
 The piece loop keeps the place of its next piece in registers: the slot,
 the address relative to the element, the block bytes left, the bytes to the
@@ -285,17 +310,21 @@ next place follows from these registers and not from the piece length.
   cycle ahead. A count read in the cycle after its beat's push is never
   used, because a beat reaches the loop long after its push.
 - The element of a re-walk that steps into the next element (the beat's
-  element plus the stride) is summed in the cycle after the beat's own
-  segment is built. A re-walk segment is built at least two cycles after
-  that segment, so the sum is always ready.
+  element plus the stride) is summed when the segment before it is built,
+  and is kept beside that segment's element. It is therefore ready for a
+  re-walk segment built in the next cycle.
 
 Result queue entries are taken at the walk request and freed as the
 scatter accepts the pieces that release them. The queue has
-``3 * LEVELS + 16`` entries (25 at three levels), five more than the
-``3 * LEVELS + 11`` cycles from a request to its first piece. Two more would
-keep a stream of hits going, and the other three give a last beat's early
-re-walk (about 17 cycles to its piece) enough backlog ahead of it that the
-piece stream does not stop while it is out.
+``3 * LEVELS + 19`` entries (28 at three levels), seven more than the
+``3 * LEVELS + 12`` cycles from a request to its first piece. Two more would
+keep a stream of hits going, and the other five give an early re-walk
+(about 17 cycles to its piece) enough backlog ahead of it that the piece
+stream does not stop while it is out. A run from the result queue takes
+three cycles from the prepare stage to the piece loop, so a segment queue
+that drained while a re-walk was out refills slowly, and more backlog is
+needed. With one entry fewer, the mixed workload of the testbench still
+shows an idle write cycle in some random draws.
 
 Piece interface to the scatter:
 

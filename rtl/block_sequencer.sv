@@ -64,26 +64,46 @@ module block_sequencer #(
 );
 
   localparam int REWALK_BITS = $clog2(REWALKS);
-  localparam int SEGMENTS    = 3;
+  localparam int SEGMENTS    = 4;
   localparam int READS       = RESULTS + REWALKS;
 
+  // Result fields that the segment build reads, as they are stored
   typedef struct packed {
-    logic [15:0] extent;
-    logic [7:0]  root;
     logic [15:0] stride;
     logic [63:0] element;
     logic        step;
-    logic [15:0] element_rem;  // element remainder at the walk point
-    logic [15:0] back;         // run bytes before the walk point
-    logic [15:0] reach;        // run bytes from the walk point on
     logic [15:0] slot_left;    // slot bytes from the walk point on
     logic [15:0] slot_offset;  // walk point within its slot
     logic [2:0]  run_end;      // first slot after the run
     logic [1:0]  run_start;
     logic [1:0]  slot;
+    logic [19:0] disp;         // path displacement
+    logic [63:0] offsets;      // slot displacements, 16 bits a slot
+    logic [63:0] sums;         // cumulative slot lengths
+  } stored_t;
+
+  // The same fields in the form that the build uses
+  typedef struct packed {
+    logic [15:0] stride;
+    logic [63:0] element;
+    logic        step;
+    logic [15:0] slot_left;
+    logic [15:0] slot_offset;
+    logic [2:0]  run_end;
+    logic [1:0]  run_start;
+    logic [1:0]  slot;
     logic [83:0] low;          // path displacement plus the slot's own, 21 bits a slot
     logic [63:0] length;       // slot lengths
     logic [3:0]  filled;       // slots of nonzero length
+  } build_t;
+
+  typedef struct packed {
+    logic [15:0] extent;
+    logic [7:0]  root;
+    logic [15:0] element_rem;  // element remainder at the walk point
+    logic [15:0] back;         // run bytes before the walk point
+    logic [15:0] reach;        // run bytes from the walk point on
+    stored_t     stored;
   } result_t;
 
   // Place of the next piece. The loop keeps it in the form that its length select needs.
@@ -191,7 +211,7 @@ module block_sequencer #(
     end
   end
 
-  // Lengths and displacements are formed here, so the segment build only selects
+  // Run bounds are formed here, so the decider and the prepare stage only select
   logic [15:0] in_before [4];
 
   always_comb begin
@@ -201,24 +221,22 @@ module block_sequencer #(
   end
 
   always_comb begin
-    incoming.extent      = result_extent;
-    incoming.root        = result_root;
-    incoming.stride      = result_stride;
-    incoming.element     = result_element;
-    incoming.step        = result_step;
-    incoming.element_rem = result_element_rem;
-    incoming.back        = in_rem - ((in_start == 2'd0) ? 16'd0 : in_sum[in_start - 2'd1]);
-    incoming.reach       = in_sum[2'(in_end - 3'd1)] - in_rem;
-    incoming.slot_left   = in_sum[in_slot] - in_rem;
-    incoming.slot_offset = in_rem - in_before[in_slot];
-    incoming.run_end     = in_end;
-    incoming.run_start   = in_start;
-    incoming.slot        = in_slot;
-    for (int k = 0; k < 4; k++) begin
-      incoming.low[21*k +: 21]    = {1'b0, result_disp} + {5'd0, result_leaf[64+16*k +: 16]};
-      incoming.length[16*k +: 16] = in_sum[k] - in_before[k];
-      incoming.filled[k]          = in_sum[k] != in_before[k];
-    end
+    incoming.extent             = result_extent;
+    incoming.root               = result_root;
+    incoming.element_rem        = result_element_rem;
+    incoming.back               = in_rem - ((in_start == 2'd0) ? 16'd0 : in_sum[in_start - 2'd1]);
+    incoming.reach              = in_sum[2'(in_end - 3'd1)] - in_rem;
+    incoming.stored.stride      = result_stride;
+    incoming.stored.element     = result_element;
+    incoming.stored.step        = result_step;
+    incoming.stored.slot_left   = in_sum[in_slot] - in_rem;
+    incoming.stored.slot_offset = in_rem - in_before[in_slot];
+    incoming.stored.run_end     = in_end;
+    incoming.stored.run_start   = in_start;
+    incoming.stored.slot        = in_slot;
+    incoming.stored.disp        = result_disp;
+    incoming.stored.offsets     = result_leaf[127:64];
+    incoming.stored.sums        = result_leaf[63:0];
   end
 
   // RESULT QUEUE
@@ -368,9 +386,9 @@ module block_sequencer #(
   logic [RESULTS-1:0] decide_select;
   logic [RESULTS-1:0] decide_next_select;
   result_t            decide_entry;
-  logic [15:0]        decide_next_back;
-  logic [6:0]         decide_bytes;
   logic               decide_present;
+  logic [RESULTS-1:0] runs_short;  // the entry's run ends inside its beat
+  logic [RESULTS-1:0] joins_next;  // the next entry's run starts where this one ends
 
   assign decide_next_select = rotate(decide_select, 1);
 
@@ -381,12 +399,20 @@ module block_sequencer #(
     end
   end
 
-  assign decide_next_back = back_at(decide_next_select);
-  assign decide_bytes     = bytes_at(decide_select);
+  // Both tests are made beside every entry, so the decider selects single bits and not 16-bit fields.
+  // joins_next is used only where runs_short holds, so the reach is below 64 and the sum fits in 8 bits.
+  for (genvar i = 0; i < RESULTS; i++) begin : g_decide_test
+    localparam int NEXT = (i + 1) % RESULTS;
+
+    assign runs_short[i] = (entry[i].reach[15:7] == 9'd0) & (entry[i].reach[6:0] < entry_bytes[i]);
+    assign joins_next[i] = (entry[NEXT].back[15:7] == 9'd0)
+                         & sum_is({10'd0, entry[i].reach[6:0]}, {10'd0, entry[NEXT].back[6:0]}, 17'd64);
+  end
+
   assign decide_present   = |(allocated & present & ~decided & decide_select);
   assign successor_pushed = |(allocated & decide_next_select) & (decide_next != head);
 
-  assign need_more        = (decide_entry.reach[15:7] == 9'd0) & (decide_entry.reach[6:0] < decide_bytes);
+  assign need_more        = |(runs_short & decide_select);
   assign decide_end       = {1'b0, decide_entry.element_rem} + {1'b0, decide_entry.reach};
   assign request_free     = ~early_valid & (rewalk_used < 4'(REWALKS));
 
@@ -412,8 +438,7 @@ module block_sequencer #(
   logic decide_discarded;
 
   assign decide_discarded = |(discarded & decide_select);
-  assign decide_continue  = ~decide_terminal & need_more & ~decide_discarded
-                          & sum_is({1'b0, decide_entry.reach}, {1'b0, decide_next_back}, 17'd64);
+  assign decide_continue  = ~decide_terminal & need_more & ~decide_discarded & |(joins_next & decide_select);
   assign decide_rewalk    = need_more & ~decide_continue & ~decide_discarded;
   assign decide_go        = decide_present & decide_known & (~decide_rewalk | request_free);
 
@@ -441,7 +466,7 @@ module block_sequencer #(
   logic        rewalk_joins;
   logic        chain_issue;
   logic        segment_space;
-  logic [1:0]  segment_used;
+  logic [2:0]  segment_used;
   logic        build_valid;
 
   logic        prepare_present;
@@ -465,7 +490,7 @@ module block_sequencer #(
   assign prepare_reach       = reach_at(prepare_select);
   assign prepare_next_back   = back_at(prepare_next_select);
 
-  assign segment_space     = ({1'b0, segment_used} + {2'd0, build_valid}) < 3'(SEGMENTS);
+  assign segment_space     = (segment_used + {2'd0, read_valid} + {2'd0, build_valid}) < 3'(SEGMENTS);
   assign rewalk_done       = take_reach >= {9'd0, prepare_rest};
   assign rewalk_joins      = ~prepare_terminal
                            & sum_is({1'b0, take_reach}, {1'b0, prepare_next_back}, {10'd0, prepare_gap});
@@ -575,100 +600,144 @@ module block_sequencer #(
     end
   end
 
-  // SEGMENT BUILD
-  // The prepare stage decides in one cycle and the segment is built from the queue in the next one
-  logic [READS-1:0] build_select_next;  // one-hot over the result queue and the re-walk buffer
-  logic             build_use_rewalk;
-  logic             build_from_start;
-  logic             build_discard;
+  // SEGMENT READ
+  // The prepare stage decides in one cycle, the next one reads the entry of an own or continued run and
+  // registers the fields that the build needs, and the segment is built from those registers in the
+  // third. A re-walk run is read from the small re-walk buffer in its prepare cycle, so it skips the read
+  // stage and its piece is not delayed further behind the walker. It never meets a read, because the
+  // cycle before a re-walk run is prepared holds either the step into P_REWALK or another re-walk run.
+  // The read port therefore selects the re-walk buffer from the cycle before P_REWALK on.
+  logic [READS-1:0]   read_select_next;  // one-hot over the result queue and the re-walk buffer
+  logic               take_next;
+  logic               read_valid;
+  logic               read_from_start;
+  logic               read_discard;
+  logic               build_use_rewalk;
+  logic               build_from_start;
+  logic               build_discard;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_valid  <= 1'b0;
       build_valid <= 1'b0;
     end else begin
-      build_valid <= prepare_push;
+      read_valid  <= prepare_push & ~prepare_use_rewalk;
+      build_valid <= read_valid | prepare_use_rewalk;
     end
   end
 
   always_ff @(posedge clk) begin
+    read_from_start  <= prepare_from_start;
+    read_discard     <= prepare_discard;
     build_use_rewalk <= prepare_use_rewalk;
-    build_from_start <= prepare_from_start;
-    build_discard    <= prepare_discard;
+    build_from_start <= read_valid & read_from_start;
+    build_discard    <= read_valid & read_discard;
   end
 
+  assign take_next = (prepare_state == P_REWALK)
+                   | ((prepare_state == P_AFTER) & after_ready & prepare_rewalked);
+
   always_comb begin
-    if (prepare_state == P_REWALK) begin
-      build_select_next = {take_select, RESULTS'(0)};
+    if (take_next) begin
+      read_select_next = {take_select, RESULTS'(0)};
     end else if (prepare_state == P_AFTER || prepare_state == P_CONTINUE) begin
-      build_select_next = {REWALKS'(0), prepare_next_select};
+      read_select_next = {REWALKS'(0), prepare_next_select};
     end else begin
-      build_select_next = {REWALKS'(0), prepare_select};
+      read_select_next = {REWALKS'(0), prepare_select};
     end
   end
 
-  // The select is held in eight copies, each reading its own share of the entry bits, because a single
-  // copy drives some 250 bits and its buffer tree alone takes half the cycle. The keep attribute
+  // The select is held in eight copies, each reading its own share of the field bits, because a single
+  // copy drives some 270 bits and its buffer tree alone takes half the cycle. The keep attribute
   // stops synthesis from merging the copies.
   localparam int READ_COPIES = 8;
-  localparam int READ_SHARE  = ($bits(result_t) + READ_COPIES - 1) / READ_COPIES;
+  localparam int READ_SHARE  = ($bits(stored_t) + READ_COPIES - 1) / READ_COPIES;
 
-  logic [READS-1:0] build_select [READ_COPIES];
+  logic [READS-1:0] read_select [READ_COPIES];
 
-  for (genvar c = 0; c < READ_COPIES; c++) begin : g_build_select
+  for (genvar c = 0; c < READ_COPIES; c++) begin : g_read_select
     logic [READS-1:0] select_q;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      select_q <= build_select_next;
+      select_q <= read_select_next;
     end
 
-    assign build_select[c] = select_q;
+    assign read_select[c] = select_q;
   end
 
-  result_t build_entry;
-  result_t rewalk_read;
+  stored_t read_entry;
+  stored_t rewalk_read;
 
-  // Copy c reads entry bits c * READ_SHARE and up
+  // Copy c reads field bits c * READ_SHARE and up
   logic [READ_COPIES*READ_SHARE-1:0] read_mask [READS];
 
   always_comb begin
     for (int i = 0; i < READS; i++) begin
       for (int c = 0; c < READ_COPIES; c++) begin
-        read_mask[i][c*READ_SHARE +: READ_SHARE] = {READ_SHARE{build_select[c][i]}};
+        read_mask[i][c*READ_SHARE +: READ_SHARE] = {READ_SHARE{read_select[c][i]}};
       end
     end
   end
 
   // A re-walk result has no element of its own, so its element field is left out of the read
   always_comb begin
-    build_entry = '0;
+    read_entry = '0;
     for (int i = 0; i < RESULTS; i++) begin
-      build_entry = build_entry | (entry[i] & read_mask[i][$bits(result_t)-1:0]);
+      read_entry = read_entry | (entry[i].stored & read_mask[i][$bits(stored_t)-1:0]);
     end
     for (int i = 0; i < REWALKS; i++) begin
-      rewalk_read         = rewalk_entry[i];
+      rewalk_read         = rewalk_entry[i].stored;
       rewalk_read.element = 64'd0;
-      build_entry         = build_entry | (rewalk_read & read_mask[RESULTS+i][$bits(result_t)-1:0]);
+      read_entry          = read_entry | (rewalk_read & read_mask[RESULTS+i][$bits(stored_t)-1:0]);
     end
+  end
+
+  // Lengths and block displacements are formed after the read, which keeps the result input short
+  build_t      build_in;
+  logic [15:0] read_before [4];
+
+  always_comb begin
+    build_in.stride      = read_entry.stride;
+    build_in.element     = read_entry.element;
+    build_in.step        = read_entry.step;
+    build_in.slot_left   = read_entry.slot_left;
+    build_in.slot_offset = read_entry.slot_offset;
+    build_in.run_end     = read_entry.run_end;
+    build_in.run_start   = read_entry.run_start;
+    build_in.slot        = read_entry.slot;
+    for (int k = 0; k < 4; k++) begin
+      read_before[k]              = (k == 0) ? 16'd0 : read_entry.sums[16*(k-1) +: 16];
+      build_in.low[21*k +: 21]    = {1'b0, read_entry.disp} + {5'd0, read_entry.offsets[16*k +: 16]};
+      build_in.length[16*k +: 16] = read_entry.sums[16*k +: 16] - read_before[k];
+      build_in.filled[k]          = read_entry.sums[16*k +: 16] != read_before[k];
+    end
+  end
+
+  build_t build_entry;
+  logic   build_clk;
+
+  clock_gate u_build_gate (
+    .clk         (clk),
+    .enable      (read_valid | prepare_use_rewalk),
+    .test_enable (scan_en),
+    .gated_clk   (build_clk)
+  );
+
+  always_ff @(posedge build_clk) begin
+    build_entry <= build_in;
   end
 
   // RE-WALK ELEMENT
   // Re-walks carry no address. Their element is the beat's own, plus one stride for each re-walk that
-  // stepped into the next element, so the build stage keeps the element of the segment it built last.
-  // The stepped element is summed from registers in the cycle after, which is always before the next
-  // re-walk build, because a re-walk segment follows its beat's own segment by at least two cycles.
+  // stepped into the next element, so the build stage keeps the element of the segment it built last,
+  // and that element plus its stride. A re-walk segment can be built in the next cycle.
   logic [63:0] prepare_element;
-  logic [15:0] prepare_stride;
   logic [16:0] stepped_low;
   logic [47:0] stepped_high;
   logic [63:0] stepped_element;
   logic [63:0] source_element;
   logic [5:0]  source_line_byte;
-
-  always_ff @(posedge clk) begin
-    stepped_low  <= {1'b0, prepare_element[15:0]} + {1'b0, prepare_stride};
-    stepped_high <= prepare_element[63:16] + 48'd1;
-  end
 
   assign stepped_element  = {stepped_low[16] ? stepped_high : prepare_element[63:16], stepped_low[15:0]};
   assign source_element   = ~build_use_rewalk ? build_entry.element
@@ -681,10 +750,12 @@ module block_sequencer #(
   always_ff @(posedge clk) begin
     if (build_valid) begin
       prepare_element <= source_element;
-      prepare_stride  <= build_entry.stride;
+      stepped_low     <= {1'b0, source_element[15:0]} + {1'b0, build_entry.stride};
+      stepped_high    <= source_element[63:16] + 48'd1;
     end
   end
 
+  // SEGMENT BUILD
   segment_t    built;
   logic [1:0]  source_lower;
   logic [3:0]  in_run;
@@ -756,20 +827,20 @@ module block_sequencer #(
   // follows from the count alone, so the loop's end decision only drives the clock gate enables.
   segment_t   segment [SEGMENTS];
   logic       segment_pop;
-  logic [1:0] segment_base;  // entries that stay after the pop
+  logic [2:0] segment_base;  // entries that stay after the pop
   logic [SEGMENTS-1:0] segment_load;
   segment_t   segment_in [SEGMENTS];
 
-  assign segment_base = segment_used - {1'b0, segment_pop};
+  assign segment_base = segment_used - {2'd0, segment_pop};
 
   for (genvar i = 0; i < SEGMENTS; i++) begin : g_segment
     logic segment_clk;
 
-    assign segment_load[i] = (segment_pop & (segment_used > 2'(i)))
-                           | (build_valid & (segment_base == 2'(i)));
+    assign segment_load[i] = (segment_pop & (segment_used > 3'(i)))
+                           | (build_valid & (segment_base == 3'(i)));
 
     if (i < SEGMENTS - 1) begin : g_shift
-      assign segment_in[i] = (segment_used > 2'(i + 1)) ? segment[i + 1] : built;
+      assign segment_in[i] = (segment_used > 3'(i + 1)) ? segment[i + 1] : built;
     end else begin : g_last
       assign segment_in[i] = built;
     end
@@ -792,9 +863,9 @@ module block_sequencer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      segment_used <= 2'd0;
+      segment_used <= 3'd0;
     end else begin
-      segment_used <= segment_used + {1'b0, build_valid} - {1'b0, segment_pop};
+      segment_used <= segment_used + {2'd0, build_valid} - {2'd0, segment_pop};
     end
   end
 
@@ -891,7 +962,7 @@ module block_sequencer #(
                      | ((release_count != 2'd0) & beat_terminal)
                      | (release_count == 2'd2);
   // A piece that releases the next beat waits until that beat is decided, so its entry is not freed ahead of the decider
-  assign loop_go     = (segment_used != 2'd0) & out_space & (~need_known | beat_known)
+  assign loop_go     = (segment_used != 3'd0) & out_space & (~need_known | beat_known)
                      & ((release_count != 2'd2) | next_known);
   assign segment_pop = loop_go & run_end;
 
@@ -939,7 +1010,7 @@ module block_sequencer #(
   );
 
   always_ff @(posedge at_clk) begin
-    if (run_end || segment_used == 2'd0) begin
+    if (run_end || segment_used == 3'd0) begin
       at <= segment_in[0].start;
     end else begin
       at <= at_next;
@@ -1123,13 +1194,13 @@ module block_sequencer #(
   always_ff @(posedge clk) begin
     if (!early_valid) begin
       early_slot    <= rewalk_alloc;
-      early_shape   <= {decide_entry.extent, decide_entry.root, decide_entry.stride};
+      early_shape   <= {decide_entry.extent, decide_entry.root, decide_entry.stored.stride};
       early_end     <= decide_end;
     end
     if (chain_issue) begin
       chain_slot    <= rewalk_take;
       chain_shape   <= {rewalk_entry[take_index].extent, rewalk_entry[take_index].root,
-                        rewalk_entry[take_index].stride};
+                        rewalk_entry[take_index].stored.stride};
       chain_end     <= {1'b0, rewalk_entry[take_index].element_rem}
                      + {1'b0, rewalk_entry[take_index].reach};
     end
@@ -1241,9 +1312,9 @@ module block_sequencer #(
   end
 
   // STATUS
-  assign idle  = (out_used == 2'd0) & (segment_used == 2'd0) & ~build_valid & (rewalk_used == 4'd0)
-               & ~early_valid & ~chain_valid & ((used == 6'd0) | ~present[head]);
-  assign empty = (used == 6'd0) & (out_used == 2'd0) & (segment_used == 2'd0) & ~build_valid
+  assign idle  = (out_used == 2'd0) & (segment_used == 3'd0) & ~read_valid & ~build_valid
+               & (rewalk_used == 4'd0) & ~early_valid & ~chain_valid & ((used == 6'd0) | ~present[head]);
+  assign empty = (used == 6'd0) & (out_used == 2'd0) & (segment_used == 3'd0) & ~read_valid & ~build_valid
                & (rewalk_used == 4'd0) & ~early_valid & ~chain_valid;
 
   // ASSERTIONS
@@ -1254,5 +1325,21 @@ module block_sequencer #(
 
   assert property (no_overflow)
     else $error("result queue overflow");
+
+  property read_apart_from_rewalk;
+    @(posedge clk) disable iff (!rst_n)
+      read_valid |-> prepare_state != P_REWALK;
+  endproperty
+
+  assert property (read_apart_from_rewalk)
+    else $error("segment read and re-walk run in one cycle");
+
+  property rewalk_read_selected;
+    @(posedge clk) disable iff (!rst_n)
+      prepare_state == P_REWALK |-> read_select[0] == {take_select, RESULTS'(0)};
+  endproperty
+
+  assert property (rewalk_read_selected)
+    else $error("re-walk run read through a stale select");
 
 endmodule

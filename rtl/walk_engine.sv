@@ -52,7 +52,7 @@ module walk_engine #(
 );
 
   localparam int QUEUE   = 8;
-  localparam int RESULTS = 3 * LEVELS + 16;  // five more than the cycles from a request to its first piece
+  localparam int RESULTS = 3 * LEVELS + 19;  // seven more than the cycles from a request to its first piece
   localparam int STAGES  = 3 * LEVELS + 6;  // last stage holds the walker output
 
   typedef enum logic [1:0] {

@@ -3,3 +3,4 @@ r01,2026-12-25,66bf6ae,placement,-713,-3691,,,,166623,21573,first synthesis of t
 r02,2026-12-25,286febc,placement,-377,-499.5,-15,,,128077,18697,walk engine cut; LVT SLVT; core 439.5 x 175.5 um
 r03,2026-12-25,95463ea,placement,-125.3,-10.6,-12.5,,,132310,19687,sequencer and walk stages pipelined; per-interface reset synchronizers; core 444.85 x 177.66 um
 r04,2026-12-25,acdd232,placement,-90.6,-10.65,-16.3,,,131658,19659,build select in eight copies; tkeep check from the inputs; placed at 4 threads
+r05,2026-12-25,b7604af,clock tree probe,,,,,,,,r04 placement (CI run of e23a76b); stock tree 668-830 ps insertion and 162 ps skew; own trunk 368-555 ps; no repair
