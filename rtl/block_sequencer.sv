@@ -467,6 +467,7 @@ module block_sequencer #(
   logic        chain_issue;
   logic        segment_space;
   logic [2:0]  segment_used;
+  logic        read_valid;
   logic        build_valid;
 
   logic        prepare_present;
@@ -609,7 +610,6 @@ module block_sequencer #(
   // The read port therefore selects the re-walk buffer from the cycle before P_REWALK on.
   logic [READS-1:0]   read_select_next;  // one-hot over the result queue and the re-walk buffer
   logic               take_next;
-  logic               read_valid;
   logic               read_from_start;
   logic               read_discard;
   logic               build_use_rewalk;
