@@ -28,6 +28,14 @@ proc rx_dte_port_region {inst_prefix port_pattern depth} {
   set y0 [expr {max([$core yMin], $y0 - $reach)}]
   set x1 [expr {min([$core xMax], $x1 + $reach)}]
   set y1 [expr {min([$core yMax], $y1 + $reach)}]
+  # The box keeps to whole sites and rows, or the legalizer can leave a cell across its edge
+  set site [[lindex [$block getRows] 0] getSite]
+  set step_x [$site getWidth]
+  set step_y [$site getHeight]
+  set x0 [expr {[$core xMin] + (($x0 - [$core xMin] + $step_x - 1) / $step_x) * $step_x}]
+  set y0 [expr {[$core yMin] + (($y0 - [$core yMin] + $step_y - 1) / $step_y) * $step_y}]
+  set x1 [expr {[$core xMin] + (($x1 - [$core xMin]) / $step_x) * $step_x}]
+  set y1 [expr {[$core yMin] + (($y1 - [$core yMin]) / $step_y) * $step_y}]
   set name "region_$inst_prefix"
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $x0 $y0 $x1 $y1
