@@ -1,18 +1,31 @@
 # CLOCK TRUNK
 # The plan's trunk for clk: a buffered wire from the pin to the root in the middle of the
 # sinks, a binary tree of equal branches to eight taps across the width, and below each tap a
-# leaf tree that the tree builder makes. Clock gates hang two stages above the leaf trees, on
-# gate nets of their own, so that a gate and its tree end near the ungated registers. Hook
-# scripts are sourced inside a procedure, so the settings are global.
+# leaf tree that the tree builder makes. Each branch end drives a register tap and a gate tap.
+# The register tap feeds group buffers of about equal register counts, and the gate tap feeds
+# the buffers of the slice's clock gates, so that gated and ungated registers pass the same
+# number of stages. Hook scripts are sourced inside a procedure, so the settings are global.
 set ::rx_dte_trunk_buffer BUFx16f_ASAP7_75t_SL
 set ::rx_dte_trunk_taps 8
+set ::rx_dte_tap_group_sinks 500
 set ::rx_dte_gate_group 12
+set ::rx_dte_gate_tap_buffers 8
 set ::rx_dte_gate_buffer BUFx24_ASAP7_75t_SL
-set ::rx_dte_large_gate ICGx4_ASAP7_75t_L
-set ::rx_dte_large_gate_sinks 64
+set ::rx_dte_gate_split_sinks 40
+set ::rx_dte_gate_span 100
+set ::rx_dte_gate_min_sinks 16
 
 proc rx_dte_trunk_um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc rx_dte_trunk_place {inst x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$inst getMaster]
+  set px [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set py [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  $inst setLocation $px $py
+  $inst setPlacementStatus PLACED
 }
 
 proc rx_dte_trunk_buffer {name x y {master_name ""}} {
@@ -26,11 +39,7 @@ proc rx_dte_trunk_buffer {name x y {master_name ""}} {
     error "clock_trunk: no master $master_name"
   }
   set inst [odb::dbInst_create $block $master $name]
-  set core [$block getCoreArea]
-  set px [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [rx_dte_trunk_um $x]))}]
-  set py [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [rx_dte_trunk_um $y]))}]
-  $inst setLocation $px $py
-  $inst setPlacementStatus PLACED
+  rx_dte_trunk_place $inst [rx_dte_trunk_um $x] [rx_dte_trunk_um $y]
   return $inst
 }
 
@@ -74,6 +83,102 @@ proc rx_dte_trunk_source_buffers {net} {
   }
 }
 
+# GROUPS BY POSITION
+# Items are {x y payload} in database units. Each cut halves the longer side of the bounding
+# box, so the groups stay compact and differ in size by one at most.
+proc rx_dte_trunk_parts {items count} {
+  if {$count <= 1 || [llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lsort -integer [lmap item $items {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set left [expr {$count / 2}]
+  set cut [expr {round([llength $sorted] * $left / double($count))}]
+  return [concat [rx_dte_trunk_parts [lrange $sorted 0 [expr {$cut - 1}]] $left] \
+    [rx_dte_trunk_parts [lrange $sorted $cut end] [expr {$count - $left}]]]
+}
+
+proc rx_dte_trunk_compact {items span} {
+  set xs [lsort -integer [lmap item $items {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+  if {[llength $items] < 2 * $::rx_dte_gate_min_sinks
+      || [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $span} {
+    return [list $items]
+  }
+  set parts {}
+  foreach half [rx_dte_trunk_parts $items 2] {
+    lappend parts {*}[rx_dte_trunk_compact $half $span]
+  }
+  return $parts
+}
+
+proc rx_dte_trunk_middle {items} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    incr sum_x [lindex $item 0]
+    incr sum_y [lindex $item 1]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# GATE SPLIT
+# A gate whose registers are too many or too spread for one small tree is split into copies
+# with the same enable, each placed at the middle of its share of the registers. Small gated
+# trees end about when the register groups' trees do. The tree builder would otherwise clone
+# the largest gates itself and leave the copies' nets without a tree.
+proc rx_dte_split_gate {inst} {
+  set block [ord::get_db_block]
+  set out_net [[rx_dte_trunk_pin $inst out] getNet]
+  if {$out_net eq "NULL"} {
+    return 0
+  }
+  set sinks {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    return 0
+  }
+  set parts {}
+  set count [expr {int(ceil([llength $sinks] / double($::rx_dte_gate_split_sinks)))}]
+  foreach part [rx_dte_trunk_parts $sinks $count] {
+    lappend parts {*}[rx_dte_trunk_compact $part [rx_dte_trunk_um $::rx_dte_gate_span]]
+  }
+  if {[llength $parts] <= 1} {
+    return 0
+  }
+  set index 0
+  foreach part $parts {
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$index"]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [rx_dte_trunk_net "[$out_net getName]_split_$index"]
+      [rx_dte_trunk_pin $gate out] connect $net
+      foreach sink $part {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    rx_dte_trunk_place $gate {*}[rx_dte_trunk_middle $part]
+    incr index
+  }
+  return [expr {[llength $parts] - 1}]
+}
+
 proc rx_dte_clock_trunk {port_name} {
   global rx_dte_trunk_taps rx_dte_gate_group
   set block [ord::get_db_block]
@@ -103,6 +208,21 @@ proc rx_dte_clock_trunk {port_name} {
     }
     puts "clock_trunk: removed [llength $chain] placement buffers from $port_name"
   }
+
+  # GATE SPLIT
+  set split 0
+  set copies 0
+  foreach iterm [$source getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      set added [rx_dte_split_gate $inst]
+      if {$added > 0} {
+        incr split
+        incr copies $added
+      }
+    }
+  }
+  puts "clock_trunk: $split clock gates split into $copies more copies"
 
   # SINKS
   set flops {}
@@ -160,7 +280,6 @@ proc rx_dte_clock_trunk {port_name} {
   # ROOT AND BRANCHES
   # Each level halves the span, so every path from the root to a tap has the same length
   set nodes [list [list $root_x $net]]
-  set gate_sources {}
   set span [expr {$width / 4.0}]
   set level 0
   while {[llength $nodes] < $rx_dte_trunk_taps} {
@@ -173,9 +292,6 @@ proc rx_dte_clock_trunk {port_name} {
       set out_net [rx_dte_trunk_net clktrunk_${level}_${index}_net]
       [rx_dte_trunk_pin $inst out] connect $out_net
       lappend next [list [expr {$nx - $span}] $out_net] [list [expr {$nx + $span}] $out_net]
-      if {$level == 1} {
-        lappend gate_sources $out_net $out_net
-      }
       incr index
     }
     set nodes $next
@@ -184,80 +300,102 @@ proc rx_dte_clock_trunk {port_name} {
   }
 
   # TAPS
-  # Slice k of the width belongs to tap k. The tap buffer drives the registers' leaf net.
-  # Gate buffers in the slice, fed from the branch one level up, drive its clock gates.
+  # Slice k of the width belongs to tap k
   set slice [expr {$width / $rx_dte_trunk_taps}]
-  set tap_nets {}
   set tap_flops [lrepeat $rx_dte_trunk_taps {}]
   set tap_gates [lrepeat $rx_dte_trunk_taps {}]
   foreach iterm $flops {
     lassign [$iterm getAvgXY] found x y
     set k [expr {min($rx_dte_trunk_taps - 1, max(0, int(($x / double($dbu) - $x0) / $slice)))}]
-    lset tap_flops $k [concat [lindex $tap_flops $k] [list $iterm]]
+    lset tap_flops $k [concat [lindex $tap_flops $k] [list [list $x $y $iterm]]]
   }
   foreach iterm $gates {
     lassign [$iterm getAvgXY] found x y
     set k [expr {min($rx_dte_trunk_taps - 1, max(0, int(($x / double($dbu) - $x0) / $slice)))}]
-    lset tap_gates $k [concat [lindex $tap_gates $k] [list [list [expr {$y / double($dbu)}] $iterm]]]
+    lset tap_gates $k [concat [lindex $tap_gates $k] [list [list $x $y $iterm]]]
   }
+  set tree_nets {}
   set gate_nets 0
   for {set k 0} {$k < $rx_dte_trunk_taps} {incr k} {
     lassign [lindex $nodes $k] tx branch_net
-    set gate_source [lindex $gate_sources [expr {$k / 2}]]
     set tap [rx_dte_trunk_buffer clktrunk_tap_$k $tx $trunk_y]
     [rx_dte_trunk_pin $tap in] connect $branch_net
     set tap_net [rx_dte_trunk_net clktrunk_tap_${k}_net]
     [rx_dte_trunk_pin $tap out] connect $tap_net
-    lappend tap_nets $tap_net
-    foreach iterm [lindex $tap_flops $k] {
-      $iterm disconnect
-      $iterm connect $tap_net
-    }
-    # Gates by height, in groups, each group's buffer at the group's middle height
-    set sorted [lsort -real -index 0 [lindex $tap_gates $k]]
+
+    # Register groups, each a net of its own for the tree builder
+    set sinks [lindex $tap_flops $k]
+    set count [expr {max(1, int(ceil([llength $sinks] / double($::rx_dte_tap_group_sinks))))}]
     set group 0
-    for {set first 0} {$first < [llength $sorted]} {incr first $rx_dte_gate_group} {
-      set members [lrange $sorted $first [expr {$first + $rx_dte_gate_group - 1}]]
-      set middle [lindex $members [expr {[llength $members] / 2}] 0]
-      set gate_buffer [rx_dte_trunk_buffer clktrunk_gate_${k}_$group $tx $middle $::rx_dte_gate_buffer]
-      [rx_dte_trunk_pin $gate_buffer in] connect $gate_source
-      set gate_net [rx_dte_trunk_net clktrunk_gate_${k}_${group}_net]
-      [rx_dte_trunk_pin $gate_buffer out] connect $gate_net
-      foreach member $members {
-        set iterm [lindex $member 1]
+    foreach part [rx_dte_trunk_parts $sinks $count] {
+      if {[llength $part] == 0} {
+        continue
+      }
+      lassign [rx_dte_trunk_middle $part] gx gy
+      set group_buffer [rx_dte_trunk_buffer clktrunk_tap_${k}_$group [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]]
+      [rx_dte_trunk_pin $group_buffer in] connect $tap_net
+      set group_net [rx_dte_trunk_net clktrunk_tap_${k}_${group}_net]
+      [rx_dte_trunk_pin $group_buffer out] connect $group_net
+      lappend tree_nets $group_net
+      foreach sink $part {
+        set iterm [lindex $sink 2]
         $iterm disconnect
-        $iterm connect $gate_net
+        $iterm connect $group_net
       }
       incr group
-      incr gate_nets
     }
-    puts [format "clock_trunk: tap %d at x = %.1f um, %d registers, %d clock gates" $k $tx \
-      [llength [lindex $tap_flops $k]] [llength [lindex $tap_gates $k]]]
-  }
-  # Gates with many registers take a stronger cell, since a gate's own delay adds to its tree's
-  set upsized 0
-  set large [[ord::get_db] findMaster $::rx_dte_large_gate]
-  foreach iterm $gates {
-    set inst [$iterm getInst]
-    set out_net [[rx_dte_trunk_pin $inst out] getNet]
-    if {$out_net ne "NULL" && [llength [$out_net getITerms]] > $::rx_dte_large_gate_sinks} {
-      $inst swapMaster $large
-      incr upsized
+
+    # Gate buffers by position, each at the middle of its gates, and gate taps beside the
+    # register tap, each feeding a few gate buffers
+    set gate_sinks [lindex $tap_gates $k]
+    set groups {}
+    if {[llength $gate_sinks] > 0} {
+      foreach members [rx_dte_trunk_parts $gate_sinks [expr {int(ceil([llength $gate_sinks] / double($rx_dte_gate_group)))}]] {
+        lappend groups [concat [rx_dte_trunk_middle $members] [list $members]]
+      }
     }
+    set gate_taps 0
+    set gate_group 0
+    if {[llength $groups] > 0} {
+      foreach set_groups [rx_dte_trunk_parts $groups [expr {int(ceil([llength $groups] / double($::rx_dte_gate_tap_buffers)))}]] {
+        lassign [rx_dte_trunk_middle $set_groups] sx sy
+        set gate_tap [rx_dte_trunk_buffer clktrunk_gate_tap_${k}_$gate_taps [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}]]
+        [rx_dte_trunk_pin $gate_tap in] connect $branch_net
+        set gate_tap_net [rx_dte_trunk_net clktrunk_gate_tap_${k}_${gate_taps}_net]
+        [rx_dte_trunk_pin $gate_tap out] connect $gate_tap_net
+        incr gate_taps
+        foreach entry $set_groups {
+          lassign $entry gx gy members
+          set gate_buffer [rx_dte_trunk_buffer clktrunk_gate_${k}_$gate_group \
+            [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] $::rx_dte_gate_buffer]
+          [rx_dte_trunk_pin $gate_buffer in] connect $gate_tap_net
+          set gate_net [rx_dte_trunk_net clktrunk_gate_${k}_${gate_group}_net]
+          [rx_dte_trunk_pin $gate_buffer out] connect $gate_net
+          foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $gate_net
+          }
+          incr gate_group
+          incr gate_nets
+        }
+      }
+    }
+    puts [format "clock_trunk: tap %d at x = %.1f um, %d registers in %d groups, %d clock gates on %d gate taps" \
+      $k $tx [llength $sinks] $group [llength $gate_sinks] $gate_taps]
   }
-  puts "clock_trunk: $upsized clock gates with over $::rx_dte_large_gate_sinks registers become $::rx_dte_large_gate"
   global_connect
-  puts [format "clock_trunk: root at (%.1f, %.1f) um, %d taps, %d gate nets" $root_x $trunk_y \
-    $rx_dte_trunk_taps $gate_nets]
-  return $tap_nets
+  puts [format "clock_trunk: root at (%.1f, %.1f) um, %d taps, %d register groups, %d gate nets" $root_x $trunk_y \
+    $rx_dte_trunk_taps [llength $tree_nets] $gate_nets]
+  return $tree_nets
 }
 
-# Nets that the tree builder gets: the taps' leaf nets, every net behind a clock gate, and the
-# other clocks' pin nets
-proc rx_dte_tree_nets {tap_nets other_ports} {
+# Nets that the tree builder gets: the register groups' nets, every net behind a clock gate,
+# and the other clocks' pin nets
+proc rx_dte_tree_nets {group_nets other_ports} {
   set block [ord::get_db_block]
   set names {}
-  foreach net $tap_nets {
+  foreach net $group_nets {
     lappend names [$net getName]
   }
   foreach port $other_ports {

@@ -227,11 +227,22 @@ set ::clock_tree_built 1
 source $::env(RX_DTE_SDC)
 estimate_parasitics -placement
 report_clock_min_period
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# The split clock gates leave their enable nets unbuffered, and the flow's next repair_design
+# comes only after global routing
+repair_design_helper
+
 # A first pass through routing may cap the repair's iterations
+set repair_limit {}
 if {[info exists ::env(RX_DTE_REPAIR_ITERATIONS)] && $::env(RX_DTE_REPAIR_ITERATIONS) ne ""} {
-  repair_timing_helper -max_iterations $::env(RX_DTE_REPAIR_ITERATIONS)
-} else {
-  repair_timing_helper
+  set repair_limit [list -max_iterations $::env(RX_DTE_REPAIR_ITERATIONS)]
 }
+repair_timing_helper -setup {*}$repair_limit
+
+# Hold repair may use the kit's delay cells, which the platform bars with the other weak cells.
+# One of them gives the delay of several buffers in less area.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+repair_timing_helper -hold {*}$repair_limit
 detailed_placement
 check_placement -verbose

@@ -24,8 +24,8 @@ if {[llength $::rx_dte_sram_clock_pins] != 16} {
 
 # TRUNK
 source [file join [file dirname [info script]] clock_trunk.tcl]
-set tap_nets [rx_dte_clock_trunk clk]
-set tree_nets [rx_dte_tree_nets $tap_nets pclk]
+set group_nets [rx_dte_clock_trunk clk]
+set tree_nets [rx_dte_tree_nets $group_nets pclk]
 set ::env(CTS_ARGS) [concat -sink_clustering_enable -repair_clock_nets \
   -buf_list [list [list BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]] \
   -clk_nets "{[join $tree_nets " "]}"]

@@ -33,12 +33,16 @@ for tool in openroad yosys verilator python3; do
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 
-# The stitch writes scan_chains.rpt to the reports folder beside the results
+# The stitch writes scan_chains.rpt to the reports folder beside the results, and the clock-tree
+# stage's re-order scan_chains_cts.rpt, which holds for every later database
 if [ -z "$report" ]; then
-  candidate=$(dirname "$design" | sed 's#/results/#/reports/#')/scan_chains.rpt
-  if [ -f "$candidate" ]; then
-    report=$candidate
-  fi
+  reports=$(dirname "$design" | sed 's#/results/#/reports/#')
+  for candidate in $reports/scan_chains_cts.rpt $reports/scan_chains.rpt; do
+    if [ -f "$candidate" ]; then
+      report=$candidate
+      break
+    fi
+  done
 fi
 
 name=$(basename "$design")
