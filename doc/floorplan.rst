@@ -489,13 +489,23 @@ runs. The outline is wider than the plan's (444.85 um), so the trunk has
 eight taps at the middles of eight equal slices, reached from the root by a
 binary tree of equal branches (root, two, four, then the taps), all
 BUFx16f_ASAP7_75t_SL. Three buffers carry the pin's net to the root, the
-first beside the pin. The tree builder gets only the taps' leaf nets and the
-nets behind the clock gates. The clock gates of each slice hang on gate nets
-of twelve, each with a BUFx24_ASAP7_75t_SL fed from the branch above the
-taps, so that a gate and its own tree start early; gates with over 64
-registers are ICGx4. The SRAM clock pins join the nearest leaf net of their
-slice after the tree is built. Run r05 (runs/r05_clock_tree.rst) gives the
-measured latencies: the trunk misses both the insertion and the skew limit.
+first beside the pin.
+
+The tree builder's depth grows with the number of registers on a net, so
+each tap's registers are cut into position groups of at most 500, each with
+its own buffer and its own leaf tree. Clock gates with over 40 registers,
+or with registers spread over more than 100 um, are split into copies of at
+least 16 registers, each placed at the middle of its registers, so that no
+gated tree reaches across a unit. Beside each register tap, gate taps on the
+same branch net feed the gate buffers, twelve gates to a buffer, grouped by
+position. The tree builder gets only the group nets and the nets behind the
+gates. The SRAM clock pins join the nearest leaf net after the tree is
+built.
+
+Runs r05 and r07 (``runs/``) give the measured latencies. On the placement
+of r06, before repair, the skew is 74 ps at SS and 56 ps at FF, and the
+insertion 456 ps at SS and 317 ps at FF, so the insertion limit is still
+missed at SS. Of that, 127 ps is the pin's chain to the root.
 
 ``pclk`` enters on M5 at the south edge and has its own small tree in the
 west column, for ``csr`` and the ``pclk`` halves of the crossings. It is not

@@ -224,3 +224,12 @@ not in any chain.
 ``scan_en`` on their test enable. Both pins are static in functional
 operation. The chip's test controller needs each chain's length and the
 inversion along it, which follow from the final netlist.
+
+The chains are stitched by location at placement: chains 0 to 14 each take
+a strip of the ``clk`` flops from west to east. After the clock tree, each
+chain keeps its flops but is put in a new order, in bins of late clock
+arrival with the latest first, following the clock tree inside a bin. The
+link from one flop's QN to the next one's SI has no logic, and this order
+keeps the launching flop clocked no earlier than the capturing one, so few
+links need hold buffers. The final order is in the clock-tree stage's
+``scan_chains_cts.rpt``.

@@ -114,3 +114,37 @@ proc scan_clock_port {inst} {
   }
   return ""
 }
+
+# The net on a flop's QN, made if the pin is open
+proc scan_output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Chain report: a table of the chains, then each chain's flops in order. Each chain is a list of
+# instances, and each clock the port that clocks its chain.
+proc scan_write_report {file_name chains clocks} {
+  set lines {}
+  lappend lines [format "%-6s %-5s %7s  %-40s %s" chain clock length first last]
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set members [lindex $chains $chain]
+    lappend lines [format "%-6d %-5s %7d  %-40s %s" $chain [lindex $clocks $chain] [llength $members] \
+      [[lindex $members 0] getName] [[lindex $members end] getName]]
+  }
+  lappend lines ""
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    lappend lines "chain $chain scan_in\[$chain\] -> scan_out\[$chain\]"
+    foreach inst [lindex $chains $chain] {
+      lappend lines "  [$inst getName]"
+    }
+  }
+  set handle [open $file_name w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  return $lines
+}

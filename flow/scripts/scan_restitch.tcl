@@ -350,16 +350,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # CONNECTIONS
 # Each scan input and scan_out takes the previous flop's QN net directly, as at the stitch.
 # Buffers on the old links that are left without a load go.
-proc restitch_output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
-    $iterm connect $net
-  }
-  return $net
-}
-
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set previous [$bterm getNet]
@@ -367,7 +357,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $previous
-    set previous [restitch_output_net $inst]
+    set previous [scan_output_net $inst]
   }
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   $bterm disconnect
@@ -430,22 +420,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 estimate_parasitics -placement
 
 # CHAIN REPORT
-set lines {}
-lappend lines [format "%-6s %-5s %7s  %-40s %s" chain clock length first last]
+set clocks {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lindex $orders $chain]
-  lappend lines [format "%-6d %-5s %7d  %-40s %s" $chain [expr {$chain == $pclk_chain ? "pclk" : "clk"}] \
-    [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
+  lappend clocks [expr {$chain == $pclk_chain ? "pclk" : "clk"}]
 }
-lappend lines ""
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lappend lines "chain $chain scan_in\[$chain\] -> scan_out\[$chain\]"
-  foreach inst [lindex $orders $chain] {
-    lappend lines "  [$inst getName]"
-  }
-}
-set handle [open $::env(REPORTS_DIR)/scan_chains_cts.rpt w]
-puts $handle [join $lines "\n"]
-close $handle
+scan_write_report $::env(REPORTS_DIR)/scan_chains_cts.rpt $orders $clocks
 puts [format "Scan restitch: %d bins, scan links %.0f um before and %.0f um after, %d links over 20 um, %d link buffers removed, %.1f s" \
   $bin_total $length_before $length_after $long_links $removed_buffers [expr {([clock milliseconds] - $restitch_start) / 1000.0}]]

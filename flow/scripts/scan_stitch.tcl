@@ -51,16 +51,6 @@ for {set strip 0} {$strip < $strip_count} {incr strip} {
 lappend chains [scan_route_order $pclk_flops]
 
 # CONNECTIONS
-proc scan_output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
-    $iterm connect $net
-  }
-  return $net
-}
-
 set removed_ties 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous [scan_port_net "scan_in\[$chain\]"]
@@ -103,22 +93,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # CHAIN REPORT
-set lines {}
-lappend lines [format "%-6s %-5s %7s  %-40s %s" chain clock length first last]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lindex $chains $chain]
-  lappend lines [format "%-6d %-5s %7d  %-40s %s" $chain [lindex $members 0 1] [llength $members] \
-    [[lindex $members 0 0] getName] [[lindex $members end 0] getName]]
-}
-lappend lines ""
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lappend lines "chain $chain scan_in\[$chain\] -> scan_out\[$chain\]"
-  foreach member [lindex $chains $chain] {
-    lappend lines "  [[lindex $member 0] getName]"
-  }
-}
-set handle [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-puts $handle [join $lines "\n"]
-close $handle
+set lines [scan_write_report $::env(REPORTS_DIR)/scan_chains.rpt \
+  [lmap members $chains {lmap member $members {lindex $member 0}}] \
+  [lmap members $chains {lindex $members 0 1}]]
 puts "Scan stitch: [llength $flops] flops in $chain_count chains, $removed_ties tie cells removed"
 puts [join [lrange $lines 0 $chain_count] "\n"]
