@@ -4,3 +4,4 @@ r02,2026-12-25,286febc,placement,-377,-499.5,-15,,,128077,18697,walk engine cut;
 r03,2026-12-25,95463ea,placement,-125.3,-10.6,-12.5,,,132310,19687,sequencer and walk stages pipelined; per-interface reset synchronizers; core 444.85 x 177.66 um
 r04,2026-12-25,acdd232,placement,-90.6,-10.65,-16.3,,,131658,19659,build select in eight copies; tkeep check from the inputs; placed at 4 threads
 r05,2026-12-25,b7604af,clock tree probe,,,,,,,,r04 placement (CI run of e23a76b); stock tree 668-830 ps insertion and 162 ps skew; own trunk 368-555 ps; no repair
+r06,2026-12-25,00c654d,placement,-199.0,-37.59,-16.1,,,136989,24176,three-stage sequencer read; CTS repair of the same placement reached -9.2 ps setup; hold repair stopped (33305 endpoints); ABC delay target 720 ps gave the same netlist
