@@ -72,8 +72,9 @@ The run
 -------
 
 Commit 637f187 took the placement of commit 713f9c8 (the same database,
-bit for bit, as that commit's CI run) through the clock-tree stage at eight
-threads in 24 minutes::
+bit for bit, as that commit's CI run; -205.9 ps and -42.2 ns before repair,
+much as in r06) through the clock-tree stage at eight threads in 24
+minutes::
 
    Scan restitch: 82 bins, scan links 146216 um before and 185553 um after, 779 links over 20 um, 46 link buffers removed, 61.9 s
    [INFO RSZ-0094] Found 1723 endpoints with setup violations.
