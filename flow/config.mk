@@ -55,6 +55,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 # Signals on M2 to M7; M8 and M9 carry the supply straps only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
