@@ -160,7 +160,8 @@ yet" until then.
        tree of equal branches feeds the taps (rx_dte floorplan and clocking,
        Clock).
      - own clock insertion and skew script, after the clock tree
-     - not run yet (no clock tree)
+     - run in r07: the taps are balanced, but the skew over every sink is
+       140 ps at SS and 109 ps at FF, open
    * - DR-14
      - Buffering 64 keep bits with each of 512 beats takes 32,768 flops,
        because the 128-bit macros have no spare bits.
@@ -186,7 +187,8 @@ yet" until then.
        only, not SRAM clock pins, so our own script measures every sink
        against 350 ps and 80 ps.
      - own clock insertion and skew script
-     - not run yet (no clock tree)
+     - run in r07, SRAM clock pins included: insertion 513 ps at SS and
+       363 ps at FF, skew 140 ps and 109 ps, open
    * - DR-17
      - Feeding every M9 strap along its length reads under 1% of drop and
        shows little.

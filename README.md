@@ -19,30 +19,31 @@ master at the east.
 ## Targets and results
 
 Figures come from the runs in `runs/` and from the testbench under the
-sign-off at the commit named. The block has been taken through placement
-only; clock tree, routing, GDS and the full sign-off have not been run, so it
-is not signed off.
+sign-off at the commit named. The block has been taken through the clock
+tree and global routing; the routed block and the full sign-off are
+described in `runs/` as they come. It is not signed off.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -90.6 ps (total -10.65 ns), ideal clocks | r04, acdd232 | open |
-| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, acdd232 | met |
-| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, acdd232 | met |
-| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 27 | bench `latency`, acdd232 | met |
-| Size | about 50,000 cells (sign-off's size check: 150,000) | 131,658 cells, 19,659 um2 | r04, acdd232 | open |
-| SLVT share | at most 35% of cells | 4.7% | r04, acdd232 | met |
-| Start utilization | 52% | 51.6% | r03, 95463ea | met |
-| Outline | about 2.5:1, long side east-west | 444.85 x 177.66 um, 2.504:1 | r03, 95463ea | met |
-| West column | 20 um | 89 um (the outline is wider than the macro band) | r03, 95463ea | open |
-| Floorplan and scan targets | channels, halos, pin sides and layers, macro order, 16 chains, pclk flops on chain 15 | 16 of 16 checks pass | r03, 95463ea | met |
-| Testbench | every run passes under the sign-off | 16 of 16 items | acdd232 | met |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 46 of 53 caught, 4 survivors explained in `runs/m01_mutants.rst` | m01, 6ab5b7e | met |
-| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | 6ab5b7e | met |
-| Clock insertion and skew | at most 350 ps and 80 ps over every sink | no clock tree yet | | open |
-| Setup and hold in both modes and corners | no negative slack after routing | not run | | open |
-| Static IR drop | at most 3% per rail | not run | | open |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches (not yet in CI) | sign-off coverage, acdd232 | met |
-| DRC, LVS, antennas | no marker | not run | | open |
+| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -205.9 ps (total -42.2 ns), ideal clocks, no repair | r07, 713f9c8 | open |
+| Main clock after the tree | no negative slack | setup +0.2 ps, hold +5.0 ps (5 ps margin), placement estimate | r07, 637f187 | met before routing |
+| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 00c654d | met |
+| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 00c654d | met |
+| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, 00c654d | met |
+| Size | about 50,000 cells (sign-off's size check: 150,000 at synthesis) | 137,204 at synthesis, 146,923 after the tree (26,974 um2) | r07, 637f187 | open |
+| SLVT share | at most 35% of cells | 9.4% after the tree | r07, 637f187 | met |
+| Start utilization | 52% | 51.5% | placement of 713f9c8 | met |
+| Outline | about 2.5:1, long side east-west | core 449.28 x 179.55 um, 2.502:1 | placement of 713f9c8 | met |
+| West column | 20 um | 93.5 um (the outline is wider than the macro band) | placement of 713f9c8 | open |
+| Floorplan and scan targets | channels, halos, pin sides and layers, macro order, 16 chains, pclk flops on chain 15 | 16 of 16 checks pass | CI run of 713f9c8 | met |
+| Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | 513 ps and 140 ps at SS, 363 ps and 109 ps at FF | r07, 637f187 | open |
+| Testbench | every run passes under the sign-off | 16 of 16 items | CI run of 713f9c8 | met |
+| Mutants | 26 of 30 and 14 of 20 caught | passed (2 of 2 items) | CI run of 713f9c8 | met |
+| Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | CI run of 713f9c8 | met |
+| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | CI run of 713f9c8 | met |
+| Setup and hold in both modes and corners | no negative slack after routing | not run yet | | open |
+| Static IR drop | at most 3% per rail | not run yet | | open |
+| DRC, LVS, antennas | no marker | not run yet | | open |
 
 `LEVELS` stays at the planned 3, although the plan sets it to the value
 nearest 50,000 cells: every value is about twice the estimate, and at 2 the
@@ -56,7 +57,7 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the sign-off's lock, design and bench checks, the mutants, the
-four-state reset simulation, the flow through placement with its own gate on
+sign-off's coverage check, the four-state reset simulation, the flow through placement with its own gate on
 constraints, macros and supplies, the floorplan and scan check (and the same
 check on deliberately broken inputs, which must fail), and the sign-off's
 early check on the placed database.
@@ -67,11 +68,15 @@ Other targets:
 |---|---|
 | `make bench` | `signoff run signoff/rx_dte.toml --only lock,design,bench` |
 | `make mutants` | the sign-off's mutants check |
+| `make coverage` | the sign-off's coverage check |
 | `make four_state` | Icarus four-state simulation of both resets |
 | `make flow_place` | synthesis, scan insertion, floorplan, power grid and placement |
 | `make floorplan_check` | the placed design and flow settings against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS and the full sign-off |
+| `make signoff` | the whole flow to GDS, the full sign-off and our own checks below, failing at the end if any failed |
+| `make backend_checks` | clock insertion and skew at both corners, SLVT share and the bus plan on the routed block, each also on a broken database |
+| `make scan_shift` | a shift simulation through all 16 chains of the routed netlist, and the same with one chain cut |
+| `make power_sources` | the drop analysis' feed points from the routed straps, compared with `signoff/power_sources.toml` |
 
 Every result is rebuilt from the committed files into `build/`, which is
 best made a link to a scratch disk.
@@ -102,5 +107,6 @@ signed off.
 ## Open items
 
 The rows of `signoff/pending` list what is missed, with its figure. CI runs
-the flow through placement at full size, so `make test` takes about 50
-minutes on 8 cores (48 minutes for the fresh-clone run of commit e23a76b), over the aim of 20.
+the flow through placement at full size, so `make test` takes about an
+hour on 8 cores (58 minutes for the fresh-clone run of commit 713f9c8), over
+the aim of 20.
