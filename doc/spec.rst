@@ -155,6 +155,16 @@ passes the remaining levels without a read. A request that reaches a child
 entry at the last level recirculates with the child row as its level-0 row,
 its displacement so far and its remainder within the child.
 
+Each level compares the remainder with the node's first three sums, and the
+first sum above the remainder gives the slot. The compares are written as
+trees of bit comparisons, since a carry chain of 16 bits does not leave room
+for the slot select in the same cycle. The leaf fields of a level's output
+are read only where its done bit is set, and its remainder only where that
+bit is clear. A level therefore takes the leaf fields from every node that it
+walks, whether the slot is a leaf or a child, and passes them on unchanged
+once the walk is done. A walk that is not yet done replaces them at a later
+level, and a recirculation starts without them.
+
 Every stage register of the walker is loaded in every cycle and qualified by
 a valid bit. A re-walk or recirculation takes the slot that a new request
 would have used, and the front issues no new request in that cycle. The
@@ -193,10 +203,11 @@ address unit reduces the 16 rows of estimate times stride to four rows and
 then to two, and adds them in its third stage.
 
 A new request is taken as the continuation of the one before it when the
-earlier request was not a last beat and both have the same handle and base
-at offsets 64 bytes apart. A packet cut short by a ``tkeep`` error therefore
-ends at its last good beat as soon as any later request arrives, and also at
-once when no further request is waiting.
+earlier request was not a last beat and both have the same handle and base at
+offsets 64 bytes apart. The offset 64 bytes on from the earlier request is
+registered with it, so the test is a plain comparison. A packet cut short by
+a ``tkeep`` error therefore ends at its last good beat as soon as any later
+request arrives, and also at once when no further request is waiting.
 
 Block sequencer
 ---------------
@@ -274,10 +285,11 @@ because a single select bit would drive some 270 bits and its buffer tree
 alone would take half the cycle. The fields that the build needs are
 registered at the end of the read. The build then starts from registers, so
 the line room and the first piece's length (the smaller of the block bytes
-and the line room) fit in its cycle. The entries hold the leaf's sums and
-slot displacements as the walker gives them, and the read forms the slot
-lengths and block displacements on their way into the build registers, so
-the result input of the queue carries no adders for them.
+and the line room) fit in its cycle. The slot lengths and block
+displacements are formed from the walker's result on its way into the
+queue, beside the run bounds, and the entries hold them in that form. The
+read is then a plain select, because an adder behind the 26-way select does
+not fit in its cycle.
 
 A re-walk run is read in its prepare cycle and skips the read stage, so a
 re-walk result reaches the piece loop two cycles after the prepare stage
@@ -446,7 +458,9 @@ Every ``s_axis`` input is registered in a capture register, and
 of the ingress while the two-entry skid buffer is empty, and enters the skid
 buffer otherwise. The head beat leaves in the cycle in which the walk engine
 takes its request, and the same cycle loads the first payload station, so the
-request and the payload leave together.
+request and the payload leave together. The select of the head data is held
+in four copies, one for each 128-bit lane group, so that no flop drives all
+512 mux bits.
 
 The ``tkeep`` check is begun on the inputs, in eight groups of eight bits
 whose results are captured with the beat, and is finished on the capture

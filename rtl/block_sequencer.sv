@@ -77,9 +77,8 @@ module block_sequencer #(
     logic [2:0]  run_end;      // first slot after the run
     logic [1:0]  run_start;
     logic [1:0]  slot;
-    logic [19:0] disp;         // path displacement
-    logic [63:0] offsets;      // slot displacements, 16 bits a slot
-    logic [63:0] sums;         // cumulative slot lengths
+    logic [83:0] low;          // path displacement plus the slot's own, 21 bits a slot
+    logic [63:0] length;       // slot lengths
   } stored_t;
 
   // The same fields in the form that the build uses
@@ -211,7 +210,7 @@ module block_sequencer #(
     end
   end
 
-  // Run bounds are formed here, so the decider and the prepare stage only select
+  // Run bounds, lengths and block displacements are formed here, so the later stages only select
   logic [15:0] in_before [4];
 
   always_comb begin
@@ -234,9 +233,10 @@ module block_sequencer #(
     incoming.stored.run_end     = in_end;
     incoming.stored.run_start   = in_start;
     incoming.stored.slot        = in_slot;
-    incoming.stored.disp        = result_disp;
-    incoming.stored.offsets     = result_leaf[127:64];
-    incoming.stored.sums        = result_leaf[63:0];
+    for (int k = 0; k < 4; k++) begin
+      incoming.stored.low[21*k +: 21]    = {1'b0, result_disp} + {5'd0, result_leaf[64+16*k +: 16]};
+      incoming.stored.length[16*k +: 16] = in_sum[k] - in_before[k];
+    end
   end
 
   // RESULT QUEUE
@@ -693,9 +693,7 @@ module block_sequencer #(
     end
   end
 
-  // Lengths and block displacements are formed after the read, which keeps the result input short
-  build_t      build_in;
-  logic [15:0] read_before [4];
+  build_t build_in;
 
   always_comb begin
     build_in.stride      = read_entry.stride;
@@ -706,11 +704,10 @@ module block_sequencer #(
     build_in.run_end     = read_entry.run_end;
     build_in.run_start   = read_entry.run_start;
     build_in.slot        = read_entry.slot;
+    build_in.low         = read_entry.low;
+    build_in.length      = read_entry.length;
     for (int k = 0; k < 4; k++) begin
-      read_before[k]              = (k == 0) ? 16'd0 : read_entry.sums[16*(k-1) +: 16];
-      build_in.low[21*k +: 21]    = {1'b0, read_entry.disp} + {5'd0, read_entry.offsets[16*k +: 16]};
-      build_in.length[16*k +: 16] = read_entry.sums[16*k +: 16] - read_before[k];
-      build_in.filled[k]          = read_entry.sums[16*k +: 16] != read_before[k];
+      build_in.filled[k] = read_entry.length[16*k +: 16] != 16'd0;
     end
   end
 

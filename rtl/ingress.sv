@@ -144,10 +144,12 @@ module ingress (
 
   // The payload and the user field each have their own copy of the head
   // select, so that the control fields and the walk request see a select
-  // with a small load. The keep attribute stops synthesis from merging the
-  // copies.
-  logic data_nonempty;
-  logic data_read;
+  // with a small load. The payload's copy is held four times, one for each
+  // 128-bit lane group, because one pair of flops would drive 512 mux bits.
+  // The keep attribute stops synthesis from merging the copies.
+  localparam int DATA_COPIES = 4;
+  localparam int DATA_SHARE  = 512 / DATA_COPIES;
+
   logic user_nonempty;
   logic user_read;
 
@@ -164,14 +166,6 @@ module ingress (
       head_keep_ok     = capture_keep_ok;
       head_bytes       = capture_bytes;
       head_offset_next = capture_offset_next;
-    end
-  end
-
-  always_comb begin
-    if (data_nonempty) begin
-      head_data = skid_data[data_read];
-    end else begin
-      head_data = capture_data;
     end
   end
 
@@ -214,17 +208,26 @@ module ingress (
     end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      data_read     <= 1'b0;
-      data_nonempty <= 1'b0;
-    end else begin
-      data_nonempty <= skid_count_next != 2'd0;
-      if (skid_pop) begin
-        data_read <= ~data_read;
+  for (genvar c = 0; c < DATA_COPIES; c++) begin : g_data_select
+    logic data_nonempty;
+    logic data_read;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        data_read     <= 1'b0;
+        data_nonempty <= 1'b0;
+      end else begin
+        data_nonempty <= skid_count_next != 2'd0;
+        if (skid_pop) begin
+          data_read <= ~data_read;
+        end
       end
     end
+
+    assign head_data[c*DATA_SHARE +: DATA_SHARE] = data_nonempty
+                                                 ? skid_data[data_read][c*DATA_SHARE +: DATA_SHARE]
+                                                 : capture_data[c*DATA_SHARE +: DATA_SHARE];
   end
 
   (* keep *)

@@ -106,11 +106,11 @@ module walk_engine #(
   logic        last_last;
   logic [15:0] last_handle;
   logic [63:0] last_base;
-  logic [31:0] last_offset;
+  logic [31:0] last_offset_next;  // offset of a continuation
 
   assign push        = req_valid & req_ready;
   assign push_joined = last_valid & ~last_last & (req_handle == last_handle)
-                     & (req_base == last_base) & (req_offset == last_offset + 32'd64);
+                     & (req_base == last_base) & (req_offset == last_offset_next);
 
   for (genvar i = 0; i < QUEUE; i++) begin : g_queue
     logic queue_clk;
@@ -158,9 +158,9 @@ module walk_engine #(
 
   always_ff @(posedge clk) begin
     if (push) begin
-      last_handle <= req_handle;
-      last_base   <= req_base;
-      last_offset <= req_offset;
+      last_handle      <= req_handle;
+      last_base        <= req_base;
+      last_offset_next <= req_offset + 32'd64;
     end
   end
 

@@ -112,9 +112,24 @@ module walk_level #(
   logic        slot_leaf;
   logic        walk;
 
+  // Written as a tree, because synthesis maps a comparison as a ripple of carry cells
+  function automatic logic less_than(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] less;
+    logic [15:0] equal;
+    less  = ~a & b;
+    equal = ~(a ^ b);
+    for (int width = 1; width < 16; width = 2 * width) begin
+      for (int i = 0; i < 16; i = i + 2 * width) begin
+        less[i]  = less[i+width] | (equal[i+width] & less[i]);
+        equal[i] = equal[i+width] & equal[i];
+      end
+    end
+    less_than = less[0];
+  endfunction
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      below[k] = c_rem < node_sums[16*k +: 16];
+      below[k] = less_than(c_rem, node_sums[16*k +: 16]);
     end
   end
 
@@ -140,12 +155,12 @@ module walk_level #(
     end
   end
 
-  // displacement sum per slot
+  // Displacement per slot. A leaf slot keeps the path displacement, so the leaf bit is out of the select.
   logic [19:0] disp_after [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      disp_after[k] = c_disp + {4'd0, entries_q[25*k +: 16]};
+      disp_after[k] = entries_q[25*k+24] ? c_disp : c_disp + {4'd0, entries_q[25*k +: 16]};
     end
   end
 
@@ -175,12 +190,15 @@ module walk_level #(
     leaf_here[149:134] = c_rem;
   end
 
+  // The leaf is read only where o_done is set, and the remainder only where it is not. A walk that is not
+  // done takes a new leaf at a later level or recirculates without one, so the leaf is taken from every
+  // node that is walked and only c_done selects it. The compare then does not drive the 150-bit select.
   always_ff @(posedge clk) begin
     o_done <= c_done | (walk & slot_leaf);
     o_row  <= slot_row;
-    o_rem  <= walk ? slot_rem : c_rem;
-    o_disp <= (walk & ~slot_leaf) ? slot_disp : c_disp;
-    o_leaf <= (walk & slot_leaf) ? leaf_here : c_leaf;
+    o_rem  <= slot_rem;
+    o_disp <= c_done ? c_disp : slot_disp;
+    o_leaf <= c_done ? c_leaf : leaf_here;
   end
 
 endmodule
