@@ -6,4 +6,4 @@ r04,2026-12-25,acdd232,placement,-90.6,-10.65,-16.3,,,131658,19659,build select 
 r05,2026-12-25,b7604af,clock tree probe,,,,,,,,r04 placement (CI run of e23a76b); stock tree 668-830 ps insertion and 162 ps skew; own trunk 368-555 ps; no repair
 r06,2026-12-25,00c654d,placement,-199.0,-37.59,-16.1,,,136989,24176,three-stage sequencer read; CTS repair of the same placement reached -9.2 ps setup; hold repair stopped (33305 endpoints); ABC delay target 720 ps gave the same netlist
 r07,2026-12-25,637f187,clock tree,0.2,0.0,5.0,,,146923,26974,placement of 713f9c8; gates split and position groups; chains re-ordered by arrival; 1533 hold buffers; clock check fails: skew 140/109 ps and insertion 513/363 ps at SS/FF
-r09,2026-12-25,HEAD,placement,-73.7,-13.43,-15.6,,,,,walker leaf select, sequencer adders at the result input, ingress select copies; placed at 4 threads; target -47 missed
+r09,2026-12-25,739da8a,placement,-73.7,-13.43,-15.6,,,,,walker leaf select, sequencer adders at the result input, ingress select copies; placed at 4 threads; target -47 missed
