@@ -25,7 +25,7 @@ described in `runs/` as they come. It is not signed off.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -205.9 ps (total -42.2 ns), ideal clocks, no repair | r07, 713f9c8 | open |
+| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -73.7 ps (total -13.4 ns), ideal clocks, no repair | r09, 739da8a | open |
 | Main clock after the tree | no negative slack | setup +0.2 ps, hold +5.0 ps (5 ps margin), placement estimate | r07, 637f187 | met before routing |
 | Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 00c654d | met |
 | Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 00c654d | met |
@@ -44,6 +44,9 @@ described in `runs/` as they come. It is not signed off.
 | Setup and hold in both modes and corners | no negative slack after routing | not run yet | | open |
 | Static IR drop | at most 3% per rail | not run yet | | open |
 | DRC, LVS, antennas | no marker | not run yet | | open |
+
+The RTL is frozen at commit 739da8a (`runs/rtl_freeze.rst`): later RTL
+changes need a reason from a report, a review or a failing test.
 
 `LEVELS` stays at the planned 3, although the plan sets it to the value
 nearest 50,000 cells: every value is about twice the estimate, and at 2 the
