@@ -19,7 +19,8 @@ the places that r06 names. Four RTL changes followed:
 
 The bench passes (16 of 16 items, latency 28 cycles, both rates 1,000), as
 do the four-state simulation and the mutants (28 of 30 and 18 of 20). The
-flow of the same commit placed it at four threads::
+flow of the same commit placed it at four threads, and the CI run of
+commit 86ae51a at eight threads gave the same figures to the bit::
 
    tns max -13430.91
    wns max -73.73
