@@ -35,12 +35,12 @@ described in `runs/` as they come. It is not signed off.
 | Start utilization | 52% | 51.5% | placement of 713f9c8 | met |
 | Outline | about 2.5:1, long side east-west | core 449.28 x 179.55 um, 2.502:1 | placement of 713f9c8 | met |
 | West column | 20 um | 93.5 um (the outline is wider than the macro band) | placement of 713f9c8 | open |
-| Floorplan and scan targets | channels, halos, pin sides and layers, macro order, 16 chains, pclk flops on chain 15 | 16 of 16 checks pass | CI run of 713f9c8 | met |
+| Floorplan and scan targets | channels, halos, pin sides and layers, macro order, 16 chains, pclk flops on chain 15 | 16 of 16 checks pass | CI run of 86ae51a | met |
 | Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | 513 ps and 140 ps at SS, 363 ps and 109 ps at FF | r07, 637f187 | open |
-| Testbench | every run passes under the sign-off | 16 of 16 items | CI run of 713f9c8 | met |
-| Mutants | 26 of 30 and 14 of 20 caught | passed (2 of 2 items) | CI run of 713f9c8 | met |
-| Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | CI run of 713f9c8 | met |
-| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | CI run of 713f9c8 | met |
+| Testbench | every run passes under the sign-off | 16 of 16 items | CI run of 86ae51a | met |
+| Mutants | 26 of 30 and 14 of 20 caught | passed (2 of 2 items) | CI run of 86ae51a | met |
+| Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | CI run of 86ae51a | met |
+| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | CI run of 86ae51a | met |
 | Setup and hold in both modes and corners | no negative slack after routing | not run yet | | open |
 | Static IR drop | at most 3% per rail | not run yet | | open |
 | DRC, LVS, antennas | no marker | not run yet | | open |
@@ -111,5 +111,5 @@ signed off.
 
 The rows of `signoff/pending` list what is missed, with its figure. CI runs
 the flow through placement at full size, so `make test` takes about an
-hour on 8 cores (58 minutes for the fresh-clone run of commit 713f9c8), over
+hour on 8 cores (46 minutes for the fresh-clone run of commit 86ae51a), over
 the aim of 20.
