@@ -12,9 +12,10 @@ port.
 
 ![Placement](doc/placement.png)
 
-The picture is the placed block of run r04 (commit acdd232): the macro band
-along the south edge, the logic above it, ingress at the west and the write
-master at the east.
+The picture is the placed block of the frozen RTL, from the CI run of
+commit 86ae51a (`make -C flow image`): the macro band along the south edge,
+the logic above it, ingress at the west and the write master at the east.
+Flops are green, logic blue, buffers purple, clock gates red and SRAMs orange.
 
 ## Targets and results
 
