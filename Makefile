@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/rx_dte.toml
 BUILD          := build
 NUM_CORES      ?= 8
 
-.PHONY: test bench mutants coverage four_state scan_shift flow_place floorplan_check early signoff backend_checks power_sources views clean
+.PHONY: test bench mutants coverage four_state scan_shift flow_place floorplan_check early signoff backend_checks power_sources routed_image views clean
 
 # CI entry point
 test: bench mutants coverage four_state flow_place floorplan_check early
@@ -62,6 +62,11 @@ power_sources:
 	POWER_SOURCES=$(BUILD)/power_sources.toml POWER_SOURCES_ODB=$(FINAL_ODB) openroad -exit -no_init \
 	  -threads 1 scripts/signoff/power_sources_run.tcl
 	diff -u signoff/power_sources.toml $(BUILD)/power_sources.toml
+
+# Picture of the routed block for the README
+routed_image:
+	IMAGE_GDS=$(BUILD)/flow/results/asap7/rx_dte/base/6_final.gds IMAGE_PNG=doc/routed.png \
+	  klayout -zz -r scripts/flow/routed_image.py
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

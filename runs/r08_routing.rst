@@ -36,3 +36,7 @@ minutes)::
 
 so detailed routing started at -38.6 ps (40 endpoints, -0.57 ns) with hold
 met at the 5 ps margin.
+
+After global route the database has 149,931 cells (27,572 um2, 9.9%
+SLVT). Detailed routing started at 19:45 UTC; its result, the GDS and the
+sign-off of this database follow in this record when they exist.

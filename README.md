@@ -80,6 +80,7 @@ Other targets:
 | `make signoff` | the whole flow to GDS, the full sign-off and our own checks below, failing at the end if any failed |
 | `make backend_checks` | clock insertion and skew at both corners, SLVT share and the bus plan on the routed block, each also on a broken database |
 | `make scan_shift` | a shift simulation through all 16 chains of the routed netlist, and the same with one chain cut |
+| `make routed_image` | `doc/routed.png` from the routed GDS |
 | `make power_sources` | the drop analysis' feed points from the routed straps, compared with `signoff/power_sources.toml` |
 
 Every result is rebuilt from the committed files into `build/`, which is
