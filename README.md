@@ -28,9 +28,9 @@ described in `runs/` as they come. It is not signed off.
 |---|---|---|---|---|
 | Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -73.7 ps (total -13.4 ns), ideal clocks, no repair | r09, 739da8a | open |
 | Main clock after the tree | no negative slack | setup +0.2 ps, hold +5.0 ps (5 ps margin), placement estimate | r07, 637f187 | met before routing |
-| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 00c654d | met |
-| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 00c654d | met |
-| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, 00c654d | met |
+| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 739da8a | met |
+| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 739da8a | met |
+| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, 739da8a | met |
 | Size | about 50,000 cells (sign-off's size check: 150,000 at synthesis) | 137,204 at synthesis, 146,923 after the tree (26,974 um2) | r07, 637f187 | open |
 | SLVT share | at most 35% of cells | 9.4% after the tree | r07, 637f187 | met |
 | Start utilization | 52% | 51.5% | placement of 713f9c8 | met |
@@ -42,7 +42,7 @@ described in `runs/` as they come. It is not signed off.
 | Mutants | 26 of 30 and 14 of 20 caught | passed (2 of 2 items) | CI run of 86ae51a | met |
 | Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | CI run of 86ae51a | met |
 | Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | CI run of 86ae51a | met |
-| Setup and hold in both modes and corners | no negative slack after routing | not run yet | | open |
+| Setup and hold in both modes and corners | no negative slack after routing | -38.6 ps setup (40 endpoints) and hold met at global route, placement of the RTL before freeze; detailed routing not finished | r08, 3b008a9 | open |
 | Static IR drop | at most 3% per rail | not run yet | | open |
 | DRC, LVS, antennas | no marker | not run yet | | open |
 
