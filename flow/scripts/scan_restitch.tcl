@@ -360,7 +360,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [scan_output_net $inst]
   }
   set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$bterm getNet]
   $bterm disconnect
+
+  # A QN net that kept the port's name reads as a second driver of the port in the netlist
+  if {$old_net ne "NULL" && [$old_net getName] eq [$bterm getName] && [$old_net getName] ne [$previous getName]} {
+    $old_net rename "scan_link_$chain"
+  }
   $bterm connect $previous
 }
 
