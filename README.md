@@ -21,8 +21,10 @@ Flops are green, logic blue, buffers purple, clock gates red and SRAMs orange.
 
 Figures come from the runs in `runs/` and from the testbench under the
 sign-off at the commit named. The block has been taken through the clock
-tree and global routing; the routed block and the full sign-off are
-described in `runs/` as they come. It is not signed off.
+tree and global routing with no overflow (r08). Detailed routing of that
+database stopped on pins in one SRAM channel (`runs/r08_routing.rst`), so no
+GDS exists, the full sign-off has not been run, and the block is not signed
+off.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -42,9 +44,10 @@ described in `runs/` as they come. It is not signed off.
 | Mutants | 26 of 30 and 14 of 20 caught | passed (2 of 2 items) | CI run of 86ae51a | met |
 | Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | CI run of 86ae51a | met |
 | Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | CI run of 86ae51a | met |
-| Setup and hold in both modes and corners | no negative slack after routing | -38.6 ps setup (40 endpoints) and hold met at global route, placement of the RTL before freeze; detailed routing not finished | r08, 3b008a9 | open |
-| Static IR drop | at most 3% per rail | not run yet | | open |
-| DRC, LVS, antennas | no marker | not run yet | | open |
+| Setup and hold in both modes and corners | no negative slack after routing | -38.6 ps setup (40 endpoints) and hold met at global route, RTL before freeze; no routed database | r08, 3b008a9 | open |
+| Static IR drop | at most 3% per rail | not run (no routed database) | r08 | open |
+| DRC, LVS, antennas | no marker | not run (no GDS) | r08 | open |
+| Netlist equivalence and structure | sign-off's equiv and structure | equiv 5 of 6 and structure 3 of 6 items, from a scan port net name left by the chain re-order (fixed since) and unlisted constant outputs and unread inputs | r08, 3b008a9 | open |
 
 The RTL is frozen at commit 739da8a (`runs/rtl_freeze.rst`): later RTL
 changes need a reason from a report, a review or a failing test.
