@@ -126,6 +126,30 @@ proc scan_output_net {inst} {
   return $net
 }
 
+# Links a chain's flops from SI to QN, starting from the given net, and returns the last QN net
+proc scan_link_chain {first insts} {
+  set previous $first
+  foreach inst $insts {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [scan_output_net $inst]
+  }
+  return $previous
+}
+
+# Moves a port to a net and returns the net it left. A net left behind with the port's name
+# reads as a second driver of the port in the written netlist, so it is renamed.
+proc scan_move_port {bterm net chain} {
+  set old_net [$bterm getNet]
+  $bterm disconnect
+  if {$old_net ne "NULL" && [$old_net getName] eq [$bterm getName] && [$old_net getName] ne [$net getName]} {
+    $old_net rename "scan_link_$chain"
+  }
+  $bterm connect $net
+  return $old_net
+}
+
 # Chain report: a table of the chains, then each chain's flops in order. Each chain is a list of
 # instances, and each clock the port that clocks its chain.
 proc scan_write_report {file_name chains clocks} {

@@ -351,23 +351,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Each scan input and scan_out takes the previous flop's QN net directly, as at the stitch.
 # Buffers on the old links that are left without a load go.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$bterm getNet]
-  foreach inst [lindex $orders $chain] {
-    set si [$inst findITerm SI]
-    $si disconnect
-    $si connect $previous
-    set previous [scan_output_net $inst]
-  }
-  set bterm [$block findBTerm "scan_out\[$chain\]"]
-  set old_net [$bterm getNet]
-  $bterm disconnect
-
-  # A QN net that kept the port's name reads as a second driver of the port in the netlist
-  if {$old_net ne "NULL" && [$old_net getName] eq [$bterm getName] && [$old_net getName] ne [$previous getName]} {
-    $old_net rename "scan_link_$chain"
-  }
-  $bterm connect $previous
+  set first [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [scan_link_chain $first [lindex $orders $chain]]
+  scan_move_port [$block findBTerm "scan_out\[$chain\]"] $previous $chain
 }
 
 set removed_buffers 0

@@ -59,19 +59,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [odb::dbNet_create $block "scan_in_$chain"]
     $bterm connect $previous
   }
-  foreach member [lindex $chains $chain] {
-    set inst [lindex $member 0]
-    set si [$inst findITerm SI]
-    $si disconnect
-    $si connect $previous
-    set previous [scan_output_net $inst]
-  }
+  set previous [scan_link_chain $previous [lmap member [lindex $chains $chain] {lindex $member 0}]]
 
   # scan_out is tied low in the RTL, so its tie cell goes
   set bterm [$block findBTerm "scan_out\[$chain\]"]
-  set old_net [$bterm getNet]
-  $bterm disconnect
-  $bterm connect $previous
+  set old_net [scan_move_port $bterm $previous $chain]
   if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     set loads 0
     set ties {}
