@@ -35,9 +35,9 @@ off.
 | Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, 739da8a | met |
 | Size | about 50,000 cells (sign-off's size check: 150,000 at synthesis) | 137,204 at synthesis, 146,923 after the tree (26,974 um2) | r07, 637f187 | open |
 | SLVT share | at most 35% of cells | 9.4% after the tree | r07, 637f187 | met |
-| Start utilization | 52% | 51.5% | placement of 713f9c8 | met |
-| Outline | about 2.5:1, long side east-west | core 449.28 x 179.55 um, 2.502:1 | placement of 713f9c8 | met |
-| West column | 20 um | 93.5 um (the outline is wider than the macro band) | placement of 713f9c8 | open |
+| Start utilization | 52% | 51.5% | floorplan check, CI run of 713f9c8 | met |
+| Outline | about 2.5:1, long side east-west | core 449.28 x 179.55 um, 2.502:1 | floorplan check, CI run of 713f9c8 | met |
+| West column | 20 um | 93.5 um (the outline is wider than the macro band) | floorplan check, CI run of 713f9c8 | open |
 | Floorplan and scan targets | channels, halos, pin sides and layers, macro order, 16 chains, pclk flops on chain 15 | 16 of 16 checks pass | CI run of 86ae51a | met |
 | Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | 513 ps and 140 ps at SS, 363 ps and 109 ps at FF | r07, 637f187 | open |
 | Testbench | every run passes under the sign-off | 16 of 16 items | CI run of 86ae51a | met |
