@@ -116,5 +116,5 @@ signed off.
 
 The rows of `signoff/pending` list what is missed, with its figure. CI runs
 the flow through placement at full size, so `make test` takes about an
-hour on 8 cores (46 minutes for the fresh-clone run of commit 86ae51a), over
+hour on 8 cores (39 minutes for the fresh-clone run of commit f938401), over
 the aim of 20.
