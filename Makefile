@@ -68,5 +68,40 @@ routed_image:
 	IMAGE_GDS=$(BUILD)/flow/results/asap7/rx_dte/base/6_final.gds IMAGE_PNG=doc/routed.png \
 	  klayout -zz -r scripts/flow/routed_image.py
 
+# HAND-OFF VIEWS
+# From the routed block. The Liberty lists and the platform come from the flow's own settings.
+VIEWS := $(BUILD)/views
+FINAL_GDS := $(basename $(FINAL_ODB)).gds
+FINAL_SPEF := $(basename $(FINAL_ODB)).spef
+VIEW_FILES := rx_dte.gds rx_dte.lef rx_dte.v rx_dte_pg.v rx_dte_slow.lib rx_dte_fast.lib rx_dte.spef \
+  rx_dte.sdc rx_dte_func.sdc rx_dte_shift.sdc
+flow_setting = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk print-$(1) | sed -n 's/^$(1): //p')
+views_session = echo "views: $(1) corner, log in $(VIEWS)/model/$(1).log"; \
+  VIEWS_CORNER=$(1) VIEWS_LIBERTY="$(call flow_setting,$(2))" VIEWS_ODB=$(FINAL_ODB) \
+  VIEWS_SPEF=$(FINAL_SPEF) VIEWS_SDC=$(VIEWS)/model/rx_dte_func.sdc VIEWS_DIR=$(VIEWS) \
+  PLATFORM_DIR=$(call flow_setting,PLATFORM_DIR) \
+  openroad -exit -no_init -threads 2 scripts/views/views.tcl > $(VIEWS)/model/$(1).log 2>&1 \
+  || { tail -20 $(VIEWS)/model/$(1).log; exit 1; }; grep -h '^NOTE' $(VIEWS)/model/$(1).log || true
+
+# Both modes source rx_dte.sdc, which goes beside them. They are copied and not flattened, so
+# that the port budgets keep following the mean clock arrival of the layout and parasitics that
+# they are read with. write_timing_model counts the clock port's driving cell into every arc,
+# so the models are written from a copy of the functional constraints without it.
+views:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/model
+	test ! -e $(FINAL_GDS) || cp $(FINAL_GDS) $(VIEWS)/rx_dte.gds
+	test ! -e $(FINAL_SPEF) || cp $(FINAL_SPEF) $(VIEWS)/rx_dte.spef
+	cp constraints/rx_dte.sdc constraints/rx_dte_func.sdc constraints/rx_dte_shift.sdc $(VIEWS)
+	cp constraints/rx_dte_func.sdc $(VIEWS)/model
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/rx_dte.sdc > $(VIEWS)/model/rx_dte.sdc
+	! grep -n set_driving_cell $(VIEWS)/model/*.sdc
+	@$(call views_session,slow,SLOW_LIB_FILES)
+	@$(call views_session,fast,FAST_LIB_FILES)
+	@status=0; for view in $(VIEW_FILES); do \
+	  test -s $(VIEWS)/$$view || { echo "views: $$view is missing or empty"; status=1; }; \
+	done; ls -l $(addprefix $(VIEWS)/,$(VIEW_FILES)) 2>/dev/null; exit $$status
+
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -12,7 +12,7 @@ specified in the rx_dte interface.
 Views
 -----
 
-The Makefile builds every view from the routed block.
+``make views`` builds every view from the routed block into ``build/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +29,18 @@ The Makefile builds every view from the routed block.
    * - Liberty, fast
      - FF, 0.77 V, 0 C, the same arcs for hold
    * - Netlist
-     - final Verilog with scan and the clock tree
+     - final Verilog with scan and the clock tree: ``rx_dte.v`` without
+       supplies or physical-only cells, for simulation, timing and
+       equivalence, and ``rx_dte_pg.v`` with every cell and VDD and VSS, for
+       the chip's LVS
    * - SPEF
-     - one for each corner, from the routed block
+     - one, from the routed block: the kit has one set of extraction rules,
+       so both corners read the same parasitics
    * - SDC
-     - one for each mode (``func`` and ``shift``), with the port budgets below
+     - one for each mode (``func`` and ``shift``), with the port budgets
+       below, and ``rx_dte.sdc``, which both source; the port budgets call
+       the sign-off tool's SDC procedures, which must be installed where they
+       are read
 
 Each Liberty view is written in a session with only its own corner loaded.
 With both corners loaded, the fast view would get the slow clock-to-output
@@ -45,8 +52,9 @@ The SRAM macros have a Liberty view at one corner only (0.7 V, 25 C), so the
 arcs that pass through them are estimates at both corners.
 
 The Liberty views leave out the paths inside the block. For flat timing the
-chip reads the block's final netlist and its SPEF for each corner under the
-instance's path.
+chip reads the block's final netlist and its SPEF under the instance's path.
+The timing models are of the ``func`` mode only; there is no model of the
+``shift`` mode.
 
 Pins
 ----

@@ -39,7 +39,7 @@ check-bad:
 	  env CHECK_ODB=$(PLACED_ODB) CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(CASE_DIR)/bad_settings.mk \
 	  $(OPENROAD_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 	$(CHECK_DIR)/expect_failures.sh $(LOG_DIR)/bad_floorplan_database.log \
-	  "macros:order pins:sides pins:clock_corner scan:chains scan:full" -- \
+	  "macros:order macros:pin_tracks pins:sides pins:clock_corner scan:chains scan:full" -- \
 	  env CHECK_ODB=$(OBJECTS_DIR)/bad/placed.odb CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(DESIGN_CONFIG) \
 	  $(OPENROAD_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 

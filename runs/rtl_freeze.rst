@@ -8,7 +8,10 @@ record.
 At freeze the bench passes under the sign-off (16 of 16 items, hit latency
 28 cycles, both rates 1,000), coverage and mutants pass, and the four-state
 simulation passes. Synthesis gives 137,340 cells, and 52% utilization at
-an aspect of 2.5:1 gives this outline (placement of r09):
+an aspect of 2.5:1 gives this outline (the floorplan of the committed RTL,
+the same in CI's run of f938401 and in r10; an earlier version of this table
+gave 450.728 x 181.491 um from a synthesis in r09's own build folder that is
+not the committed RTL's):
 
 .. list-table::
    :header-rows: 1
@@ -17,11 +20,11 @@ an aspect of 2.5:1 gives this outline (placement of r09):
      - Size (um)
      - Area (um2)
    * - Die
-     - 450.728 x 181.491
-     - 81,803
+     - 451.284 x 181.714
+     - 82,005
    * - Core
-     - 448.686 x 179.280
-     - 80,440
+     - 449.226 x 179.550
+     - 80,659
 
 Open at freeze: the placed slack before repair is -73.7 ps against -47 ps
 (r09), and the routed pass r08 is of the RTL before the r09 changes, so the

@@ -97,6 +97,9 @@ proc macro_box {inst} {
   return [list [band_micron [$box xMin]] [band_micron [$box yMin]] [band_micron [$box xMax]] [band_micron [$box yMax]]]
 }
 
+# Flush with the south edge means within one M4 pitch above it: the band raises the macros by
+# less than that to put their pins on the M4 tracks
+set south_tolerance 0.048
 set order_ok 1
 set order_notes {}
 set previous_east ""
@@ -109,7 +112,7 @@ foreach column $columns {
   if {$kind eq "column"} {
     # Both handle cache ways stacked, pins to the west
     if {[$first getOrient] ne "R0" || [$second getOrient] ne "R0" || abs($first_lx - $second_lx) > 0.001 \
-        || abs($first_uy - $second_ly) > 0.001 || abs($first_ly - $core_ly) > 0.001} {
+        || abs($first_uy - $second_ly) > 0.001 || $first_ly < $core_ly - 0.001 || $first_ly - $core_ly > $south_tolerance} {
       set order_ok 0
       lappend order_notes "$label not stacked at the south edge facing west"
     }
@@ -121,7 +124,8 @@ foreach column $columns {
       set order_ok 0
       lappend order_notes "$label orientations [$first getOrient] [$second getOrient], expected MY R0"
     }
-    if {abs($first_ly - $core_ly) > 0.001 || abs($second_ly - $core_ly) > 0.001} {
+    if {$first_ly < $core_ly - 0.001 || $first_ly - $core_ly > $south_tolerance
+        || abs($second_ly - $first_ly) > 0.001} {
       set order_ok 0
       lappend order_notes "$label not flush with the south edge"
     }
@@ -147,6 +151,48 @@ if {[llength $columns]} {
   verdict macros:west_column [expr {$west_column >= $west_column_min - 0.001}] [format "west column %.3f um" $west_column]
   verdict macros:east_edge [expr {abs($previous_east - $core_ux) < 0.001}] [format "band ends at %.3f, core at %.3f" $previous_east $core_ux]
 }
+
+# Every signal pin of a macro on an east-west layer has its centre on a track of that layer,
+# so that detailed routing can reach it in the layer's own direction
+set off_track {}
+set macro_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "POWER" || [$mterm getSigType] eq "GROUND"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} continue
+        set grid [$block findTrackGrid $layer]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        # Pin geometry is in the master's frame; mirroring about the y axis or none keeps y
+        set orient [$inst getOrient]
+        if {$orient ne "R0" && $orient ne "MY"} {
+          lappend off_track "[$inst getName] orientation $orient"
+          continue
+        }
+        set y [expr {[lindex [$inst getLocation] 1] + $centre}]
+        incr macro_pins
+        set on 0
+        if {$grid ne "NULL"} {
+          for {set i 0} {$i < [$grid getNumGridPatternsY]} {incr i} {
+            lassign [$grid getGridPatternY $i] origin count pitch
+            if {$y >= $origin && ($y - $origin) % $pitch == 0 && ($y - $origin) / $pitch < $count} {
+              set on 1
+            }
+          }
+        }
+        if {!$on} {
+          lappend off_track "[$inst getName]/[$mterm getName] y [band_micron $y] on [$layer getName]"
+        }
+      }
+    }
+  }
+}
+verdict macros:pin_tracks [expr {$macro_pins > 0 && [llength $off_track] == 0}] \
+  "$macro_pins macro pins on east-west layers, [llength $off_track] off their tracks [lrange $off_track 0 2]"
 
 # HALOS
 set halo_x [setting MACRO_ROWS_HALO_X]

@@ -66,6 +66,48 @@ proc band_columns {} {
   return $columns
 }
 
+# Signal pins of a macro with their pin layer and the centre across that layer's direction, in
+# dbu from the macro's origin. Only layers that run east-west are handled, as the fakeram's M4.
+proc band_pin_offsets {master} {
+  set offsets {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "POWER" || [$mterm getSigType] eq "GROUND"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} continue
+        lappend offsets [list [$mterm getName] [$layer getName] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  return $offsets
+}
+
+# Lowest y at or above y_min (dbu) that puts every signal pin of the master on a track of its
+# layer. Pins off the track grid get no planar access in detailed routing (DRT-0418), and
+# their via-only access failed in the channel between two payload macros (DRT-0255).
+proc band_track_y {master y_min} {
+  set offsets [band_pin_offsets $master]
+  if {![llength $offsets]} {
+    error "band: [$master getName] has no signal pins on an east-west layer"
+  }
+  lassign [lindex $offsets 0] name layer_name offset
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {$grid eq "NULL" || [$grid getNumGridPatternsY] != 1} {
+    error "band: no single track pattern in y on $layer_name"
+  }
+  lassign [$grid getGridPatternY 0] origin count pitch
+  foreach item $offsets {
+    lassign $item other_name other_layer other_offset
+    if {$other_layer ne $layer_name || ($other_offset - $offset) % $pitch != 0} {
+      error "band: [$master getName] pins $name and $other_name cannot share one track grid"
+    }
+  }
+  set residue [expr {($y_min + $offset - $origin) % $pitch}]
+  return [expr {$residue == 0 ? $y_min : $y_min + $pitch - $residue}]
+}
+
 # Placement of every macro: {instance x y orientation} in microns, and the band's x extents
 proc band_layout {} {
   set core [[ord::get_db_block] getCoreArea]
@@ -103,16 +145,19 @@ proc band_layout {} {
     set width [band_micron [[[lindex $instances 0] getMaster] getWidth]]
     set start $x
     if {$kind eq "column"} {
-      set y $core_ly
+      set y [band_dbu $core_ly]
       foreach inst $instances {
-        lappend placements [list $inst $x $y R0]
-        set y [expr {$y + [band_micron [[$inst getMaster] getHeight]]}]
+        set y [band_track_y [$inst getMaster] $y]
+        lappend placements [list $inst $x [band_micron $y] R0]
+        set y [expr {$y + [[$inst getMaster] getHeight]}]
       }
       set x [expr {$x + $width}]
     } else {
       lassign $instances west east
-      lappend placements [list $west $x $core_ly MY]
-      lappend placements [list $east [expr {$x + $width + $channel}] $core_ly R0]
+      # Mirroring about the y axis keeps the pins' y, so both macros of a pair share the snap
+      set y [band_micron [band_track_y [$west getMaster] [band_dbu $core_ly]]]
+      lappend placements [list $west $x $y MY]
+      lappend placements [list $east [expr {$x + $width + $channel}] $y R0]
       set x [expr {$x + 2 * $width + $channel}]
     }
     dict set spans $label [list $start $x]

@@ -10,11 +10,12 @@ proc find_by_name {name} {
   error "no instance $name"
 }
 
-# Macro on top of its neighbour, and a pair turned the wrong way
+# Macro on top of its neighbour and half an M4 pitch up, off the M4 tracks, and a pair turned
+# the wrong way
 set moved [find_by_name {u_payload_buffer.g_bank[0].g_lane[3].u_ram.u_sram}]
 set neighbour [find_by_name {u_payload_buffer.g_bank[1].g_lane[2].u_ram.u_sram}]
 $moved setPlacementStatus PLACED
-$moved setLocation [lindex [$neighbour getLocation] 0] [lindex [$neighbour getLocation] 1]
+$moved setLocation [lindex [$neighbour getLocation] 0] [expr {[lindex [$neighbour getLocation] 1] + 24}]
 set turned [find_by_name {u_walk_engine.g_level[1].u_walk_level.u_sums.u_sram}]
 $turned setPlacementStatus PLACED
 $turned setOrient R0
