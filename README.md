@@ -12,42 +12,45 @@ port.
 
 ![Placement](doc/placement.png)
 
-The picture is the placed block of the frozen RTL, from the CI run of
-commit 86ae51a (`make -C flow image`): the macro band along the south edge,
+The picture is the placed block of the frozen RTL, from run r10 at commit
+72424fa (`make -C flow image`): the macro band along the south edge,
 the logic above it, ingress at the west and the write master at the east.
 Flops are green, logic blue, buffers purple, clock gates red and SRAMs orange.
 
 ## Targets and results
 
 Figures come from the runs in `runs/` and from the testbench under the
-sign-off at the commit named. The block has been taken through the clock
-tree and global routing with no overflow (r08). Detailed routing of that
-database stopped on pins in one SRAM channel (`runs/r08_routing.rst`), so no
-GDS exists, the full sign-off has not been run, and the block is not signed
-off.
+sign-off at the commit named. The frozen RTL has been taken through the
+clock tree and global routing with no overflow (r10). Its detailed route got
+through 90% of the first pass in 110 minutes with 79,321 violations. By then
+it held all 47 GB of memory, and it was stopped (`runs/r10_routing.rst`). So
+no GDS exists, the full sign-off has not been run, and the block is not
+signed off.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -73.7 ps (total -13.4 ns), ideal clocks, no repair | r09, 739da8a | open |
-| Main clock after the tree | no negative slack | setup +0.2 ps, hold +5.0 ps (5 ps margin), placement estimate | r07, 637f187 | met before routing |
+| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -52.8 ps (total -7.7 ns), ideal clocks, no repair | r10, 72424fa | open |
+| Main clock after the tree | no negative slack | setup +0.1 ps, hold +5.0 ps (5 ps margin), placement estimate | r10, 72424fa | met before routing |
 | Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 739da8a | met |
 | Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 739da8a | met |
 | Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, 739da8a | met |
-| Size | about 50,000 cells (sign-off's size check: 150,000 at synthesis) | 137,204 at synthesis, 146,923 after the tree (26,974 um2) | r07, 637f187 | open |
-| SLVT share | at most 35% of cells | 9.4% after the tree | r07, 637f187 | met |
-| Start utilization | 52% | 51.5% | floorplan check, CI run of 713f9c8 | met |
-| Outline | about 2.5:1, long side east-west | core 449.28 x 179.55 um, 2.502:1 | floorplan check, CI run of 713f9c8 | met |
-| West column | 20 um | 93.5 um (the outline is wider than the macro band) | floorplan check, CI run of 713f9c8 | open |
-| Floorplan and scan targets | channels, halos, pin sides and layers, macro order, 16 chains, pclk flops on chain 15 | 16 of 16 checks pass | CI run of 86ae51a | met |
-| Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | 513 ps and 140 ps at SS, 363 ps and 109 ps at FF | r07, 637f187 | open |
+| Size | about 50,000 cells (sign-off's size check: 150,000 at synthesis) | 137,340 at synthesis, 149,988 after global route (27,351 um2) | r10, 72424fa | open |
+| SLVT share | at most 35% of cells | 9.1% after global route | r10, 72424fa | met |
+| Start utilization | 52% | 51.5% | floorplan check, r10, 72424fa | met |
+| Outline | about 2.5:1, long side east-west | core 449.23 x 179.55 um, 2.502:1 | floorplan check, r10, 72424fa | met |
+| West column | 20 um | 93.4 um (the outline is wider than the macro band) | floorplan check, r10, 72424fa | open |
+| Floorplan and scan targets | channels, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 17 of 17 checks pass | r10, 72424fa | met |
+| Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | 492 ps and 111 ps at SS, 329 ps and 71 ps at FF | r10, 72424fa | open at SS |
 | Testbench | every run passes under the sign-off | 16 of 16 items | CI run of 86ae51a | met |
 | Mutants | 26 of 30 and 14 of 20 caught | passed (2 of 2 items) | CI run of 86ae51a | met |
 | Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | CI run of 86ae51a | met |
 | Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | CI run of 86ae51a | met |
-| Setup and hold in both modes and corners | no negative slack after routing | -38.6 ps setup (40 endpoints) and hold met at global route, RTL before freeze; no routed database | r08, 3b008a9 | open |
-| Static IR drop | at most 3% per rail | not run (no routed database) | r08 | open |
-| DRC, LVS, antennas | no marker | not run (no GDS) | r08 | open |
-| Netlist equivalence and structure | sign-off's equiv and structure | equiv 5 of 6 and structure 3 of 6 items, from a scan port net name left by the chain re-order (fixed since) and unlisted constant outputs and unread inputs | r08, 3b008a9 | open |
+| Setup and hold in both modes and corners | no negative slack after routing | -13.4 ps setup (126 endpoints) and hold met at global route; no routed database | r10, 72424fa | open |
+| Bus plan | stations, structure, layers and repeaters as the plan gives them | 8 of 20 items on the global-route database | r10, 72424fa | open |
+| Static IR drop | at most 3% per rail | not run (no routed database) | r10 | open |
+| DRC, LVS, antennas | no marker | not run (no GDS) | r10 | open |
+| Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the global-route netlist (the detailed route changes no cell) | r10, 72424fa | met before routing |
+| Netlist against the RTL | sign-off's rtl check | 4 of 6 items: 4,127 registers and 2 SRAM enables read as differing, with register names that do not line up between the two | r10, 72424fa | open |
 
 The RTL is frozen at commit 739da8a (`runs/rtl_freeze.rst`): later RTL
 changes need a reason from a report, a review or a failing test.
@@ -85,6 +88,7 @@ Other targets:
 | `make scan_shift` | a shift simulation through all 16 chains of the routed netlist, and the same with one chain cut |
 | `make routed_image` | `doc/routed.png` from the routed GDS |
 | `make power_sources` | the drop analysis' feed points from the routed straps, compared with `signoff/power_sources.toml` |
+| `make views` | the hand-off views of the routed block in `build/views/`: GDS, LEF, netlists, Liberty at each corner, SPEF and SDC |
 
 Every result is rebuilt from the committed files into `build/`, which is
 best made a link to a scratch disk.
@@ -114,7 +118,9 @@ signed off.
 
 ## Open items
 
-The rows of `signoff/pending` list what is missed, with its figure. CI runs
+The rows of `signoff/pending` list what is missed, with its figure.
+`make views` has been run only on a global-route database with stand-in
+GDS and SPEF files, since no routed block exists yet. CI runs
 the flow through placement at full size, so `make test` takes about an
 hour on 8 cores (39 minutes for the fresh-clone run of commit f938401), over
 the aim of 20.
