@@ -162,9 +162,10 @@ had nothing left to fail under them. So the scan port net name fix and the
 ``[[allow]]`` entries cleared the equiv and structure misses of r08, and those
 four rows are removed. The rtl check
 failed on r08 too (9,157 registers), which the r08 record did not list. Its
-point list shows register names that do not line up. The final netlist has
-``u_csr.count[0][32]`` to ``[63]`` and ``entry_beat[0][9]`` to ``[17]``,
-element 0 of an unpacked array at twice its width. The next elements
+point list shows register names that do not line up. Synthesis packs some
+unpacked arrays into wider registers: the RTL's eight 32-bit ``u_csr.count``
+words are ``count[0][0]`` to ``[127]`` and ``count[1][0]`` to ``[127]`` in the
+netlist, and ``entry_beat[0][9]`` to ``[17]`` exist only there. The next elements
 (``u_csr.count[1]``, ``entry_beat[1]``, ``entry_bytes[1]``) then read as
 differing, and 193 registers are found only in the RTL. Whether this comes
 from the names alone or from a real difference has not been traced. The
