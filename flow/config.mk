@@ -28,6 +28,8 @@ export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
+# Register arrays become flops with the RTL's element names (runs/n01_register_names.rst)
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_names.tcl
 
 # FLOORPLAN
 export CORE_UTILIZATION = 52
@@ -59,6 +61,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 # Signals on M2 to M7; M8 and M9 carry the supply straps only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Detailed routing stops after its first pass. In r10 the first pass alone ran 110 minutes at
+# 47 GB and had not ended (79,321 violations at 90%); a full convergence doesn't fit a run here.
+# The first pass gives a complete, if dirty, routing for GDS, extraction and sign-off, and its
+# violation map. Antenna repair after it would start the router again, so it waits for a clean
+# routing as well.
+export DETAILED_ROUTE_END_ITERATION ?= 1
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
