@@ -61,12 +61,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 # Signals on M2 to M7; M8 and M9 carry the supply straps only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Detailed routing stops after its first pass. In r10 the first pass alone ran 110 minutes at
-# 47 GB and had not ended (79,321 violations at 90%); a full convergence doesn't fit a run here.
-# The first pass gives a complete, if dirty, routing for GDS, extraction and sign-off, and its
-# violation map. Antenna repair after it would start the router again, so it waits for a clean
-# routing as well.
-export DETAILED_ROUTE_END_ITERATION ?= 1
+# Detailed routing stops after its first pass. In r11 that pass alone ran 2 h 32 min at 48 GB and
+# left 118,054 violations; a full convergence doesn't fit a run here. The first pass gives a
+# complete, if dirty, routing for GDS, extraction and sign-off, and its violation report.
+# The router counts its passes from 0: a bound of 1 let the second pass start (r11), and 0 stopped
+# after the first on a small design. Antenna repair after it would start the router again, so it
+# waits for a clean routing as well.
+export DETAILED_ROUTE_END_ITERATION ?= 0
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # FINISH

@@ -21,11 +21,11 @@ Flops are green, logic blue, buffers purple, clock gates red and SRAMs orange.
 
 Figures come from the runs in `runs/` and from the testbench under the
 sign-off at the commit named. The frozen RTL has been taken through the
-clock tree and global routing with no overflow (r10). Its detailed route got
-through 90% of the first pass in 110 minutes with 79,321 violations. By then
-it held all 47 GB of memory, and it was stopped (`runs/r10_routing.rst`). So
-no GDS exists, the full sign-off has not been run, and the block is not
-signed off.
+clock tree and global routing with no overflow (r10). Its detailed route
+ended the router's first pass in 2 h 32 min with 118,054 violations, 85% of
+them on M2 to M4, at a 47.8 GB peak; a second pass started, and the run was
+stopped (`runs/r11_detailed_route.rst`). So no GDS exists, the full sign-off
+has not been run, and the block is not signed off.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -47,10 +47,10 @@ signed off.
 | Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | CI run of 86ae51a | met |
 | Setup and hold in both modes and corners | no negative slack after routing | -13.4 ps setup (126 endpoints) and hold met at global route; no routed database | r10, 72424fa | open |
 | Bus plan | stations, structure, layers and repeaters as the plan gives them | 8 of 20 items on the global-route database | r10, 72424fa | open |
-| Static IR drop | at most 3% per rail | not run (no routed database) | r10 | open |
-| DRC, LVS, antennas | no marker | not run (no GDS) | r10 | open |
+| Static IR drop | at most 3% per rail | not run (no routed database) | r11 | open |
+| DRC, LVS, antennas | no marker | not run (no GDS); the router's own count after its first pass is 118,054 | r11, 1bdb1b5 | open |
 | Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the global-route netlist (the detailed route changes no cell) | r10, 72424fa | met before routing |
-| Netlist against the RTL | sign-off's rtl check | 4 of 6 items: 4,127 registers and 2 SRAM enables read as differing, with register names that do not line up between the two | r10, 72424fa | open |
+| Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the r10 netlist: 4,127 registers and 2 SRAM enables read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the register names kept, a synthesis-only netlist reads 1,227, all behind 15 RTL registers without a partner (`runs/n01_register_names.rst`) | r10, 72424fa; n01, 1bdb1b5 | open |
 
 The RTL is frozen at commit 739da8a (`runs/rtl_freeze.rst`): later RTL
 changes need a reason from a report, a review or a failing test.
@@ -122,5 +122,6 @@ The rows of `signoff/pending` list what is missed, with its figure.
 `make views` has been run only on a global-route database with stand-in
 GDS and SPEF files, since no routed block exists yet. CI runs
 the flow through placement at full size, so `make test` takes about an
-hour on 8 cores (39 minutes for the fresh-clone run of commit f938401), over
-the aim of 20.
+hour on 8 cores (39 minutes for the fresh-clone run of commit f938401, 59
+for that of 1bdb1b5 with a detailed route running beside it), over the aim
+of 20.
