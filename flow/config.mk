@@ -28,8 +28,8 @@ export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
-# Register arrays become flops with the RTL's element names (runs/n01_register_names.rst)
-export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_names.tcl
+# synth_names.tcl (register arrays under the RTL's element names) is not sourced: with it, r12
+# placed at -134.6 ps and its global route stopped on GRT-0229 (runs/r12_register_names.rst)
 
 # FLOORPLAN
 export CORE_UTILIZATION = 52

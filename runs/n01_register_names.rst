@@ -81,6 +81,6 @@ resets on the segment registers' flops (``opt_dff``); why those 15 bits are
 gone has not been traced, and no entry lists them. 25 registers are
 undecided.
 
-This netlist has not been placed or routed, and the synthesis change has not
-yet been through a layout run: r11's database comes from the synthesis
-without it.
+This netlist has not been placed or routed. r12 took the change through
+placement, where the rtl check passed on every register and both SRAM
+enables, and stopped in global route (``runs/r12_register_names.rst``).

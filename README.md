@@ -25,7 +25,11 @@ clock tree and global routing with no overflow (r10). Its detailed route
 ended the router's first pass in 2 h 32 min with 118,054 violations, 85% of
 them on M2 to M4, at a 47.8 GB peak; a second pass started, and the run was
 stopped (`runs/r11_detailed_route.rst`). So no GDS exists, the full sign-off
-has not been run, and the block is not signed off.
+has not been run, and the block is not signed off. A synthesis that keeps the
+RTL's register-array names (r12) made the sign-off's rtl check match on a
+placed netlist, but placed at -134.6 ps and stopped in global route
+(GRT-0229), so the flow keeps r10's synthesis for now
+(`runs/r12_register_names.rst`).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -50,7 +54,7 @@ has not been run, and the block is not signed off.
 | Static IR drop | at most 3% per rail | not run (no routed database) | r11 | open |
 | DRC, LVS, antennas | no marker | not run (no GDS); the router's own count after its first pass is 118,054 | r11, 1bdb1b5 | open |
 | Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the global-route netlist (the detailed route changes no cell) | r10, 72424fa | met before routing |
-| Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the r10 netlist: 4,127 registers and 2 SRAM enables read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the register names kept, a synthesis-only netlist reads 1,227, all behind 15 RTL registers without a partner (`runs/n01_register_names.rst`) | r10, 72424fa; n01, 1bdb1b5 | open |
+| Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the r10 netlist: 4,127 registers and 2 SRAM enables read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the names kept (r12, not in the flow), every register and both enables match on the placed netlist | r10, 72424fa; r12, e9b43b3 | open |
 
 The RTL is frozen at commit 739da8a (`runs/rtl_freeze.rst`): later RTL
 changes need a reason from a report, a review or a failing test.
