@@ -51,8 +51,13 @@ round::
 
 Global cell (481, 89) lies at x 274.2 to 274.7 um, y 50.7 to 51.3 um, at the
 edge of payload SRAM bank 0, lane 0, among 72 cells that include 15
-BUFx24 buffers and 6 clock gates. r10's global route, with the same settings
-and the old synthesis, had no overflow. The cause was not traced.
+BUFx24 buffers and 6 clock gates. The SRAM spans x 256.384 to 273.104 um,
+so the cell lies 1.1 um east of its edge, in the channel beside it. In an
+11 x 12 um window there (x 269 to 280, y 45 to 57 um), after the tree, r12
+holds 408 cells covering 47% of the window, and r10 347 cells covering 36%
+(an OpenROAD count of cells wholly inside the window, on each run's
+``4_1_cts.odb``). r10's global route, with the same settings and the old
+synthesis, had no overflow. The cause was not traced further.
 
 The sign-off's logic checks on the placed netlist
 -------------------------------------------------
