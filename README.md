@@ -127,5 +127,5 @@ The rows of `signoff/pending` list what is missed, with its figure.
 GDS and SPEF files, since no routed block exists yet. CI runs
 the flow through placement at full size, so `make test` takes about an
 hour on 8 cores (39 minutes for the fresh-clone run of commit f938401, 59
-for that of 1bdb1b5 with a detailed route running beside it), over the aim
-of 20.
+for that of 1bdb1b5 with a detailed route running beside it, 47 for that of
+5354368), over the aim of 20.
