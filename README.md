@@ -51,7 +51,7 @@ placed netlist, but placed at -134.6 ps and stopped in global route
 | Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | CI run of 86ae51a | met |
 | Setup and hold in both modes and corners | no negative slack after routing | -13.4 ps setup (126 endpoints) and hold met at global route; no routed database | r10, 72424fa | open |
 | Bus plan | stations, structure, layers and repeaters as the plan gives them | 8 of 20 items on the global-route database | r10, 72424fa | open |
-| Static IR drop | at most 3% per rail | not run (no routed database) | r11 | open |
+| Static IR drop | at most 3% per rail | not run (no routed database) | r11, 1bdb1b5 | open |
 | DRC, LVS, antennas | no marker | not run (no GDS); the router's own count after its first pass is 118,054 | r11, 1bdb1b5 | open |
 | Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the global-route netlist (the detailed route changes no cell) | r10, 72424fa | met before routing |
 | Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the r10 netlist: 4,127 registers and 2 SRAM enables read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the names kept (r12, not in the flow), every register and both enables match on the placed netlist | r10, 72424fa; r12, e9b43b3 | open |
