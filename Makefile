@@ -50,12 +50,15 @@ signoff:
 	$(MAKE) four_state || status=1; \
 	exit $$status
 
-# Clock tree at both corners, Vt share and bus plan on the routed block, each also on a broken input
+# Clock tree at both corners, Vt share and bus plan on the routed block, each also on a broken
+# input. Every check runs when one before it fails (-k), and the target fails at the end.
+BACKEND_ODBS = CLOCK_TREE_ODB=$(abspath $(FINAL_ODB)) VT_ODB=$(abspath $(FINAL_ODB)) \
+  BUS_PLAN_ODB=$(abspath $(FINAL_ODB))
 backend_checks:
-	$(MAKE) -C flow check-backend CLOCK_TREE_ODB=$(abspath $(FINAL_ODB)) \
-	  VT_ODB=$(abspath $(FINAL_ODB)) BUS_PLAN_ODB=$(abspath $(FINAL_ODB))
-	$(MAKE) -C flow check-bad-backend CLOCK_TREE_ODB=$(abspath $(FINAL_ODB)) \
-	  VT_ODB=$(abspath $(FINAL_ODB)) BUS_PLAN_ODB=$(abspath $(FINAL_ODB))
+	status=0; \
+	$(MAKE) -k -C flow check-backend $(BACKEND_ODBS) || status=1; \
+	$(MAKE) -k -C flow check-bad-backend $(BACKEND_ODBS) || status=1; \
+	exit $$status
 
 # The drop analysis' feed points follow the routed straps; the committed file must match them
 power_sources:
