@@ -160,8 +160,8 @@ yet" until then.
        tree of equal branches feeds the taps (rx_dte floorplan and clocking,
        Clock).
      - own clock insertion and skew script, after the clock tree
-     - run in r07: the taps are balanced, but the skew over every sink is
-       140 ps at SS and 109 ps at FF, open
+     - run on the routed block in r13: skew over every sink 210 ps at SS
+       and 192 ps at FF (r07 after the tree: 140 ps and 109 ps), open
    * - DR-14
      - Buffering 64 keep bits with each of 512 beats takes 32,768 flops,
        because the 128-bit macros have no spare bits.
@@ -187,8 +187,8 @@ yet" until then.
        only, not SRAM clock pins, so our own script measures every sink
        against 350 ps and 80 ps.
      - own clock insertion and skew script
-     - run in r07, SRAM clock pins included: insertion 513 ps at SS and
-       363 ps at FF, skew 140 ps and 109 ps, open
+     - run on the routed block in r13, SRAM clock pins included:
+       insertion 675 ps at SS and 541 ps at FF, skew 210 ps and 192 ps, open
    * - DR-17
      - Feeding every M9 strap along its length reads under 1% of drop and
        shows little.
@@ -196,7 +196,8 @@ yet" until then.
      - Feed points on the M9 straps at a 50 um pitch, stated in the
        integration notes (rx_dte integration notes, Supply).
      - sign-off's ir check with those feed points
-     - not run yet (no routed block)
+     - run in r13 with those feed points: 8.98% on VDD and 6.66% on VSS
+       against 3%, open
    * - C-1
      - An invalidation in the middle of a packet. A beat waits in the
        sequencer for its successor's result, the successor misses and waits

@@ -11,3 +11,4 @@ r08,2026-12-25,3b008a9,global route,-38.6,-0.57,5.0,0,,149931,27572,r07 database
 r10,2026-12-26,72424fa,detailed route (stopped),-13.4,-0.60,5.0,0,79321 (first pass at 90%),149988,27351,frozen RTL; macros on the M4 tracks; placed -52.8 ps; tree +0.1/+5.0 ps and clock 492/111 ps at SS; global route without overflow in 65 min; detailed route stopped at 47 GB
 r11,2026-12-26,1bdb1b5,detailed route (stopped in its second pass),-13.4,-0.60,5.0,0,118054 (router first pass),149988,27351,r10 global route routed again; first pass 2 h 32 min at 47.8 GB with swap; 85% of the violations on M2-M4; a bound of 1 let the second pass start; stopped
 r12,2026-12-26,e9b43b3,clock tree (global route then failed on GRT-0229),-0.2,,,,,,,frozen RTL with synth_names.tcl; placed -134.6 ps / -14.1 ns; tree 1988 hold buffers and clock 472.5/92.4 ps at SS; rtl check passes every register on the placed netlist; global route stopped at a gcell by payload SRAM bank 0 lane 0
+r13,2026-12-26,6ac557a,GDS (router first pass only) and full sign-off,-102.2,-19.17,-27.2,0,118054 (router first pass); sign-off drc 8173 markers on 175 of 874 windows; lvs 3778 shorts,149988,27351,r10 global route routed with a bound of 0 (first pass 2 h 9 min at 47.8 GB); bench gatesim equiv structure crossings pass; slew 5065 pins; IR 8.98%; clock 675/210 ps at SS extracted

@@ -10,26 +10,28 @@ their own clock. The block is hardened flat in ASAP7 at 1.0625 GHz (941 ps at
 SS, 0.63 V, 100 C) with 16 SRAM macros, and the chip carries two, one per
 port.
 
-![Placement](doc/placement.png)
+![Routed block](doc/routed.png)
 
-The picture is the placed block of the frozen RTL, from run r10 at commit
-72424fa (`make -C flow image`): the macro band along the south edge,
-the logic above it, ingress at the west and the write master at the east.
-Flops are green, logic blue, buffers purple, clock gates red and SRAMs orange.
+The picture is the routed GDS of run r13 (`make routed_image`), the frozen
+RTL routed at commit 6ac557a: M2 blue, M3 orange, M4 green, M5 yellow, M6
+light blue, M7 grey, and the M8 and M9 supply straps purple and red. The
+SRAMs fill the lower part, where only their M4 pins, the macro grid and the
+straps show. The placement of the same block, with its units, is in
+`doc/placement.png` (r10, `make -C flow image`).
 
 ## Targets and results
 
 Figures come from the runs in `runs/` and from the testbench under the
-sign-off at the commit named. The frozen RTL has been taken through the
-clock tree and global routing with no overflow (r10). Its detailed route
-ended the router's first pass in 2 h 32 min with 118,054 violations, 85% of
-them on M2 to M4, at a 47.8 GB peak; a second pass started, and the run was
-stopped (`runs/r11_detailed_route.rst`). So no GDS exists, the full sign-off
-has not been run, and the block is not signed off. A synthesis that keeps the
-RTL's register-array names (r12) made the sign-off's rtl check match on a
-placed netlist, but placed at -134.6 ps and stopped in global route
-(GRT-0229), so the flow keeps r10's synthesis for now
-(`runs/r12_register_names.rst`).
+sign-off at the commit named. The frozen RTL has been routed to GDS and
+through the whole sign-off once (r13, `runs/r13_first_gds.rst`), with the
+router stopped after its first pass: 118,054 router violations are left, so
+the GDS fails DRC and LVS (shorts), and the extracted timing, slew, clock
+tree and IR drop fail as well. The block is not signed off. The bench,
+coverage, mutants, the bench on the routed netlist, equivalence, structure
+and crossings pass. A synthesis that keeps the RTL's register-array names
+(r12) made the sign-off's rtl check match on a placed netlist, but placed at
+-134.6 ps and stopped in global route (GRT-0229), so the flow keeps r10's
+synthesis for now (`runs/r12_register_names.rst`).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -39,21 +41,23 @@ placed netlist, but placed at -134.6 ps and stopped in global route
 | Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 739da8a | met |
 | Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, 739da8a | met |
 | Size | about 50,000 cells (sign-off's size check: 150,000 at synthesis) | 137,340 at synthesis, 149,988 after global route (27,351 um2) | r10, 72424fa | open |
-| SLVT share | at most 35% of cells | 9.1% after global route | r10, 72424fa | met |
+| SLVT share | at most 35% of cells | 9.1% of 149,988 logic cells on the routed block | r13, 6ac557a | met |
 | Start utilization | 52% | 51.5% | floorplan check, r10, 72424fa | met |
 | Outline | about 2.5:1, long side east-west | core 449.23 x 179.55 um, 2.502:1 | floorplan check, r10, 72424fa | met |
 | West column | 20 um | 93.4 um (the outline is wider than the macro band) | floorplan check, r10, 72424fa | open |
 | Floorplan and scan targets | channels, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 17 of 17 checks pass | r10, 72424fa | met |
-| Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | 492 ps and 111 ps at SS, 329 ps and 71 ps at FF | r10, 72424fa | open at SS |
+| Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | routed and extracted: 675 ps and 210 ps at SS, 541 ps and 192 ps at FF (after the tree, estimated: 492 and 111 ps at SS, 329 and 71 ps at FF, r10) | r13, 6ac557a | open |
 | Testbench | every run passes under the sign-off | 16 of 16 items | CI run of 86ae51a | met |
 | Mutants | 26 of 30 and 14 of 20 caught | passed (2 of 2 items) | CI run of 86ae51a | met |
 | Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | CI run of 86ae51a | met |
 | Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | CI run of 86ae51a | met |
-| Setup and hold in both modes and corners | no negative slack after routing | -13.4 ps setup (126 endpoints) and hold met at global route; no routed database | r10, 72424fa | open |
-| Bus plan | stations, structure, layers and repeaters as the plan gives them | 8 of 20 items on the global-route database | r10, 72424fa | open |
-| Static IR drop | at most 3% per rail | not run (no routed database) | r11, 1bdb1b5 | open |
-| DRC, LVS, antennas | no marker | not run (no GDS); the router's own count after its first pass is 118,054 | r11, 1bdb1b5 | open |
-| Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the global-route netlist (the detailed route changes no cell) | r10, 72424fa | met before routing |
+| Bench on the netlist | every bench run passes on the routed netlist | 24 of 24 items (sign-off's gatesim) | r13, 6ac557a | met |
+| Scan shift | every chain shifts in `shift` mode at 10 ns on the routed netlist | 16 of 16 chains, and the chains agree with the stitch report; fails with one chain cut | r13, 6ac557a | met |
+| Setup and hold in both modes and corners | no negative slack after routing | setup -102.2 ps at SS in func (753 endpoints, -19.2 ns), met at TT and FF; hold -27.2 ps at FF in func (723 endpoints), -31.3 ps at FF in shift; slew over 0.32 ns on 5,065 pins at SS; on the router's first pass (-13.4 ps setup and hold met at global route, r10) | r13, 6ac557a | open |
+| Bus plan | stations, structure, layers and repeaters as the plan gives them | 8 of 20 items on the routed block: stations, node-fill and walk-result structure, routed layers, rotator copies and repeaters fail | r13, 6ac557a | open |
+| Static IR drop | at most 3% per rail | 8.98% on VDD and 6.66% on VSS, with the feed points of the integration notes | r13, 6ac557a | open |
+| DRC, LVS, antennas | no marker | DRC 8,173 markers in 34 rules on 175 of 874 windows; LVS 3,778 shorts, no open; antennas not applicable (no rules in the kit); the router left 118,054 violations after its first pass | r13, 6ac557a | open |
+| Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the routed netlist | r13, 6ac557a | met |
 | Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the r10 netlist: 4,127 registers and 2 SRAM enables read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the names kept (r12, not in the flow), every register and both enables match on the placed netlist | r10, 72424fa; r12, e9b43b3 | open |
 
 The RTL is frozen at commit 739da8a (`runs/rtl_freeze.rst`): later RTL
