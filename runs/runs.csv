@@ -12,3 +12,6 @@ r10,2026-12-26,72424fa,detailed route (stopped),-13.4,-0.60,5.0,0,79321 (first p
 r11,2026-12-26,1bdb1b5,detailed route (stopped in its second pass),-13.4,-0.60,5.0,0,118054 (router first pass),149988,27351,r10 global route routed again; first pass 2 h 32 min at 47.8 GB with swap; 85% of the violations on M2-M4; a bound of 1 let the second pass start; stopped
 r12,2026-12-26,e9b43b3,clock tree (global route then failed on GRT-0229),-0.2,,,,,,,frozen RTL with synth_names.tcl; placed -134.6 ps / -14.1 ns; tree 1988 hold buffers and clock 472.5/92.4 ps at SS; rtl check passes every register on the placed netlist; global route stopped at a gcell by payload SRAM bank 0 lane 0
 r13,2026-12-26,6ac557a,GDS (router first pass only) and full sign-off,-102.2,-19.17,-27.2,0,118054 (router first pass); sign-off drc 8173 markers on 175 of 874 windows; lvs 3778 shorts,149988,27351,r10 global route routed with a bound of 0 (first pass 2 h 9 min at 47.8 GB); bench gatesim equiv structure crossings pass; slew 5065 pins; IR 8.98%; clock 675/210 ps at SS extracted
+r14,2026-12-26,6ac557a,placement,-130.7,-6.43,-16.3,,,131576,,RTL patches 0001-0002 of runs/r14_patches (fill map select; sequencer sums before the selects); placed at 4 threads; not taken
+r15,2026-12-26,6ac557a,placement,-185.4,-12.54,-12.6,,,131576,,r14's RTL with one site of cell padding in global and detailed placement; placed at 4 threads; no route
+r16,2026-12-26,6ac557a,placement,-76.5,-3.55,-15.2,,,132362,,RTL patches 0001-0005 (zero flags; early walker compares; chain registers without enable); target -47 missed; not taken
