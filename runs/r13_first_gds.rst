@@ -146,7 +146,12 @@ Diagnosis and next steps
   first things to try, judged at placement and global route.
 - The drop on VDD peaks in the 15 um channel between the two level-1
   walker SRAMs (x 176 to 191 um), 21 um above the core's south edge, and
-  the VSS peak lies in the same channel. The grid there was not examined.
+  the VSS peak lies in the same channel. An OpenROAD count of VDD's special
+  wires in the channel (x 176 to 191 um, y 0 to 80 um) on ``6_final.odb``
+  finds 2 M5 straps, 15 M6 and 7 M8 strap pieces, 1 M9 strap and 146 M1 and
+  M2 rail pieces, so each rail row in the channel is fed through the via
+  stacks of two M5 straps. Denser M5 straps over the channels are the first
+  thing to try; the drop was not analysed further.
 - The routed clock tree is 180 ps longer and twice as skewed as its
   estimate after the tree. Part of that is the router's detours, part the
   estimate's wire model (``set_wire_rc -clock -layer M5``); which part was
