@@ -15,8 +15,7 @@ port.
 The picture is the routed GDS of run r13 (`make routed_image`), the frozen
 RTL routed at commit 6ac557a: M2 blue, M3 orange, M4 green, M5 yellow, M6
 light blue, M7 grey, and the M8 and M9 supply straps purple and red. The
-SRAMs fill the lower part, where only their M4 pins, the macro grid and the
-straps show. The placement of the same block, with its units, is in
+macro band lies along the south edge. The placement of the same block, with its units, is in
 `doc/placement.png` (r10, `make -C flow image`).
 
 ## Targets and results
@@ -58,7 +57,8 @@ synthesis for now (`runs/r12_register_names.rst`).
 | Static IR drop | at most 3% per rail | 8.98% on VDD and 6.66% on VSS, with the feed points of the integration notes | r13, 6ac557a | open |
 | DRC, LVS, antennas | no marker | DRC 8,173 markers in 34 rules on 175 of 874 windows; LVS 3,778 shorts, no open; antennas not applicable (no rules in the kit); the router left 118,054 violations after its first pass | r13, 6ac557a | open |
 | Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the routed netlist | r13, 6ac557a | met |
-| Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the r10 netlist: 4,127 registers and 2 SRAM enables read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the names kept (r12, not in the flow), every register and both enables match on the placed netlist | r10, 72424fa; r12, e9b43b3 | open |
+| Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the r10 netlist: 4,127 registers and 2 SRAM enables read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the names kept (r12, not in the flow), every register and both enables match on the placed netlist; the same 4 of 6 on the routed netlist | r10, 72424fa; r12, e9b43b3; r13, 6ac557a | open |
+| Hand-off views | GDS, LEF, netlists, Liberty at each corner, SPEF and SDC | written from the routed block (`make views`), one corner a session; they carry the routed block's misses above | r13, 6ac557a | written, not signed off |
 
 The RTL is frozen at commit 739da8a (`runs/rtl_freeze.rst`): later RTL
 changes need a reason from a report, a review or a failing test.
