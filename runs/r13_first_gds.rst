@@ -152,6 +152,15 @@ Diagnosis and next steps
   M2 rail pieces, so each rail row in the channel is fed through the via
   stacks of two M5 straps. Denser M5 straps over the channels are the first
   thing to try; the drop was not analysed further.
+- The two scan outputs that the timing group names as unbuffered are the QN
+  nets of their chains' last flops, which also drive functional logic. The
+  placement stage had buffered every output port, but the tree stage's new
+  chain order moved each scan_out onto its last flop's net, and only 14 of
+  the 16 got a repair buffer after that. ``scan_restitch.tcl`` now gives
+  each scan_out a BUFx2 of its own at that flop. r10's tree stage run again
+  with it from r10's placement, in a scratch folder at four threads, traced
+  all 16 chains in their new order, placed legally and drove every scan_out
+  from its own buffer with no other load; that database was not routed.
 - The routed clock tree is 180 ps longer and twice as skewed as its
   estimate after the tree. Part of that is the router's detours, part the
   estimate's wire model (``set_wire_rc -clock -layer M5``); which part was

@@ -388,6 +388,27 @@ while {$changed} {
   }
 }
 
+# PORT BUFFERS
+# The placement stage gave every output port a buffer, and the new order moves each scan_out
+# onto a flop's QN net beside its functional loads. Each port gets a buffer of its own again,
+# at the flop that drives it, and the tree stage's placement legalizes it.
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set flop_net [$bterm getNet]
+  set flop [scan_net_driver $flop_net]
+  set buffer [odb::dbInst_create $block $port_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $flop_net
+  [$buffer findITerm Y] connect $port_net
+  lassign [$flop getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
 # CHECK
 # The chains are traced again from the ports and must match the new order exactly
 set length_after 0.0
