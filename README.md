@@ -127,9 +127,8 @@ signed off.
 ## Open items
 
 The rows of `signoff/pending` list what is missed, with its figure.
-`make views` has been run only on a global-route database with stand-in
-GDS and SPEF files, since no routed block exists yet. CI runs
+`make views` wrote the hand-off views from r13's routed block. CI runs
 the flow through placement at full size, so `make test` takes about an
 hour on 8 cores (39 minutes for the fresh-clone run of commit f938401, 59
 for that of 1bdb1b5 with a detailed route running beside it, 47 for that of
-5354368), over the aim of 20.
+5354368 and 48 for that of d752c61), over the aim of 20.
