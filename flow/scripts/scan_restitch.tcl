@@ -399,8 +399,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flop [scan_net_driver $flop_net]
   set buffer [odb::dbInst_create $block $port_master "scan_out_buffer_$chain"]
   set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
-  $bterm disconnect
-  $bterm connect $port_net
+  scan_move_port $bterm $port_net $chain
   [$buffer findITerm A] connect $flop_net
   [$buffer findITerm Y] connect $port_net
   lassign [$flop getLocation] x y
