@@ -162,6 +162,6 @@ Diagnosis and next steps
   all 16 chains in their new order, placed legally and drove every scan_out
   from its own buffer with no other load; that database was not routed.
 - The routed clock tree is 180 ps longer and twice as skewed as its
-  estimate after the tree. Part of that is the router's detours, part the
-  estimate's wire model (``set_wire_rc -clock -layer M5``); which part was
-  not separated.
+  estimate after the tree. The router's detours and the estimate's wire
+  model (``set_wire_rc -clock -layer M5``) can each account for it; the two
+  were not separated.
