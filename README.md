@@ -34,7 +34,7 @@ synthesis for now (`runs/r12_register_names.rst`).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -52.8 ps (total -7.7 ns), ideal clocks, no repair; RTL cuts on a branch reached -76.5 ps and -3.55 ns (`runs/r14_path_trials.rst`) | r10, 72424fa; r16 | open |
+| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -52.8 ps (total -7.7 ns), ideal clocks, no repair; RTL cuts on a branch reached -76.5 ps and -3.55 ns (`runs/r14_path_trials.rst`) | r10, 72424fa; r16, 6ac557a with `runs/r14_patches` | open |
 | Main clock after the tree | no negative slack | setup +0.1 ps, hold +5.0 ps (5 ps margin), placement estimate | r10, 72424fa | met before routing |
 | Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 739da8a | met |
 | Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 739da8a | met |
