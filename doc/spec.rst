@@ -393,6 +393,10 @@ taken from there, since the map is written in that cycle. In the next cycle
 the checks end and the node is written. The map entry of a checked node is
 written whether or not the node is, because a node that is not written ends
 the fill or starts it again.
+The map is read through a one-hot select of its 63 entries, decoded from
+each child number. Child 63 does not exist and fails the index check. It
+reads entry 0 through that entry's own select, so the test for 63 does not
+delay the read.
 In addition to the rules of the descriptor format, we take a descriptor as
 malformed when a child's total (its ``sum[3]``) differs from the length of
 the slot that points to it, since a walk through such a child could find no

@@ -206,12 +206,25 @@ module fill_unit #(
   assign level_full = pointer[check_level][8];
   assign is_root    = node_index == nodes - 6'd1;
 
-  // Child 63 does not exist, and the index check below rejects it
-  logic [5:0] map_index [4];
+  // Map read as a one-hot select of every entry. Child 63 does not exist, and the index check below
+  // rejects it. It reads entry 0, whose select takes it beside its own index, so the test for 63 is
+  // not in series with the read.
+  logic [62:0] map_select [4];
+  logic [7:0]  read_row [4];
+  logic [3:0]  read_depth [4];
+  logic [15:0] read_total [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      map_index[k] = (slot_child[k] == 6'd63) ? 6'd0 : slot_child[k];
+      read_row[k]   = 8'd0;
+      read_depth[k] = 4'd0;
+      read_total[k] = 16'd0;
+      for (int i = 0; i < 63; i++) begin
+        map_select[k][i] = (slot_child[k] == 6'(i)) | ((i == 0) & (slot_child[k] == 6'd63));
+        read_row[k]      = read_row[k] | (map_row[i] & {8{map_select[k][i]}});
+        read_depth[k]    = read_depth[k] | (map_depth[i] & {4{map_select[k][i]}});
+        read_total[k]    = read_total[k] | (map_total[i] & {16{map_select[k][i]}});
+      end
     end
   end
 
@@ -224,9 +237,9 @@ module fill_unit #(
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       child_bypass[k] = check_valid & (slot_child[k] == check_index);
-      child_row[k]    = child_bypass[k] ? pointer[check_level][7:0] : map_row[map_index[k]];
-      child_depth[k]  = child_bypass[k] ? check_depth : map_depth[map_index[k]];
-      child_total[k]  = child_bypass[k] ? check_total : map_total[map_index[k]];
+      child_row[k]    = child_bypass[k] ? pointer[check_level][7:0] : read_row[k];
+      child_depth[k]  = child_bypass[k] ? check_depth : read_depth[k];
+      child_total[k]  = child_bypass[k] ? check_total : read_total[k];
     end
   end
 
