@@ -291,6 +291,15 @@ queue, beside the run bounds, and the entries hold them in that form. The
 read is then a plain select, because an adder behind the 26-way select does
 not fit in its cycle.
 
+These sums are made in the cycle in which the walker's last level hands
+over its result, and their results still fan out to every entry. We form
+every difference that a run bound can pick (each sum less the remainder,
+and the remainder less each slot start) and let the bounds select among
+the results, so the slot and run decode runs beside the subtracts and not
+ahead of them. Each sum is split into two halves with a carry select, and
+the halves are kept through synthesis, because one ripple of carry cells
+takes most of that cycle.
+
 A re-walk run is read in its prepare cycle and skips the read stage, so a
 re-walk result reaches the piece loop two cycles after the prepare stage
 takes it. It never meets a read from the result queue, because the cycle
@@ -311,6 +320,13 @@ the next entry's run starts where this one ends (the reach and the next
 entry's bytes before its walk point add up to 64). The decider selects one
 bit of each, so its decision and the update of the beat's flags fit in one
 cycle.
+
+A re-walk starts at the element remainder where the run ends, the sum of
+the entry's element remainder and its reach. The decider adds them behind
+its one-hot read, and a chained request behind the read of the re-walk
+buffer. Both adds are prefix trees whose levels are kept through
+synthesis, because a ripple of carry cells behind the select does not fit
+in the cycle.
 
 The piece loop keeps the place of its next piece in registers: the slot,
 the address relative to the element, the block bytes left, the bytes to the

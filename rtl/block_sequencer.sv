@@ -210,12 +210,58 @@ module block_sequencer #(
     end
   end
 
-  // Run bounds, lengths and block displacements are formed here, so the later stages only select
-  logic [15:0] in_before [4];
+  // Run bounds, lengths and block displacements are formed here, so the later stages only select.
+  // Every difference that a run bound can pick is formed first, and the bounds then select among them.
+  localparam int SUMS = 14;
+
+  logic [20:0] sum_a [SUMS];
+  logic [20:0] sum_b [SUMS];
+  logic        sum_carry [SUMS];
+  logic [21:0] sum_out [SUMS];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      in_before[k] = (k == 0) ? 16'd0 : in_sum[k-1];
+      sum_a[k]        = {5'd0, in_sum[k]};  // sum[k] - rem
+      sum_b[k]        = {5'd0, ~in_rem};
+      sum_carry[k]    = 1'b1;
+      sum_a[4+k]      = {1'b0, result_disp};  // block displacements
+      sum_b[4+k]      = {5'd0, result_leaf[64+16*k +: 16]};
+      sum_carry[4+k]  = 1'b0;
+    end
+    for (int k = 1; k < 4; k++) begin
+      sum_a[7+k]      = {5'd0, in_rem};  // rem - sum[k-1]
+      sum_b[7+k]      = {5'd0, ~in_sum[k-1]};
+      sum_carry[7+k]  = 1'b1;
+      sum_a[10+k]     = {5'd0, in_sum[k]};  // slot lengths
+      sum_b[10+k]     = {5'd0, ~in_sum[k-1]};
+      sum_carry[10+k] = 1'b1;
+    end
+  end
+
+  // Each sum is split into two halves with a carry select, and the halves are kept, because synthesis
+  // otherwise maps the sum as one ripple of carry cells, which leaves too little of the cycle for the
+  // fan-out to the entries.
+  for (genvar n = 0; n < SUMS; n++) begin : g_sum
+    localparam int WIDTH = (n >= 4 && n < 8) ? 21 : 16;
+    localparam int SPLIT = (WIDTH + 1) / 2;
+
+    (* keep *) logic [SPLIT:0]       sum_low;
+    (* keep *) logic [WIDTH-SPLIT:0] sum_high;
+    (* keep *) logic [WIDTH-SPLIT:0] sum_high_next;
+
+    assign sum_low       = {1'b0, sum_a[n][SPLIT-1:0]} + {1'b0, sum_b[n][SPLIT-1:0]} + {{SPLIT{1'b0}}, sum_carry[n]};
+    assign sum_high      = {1'b0, sum_a[n][WIDTH-1:SPLIT]} + {1'b0, sum_b[n][WIDTH-1:SPLIT]};
+    assign sum_high_next = {1'b0, sum_a[n][WIDTH-1:SPLIT]} + {1'b0, sum_b[n][WIDTH-1:SPLIT]} + {{(WIDTH-SPLIT){1'b0}}, 1'b1};
+    assign sum_out[n]    = 22'({sum_low[SPLIT] ? sum_high_next : sum_high, sum_low[SPLIT-1:0]});
+  end
+
+  logic [15:0] in_after [4];  // sum[k] - rem
+  logic [15:0] in_into [4];   // rem - before[k]
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      in_after[k] = sum_out[k][15:0];
+      in_into[k]  = (k == 0) ? in_rem : sum_out[7+k][15:0];
     end
   end
 
@@ -223,19 +269,19 @@ module block_sequencer #(
     incoming.extent             = result_extent;
     incoming.root               = result_root;
     incoming.element_rem        = result_element_rem;
-    incoming.back               = in_rem - ((in_start == 2'd0) ? 16'd0 : in_sum[in_start - 2'd1]);
-    incoming.reach              = in_sum[2'(in_end - 3'd1)] - in_rem;
+    incoming.back               = in_into[in_start];
+    incoming.reach              = in_after[2'(in_end - 3'd1)];
     incoming.stored.stride      = result_stride;
     incoming.stored.element     = result_element;
     incoming.stored.step        = result_step;
-    incoming.stored.slot_left   = in_sum[in_slot] - in_rem;
-    incoming.stored.slot_offset = in_rem - in_before[in_slot];
+    incoming.stored.slot_left   = in_after[in_slot];
+    incoming.stored.slot_offset = in_into[in_slot];
     incoming.stored.run_end     = in_end;
     incoming.stored.run_start   = in_start;
     incoming.stored.slot        = in_slot;
     for (int k = 0; k < 4; k++) begin
-      incoming.stored.low[21*k +: 21]    = {1'b0, result_disp} + {5'd0, result_leaf[64+16*k +: 16]};
-      incoming.stored.length[16*k +: 16] = in_sum[k] - in_before[k];
+      incoming.stored.low[21*k +: 21]    = sum_out[4+k][20:0];
+      incoming.stored.length[16*k +: 16] = (k == 0) ? in_sum[0] : sum_out[10+k][15:0];
     end
   end
 
@@ -399,6 +445,42 @@ module block_sequencer #(
     end
   end
 
+  // Re-walk ends of the decider and of a chained request: element_rem + reach behind the entry selects.
+  // The carries come from a prefix tree whose levels are kept, because synthesis otherwise maps the sum
+  // as a ripple of carry cells, and behind the one-hot read the ripple takes most of the cycle.
+  logic [15:0] end_a [2];
+  logic [15:0] end_b [2];
+  logic [16:0] end_out [2];
+
+  assign end_a[0] = decide_entry.element_rem;
+  assign end_b[0] = decide_entry.reach;
+  assign end_a[1] = rewalk_entry[take_index].element_rem;
+  assign end_b[1] = rewalk_entry[take_index].reach;
+
+  for (genvar n = 0; n < 2; n++) begin : g_end
+    (* keep *) logic [4:0][15:0] generated;  // level l: carry out of the group of 2**l bits ending here
+    (* keep *) logic [4:0][15:0] propagated;
+
+    always_comb begin
+      generated[0]  = end_a[n] & end_b[n];
+      propagated[0] = end_a[n] ^ end_b[n];
+      for (int level = 1; level < 5; level++) begin
+        for (int i = 0; i < 16; i++) begin
+          if ((i >> (level - 1)) % 2 == 1) begin
+            generated[level][i]  = generated[level-1][i]
+                                 | (propagated[level-1][i] & generated[level-1][((i >> (level - 1)) << (level - 1)) - 1]);
+            propagated[level][i] = propagated[level-1][i] & propagated[level-1][((i >> (level - 1)) << (level - 1)) - 1];
+          end else begin
+            generated[level][i]  = generated[level-1][i];
+            propagated[level][i] = propagated[level-1][i];
+          end
+        end
+      end
+    end
+
+    assign end_out[n] = {generated[4][15], propagated[0] ^ {generated[4][14:0], 1'b0}};
+  end
+
   // Both tests are made beside every entry, so the decider selects single bits and not 16-bit fields.
   // joins_next is used only where runs_short holds, so the reach is below 64 and the sum fits in 8 bits.
   for (genvar i = 0; i < RESULTS; i++) begin : g_decide_test
@@ -413,7 +495,7 @@ module block_sequencer #(
   assign successor_pushed = |(allocated & decide_next_select) & (decide_next != head);
 
   assign need_more        = |(runs_short & decide_select);
-  assign decide_end       = {1'b0, decide_entry.element_rem} + {1'b0, decide_entry.reach};
+  assign decide_end       = end_out[0];
   assign request_free     = ~early_valid & (rewalk_used < 4'(REWALKS));
 
   always_comb begin
@@ -1198,8 +1280,7 @@ module block_sequencer #(
       chain_slot    <= rewalk_take;
       chain_shape   <= {rewalk_entry[take_index].extent, rewalk_entry[take_index].root,
                         rewalk_entry[take_index].stored.stride};
-      chain_end     <= {1'b0, rewalk_entry[take_index].element_rem}
-                     + {1'b0, rewalk_entry[take_index].reach};
+      chain_end     <= end_out[1];
     end
   end
 
