@@ -313,6 +313,13 @@ segments in the read and build stages, and a run of one piece can then be
 prepared in every cycle. Entry 0 holds the run of the piece loop, and the
 entries move down when that run ends.
 
+The sequencer's idle and empty outputs feed the engine's empty status and the
+fill unit's wait, a wide AND across the engine. The counts of the segment
+queue, the piece queue and the re-walk buffer therefore each keep a zero flag,
+registered beside the count, and the status reads the flags, not the count
+bits that also drive the queues' own logic. An assertion checks that each
+flag matches its count.
+
 The decider's tests do not read the 16-bit fields of its beat. Two tests
 are made beside every entry of the result queue: whether the entry's run
 ends inside its beat (its reach is below the beat's byte count), and whether

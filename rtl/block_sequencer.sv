@@ -370,6 +370,9 @@ module block_sequencer #(
   logic [2:0]         rewalk_take;
   logic [REWALKS-1:0] take_select;  // one-hot copy of rewalk_take
   logic [3:0]         rewalk_used;
+  logic               rewalk_none;  // rewalk_used is zero, registered beside it for the status outputs
+  logic               rewalk_count_up;
+  logic               rewalk_count_down;
   logic [REWALK_BITS-1:0] take_index;
 
   assign take_index = rewalk_take[REWALK_BITS-1:0];
@@ -549,6 +552,7 @@ module block_sequencer #(
   logic        chain_issue;
   logic        segment_space;
   logic [2:0]  segment_used;
+  logic        segment_none;  // segment_used is zero, registered beside it for the status outputs
   logic        read_valid;
   logic        build_valid;
 
@@ -943,8 +947,10 @@ module block_sequencer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       segment_used <= 3'd0;
+      segment_none <= 1'b1;
     end else begin
       segment_used <= segment_used + {2'd0, build_valid} - {2'd0, segment_pop};
+      segment_none <= ~build_valid & (segment_none | ((segment_used == 3'd1) & segment_pop));
     end
   end
 
@@ -983,6 +989,7 @@ module block_sequencer #(
   logic        loop_go;
   logic        out_space;
   logic [1:0]  out_used;
+  logic        out_none;  // out_used is zero, registered beside it for the status outputs
   logic [2:0]  next_slot;
   piece_t      piece;
 
@@ -1226,6 +1233,7 @@ module block_sequencer #(
       out_write <= 1'b0;
       out_read  <= 1'b0;
       out_used  <= 2'd0;
+      out_none  <= 1'b1;
     end else begin
       if (loop_go) begin
         out_write <= ~out_write;
@@ -1234,6 +1242,7 @@ module block_sequencer #(
         out_read <= ~out_read;
       end
       out_used <= out_used + {1'b0, loop_go} - {1'b0, out_pop};
+      out_none <= ~loop_go & (out_none | ((out_used == 2'd1) & out_pop));
     end
   end
 
@@ -1320,6 +1329,7 @@ module block_sequencer #(
       rewalk_take    <= 3'd0;
       take_select    <= REWALKS'(1);
       rewalk_used    <= 4'd0;
+      rewalk_none    <= 1'b1;
     end else begin
       used <= used_next;
 
@@ -1384,16 +1394,21 @@ module block_sequencer #(
         rewalk_take <= rewalk_step_next(rewalk_take);
         take_select <= {take_select[REWALKS-2:0], take_select[REWALKS-1]};
       end
-      rewalk_used <= rewalk_used + {3'd0, decide_go & decide_rewalk}
-                   - {3'd0, prepare_use_rewalk & ~chain_issue};
+      rewalk_used <= rewalk_used + {3'd0, rewalk_count_up} - {3'd0, rewalk_count_down};
+      rewalk_none <= (rewalk_none & (rewalk_count_up == rewalk_count_down))
+                   | ((rewalk_used == 4'd1) & rewalk_count_down & ~rewalk_count_up);
     end
   end
 
+  assign rewalk_count_up   = decide_go & decide_rewalk;
+  assign rewalk_count_down = prepare_use_rewalk & ~chain_issue;
+
   // STATUS
-  assign idle  = (out_used == 2'd0) & (segment_used == 3'd0) & ~read_valid & ~build_valid
-               & (rewalk_used == 4'd0) & ~early_valid & ~chain_valid & ((used == 6'd0) | ~present[head]);
-  assign empty = (used == 6'd0) & (out_used == 2'd0) & (segment_used == 3'd0) & ~read_valid & ~build_valid
-               & (rewalk_used == 4'd0) & ~early_valid & ~chain_valid;
+  // The counters' zero flags stand for their compares, so the status is a narrow AND of flops.
+  assign idle  = out_none & segment_none & ~read_valid & ~build_valid
+               & rewalk_none & ~early_valid & ~chain_valid & ((used == 6'd0) | ~present[head]);
+  assign empty = (used == 6'd0) & out_none & segment_none & ~read_valid & ~build_valid
+               & rewalk_none & ~early_valid & ~chain_valid;
 
   // ASSERTIONS
   property no_overflow;
@@ -1419,5 +1434,14 @@ module block_sequencer #(
 
   assert property (rewalk_read_selected)
     else $error("re-walk run read through a stale select");
+
+  property zero_flags_match;
+    @(posedge clk) disable iff (!rst_n)
+      (segment_none == (segment_used == 3'd0)) && (out_none == (out_used == 2'd0))
+      && (rewalk_none == (rewalk_used == 4'd0));
+  endproperty
+
+  assert property (zero_flags_match)
+    else $error("counter zero flag differs from its count");
 
 endmodule
