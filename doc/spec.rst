@@ -158,7 +158,11 @@ its displacement so far and its remainder within the child.
 Each level compares the remainder with the node's first three sums, and the
 first sum above the remainder gives the slot. The compares are written as
 trees of bit comparisons, since a carry chain of 16 bits does not leave room
-for the slot select in the same cycle. The leaf fields of a level's output
+for the slot select in the same cycle. Levels 1 and 2 make their compares a
+cycle early, on the sums at the memory output and the remainder one stage
+before the compare, and register the three results. The compare stage then
+starts from those registers with the slot select. Level 0 compares in its
+compare stage, on the held root row. The leaf fields of a level's output
 are read only where its done bit is set, and its remainder only where that
 bit is clear. A level therefore takes the leaf fields from every node that it
 walks, whether the slot is a leaf or a child, and passes them on unchanged

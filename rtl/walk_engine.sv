@@ -444,6 +444,7 @@ module walk_engine #(
   for (genvar l = 0; l < LEVELS; l++) begin : g_level
     logic         a_read;
     logic [7:0]   a_row;
+    logic [15:0]  b_rem;
     logic         c_valid;
     logic         c_done;
     logic [15:0]  c_rem;
@@ -456,6 +457,7 @@ module walk_engine #(
       assign c_valid = stage_valid[8];
       assign c_done  = 1'b0;
       // remainder passed by the divider
+      assign b_rem   = 16'd0;
       assign c_rem   = divide_rem;
       assign c_disp  = stage[8].disp;
       assign c_leaf  = '0;
@@ -492,6 +494,7 @@ module walk_engine #(
       assign a_row   = level_row[l-1];
       assign c_valid = hold_valid[1];
       assign c_done  = hold_done[1];
+      assign b_rem   = hold_rem[0];
       assign c_rem   = hold_rem[1];
       assign c_disp  = hold_disp[1];
       assign c_leaf  = hold_leaf[1];
@@ -511,6 +514,7 @@ module walk_engine #(
       .early_extent (level_extent[l]),
       .a_read       (a_read),
       .a_row        (a_row),
+      .b_rem        (b_rem),
       .c_valid      (c_valid),
       .c_done       (c_done),
       .c_rem        (c_rem),

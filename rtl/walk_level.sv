@@ -20,6 +20,9 @@ module walk_level #(
   input  logic         a_read,
   input  logic [7:0]   a_row,
 
+  // stage B, the remainder that stage C takes in the next cycle (not read by the first level)
+  input  logic [15:0]  b_rem,
+
   // stage C
   input  logic         c_valid,
   input  logic         c_done,
@@ -127,9 +130,39 @@ module walk_level #(
     less_than = less[0];
   endfunction
 
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      below[k] = less_than(c_rem, node_sums[16*k +: 16]);
+  // A later level knows both operands a cycle ahead, the sums at the memory output and the remainder one
+  // stage back, so it compares them there and registers the result. The compare then is not ahead of
+  // the slot select in stage C.
+  if (FIRST) begin : g_compare_c
+    always_comb begin
+      for (int k = 0; k < 3; k++) begin
+        below[k] = less_than(c_rem, node_sums[16*k +: 16]);
+      end
+    end
+  end else begin : g_compare_b
+    // The same tree as less_than, with its levels kept through synthesis, which would otherwise spend the
+    // slack before the register on a ripple of carry cells
+    for (genvar k = 0; k < 3; k++) begin : g_below
+      (* keep *) logic [4:0][15:0] less;
+      (* keep *) logic [4:0][15:0] equal;
+
+      always_comb begin
+        less[0]  = ~b_rem & sums_rdata[32*k +: 16];
+        equal[0] = ~(b_rem ^ sums_rdata[32*k +: 16]);
+        for (int level = 1; level < 5; level++) begin
+          less[level]  = less[level-1];
+          equal[level] = equal[level-1];
+          for (int i = 0; i < 16; i = i + (2 << (level - 1))) begin
+            less[level][i]  = less[level-1][i+(1 << (level - 1))]
+                            | (equal[level-1][i+(1 << (level - 1))] & less[level-1][i]);
+            equal[level][i] = equal[level-1][i+(1 << (level - 1))] & equal[level-1][i];
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        below[k] <= less[4][0];
+      end
     end
   end
 
