@@ -339,6 +339,12 @@ buffer. Both adds are prefix trees whose levels are kept through
 synthesis, because a ripple of carry cells behind the select does not fit
 in the cycle.
 
+The registers of the early and of the chained request are loaded in every
+cycle in which that request is not held, so each holds the values of the
+cycle that set it. A chained request is issued only while none is held,
+which an assertion checks, so its 60 registers take no enable from the
+prepare stage's decision to issue it.
+
 The piece loop keeps the place of its next piece in registers: the slot,
 the address relative to the element, the block bytes left, the bytes to the
 line end and the smaller of the two. A run goes on only after a piece of

@@ -1278,14 +1278,16 @@ module block_sequencer #(
     end
   end
 
-  // The early request is loaded in every cycle without one, so it holds the decision that set it
+  // Each request is loaded in every cycle without one, so it holds the decision that set it. A chain
+  // request is issued only while none is held, and its registers then need no enable from the prepare
+  // stage's late decision.
   always_ff @(posedge clk) begin
     if (!early_valid) begin
       early_slot    <= rewalk_alloc;
       early_shape   <= {decide_entry.extent, decide_entry.root, decide_entry.stored.stride};
       early_end     <= decide_end;
     end
-    if (chain_issue) begin
+    if (!chain_valid) begin
       chain_slot    <= rewalk_take;
       chain_shape   <= {rewalk_entry[take_index].extent, rewalk_entry[take_index].root,
                         rewalk_entry[take_index].stored.stride};
@@ -1443,5 +1445,13 @@ module block_sequencer #(
 
   assert property (zero_flags_match)
     else $error("counter zero flag differs from its count");
+
+  property chain_issued_free;
+    @(posedge clk) disable iff (!rst_n)
+      chain_issue |-> !chain_valid;
+  endproperty
+
+  assert property (chain_issued_free)
+    else $error("chain request issued while one is held");
 
 endmodule
