@@ -15,7 +15,7 @@ module block_sequencer #(
   input  logic [8:0]   push_beat,
   input  logic         push_joined,
   output logic [4:0]   push_slot,
-  output logic [5:0]   used_next,
+  output logic         room_next,  // an entry is free in the next cycle
 
   // tag compare outcome
   input  logic         hit_mark,
@@ -307,8 +307,23 @@ module block_sequencer #(
   logic [5:0] used;
   logic [1:0] freed;
 
-  assign push_slot = tail;
-  assign used_next = used + {5'd0, push} - {4'd0, freed};
+  logic [5:0] used_next;
+  logic [5:0] used_pushed;
+
+  assign push_slot   = tail;
+  assign used_pushed = used + {5'd0, push};
+  assign used_next   = used_pushed - {4'd0, freed};
+
+  // The freed count comes from the scatter's ready late in the cycle, so it selects among bounds
+  // formed ahead of it from the pushed count
+  always_comb begin
+    case (freed)
+      2'd1:    room_next = (used_pushed != 6'd0) & (used_pushed <= 6'(RESULTS));
+      2'd2:    room_next = (used_pushed >= 6'd2) & (used_pushed <= 6'(RESULTS + 1));
+      2'd3:    room_next = (used_pushed >= 6'd3) & (used_pushed <= 6'(RESULTS + 2));
+      default: room_next = used_pushed < 6'(RESULTS);
+    endcase
+  end
 
   for (genvar i = 0; i < RESULTS; i++) begin : g_entry
     logic entry_clk;
@@ -651,8 +666,6 @@ module block_sequencer #(
     if (!rst_n) begin
       prepare_state  <= P_OWN;
       prepare_select <= RESULTS'(1);
-      prepare_rest   <= 7'd0;
-      prepare_gap    <= 7'd0;
     end else begin
       if (prepare_advance) begin
         prepare_select <= prepare_next_select;
@@ -667,23 +680,32 @@ module block_sequencer #(
           P_AFTER: begin
             if (after_ready && prepare_rewalked) begin
               prepare_state <= P_REWALK;
-              prepare_rest  <= prepare_bytes - prepare_reach[6:0];
-              prepare_gap   <= 7'd64 - prepare_reach[6:0];
             end
           end
           P_REWALK: begin
-            if (prepare_push) begin
-              prepare_rest <= prepare_rest - take_reach[6:0];
-              prepare_gap  <= prepare_gap - take_reach[6:0];
-              if (!chain_issue) begin
-                prepare_state <= P_CONTINUE;
-              end
+            if (prepare_push && !chain_issue) begin
+              prepare_state <= P_CONTINUE;
             end
           end
           default: begin
           end
         endcase
       end
+    end
+  end
+
+  // The run counts are read only in P_REWALK, which is entered from P_AFTER alone, so they load in
+  // every P_AFTER cycle and at every re-walk run, without the late advance and rewalked terms
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prepare_rest <= 7'd0;
+      prepare_gap  <= 7'd0;
+    end else if (prepare_state == P_AFTER) begin
+      prepare_rest <= prepare_bytes - prepare_reach[6:0];
+      prepare_gap  <= 7'd64 - prepare_reach[6:0];
+    end else if (prepare_state == P_REWALK && prepare_push) begin
+      prepare_rest <= prepare_rest - take_reach[6:0];
+      prepare_gap  <= prepare_gap - take_reach[6:0];
     end
   end
 

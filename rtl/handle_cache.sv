@@ -116,17 +116,41 @@ module handle_cache (
   // way chosen a cycle before the write
   logic way_next;
 
+  // The set's bits are read through row and column decodes of the handle, so no handle bit has to
+  // drive the select of all 768 bits
+  logic [15:0] install_row;
+  logic [15:0] install_column;
+  logic [15:0] row_valid_0;
+  logic [15:0] row_valid_1;
+  logic [15:0] row_recent_1;
+  logic        set_valid_0;
+  logic        set_valid_1;
+  logic        set_recent_1;
+
+  assign install_row    = 16'(1) << install_set[7:4];
+  assign install_column = 16'(1) << install_set[3:0];
+
+  for (genvar r = 0; r < 16; r++) begin : g_install_row
+    assign row_valid_0[r]  = |(valid_0[r*16 +: 16] & install_column);
+    assign row_valid_1[r]  = |(valid_1[r*16 +: 16] & install_column);
+    assign row_recent_1[r] = |(recent_1[r*16 +: 16] & install_column);
+  end
+
+  assign set_valid_0  = |(row_valid_0 & install_row);
+  assign set_valid_1  = |(row_valid_1 & install_row);
+  assign set_recent_1 = |(row_recent_1 & install_row);
+
   always_comb begin
     if (miss_tag_0 == install_tag) begin
       way_next = 1'b0;
     end else if (miss_tag_1 == install_tag) begin
       way_next = 1'b1;
-    end else if (!valid_0[install_set]) begin
+    end else if (!set_valid_0) begin
       way_next = 1'b0;
-    end else if (!valid_1[install_set]) begin
+    end else if (!set_valid_1) begin
       way_next = 1'b1;
     end else begin
-      way_next = ~recent_1[install_set];
+      way_next = ~set_recent_1;
     end
   end
 

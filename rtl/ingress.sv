@@ -20,6 +20,7 @@ module ingress (
   output logic [6:0]   req_bytes,
   output logic         req_last,
   output logic [8:0]   req_beat,
+  output logic         req_joined,  // continues the request before it
 
   output logic         payload_valid,
   output logic [8:0]   payload_beat,
@@ -338,6 +339,52 @@ module ingress (
   assign req_bytes  = head_bytes;
   assign req_last   = head_last;
   assign req_beat   = beat_count;
+
+  // CONTINUATION
+  // Each source of the request is compared with the request before it, so the late selects pick a
+  // single compare result instead of 112 bits ahead of the compare
+  logic        last_valid;
+  logic        last_last;
+  logic [15:0] last_handle;
+  logic [63:0] last_base;
+  logic [31:0] last_offset_next;  // offset of a continuation
+
+  logic capture_continues;
+  logic skid_continues [2];
+  logic packet_continues;
+  logic head_continues;
+
+  assign capture_continues = (capture_user[15:0] == last_handle) & (capture_user[111:48] == last_base)
+                           & (capture_user[47:16] == last_offset_next);
+
+  for (genvar e = 0; e < 2; e++) begin : g_continues
+    assign skid_continues[e] = (skid_user[e][15:0] == last_handle) & (skid_user[e][111:48] == last_base)
+                             & (skid_user[e][47:16] == last_offset_next);
+  end
+
+  assign packet_continues = (packet_handle == last_handle) & (packet_base == last_base)
+                          & (next_offset == last_offset_next);
+  assign head_continues   = user_nonempty ? skid_continues[user_read] : capture_continues;
+
+  assign req_joined = last_valid & ~last_last & (in_packet ? packet_continues : head_continues);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      last_last  <= 1'b0;
+    end else if (head_push) begin
+      last_valid <= 1'b1;
+      last_last  <= req_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_push) begin
+      last_handle      <= req_handle;
+      last_base        <= req_base;
+      last_offset_next <= req_offset + 32'd64;
+    end
+  end
 
   // PAYLOAD STATIONS
 

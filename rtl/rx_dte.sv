@@ -200,6 +200,7 @@ module rx_dte #(
   logic [6:0]   req_bytes;
   logic         req_last;
   logic [8:0]   req_beat;
+  logic         req_joined;
   logic         payload_valid;
   logic [8:0]   payload_beat;
   logic [511:0] payload_data;
@@ -224,6 +225,7 @@ module rx_dte #(
     .req_bytes      (req_bytes),
     .req_last       (req_last),
     .req_beat       (req_beat),
+    .req_joined     (req_joined),
     .payload_valid  (payload_valid),
     .payload_beat   (payload_beat),
     .payload_data   (payload_data),
@@ -264,6 +266,7 @@ module rx_dte #(
     .req_bytes     (req_bytes),
     .req_last      (req_last),
     .req_beat      (req_beat),
+    .req_joined    (req_joined),
     .piece_valid   (piece_valid),
     .piece_ready   (piece_ready),
     .piece_line    (piece_line),

@@ -16,6 +16,7 @@ module walk_engine #(
   input  logic [6:0]   req_bytes,
   input  logic         req_last,
   input  logic [8:0]   req_beat,
+  input  logic         req_joined,
 
   output logic         piece_valid,
   input  logic         piece_ready,
@@ -99,18 +100,10 @@ module walk_engine #(
   logic        push;
   logic        push_joined;
   logic [4:0]  push_slot;
-  logic [5:0]  results_used_next;
-
-  // previous request, to tell whether a request continues the packet before it
-  logic        last_valid;
-  logic        last_last;
-  logic [15:0] last_handle;
-  logic [63:0] last_base;
-  logic [31:0] last_offset_next;  // offset of a continuation
+  logic        results_room;
 
   assign push        = req_valid & req_ready;
-  assign push_joined = last_valid & ~last_last & (req_handle == last_handle)
-                     & (req_base == last_base) & (req_offset == last_offset_next);
+  assign push_joined = req_joined;
 
   for (genvar i = 0; i < QUEUE; i++) begin : g_queue
     logic queue_clk;
@@ -144,24 +137,6 @@ module walk_engine #(
     assign queue_slot[i]   = slot_q;
     assign queue_joined[i] = joined_q;
     assign queue_last[i]   = last_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_valid <= 1'b0;
-      last_last  <= 1'b0;
-    end else if (push) begin
-      last_valid <= 1'b1;
-      last_last  <= req_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      last_handle      <= req_handle;
-      last_base        <= req_base;
-      last_offset_next <= req_offset + 32'd64;
-    end
   end
 
   // PIPELINE REGISTERS
@@ -550,7 +525,7 @@ module walk_engine #(
     .push_beat          (req_beat),
     .push_joined        (push_joined),
     .push_slot          (push_slot),
-    .used_next          (results_used_next),
+    .room_next          (results_room),
     .hit_mark           (hit_now),
     .hit_slot           (stage[2].slot),
     .discard_mark       (discard_now),
@@ -655,8 +630,17 @@ module walk_engine #(
   // QUEUE POINTERS AND REPLAY
   logic queue_release;
 
+  logic [3:0] queue_pushed;
+  logic       queue_room;
+
   assign queue_release   = hit_now | discard_now;
-  assign queue_used_next = queue_used + {3'd0, push} - {3'd0, queue_release};
+  assign queue_pushed    = queue_used + {3'd0, push};
+  assign queue_used_next = queue_pushed - {3'd0, queue_release};
+
+  // The release comes late from the walk front, so it selects between bounds formed from the
+  // pushed count
+  assign queue_room = queue_release ? (queue_pushed != 4'd0) & (queue_pushed <= 4'(QUEUE))
+                                    : queue_pushed < 4'(QUEUE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -671,7 +655,7 @@ module walk_engine #(
       discard_first <= 1'b0;
     end else begin
       queue_used <= queue_used_next;
-      req_ready  <= (queue_used_next < 4'(QUEUE)) && (results_used_next < 6'(RESULTS));
+      req_ready  <= queue_room & results_room;
       if (push) begin
         queue_tail <= queue_tail + 4'd1;
       end
