@@ -47,6 +47,11 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_detail_place.tcl
+# Design repair works to 80% of the slew and capacitance limits. The placement estimate's slews run
+# below the routed ones (5,065 pins over the limit at SS after r13's routing), and on the placed
+# worst paths weak cells drove long nets near the limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

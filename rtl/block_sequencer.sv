@@ -40,6 +40,7 @@ module block_sequencer #(
 
   // re-walk requests to the walk front
   output logic         rewalk_valid,
+  output logic         rewalk_held,  // same as rewalk_valid, for the idle logic
   input  logic         rewalk_ready,
   output logic [2:0]   rewalk_slot,
   output logic         rewalk_step,
@@ -1300,6 +1301,36 @@ module block_sequencer #(
     end
   end
 
+  // Copies of the request flags for the idle and empty outputs. The flags themselves drive the walk
+  // front's selects, and behind their buffer tree the idle paths to the fill unit and the status were
+  // the longest of the placement.
+  logic early_held;
+  logic chain_held;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_held <= 1'b0;
+      chain_held <= 1'b0;
+    end else begin
+      if (rewalk_valid && rewalk_ready) begin
+        if (chain_valid) begin
+          chain_held <= 1'b0;
+        end else begin
+          early_held <= 1'b0;
+        end
+      end
+      if (decide_go && decide_rewalk) begin
+        early_held <= 1'b1;
+      end
+      if (chain_issue) begin
+        chain_held <= 1'b1;
+      end
+    end
+  end
+
+  assign rewalk_held = early_held | chain_held;
+
   // Each request is loaded in every cycle without one, so it holds the decision that set it. A chain
   // request is issued only while none is held, and its registers then need no enable from the prepare
   // stage's late decision.
@@ -1430,9 +1461,9 @@ module block_sequencer #(
   // STATUS
   // The counters' zero flags stand for their compares, so the status is a narrow AND of flops.
   assign idle  = out_none & segment_none & ~read_valid & ~build_valid
-               & rewalk_none & ~early_valid & ~chain_valid & ((used == 6'd0) | ~present[head]);
+               & rewalk_none & ~rewalk_held & ((used == 6'd0) | ~present[head]);
   assign empty = (used == 6'd0) & out_none & segment_none & ~read_valid & ~build_valid
-               & rewalk_none & ~early_valid & ~chain_valid;
+               & rewalk_none & ~rewalk_held;
 
   // ASSERTIONS
   property no_overflow;

@@ -171,6 +171,7 @@ module walk_engine #(
   logic [127:0] node_entries;
 
   logic        rewalk_valid;
+  logic        rewalk_held;
   logic        rewalk_ready;
   logic [2:0]  rewalk_slot;
   logic        rewalk_step;
@@ -544,6 +545,7 @@ module walk_engine #(
     .result_root        (stage[STAGES].root),
     .result_extent      (stage[STAGES].extent),
     .rewalk_valid       (rewalk_valid),
+    .rewalk_held        (rewalk_held),
     .rewalk_ready       (rewalk_ready),
     .rewalk_slot        (rewalk_slot),
     .rewalk_step        (rewalk_step),
@@ -579,7 +581,7 @@ module walk_engine #(
     end
   end
 
-  assign walker_empty = ~walker_walks & ~rewalk_valid;
+  assign walker_empty = ~walker_walks & ~rewalk_held;
   // A fill in its install step can only be cancelled by the handle it fetches, since no lookup is then in
   // flight, so the install sees only that compare and not the tag compare of this cycle
   assign fill_cancel_busy = inval_valid & fill_busy & (inval_all | inval_handle == miss_handle);
