@@ -853,11 +853,24 @@ module block_sequencer #(
                           : build_entry.step ? stepped_low[5:0]
                           : prepare_element[5:0];
 
+  // The upper part steps by one, and each source is stepped ahead of the source select
+  (* keep *) logic [47:0] entry_high_next;
+  (* keep *) logic [47:0] prepare_high_next;
+  (* keep *) logic [47:0] stepped_high_next;
+  logic [47:0]            source_high_next;
+
+  assign entry_high_next   = build_entry.element[63:16] + 48'd1;
+  assign prepare_high_next = prepare_element[63:16] + 48'd1;
+  assign stepped_high_next = stepped_high + 48'd1;
+  assign source_high_next  = ~build_use_rewalk ? entry_high_next
+                           : build_entry.step && stepped_low[16] ? stepped_high_next
+                           : prepare_high_next;
+
   always_ff @(posedge clk) begin
     if (build_valid) begin
       prepare_element <= source_element;
       stepped_low     <= {1'b0, source_element[15:0]} + {1'b0, build_entry.stride};
-      stepped_high    <= source_element[63:16] + 48'd1;
+      stepped_high    <= source_high_next;
     end
   end
 

@@ -189,8 +189,26 @@ module scatter (
 
   assign at_beat       = read_next == head.beat;
   assign at_next       = read_next == head.beat_next;
-  assign read_valid    = head_valid & head.has_bytes & (at_beat | (head.crosses & at_next));
-  assign read_beat     = at_beat ? head.beat : head.beat_next;
+
+  // The read goes straight to the payload banks' address select, so it is formed for the queue head and
+  // for the station, and the late queue state picks one of the two
+  logic       queue_at_beat;
+  logic       station_at_beat;
+  (* keep *) logic       queue_read_valid;
+  (* keep *) logic       station_read_valid;
+  logic [8:0] queue_read_beat;
+  logic [8:0] station_read_beat;
+
+  assign queue_at_beat      = read_next == queue[0].beat;
+  assign station_at_beat    = read_next == station.beat;
+  assign queue_read_valid   = queue[0].has_bytes
+                            & (queue_at_beat | (queue[0].crosses & (read_next == queue[0].beat_next)));
+  assign station_read_valid = station_valid & station.has_bytes
+                            & (station_at_beat | (station.crosses & (read_next == station.beat_next)));
+  assign queue_read_beat    = queue_at_beat ? queue[0].beat : queue[0].beat_next;
+  assign station_read_beat  = station_at_beat ? station.beat : station.beat_next;
+  assign read_valid         = queue_nonempty ? queue_read_valid : station_read_valid;
+  assign read_beat          = queue_nonempty ? queue_read_beat : station_read_beat;
   assign satisfied     = ~(head.has_bytes & head.crosses & at_beat);
   assign head_pop      = head_valid & satisfied & (~head.has_bytes | write_room);
   assign issue         = head_pop & head.has_bytes;

@@ -115,51 +115,44 @@ module walk_level #(
   logic        slot_leaf;
   logic        walk;
 
-  // Written as a tree, because synthesis maps a comparison as a ripple of carry cells
-  function automatic logic less_than(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] less;
-    logic [15:0] equal;
-    less  = ~a & b;
-    equal = ~(a ^ b);
-    for (int width = 1; width < 16; width = 2 * width) begin
-      for (int i = 0; i < 16; i = i + 2 * width) begin
-        less[i]  = less[i+width] | (equal[i+width] & less[i]);
-        equal[i] = equal[i+width] & equal[i];
-      end
-    end
-    less_than = less[0];
-  endfunction
+  // The compares are trees with their levels kept through synthesis, which otherwise maps them as a
+  // ripple of carry cells. A later level knows both operands a cycle ahead, the sums at the memory
+  // output and the remainder one stage back, so it compares them there and registers the result, and
+  // the compare is then not ahead of the slot select in stage C. The first level compares in stage C.
+  logic [15:0] compare_rem;
+  logic [47:0] compare_sums;
 
-  // A later level knows both operands a cycle ahead, the sums at the memory output and the remainder one
-  // stage back, so it compares them there and registers the result. The compare then is not ahead of
-  // the slot select in stage C.
-  if (FIRST) begin : g_compare_c
+  if (FIRST) begin : g_operands_c
+    assign compare_rem  = c_rem;
+    assign compare_sums = node_sums[47:0];
+  end else begin : g_operands_b
+    assign compare_rem = b_rem;
+    for (genvar k = 0; k < 3; k++) begin : g_sum
+      assign compare_sums[16*k +: 16] = sums_rdata[32*k +: 16];
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_below
+    (* keep *) logic [4:0][15:0] less;
+    (* keep *) logic [4:0][15:0] equal;
+
     always_comb begin
-      for (int k = 0; k < 3; k++) begin
-        below[k] = less_than(c_rem, node_sums[16*k +: 16]);
-      end
-    end
-  end else begin : g_compare_b
-    // The same tree as less_than, with its levels kept through synthesis, which would otherwise spend the
-    // slack before the register on a ripple of carry cells
-    for (genvar k = 0; k < 3; k++) begin : g_below
-      (* keep *) logic [4:0][15:0] less;
-      (* keep *) logic [4:0][15:0] equal;
-
-      always_comb begin
-        less[0]  = ~b_rem & sums_rdata[32*k +: 16];
-        equal[0] = ~(b_rem ^ sums_rdata[32*k +: 16]);
-        for (int level = 1; level < 5; level++) begin
-          less[level]  = less[level-1];
-          equal[level] = equal[level-1];
-          for (int i = 0; i < 16; i = i + (2 << (level - 1))) begin
-            less[level][i]  = less[level-1][i+(1 << (level - 1))]
-                            | (equal[level-1][i+(1 << (level - 1))] & less[level-1][i]);
-            equal[level][i] = equal[level-1][i+(1 << (level - 1))] & equal[level-1][i];
-          end
+      less[0]  = ~compare_rem & compare_sums[16*k +: 16];
+      equal[0] = ~(compare_rem ^ compare_sums[16*k +: 16]);
+      for (int level = 1; level < 5; level++) begin
+        less[level]  = less[level-1];
+        equal[level] = equal[level-1];
+        for (int i = 0; i < 16; i = i + (2 << (level - 1))) begin
+          less[level][i]  = less[level-1][i+(1 << (level - 1))]
+                          | (equal[level-1][i+(1 << (level - 1))] & less[level-1][i]);
+          equal[level][i] = equal[level-1][i+(1 << (level - 1))] & equal[level-1][i];
         end
       end
+    end
 
+    if (FIRST) begin : g_stage_c
+      assign below[k] = less[4][0];
+    end else begin : g_stage_b
       always_ff @(posedge clk) begin
         below[k] <= less[4][0];
       end

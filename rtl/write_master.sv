@@ -254,7 +254,6 @@ module write_master (
   // left behind unread.
   logic [524:0]          data_queue [FIFO_DEPTH];
   logic [524:0]          data_selected;
-  logic [FIFO_DEPTH-1:0] data_read;
   logic [FIFO_DEPTH-1:0] data_write;
   logic [2:0]            data_count;
   logic                  data_load;
@@ -272,17 +271,40 @@ module write_master (
   assign data_head       = (data_count != 3'd0) ? data_selected
                                                 : {beat_len, beat_dst, beat_data};
 
-  // Read and write pointers are one-hot rings, so the read is an AND-OR
+  // Read and write pointers are one-hot rings, so the read is an AND-OR. The read pointer has a copy
+  // for each quarter of the beat, so no pointer bit drives the select of all 525 bits. The keep
+  // attribute stops synthesis from merging the copies.
+  localparam int READ_COPIES = 4;
+  localparam int READ_SHARE  = 132;
+
+  logic [FIFO_DEPTH-1:0] read_copy [READ_COPIES];
+
+  for (genvar c = 0; c < READ_COPIES; c++) begin : g_read_copy
+    logic [FIFO_DEPTH-1:0] pointer;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer <= FIFO_DEPTH'(1);
+      end else if (data_pop) begin
+        pointer <= {pointer[FIFO_DEPTH-2:0], pointer[FIFO_DEPTH-1]};
+      end
+    end
+
+    assign read_copy[c] = pointer;
+  end
+
   always_comb begin
     data_selected = '0;
     for (int e = 0; e < FIFO_DEPTH; e++) begin
-      data_selected = data_selected | (data_queue[e] & {525{data_read[e]}});
+      for (int b = 0; b < 525; b++) begin
+        data_selected[b] = data_selected[b] | (data_queue[e][b] & read_copy[b / READ_SHARE][e]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_read  <= FIFO_DEPTH'(1);
       data_write <= FIFO_DEPTH'(1);
       data_count <= 3'd0;
       beat_id    <= 3'd0;
@@ -292,8 +314,7 @@ module write_master (
         data_write <= {data_write[FIFO_DEPTH-2:0], data_write[FIFO_DEPTH-1]};
       end
       if (data_pop) begin
-        data_read <= {data_read[FIFO_DEPTH-2:0], data_read[FIFO_DEPTH-1]};
-        beat_id   <= beat_id + 3'd1;
+        beat_id <= beat_id + 3'd1;
       end
     end
   end
