@@ -1128,6 +1128,160 @@ module rx_dte_tb;
     fail($sformatf("STATUS never showed %s (last %h)", what, status));
   endtask
 
+  // IDLE AGAINST QUEUED WORK
+  // A quiesce runs from a write of CTRL with ENABLE clear to the next write of CTRL or a reset. A read
+  // returns STATUS as it stood at its setup edge, and IDLE lags the clk domain by up to three pclk
+  // cycles, so a read whose setup edge is the third pclk edge after the clk domain settled must show it.
+  // bvalid goes into a flop and the outstanding count follows that flop, so the clk domain registers
+  // its idle state two clk cycles after the last response, and one after it takes ENABLE clear.
+  localparam int IDLE_LAG_EDGES = 3;
+  localparam int HANDSHAKE_SETTLE_CYCLES = 2;
+  localparam int ENABLE_SETTLE_CYCLES = 1;
+  localparam longint PCLK_PERIOD_PS = 10000;
+
+  bit quiesce_open = 1'b0;
+  bit quiesce_taken = 1'b0;            // CONFIG_BUSY read clear in this quiesce
+  bit quiesce_idle = 1'b0;             // IDLE read 1 in this quiesce
+  bit quiesce_late = 1'b0;             // request after IDLE already reported
+  longint taken_ps = 0;
+  longint handshake_ps = 0;            // last clk edge with a handshake on any AXI port
+  longint request_ps = 0;              // last clk edge with a master valid high
+  longint accept_ps = 0;
+  int idle_edges = 0;                  // at the first read of IDLE in this quiesce
+  int idle_reads = 0;                  // STATUS reads judged in a quiesce
+  int idle_due_reads = 0;              // of which IDLE was owed
+
+  // Setup edge of the access in progress
+  longint setup_ps = 0;
+  bit setup_drained = 1'b0;
+  int setup_edges = 0;
+  longint setup_bytes = 0;
+  int setup_data = 0;
+  int setup_bursts = 0;
+  int setup_reads = 0;
+
+  // Through a variable, because Verilator rounds $realtime to the time unit inside a cast
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // pclk edges after the clk domain's idle register, up to the edge at edge_ps
+  function automatic int edges_after_idle(longint edge_ps);
+    longint period;
+    longint settled;
+    longint enable_settled;
+    period = longint'(period_ns * 1000.0);
+    settled = handshake_ps + HANDSHAKE_SETTLE_CYCLES * period;
+    enable_settled = taken_ps + ENABLE_SETTLE_CYCLES * period;
+    if (enable_settled > settled)
+      settled = enable_settled;
+    if (edge_ps <= settled)
+      return 0;
+    return int'((edge_ps - settled + PCLK_PERIOD_PS - 1) / PCLK_PERIOD_PS);
+  endfunction
+
+  function automatic void close_quiesce();
+    quiesce_open = 1'b0;
+    quiesce_taken = 1'b0;
+    quiesce_idle = 1'b0;
+    quiesce_late = 1'b0;
+  endfunction
+
+  always @(negedge rst_n or negedge presetn)
+    close_quiesce();
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if ((s_axis_tvalid && s_axis_tready) || (m_axi_rd_arvalid && m_axi_rd_arready) ||
+          (m_axi_rd_rvalid && m_axi_rd_rready) || (m_axi_wr_awvalid && m_axi_wr_awready) ||
+          (m_axi_wr_wvalid && m_axi_wr_wready) || (m_axi_wr_bvalid && m_axi_wr_bready))
+        handshake_ps = now_ps();
+      if (m_axi_rd_arvalid || m_axi_wr_awvalid || m_axi_wr_wvalid) begin
+        request_ps = now_ps();
+        if (quiesce_idle && !quiesce_late) begin
+          fail($sformatf("arvalid %b awvalid %b wvalid %b after STATUS.IDLE read 1", m_axi_rd_arvalid,
+                         m_axi_wr_awvalid, m_axi_wr_wvalid));
+          quiesce_late = 1'b1;
+        end
+      end
+      if (s_axis_tvalid && s_axis_tready)
+        accept_ps = now_ps();
+      if (quiesce_taken && s_axis_tvalid && s_axis_tready)
+        fail("beat accepted after CONFIG_BUSY showed ENABLE clear taken");
+    end
+  end
+
+  function automatic void judge_idle(bit [31:0] status);
+    bit due;
+    due = quiesce_taken && setup_drained && setup_edges >= IDLE_LAG_EDGES;
+    idle_reads++;
+    if (due)
+      idle_due_reads++;
+    if (status & STATUS_IDLE) begin
+      if (!setup_drained)
+        fail($sformatf("STATUS.IDLE read 1 with %0d bytes unwritten, %0d W beats unaddressed, %0d bursts and %0d reads open",
+                       setup_bytes, setup_data, setup_bursts, setup_reads));
+      if (request_ps > setup_ps)
+        fail("STATUS.IDLE read 1 after a master valid in the same access");
+      if (!quiesce_idle)
+        idle_edges = setup_edges;
+      quiesce_idle = 1'b1;
+    end
+    else if (due)
+      fail($sformatf("STATUS.IDLE read 0 at pclk edge %0d after the engine settled, beyond its lag of %0d",
+                     setup_edges, IDLE_LAG_EDGES));
+    if (!(status & STATUS_CONFIG_BUSY) && !quiesce_taken) begin
+      if (accept_ps > setup_ps)
+        fail("beat accepted after the setup edge of the read that showed ENABLE clear taken");
+      quiesce_taken = 1'b1;
+      taken_ps = setup_ps;
+    end
+  endfunction
+
+  // Sampled at the edge, judged after any clk edge of the same instant
+  always @(posedge pclk) begin
+    bit setup;
+    bit done;
+    bit write;
+    bit [11:0] address;
+    bit [31:0] wdata;
+    bit [31:0] rdata;
+    longint edge_ps;
+    edge_ps = now_ps();
+    setup = presetn && apb_psel && !apb_penable;
+    done = presetn && apb_psel && apb_penable && apb_pready;
+    write = apb_pwrite;
+    address = apb_paddr;
+    wdata = apb_pwdata;
+    rdata = apb_prdata;
+    #0.001;
+    if (setup) begin
+      setup_ps = edge_ps;
+      setup_drained = pending_bytes == 0 && host_idle() && handshake_ps < edge_ps;
+      setup_bytes = pending_bytes;
+      setup_data = data_queue.size();
+      setup_bursts = bursts_outstanding;
+      setup_reads = reads_outstanding;
+      setup_edges = edges_after_idle(edge_ps);
+    end
+    if (done && quiesce_open && !write && address[11:2] == ADDR_STATUS[11:2])
+      judge_idle(rdata);
+    if (done && write && address[11:2] == ADDR_CTRL[11:2]) begin
+      close_quiesce();
+      quiesce_open = !wdata[0];
+    end
+  end
+
+  // Back-to-back reads
+  task automatic poll_status(input int count);
+    bit [31:0] value;
+    bit error;
+    for (int i = 0; i < count; i++)
+      apb_access(1'b0, ADDR_STATUS, 32'h0, value, error, 1'b0);
+  endtask
+
   // RESETS
   // Assertion between edges, release after an edge
   task automatic clk_reset(input int edges = RST_N_EDGES);

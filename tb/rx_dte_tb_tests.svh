@@ -332,6 +332,49 @@
     host_random(40);
     send_random(handles, 60, 512);
     drain(100000, "deep trees with backpressure");
+
+    // Quiesce with writes held back and re-walks owed
+    // Every third round leaves the host ready, so that the walks and re-walks end last.
+    for (int round = 0; round < 9; round++) begin
+      longint unsigned start;
+      int waited;
+      bit hold;
+      host_ready();
+      hold = (round % 3 != 2);
+      wready_low = hold;
+      awready_percent = (round % 3 == 0) ? 0 : 100;
+      bresp_delay_max = hold ? 40 : 0;
+      send_random(handles, 16, 1024, 0);
+      start = count_beats;
+      waited = 0;
+      while (count_beats < start + longint'(pick(2, 20)) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      set_enable(1'b0);
+      if (hold) begin
+        poll_status(pick(2, 6));
+        wready_low = 1'b0;
+        wready_percent = (round % 3 == 0) ? pick(5, 60) : 100;
+        awready_percent = (round % 3 == 0) ? pick(20, 100) : 100;
+        bresp_delay_max = (round % 3 == 0) ? 40 : 0;
+      end
+      waited = 0;
+      while (!quiesce_idle && waited < 400) begin
+        poll_status(1);
+        waited++;
+      end
+      if (!quiesce_idle)
+        report_drain("quiesce with writes held back");
+      poll_status(4);
+      if (stream_idle())
+        fail("bench: quiesce came after the last beat");
+      note($sformatf("quiesce %0d: IDLE read 1 at pclk edge %0d after the engine settled", round, idle_edges));
+      host_ready();
+      set_enable(1'b1);
+      drain(100000, "after a quiesce of deep trees");
+    end
+    note($sformatf("%0d STATUS reads judged in quiesces, IDLE owed in %0d", idle_reads, idle_due_reads));
     check_counters();
   endtask
 
