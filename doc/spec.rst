@@ -94,6 +94,12 @@ walk pipeline registers are loaded every cycle and qualified by a valid bit.
   result queue of the block sequencer. Every beat holds its result entry from
   its request until its last piece leaves. Re-walks and recirculation use the
   entry of the beat that started them, so they never wait for a credit.
+
+The queue release and the freed result entries are known late in the cycle,
+so ``req_ready`` is not worked out from the next counts. Each bound is formed
+from the count plus the push for every possible release (``0`` or ``1`` walk
+queue entries, ``0`` to ``3`` result entries), and the release selects among
+the results.
 - The scatter takes a piece only when the write master has room for its beat.
 
 Walk pipeline
@@ -323,6 +329,8 @@ queue, the piece queue and the re-walk buffer therefore each keep a zero flag,
 registered beside the count, and the status reads the flags, not the count
 bits that also drive the queues' own logic. An assertion checks that each
 flag matches its count.
+The two re-walk request flags drive the walk front's selects, so the idle
+and empty outputs read copies of them, loaded by the same logic.
 
 The decider's tests do not read the 16-bit fields of its beat. Two tests
 are made beside every entry of the result queue: whether the entry's run
@@ -344,6 +352,14 @@ cycle in which that request is not held, so each holds the values of the
 cycle that set it. A chained request is issued only while none is held,
 which an assertion checks, so its 60 registers take no enable from the
 prepare stage's decision to issue it.
+
+The remaining and gap byte counts of a re-walk run are read only in the
+re-walk state of the prepare stage, which is entered from the state that
+waits for the beat after an entry. They are loaded in every cycle of that
+waiting state and at every re-walk run, without the late advance decision
+in their enable. The element of a stepped re-walk (the element plus one in
+its upper 48 bits) is formed for each of its three sources ahead of the
+source select.
 
 The piece loop keeps the place of its next piece in registers: the slot,
 the address relative to the element, the block bytes left, the bytes to the
@@ -452,6 +468,9 @@ not written. The fetch after the flush checks every node, and a descriptor
 of at most 63 nodes always fits the empty rows. The install picks the way
 that already holds the handle's tag, else an invalid way, else the least
 recently used way of the set.
+The valid and replacement bits of the set are read through a row decode of
+``handle[7:4]`` and a column decode of ``handle[3:0]``, so that no handle bit
+drives the select of all 768 bits.
 
 Handle cache entry (one 64-bit word in the way's memory, set = ``handle[7:0]``):
 
@@ -510,6 +529,12 @@ a payload write, and pulses a discard event. Dropped beats take no payload
 beat number, so ``req_beat`` and the payload buffer count the same beats. The
 offset of the next beat is prepared before the head select, so that the
 packet state needs no adder behind it.
+
+The ingress also tells whether a request continues the request before it
+(same handle and base, offset 64 bytes on). It keeps the previous request and
+compares it with the capture register, with each skid entry and with the
+packet state, and the head select then picks one compare result. The 112-bit
+compare is therefore not behind the select.
 
 ``s_axis_tready`` is set for the next cycle when all of the following hold:
 
@@ -579,6 +604,10 @@ decoder sits in the data path. The strobes are carried as ``dst`` and
 The scatter takes a piece with ``len`` > 0 only when the write master shows
 room for it, and a piece with ``len`` = 0 at any time.
 
+The payload read goes straight to the banks' address select. It is formed
+for the queue head and for the station, and the queue's non-empty flag picks
+one of the two, so the flag's fanout is not ahead of the beat compares.
+
 Write master
 ~~~~~~~~~~~~
 
@@ -607,6 +636,10 @@ channel:
 
 ``awready``, ``wready`` and ``bvalid`` go into flops and into the enables of
 the clock gates of the AW and W port registers, and nowhere else.
+
+The W queue's read pointer is a one-hot ring held in four copies, one for each
+quarter of the 525-bit entry, so that no pointer bit drives the select of the
+whole entry.
 
 Latency from a piece at the walk engine to its W beat:
 
