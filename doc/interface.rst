@@ -503,8 +503,10 @@ An access to an address outside the map returns ``apb_pslverr`` = 1 and reads
 
 - ``IDLE`` is 1 when ``ENABLE`` is clear in the ``clk`` domain and every
   accepted beat has been written and its response received, with no fill in
-  progress. It is read through a synchronizer and lags by up to three
-  ``pclk`` cycles.
+  progress. The ``clk`` domain registers this state two ``clk`` cycles after
+  the last AXI handshake and one after it takes ``ENABLE`` clear. It is read
+  through a synchronizer, and a read whose setup edge is the third ``pclk``
+  edge after that returns it.
 - ``CONFIG_BUSY`` is 1 from a write to ``CTRL`` or ``DESC_BASE_*`` until the
   ``clk`` domain holds the new values.
 - ``INVAL_BUSY`` is 1 from a write to ``INVAL`` until the invalidation has
