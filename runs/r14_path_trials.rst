@@ -1,5 +1,5 @@
-r14 to r16: RTL cuts of the worst placed paths, not taken into the flow
-=======================================================================
+r14 to r16: RTL cuts of the worst placed paths
+==============================================
 
 r10's placement of the frozen RTL missed the -47 ps target at SS by 5.8 ps,
 on the block sequencer's decide select into ``early_end`` (-52.8 ps,
@@ -8,9 +8,9 @@ on the block sequencer's decide select into ``early_end`` (-52.8 ps,
 (-46.5 ps). That report is the reason for the RTL changes below. They were
 made on a branch and placed with the flow of 6ac557a from synthesis, ideal
 clocks and no timing repair (``make -C flow place report``). None reached
-the target, so main keeps the frozen RTL, and the five changes are kept as
-patches in ``runs/r14_patches`` (written by ``git format-patch``; they apply
-to main with ``git am``).
+the target. The five changes were taken into main as commits 378c816 to
+b0656ae together with the further cuts of ``runs/r17_placed_slack.rst``,
+which reached it in r19.
 
 Changes
 -------
@@ -30,6 +30,9 @@ Patch   Change
 0005    block sequencer: the chained re-walk request registers load in every
         cycle without a held request, with no enable from the issue
 ======= ============================================================================
+
+Patches 0001 to 0005 are commits 378c816, 271dbb1, 3611654, 92a1707 and
+b0656ae on main.
 
 Each change has a sequential equivalence proof against the one before it
 (an old-against-new miter reduced to a constant by ABC's signal
@@ -92,6 +95,7 @@ Diagnosis
 - Two mutants survive in patch 0003's flags (a stuck term in the re-walk and
   piece zero flags, which report the engine idle a cycle early). The bench
   does not check idle against queued pieces and re-walks, so a test for that
-  would be needed before the patch is taken.
+  would be needed before the patch is taken. The check was added later, and
+  the two mutants still survive it (``runs/m02_mutants.rst``).
 - Next: chain_valid into req_ready and the sequencer's prepare select, then
   the handle cache's install way, placed twice to see the spread.

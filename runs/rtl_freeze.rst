@@ -29,3 +29,14 @@ not the committed RTL's):
 Open at freeze: the placed slack before repair is -73.7 ps against -47 ps
 (r09), and the routed pass r08 is of the RTL before the r09 changes, so the
 frozen RTL has not yet been routed.
+
+Changes after freeze
+--------------------
+
+The placed slack of the frozen RTL missed its target (r10, -52.8 ps against
+-47 ps), and the cuts of those paths were taken into main from 378c816 to
+2fffe54 once r19 placed at -23.5 ps (``runs/r14_path_trials.rst`` and
+``runs/r17_placed_slack.rst``). Synthesis of that RTL gives 132,397 cells,
+and the same 52% utilization gives a core of 447.28 x 178.74 um. The routed
+run r13 and its sign-off figures are of the frozen RTL 739da8a and the
+outline above; no routed run of the later RTL has been made.

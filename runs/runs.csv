@@ -15,3 +15,7 @@ r13,2026-12-26,6ac557a,GDS (router first pass only) and full sign-off,-102.2,-19
 r14,2026-12-26,6ac557a,placement,-130.7,-6.43,-16.3,,,131576,,RTL patches 0001-0002 of runs/r14_patches (fill map select; sequencer sums before the selects); placed at 4 threads; not taken
 r15,2026-12-26,6ac557a,placement,-185.4,-12.54,-12.6,,,131576,,r14's RTL with one site of cell padding in global and detailed placement; placed at 4 threads; no route
 r16,2026-12-26,6ac557a,placement,-76.5,-3.55,-15.2,,,132362,,RTL patches 0001-0005 (zero flags; early walker compares; chain registers without enable); target -47 missed; not taken
+r17,2026-12-26,f810b89,placement,-90.1,-4.00,-10.1,,,130822,,patches of r16 and the late-select cuts; idle status paths worst (chain_valid to walk_empty); runs/r17_placed_slack.rst
+r17m,2026-12-26,f810b89,placement (resize and detailed placement of r17 again),-55.5,-2.56,-9.7,,,130822,,SLEW_MARGIN and CAP_MARGIN 20 on the command line; same netlist as r17; 4 threads for the two stages
+r18,2026-12-26,65511e5,placement,-114.5,-6.15,-15.7,,,131142,,re-walk flag copies and the margins; level-0 compare and scatter read worst
+r19,2026-12-26,2fffe54,placement,-23.5,-0.10,-16.2,,,132397,,target -47 met; 16 violating endpoints; placement gate 11 of 11 and floorplan check 17 of 17; core 447.28 x 178.74 um

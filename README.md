@@ -13,15 +13,17 @@ port.
 ![Routed block](doc/routed.png)
 
 The picture is the routed GDS of run r13 (`make routed_image`), the frozen
-RTL routed at commit 6ac557a: M2 blue, M3 orange, M4 green, M5 yellow, M6
+RTL 739da8a routed at commit 6ac557a: M2 blue, M3 orange, M4 green, M5 yellow, M6
 light blue, M7 grey, and the M8 and M9 supply straps purple and red. The
-macro band lies along the south edge. The placement of the same block, with its units, is in
-`doc/placement.png` (r10, `make -C flow image`).
+macro band lies along the south edge. The placement of the current RTL, with its units, is in
+`doc/placement.png` (r19, `make -C flow image`).
 
 ## Targets and results
 
 Figures come from the runs in `runs/` and from the testbench under the
-sign-off at the commit named. The frozen RTL has been routed to GDS and
+sign-off at the commit named. The RTL changed after its freeze to meet the
+placed-slack target (r19, `runs/r17_placed_slack.rst`), and that RTL has
+been placed but not routed. The frozen RTL has been routed to GDS and
 through the whole sign-off once (r13, `runs/r13_first_gds.rst`), with the
 router stopped after its first pass: 118,054 router violations are left, so
 the GDS fails DRC and LVS (shorts), and the extracted timing, slew, clock
@@ -34,22 +36,22 @@ synthesis for now (`runs/r12_register_names.rst`).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -52.8 ps (total -7.7 ns), ideal clocks, no repair; RTL cuts on a branch reached -76.5 ps and -3.55 ns (`runs/r14_path_trials.rst`) | r10, 72424fa; r16, 6ac557a with `runs/r14_patches` | open |
-| Main clock after the tree | no negative slack | setup +0.1 ps, hold +5.0 ps (5 ps margin), placement estimate | r10, 72424fa | met before routing |
-| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 739da8a | met |
-| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 739da8a | met |
-| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, 739da8a | met |
-| Size | about 50,000 cells (sign-off's size check: 150,000 at synthesis) | 137,340 at synthesis, 149,988 after global route (27,351 um2) | r10, 72424fa | open |
+| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -23.5 ps (total -0.10 ns, 16 endpoints), ideal clocks, no timing repair (the frozen RTL: -52.8 ps in r10) | r19, 2fffe54 | met |
+| Main clock after the tree | no negative slack | setup +0.1 ps, hold +5.0 ps (5 ps margin), placement estimate, frozen RTL | r10, 72424fa | met before routing |
+| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 1bed87e | met |
+| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 1bed87e | met |
+| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, 1bed87e | met |
+| Size | about 50,000 cells (sign-off's size check: 150,000 at synthesis) | 132,397 at synthesis (r19, 2fffe54); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r19, 2fffe54; r10, 72424fa | open |
 | SLVT share | at most 35% of cells | 9.1% of 149,988 logic cells on the routed block | r13, 6ac557a | met |
-| Start utilization | 52% | 51.5% | floorplan check, r10, 72424fa | met |
-| Outline | about 2.5:1, long side east-west | core 449.23 x 179.55 um, 2.502:1 | floorplan check, r10, 72424fa | met |
-| West column | 20 um | 93.4 um (the outline is wider than the macro band) | floorplan check, r10, 72424fa | open |
-| Floorplan and scan targets | channels, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 17 of 17 checks pass | r10, 72424fa | met |
+| Start utilization | 52% | 51.7% | floorplan check, r19, 2fffe54 | met |
+| Outline | about 2.5:1, long side east-west | core 447.28 x 178.74 um, 2.502:1 (frozen RTL, routed in r13: 449.23 x 179.55 um) | floorplan check, r19, 2fffe54 | met |
+| West column | 20 um | 91.5 um (the outline is wider than the macro band) | floorplan check, r19, 2fffe54 | open |
+| Floorplan and scan targets | channels, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 17 of 17 checks pass | r19, 2fffe54 | met |
 | Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | routed and extracted: 675 ps and 210 ps at SS, 541 ps and 192 ps at FF (after the tree, estimated: 492 and 111 ps at SS, 329 and 71 ps at FF, r10) | r13, 6ac557a | open |
-| Testbench | every run passes under the sign-off | 16 of 16 items | CI run of 86ae51a | met |
-| Mutants | 26 of 30 and 14 of 20 caught | passed (2 of 2 items) | CI run of 86ae51a | met |
-| Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | CI run of 86ae51a | met |
-| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | CI run of 86ae51a | met |
+| Testbench | every run passes under the sign-off | 16 of 16 items | 1bed87e | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 (`runs/m02_mutants.rst`) | 1bed87e | met |
+| Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | 1bed87e | met |
+| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | 1bed87e | met |
 | Bench on the netlist | every bench run passes on the routed netlist | 24 of 24 items (sign-off's gatesim) | r13, 6ac557a | met |
 | Scan shift | every chain shifts in `shift` mode at 10 ns on the routed netlist | 16 of 16 chains, and the chains agree with the stitch report; fails with one chain cut | r13, 6ac557a | met |
 | Setup and hold in both modes and corners | no negative slack after routing | setup -102.2 ps at SS in func (753 endpoints, -19.2 ns), met at TT and FF; hold -27.2 ps at FF in func (723 endpoints), -31.3 ps at FF in shift; slew over 0.32 ns on 5,065 pins at SS; on the router's first pass (-13.4 ps setup and hold met at global route, r10) | r13, 6ac557a | open |
@@ -60,8 +62,9 @@ synthesis for now (`runs/r12_register_names.rst`).
 | Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the r10 netlist: 4,127 registers and 2 SRAM enables read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the names kept (r12, not in the flow), every register and both enables match on the placed netlist; the same 4 of 6 on the routed netlist | r10, 72424fa; r12, e9b43b3; r13, 6ac557a | open |
 | Hand-off views | GDS, LEF, netlists, Liberty at each corner, SPEF and SDC | written from the routed block (`make views`), one corner a session; they carry the routed block's misses above | r13, 6ac557a | written, not signed off |
 
-The RTL is frozen at commit 739da8a (`runs/rtl_freeze.rst`): later RTL
-changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 739da8a (`runs/rtl_freeze.rst`): later RTL
+changes need a reason from a report, a review or a failing test. The cuts
+of the placed worst paths (378c816 to 2fffe54) are the only such changes.
 
 `LEVELS` stays at the planned 3, although the plan sets it to the value
 nearest 50,000 cells: every value is about twice the estimate, and at 2 the
