@@ -123,4 +123,8 @@ Not done
 
 - r19 was not taken on to the clock tree or routing. The routed figures in
   the README are r13's, of the frozen RTL 739da8a.
-- The spread between placements of one netlist was measured once (below).
+- r19's netlist placed again at four threads (r19b) gave the same figures
+  (-23.54 ps, -99.42 ns, the same 16 endpoints), so the placement repeats
+  across thread counts here. The spread that moved paths between r16 and
+  r19 comes from synthesis, and no second synthesis of 2fffe54's RTL with
+  another netlist was made to measure it there.

@@ -19,3 +19,4 @@ r17,2026-12-26,f810b89,placement,-90.1,-4.00,-10.1,,,130822,,patches of r16 and 
 r17m,2026-12-26,f810b89,placement (resize and detailed placement of r17 again),-55.5,-2.56,-9.7,,,130822,,SLEW_MARGIN and CAP_MARGIN 20 on the command line; same netlist as r17; 4 threads for the two stages
 r18,2026-12-26,65511e5,placement,-114.5,-6.15,-15.7,,,131142,,re-walk flag copies and the margins; level-0 compare and scatter read worst
 r19,2026-12-26,2fffe54,placement,-23.5,-0.10,-16.2,,,132397,,target -47 met; 16 violating endpoints; placement gate 11 of 11 and floorplan check 17 of 17; core 447.28 x 178.74 um
+r19b,2026-12-26,2fffe54,placement,-23.5,-0.10,-16.2,,,132397,,r19 at 4 threads; same figures and endpoints
