@@ -125,6 +125,7 @@ Not done
   the README are r13's, of the frozen RTL 739da8a.
 - r19's netlist placed again at four threads (r19b) gave the same figures
   (-23.54 ps, -99.42 ns, the same 16 endpoints), so the placement repeats
-  across thread counts here. The spread that moved paths between r16 and
-  r19 comes from synthesis, and no second synthesis of 2fffe54's RTL with
-  another netlist was made to measure it there.
+  across thread counts here. The spread that moved untouched paths between
+  r16 and r19 comes from synthesis of changed RTL, so the margin of r19
+  against the target holds for this RTL only, and a later RTL change can
+  move it again.
