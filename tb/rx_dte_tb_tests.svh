@@ -440,6 +440,7 @@
   task automatic test_inval();
     int handles [$];
     int prior;
+    int inside_rounds;
     descriptor fresh;
     watchdog_cycles = 60000;
     start_up();
@@ -497,28 +498,52 @@
     end
 
     // Inside a packet across leaves
+    // Each round warms its handle first, because an invalidation cancels a fill in flight and a second
+    // header read follows. Beats accepted after INVAL_BUSY reads 0 must miss and fetch once, and earlier
+    // beats can compare on either side of the invalidation.
+    stream_gap_percent = 60;
+    stream_gap_max = 12;
+    inside_rounds = 0;
     for (int round = 0; round < 8; round++) begin
       int unsigned lengths [$];
       int handle;
+      int first;
+      int second;
+      int beats;
+      int start;
+      int late;
+      int fetches;
       handle = 30 + (round % 2);
       if (round < 2) begin
         for (int b = 0; b < 32; b++)
           lengths.push_back(pick(8, 40));
         store(handle, block_descriptor(lengths, 16, 1, 4, 130 + round));
-        warm('{handle});
       end
-      stream_gap_percent = 60;
-      stream_gap_max = 12;
+      warm('{handle});
+
+      first = send(handle, random_offset(handle, 4096, 0), random_base(), 4096);
+      second = send(handle, random_offset(handle, 1024, 0), random_base(), 1024);
+      beats = packets[first].beats + packets[second].beats;
+      start = pick(1, beats);
+      while (packets[first].accepted + packets[second].accepted < start)
+        @(posedge clk);
+
       prior = reads_of(handle);
-      void'(send(handle, random_offset(handle, 4096, 0), random_base(), 4096));
-      void'(send(handle, random_offset(handle, 1024, 0), random_base(), 1024));
-      wait_cycles(pick(20, 300));
       invalidate(handle);
+      late = beats - packets[first].accepted - packets[second].accepted;
+      if (late > 0)
+        inside_rounds++;
       drain(60000, "invalidation inside a packet");
-      if (reads_of(handle) == prior)
-        fail($sformatf("handle %0d: no fetch after an invalidation inside a packet", handle));
+      fetches = reads_of(handle) - prior;
+      if (late > 0 && fetches != 1)
+        fail($sformatf("handle %0d: %0d header reads after an invalidation with %0d beats still to come, expected 1",
+                       handle, fetches, late));
+      else if (fetches > 1)
+        fail($sformatf("handle %0d: %0d header reads after an invalidation behind its beats, expected 0 or 1",
+                       handle, fetches));
     end
     stream_gap_percent = 0;
+    note($sformatf("%0d of 8 invalidations took effect with beats of their packets still to come", inside_rounds));
 
     // INVAL.ALL during traffic
     for (int round = 0; round < 3; round++) begin
