@@ -118,11 +118,41 @@ master, or the walk engine and payload buffer, and an extra register in the
 idle path, on copies of the RTL. Mutants 18 and 91 in the zero flags of
 3611654 still survive; ``runs/m02_mutants.rst`` gives the reason.
 
+r19 after placement
+-------------------
+
+r19's database went on through the tree stage and into global route with
+the flow of ee8610c at four threads (``do-cts``, ``do-5_1_grt``). After the
+tree the stage's own repair left setup at +2.8 ps and hold at +5.0 ps with
+its 5 ps margin, inserting 1,806 hold buffers. The clock check on the tree
+(``check-clock-tree``, placement estimate)::
+
+   FAIL clock_tree:slow:clk:insertion: 481.3 ps (limit 350)
+   FAIL clock_tree:slow:clk:skew: 106.9 ps (limit 80)
+   PASS clock_tree:fast:clk:insertion: 332.9 ps (limit 350)
+   PASS clock_tree:fast:clk:skew: 78.5 ps (limit 80)
+
+r10 read 492 and 111 ps at SS and 329 and 71 ps at FF. The global router
+then stopped in its first routing after 22 minutes::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (477, 69) usage=3414 limit=3400
+
+Global cell (477, 69) is x 271.89 to 272.46 um, y 39.33 to 39.90 um, in the
+15 um channel between payload SRAMs bank 0 and bank 1 of lane 0, beside the
+east edge of bank 0's SRAM. A 12 x 13 um window there holds 336 cells, among
+them 27 ``BUFx24``, 68 flops and 51 hold buffers, and the block
+sequencer's entry clock nets and logic reach into it. r12 stopped on the
+same error at (481, 89), in the same channel, with another synthesis of the
+frozen RTL, and r10's synthesis routed without overflow. The cause was not
+traced further: only 87 nets have a pin within 2 um of that column on both
+sides of the edge, far fewer than the usage the router reports.
+
 Not done
 --------
 
-- r19 was not taken on to the clock tree or routing. The routed figures in
-  the README are r13's, of the frozen RTL 739da8a.
+- r19 has no global route (above), so no detailed route of the current RTL
+  exists. The routed figures in the README are r13's, of the frozen RTL
+  739da8a.
 - r19's netlist placed again at four threads (r19b) gave the same figures
   (-23.54 ps, -99.42 ns, the same 16 endpoints), so the placement repeats
   across thread counts here. The spread that moved untouched paths between

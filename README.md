@@ -23,7 +23,9 @@ macro band lies along the south edge. The placement of the current RTL, with its
 Figures come from the runs in `runs/` and from the testbench under the
 sign-off at the commit named. The RTL changed after its freeze to meet the
 placed-slack target (r19, `runs/r17_placed_slack.rst`), and that RTL has
-been placed but not routed. The frozen RTL has been routed to GDS and
+been placed and taken through the tree stage, but its global route stopped
+on GRT-0229 in the channel between two payload SRAMs, so it has not been
+routed. The frozen RTL has been routed to GDS and
 through the whole sign-off once (r13, `runs/r13_first_gds.rst`), with the
 router stopped after its first pass: 118,054 router violations are left, so
 the GDS fails DRC and LVS (shorts), and the extracted timing, slew, clock
@@ -37,7 +39,7 @@ synthesis for now (`runs/r12_register_names.rst`).
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -23.5 ps (total -0.10 ns, 16 endpoints), ideal clocks, no timing repair (the frozen RTL: -52.8 ps in r10) | r19, 2fffe54 | met |
-| Main clock after the tree | no negative slack | setup +0.1 ps, hold +5.0 ps (5 ps margin), placement estimate, frozen RTL | r10, 72424fa | met before routing |
+| Main clock after the tree | no negative slack | setup +2.8 ps, hold +5.0 ps (5 ps margin), placement estimate; its global route stopped on GRT-0229 in a payload SRAM channel (frozen RTL: +0.1 and +5.0 ps in r10, routed in r13) | r19, ee8610c flow | met before routing |
 | Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 1bed87e | met |
 | Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 1bed87e | met |
 | Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, 1bed87e | met |
