@@ -40,9 +40,9 @@ synthesis for now (`runs/r12_register_names.rst`).
 |---|---|---|---|---|
 | Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -23.5 ps (total -0.10 ns, 16 endpoints), ideal clocks, no timing repair (the frozen RTL: -52.8 ps in r10) | r19, 2fffe54 | met |
 | Main clock after the tree | no negative slack | setup +2.8 ps, hold +5.0 ps (5 ps margin), placement estimate; its global route stopped on GRT-0229 in a payload SRAM channel (frozen RTL: +0.1 and +5.0 ps in r10, routed in r13) | r19, ee8610c flow | met before routing |
-| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 1bed87e | met |
-| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 1bed87e | met |
-| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, 1bed87e | met |
+| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 6798c71 | met |
+| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 6798c71 | met |
+| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, 6798c71 | met |
 | Size | about 50,000 cells (sign-off's size check: 150,000 at synthesis) | 132,397 at synthesis (r19, 2fffe54); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r19, 2fffe54; r10, 72424fa | open |
 | SLVT share | at most 35% of cells | 9.1% of 149,988 logic cells on the routed block | r13, 6ac557a | met |
 | Start utilization | 52% | 51.7% | floorplan check, r19, 2fffe54 | met |
@@ -50,10 +50,10 @@ synthesis for now (`runs/r12_register_names.rst`).
 | West column | 20 um | 91.5 um (the outline is wider than the macro band) | floorplan check, r19, 2fffe54 | open |
 | Floorplan and scan targets | channels, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 17 of 17 checks pass | r19, 2fffe54 | met |
 | Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | routed and extracted: 675 ps and 210 ps at SS, 541 ps and 192 ps at FF (after the tree, estimated: 492 and 111 ps at SS, 329 and 71 ps at FF, r10) | r13, 6ac557a | open |
-| Testbench | every run passes under the sign-off | 16 of 16 items | 1bed87e | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 (`runs/m02_mutants.rst`) | 1bed87e | met |
-| Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | 1bed87e | met |
-| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | 1bed87e | met |
+| Testbench | every run passes under the sign-off | 16 of 16 items | CI run of 6798c71 | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 (`runs/m02_mutants.rst`) | CI run of 6798c71 | met |
+| Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | CI run of 6798c71 | met |
+| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | CI run of 6798c71 | met |
 | Bench on the netlist | every bench run passes on the routed netlist | 24 of 24 items (sign-off's gatesim) | r13, 6ac557a | met |
 | Scan shift | every chain shifts in `shift` mode at 10 ns on the routed netlist | 16 of 16 chains, and the chains agree with the stitch report; fails with one chain cut | r13, 6ac557a | met |
 | Setup and hold in both modes and corners | no negative slack after routing | setup -102.2 ps at SS in func (753 endpoints, -19.2 ns), met at TT and FF; hold -27.2 ps at FF in func (723 endpoints), -31.3 ps at FF in shift; slew over 0.32 ns on 5,065 pins at SS; on the router's first pass (-13.4 ps setup and hold met at global route, r10) | r13, 6ac557a | open |
@@ -136,4 +136,5 @@ The rows of `signoff/pending` list what is missed, with its figure.
 the flow through placement at full size, so `make test` takes about an
 hour on 8 cores (39 minutes for the fresh-clone run of commit f938401, 59
 for that of 1bdb1b5 with a detailed route running beside it, 47 for that of
-5354368 and 48 for that of d752c61), over the aim of 20.
+5354368, 48 for that of d752c61 and 52 for that of 6798c71), over the aim
+of 20.
