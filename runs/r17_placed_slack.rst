@@ -155,7 +155,8 @@ Not done
   739da8a.
 - r19's netlist placed again at four threads (r19b) gave the same figures
   (-23.54 ps, -99.42 ns, the same 16 endpoints), so the placement repeats
-  across thread counts here. The spread that moved untouched paths between
+  across thread counts here, and the placement of the fresh-clone CI run
+  of 6798c71 read the same -23.54 ps and -99.42 ns. The spread that moved untouched paths between
   r16 and r19 comes from synthesis of changed RTL, so the margin of r19
   against the target holds for this RTL only, and a later RTL change can
   move it again.
