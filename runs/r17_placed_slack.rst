@@ -147,6 +147,22 @@ frozen RTL, and r10's synthesis routed without overflow. The cause was not
 traced further: only 87 nets have a pin within 2 um of that column on both
 sides of the edge, far fewer than the usage the router reports.
 
+The placed channels hold 21,906 cells, 15% of the design, although the
+floorplan plans a 30% partial placement blockage in each of them, which the
+flow never created. A trial in a scratch folder (r20, not in the flow) put a
+blockage of 30% maximum density over each of the seven pair channels in the
+macro placement step. Global placement then stopped at its first iteration::
+
+   [INFO GPL-0014] Region name: region_u_reset_write.
+   [INFO GPL-0017] Fixed instances area:         6218.822 um^2
+   [INFO GPL-0019] Utilization:                    -0.023 %
+   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+Each of the three port regions counted the 6,219 um2 of the blockages as
+fixed area of its own, although none of the blockages overlaps a region, and
+its target density went below zero. Clipping the blockages at the regions
+changed nothing, since they never met.
+
 Not done
 --------
 

@@ -21,3 +21,4 @@ r18,2026-12-26,65511e5,placement,-114.5,-6.15,-15.7,,,131142,,re-walk flag copie
 r19,2026-12-26,2fffe54,placement,-23.5,-0.10,-16.2,,,132397,,target -47 met; 16 violating endpoints; placement gate 11 of 11 and floorplan check 17 of 17; core 447.28 x 178.74 um
 r19b,2026-12-26,2fffe54,placement,-23.5,-0.10,-16.2,,,132397,,r19 at 4 threads; same figures and endpoints
 r19t,2026-12-26,ee8610c,clock tree then global route (GRT-0229),2.8,,5.0,,,,,r19 after the tree: clock 481.3/106.9 ps at SS and 332.9/78.5 at FF (estimate); global route stopped on GRT-0229 at (477 69) in the payload lane-0 channel
+r20,2026-12-26,2ba564b,global placement (GPL-0304),,,,,,,,trial only: 30% partial blockages over the seven pair channels; each port region counted their 6219 um2 as fixed area and placement diverged
