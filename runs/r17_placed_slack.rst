@@ -163,6 +163,16 @@ fixed area of its own, although none of the blockages overlaps a region, and
 its target density went below zero. Clipping the blockages at the regions
 changed nothing, since they never met.
 
+A second trial (r21) left the port regions out. Global placement then ran
+and put 11,334 cells in the channels against r19's 21,906, but detailed
+placement stopped after 24 minutes::
+
+   [INFO DPL-0034] Detailed placement failed on the following 4701 instances:
+
+so the legalizer does not place cells at the blockages' partial density.
+Neither trial reached the tree stage or global route, and the flow has no
+channel blockage.
+
 Not done
 --------
 

@@ -22,3 +22,4 @@ r19,2026-12-26,2fffe54,placement,-23.5,-0.10,-16.2,,,132397,,target -47 met; 16 
 r19b,2026-12-26,2fffe54,placement,-23.5,-0.10,-16.2,,,132397,,r19 at 4 threads; same figures and endpoints
 r19t,2026-12-26,ee8610c,clock tree then global route (GRT-0229),2.8,,5.0,,,,,r19 after the tree: clock 481.3/106.9 ps at SS and 332.9/78.5 at FF (estimate); global route stopped on GRT-0229 at (477 69) in the payload lane-0 channel
 r20,2026-12-26,2ba564b,global placement (GPL-0304),,,,,,,,trial only: 30% partial blockages over the seven pair channels; each port region counted their 6219 um2 as fixed area and placement diverged
+r21,2026-12-26,d007460,detailed placement (DPL-0034),,,,,,,,trial only: r20's channel blockages without the port regions; global placement left 11334 cells in the channels (r19 21906); detailed placement failed on 4701 instances after 24 min
