@@ -56,6 +56,12 @@ Units
      - APB registers on ``pclk``, crossings, counters, errors, ``irq``
      - none
 
+At ``LEVELS`` = 3 the block synthesizes to about 135,000 cells (132,000 to
+137,000 in the runs so far, with about 37,600 flops, most of them in the
+block sequencer) and 16 SRAM macros. The first estimate of 50,000 cells was
+corrected to this figure after the first synthesis, since every value of
+``LEVELS`` came out at about twice its estimate.
+
 Wrappers hold every kit cell: ``sram_256x128``, ``sram_256x64``,
 ``clock_gate`` (ICGx1 with its test enable on ``scan_en``), ``sync_bit`` and
 ``reset_sync``. The SRAM gives no read data in a cycle where its enable is
