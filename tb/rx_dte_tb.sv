@@ -338,6 +338,30 @@ module rx_dte_tb;
     end
   end
 
+  // ENABLE AFTER RST_N
+  // The register file holds its half of the configuration crossing cleared until it sees the clk domain
+  // out of reset, which is at a pclk edge after the release, so ENABLE is sent at the second pclk edge
+  // at the earliest. The clk domain takes it one cycle after its synchronizer shows it and sets tready
+  // for the cycle after that, so a beat offered at the release waits at least until the third clk edge
+  // after that pclk edge.
+  initial begin : ready_after_release
+    forever begin
+      longint unsigned release_pcycle;
+      int edges;
+      @(posedge rst_n);
+      release_pcycle = pcycle;
+      edges = 0;
+      while (rst_n && edges < 3) begin
+        @(posedge clk);
+        if (pcycle >= release_pcycle + 2)
+          edges++;
+        if (rst_n && s_axis_tready)
+          fail($sformatf("tready high %0d pclk edges after rst_n rose, before ENABLE can have been sent again",
+                         pcycle - release_pcycle));
+      end
+    end
+  end
+
   // NO UNKNOWN CONTROL OUTPUTS
   int clk_up_cycles = 0;
   int pclk_up_cycles = 0;
@@ -383,6 +407,7 @@ module rx_dte_tb;
     int              beat;
     bit [31:0]       offset;
     longint          order;
+    bit              counted;
   } expect_t;
 
   expect_t expected [longint unsigned][$];
@@ -391,6 +416,13 @@ module rx_dte_tb;
   longint oldest_order = 0;            // oldest byte not yet written
   bit written_order [longint];
   bit drop_on_clk_reset = 1'b1;
+
+  // Blocks completed, for bytes expected while block_count_on is set
+  // A block is one packet's run of host bytes at one block start, so it is complete when its last byte is
+  // written, however many write beats carry it.
+  bit block_count_on = 1'b0;
+  int block_bytes_left [int][longint unsigned];
+  longint unsigned block_log [$];      // cycle of every completed block
 
   // Counts since the last rst_n
   longint unsigned count_beats = 0;
@@ -406,12 +438,20 @@ module rx_dte_tb;
     entry.beat = beat;
     entry.offset = offset;
     entry.order = next_order++;
+    entry.counted = block_count_on;
+    if (block_count_on) begin
+      if (block_bytes_left.exists(packet) && block_bytes_left[packet].exists(item.block))
+        block_bytes_left[packet][item.block]++;
+      else
+        block_bytes_left[packet][item.block] = 1;
+    end
     expected[item.address].push_back(entry);
     pending_bytes++;
   endfunction
 
   function automatic void drop_expectations();
     expected.delete();
+    block_bytes_left.delete();
     pending_bytes = 0;
     written_order.delete();
     oldest_order = next_order;
@@ -879,6 +919,20 @@ module rx_dte_tb;
     address_queue.push_back('{address: address, length: int'(length), beat: 0});
   endfunction
 
+  function automatic void complete_block_byte(expect_t entry);
+    if (!block_bytes_left.exists(entry.packet) || !block_bytes_left[entry.packet].exists(entry.block)) begin
+      fail($sformatf("bench: no byte left to count in the block at %h of packet %0d", entry.block, entry.packet));
+      return;
+    end
+    block_bytes_left[entry.packet][entry.block]--;
+    if (block_bytes_left[entry.packet][entry.block] == 0) begin
+      block_bytes_left[entry.packet].delete(entry.block);
+      if (block_bytes_left[entry.packet].size() == 0)
+        block_bytes_left.delete(entry.packet);
+      block_log.push_back(cycle);
+    end
+  endfunction
+
   function automatic void write_data(write_beat_t item, longint unsigned line);
     longint unsigned block;
     bit first;
@@ -916,6 +970,8 @@ module rx_dte_tb;
         earliest_packet = entry.packet;
       end
       written_order[entry.order] = 1'b1;
+      if (entry.counted)
+        complete_block_byte(entry);
     end
 
     // Writes leave in the order in which their beats were accepted
@@ -1006,7 +1062,10 @@ module rx_dte_tb;
   endfunction
 
   // CLK RESET EVENTS
+  int reads_at_clk_reset [int];        // header reads of each handle when rst_n last fell
+
   always @(negedge rst_n) begin
+    reads_at_clk_reset = header_reads;
     if (drop_on_clk_reset)
       drop_expectations();
     else if (pending_bytes != 0)
@@ -1333,11 +1392,29 @@ module rx_dte_tb;
       handle_cached.delete(handle);
   endtask
 
+  // Values of the last snapshot, which presetn clears
+  bit [31:0] held_counts [8];
+
+  always @(negedge presetn)
+    foreach (held_counts[i])
+      held_counts[i] = 0;
+
   task automatic read_counters(output bit [31:0] counts [8]);
     apb_write(ADDR_SNAP, 32'h1);
     wait_status(STATUS_SNAP_BUSY, 0, 50, "SNAP_BUSY clear");
     for (int i = 0; i < 8; i++)
       apb_read(ADDR_COUNT + 12'(4 * i), counts[i]);
+    held_counts = counts;
+  endtask
+
+  // COUNT registers against the last snapshot, without taking a new one
+  task automatic check_held_counts(input string what);
+    bit [31:0] value;
+    for (int i = 0; i < 8; i++) begin
+      apb_read(ADDR_COUNT + 12'(4 * i), value);
+      if (value != held_counts[i])
+        fail($sformatf("COUNT_%0d %0d %s, expected the held %0d", i, value, what, held_counts[i]));
+    end
   endtask
 
   // Counters against own counts
@@ -1516,19 +1593,24 @@ module rx_dte_tb;
   endfunction
 
   // BRING-UP
-  task automatic start_up(input longint unsigned base = 64'h0000_0040_0000_0000);
+  // Exact keeps both resets at their minimum lengths
+  task automatic start_up(input longint unsigned base = 64'h0000_0040_0000_0000, input bit exact = 1'b0);
     bit [31:0] value;
     while (!resets_started)
       #0.1;
     fork
       begin
-        repeat (RST_N_EDGES + pick(0, 20))
+        int extra;
+        extra = pick(0, 20);
+        repeat (RST_N_EDGES + (exact ? 0 : extra))
           @(posedge clk);
         #(release_delay);
         rst_n = 1'b1;
       end
       begin
-        repeat (PRESETN_EDGES + pick(0, 2))
+        int extra;
+        extra = pick(0, 2);
+        repeat (PRESETN_EDGES + (exact ? 0 : extra))
           @(posedge pclk);
         #(PRELEASE);
         presetn = 1'b1;

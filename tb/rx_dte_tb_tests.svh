@@ -109,10 +109,10 @@
   endfunction
 
   // WORKLOAD
-  // Each window starts once the traffic has run long enough to fill the pipeline (400 ingress beats in
-  // window 1, 300 write beats in window 2) and ends with the last ingress beat, while the engine still
+  // Windows 1 and 2 start once the traffic has run long enough to fill the pipeline (400 ingress beats in
+  // window 1, 300 write beats in window 2) and end with the last ingress beat, while the engine still
   // holds work, so neither the fill nor the drain is counted. Beats are counted from cycle stamps taken
-  // at each handshake.
+  // at each handshake, and the blocks of window 3 from the cycle in which the last byte of each arrives.
   function automatic int window_count(longint unsigned stamps [$], longint unsigned first, longint unsigned last);
     int count;
     count = 0;
@@ -122,16 +122,97 @@
     return count;
   endfunction
 
+  // Small blocks at a fixed host stride
+  // A leaf entry describes one block, so a node holds four blocks at most, and one node is the smallest
+  // descriptor there is. That node is the whole element, and an element stride of four block strides
+  // repeats it, so every walk finds four blocks. Another form goes in as a further case item.
+  localparam int SMALL_FOUR_SLOTS = 0;
+  localparam int SMALL_FORM = SMALL_FOUR_SLOTS;
+
+  function automatic descriptor small_block_descriptor(int size, int stride, int list);
+    descriptor item;
+    node row;
+    item = new();
+    item.list = 8'(list);
+    case (SMALL_FORM)
+      SMALL_FOUR_SLOTS: begin
+        row = new();
+        for (int k = 0; k < 4; k++) begin
+          row.sum[k] = size * (k + 1);
+          row.disp[k] = stride * k;
+        end
+        item.nodes.push_back(row);
+        item.stride = 16'(4 * stride);
+      end
+      default: $fatal(1, "bench: no small-block descriptor form %0d", SMALL_FORM);
+    endcase
+    return item;
+  endfunction
+
+  // Window 3 at one block size
+  // Packets start on a block and carry whole beats, so every block lies in one packet. The window leaves
+  // out the blocks of the first two and of the last two beats, and packets keep coming for at least
+  // SMALL_WINDOW_CYCLES after it opens.
+  localparam int SMALL_WINDOW_CYCLES = 1000;
+
+  task automatic small_block_window(input int handle, input int size, output int blocks_rate);
+    int first;
+    int edge_blocks;
+    int total;
+    longint unsigned start_cycle;
+    longint unsigned end_cycle;
+    longint unsigned feed_until;
+    int count;
+    edge_blocks = 2 * 64 / size;
+    first = block_log.size();
+    total = 0;
+    start_cycle = 0;
+    feed_until = 0;
+    block_count_on = 1'b1;
+    while (start_cycle == 0 || cycle < feed_until) begin
+      if (stream_queue.size() < 2) begin
+        int beats;
+        beats = pick(4, 16);
+        void'(send(handle, 32'(size * pick(0, 4095)), random_base(64) + longint'(pick(0, 64 - size)),
+                   64 * beats));
+        total += 64 * beats / size;
+      end
+      if (start_cycle == 0 && block_log.size() > first + edge_blocks) begin
+        start_cycle = block_log[first + edge_blocks];
+        feed_until = start_cycle + SMALL_WINDOW_CYCLES;
+      end
+      @(posedge clk);
+    end
+    wait_stream(400000);
+    block_count_on = 1'b0;
+    while (block_log.size() < first + total - edge_blocks && cycle < feed_until + 400000)
+      @(posedge clk);
+    if (block_log.size() < first + total - edge_blocks) begin
+      fail($sformatf("window 3: %0d of %0d blocks of %0d bytes written", block_log.size() - first, total, size));
+      blocks_rate = 0;
+      return;
+    end
+    end_cycle = block_log[first + total - edge_blocks - 1];
+    count = window_count(block_log, start_cycle, end_cycle);
+    blocks_rate = rate(count, longint'(end_cycle - start_cycle));
+    $display("NOTE small_blocks size=%0d blocks=%0d cycles=%0d blocks_per_kcycle=%0d", size, count,
+             end_cycle - start_cycle, blocks_rate);
+    drain(400000, $sformatf("window 3 at %0d bytes", size));
+  endtask
+
   task automatic test_workload();
     int aligned [$];
     int mixed [$];
+    int small_handles [$];
+    int small_sizes [$];
+    int small_rate;
     int first;
     longint unsigned start_cycle;
     longint unsigned end_cycle;
     int hit_rate;
     int write_rate;
     int count;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 100000;
     start_up();
     host_ready();
 
@@ -151,8 +232,16 @@
       store(h, block_descriptor(lengths, 40, 1, 4, h, pick(0, 64)));
       mixed.push_back(h);
     end
+
+    // Small blocks, each in one host line
+    small_sizes = '{1, 2, 4, 8, 16, 32};
+    foreach (small_sizes[i]) begin
+      store(16 + i, small_block_descriptor(small_sizes[i], 64 * pick(1, 4), 16 + i));
+      small_handles.push_back(16 + i);
+    end
     warm(aligned);
     warm(mixed);
+    warm(small_handles);
 
     // WINDOW 1
     first = accept_log.size();
@@ -191,10 +280,20 @@
     write_rate = rate(count, longint'(end_cycle - start_cycle));
     note($sformatf("window 2: %0d write beats in %0d cycles", count, end_cycle - start_cycle));
     drain(60000, "window 2");
+
+    // WINDOW 3
+    small_rate = -1;
+    foreach (small_handles[i]) begin
+      int blocks_rate;
+      small_block_window(small_handles[i], small_sizes[i], blocks_rate);
+      if (small_rate < 0 || blocks_rate < small_rate)
+        small_rate = blocks_rate;
+    end
     check_counters();
 
     $display("FIGURE hit_beats_per_kcycle %0d", hit_rate);
     $display("FIGURE write_beats_per_kcycle %0d", write_rate);
+    $display("FIGURE small_blocks_per_kcycle %0d", small_rate);
   endtask
 
   // LATENCY
@@ -1069,6 +1168,26 @@
     check_counters();
   endtask
 
+  // RESET CASES
+  // Case                              Where it is tested (resets run unless named)
+  // rst_n alone                       quiesced rst_n of 600 edges, DR-4, DR-5, crossing steps, clk-cycle sweep
+  // presetn alone                     presetn alone, crossing steps
+  // In mid-traffic                    DR-4 (stream handshake), DR-5 (fill and write bursts open), presetn
+  //                                   alone (packets under way), both resets (random backpressure)
+  // First cycle after the release     rst_n: DR-5 and both resets offer a beat, which waits for ENABLE and
+  //                                   is written. presetn: presetn alone and both resets start an APB read
+  //                                   of ID or a write of IRQ_ENABLE, which is read back.
+  // Minimum length alone              48 clk edges in DR-4, DR-5, crossing steps and the sweep, 4 pclk
+  //                                   edges in presetn alone and the crossing steps
+  // Minimum length together           start-up of this run, both resets
+  // From a random start state         start-up of every run from the first flop state (zeros in RTL, random
+  //                                   in gatesim), both resets after random traffic and invalidations
+  // Each cycle of a transfer          crossing steps: each reset in each of the first eight pclk cycles of
+  //                                   the four transfers. clk-cycle sweep: rst_n in each of the first
+  //                                   sixteen clk cycles.
+  // Monitors in every run check that the handshake outputs are low while their reset is low, also between
+  // edges, how bready and pready follow each release, and that tready waits for ENABLE after rst_n.
+
   // RESETS
   // Tables at two bases, so that a fetch at a stale base is seen. After presetn the engine takes
   // DESC_BASE as 0, so the tables stand at 0 as well.
@@ -1101,8 +1220,10 @@
   endtask
 
   // presetn, then an access at once
-  task automatic pclk_reset_with_access();
+  // A write must reach its register, so it is read back and cleared again.
+  task automatic pclk_reset_with_access(input bit write = 1'b0);
     bit [31:0] value;
+    bit [31:0] written;
     bit error;
     @(posedge pclk);
     #(realtime'(pick(5, 95)) / 10.0);
@@ -1112,10 +1233,35 @@
     #(PRELEASE);
     presetn = 1'b1;
     apb_waits_allowed = 2;
-    apb_access(1'b0, ADDR_ID, 0, value, error, 1'b0);
-    apb_waits_allowed = 0;
-    if (error || value != ID_VALUE)
-      fail($sformatf("first access after presetn: pslverr %b data %h", error, value));
+    if (write) begin
+      written = 32'(pick(1, 15));
+      apb_access(1'b1, ADDR_IRQ_ENABLE, written, value, error, 1'b0);
+      apb_waits_allowed = 0;
+      if (error)
+        fail("first access after presetn, a write, took pslverr");
+      check_register(ADDR_IRQ_ENABLE, written, "IRQ_ENABLE written in the first access after presetn");
+      apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    end
+    else begin
+      apb_access(1'b0, ADDR_ID, 0, value, error, 1'b0);
+      apb_waits_allowed = 0;
+      if (error || value != ID_VALUE)
+        fail($sformatf("first access after presetn: pslverr %b data %h", error, value));
+    end
+  endtask
+
+  // Every handle cached before the last rst_n is fetched again, once
+  task automatic check_refetch(input int handles [$], input string what);
+    foreach (handles[i])
+      void'(send(handles[i], 0, random_base(), 16));
+    drain(20000, what);
+    foreach (handles[i]) begin
+      int earlier;
+      earlier = reads_at_clk_reset.exists(handles[i]) ? reads_at_clk_reset[handles[i]] : 0;
+      if (reads_of(handles[i]) != earlier + 1)
+        fail($sformatf("handle %0d: %0d header reads after %s, expected 1", handles[i],
+                       reads_of(handles[i]) - earlier, what));
+    end
   endtask
 
   // Configuration agreement
@@ -1160,7 +1306,7 @@
     bit [31:0] status;
     bit seen;
     watchdog_cycles = 300000;
-    start_up(base_one);
+    start_up(base_one, 1'b1);
     host_ready();
     mirror_bases = '{0, base_one, base_two};
     for (int h = 0; h < 64; h++) begin
@@ -1175,12 +1321,17 @@
     wait_cycles(pick(50, 400));
     set_enable(1'b0);
     wait_status(STATUS_IDLE, STATUS_IDLE, 400, "IDLE before rst_n");
+    begin
+      bit [31:0] counts [8];
+      read_counters(counts);
+    end
     drop_on_clk_reset = 1'b0;
     seen = 1'b0;
     fork
       clk_reset(600);
       begin
         wait_cycles(60);
+        check_held_counts("during rst_n");
         for (int i = 0; i < 8; i++) begin
           read_status(status);
           seen |= (status & STATUS_CLK_RESET) != 0;
@@ -1191,6 +1342,7 @@
     if (!seen)
       fail("STATUS.CLK_RESET never read 1 during rst_n");
     wait_status(STATUS_CLK_RESET, 0, 20, "CLK_RESET clear");
+    check_held_counts("after a quiesced rst_n");
     check_register(ADDR_CTRL, 0, "CTRL after rst_n");
     check_register(ADDR_DESC_BASE_LO, base_one[31:0], "DESC_BASE_LO kept over rst_n");
     set_enable(1'b1);
@@ -1219,8 +1371,11 @@
       #(release_delay);
       rst_n = 1'b1;
       wait_ready(resend_cycles(), "after rst_n during a handshake");
+      check_held_counts("after rst_n during a handshake");
       drain(40000, "traffic after rst_n during a handshake");
+      check_err_status(0, "rst_n during a handshake");
       check_counters();
+      check_refetch(handles, "rst_n during a handshake");
     end
 
     // DR-5 rst_n alone mid-fill
@@ -1252,20 +1407,26 @@
         fail("bench: no stream beat offered in the first cycle after rst_n");
       host_ready();
       wait_ready(resend_cycles(), "within eight pclk cycles of rst_n alone with ENABLE set");
+      check_held_counts("after rst_n alone");
       drain(200000, "traffic after rst_n alone");
+      check_err_status(0, "rst_n alone mid-fill");
       check_counters();
+      check_refetch(handles, "rst_n alone mid-fill");
     end
 
     // presetn alone
+    // The clk domain keeps its cache, so the warm handles are not fetched again.
     for (int round = 0; round < 3; round++) begin
       longint unsigned beats_at_reset;
+      int reads_at_reset;
       int waited;
       warm(handles);
       for (int p = 0; p < 10; p++)
         void'(send(handles[pick(0, 7)], random_offset(0, 2048, 0), random_base(), 2048));
       wait_cycles(pick(20, 300));
       beats_at_reset = count_beats;
-      pclk_reset_with_access();
+      reads_at_reset = reads_total;
+      pclk_reset_with_access(round == 1);
       waited = 0;
       while (s_axis_tready && waited < 200) begin
         @(posedge clk);
@@ -1291,6 +1452,12 @@
       configure(base_one, 1'b1);
       drain(100000, "traffic after presetn");
       check_counters();
+      foreach (handles[i])
+        void'(send(handles[i], random_offset(handles[i], 64, 0), random_base(), 64));
+      drain(20000, "cached handles after presetn");
+      if (reads_total != reads_at_reset)
+        fail($sformatf("%0d descriptor reads after presetn alone, which must leave the cache",
+                       reads_total - reads_at_reset));
     end
 
     // Both resets at minimum length
@@ -1305,11 +1472,20 @@
       fork
         begin
           wait_cycles(pick(0, 40));
-          clk_reset(RST_N_EDGES);
+          fork
+            clk_reset(RST_N_EDGES);
+            begin
+              @(negedge rst_n);
+              void'(send(handles[pick(0, 7)], 0, random_base(), pick(1, 256)));
+            end
+          join
+          @(posedge clk);
+          if (!s_axis_tvalid)
+            fail("bench: no stream beat offered in the first cycle after rst_n of both resets");
         end
         begin
           #(realtime'(pick(0, 400)) / 10.0);
-          pclk_reset(PRESETN_EDGES);
+          pclk_reset_with_access(round % 2 == 1);
         end
       join
       host_ready();
@@ -1319,6 +1495,7 @@
       send_random(handles, 10, 1024);
       drain(100000, "traffic after both resets");
       check_counters();
+      check_refetch(handles, "both resets");
     end
 
     // Resets inside crossing transfers
@@ -1326,6 +1503,110 @@
       for (int which = 0; which < 2; which++)
         for (int step = 0; step < 8; step++)
           reset_in_transfer(kind, which, step);
+
+    // rst_n in each clk cycle of the start of a transfer
+    for (int kind = 0; kind < 4; kind++)
+      for (int offset = 0; offset < CLK_OFFSETS; offset++)
+        clk_reset_in_transfer(kind, offset);
+  endtask
+
+  function automatic string transfer_name(int kind);
+    return (kind == 0) ? "configuration" : (kind == 1) ? "invalidation" : (kind == 2) ? "snapshot" : "error";
+  endfunction
+
+  // A transfer starts at the pclk edge that ends its write, or at the next, and spends its first clk
+  // cycles in the synchronizer and the receiver. Sixteen clk cycles from the end of the write, or from
+  // the error beat, take in both starts.
+  localparam int CLK_OFFSETS = 16;
+
+  task automatic clk_reset_in_transfer(input int kind, input int offset);
+    string what;
+    int handle;
+    int prior;
+    bit [31:0] value;
+    longint unsigned base;
+    what = $sformatf("rst_n in clk cycle %0d of a %s transfer", offset, transfer_name(kind));
+    handle = 16 + pick(0, 31);
+    if (kind == 1)
+      warm('{handle});
+    apb_write(ADDR_ERR_STATUS, 32'hF);
+    base = (desc_base == base_one) ? base_two : base_one;
+
+    // Both bases have DESC_BASE_LO at 0, so one write moves the base
+    fork
+      begin
+        case (kind)
+          0: apb_write(ADDR_DESC_BASE_HI, base[63:32]);
+          1: apb_write(ADDR_INVAL, 32'(handle));
+          2: apb_write(ADDR_SNAP, 32'h1);
+          default: begin
+            logic [63:0] keeps [$];
+            keeps = '{64'h0000_0000_0000_0F0F};
+            void'(send_keeps(handle, 0, random_base(), keeps));
+          end
+        endcase
+      end
+      begin
+        if (kind == 3)
+          while (stream_queue.size() > 0 || source_valid)
+            @(posedge clk);
+        else
+          @(negedge apb_penable);
+        repeat (offset)
+          @(posedge clk);
+        clk_reset(RST_N_EDGES);
+      end
+    join
+    wait_ready(resend_cycles(), what);
+
+    case (kind)
+      0: begin
+        wait_status(STATUS_CONFIG_BUSY, 0, 50, "CONFIG_BUSY clear");
+        desc_base = base;
+        mirror_bases.delete();
+        prior = reads_of(handle);
+        void'(send(handle, 0, random_base(), pick(1, 256)));
+        drain(20000, what);
+        if (reads_of(handle) != prior + 1)
+          fail($sformatf("no fetch at base %h after %s", desc_base, what));
+        mirror_bases = '{0, base_one, base_two};
+      end
+      1: begin
+        wait_status(STATUS_INVAL_BUSY, 0, 50, "INVAL_BUSY clear");
+        prior = reads_of(handle);
+        void'(send(handle, 0, random_base(), 16));
+        drain(20000, what);
+        invalidate(handle);
+        void'(send(handle, 0, random_base(), 16));
+        drain(20000, what);
+        if (reads_of(handle) != prior + 2)
+          fail($sformatf("handle %0d: %0d header reads after %s and one more invalidation, expected 2", handle,
+                         reads_of(handle) - prior, what));
+      end
+      2: begin
+        wait_status(STATUS_SNAP_BUSY, 0, 50, "SNAP_BUSY clear");
+        check_counters();
+      end
+      default: begin
+        apb_read(ADDR_ERR_STATUS, value);
+        if (value & ~ERR_TKEEP)
+          fail($sformatf("ERR_STATUS %h after %s", value, what));
+        apb_write(ADDR_ERR_STATUS, 32'hF);
+        begin
+          logic [63:0] keeps [$];
+          keeps = '{64'hFFFF_FFFF_FFFF_FFFF, 64'h0};
+          void'(send_keeps(handle, 0, random_base(), keeps));
+        end
+        drain(20000, what);
+        check_err_status(ERR_TKEEP, $sformatf("an error after %s", what));
+        apb_write(ADDR_ERR_STATUS, 32'hF);
+      end
+    endcase
+
+    // No error came near this reset, so none may be reported
+    if (kind != 3)
+      check_err_status(0, what);
+    drain(40000, what);
   endtask
 
   // Kind: configuration, invalidation, snapshot, error
