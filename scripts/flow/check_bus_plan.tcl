@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] verdict.tcl]
+source [file join [file dirname [file normalize [info script]]] .. .. flow scripts band.tcl]
 
 # TOLERANCES
 # The distance, layer share and hold allowance are the figures of the bus plan's own check
@@ -14,7 +15,7 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Positions are x from the west edge of the core, as in the plan, whose core is 377.3 um wide
+# Positions are x from the west edge of the core, as in the plan
 set core [$block getCoreArea]
 set core_x [$core xMin]
 set routed 0
@@ -23,8 +24,63 @@ foreach net [$block getNets] {
     incr routed
   }
 }
-puts [format "INFO bus_plan: %s, core %.1f um wide against 377.3 in the plan, %d signal nets with routed wire" \
+puts [format "INFO bus_plan: %s, core %.1f um wide (the plan's core is 449.2), %d signal nets with routed wire" \
   [file tail $::env(CHECK_ODB)] [expr {([$core xMax] - [$core xMin]) / double($dbu)}] $routed]
+
+proc core_um {x} {
+  return [expr {($x - $::core_x) / double($::dbu)}]
+}
+
+# PLANNED POSITIONS
+# The plan places its stations by the macro band and the read data pins, so their x comes from
+# the database. A channel's mouth is the middle of the gap between the two macros of its pair.
+if {[catch {band_columns} columns]} {
+  verdict bus_plan:inputs 0 "macro band not found in the database: $columns"
+  finish
+}
+set band_west {}
+set band_east {}
+set mouth {}
+set unplaced {}
+foreach column $columns {
+  lassign $column kind label instances
+  set west_edges {}
+  set east_edges {}
+  foreach inst $instances {
+    if {![$inst isPlaced]} {
+      lappend unplaced [$inst getName]
+    }
+    lappend west_edges [core_um [[$inst getBBox] xMin]]
+    lappend east_edges [core_um [[$inst getBBox] xMax]]
+  }
+  dict set band_west $label [tcl::mathfunc::min {*}$west_edges]
+  dict set band_east $label [tcl::mathfunc::max {*}$east_edges]
+  if {$kind eq "pair"} {
+    dict set mouth $label [expr {([tcl::mathfunc::min {*}$east_edges] + [tcl::mathfunc::max {*}$west_edges]) / 2.0}]
+  }
+}
+set rdata_x {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^m_axi_rd_rdata} [$bterm getName]] && [$bterm getFirstPinPlacementStatus] ne "NONE"} {
+    set box [$bterm getBBox]
+    lappend rdata_x [core_um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  }
+}
+if {[llength $unplaced] || [llength $rdata_x] == 0} {
+  verdict bus_plan:inputs 0 "[llength $unplaced] macros unplaced, [llength $rdata_x] read data pins placed"
+  finish
+}
+set last_level level_[expr {[band_level_count] - 1}]
+
+# Planned x of each station, as the plan's station table gives it
+set ingress_x [expr {[dict get $band_east handle_cache] / 2.0}]
+set payload_west_x [dict get $band_west lane_0]
+set scatter_x [dict get $band_west lane_3]
+set fill_pins_x [expr {([tcl::mathfunc::min {*}$rdata_x] + [tcl::mathfunc::max {*}$rdata_x]) / 2.0}]
+set walker_middle_x [expr {([dict get $mouth level_0] + [dict get $mouth $last_level]) / 2.0}]
+puts [format "INFO bus_plan: planned x, ingress %.1f, payload span west end %.1f, scatter %.1f, read data pins %.1f, walker middle %.1f um" \
+  $ingress_x $payload_west_x $scatter_x $fill_pins_x $walker_middle_x]
+puts "INFO bus_plan: channel mouths [join [lmap {label x} $mouth {format "%s %.1f" $label $x}] ", "] um"
 
 # REGISTER GROUPS
 # Station registers by their RTL names, with the bit and the lane group of each. Synthesis
@@ -36,8 +92,8 @@ set patterns {
   payload_hold    {^u_payload_buffer\.hold_data\[(\d+)\]}
   window          {^u_scatter\.g_slot\[\d+\]\.g_lane\[(\d+)\]\.lane_data\[(\d+)\]}
   fill_1          {^u_walk_engine\.u_fill_unit\.beat_(?:data|resp|last)(?:\[(\d+)\])?\$}
-  fill_2          {^u_walk_engine\.u_fill_unit\.node_(?:sums|entries|level|row)\[(\d+)\]}
-  fill_extra      {^u_walk_engine\.fill_(?:sums|entries|level|row|write)(?:\[(\d+)\])?\$}
+  fill_2          {^u_walk_engine\.u_fill_unit\.node_(?:sums|entries)\[(\d+)\]}
+  fill_3          {^u_walk_engine\.fill_(?:sums|entries|level|row|write)(?:\[(\d+)\])?\$}
   walk_station    {^u_scatter\.station(?:_valid)?(?:\[(\d+)\])?\$}
   rotator         {^u_scatter\.g_(?:merge|shift)_control\[(\d+)\]\.(?:high|low)_copy\[}
 }
@@ -450,7 +506,7 @@ proc bus_report {bus budget hops stations} {
   set hold_repeaters 0
   set hold_allowance 0
   foreach entry $hops {
-    lassign $entry result planned_length planned_layer planned_repeaters judged planned_bits
+    lassign $entry result planned_length planned_layer planned_repeaters judged planned_bits input_pins
     set hop [dict get $result hop]
     lassign [layer_shares $result] horizontal on_plan vertical upright by_layer
     set others [dict get $result others]
@@ -490,22 +546,24 @@ proc bus_report {bus budget hops stations} {
         lappend off_layer "$hop $text"
       }
     }
-    if {[dict get $result sram_pins]} {
+    set hold_pins [expr {[dict get $result sram_pins] + ($input_pins eq "" ? 0 : $input_pins)}]
+    if {$hold_pins} {
       incr hold_repeaters [dict get $result repeaters]
-      incr hold_allowance [expr {$planned_repeaters + $::hold_buffers_per_pin * [dict get $result sram_pins]}]
+      incr hold_allowance [expr {$planned_repeaters + $::hold_buffers_per_pin * $hold_pins}]
     } else {
       incr repeaters [dict get $result repeaters]
     }
   }
   verdict bus_plan:$bus:stations $stations_ok \
-    "[llength $stations] stations, [llength $far] with registers beyond $::station_tolerance um of the planned x: [join $far "; "]"
+    [expr {$stations_ok ? "[llength $stations] stations, every register within $::station_tolerance um of its planned x" : \
+      "[llength $stations] stations, [llength $far] with registers beyond $::station_tolerance um of the planned x: [join $far "; "]"}]
   verdict bus_plan:$bus:structure $structure_ok \
     [expr {$structure_ok ? "every bit reaches its next station through buffers, inverters and the planned selects only" : "bits that do not reach the next station through buffers, inverters and the planned selects: [join $missing "; "]"}]
   set layer_text "at least [expr {round(100 * $::layer_share)}]% of the horizontal wire on the planned layer and of the vertical wire on M5 and M7"
   if {[llength $unrouted] || !$layers_ok} {
     set layer_text {}
     if {[llength $unrouted]} {
-      lappend layer_text "no routed wire in [file tail $::env(CHECK_ODB)] on [join $unrouted ", "]"
+      lappend layer_text "not judged, [file tail $::env(CHECK_ODB)] has no routed wire on [join $unrouted ", "]"
     }
     if {!$layers_ok} {
       lappend layer_text "[join $off_layer "; "], [expr {round(100 * $::layer_share)}]% needed"
@@ -513,72 +571,93 @@ proc bus_report {bus budget hops stations} {
     set layer_text [join $layer_text "; "]
   }
   verdict bus_plan:$bus:layers [expr {[llength $unrouted] == 0 && $layers_ok}] $layer_text
-  verdict bus_plan:$bus:repeaters [expr {$repeaters <= $budget}] "$repeaters repeaters off the SRAM hops, budget $budget"
+  verdict bus_plan:$bus:repeaters [expr {$repeaters <= $budget}] "$repeaters repeaters on the hops between registers, budget $budget"
   if {$hold_allowance} {
     verdict bus_plan:$bus:hold_buffers [expr {$hold_repeaters <= $hold_allowance}] \
-      "$hold_repeaters buffers on the hops into SRAM pins, allowance $hold_allowance (planned repeaters and $::hold_buffers_per_pin for each pin)"
+      "$hold_repeaters buffers on the hops from input pins and into SRAM pins, allowance $hold_allowance (planned repeaters and $::hold_buffers_per_pin for each pin)"
   }
 }
 
 # PAYLOAD
+proc mouths_from {x labels} {
+  return [join [lmap label $labels {format %.0f [expr {abs([dict get $::mouth $label] - $x)}]}] ", "]
+}
+
 set lanes {M4 M4 M6 M6}
 set hops [list \
-  [list [trace_hop "ingress register to station 1" [register_starts ingress $lanes] 3 payload_1 ""] 160 "M4, M6" 1024 1] \
-  [list [trace_hop "station 1 to station 2" [register_starts payload_1 $lanes] 0 payload_2 ""] "20 to 160" "M4, M6" 640 1] \
-  [list [trace_hop "station 2 to the SRAM write data" [register_starts payload_2 {M4}] 2 payload_hold {^u_payload_buffer\.g_bank}] 50 M4 512 1]]
-set stations [list [station_report "ingress register (start of the bus)" [dict get $groups ingress] 30] \
-  [station_report "station 1" [dict get $groups payload_1] 190]]
-foreach lane {0 1 2 3} planned {210 257 303 350} {
-  lappend stations [station_report "station 2 lane group $lane" [lane_insts payload_2 $lane] $planned]
+  [list [trace_hop "ingress register to station 1" [register_starts ingress $lanes] 3 payload_1 ""] \
+    [format %.0f [expr {$payload_west_x - $ingress_x}]] "M4, M6" 1024 1] \
+  [list [trace_hop "station 1 to station 2" [register_starts payload_1 $lanes] 0 payload_2 ""] \
+    [mouths_from $payload_west_x {lane_0 lane_1 lane_2 lane_3}] "M4, M6" 768 1] \
+  [list [trace_hop "station 2 to the SRAM write data" [register_starts payload_2 {M4}] 2 payload_hold {^u_payload_buffer\.g_bank}] \
+    "up to 59" M4 512 1]]
+set stations [list [station_report "ingress register (start of the bus)" [dict get $groups ingress] $ingress_x] \
+  [station_report "station 1" [dict get $groups payload_1] $payload_west_x]]
+foreach lane {0 1 2 3} {
+  lappend stations [station_report "station 2 lane group $lane" [lane_insts payload_2 $lane] [dict get $mouth lane_$lane]]
 }
-bus_report payload 2720 $hops [lrange $stations 1 end]
+bus_report payload 2240 $hops [lrange $stations 1 end]
 puts "INFO bus_plan:payload:start [lindex $stations 0 1]"
 
 # WRITE DATA
 set hops [list \
-  [list [trace_hop "SRAM read data to the window register" [sram_starts {^u_payload_buffer\.} M4] 2 window ""] "5 to 145" M4 640 1]]
+  [list [trace_hop "SRAM read data to the window register" [sram_starts {^u_payload_buffer\.} M4] 2 window ""] \
+    [mouths_from $scatter_x {lane_0 lane_1 lane_2 lane_3}] M4 640 1]]
 set stations {}
 foreach lane {0 1 2 3} {
-  lappend stations [station_report "window register lane group $lane" [lane_insts window $lane] 355]
+  lappend stations [station_report "window register lane group $lane" [lane_insts window $lane] $scatter_x]
 }
 bus_report write_data 800 $hops $stations
 
 # NODE FILL
-# The RTL holds the node beat once more in the walk engine's fill registers, between station 2
-# and the SRAMs, which the plan does not have. Station 2's hop ends there and fails the
-# structure, and the hop after it is measured too.
+# Station 2 holds the node words only. The row, level and valid bit that station 3 takes with
+# them come from the fill unit's own pointer and check registers, and are not traced. The hop
+# from the pins takes hold buffers wherever the capture clock arrives after the mean arrival
+# that the minimum input delay of 0 counts from, so it counts against the hold allowance, as the
+# hops into SRAM pins do.
+set pin_starts [port_starts {^m_axi_rd_r(data|resp|last)} M4]
+set fill_spread [format "%.0f west, %.0f east, up to 59 into each channel" \
+  [expr {$walker_middle_x - [dict get $mouth level_0]}] [expr {[dict get $mouth $last_level] - $walker_middle_x}]]
 set hops [list \
-  [list [trace_hop "north pins to station 1" [port_starts {^m_axi_rd_r(data|resp|last)} M4] 0 fill_1 ""] 70 M4 260 1] \
-  [list [trace_hop "station 2 to the SRAM write data" [register_starts fill_2 {M4}] 2 {} {^u_walk_engine\.g_level}] "47 and 46, 50 into each channel" M4 801 1] \
-  [list [trace_hop "fill registers to the SRAM write data (not in the plan)" [register_starts fill_extra {M4}] 2 {} {^u_walk_engine\.g_level}] "47 and 46, 50 into each channel" M4 0 0]]
-set stations [list [station_report "station 1" [dict get $groups fill_1] 118] \
-  [station_report "station 2" [dict get $groups fill_2] 118]]
-bus_report node_fill 1430 $hops $stations
+  [list [trace_hop "north pins to station 1" $pin_starts 0 fill_1 ""] \
+    "up to 75" M4 259 1 "" [llength $pin_starts]] \
+  [list [trace_hop "station 2 to station 3" [register_starts fill_2 {M4}] 0 fill_3 ""] \
+    [format %.0f [expr {abs($fill_pins_x - $walker_middle_x)}]] M4 267 1] \
+  [list [trace_hop "station 3 to the SRAM write data" [register_starts fill_3 {M4}] 2 {} {^u_walk_engine\.g_level}] \
+    $fill_spread M4 801 1]]
+set stations [list [station_report "station 1" [dict get $groups fill_1] $fill_pins_x] \
+  [station_report "station 2" [dict get $groups fill_2] $fill_pins_x] \
+  [station_report "station 3" [dict get $groups fill_3] $walker_middle_x]]
+bus_report node_fill 340 $hops $stations
 puts "INFO bus_plan:node_fill: the handle entry hop from the fill unit to the handle cache is not traced"
 
 # WALK RESULT
-# The hop is found from the nets between the walk engine and the scatter, by their RTL names
-set sequencer_starts [net_starts {^piece_(line|dst|len|beat|src|release|valid)(\[\d+\])?$} M4]
+# The hop is found from the nets between the walk engine and the scatter, by their RTL names.
+# The station stores line, dst, len, beat and release as they arrive. src reaches it only
+# through the adders of the rotate amount and the crossing flag, and valid through the take
+# condition, so neither is a bit of the hop.
+set sequencer_starts [net_starts {^piece_(line|dst|len|beat|release)(\[\d+\])?$} M4]
 set fields {}
 foreach net [$block getNets] {
   if {[regexp {^piece_([a-z]+)} [$net getName] -> field]} {
     dict incr fields $field
   }
 }
-puts "INFO bus_plan:walk_result: nets found by name [join [lmap {field count} $fields {list $field $count}] ", "], plan line 58, dst 6, len 7, beat 9, src 6, release 2 and valid"
+puts "INFO bus_plan:walk_result: nets found by name [join [lmap {field count} $fields {list $field $count}] ", "], plan line 58, dst 6, len 7, beat 9 and release 2 stored as they arrive"
 set hops [list \
-  [list [trace_hop "block sequencer to the station" $sequencer_starts 0 walk_station ""] 100 M4 89 1 89] \
-  [list [trace_hop "station to the scatter" [register_starts walk_station {M4}] 0 {} ""] 100 M4 89 0]]
-set stations [list [station_report "station" [dict get $groups walk_station] 280]]
+  [list [trace_hop "block sequencer to the station" $sequencer_starts 0 walk_station ""] \
+    [format %.0f [expr {$scatter_x - $payload_west_x}]] M4 178 1 82]]
+set stations [list [station_report "station" [dict get $groups walk_station] $scatter_x]]
 bus_report walk_result 380 $hops $stations
-puts "INFO bus_plan:walk_result:start [lindex [station_report "block sequencer (start of the bus)" [start_cells $sequencer_starts] 192] 1]"
+puts "INFO bus_plan:walk_result:start [lindex [station_report "block sequencer (start of the bus)" [start_cells $sequencer_starts] $payload_west_x] 1]"
 
 # ROTATOR CONTROLS
-# The plan registers 28 bits in all, seven for each lane group, and budgets 315 repeaters
+# The plan registers the decoded selects, 16 coarse and 8 fine for each lane group, 96 bits in
+# all, and budgets 1,160 repeaters
 set result [trace_hop "copies to the selects" [register_starts rotator {M4}] 0 {} ""]
-verdict bus_plan:rotator:registers [expr {[dict get $result bits] == 28}] \
-  "[dict get $result bits] copy registers of the rotate amount, 28 planned"
-verdict bus_plan:rotator:repeaters [expr {[dict get $result bits] > 0 && [dict get $result repeaters] <= 315}] \
-  "[dict get $result repeaters] repeaters, budget 315"
+verdict bus_plan:rotator:registers [expr {[dict get $result bits] == 96}] \
+  "[dict get $result bits] copy registers of the rotate amount, 96 planned"
+verdict bus_plan:rotator:repeaters [expr {[dict get $result bits] > 0 && [dict get $result repeaters] <= 1160}] \
+  "[dict get $result repeaters] repeaters, budget 1160"
 
 finish
