@@ -1,19 +1,22 @@
 # CLOCK TRUNK
 # The plan's trunk for clk: a buffered wire from the pin to the root in the middle of the
-# sinks, a binary tree of equal branches to eight taps across the width, and below each tap a
-# leaf tree that the tree builder makes. Each branch end drives a register tap and a gate tap.
-# The register tap feeds group buffers of about equal register counts, and the gate tap feeds
-# the buffers of the slice's clock gates, so that gated and ungated registers pass the same
-# number of stages. Hook scripts are sourced inside a procedure, so the settings are global.
+# sinks, a branch buffer at the middle of each half, and from each branch buffer equal-delay
+# wires to the taps of its half. Below each tap, register groups get leaf trees from the tree
+# builder, and gate taps feed the clock gates, which drive their registers directly. Gated
+# and ungated registers then pass about the same delay from the tap. Hook scripts are sourced
+# inside a procedure, so the settings are global.
 set ::rx_dte_trunk_buffer BUFx16f_ASAP7_75t_SL
 set ::rx_dte_trunk_taps 8
+set ::rx_dte_pin_spacing 100
 set ::rx_dte_tap_group_sinks 500
 set ::rx_dte_gate_group 12
 set ::rx_dte_gate_tap_buffers 8
-set ::rx_dte_gate_buffer BUFx24_ASAP7_75t_SL
-set ::rx_dte_gate_split_sinks 40
-set ::rx_dte_gate_span 100
-set ::rx_dte_gate_min_sinks 16
+set ::rx_dte_gate_buffer BUFx16f_ASAP7_75t_SL
+set ::rx_dte_gate_master ICGx5_ASAP7_75t_SL
+set ::rx_dte_gate_split_sinks 24
+set ::rx_dte_gate_span 30
+set ::rx_dte_gate_min_sinks 4
+set ::rx_dte_clock_gates {}
 
 proc rx_dte_trunk_um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -125,12 +128,14 @@ proc rx_dte_trunk_middle {items} {
 }
 
 # GATE SPLIT
-# A gate whose registers are too many or too spread for one small tree is split into copies
-# with the same enable, each placed at the middle of its share of the registers. Small gated
-# trees end about when the register groups' trees do. The tree builder would otherwise clone
-# the largest gates itself and leave the copies' nets without a tree.
+# A gate drives its registers without a tree, so one with too many or too spread registers
+# is split into copies with the same enable, each placed at the middle of its share of the
+# registers. Every gate on clk becomes the stronger SLVT gate, which drives a copy's load in
+# about the time of a leaf buffer.
 proc rx_dte_split_gate {inst} {
   set block [ord::get_db_block]
+  $inst swapMaster [[ord::get_db] findMaster $::rx_dte_gate_master]
+  lappend ::rx_dte_clock_gates $inst
   set out_net [[rx_dte_trunk_pin $inst out] getNet]
   if {$out_net eq "NULL"} {
     return 0
@@ -152,6 +157,7 @@ proc rx_dte_split_gate {inst} {
     lappend parts {*}[rx_dte_trunk_compact $part [rx_dte_trunk_um $::rx_dte_gate_span]]
   }
   if {[llength $parts] <= 1} {
+    rx_dte_trunk_place $inst {*}[rx_dte_trunk_middle [lindex $parts 0]]
     return 0
   }
   set index 0
@@ -160,6 +166,7 @@ proc rx_dte_split_gate {inst} {
       set gate $inst
     } else {
       set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$index"]
+      lappend ::rx_dte_clock_gates $gate
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
           [$gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
@@ -254,16 +261,17 @@ proc rx_dte_clock_trunk {port_name} {
 
   # PIN TO ROOT
   # A buffer beside the pin, then up the west side to the trunk's height and east to the root,
-  # with a buffer at each third of the way
+  # with buffers at equal spacing
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
   set pin_x [expr {$pin_x / double($dbu)}]
   set pin_y [expr {$pin_y / double($dbu)}]
   set rise [expr {abs($trunk_y - $pin_y)}]
   set run [expr {abs($root_x - $pin_x)}]
   set length [expr {$rise + $run}]
+  set pin_buffers [expr {max(1, round($length / $::rx_dte_pin_spacing))}]
   set net $source
-  foreach k {0 1 2} {
-    set along [expr {$length * $k / 3.0}]
+  for {set k 0} {$k < $pin_buffers} {incr k} {
+    set along [expr {$length * $k / double($pin_buffers)}]
     if {$along <= $rise} {
       set bx [expr {$pin_x + 2.0}]
       set by [expr {$pin_y + ($trunk_y > $pin_y ? $along : -$along) + 2.0}]
@@ -278,30 +286,29 @@ proc rx_dte_clock_trunk {port_name} {
   }
 
   # ROOT AND BRANCHES
-  # Each level halves the span, so every path from the root to a tap has the same length
-  set nodes [list [list $root_x $net]]
-  set span [expr {$width / 4.0}]
-  set level 0
-  while {[llength $nodes] < $rx_dte_trunk_taps} {
-    set next {}
-    set index 0
-    foreach node $nodes {
-      lassign $node nx in_net
-      set inst [rx_dte_trunk_buffer clktrunk_${level}_$index $nx $trunk_y]
-      [rx_dte_trunk_pin $inst in] connect $in_net
-      set out_net [rx_dte_trunk_net clktrunk_${level}_${index}_net]
-      [rx_dte_trunk_pin $inst out] connect $out_net
-      lappend next [list [expr {$nx - $span}] $out_net] [list [expr {$nx + $span}] $out_net]
-      incr index
+  # The root drives a branch buffer at the middle of each half, and each branch buffer the
+  # taps of its half. A branch reaches its near and far taps over 1/16 and 3/16 of the width,
+  # which differ by a few picoseconds on M5, against a level of buffers for a binary tree.
+  set root [rx_dte_trunk_buffer clktrunk_0_0 $root_x $trunk_y]
+  [rx_dte_trunk_pin $root in] connect $net
+  set root_net [rx_dte_trunk_net clktrunk_0_0_net]
+  [rx_dte_trunk_pin $root out] connect $root_net
+  set slice [expr {$width / $rx_dte_trunk_taps}]
+  set half_taps [expr {$rx_dte_trunk_taps / 2}]
+  set nodes {}
+  foreach side {0 1} {
+    set bx [expr {$x0 + $width * (2 * $side + 1) / 4.0}]
+    set branch [rx_dte_trunk_buffer clktrunk_1_$side $bx $trunk_y]
+    [rx_dte_trunk_pin $branch in] connect $root_net
+    set branch_net [rx_dte_trunk_net clktrunk_1_${side}_net]
+    [rx_dte_trunk_pin $branch out] connect $branch_net
+    for {set k 0} {$k < $half_taps} {incr k} {
+      lappend nodes [list [expr {$x0 + $slice * ($side * $half_taps + $k + 0.5)}] $branch_net]
     }
-    set nodes $next
-    set span [expr {$span / 2.0}]
-    incr level
   }
 
   # TAPS
   # Slice k of the width belongs to tap k
-  set slice [expr {$width / $rx_dte_trunk_taps}]
   set tap_flops [lrepeat $rx_dte_trunk_taps {}]
   set tap_gates [lrepeat $rx_dte_trunk_taps {}]
   foreach iterm $flops {
@@ -345,8 +352,8 @@ proc rx_dte_clock_trunk {port_name} {
       incr group
     }
 
-    # Gate buffers by position, each at the middle of its gates, and gate taps beside the
-    # register tap, each feeding a few gate buffers
+    # Gate buffers by position, each at the middle of its gates, and gate taps on the tap's
+    # net, each at the middle of a few gate buffers. The gates take the place of leaf buffers.
     set gate_sinks [lindex $tap_gates $k]
     set groups {}
     if {[llength $gate_sinks] > 0} {
@@ -360,7 +367,7 @@ proc rx_dte_clock_trunk {port_name} {
       foreach set_groups [rx_dte_trunk_parts $groups [expr {int(ceil([llength $groups] / double($::rx_dte_gate_tap_buffers)))}]] {
         lassign [rx_dte_trunk_middle $set_groups] sx sy
         set gate_tap [rx_dte_trunk_buffer clktrunk_gate_tap_${k}_$gate_taps [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}]]
-        [rx_dte_trunk_pin $gate_tap in] connect $branch_net
+        [rx_dte_trunk_pin $gate_tap in] connect $tap_net
         set gate_tap_net [rx_dte_trunk_net clktrunk_gate_tap_${k}_${gate_taps}_net]
         [rx_dte_trunk_pin $gate_tap out] connect $gate_tap_net
         incr gate_taps
@@ -390,8 +397,8 @@ proc rx_dte_clock_trunk {port_name} {
   return $tree_nets
 }
 
-# Nets that the tree builder gets: the register groups' nets, every net behind a clock gate,
-# and the other clocks' pin nets
+# Nets that the tree builder gets: the register groups' nets, the other clocks' pin nets and
+# the nets behind their clock gates. The gates of clk drive their registers directly.
 proc rx_dte_tree_nets {group_nets other_ports} {
   set block [ord::get_db_block]
   set names {}
@@ -401,8 +408,12 @@ proc rx_dte_tree_nets {group_nets other_ports} {
   foreach port $other_ports {
     lappend names [[[$block findBTerm $port] getNet] getName]
   }
+  set clk_gates [dict create]
+  foreach inst $::rx_dte_clock_gates {
+    dict set clk_gates [$inst getName] 1
+  }
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $clk_gates [$inst getName]]} {
       continue
     }
     set net [[rx_dte_trunk_pin $inst out] getNet]

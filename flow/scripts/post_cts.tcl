@@ -1,7 +1,7 @@
-# CLONED GATES
-# The tree builder splits a clock gate with many registers into copies, whose nets it then
-# leaves without a tree, since they were not in its list; they get one here. A second run of
-# the tree builder in the same session stops (CTS-0065).
+# GATES WITHOUT A TREE
+# The gates of clk drive their registers directly, at most rx_dte_gate_split_sinks of them.
+# A gate over that, such as a copy that the tree builder cloned itself, gets a tree here. A
+# second run of the tree builder in the same session stops (CTS-0065).
 proc rx_dte_bare_gate_nets {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -18,7 +18,7 @@ proc rx_dte_bare_gate_nets {} {
         incr flops
       }
     }
-    if {$flops > 16} {
+    if {$flops > $::rx_dte_gate_split_sinks} {
       lappend names [$net getName]
     }
   }
@@ -102,8 +102,11 @@ if {[llength $bare] > 0} {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM joins the nearest leaf net of the register tree whose path from the clock port
-# passes buffers only, so that it is clocked with the registers around it
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the nearest net that
+# drives the tree builder's leaf buffers on a path of buffers only from the port. The SRAM is
+# then clocked about with the registers around it, and its 25 fF stay off their leaf nets.
+set ::rx_dte_sram_buffer BUFx12f_ASAP7_75t_SL
+
 proc rx_dte_buffer_only_path {inst port_name} {
   set steps 0
   while {$steps < 64} {
@@ -141,84 +144,78 @@ proc rx_dte_buffer_only_path {inst port_name} {
   return 0
 }
 
-proc rx_dte_leaf_nets {port_name} {
-  set leaves {}
+proc rx_dte_leaf_parent_nets {port_name} {
+  set parents [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+    if {![string match clkbuf_leaf* [$inst getName]]} {
       continue
     }
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output $iterm
-      }
-    }
-    if {$output eq "" || [$output getNet] eq "NULL"} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [dict exists $parents [$net getName]]} {
       continue
     }
-    set net [$output getNet]
-    set flops 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-          && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-        incr flops
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {[rx_dte_buffer_only_path $driver $port_name]} {
+          dict set parents [$net getName] [list $net {*}[$driver getLocation]]
+        }
       }
     }
-    if {$flops == 0 || ![rx_dte_buffer_only_path $inst $port_name]} {
-      continue
-    }
-    lappend leaves [list $net {*}[$inst getLocation]]
   }
-  return $leaves
+  return [dict values $parents]
 }
 
-set leaves [rx_dte_leaf_nets clk]
-if {[llength $leaves] == 0} {
-  error "post_cts: no leaf net of the clk tree found"
+set parents [rx_dte_leaf_parent_nets clk]
+if {[llength $parents] == 0} {
+  error "post_cts: no net of the clk tree drives leaf buffers"
 }
+set block [ord::get_db_block]
+set sram_master [[ord::get_db] findMaster $::rx_dte_sram_buffer]
 set joined 0
 foreach entry $::rx_dte_sram_clock_pins {
   lassign $entry inst_name net_name
-  set inst [[ord::get_db_block] findInst $inst_name]
+  set inst [$block findInst $inst_name]
   set iterm [$inst findITerm clk]
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+  foreach parent $parents {
+    lassign $parent net px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "post_cts: $inst_name clk on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+
+  # Beside the macro's edge nearest the pin, left to the legalizer
+  set box [$inst getBBox]
+  set buffer [odb::dbInst_create $block $sram_master clksram_$joined]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set bx [expr {[$box xMin] - [$sram_master getWidth] - [$block getDbUnitsPerMicron] / 2}]
+  } else {
+    set bx [expr {[$box xMax] + [$block getDbUnitsPerMicron] / 2}]
+  }
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block clksram_${joined}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  puts "post_cts: $inst_name clk on its buffer from [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
   incr joined
 }
 if {$joined != 16} {
   error "post_cts: $joined SRAM clock pins joined the tree, expected 16"
 }
+global_connect
 
 # TRUNK RULE
-# The trunk's nets and the upper levels of the leaf trees carry double width and spacing; the
-# trees behind clock gates keep the default rule
-create_ndr -name rx_dte_trunk -spacing {*2} -width {*2}
-set trunk 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![string match clktrunk_* $name]
-      && (![string match clkbuf_* $name] || [string match *leaf* $name] || [string match *u_* $name])} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      assign_ndr -ndr rx_dte_trunk -net [[$iterm getNet] getName]
-      incr trunk
-    }
-  }
-}
-puts "post_cts: trunk rule on $trunk nets"
+# The trunk's double-width rule goes on before the estimate, which then takes the wide
+# wires that the routing hook asks for (the same script again before global routing)
+source [file join [file dirname [info script]] clock_routes.tcl]
 
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean clock arrival, so the constraints are read again once

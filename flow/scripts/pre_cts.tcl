@@ -26,7 +26,12 @@ if {[llength $::rx_dte_sram_clock_pins] != 16} {
 source [file join [file dirname [info script]] clock_trunk.tcl]
 set group_nets [rx_dte_clock_trunk clk]
 set tree_nets [rx_dte_tree_nets $group_nets pclk]
+
+# LEAF TREES
+# BUFx24 starts 4 to 6 ps slower than BUFx16f below 40 fF, which is all that a leaf tree's
+# nets carry, and the weaker buffers slow the leaves more than they save
 set ::env(CTS_ARGS) [concat -sink_clustering_enable -repair_clock_nets \
-  -buf_list [list [list BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]] \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list [list [list BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]] \
   -clk_nets "{[join $tree_nets " "]}"]
 puts "pre_cts: the tree builder gets [llength $tree_nets] nets"

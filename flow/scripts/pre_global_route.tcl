@@ -13,3 +13,6 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # read by the flow's repair_timing_helper in this stage only.
 set ::env(TNS_END_PERCENT) 20
 set ::env(SKIP_LAST_GASP) 1
+
+# CLOCK TRUNK
+source [file join [file dirname [info script]] clock_routes.tcl]

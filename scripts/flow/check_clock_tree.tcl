@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] clock_parasitics.tcl]
 source [file join [file dirname [file normalize [info script]]] verdict.tcl]
 
 # LIMITS
@@ -72,26 +73,7 @@ if {[llength $slew_limits]} {
 # A given SPEF first. A routed database without one is extracted here, else the router's or
 # the placer's estimate is used. The placement estimate takes M5 for clock wires, as the flow
 # does when it builds the tree.
-if {$spef_file ne ""} {
-  read_spef $spef_file
-  set parasitics "SPEF $spef_file"
-} elseif {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set extracted [file tempfile extracted_spef .spef]
-  close $extracted
-  write_spef $extracted_spef
-  read_spef $extracted_spef
-  file delete $extracted_spef
-  set parasitics "extracted with $::env(RCX_RULES)"
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set parasitics "global routing estimate"
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
+set parasitics [rx_dte_clock_parasitics $spef_file [expr {[[[$block findBTerm clk] getNet] getWire] ne "NULL"}]]
 puts "INFO clock_tree:$check_corner: [file tail $::env(CHECK_ODB)], $parasitics, SDC [file tail $sdc_file]"
 
 # SINKS
