@@ -61,15 +61,19 @@ holds the handle cache column (way 0 below way 1, abutted), the three walker
 pairs in level order and the four payload pairs (lane group 0, bytes 0 to 15,
 westmost). Each pair faces its pins across a shared channel. The west macro
 of a pair is mirrored about the y axis (``MY``), so its pins are on its east
-edge, and the east macro stays unrotated (``R0``). Pairs stand back to back,
-with a halo of 1 um on each back edge and above the band.
+edge, and the east macro stays unrotated (``R0``). The handle cache column
+stays unrotated and faces its pins into the west column. Pairs stand back to
+back, with a halo of 1 um on each back edge and above the band, and the band
+runs over the whole core width.
 
 Pins at the same height face each other across the channel, so a net that
 reaches both macros of a pair, such as the shared address of levels 1 and 2
-or the node-fill row, is a straight M4 wire 11 um long. Level 0 reads its
+or the node-fill row, is a straight M4 wire across it. Level 0 reads its
 sums three cycles ahead of its entries, so its two addresses differ except
 during a fill. The two banks of a payload pair take their write data from the
 same station and holding registers, through a select for each bank.
+
+Positions are from the core's west edge.
 
 .. list-table::
    :header-rows: 1
@@ -85,84 +89,97 @@ same station and holding registers, through a select for each bank.
    * - Handle cache column
      - 20.00
      - 36.72
-     - ``MY``
-   * - Handle cache channel
-     - 36.72
-     - 47.72
-     -
+     - ``R0``
    * - Level 0 sums, channel, entries
-     - 48.72
-     - 93.16
+     - 36.72
+     - 95.65
      - ``MY``, ``R0``
    * - Level 1 sums, channel, entries
-     - 95.16
-     - 139.60
+     - 95.65
+     - 154.58
      - ``MY``, ``R0``
    * - Level 2 sums, channel, entries
-     - 141.60
-     - 186.04
+     - 154.58
+     - 213.51
      - ``MY``, ``R0``
    * - Payload lane group 0, bank 0, channel, bank 1
-     - 188.04
-     - 232.48
+     - 213.51
+     - 272.44
      - ``MY``, ``R0``
    * - Payload lane group 1
-     - 234.48
-     - 278.92
+     - 272.44
+     - 331.37
      - ``MY``, ``R0``
    * - Payload lane group 2
-     - 280.92
-     - 325.36
+     - 331.37
+     - 390.30
      - ``MY``, ``R0``
    * - Payload lane group 3
-     - 327.36
-     - 371.80
+     - 390.30
+     - 449.23
      - ``MY``, ``R0``
-   * - East margin
-     - 371.80
-     - 377.30
-     -
 
-The channel width follows from the band's length. The west column, the
-handle cache column, 14 macro widths and the halos take 20 + 16.72 + 234.08 +
-13 = 283.8 um, which leaves 93.5 um for eight channels in a 377.3 um core, so
-at most 11.7 um each. We use 11 um, inside the planned 10 to 15 um.
+Channels
+--------
 
-A walker pair brings about 526 wires out of its channel (2 x 256 data, 8
-shared address bits, enables and clocks). The channel alone offers 305 M3,
-229 M5 and 171 M7 tracks, and the macros on both sides add M5 and M7 tracks
-over them, about 2,000 vertical tracks across the pair's 44.4 um less the
-power straps. The wires use about a quarter of them. A payload pair brings
-about as many (2 x 128 write bits, 2 x 128 read bits and two addresses).
+The core is 449.23 um wide. The west column, the handle cache column and 14
+macro widths take 20 + 16.72 + 234.08 = 270.80 um, which leaves 178.43 um, or
+25.49 um for each of the seven pair channels. We check that this covers what
+a channel must carry:
 
-The channels get a partial placement blockage of 30% so that the placer does
-not fill them with logic. They keep room for the hold buffers of the SRAM
-inputs (the 50 ps hold takes about five buffers an input) and for the read
-data's first drivers.
+- Wires. A walker pair brings about 526 wires out of its channel (2 x 256
+  data, 8 shared address bits, enables and clocks), and a payload pair about
+  as many (2 x 128 write bits, 2 x 128 read bits and two addresses). They
+  leave the M4 pins on M4 and turn north on M3, M5 and M7, which give 27.8,
+  20.8 and 15.6 tracks per um. At half of those tracks, so that the pins'
+  own M4 and the hold buffers' M2 and M3 wiring keep room, 526 wires need
+  16.6 um.
+- Hold buffers. The SRAM inputs need 50 ps of hold, about five small buffers
+  an input where the path gives no delay of its own. A pair has about 280
+  inputs, so at most 1,400 buffers of 0.087 um2, about 120 um2, which a strip
+  of 5 um over the band's height holds at 30% density.
+- Supply. The core grid's M5 straps (0.12 um at 5.4 um) cross every channel,
+  four or five of them, about 4% of the M5 tracks.
+
+The 16.6 um of wires and the 5 um strip give a channel of at least 22 um.
+The 25.49 um left by the core width leave 3.5 um to spare.
+
+Logic stays out of the channels. The flow removes the rows in each pair
+channel except a strip of 4.968 um (92 sites) down its middle, which keeps
+rows for the hold buffers of the SRAM inputs. The placer and the legalizer
+keep off sites without a row. Partial blockages over the channels had failed
+both in global placement, where each port region counted their area as its
+own, and in legalization (runs/r17_placed_slack.rst). Without any blockage the
+placed channels held 21,906 cells, 15% of the design, and the global route
+overflowed there (r12, r19). The bus plan's stations and bank selects sit at
+each channel's mouth, above the band.
 
 Logic band and west column
 --------------------------
 
-The logic band runs from y = 85.0 um to the north edge, about 66 um. Each
-unit sits above the macros it uses.
+The logic band runs from y = 85.0 um to the north edge, 94.5 um. Each unit
+sits above the macros it uses, in the order of the data flow from west to
+east.
 
 .. list-table::
    :header-rows: 1
 
    * - x (um)
      - Units
-   * - 0 to 48
+   * - 0 to 60
      - ``ingress`` (capture, skid buffer, ``tkeep`` check), ``handle_cache``
        logic, ``offset_divider``
-   * - 48 to 186
+   * - 37 to 214
      - ``walk_level`` 0 to 2, each above its channel, and ``fill_unit`` along
        the north edge below the read master pins
-   * - 186 to 200
+   * - 200 to 330
      - ``block_sequencer`` and ``address_unit``, after the last level
-   * - 188 to 372
-     - ``payload_buffer`` control above its channels, payload stations
-   * - 330 to 377
-     - ``scatter`` with the rotator, ``write_master``, next to the east pins
+   * - 214 to 449
+     - ``payload_buffer`` control above its channels, payload stations at the
+       channel mouths
+   * - 370 to 449
+     - ``scatter`` with the rotator and the window registers, ``write_master``,
+       next to the east pins
 
 The west column (x = 0 to 20 um, y = 0 to 84 um) holds ``csr``, the reset
 synchronizer of the ``clk`` domain and the first buffers of ``clk`` and
@@ -170,61 +187,54 @@ synchronizer of the ``clk`` domain and the first buffers of ``clk`` and
 has its own reset synchronizer for its handshake outputs, which belongs next
 to its pins (ingress west, read master north, write master east).
 
-With the planned cell area the logic band and the west column hold cells at
-about 32% density, before scan, the clock tree and repair add their share.
-That leaves room for the bus tracks of the bus plan (rx_dte bus plan, Track
-demand).
+Regions hold what the placer would otherwise move away from its place. Each
+reset synchronizer of an interface has a strip along that interface's pins,
+the fill unit's registers a box above the walker levels (y = 107 to 144 um),
+and each station of the bus plan a box 30 um wide around its planned x
+(rx_dte bus plan, Stations). Left free, the placer moved the fill unit's
+256-entry resident table 250 um east of the state machine that reads it
+(r22), and spread the payload stations over 280 um.
+
+The cells fill the rows outside the channels at about 59% before the tree
+and repair (the placer's lower bound in r22), so the placement density is
+set a quarter of the remaining room above that lower bound (0.70 in r22)
+rather than at a fixed figure. The cells then spread over the whole band
+instead of crowding its west half.
 
 Outline
 -------
 
-Cells and macros fill 52% of the core at 2.5:1, so with ``A_cells`` the
-synthesized cell area and ``A_macros`` = 21,067 um2:
-
-- core area = (``A_cells`` + ``A_macros``) / 0.52
-- height = sqrt(core area / 2.5), rounded up to whole rows of 0.27 um
-- width = 2.5 x height, rounded to the 0.054 um site
-
-The width must also hold the macro band, which needs 371.8 um with 11 um
-channels and 363.8 um with 10 um channels. If synthesis gives less than
-about 7,700 um2 of cells, the band sets the width, the height still follows
-from 52%, and the aspect ratio rises above 2.5.
+The outline is fixed at the one that the first synthesis gave at RTL
+freeze, when cells and macros filled 52% of the core at 2.5:1: a die of
+451.284 x 181.714 um (82,005 um2) and a core of 449.226 x 179.550 um, 1.026 um
+and 1.080 um inside the die's west and south edges. The flow sets both as
+numbers, so that the floorplan, the pins and the grid no longer move with
+synthesis.
 
 .. list-table::
    :header-rows: 1
 
    * - Source
      - Cell area (um2)
-     - Core area (um2)
-     - Width x height (um)
+     - Core (um)
      - Utilization
    * - Plan estimate
      - 8,500
-     - 56,860, rounded to 56,946
-     - 377.30 x 150.93 (559 rows)
+     - 377.30 x 150.93
      - 51.9%
    * - First synthesis (r01, commit 66bf6ae)
      - 21,573
-     - about 82,000
-     - about 453 x 181
+     - 449.23 x 179.55, fixed since
      - 52%
-   * - Placed run r03 (commit 95463ea)
-     - 19,687
-     - 79,032
-     - 444.85 x 177.66
-     - 51.6%
+   * - Placed run r19 (commit 2fffe54)
+     - 20,251
+     - 447.28 x 178.74 (before the outline was fixed)
+     - 51.7%
 
-The plan's figure of about 376 x 150 um is the estimate row before rounding
-to rows and sites. The figures in this document use the estimate row. The
-outline is frozen from the first synthesis at RTL freeze.
-
-The synthesized cell area is more than twice the estimate (runs r01 and
-r03), so the outline is wider than the macro band. The flow keeps the
-channels at their 15 um maximum, ends the band at the east edge, and gives
-the remaining width to the west column, which is 89 um wide in r03 instead
-of 20 um. The west column then also holds the ingress and handle cache logic
-next to the west pins. This is an open item until the cell area comes down
-or the plan moves the spare width elsewhere.
+The synthesized cell area is more than twice the plan's estimate, because
+the design has about 135,000 cells rather than 50,000 (rx_dte specification,
+Units). The band therefore spreads its channels over the whole width
+(Channels).
 
 Pins
 ----
@@ -322,190 +332,222 @@ supply pins, down to the cell rails and to the SRAMs' M4 stripes.
    * - M5
      - straps
      - 0.12
-     - 4.32
-     - logic band, west column, channels, and a macro grid over every SRAM
-       that lands on its M4 stripes
+     - 5.4, and 2.16 in a macro grid over every SRAM that lands on its M4
+       stripes
+     - logic band, west column and channels, and over the SRAMs
    * - M6
      - straps
      - 0.288
-     - 8.64 over the logic band, 4.32 over the macro band
+     - 5.4
      - whole block
    * - M7
-     - stubs joining M6 straps to the M8 strap above
-     - 0.544
-     - one every 10.4 um along each M6 strap
-     - only where vias stack up
+     - straps joining M6 to M8
+     - 0.288
+     - 10.8
+     - whole block
    * - M8
      - straps
-     - 1.6
-     - 5.2 (1.0 um spacing)
+     - 2.0
+     - 6.0 (1.0 um spacing)
      - whole block
    * - M9
      - straps and supply pins
-     - 1.6
-     - 5.2 (1.0 um spacing)
+     - 2.0
+     - 6.0 (1.0 um spacing)
      - whole block
 
-The M5 straps take 8% of the M5 tracks and the M6 straps 8% of the M6 tracks
-in the logic band, where the buses run. Over the macro band M6 has twice the
-straps, because the SRAMs draw four times the current density of the logic
-and few signals run there. The spacing of 1.0 um on M8 and M9 is the LEF's
-rule for wires over 1 um wide. The via arrays from M6 to M7 and from M8 to
-M9 need a cut pitch above pdngen's default to meet the kit's via spacing.
+M8 and M9 carry no signals, so their straps have the LEF's maximum width at
+its spacing for wide wires, and each net covers a third of both layers. M6 and
+M8 both run east-west, so they meet only through the M7 straps, with vias
+V6 and V7 at every crossing. No via stack runs from M5 to M8, because its M6
+and M7 pads would cut the signal tracks under every M8 strap. The via arrays
+from M6 up to M9 need a cut pitch above pdngen's default to meet the kit's
+via spacing. The macro grids follow the SRAM instances that the script finds
+in the database, and the core grid's straps are spaced from the core's
+corner, so the grid follows any placement of the band.
 
-The static drop may be 3% of 0.63 V, 18.9 mV on each rail. We count 6 mW for
-each 256x128, 4 mW for each 256x64 and 40 mW for the logic, 132 mW in all,
-which is 210 mA on each rail. Over the macro footprints that is 6.93 uA/um2
-and over the rest 1.77 uA/um2. The logic figure is our estimate until the
-workload run's activity gives the sign-off's, and it moves the drop by only
-about 0.03 mV per mW.
+The static drop may be 3% on each rail. The sign-off judges it at its typical
+corner (0.7 V, so 21 mV), with the workload's activity and 6 mW for each
+256x128 and 4 mW for each 256x64 on top of the Liberty power. The block is fed
+at one point for each net at every node of a 50 um grid from the core's
+corner (x = 26, 76, ... 426 um, y = 26, 76, 126 and 176 um, 36 points for each
+net), each on the nearest M9 strap of its net. They stand for the chip grid's
+contacts (rx_dte integration notes, Supply). ``signoff/power_sources.toml``
+lists them and is written from the straps by
+``scripts/signoff/power_sources.tcl``.
 
-The block is fed at points on its M9 straps 50 um apart, at x = 25, 75, ... 375
-um and y = 25, 75 and 125 um (24 for each net, each on the nearest strap of
-its net). They stand for the chip grid's contacts (rx_dte integration notes,
-Supply).
+Most of the current is drawn in the macro band, about 9 uA/um2 over the SRAMs
+against 2 uA/um2 in the logic band. In r13 the SRAMs reached M8 only through
+the M6 straps to the M5 straps of the channels, and the sign-off read 8.98% on
+``VDD`` and 6.66% on ``VSS``, both in the channel between the two level-1
+walker SRAMs. The M7 straps now take the SRAM current straight up to M8, and
+the wider and denser M8 and M9 straps lower the spreading from each feed
+point.
+
+Estimate at placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``drop`` target of ``flow/checks.mk`` (``scripts/flow/drop_map.tcl``) runs OpenROAD's
+drop analysis on the placed database, or on the one named by ``DROP_ODB``,
+with the sign-off's feed points, corner and SRAM power. It prints the worst
+drop of each rail and its place, a coarse table of the drop, and writes a map
+(``drop_map.png``) with the solver's voltage files. The workload's activity
+exists only for the routed netlist, so the data nets toggle at one rate
+(``DROP_ACTIVITY``, 0.08 of the clock), which gives r19's placed netlist
+214.9 mW, about the 216.4 mW that the sign-off measured on r13. The placed
+netlist has no clock tree yet, so each clock gate drives its whole register
+array, and those gates stand out as points of high drop that the tree later
+spreads. The figures are our estimate. The sign-off's ir check on the routed
+block is the figure that counts.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the path
-     - How it is estimated
-     - Estimate (mV)
-     - Budget (mV)
-   * - M8 and M9 to the feed points
-     - a sheet of 1.3 ohm per square for each net (straps of 0.4 ohm per
-       square covering 31%), solved on cells of 1 to 2 um
-     - 10.2 to 12.0
-     - 13.2
-   * - M7 stubs, M6 straps and their vias
-     - 0.31 mA for each stub over the SRAMs, 1.32 ohm/um on M6, 8.2 ohm for
-       each V6 and V7 cut
-     - 1.4
-     - 3.0
-   * - M5 straps, SRAM M4 stripes, M1 and M2 rails
-     - segments fed from both ends, rails at ten times the mean density
-     - 0.6
-     - 1.5
-   * - Margin
-     -
-     -
-     - 1.2
-   * - Total
-     -
-     - 12.2 to 14.0 (1.9 to 2.2%)
-     - 18.9 (3%)
+   * - Run and database
+     - Grid
+     - ``VDD``
+     - ``VSS``
+     - Worst place
+   * - r13, routed (``6_final.odb`` with its SPEF), 325.5 mW
+     - r13's grid
+     - 13.82%
+     - 10.47%
+     - the band's north edge at x = 400 um (VDD) and the logic band at
+       x = 176, y = 92 um (VSS)
+   * - r19, placed (``3_place.odb``), 214.9 mW
+     - r19's grid (M8 and M9 1.6 um at 12 um, no M7 straps)
+     - 10.73%
+     - 8.34%
+     - over the level-2 sums SRAM (VDD) and the level-1 sums SRAM (VSS)
+   * - h_pdn_g1, r19's placed database with the grid rebuilt, 214.9 mW
+     - this grid
+     - 3.09%
+     - 3.81%
+     - block sequencer clock gates at x = 199, y = 128 um
+   * - h_pdn_g1, the same grid on r19's database after the tree
+       (``4_1_cts.odb``), ``DROP_ACTIVITY`` 0.05, 304.5 mW
+     - this grid
+     - 6.44%
+     - 3.84%
+     - root buffers of the scatter's lane clocks at the band's north edge,
+       x = 399 um (VDD), and a block sequencer clock buffer in the channel
+       of payload lane group 0 (VSS)
 
-Most of the drop lies between the feed points, over the payload SRAMs. The
-sign-off's ir check gives the figure on the routed block with these feed
-points. The platform sets no resistance for M8 and M9, so the flow gives them
-the extraction rules' values before its own drop report.
+With h_pdn_g1 the macro band reads 10 to 15 mV on both rails (1.4 to 2.1%),
+and the logic band away from the clock gates 3 to 9 mV. Every node above
+15 mV on ``VDD`` belongs to a clock gate (block sequencer entries, and the
+scatter's gates in the channel of payload lane group 3).
+
+After the tree the clock buffers take the place of the clock gates. On r19's
+tree database 156 of 151,140 ``VDD`` nodes are above 21 mV, all beside clock
+buffers of the block sequencer and the scatter, and the macro band reads 11
+to 19 mV away from them. That run drew 304.5 mW, 41% above the sign-off's
+216.4 mW, so it overstates the drop. The hot spots are fed by the M1 and M2
+rails between M5 straps 5.4 um apart, and they are not yet solved.
+
+On r13's routed block our estimate drew 325.5 mW, half again the sign-off's
+216.4 mW, because one data rate overstates the routed netlist's repair
+buffers and tree. It read 13.82% on ``VDD``. Scaled to the sign-off's power
+that is about 9.2%, against the sign-off's 8.98%. The placement estimate of
+r19 with its own grid read 10.73% at about the sign-off's power, on a
+different netlist and placement.
+
+The grid costs these tracks in each 15 um channel of r19, over the band's
+height of 84 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks in the channel
+     - Taken by r19's grid
+     - Taken by this grid
+   * - M5
+     - 312
+     - 16
+     - 16
+   * - M6
+     - 1,312
+     - 421
+     - 192
+   * - M7
+     - 234
+     - 8
+     - 12 or 24
+   * - M8, M9
+     - no signals
+     - 27% of each layer
+     - 67% of each layer
+
+M6 gains the 229 tracks that the pads of the M5 to M8 stacks cut. Each M7 pair
+takes 12 tracks, and the stacks' M7 pads (8 tracks) are gone, so a channel
+that one pair crosses loses 4 tracks and one that two pairs cross loses 16.
+The 25 um channels of the spread band hold two or three pairs, 24 to 36 of
+their 390 M7 tracks. M5 is unchanged.
 
 Clock
 -----
 
 ``clk`` enters at the southwest corner, on M7 at x = 1.0 um, at the end of
 the chip's port clock spine. One wire with double width and double spacing
-runs north on M7 through the west column to the middle of the logic band
-(y = 118 um), then east on M6 to the root buffer at the middle of the width
-(x = 188.6 um), 306 um in all.
+runs north through the west column to the trunk's height (the mean height of
+the sinks, y = 97 um on the placement of r19), then east to the root buffer
+at the middle of the width (x = 224.7 um), 304 um in all. A buffer sits beside
+the pin, and two more split the wire into pieces of about 100 um.
 
-From the root a balanced tree of equal branch lengths feeds six taps along
-the middle of the logic band, 62.9 um apart (x = 31.4, 94.3, 157.2, 220.1,
-283.0 and 345.9 um).
+From the root, a branch buffer at the middle of each half (112 um away)
+drives the four taps of its half. The taps sit at the middles of eight equal
+slices of the width, 56 um apart, so a branch reaches its near taps over
+28 um and its far taps over 84 um. On the M5 estimate the near and far taps
+arrive within 8 ps of each other, one level of buffers earlier than a binary
+tree with a buffer at every split.
 
-- The root drives two branches of 94.3 um to sub-roots at x = 94.3 and
-  283.0 um.
-- Each sub-root drives three branches of 62.9 um to its taps. The middle
-  branch takes a detour to reach the same length.
-- Every path from the root to a tap has 157 um of wire and the same two
-  buffers.
-- Each tap drives a leaf tree over its 62.9 um slice of the block, which
-  covers the logic band, the channels and SRAM clock pins below it, and for
-  the westmost tap the west column.
+Below each tap:
 
-The SRAM clock pins hang on the register tree, each on its own leaf buffer
-sized for its 25 fF. The tree builder would otherwise put them on a separate
-macro tree that arrives far from the registers, so the flow disconnects them
-before the tree is built and connects them after. Clock gates sit in the leaf
-trees and take ``scan_en`` on their test enable.
+- The slice's registers are cut by position into groups of at most 500, each
+  with its own buffer at the group's middle, and the tree builder makes a
+  leaf tree for each group from BUFx12f_ASAP7_75t_SL and
+  BUFx16f_ASAP7_75t_SL.
+- Every clock gate of ``clk`` becomes ICGx5_ASAP7_75t_SL and drives its
+  registers without a tree. A gate with more than 24 registers, or with
+  registers spread over more than 30 um, is split into copies with the same
+  enable, each at the middle of its registers.
+- Gate buffers (twelve gates each) and gate taps (eight gate buffers each) are
+  placed at the middles of what they drive and hang on the tap's net. A gated
+  register then passes the tap, a gate tap, a gate buffer and its gate, an
+  ungated one the tap, its group buffer and three leaf levels, which take
+  about the same time.
+- Each SRAM clock pin gets its own BUFx12f_ASAP7_75t_SL beside the macro,
+  fed from the nearest net that drives leaf buffers of the register tree.
+  The tree builder would otherwise put the SRAMs on a separate macro tree
+  that arrives far from the registers, so the flow disconnects them before
+  the tree is built and connects them after.
 
-The technology LEF's width table for M6 and M7 lists 0.032, 0.160, 0.288,
-0.416 and 0.544 um, and does not list the double width of 0.064 um. If the
-router or the kit's rules refuse 0.064 um, the tree wires use 0.160 um, which
-only lowers their delay.
+Every buffer of the trunk and every gate of ``clk`` is SLVT. Positions come
+from the database (the core, the pin and the sinks), not from this
+placement.
 
-.. list-table::
-   :header-rows: 1
+The trunk's nets carry a non-default rule of double width and spacing, and
+clock nets that drive no register pin route on M6 and M7, set before global
+routing. The technology LEF's width table for M6 and M7 lists 0.032, 0.160,
+0.288, 0.416 and 0.544 um, and does not list the double width of 0.064 um. If
+the router or the kit's rules refuse 0.064 um, the trunk wires use 0.160 um,
+which only lowers their delay.
 
-   * - Part
-     - Wire
-     - Cells
-     - Estimate (ps)
-   * - Chip driver into the first buffer
-     - a few um
-     - BUFx4_ASAP7_75t_L (the assumed driver)
-     - 15
-   * - Pin to root
-     - 306 um, M7 and M6 at double width
-     - 3 x BUFx12f_ASAP7_75t_L, 100 um apart
-     - 110
-   * - Root to tap
-     - 157 um, M6 at double width
-     - 2 x BUFx12f_ASAP7_75t_L
-     - 63
-   * - Leaf tree
-     - up to 31 um east and west of the tap, down to the SRAM pins
-     - tap buffer and two levels of BUFx4 and BUFx8
-     - 120
-   * - Insertion
-     -
-     -
-     - about 310 (limit 350)
+Delays are estimated at placement with the clock wires on M5 (19.3 ohm/um,
+0.172 fF/um), as the flow builds the tree and our clock-tree check measures
+it. The platform's single clock value (51 ohm/um) is not used. At SS, one
+BUFx16f_ASAP7_75t_SL stage over 100 um takes about 36 ps. Design repair after the tree
+splits any clock wire over its long-wire limit with a small buffer, which a
+spacing of 150 um on the pin's wire crossed (h_clock_c1), so the spacing
+stays at 100 um.
 
-These estimates use the layer RC of ``setRC.tcl`` (11.9 ohm/um and
-0.176 fF/um on M6, 12.5 ohm/um and 0.147 fF/um on M7), halving the resistance
-for double width, and the LVT buffers at SS. A BUFx12f every 100 um then
-takes 0.37 ps/um on M6. The platform's single clock value (51 ohm/um) is not
-used. It is a fit to the stock flow's clock trees on a few designs, not to
-wide wires on M6 and M7.
-
-Skew is at most 80 ps over every sink, SRAM clock pins included. The taps
-arrive together to within about 15 ps, because their paths have the same
-wire and cells. The rest of the budget goes to the leaf trees. Registers on
+Skew is at most 80 ps over every sink, SRAM clock pins included. Registers on
 port paths sit at the west, north and east ends, and they must lie within 5%
-of the period (47 ps) of the mean arrival, which the balanced taps allow.
-
-A trunk fed from one end would not meet this. Along the band, the first and
-last taps are 314 um apart, and at the best repeater spacing a double-width
-M6 trunk takes 0.34 ps/um. The last tap would then arrive about 107 ps after
-the first (86 ps at 0.160 um width), over the skew budget and the
-port-register window before any leaf tree adds its own spread.
-
-As built
-~~~~~~~~
-
-``flow/scripts/clock_trunk.tcl`` builds the trunk before the tree builder
-runs. The outline is wider than the plan's (444.85 um), so the trunk has
-eight taps at the middles of eight equal slices, reached from the root by a
-binary tree of equal branches (root, two, four, then the taps), all
-BUFx16f_ASAP7_75t_SL. Three buffers carry the pin's net to the root, the
-first beside the pin.
-
-The tree builder's depth grows with the number of registers on a net, so
-each tap's registers are cut into position groups of at most 500, each with
-its own buffer and its own leaf tree. Clock gates with over 40 registers,
-or with registers spread over more than 100 um, are split into copies of at
-least 16 registers, each placed at the middle of its registers, so that no
-gated tree reaches across a unit. Beside each register tap, gate taps on the
-same branch net feed the gate buffers, twelve gates to a buffer, grouped by
-position. The tree builder gets only the group nets and the nets behind the
-gates. The SRAM clock pins join the nearest leaf net after the tree is
-built.
-
-Runs r05 and r07 (``runs/``) give the measured latencies. On the placement
-of r06, before repair, the skew is 74 ps at SS and 56 ps at FF, and the
-insertion 456 ps at SS and 317 ps at FF, so the insertion limit is still
-missed at SS. Of that, 127 ps is the pin's chain to the root.
+of the period (47 ps) of the mean arrival. A trunk fed from one end would not
+meet this. Along the band the first and last taps are 392 um apart, and at
+the best repeater spacing the last tap would arrive about 120 ps after the
+first.
 
 ``pclk`` enters on M5 at the south edge and has its own small tree in the
 west column, for ``csr`` and the ``pclk`` halves of the crossings. It is not
@@ -515,3 +557,83 @@ the same trees.
 Insertion delay and skew are measured by our own script after the clock tree
 and on the routed block, over every sink of ``clk`` (registers, clock gates
 and SRAM clock pins). The sign-off's clock figures count registers only.
+``make clock-stages`` splits the insertion by stage.
+
+Measured
+~~~~~~~~
+
+Each run builds the tree on the placement of r19 and repairs timing after it.
+Figures are our clock-tree check's at SS and FF on the placement estimate,
+before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Insertion SS / FF (ps)
+     - Skew SS / FF (ps)
+     - Setup / hold after the tree (ps)
+     - Hold buffers
+     - Clock gates
+   * - r19 (binary trunk, gate trees)
+     - 481.3 / 332.9
+     - 106.9 / 78.5
+     - +2.8 / +5.0
+     - 1,806
+     - 996
+   * - h_clock_c1 (branches to four taps, gates without trees)
+     - 468.9 / 330.3
+     - 68.7 / 58.1
+     - +0.3 / +5.0
+     - 151
+     - 2,155
+   * - h_clock_c2 (pin wire at 100 um, gates within 30 um)
+     - 450.2 / 329.8
+     - 60.5 / 54.8
+     - +0.3 / +5.0
+     - 155
+     - 2,846
+   * - h_clock_c3 (trunk rule before the estimate)
+     - 400.8 / 272.5
+     - 58.4 / 42.9
+     - +1.0 / +5.0
+     - 22
+     - 2,846
+
+Mean arrival at the end of each stage at SS, and the delay that the stage
+adds (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r19
+     - h_clock_c3
+   * - Pin to root
+     - 126.3 (3 buffers)
+     - 126.6 (3 buffers)
+   * - Root to taps
+     - 248.8, +122.5 (3 levels)
+     - 215.4, +88.8 (2 levels)
+   * - Taps, group and gate buffers
+     - 324.9, +74.2
+     - 330.8, +115.5
+   * - Clock gates
+     - 356.5, +31.0
+     - 364.3, +34.2
+   * - Leaf trees
+     - 409.2, +70.0
+     - 370.5, +84.6
+   * - SRAM clock pins
+     - 405.8
+     - 370.3
+
+The placement estimate takes the trunk rule's double width into account.
+Without the rule before the estimate (h_clock_c2) the pin's wire took 28 ps
+more for the same buffers.
+
+The skew limit is met at both corners, and the insertion limit at FF. At SS
+the insertion is still 51 ps over the limit. About 215 ps of it is the pin's
+wire and the root's branches, which the distance from the southwest corner
+sets at the M5 estimate, and the rest is four or five buffer levels below
+each tap, at 25 to 45 ps each.

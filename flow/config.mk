@@ -32,9 +32,10 @@ export ABC_AREA = 0
 # placed at -134.6 ps and its global route stopped on GRT-0229 (runs/r12_register_names.rst)
 
 # FLOORPLAN
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.4
-export CORE_MARGIN = 1
+# The outline is fixed at the one that 52% utilization gave at RTL freeze, so that the floorplan,
+# pins and grid no longer move with synthesis
+export DIE_AREA = 0 0 451.284 181.714
+export CORE_AREA = 1.026 1.080 450.252 180.630
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
@@ -44,8 +45,13 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# Target density a fixed step above the cells' own density over the rows, so that the cells
+# spread over the whole logic band rather than crowding its west half at a fixed 0.62
+export PLACE_DENSITY_LB_ADDON = 0.25
+# Global placement starts at an overflow of about 0.25 here, below the stock net reweighting
+# points, so timing weights were set only in its first iterations; these fall in its spreading
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {20 16 13}
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_detail_place.tcl
 # Design repair works to 80% of the slew and capacitance limits. The placement estimate's slews run
 # below the routed ones (5,065 pins over the limit at SS after r13's routing), and on the placed

@@ -14,8 +14,12 @@ foreach variable {CHECK_ODB CHECK_SYNTH_STAT CHECK_SETTINGS} {
 # TARGETS
 set target_utilization 52.0
 set target_aspect 2.5
-set channel_range {10.0 15.0}
-set west_column_min 20.0
+set target_die {0 0 451.284 181.714}
+set target_core {1.026 1.080 450.252 180.630}
+set die_area_max 82005.0
+set channel_range {22.0 30.0}
+set west_column_target 20.0
+set west_column_tolerance 0.5
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set chain_count 16
 set pclk_chain 15
@@ -65,12 +69,26 @@ set core_height [expr {$core_uy - $core_ly}]
 set die [$block getDieArea]
 
 # UTILIZATION AND OUTLINE
-set utilization [setting CORE_UTILIZATION]
-set aspect [setting CORE_ASPECT_RATIO]
-verdict settings:utilization [expr {$utilization ne "" && abs($utilization - $target_utilization) < 0.01}] \
-  "CORE_UTILIZATION = $utilization, target $target_utilization"
-verdict settings:aspect [expr {$aspect ne "" && abs(1.0 / $aspect - $target_aspect) < 0.01}] \
-  "CORE_ASPECT_RATIO = $aspect, target 1/$target_aspect"
+proc same_box {text target} {
+  if {[llength $text] != 4} {
+    return 0
+  }
+  foreach value $text wanted $target {
+    if {![string is double -strict $value] || abs($value - $wanted) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+set die_setting [setting DIE_AREA]
+set core_setting [setting CORE_AREA]
+verdict settings:outline [expr {[same_box $die_setting $target_die] && [same_box $core_setting $target_core]}] \
+  "DIE_AREA = $die_setting, CORE_AREA = $core_setting, fixed at $target_die and $target_core"
+set die_box [list [band_micron [$die xMin]] [band_micron [$die yMin]] [band_micron [$die xMax]] [band_micron [$die yMax]]]
+set die_area [expr {([lindex $die_box 2] - [lindex $die_box 0]) * ([lindex $die_box 3] - [lindex $die_box 1])}]
+verdict outline:die [expr {[same_box $die_box $target_die] && [same_box [list $core_lx $core_ly $core_ux $core_uy] $target_core] \
+  && $die_area <= $die_area_max}] \
+  [format "die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um" [lindex $die_box 2] [lindex $die_box 3] $die_area $core_width $core_height]
 set ratio [expr {$core_width / $core_height}]
 verdict outline:aspect [expr {abs($ratio - $target_aspect) / $target_aspect < 0.02}] \
   [format "core %.2f x %.2f um, %.3f:1, long side east-west" $core_width $core_height $ratio]
@@ -148,7 +166,8 @@ if {[llength $columns]} {
     }
   }
   verdict macros:channels $channel_ok [format "channels %s um, allowed %s" [join [lmap c $channels {format %.3f $c}] " "] $channel_range]
-  verdict macros:west_column [expr {$west_column >= $west_column_min - 0.001}] [format "west column %.3f um" $west_column]
+  verdict macros:west_column [expr {abs($west_column - $west_column_target) <= $west_column_tolerance}] \
+    [format "west column %.3f um, target %.1f" $west_column $west_column_target]
   verdict macros:east_edge [expr {abs($previous_east - $core_ux) < 0.001}] [format "band ends at %.3f, core at %.3f" $previous_east $core_ux]
 }
 
@@ -194,6 +213,42 @@ foreach inst [$block getInsts] {
 verdict macros:pin_tracks [expr {$macro_pins > 0 && [llength $off_track] == 0}] \
   "$macro_pins macro pins on east-west layers, [llength $off_track] off their tracks [lrange $off_track 0 2]"
 
+# CHANNEL BLOCKAGE
+# No row and no cell in a pair channel outside its middle strip. Cells of a global placement
+# are not yet legalized, so at that stage only the rows are judged.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "detailed"}]
+if {$stage ni {global detailed}} {
+  verdict inputs 0 "CHECK_STAGE is '$stage', not global or detailed"
+  finish
+}
+set blocked [band_blocked_boxes]
+set blocked_rows 0
+foreach row [$block getRows] {
+  set bbox [$row getBBox]
+  foreach box $blocked {
+    lassign [lmap value $box {band_dbu $value}] x0 y0 x1 y1
+    if {[$bbox xMax] > $x0 && [$bbox xMin] < $x1 && [$bbox yMax] > $y0 && [$bbox yMin] < $y1} {
+      incr blocked_rows
+      break
+    }
+  }
+}
+set blocked_cells {}
+foreach inst [$block getInsts] {
+  if {$stage eq "global" || [[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} continue
+  set bbox [$inst getBBox]
+  foreach box $blocked {
+    lassign [lmap value $box {band_dbu $value}] x0 y0 x1 y1
+    if {[$bbox xMax] > $x0 && [$bbox xMin] < $x1 && [$bbox yMax] > $y0 && [$bbox yMin] < $y1} {
+      lappend blocked_cells [$inst getName]
+      break
+    }
+  }
+}
+verdict macros:channel_blockage [expr {[llength $blocked] > 0 && $blocked_rows == 0 && [llength $blocked_cells] == 0}] \
+  [format "%d blocked parts of the pair channels, %d rows and %d cells inside %s%s" [llength $blocked] $blocked_rows \
+    [llength $blocked_cells] [lrange $blocked_cells 0 2] [expr {$stage eq "global" ? " (rows only, global placement)" : ""}]]
+
 # HALOS
 set halo_x [setting MACRO_ROWS_HALO_X]
 set halo_y [setting MACRO_ROWS_HALO_Y]
@@ -205,7 +260,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} continue
+  if {$stage eq "global" || [[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} continue
   lassign [macro_box $inst] lx ly ux uy
   foreach box $macros {
     lassign $box mlx mly mux muy
@@ -215,8 +270,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Rows are judged at every stage: none may reach into a macro's halo
+foreach row [$block getRows] {
+  lassign [macro_box $row] lx ly ux uy
+  foreach box $macros {
+    lassign $box mlx mly mux muy
+    if {$ux > $mlx - $halo_x + 0.001 && $lx < $mux + $halo_x - 0.001 && $uy > $mly - $halo_y + 0.001 && $ly < $muy + $halo_y - 0.001} {
+      lappend intruders "row [$row getName]"
+      break
+    }
+  }
+}
 verdict halos [expr {$halo_x ne "" && $halo_x >= 1.0 && $halo_y >= 1.0 && [llength $intruders] == 0}] \
-  "halo $halo_x x $halo_y um, [llength $intruders] cells inside [lrange $intruders 0 4]"
+  "halo $halo_x x $halo_y um, [llength $intruders] cells or rows inside [lrange $intruders 0 4]"
 
 # PINS
 set band_top [expr {$core_ly + $::band_height}]

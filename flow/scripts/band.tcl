@@ -5,8 +5,10 @@
 
 set ::band_height 84.0
 set ::band_west_column 20.0
-set ::band_channel_min 10.0
-set ::band_channel_max 15.0
+set ::band_channel_min 22.0
+# Strip down the middle of each pair channel that keeps its rows, for the SRAM inputs' hold
+# buffers; the rest of the channel has no rows, so the placer cannot fill it with logic
+set ::band_strip_width 4.968
 
 proc band_micron {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -128,12 +130,11 @@ proc band_layout {} {
     }
   }
 
-  # Channels take the width left after the west column, up to their maximum
+  # Channels share the width left after the west column
   set channel [expr {($core_width - $::band_west_column - $macro_width) / $pair_count}]
   if {$channel < $::band_channel_min} {
     error [format "band: core width %.2f um leaves %.2f um channels, below %.1f" $core_width $channel $::band_channel_min]
   }
-  set channel [expr {min($channel, $::band_channel_max)}]
   set channel [expr {floor($channel * 1000) / 1000.0}]
   set west_column [expr {$core_width - $macro_width - $pair_count * $channel}]
 
@@ -163,4 +164,30 @@ proc band_layout {} {
     dict set spans $label [list $start $x]
   }
   return [list $placements $spans $channel $west_column]
+}
+
+# Parts of each pair channel without rows, in microns {x0 y0 x1 y1}: the channel over the
+# band's height less the middle strip. Strip edges fall on the placement sites.
+proc band_blocked_boxes {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_lx [band_micron [$core xMin]]
+  set core_ly [band_micron [$core yMin]]
+  set site_width [band_micron [[[lindex [$block getRows] 0] getSite] getWidth]]
+  lassign [band_layout] placements spans channel west_column
+  set boxes {}
+  foreach column [band_columns] {
+    lassign $column kind label instances
+    if {$kind ne "pair"} continue
+    lassign [dict get $spans $label] start end
+    set width [band_micron [[[lindex $instances 0] getMaster] getWidth]]
+    set channel_lx [expr {$start + $width}]
+    set channel_ux [expr {$end - $width}]
+    set middle [expr {($channel_lx + $channel_ux) / 2.0}]
+    set strip_lx [expr {$core_lx + round(($middle - $::band_strip_width / 2.0 - $core_lx) / $site_width) * $site_width}]
+    set strip_ux [expr {$strip_lx + $::band_strip_width}]
+    set band_uy [expr {$core_ly + $::band_height}]
+    lappend boxes [list $channel_lx $core_ly $strip_lx $band_uy] [list $strip_ux $core_ly $channel_ux $band_uy]
+  }
+  return $boxes
 }

@@ -1,6 +1,24 @@
 # INTERFACE RESET SYNCHRONIZERS
 # Each interface's synchronizer gates that interface's handshake outputs, so a region keeps it
 # in a strip along the interface's pins. The region holds other cells too.
+# Members of a region: every instance under the unit's name
+proc rx_dte_region_group {region name inst_prefix} {
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inst_name [$inst getName]
+    if {[$inst getGroup] ne "NULL"} continue
+    if {[string match "${inst_prefix}/*" $inst_name] || [string match "${inst_prefix}.*" $inst_name]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "regions: no instance under $inst_prefix"
+  }
+  return $members
+}
+
 proc rx_dte_port_region {inst_prefix port_pattern depth} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -39,18 +57,7 @@ proc rx_dte_port_region {inst_prefix port_pattern depth} {
   set name "region_$inst_prefix"
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    if {[string match "${inst_prefix}/*" $inst_name] || [string match "${inst_prefix}.*" $inst_name]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members == 0} {
-    error "regions: no instance under $inst_prefix"
-  }
+  set members [rx_dte_region_group $region $name $inst_prefix]
   puts [format "regions: %s, %d cells, (%.1f %.1f) to (%.1f %.1f) um" $inst_prefix $members \
     [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
@@ -58,3 +65,35 @@ proc rx_dte_port_region {inst_prefix port_pattern depth} {
 rx_dte_port_region u_reset_write m_axi_wr_* 12
 rx_dte_port_region u_reset_read m_axi_rd_* 12
 rx_dte_port_region u_reset_ingress s_axis_* 12
+
+# RESIDENT TABLE
+# The fill unit's 256-entry resident table is read by its state machine in the cycle after
+# the header. Left free, the placer moved the table 250 um east of that state machine, into
+# the room left east of the block sequencer (r22: -188 ps). A box above the walker levels,
+# below the read master's pins, holds it at about two thirds density.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set spans [lindex [band_layout] 1]
+set site [[lindex [$block getRows] 0] getSite]
+set step_x [$site getWidth]
+set step_y [$site getHeight]
+set middle [expr {([lindex [dict get $spans level_0] 0] + [lindex [dict get $spans level_[expr {[band_level_count] - 1}]] 1]) / 2.0}]
+set x0 [expr {[$core xMin] + round(([band_dbu [expr {$middle - 25.0}]] - [$core xMin]) / double($step_x)) * $step_x}]
+set x1 [expr {$x0 + round(50.0 / [band_micron $step_x]) * $step_x}]
+set y1 [expr {[$core yMax] - 44 * $step_y}]
+set y0 [expr {$y1 - 100 * $step_y}]
+set region [odb::dbRegion_create $block region_resident_table]
+odb::dbBox_create $region $x0 $y0 $x1 $y1
+set group [odb::dbGroup_create $region region_resident_table]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_walk_engine\.u_fill_unit\.(g_resident|resident_valid)} [string map {\\ ""} [$inst getName]]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members < 2304} {
+  error "regions: $members cells of the resident table found"
+}
+puts [format "regions: resident table, %d cells, (%.1f %.1f) to (%.1f %.1f) um" $members \
+  [band_micron $x0] [band_micron $y0] [band_micron $x1] [band_micron $y1]]

@@ -1,4 +1,5 @@
 read_db $::env(CHECK_ODB)
+source [file join [file dirname [info script]] .. .. .. flow scripts band.tcl]
 set block [ord::get_db_block]
 
 proc find_by_name {name} {
@@ -19,6 +20,19 @@ $moved setLocation [lindex [$neighbour getLocation] 0] [expr {[lindex [$neighbou
 set turned [find_by_name {u_walk_engine.g_level[1].u_walk_level.u_sums.u_sram}]
 $turned setPlacementStatus PLACED
 $turned setOrient R0
+
+# A row and a cell in a blocked part of a pair channel
+set blocked [lindex [band_blocked_boxes] 0]
+set row [lindex [$block getRows] 0]
+set site [$row getSite]
+odb::dbRow_create $block blocked_row $site [band_dbu [lindex $blocked 0]] [[$row getBBox] yMin] [$row getOrient] \
+  HORIZONTAL 10 [$site getWidth]
+foreach inst [$block getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setLocation [band_dbu [expr {[lindex $blocked 0] + 1.0}]] [band_dbu [expr {[lindex $blocked 1] + 10.8}]]
+    break
+  }
+}
 
 # A cell off its supply
 foreach inst [$block getInsts] {
