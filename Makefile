@@ -4,17 +4,46 @@ SIGNOFF_CONFIG := signoff/rx_dte.toml
 BUILD          := build
 NUM_CORES      ?= 8
 
-.PHONY: test bench mutants coverage four_state scan_shift flow_place floorplan_check early signoff backend_checks power_sources routed_image views clean
+.PHONY: test ci ci_flow ci_checks ci_early bench mutants coverage four_state scan_shift flow_place floorplan_check early signoff backend_checks power_sources routed_image views clean
 
-# CI entry point
-test: bench mutants coverage four_state flow_place floorplan_check early
+# CI ENTRY POINT
+# The function checks run beside the flow, which stops at global placement, and the checks on
+# its database run side by side once it is written. Every job runs when another fails (-k),
+# its output is printed in one piece, and the flow writes its own log.
+CI_JOBS ?= 7
+test:
+	$(MAKE) -j $(CI_JOBS) -k --output-sync=target --no-print-directory ci
+
+ci: bench mutants coverage four_state ci_checks ci_early
+
+# Synthesis, scan insertion, floorplan, power grid and global placement with the scan chains
+# stitched, into build/flow/global_placed.odb
+CI_FLOW_LOG := $(BUILD)/ci/global_place.log
+ci_flow:
+	mkdir -p $(dir $(CI_FLOW_LOG))
+	@echo "flow: synthesis through global placement, log in $(CI_FLOW_LOG)"
+	@$(MAKE) -j1 -C flow global_place NUM_CORES=$(NUM_CORES) > $(CI_FLOW_LOG) 2>&1 \
+	  || { tail -30 $(CI_FLOW_LOG); echo "flow: FAIL, see $(CI_FLOW_LOG)"; exit 1; }
+	@echo "flow: global placement written"
+
+# The gate on constraints, macros and supplies in every mode, the floorplan and scan check, and
+# both on broken inputs
+ci_checks: ci_flow
+	$(MAKE) -C flow ci-checks
+
+# With fewer than four cores the two slow-corner audits run one after the other, which
+# doubles its time. Beside six checks it brings the phase to about 11 GB.
+EARLY_CORES ?= 4
+ci_early: ci_flow
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/global_placed.odb -j $(EARLY_CORES) --out $(BUILD)/signoff/early
 
 # FUNCTION
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
+MUTANT_CORES ?= 6
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(MUTANT_CORES) --out $(BUILD)/signoff/mutants
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
@@ -29,6 +58,7 @@ scan_shift:
 	bash tests/scan_shift/run.sh --broken $(FINAL_ODB)
 
 # IMPLEMENTATION
+# Full placement, its gate and the early check, for working runs
 flow_place:
 	$(MAKE) -C flow place NUM_CORES=$(NUM_CORES)
 
@@ -43,6 +73,7 @@ early:
 signoff:
 	$(MAKE) -C flow final NUM_CORES=$(NUM_CORES)
 	status=0; \
+	$(MAKE) -C flow checks || status=1; \
 	$(MAKE) power_sources || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/rx_dte || status=1; \
 	$(MAKE) backend_checks || status=1; \

@@ -9,13 +9,23 @@ ORFS = $(MAKE) -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile -f $(CURDIR)/checks.mk
   DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place final from-cts from-grt from-route from-finish check checks check-place check-floorplan check-bad check-backend check-bad-backend report image clean
+.PHONY: synth floorplan global_place ci-checks place final from-cts from-grt from-route from-finish check checks check-place check-floorplan check-bad check-backend check-bad-backend report image drop clean
 
 synth:
 	$(ORFS) synth
 
 floorplan:
 	$(ORFS) floorplan
+
+# CI stops at global placement, where the scan chains are already stitched
+GLOBAL_PLACED := $(WORK_HOME)/global_placed.odb
+global_place:
+	$(ORFS) GLOBAL_PLACED=$(GLOBAL_PLACED) global-placed
+
+# The gate, the floorplan and scan check and their broken inputs on CI's database, side by side
+# under the caller's -j. The checks run one thread each.
+ci-checks:
+	$(ORFS) NUM_CORES=1 PLACED_ODB=$(GLOBAL_PLACED) CHECK_STAGE=global ci-checks
 
 # Synthesis through detailed placement, then the gate on constraints, macros and supplies
 place:
@@ -74,3 +84,7 @@ image:
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports
+
+# Static drop estimate of both rails on the placed database, or on DROP_ODB
+drop:
+	$(ORFS) drop

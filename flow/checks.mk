@@ -1,50 +1,85 @@
 # CHECKS
 # Read together with the ORFS makefile, so that every flow variable is in the environment.
+# CI names its globally placed database and CHECK_STAGE=global on the command line.
 CHECK_DIR := $(PROJECT_DIR)/scripts/flow
 CASE_DIR := $(PROJECT_DIR)/tests/cases/flow
-PLACED_ODB := $(RESULTS_DIR)/3_place.odb
+PLACED_ODB ?= $(RESULTS_DIR)/3_place.odb
+CHECK_STAGE ?= detailed
+CHECK_MODES := flow func shift
+BAD_CASES := bad-place-names bad-place-database bad-floorplan-settings bad-floorplan-database
 
-.PHONY: checks check-place check-floorplan check-bad report-paths image
+.PHONY: checks check-place check-floorplan check-bad global-placed ci-checks break-placement report-paths image congestion-image \
+  $(addprefix check-place-,$(CHECK_MODES)) $(BAD_CASES)
 
-check-place:
+# CI'S DATABASE
+# Placement adds port buffers and repair cells after the power grid, and the flow joins them to
+# the supply nets after detailed placement (POST_DETAIL_PLACE_TCL). CI's copy of the global
+# placement gets the same global_connect.
+GLOBAL_PLACED ?= $(WORK_HOME)/global_placed.odb
+global-placed: $(RESULTS_DIR)/3_3_place_gp.odb
+	mkdir -p $(OBJECTS_DIR) $(LOG_DIR)
+	printf 'read_db %s\nglobal_connect\nwrite_db %s\n' $< $(GLOBAL_PLACED) > $(OBJECTS_DIR)/global_placed.tcl
+	$(OPENROAD_CMD) $(OBJECTS_DIR)/global_placed.tcl > $(LOG_DIR)/global_placed.log 2>&1 \
+	  || { cat $(LOG_DIR)/global_placed.log; exit 1; }
+
+# Each of these runs alone, so that make -j can run them side by side
+ci-checks: check-place check-floorplan check-bad
+
+check-place: $(addprefix check-place-,$(CHECK_MODES))
+
+$(addprefix check-place-,$(CHECK_MODES)): check-place-%:
 	mkdir -p $(LOG_DIR)
-	@for mode in flow func shift; do \
-	  sdc=$(PROJECT_DIR)/constraints/rx_dte_$$mode.sdc; test $$mode = flow && sdc=$(RX_DTE_SDC); \
-	  CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$$sdc CHECK_MODE=$$mode \
-	    $(OPENROAD_CMD) $(CHECK_DIR)/check_place.tcl > $(LOG_DIR)/check_place_$$mode.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL) |passed," $(LOG_DIR)/check_place_$$mode.log; \
-	  test $$status -eq 0 || exit 1; \
-	done
+	@sdc=$(PROJECT_DIR)/constraints/rx_dte_$*.sdc; test $* = flow && sdc=$(RX_DTE_SDC); \
+	  CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$$sdc CHECK_MODE=$* CHECK_STAGE=$(CHECK_STAGE) \
+	  $(OPENROAD_CMD) $(CHECK_DIR)/check_place.tcl > $(LOG_DIR)/check_place_$*.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|INFO) |passed," $(LOG_DIR)/check_place_$*.log; test $$status -eq 0
 
 check-floorplan:
 	mkdir -p $(LOG_DIR)
 	@CHECK_ODB=$(PLACED_ODB) CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(DESIGN_CONFIG) \
-	  $(OPENROAD_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
+	  CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) |passed," $(LOG_DIR)/check_floorplan.log; test $$status -eq 0
 
 # A check passes here only when it fails on its broken input
-check-bad:
-	mkdir -p $(OBJECTS_DIR)/bad
+check-bad: $(BAD_CASES)
+
+break-placement:
+	mkdir -p $(OBJECTS_DIR)/bad $(LOG_DIR)
 	CHECK_ODB=$(PLACED_ODB) BAD_ODB=$(OBJECTS_DIR)/bad/placed.odb \
 	  $(OPENROAD_CMD) $(CASE_DIR)/break_placement.tcl > $(LOG_DIR)/break_placement.log 2>&1
+
+bad-place-names:
+	mkdir -p $(LOG_DIR)
 	$(CHECK_DIR)/expect_failures.sh $(LOG_DIR)/bad_place_names.log "sdc:flow:names" -- \
-	  env CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(CASE_DIR)/unmatched.sdc CHECK_MODE=flow \
+	  env CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(CASE_DIR)/unmatched.sdc CHECK_MODE=flow CHECK_STAGE=$(CHECK_STAGE) \
 	  $(OPENROAD_CMD) $(CHECK_DIR)/check_place.tcl
+
+bad-place-database: break-placement
 	$(CHECK_DIR)/expect_failures.sh $(LOG_DIR)/bad_place_database.log \
 	  "sdc:flow:constrained macros:legal supply:pins" -- \
-	  env CHECK_ODB=$(OBJECTS_DIR)/bad/placed.odb CHECK_SDC=$(RX_DTE_SDC) CHECK_MODE=flow \
+	  env CHECK_ODB=$(OBJECTS_DIR)/bad/placed.odb CHECK_SDC=$(RX_DTE_SDC) CHECK_MODE=flow CHECK_STAGE=$(CHECK_STAGE) \
 	  $(OPENROAD_CMD) $(CHECK_DIR)/check_place.tcl
+
+bad-floorplan-settings:
+	mkdir -p $(LOG_DIR)
 	$(CHECK_DIR)/expect_failures.sh $(LOG_DIR)/bad_floorplan_settings.log \
-	  "settings:utilization settings:aspect routing:layers halos" -- \
-	  env CHECK_ODB=$(PLACED_ODB) CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(CASE_DIR)/bad_settings.mk \
+	  "settings:outline routing:layers halos" -- \
+	  env CHECK_ODB=$(PLACED_ODB) CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(CASE_DIR)/bad_settings.mk CHECK_STAGE=$(CHECK_STAGE) \
 	  $(OPENROAD_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+bad-floorplan-database: break-placement
 	$(CHECK_DIR)/expect_failures.sh $(LOG_DIR)/bad_floorplan_database.log \
-	  "macros:order macros:pin_tracks pins:sides pins:clock_corner scan:chains scan:full" -- \
-	  env CHECK_ODB=$(OBJECTS_DIR)/bad/placed.odb CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(DESIGN_CONFIG) \
+	  "macros:order macros:pin_tracks macros:channel_blockage pins:sides pins:clock_corner scan:chains scan:full" -- \
+	  env CHECK_ODB=$(OBJECTS_DIR)/bad/placed.odb CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(DESIGN_CONFIG) CHECK_STAGE=$(CHECK_STAGE) \
 	  $(OPENROAD_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 report-paths:
 	CHECK_ODB=$(PLACED_ODB) $(OPENROAD_CMD) $(CHECK_DIR)/report_paths.tcl 2>&1 | tee $(REPORTS_DIR)/placed_paths.rpt
+
+# The GUI draws off screen, which needs no display
+congestion-image:
+	IMAGE_ODB=$(PLACED_ODB) IMAGE_PNG=$(REPORTS_DIR)/congestion.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_CMD) $(CHECK_DIR)/congestion_image.tcl
 
 image:
 	IMAGE_ODB=$(PLACED_ODB) IMAGE_BOXES=$(OBJECTS_DIR)/placement_boxes.txt \
@@ -77,6 +112,20 @@ check-clock-tree:
 	done; \
 	test $$status -eq 0
 
+# Insertion delay by stage of the tree, at each corner. A report, not a check: it fails only
+# when the database cannot be read or a stage of the tree is missing.
+.PHONY: clock-stages
+clock-stages:
+	mkdir -p $(CHECK_LOG_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  CHECK_ODB=$(CLOCK_TREE_ODB) CHECK_CORNER=$$corner CHECK_SPEF=$(CLOCK_TREE_SPEF) \
+	    $(OPENROAD_CMD) $(CHECK_DIR)/clock_stages.tcl > $(CHECK_LOG_DIR)/clock_stages_$$corner.log 2>&1 || status=1; \
+	  log=$(CHECK_LOG_DIR)/clock_stages_$$corner.log; \
+	  if grep -q "^CLOCK STAGES" $$log; then sed -n '/^CLOCK STAGES/,$$p' $$log; else grep -E "ERROR" $$log; fi; \
+	done; \
+	test $$status -eq 0
+
 check-vt:
 	mkdir -p $(CHECK_LOG_DIR)
 	@CHECK_ODB=$(VT_ODB) $(OPENROAD_CMD) $(CHECK_DIR)/check_vt.tcl > $(CHECK_LOG_DIR)/check_vt.log 2>&1; \
@@ -105,3 +154,22 @@ check-bad-backend:
 	$(CHECK_DIR)/expect_failures.sh $(CHECK_LOG_DIR)/bad_bus_plan.log \
 	  "bus_plan:payload:stations bus_plan:payload:structure bus_plan:payload:repeaters bus_plan:walk_result:layers" -- \
 	  env CHECK_ODB=$(BAD_DIR)/bus_plan.odb $(OPENROAD_CMD) $(CHECK_DIR)/check_bus_plan.tcl
+
+# STATIC DROP ESTIMATE
+# Both rails with the sign-off's feed points, corner and SRAM power, on the placed database unless
+# another is named. It prints figures only; the sign-off's ir check judges the routed block.
+DROP_ODB ?= $(RESULTS_DIR)/3_place.odb
+DROP_SOURCES ?= $(PROJECT_DIR)/signoff/power_sources.toml
+DROP_SPEF ?=
+DROP_ACTIVITY ?= 0.08
+DROP_DIR ?= $(REPORTS_DIR)/drop
+
+.PHONY: drop
+
+drop:
+	mkdir -p $(DROP_DIR)
+	@DROP_ODB=$(DROP_ODB) DROP_SPEF=$(DROP_SPEF) DROP_DIR=$(DROP_DIR) \
+	  DROP_SDC=$(PROJECT_DIR)/constraints/rx_dte_func.sdc DROP_SOURCES=$(DROP_SOURCES) \
+	  DROP_LIMITS=$(PROJECT_DIR)/signoff/rx_dte.limits.toml DROP_LIBS="$(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" \
+	  DROP_VOLTS=$(TC_VOLTAGE) DROP_ACTIVITY=$(DROP_ACTIVITY) $(OPENROAD_CMD) $(CHECK_DIR)/drop_map.tcl > $(DROP_DIR)/drop.log 2>&1; \
+	  status=$$?; grep -E "^(DROP|ERROR|drop:)" $(DROP_DIR)/drop.log; test $$status -eq 0

@@ -188,8 +188,15 @@ for {set first 0} {$first < [llength $macros]} {incr first} {
 }
 verdict macros:legal [expr {[llength $macros] > 0 && [llength $faults] == 0}] "[llength $macros] macros, [llength $faults] faults [lrange $faults 0 3]"
 
-set ok [expr {![catch {check_placement -verbose} message]}]
-verdict placement:legal $ok [expr {$ok ? "check_placement clean" : $message}]
+# CI stops at global placement, where cells are not yet on their rows. Legality is then left to
+# the detailed placement, which make signoff checks.
+set global_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"}]
+if {$global_stage} {
+  puts "INFO placement:legal: not judged on a global placement"
+} else {
+  set ok [expr {![catch {check_placement -verbose} message]}]
+  verdict placement:legal $ok [expr {$ok ? "check_placement clean" : $message}]
+}
 
 # SUPPLY
 # Every supply pin sits on its net and each net reaches the grid
@@ -205,9 +212,15 @@ foreach inst [$block getInsts] {
   }
 }
 verdict supply:pins [expr {[llength $loose] == 0}] "[llength $loose] supply pins off their net [lrange $loose 0 3]"
+# Off their rows, cells don't touch the rails yet, so a global placement is checked for the grid
+# alone (-floorplanning)
+set grid_options {}
+if {$global_stage} {
+  set grid_options -floorplanning
+}
 foreach net_name {VDD VSS} {
-  set ok [expr {![catch {check_power_grid -net $net_name} message]}]
-  verdict supply:grid:$net_name $ok [expr {$ok ? "check_power_grid clean" : $message}]
+  set ok [expr {![catch {check_power_grid -net $net_name {*}$grid_options} message]}]
+  verdict supply:grid:$net_name $ok [expr {$ok ? [join [list check_power_grid {*}$grid_options clean]] : $message}]
 }
 
 finish

@@ -82,23 +82,38 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the sign-off's lock, design and bench checks, the mutants, the
-sign-off's coverage check, the four-state reset simulation, the flow through placement with its own gate on
-constraints, macros and supplies, the floorplan and scan check (and the same
-check on deliberately broken inputs, which must fail), and the sign-off's
-early check on the placed database.
+sign-off's coverage check and the four-state reset simulation beside the flow,
+which stops after global placement with the scan chains stitched
+(`build/flow/global_placed.odb`). On that database it then runs, side by
+side, our own gate on constraints in every mode, macros and supplies, the
+floorplan and scan check, both checks on deliberately broken inputs (which
+must fail), and the sign-off's early check. Each job prints its verdict lines
+in one piece, and the flow writes `build/ci/global_place.log`. A fresh-clone
+run took 36 minutes on the 15-core machine while other runs kept its load
+between 24 and 35. The flow's stage times on a quieter machine add up to 16
+minutes to global placement, and the checks after it take about 5.
+
+Global placement leaves the cells off their rows, so three items wait for the
+detailed placement, which `make signoff` checks: cell legality, every cell on
+the supply rails (CI checks the grid alone), and the macro halos. The port
+buffers and repair cells that placement adds join the supply nets after
+detailed placement, and CI's database gets the same `global_connect` first.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | `signoff run signoff/rx_dte.toml --only lock,design,bench` |
-| `make mutants` | the sign-off's mutants check |
+| `make mutants` | the sign-off's mutants check, on 6 cores |
 | `make coverage` | the sign-off's coverage check |
 | `make four_state` | Icarus four-state simulation of both resets |
-| `make flow_place` | synthesis, scan insertion, floorplan, power grid and placement |
-| `make floorplan_check` | the placed design and flow settings against the floorplan and scan targets |
-| `make early` | `signoff run --early` on the placed database |
-| `make signoff` | the whole flow to GDS, the full sign-off and our own checks below, failing at the end if any failed |
+| `make ci_flow` | synthesis, scan insertion, floorplan, power grid and global placement, as in CI |
+| `make ci_checks` | the gate, the floorplan and scan check and their broken inputs on the globally placed database |
+| `make ci_early` | `signoff run --early` on the globally placed database |
+| `make flow_place` | the flow through detailed placement, and the gate with cell legality |
+| `make floorplan_check` | the detailed placement and flow settings against the floorplan and scan targets |
+| `make early` | `signoff run --early` on the detailed placement |
+| `make signoff` | the whole flow to GDS, the gate and floorplan check on the detailed placement, the full sign-off and our own checks below, failing at the end if any failed |
 | `make backend_checks` | clock insertion and skew at both corners, SLVT share and the bus plan on the routed block, each also on a broken database |
 | `make scan_shift` | a shift simulation through all 16 chains of the routed netlist, and the same with one chain cut |
 | `make routed_image` | `doc/routed.png` from the routed GDS |
