@@ -8,7 +8,11 @@ hazards. Only faults that could be shown with a failing case were kept, and
 the plan was then fixed.
 
 Rows DR-1 to DR-17 are the findings of the Design review of the rx_dte plan.
-Rows C-1 to C-4 come from a second review of the fixed plan. Each row names
+Rows C-1 to C-4 come from a second review of the fixed plan. Rows R3-1 to
+R3-13 come from a review of the plan as reworked after the first full pass
+(the spread macro band, the clock tree built from its stage delays, the
+strengthened grid and leaf runs of equal blocks), given the requirements and
+the changed documents only. Each row names
 the testbench run (``+test=NAME``) or the flow check that covers it. The
 Result column names the run that showed the case handled, and reads "not run
 yet" until then.
@@ -240,3 +244,118 @@ yet" until then.
      - ``workload`` mixed window (leaves of 32 bytes or more). No run covers
        the open case.
      - open for leaves under 32 bytes
+   * - R3-1
+     - An element of one 32-byte block at stride 64. Every beat covers two
+       elements, the next beat's leaf never continues it, so each beat needs a
+       re-walk; four re-walk entries at about 17 cycles allow 0.24 re-walks a
+       cycle, about 0.47 write beats a cycle against one.
+     - serious
+     - Open. Either a deeper re-walk buffer or the interface's condition raised
+       to leaf nodes of 64 message bytes; to be decided with the run slots'
+       RTL.
+     - ``workload`` with this element as single blocks and as a one-block run,
+       write beats per 1,000 cycles
+     - not run yet
+   * - R3-2
+     - The strengthened grid reads 3.09% on VDD and 3.81% on VSS at placement
+       and 6.44% on VDD after the tree (at 304 mW, about 4.6% at the sign-off's
+       power), at clock buffers between M5 straps 5.4 um apart.
+     - serious
+     - Open. Denser M5 straps over the logic band and clock cells beside strap
+       columns, judged on the tree database.
+     - ``make -C flow drop`` on the tree database, then the sign-off's ir check
+       on the routed block
+     - open: 3.09% and 3.81% at placement (h_pdn_g1 on r19)
+   * - R3-3
+     - The best tree reads 400.8 ps of insertion at SS (h_clock_c3 on r19),
+       over the 350 ps limit. 215 ps go to the taps, about 185 ps below them.
+     - serious
+     - Open. The trunk estimated and routed on M7 at 0.160 um, and one buffer
+       level less below the taps.
+     - ``make -C flow clock-stages``, our clock check on the routed block at SS
+       and FF
+     - open: 400.8 ps and 58.4 ps at SS
+   * - R3-4
+     - A struct of 1, 2 and 5-byte fields (unequal blocks) cannot form a run. A
+       beat of 24 blocks spans five or six leaf nodes and needs two or three
+       chained re-walks, about 0.5 blocks a cycle.
+     - serious
+     - Open. The run slots cover equal blocks only; unequal small blocks stay
+       below one block a cycle (rx_dte interface, Latency and throughput).
+     - ``workload`` with this struct, blocks per 1,000 cycles
+     - not run yet
+   * - R3-5
+     - Runs of 8-byte blocks at pitch 1 make every block a one-beat burst.
+       Sixteen outstanding bursts then hold one block a cycle only if the host
+       returns B within about 10 cycles.
+     - moderate
+     - Open. The B latency under which the rate holds is to be stated in the
+       interface.
+     - ``workload`` with the B responder at the stated latency and above it
+     - not run yet
+   * - R3-6
+     - The channel width counts M3 tracks, which the bus check counts as off
+       the planned layers. On M5 and M7 alone the floorplan's half-track rule
+       needs 31.7 um against 25.49 um.
+     - moderate
+     - Open. M7 becomes a planned signal layer in the channels, or the check
+       allows M3 for the hops into the SRAM pins; both documents to state one
+       rule.
+     - bus plan check's layer table, global route over the channels
+     - not run yet
+   * - R3-7
+     - The west column also carries the handle cache's 2 x 139 wires, so its
+       vertical demand is 82% of its tracks, not 45%.
+     - moderate
+     - Open. The ``s_axis_`` pins within the logic band's span only, which
+       takes the ingress wires out of the column.
+     - CI floorplan check on pin spans, global route over the west column
+     - open: r22's global route had no overflow there
+   * - R3-8
+     - The area, density, clock and drop figures come from the netlist without
+       run slots, which adds cells in the block sequencer.
+     - moderate
+     - The run-slot netlist is placed, and the clock and drop estimates are run
+       again on it, before its RTL joins the flow.
+     - CI floorplan check and placement on the run-slot netlist
+     - not run yet
+   * - R3-9
+     - The grid was judged at 0.7 V (3% = 21 mV), while the targets are stated
+       at SS and 0.63 V (18.9 mV). The macro band reads up to 19 mV after the
+       tree.
+     - moderate
+     - Open. The specification is to state the voltage that the 3% refers to
+       and the chip grid's share.
+     - ``make -C flow drop``, the sign-off's ir check
+     - open
+   * - R3-10
+     - The bus check does not trace node fill's 73-bit handle-entry hop, so an
+       extra register or twice the planned repeaters there passes.
+     - moderate
+     - Open. The hop is to join the check's station table and the node-fill
+       budget.
+     - bus plan check on the routed block
+     - not run yet
+   * - R3-11
+     - The bus plan's span of the R data pins (x = 80.9 to 210.7 um) differs
+       from the floorplan's pin layout (about 81.7 to 181.9 um), so the node-
+       fill stations are planned 14 um off the pins' middle.
+     - minor
+     - Open. Both documents and the station moves to take x from the pins in
+       the database, as the check does.
+     - bus plan check's station report
+     - not run yet
+   * - R3-12
+     - The payload write data into the SRAMs is counted at 512 repeaters, one
+       per bit, but each bank has its own select, so there are 1,024 nets.
+     - minor
+     - Open. Repeaters to be counted per net.
+     - bus plan check's report of the hops into the SRAM pins
+     - not run yet
+   * - R3-13
+     - Some figures were not recomputed for the fixed outline: the west pin
+       span, the clock pin wire (320.7 um, not 304) and the M6 strap share.
+     - minor
+     - Open. None changes a conclusion.
+     - CI floorplan check, reading spans and layers from the database
+     - not run yet
