@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/rx_dte.toml
 BUILD          := build
 NUM_CORES      ?= 8
 
-.PHONY: test ci ci_flow ci_checks ci_early bench mutants coverage four_state scan_shift flow_place floorplan_check early signoff backend_checks power_sources routed_image views clean
+.PHONY: test ci ci_flow ci_checks ci_early bench mutants coverage four_state scan_shift flow_place floorplan_check early signoff backend_checks power_sources routed_image views check_views clean
 
 # CI ENTRY POINT
 # The function checks run beside the flow, which stops at global placement, and the checks on
@@ -103,39 +103,74 @@ routed_image:
 	  klayout -zz -r scripts/flow/routed_image.py
 
 # HAND-OFF VIEWS
-# From the routed block. The Liberty lists and the platform come from the flow's own settings.
+# From the routed block, one session at a time, each with one corner's Liberty loaded. The
+# Liberty lists and the platform come from the flow's own settings.
 VIEWS := $(BUILD)/views
-FINAL_GDS := $(basename $(FINAL_ODB)).gds
-FINAL_SPEF := $(basename $(FINAL_ODB)).spef
-VIEW_FILES := rx_dte.gds rx_dte.lef rx_dte.v rx_dte_pg.v rx_dte_slow.lib rx_dte_fast.lib rx_dte.spef \
-  rx_dte.sdc rx_dte_func.sdc rx_dte_shift.sdc
+FINAL_GDS = $(basename $(FINAL_ODB)).gds
+VIEW_CASES := func_slow func_fast shift_slow shift_fast
+VIEW_FILES := rx_dte.gds rx_dte.lef rx_dte.v rx_dte_pg.v rx_dte_pins.csv rx_dte.spef \
+  $(foreach case,$(VIEW_CASES),rx_dte_$(case).sdc rx_dte_$(case).lib)
 flow_setting = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk print-$(1) | sed -n 's/^$(1): //p')
-views_session = echo "views: $(1) corner, log in $(VIEWS)/model/$(1).log"; \
-  VIEWS_CORNER=$(1) VIEWS_LIBERTY="$(call flow_setting,$(2))" VIEWS_ODB=$(FINAL_ODB) \
-  VIEWS_SPEF=$(FINAL_SPEF) VIEWS_SDC=$(VIEWS)/model/rx_dte_func.sdc VIEWS_DIR=$(VIEWS) \
-  PLATFORM_DIR=$(call flow_setting,PLATFORM_DIR) \
-  openroad -exit -no_init -threads 2 scripts/views/views.tcl > $(VIEWS)/model/$(1).log 2>&1 \
-  || { tail -20 $(VIEWS)/model/$(1).log; exit 1; }; grep -h '^NOTE' $(VIEWS)/model/$(1).log || true
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+view_liberty = $(call flow_setting,$(if $(filter slow,$(1)),SLOW,FAST)_LIB_FILES)
 
-# Both modes source rx_dte.sdc, which goes beside them. They are copied and not flattened, so
-# that the port budgets keep following the mean clock arrival of the layout and parasitics that
-# they are read with. write_timing_model counts the clock port's driving cell into every arc,
-# so the models are written from a copy of the functional constraints without it.
+# $(1) script, $(2) mode_corner or corner, $(3) log; openroad, or sta for the check
+view_session = echo "views: $(notdir $(1)) $(2)"; \
+  VIEWS_MODE=$(call view_mode,$(2)) VIEWS_CORNER=$(or $(call view_corner,$(2)),$(2)) \
+  VIEWS_LIBERTY="$(call view_liberty,$(or $(call view_corner,$(2)),$(2)))" VIEWS_DIR=$(abspath $(VIEWS)) \
+  VIEWS_ODB=$(abspath $(FINAL_ODB)) VIEWS_PROJECT_SDC=$(CURDIR)/constraints/rx_dte_$(call view_mode,$(2)).sdc \
+  VIEWS_SPEF=$(abspath $(VIEWS))/rx_dte.spef PLATFORM_DIR=$(call flow_setting,PLATFORM_DIR) \
+  VIEWS_RCX_RULES=$(call flow_setting,RCX_RULES) \
+  $(4) $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; grep -h '^views:' $(3) || true
+
+.SECONDARY: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+
+OPENROAD_VIEWS = openroad -exit -no_init -threads 2
+STA_VIEWS = sta -no_init -exit -threads 2
+
 views:
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/model
-	test ! -e $(FINAL_GDS) || cp $(FINAL_GDS) $(VIEWS)/rx_dte.gds
-	test ! -e $(FINAL_SPEF) || cp $(FINAL_SPEF) $(VIEWS)/rx_dte.spef
-	cp constraints/rx_dte.sdc constraints/rx_dte_func.sdc constraints/rx_dte_shift.sdc $(VIEWS)
-	cp constraints/rx_dte_func.sdc $(VIEWS)/model
-	sed '/^[[:space:]]*set_driving_cell/d' constraints/rx_dte.sdc > $(VIEWS)/model/rx_dte.sdc
-	! grep -n set_driving_cell $(VIEWS)/model/*.sdc
-	@$(call views_session,slow,SLOW_LIB_FILES)
-	@$(call views_session,fast,FAST_LIB_FILES)
-	@status=0; for view in $(VIEW_FILES); do \
-	  test -s $(VIEWS)/$$view || { echo "views: $$view is missing or empty"; status=1; }; \
-	done; ls -l $(addprefix $(VIEWS)/,$(VIEW_FILES)) 2>/dev/null; exit $$status
+	$(MAKE) --no-print-directory $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	ls -l $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	$(MAKE) --no-print-directory check_views
+
+$(VIEWS)/rx_dte.gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/rx_dte.lef $(VIEWS)/rx_dte.v $(VIEWS)/rx_dte_pg.v $(VIEWS)/rx_dte_pins.csv $(VIEWS)/rx_dte.spef &: $(FINAL_ODB)
+	mkdir -p $(VIEWS)/work
+	@$(call view_session,scripts/views/physical.tcl,slow,$(VIEWS)/work/physical.log,$(OPENROAD_VIEWS))
+
+# The numeric port budgets follow the clock arrival of the corner, so each mode has an SDC a corner
+$(VIEWS)/rx_dte_%.sdc: $(FINAL_ODB) $(VIEWS)/rx_dte.spef constraints/rx_dte.sdc constraints/rx_dte_func.sdc constraints/rx_dte_shift.sdc
+	@$(call view_session,scripts/views/constraints.tcl,$*,$(VIEWS)/work/constraints_$*.log,$(OPENROAD_VIEWS))
+
+$(VIEWS)/rx_dte_%.lib: $(VIEWS)/rx_dte_%.sdc $(VIEWS)/rx_dte.spef
+	@$(call view_session,scripts/views/model.tcl,$*,$(VIEWS)/work/model_$*.log,$(OPENROAD_VIEWS))
+
+# The views agree with each other, and the check fails on a copy with one fault in it
+$(VIEWS)/check/block_%.txt: $(VIEWS)/rx_dte.v $(VIEWS)/rx_dte.spef $(VIEWS)/rx_dte_%.sdc $(VIEWS)/rx_dte_%.lib
+	mkdir -p $(VIEWS)/check
+	@$(call view_session,scripts/views/block_timing.tcl,$*,$(VIEWS)/check/block_$*.log,$(STA_VIEWS))
+
+# check_views never builds a missing view: the check then fails on it
+check_views:
+	status=0; \
+	for case in $(VIEW_CASES); do \
+	  inputs="$(VIEWS)/rx_dte.v $(VIEWS)/rx_dte.spef $(VIEWS)/rx_dte_$$case.sdc $(VIEWS)/rx_dte_$$case.lib"; \
+	  ls $$inputs > /dev/null || { status=1; continue; }; \
+	  $(MAKE) --no-print-directory $(addprefix -o ,$(FINAL_ODB)) $$(printf -- '-o %s ' $$inputs) \
+	    $(VIEWS)/check/block_$$case.txt || status=1; \
+	done; \
+	python3 scripts/views/check_views.py $(VIEWS) || status=1; \
+	for fault in pin_renamed die_size arc_shifted sdc_source; do \
+	  bash scripts/flow/expect_failures.sh $(VIEWS)/check/bad_$$fault.log "$$(python3 scripts/views/check_views.py --expects $$fault)" -- \
+	    python3 scripts/views/check_views.py --fault $$fault --scratch $(VIEWS)/check/bad_$$fault $(VIEWS) || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -12,49 +12,124 @@ specified in the rx_dte interface.
 Views
 -----
 
-``make views`` builds every view from the routed block into ``build/views/``.
+``make views`` writes the hand-off views of the routed block into
+``build/views/``, from ``6_final.odb`` and the GDS beside it
+(``FINAL_ODB`` and ``VIEWS`` on make's command line name others). The
+views are build products and are not committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``rx_dte.gds``
      - the routed block
-   * - LEF
-     - outline, pins with their layers, obstructions on M1 to M8, supply pins
-       on M9
-   * - Liberty, slow
-     - SS, 0.63 V, 100 C, timing of every port against ``clk`` and ``pclk``
-   * - Liberty, fast
-     - FF, 0.77 V, 0 C, the same arcs for hold
-   * - Netlist
-     - final Verilog with scan and the clock tree: ``rx_dte.v`` without
-       supplies or physical-only cells, for simulation, timing and
-       equivalence, and ``rx_dte_pg.v`` with every cell and VDD and VSS, for
-       the chip's LVS
-   * - SPEF
-     - one, from the routed block: the kit has one set of extraction rules,
-       so both corners read the same parasitics
-   * - SDC
-     - one for each mode (``func`` and ``shift``), with the port budgets
-       below, and ``rx_dte.sdc``, which both source; the port budgets call
-       the sign-off tool's SDC procedures, which must be installed where they
-       are read
+   * - ``rx_dte.lef``
+     - abstract with the die as its size, every signal pin on its layer,
+       one obstruction over the whole outline on each of M1 to M7, and the
+       ``VDD`` and ``VSS`` straps on M9 as supply pins
+   * - ``rx_dte.v``
+     - final netlist with scan and the clock tree, without supplies or
+       physical-only cells, for simulation, timing and equivalence
+   * - ``rx_dte_pg.v``
+     - the same with every cell and ``VDD`` and ``VSS``, for the chip's LVS
+   * - ``rx_dte_pins.csv``
+     - one row for each pin: name, direction, side, layer, centre and size
+       in um from the die's lower left corner
+   * - ``rx_dte.spef``
+     - parasitics extracted from the routed block with the platform's rules
+   * - ``rx_dte_MODE_CORNER.lib``
+     - timing model for ``func`` and ``shift`` at the slow corner (SS,
+       0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C)
+   * - ``rx_dte_MODE_CORNER.sdc``
+     - the constraints of each mode at each corner, with every budget,
+       driver and load as a number
 
-Each Liberty view is written in a session with only its own corner loaded.
-With both corners loaded, the fast view would get the slow clock-to-output
-and hide hold misses at the top. The views are written from an SDC without
-``set_driving_cell`` on the clock, because the timing model would otherwise
-count the clock port's driver into every arc.
+The platform's extraction rules hold a single process corner, so one SPEF
+serves both timing corners. The flow's final report and the sign-off read
+the same extraction.
+
+The project's constraints give each port budget against a register clock
+pin near the mean clock arrival, found by the sign-off tool's SDC
+procedures. The SDC views are written by ``write_sdc`` from a session that
+read those constraints and the SPEF, and each budget then becomes a number
+against the clock at the port: the input budget plus that register's clock
+arrival, or the output budget less it. The arrival differs between the
+corners (524 ps late at SS and 397 ps at FF for ``clk`` on r13), so each
+mode has an SDC for each corner. The files hold standard SDC commands only and source nothing.
+
+Each view is written in a session with only its own corner's Liberty
+loaded. With both corners loaded, the fast model would get the slow
+clock-to-output and hide hold misses at the chip top.
+
+The models are written from the SDC views without ``set_driving_cell``,
+because the timing model would otherwise count the chip's driver on
+``clk`` into every arc, and without clock uncertainty, which the chip adds
+itself. Liberty has only clocked arcs, so the reset ports, and the scan
+ports in ``func``, get clocked arcs too where the constraints give them
+only a bound of 941 ps.
+
+``write_timing_model`` ignores ``set_timing_derate``. Its setup and hold
+values are therefore replaced by the port's own figures with the 5%
+derates, late data against the early clock for setup and early data against
+the late clock for hold (on ``s_axis_`` at SS, on average 31 ps more setup
+and 32 ps more hold than the tool wrote). The clock-to-output and clock-tree
+arcs are nominal, and the chip must derate the block's arcs as its own
+cells, 5% early and late. The tool's clock-to-output tables came out up to
+9% below the block's own timing on some ports (``apb_prdata``,
+``m_axi_rd_araddr``, ``scan_out``), so each table is moved to pass through
+the port's own late figure divided by the late derate at the SDC's load.
+
+Each output has one clock-to-output arc for each edge, from its latest
+path. The shortest path to a port can be much earlier (on r13 in ``func``,
+up to 165 ps at SS and 91 ps at FF on ``m_axi_rd_arvalid``, and up to 47 ps
+on ``m_axi_wr_``), so hold at the chip top against the model is optimistic
+on such ports. The chip must time hold on the block's outputs flat, from
+the netlist and SPEF, or allow the difference that ``make check_views``
+reports for each interface.
+
+The ``shift`` models differ from the ``func`` ones because ``test_mode``
+at 1 bypasses the reset synchronizers. ``rst_n`` and ``presetn`` then reach
+the handshake outputs (``s_axis_tready``, the ``m_axi_`` valid and ready
+outputs, ``apb_pready`` and ``irq``) as combinational arcs, and ``presetn``
+has setup arcs on both clocks. OpenSTA passes no clock edge through a clock
+gate whose test enable is held at 1, so in ``shift`` the registers behind
+clock gates are untimed, and the ``shift`` models have no arcs on the ports
+that reach only those registers (``m_axi_rd_rdata``, ``m_axi_wr_wdata``,
+``m_axi_wr_wstrb``, ``m_axi_wr_awaddr``, and 14 of the 16 ``scan_in`` and 2
+of the 16 ``scan_out`` ports on r13). Shift timing at the chip top must
+therefore come from the netlist and SPEF, not from the ``shift`` models.
 
 The SRAM macros have a Liberty view at one corner only (0.7 V, 25 C), so the
-arcs that pass through them are estimates at both corners.
+arcs that pass through them are estimates at both corners. The models leave
+out the paths inside the block. For flat timing the chip reads the final
+netlist and the SPEF under the instance's path.
 
-The Liberty views leave out the paths inside the block. For flat timing the
-chip reads the block's final netlist and its SPEF under the instance's path.
-The timing models are of the ``func`` mode only; there is no model of the
-``shift`` mode.
+The LEF carries no M8. The block's M8 straps lie under its M9 supply pins,
+so the chip's grid must join the block on M9 and keep its own M8 off the
+block.
+
+``make views`` ends with ``make check_views``, which holds the views to
+each other:
+
+- the same ports, with the same directions and bus widths, in both
+  netlists, the LEF, the pin table, every Liberty and every SDC
+- the LEF's size equal to the die, its obstructions on M1 to M7 over the
+  whole outline, and its supply pins on M9
+- every pin shape in the pin table equal to the LEF's, on the die's edge
+- standard SDC commands and numbers only in every SDC
+- every model's setup, hold and clock-to-output within 2% or 2 ps of the
+  block's own timing, which OpenSTA gives from the netlist, the SPEF and
+  the SDC of the same corner and mode (clock-to-output with the derates of
+  that SDC applied to the model), and no clocked arc on either side alone
+
+The combinational reset arcs of the ``shift`` models are listed and not
+compared.
+
+A check that cannot run, or a missing view, fails. The check is also run on
+four copies of the views with one fault each (a LEF pin renamed, the LEF
+0.5 um wider than the die, one setup value 10% larger in a model, and a
+``source`` in an SDC), and each copy must fail.
 
 Pins
 ----
