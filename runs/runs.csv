@@ -23,3 +23,10 @@ r19b,2026-12-26,2fffe54,placement,-23.5,-0.10,-16.2,,,132397,,r19 at 4 threads; 
 r19t,2026-12-26,ee8610c,clock tree then global route (GRT-0229),2.8,,5.0,,,,,r19 after the tree: clock 481.3/106.9 ps at SS and 332.9/78.5 at FF (estimate); global route stopped on GRT-0229 at (477 69) in the payload lane-0 channel
 r20,2026-12-26,2ba564b,global placement (GPL-0304),,,,,,,,trial only: 30% partial blockages over the seven pair channels; each port region counted their 6219 um2 as fixed area and placement diverged
 r21,2026-12-26,d007460,detailed placement (DPL-0034),,,,,,,,trial only: r20's channel blockages without the port regions; global placement left 11334 cells in the channels (r19 21906); detailed placement failed on 4701 instances after 24 min
+d01,2026-12-26,36cd18a,detailed route probes (first pass stopped at 18 GB or a worker count),,,,,,149988,27351,r10 global route; 4 and 8 threads and MALLOC_ARENA_MAX=2 and no -output_maze and clock rules cleared all rise 42 MB per router worker (10.9 to 11.7 GB at 200 of 5244 workers); -top_routing_layer refused (DRT-0510)
+r22,2026-12-26,b06a14d,global route,-188.3,-1.52,5.0,0,,132397,,fixed outline and spread band with channel rows removed; placed -188.3 (resident table 250 um from its reader); after the tree +0.3/+5.0 with 1713 hold buffers and clock 522.9/136.9 ps at SS (old tree); global route without overflow where r19 stopped on GRT-0229
+r23,2026-12-26,b06a14d,detailed placement (DPL-0036),,,,,,132397,,trial: later timing reweights and a region for the whole fill unit; -50.4 ps at the resized stage; one walk-level register found no site
+r24,2026-12-26,b06a14d,global placement (GPL-0307),,,,,,132397,,trial: r23 with a region for each of ten bus stations; placement diverged
+r25,2026-12-26,b06a14d,placement,-121.9,-0.68,,,,132397,,later timing reweights only; the resident table drifted east again
+r26,2026-12-26,b06a14d,placement,-27.4,-0.56,,,,132397,,r25 with the resident table region and the stations moved after global placement; 66 of 73 violating endpoints in the block sequencer
+r27,2026-12-27,4aefea8,clock tree then global route,0.17,,5.0,,,132397,,r26 with the strengthened grid and the new tree: placed -27.4/-0.56; after the tree 1473 hold buffers and clock 419.1/71.1 ps at SS; floorplan check 18 of 18; bus plan 13 of 20 placed

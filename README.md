@@ -15,41 +15,46 @@ port.
 The picture is the routed GDS of run r13 (`make routed_image`), the frozen
 RTL 739da8a routed at commit 6ac557a: M2 blue, M3 orange, M4 green, M5 yellow, M6
 light blue, M7 grey, and the M8 and M9 supply straps purple and red. The
-macro band lies along the south edge. The placement of the current RTL, with its units, is in
-`doc/placement.png` (r19, `make -C flow image`).
+macro band lies along the south edge. The placement of the current RTL in the
+spread band, with its units, is in `doc/placement.png`, and the placer's
+congestion estimate (RUDY) over it in `doc/congestion.png` (both r27,
+`make -C flow image congestion-image`).
 
 ## Targets and results
 
 Figures come from the runs in `runs/` and from the testbench under the
-sign-off at the commit named. The RTL changed after its freeze to meet the
-placed-slack target (r19, `runs/r17_placed_slack.rst`), and that RTL has
-been placed and taken through the tree stage, but its global route stopped
-on GRT-0229 in the channel between two payload SRAMs, so it has not been
-routed. The frozen RTL has been routed to GDS and
-through the whole sign-off once (r13, `runs/r13_first_gds.rst`), with the
-router stopped after its first pass: 118,054 router violations are left, so
-the GDS fails DRC and LVS (shorts), and the extracted timing, slew, clock
-tree and IR drop fail as well. The block is not signed off. The bench,
-coverage, mutants, the bench on the routed netlist, equivalence, structure
-and crossings pass. A synthesis that keeps the RTL's register-array names
-(r12) made the sign-off's rtl check match on a placed netlist, but placed at
--134.6 ps and stopped in global route (GRT-0229), so the flow keeps r10's
-synthesis for now (`runs/r12_register_names.rst`).
+sign-off at the commit named. The outline is fixed, and the macro band now
+spans the whole core with the logic kept out of the pair channels
+(`runs/r22_floorplan.rst`). On that floorplan the current RTL (2fffe54) has
+been placed, taken through the tree stage and globally routed without
+overflow (r22, r27), where the old floorplan's global route had stopped on
+GRT-0229 (r12, r19). It has not been detail-routed yet. The frozen RTL has
+been routed to GDS and through the whole sign-off once, on the old floorplan
+(r13, `runs/r13_first_gds.rst`), with the router stopped after its first pass:
+118,054 router violations are left, so that GDS fails DRC and LVS (shorts), and
+its extracted timing, slew, clock tree and IR drop fail as well. The block is
+not signed off. The bench, coverage, mutants, the bench on the routed
+netlist, equivalence, structure and crossings pass. A synthesis that keeps
+the RTL's register-array names (r12) made the sign-off's rtl check match on a
+placed netlist, but the flow does not use it yet
+(`runs/r12_register_names.rst`).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -23.5 ps (total -0.10 ns, 16 endpoints), ideal clocks, no timing repair (the frozen RTL: -52.8 ps in r10) | r19, 2fffe54 | met |
-| Main clock after the tree | no negative slack | setup +2.8 ps, hold +5.0 ps (5 ps margin), placement estimate; its global route stopped on GRT-0229 in a payload SRAM channel (frozen RTL: +0.1 and +5.0 ps in r10, routed in r13) | r19, ee8610c flow | met before routing |
+| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -27.4 ps (total -0.56 ns, 73 endpoints) in the fixed outline and spread band, ideal clocks, no timing repair (old floorplan: -23.5 ps, r19) | r27, 4aefea8 flow on 2fffe54 RTL | met |
+| Main clock after the tree | no negative slack | setup +0.17 ps, hold +5.0 ps (5 ps margin, 1,473 hold buffers), placement estimate | r27, 4aefea8 | met before routing |
 | Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 6798c71 | met |
 | Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 6798c71 | met |
 | Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, 6798c71 | met |
+| Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 264 at 1-byte blocks (302 at 2, 417 at 4, 977 at 8, 1,000 at 16, 991 at 32 bytes); a leaf entry holds one block | bench `workload`, 3b4ad02 | open |
+| Global route | no overflow | none on any layer, M2 to M4 at 40 to 43% (r22); old floorplan stopped on GRT-0229 (r12, r19) | r22 | met |
 | Size | about 135,000 cells at `LEVELS` = 3 (the plan's estimate of 50,000, corrected after the first synthesis; sign-off's size check: 270,000 at synthesis) | 132,397 at synthesis (r19, 2fffe54); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r19, 2fffe54; r10, 72424fa | met |
 | SLVT share | at most 35% of cells | 9.1% of 149,988 logic cells on the routed block | r13, 6ac557a | met |
-| Start utilization | 52% | 51.7% | floorplan check, r19, 2fffe54 | met |
-| Outline | about 2.5:1, long side east-west | core 447.28 x 178.74 um, 2.502:1 (frozen RTL, routed in r13: 449.23 x 179.55 um) | floorplan check, r19, 2fffe54 | met |
-| West column | 20 um | 91.5 um (the outline is wider than the macro band) | floorplan check, r19, 2fffe54 | open |
-| Floorplan and scan targets | channels, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 17 of 17 checks pass | r19, 2fffe54 | met |
-| Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | routed and extracted: 675 ps and 210 ps at SS, 541 ps and 192 ps at FF (after the tree, estimated: 492 and 111 ps at SS, 329 and 71 ps at FF, r10) | r13, 6ac557a | open |
+| Start utilization | 52% | 51.2% (synthesized cells and macros in the fixed core) | floorplan check, r27 | met |
+| Outline | about 2.5:1, long side east-west; die at most 82,005 um2 | die 451.284 x 181.714 um (82,005 um2), core 449.226 x 179.550 um, 2.502:1, fixed in the flow | floorplan check, r27 | met |
+| West column | 20 um | 20.003 um; pair channels 25.489 um, rows removed but a 4.968 um strip | floorplan check, r27 | met |
+| Floorplan and scan targets | fixed outline, channels, channel blockage, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 18 of 18 checks pass, on the detailed placement and on CI's global placement | r22, r27; CI of 4aefea8 | met |
+| Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | after the tree, estimated: 419.1 ps and 71.1 ps at SS (r27); routed and extracted on the old floorplan and tree: 675 ps and 210 ps at SS (r13) | r27, 4aefea8; r13, 6ac557a | open |
 | Testbench | every run passes under the sign-off | 16 of 16 items | CI run of 6798c71 | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 (`runs/m02_mutants.rst`) | CI run of 6798c71 | met |
 | Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | CI run of 6798c71 | met |
@@ -57,8 +62,8 @@ synthesis for now (`runs/r12_register_names.rst`).
 | Bench on the netlist | every bench run passes on the routed netlist | 24 of 24 items (sign-off's gatesim) | r13, 6ac557a | met |
 | Scan shift | every chain shifts in `shift` mode at 10 ns on the routed netlist | 16 of 16 chains, and the chains agree with the stitch report; fails with one chain cut | r13, 6ac557a | met |
 | Setup and hold in both modes and corners | no negative slack after routing | setup -102.2 ps at SS in func (753 endpoints, -19.2 ns), met at TT and FF; hold -27.2 ps at FF in func (723 endpoints), -31.3 ps at FF in shift; slew over 0.32 ns on 5,065 pins at SS; on the router's first pass (-13.4 ps setup and hold met at global route, r10) | r13, 6ac557a | open |
-| Bus plan | stations, structure, layers and repeaters as the plan gives them | 8 of 20 items on the routed block: stations, node-fill and walk-result structure, routed layers, rotator copies and repeaters fail | r13, 6ac557a | open |
-| Static IR drop | at most 3% per rail | 8.98% on VDD and 6.66% on VSS, with the feed points of the integration notes | r13, 6ac557a | open |
+| Bus plan | stations, structure, layers and repeaters as the plan gives them (derived again for the real core) | placed: 13 of 20 items, the four layer items not judged before routing, payload repeaters 2,711 against 2,240, node-fill station 1 and the walk-result station partly beyond 25 um (r27); routed, old floorplan: 12 of 20 (r13) | r27, 4aefea8; r13 | open |
+| Static IR drop | at most 3% per rail | estimate at placement with the strengthened grid: 3.09% on VDD and 3.81% on VSS (h_pdn_g1 on r19's placement); sign-off on r13's routed block with the old grid: 8.98% and 6.66% | h_pdn_g1; r13, 6ac557a | open |
 | DRC, LVS, antennas | no marker | DRC 8,173 markers in 34 rules on 175 of 874 windows; LVS 3,778 shorts, no open; antennas not applicable (no rules in the kit); the router left 118,054 violations after its first pass | r13, 6ac557a | open |
 | Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the routed netlist | r13, 6ac557a | met |
 | Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the r10 netlist: 4,127 registers and 2 SRAM enables read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the names kept (r12, not in the flow), every register and both enables match on the placed netlist; the same 4 of 6 on the routed netlist | r10, 72424fa; r12, e9b43b3; r13, 6ac557a | open |
@@ -93,9 +98,11 @@ run took 36 minutes on the 15-core machine while other runs kept its load
 between 24 and 35. The flow's stage times on a quieter machine add up to 16
 minutes to global placement, and the checks after it take about 5.
 
-Global placement leaves the cells off their rows, so three items wait for the
-detailed placement, which `make signoff` checks: cell legality, every cell on
-the supply rails (CI checks the grid alone), and the macro halos. The port
+Global placement leaves the cells off their rows, so two items wait for the
+detailed placement, which `make signoff` checks: cell legality and every cell
+on the supply rails (CI checks the grid alone). The macro halos and the blocked
+parts of the pair channels are judged by their rows there, and by rows and
+cells on the detailed placement. The port
 buffers and repair cells that placement adds join the supply nets after
 detailed placement, and CI's database gets the same `global_connect` first.
 
@@ -118,7 +125,7 @@ Other targets:
 | `make scan_shift` | a shift simulation through all 16 chains of the routed netlist, and the same with one chain cut |
 | `make routed_image` | `doc/routed.png` from the routed GDS |
 | `make power_sources` | the drop analysis' feed points from the routed straps, compared with `signoff/power_sources.toml` |
-| `make views` | the hand-off views of the routed block in `build/views/`: GDS, LEF, netlists, Liberty at each corner, SPEF and SDC |
+| `make views` | the hand-off views of the routed block in `build/views/`: GDS, LEF, netlists with and without supplies, pin table, SPEF, and a Liberty model and a standalone SDC for each mode at each corner; it ends with `make check_views`, which holds the views to each other and to the block's own port timing, and runs the same check on four copies with one fault each, which must fail |
 
 Every result is rebuilt from the committed files into `build/`, which is
 best made a link to a scratch disk.
@@ -149,9 +156,7 @@ signed off.
 ## Open items
 
 The rows of `signoff/pending` list what is missed, with its figure.
-`make views` wrote the hand-off views from r13's routed block. CI runs
-the flow through placement at full size, so `make test` takes about an
-hour on 8 cores (39 minutes for the fresh-clone run of commit f938401, 59
-for that of 1bdb1b5 with a detailed route running beside it, 47 for that of
-5354368, 48 for that of d752c61 and 52 for that of 6798c71), over the aim
-of 20.
+`make views` wrote the hand-off views from r13's routed block. CI stops the
+flow at global placement and runs its parts side by side; its fresh-clone
+time is given under Building and testing, over the aim of 20 minutes while
+the machine is shared.
