@@ -2,12 +2,21 @@ rx_dte integration notes
 ========================
 
 The chip carries two instances of ``rx_dte``, one for each port, as a hard
-block of about 377 x 151 um (rx_dte floorplan and clocking, Outline). Each
-takes the port's validated RDMA WRITE payload at its west edge, fetches
+block with a die of 451.284 x 181.714 um (82,005 um2) and a core of
+449.226 x 179.550 um. The outline is fixed in the flow and no longer moves
+with synthesis (rx_dte floorplan and clocking, Outline). Each instance takes
+the port's validated RDMA WRITE payload at its west edge, fetches
 descriptors over a read master at its north edge and writes to the host
 interface from its east edge. These notes give what the chip top needs to
 place, connect, time and supply the block. The behaviour at the ports is
 specified in the rx_dte interface.
+
+The block is not signed off (Status). The current floorplan has been placed,
+taken through the clock tree and globally routed (runs r22 to r27), but not
+yet detail-routed, so its figures here are placement estimates. The only
+routed block is r13, the frozen RTL on the old floorplan with the router
+stopped after its first pass. The hand-off views written so far come from
+r13.
 
 Views
 -----
@@ -134,57 +143,171 @@ four copies of the views with one fault each (a LEF pin renamed, the LEF
 Pins
 ----
 
-The spans, layers and spacing of every pin are derived in the floorplan
-(rx_dte floorplan and clocking, Pins).
+Every signal pin lies on the die's edge, 0.096 um deep and as wide as its
+layer's minimum width (0.024 um on M4 and M5, 0.032 um on M6).
+``flow/scripts/pins.tcl`` places them at the floorplan on the tracks of
+their layers, spread evenly over the span of their edge and in bus order
+from the south or west end. Only every second track is used, so
+neighbouring pins on one layer keep a free track between them. The
+positions below are from r27's placed database, in um from the die's lower
+left corner of an unrotated copy.
 
 .. list-table::
    :header-rows: 1
 
-   * - Side
-     - Interface
+   * - Interface
+     - Pins
+     - Side
      - Layers
-   * - West, whole edge
-     - ``s_axis_`` (691 pins)
-     - M4 and M6
-   * - East, within the logic band (y = 86 to 141 um)
-     - ``m_axi_wr_`` (669 pins)
-     - M4 and M6
-   * - North, above the walker (x = 49 to 186 um)
-     - ``m_axi_rd_`` (347 pins)
+     - Span (um)
+     - Slots used
+     - Order from the south or west end
+   * - ``s_axis_``
+     - 691
+     - West, whole edge
+     - M4 406, M6 285
+     - y = 2.22 to 179.53
+     - 21% of 3,237
+     - ``tdata``, ``tkeep``, ``tlast``, ``tuser``, ``tvalid``, ``tready``
+   * - ``m_axi_wr_``
+     - 669
+     - East, above the macro band
+     - M4 377, M6 292
+     - y = 87.12 to 179.54
+     - 40% of 1,688
+     - ``wdata``, ``wstrb``, ``wlast``, ``wvalid``, ``wready``, AW, B
+   * - ``m_axi_rd_``
+     - 347
+     - North, above the walker levels
      - M5
-   * - South, west end (x = 2 to 19 um)
-     - ``apb_``, ``irq``, ``pclk``, ``rst_n``, ``presetn``, ``scan_``,
-       ``test_mode``
+     - x = 37.98 to 214.33
+     - 19% of 1,842
+     - AR, ``rdata``, the other R signals
+   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - 4
+     - South, southwest corner
      - M5
-   * - South, southwest corner (x = 1 um)
-     - ``clk``
-     - M7
+     - x = 1.260, 1.452, 1.548, 1.740
+     - 65% of 186 (whole south span)
+     - ``clk`` westmost
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 34
+     - South
+     - M5
+     - x = 1.84 to 6.83
+     -
+     -
+   * - ``apb_``, ``irq``
+     - 82
+     - South
+     - M5
+     - x = 6.92 to 19.02
+     -
+     - ``irq`` eastmost
 
-Signals route on M1 to M7 inside the block, and M8 and M9 carry its supply
-straps over the whole outline, so the chip routes no signals over the block.
+No pin lies within 1.2 um of a corner, and no pin is on M7. The east pins
+keep to the logic band, above the macro band and its halo.
+
+The chip should take every pin from the pin table of the views
+(``rx_dte_pins.csv``, Views), which ``make views`` writes from the routed
+block. The table written so far is r13's, on the old floorplan, and its pins
+stand elsewhere (its ``clk``, for example, is on M5 at x = 1.548 um). The
+table of the current floorplan will exist once that floorplan has been
+routed.
 
 Clock
 -----
 
-``clk`` enters at the southwest corner, where the chip's port clock spine
-must end. Inside, one wide wire takes it to the middle of the logic band and a
-balanced tree spreads it over the block. The write side sits at the far east,
-so the host interface's paths to and from the east pins cross the die outside
-the block.
+``clk`` enters on M5 at x = 1.260 um, the westmost pin of the south edge,
+where the chip's port clock spine must end. Inside, one wire of double width
+and spacing runs north through the west column and east to the root at the
+middle of the width, and a balanced tree of eight taps spreads the clock
+over the block (rx_dte floorplan and clocking, Clock). The write side sits
+at the far east, so the host interface's paths to and from the east pins
+cross the die outside the block.
 
-Our estimate of the insertion delay is about 310 ps (limit 350 ps), with at
-most 80 ps of skew over every sink. The routed figures come with the Liberty
-views. ``pclk`` is asynchronous to ``clk`` and needs no balance with it.
+The port budgets count from the block's mean clock arrival (Port budgets),
+so the chip's tree must bring its own registers on these paths to about the
+same time. The figures for that balance are these, from our clock-tree check
+over every sink of ``clk`` (registers, clock gates and SRAM clock pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+     - Run
+     - Kind
+   * - Insertion delay (latest sink)
+     - 419.1
+     - 293.5
+     - r27, after the tree
+     - estimate
+   * - Earliest sink
+     - 348.0
+     - 235.2
+     - r27, after the tree
+     - estimate
+   * - Mean over every sink
+     - 368.4
+     - 249.4
+     - r27, clock stages
+     - estimate
+   * - Skew
+     - 71.1
+     - 58.3
+     - r27, after the tree
+     - estimate
+   * - SRAM clock pins
+     - 365.9 to 389.7
+     - 249.1 to 269.1
+     - r27, after the tree
+     - estimate
+   * - Insertion delay, routed and extracted
+     - 675.3
+     - 540.7
+     - r13, old floorplan and tree
+     - routed
+   * - Skew, routed and extracted
+     - 209.8
+     - 191.7
+     - r13, old floorplan and tree
+     - routed
+   * - Mean arrival at the registers, as the SDC views use it
+     - 524
+     - 397
+     - r13, old floorplan and tree
+     - routed
+
+The limits are 350 ps of insertion and 80 ps of skew. r27 meets both at FF
+and the skew at SS, and is 69 ps over the insertion at SS.
+
+The r27 figures are a placement estimate with the clock wires taken on M5,
+and the SRAM clock pins' load comes from their typical-only view. The routed
+figure of the current floorplan does not exist yet, because that floorplan
+has not been detail-routed. Routing moved r13 about 180 ps above its own
+estimate after the tree (492.1 ps at SS in r10), so the r27 figures must not
+be taken as routed ones. The chip's tree must be balanced on the views of
+the final routed block.
+
+``pclk`` is asynchronous to ``clk`` and needs no balance with it. r27
+estimates its insertion at 200.3 ps at SS and 128.7 ps at FF, with 16.4 and
+9.6 ps of skew over its 194 sinks.
 
 Port budgets
 ------------
 
-Every budget counts from the mean arrival of ``clk`` (or ``pclk``) at the
-block's registers, not from the clock pin. An input budget is the latest
-time after that arrival at which the chip's data may reach our pin. An output
-budget is the time that the path outside needs after our pin, so our outputs
-are valid at the pin by one period less the budget. The least delays are 0 ps
-in both directions. Each interface's budget applies to both directions.
+The constraints (``constraints/rx_dte.sdc``) give every budget against the
+mean arrival of ``clk`` (or ``pclk``) at the block's registers, not against
+the clock pin. An input budget is the latest time after that arrival at
+which the chip's data may reach our pin. An output budget is the time that
+the chip's path needs after our pin, so our outputs are valid at the pin by
+one period less the budget. The least delay is 0 ps in both directions. The
+chip's data may therefore change at our inputs no earlier than the mean
+arrival, and our outputs change no earlier than it, so the chip's path from
+our pin must cover its own register's hold time. Each interface's budget
+applies to both directions.
 
 .. list-table::
    :header-rows: 1
@@ -220,37 +343,25 @@ in both directions. Each interface's budget applies to both directions.
      - 5.0
      - 5.0
 
+The write master's 510 ps is the host interface's path across the die. The
+budgets assume the following of the chip's side:
+
+- Its registers on these paths are clocked at the block's mean arrival
+  (Clock). Any difference between the two comes out of the budget.
+- A BUFx4_ASAP7_75t_L drives every input, clocks included, and every port
+  carries 5 fF, inputs too. That is about 30 um of M5 at the platform's
+  0.172 fF/um, so a longer wire or a weaker driver needs a buffer next to
+  our pin. The sign-off holds the block to the same driver and load.
+- The reset pins have no budget. Each has a bound of 941 ps from the pin to
+  every register and no hold check, because the synchronizers resolve the
+  release.
+- In ``func``, ``scan_en`` and ``test_mode`` are held at 0, and ``scan_in``
+  and ``scan_out`` have only a bound of 941 ps.
+- In ``shift``, ``scan_in[15]``, ``scan_out[15]`` and the APB ports count
+  from ``pclk`` and every other port from ``clk``.
+
 The Liberty arcs count from the clock pin, so they include the block's
-insertion delay. The chip's own registers on these paths must be clocked
-near the block's mean arrival, about 310 ps after our clock pin by our
-estimate.
-
-The budgets assume that a BUFx4_ASAP7_75t_L drives every input, clocks
-included, and that every output drives 5 fF. A longer wire or a weaker
-driver on the chip side needs a buffer next to our pin.
-
-Supply
-------
-
-``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide with 5.2 um between
-straps of one net, over the whole block. The static drop in the block is at
-most 3% of the supply on each rail, from these feed points to every cell and
-SRAM:
-
-- x = 25, 75, 125, 175, 225, 275, 325 and 375 um
-- y = 25, 75 and 125 um
-- each point on the nearest M9 strap of its net, 24 for each net
-
-The points stand for the chip grid's contacts. The chip's grid must reach our
-M9 at least that densely, since fewer contacts raise our drop.
-
-The drops of the two levels add. Our 3% is counted from the feed points, and
-the chip's drop from its bumps to those points comes on top. The chip's own
-budget must therefore leave 3% for the block.
-
-At full rate the SRAMs draw 92 mW (6 mW for each of the fourteen 256x128 and
-4 mW for each of the two 256x64). We carry 40 mW for the logic until the
-workload run gives its figure (from run ...).
+insertion delay.
 
 Resets
 ------
@@ -261,14 +372,37 @@ on ``m_axi_rd_`` and the write peer on ``m_axi_wr_``. The chip must drive all
 four from the same reset, because a transfer in flight when ``rst_n`` falls
 is abandoned on both sides. ``presetn`` resets the ``pclk`` domain.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - At the nominal period
+   * - ``rst_n``
+     - ``clk``
+     - 48 rising edges
+     - 45.2 ns
+   * - ``presetn``
+     - ``pclk``
+     - 4 rising edges
+     - 40 ns
+
 - Both resets are asserted asynchronously and released synchronously inside
-  the block.
+  the block, so the chip needs no synchronizer of its own for them.
 - Both clocks must run while either reset is asserted.
-- The minimum lengths are 48 rising edges of ``clk`` for ``rst_n`` and 4
-  rising edges of ``pclk`` for ``presetn`` (rx_dte interface, Clocks and
-  resets).
+- The two resets need no order. Either may be asserted alone, and both may
+  be asserted together or overlap. A reset of one domain leaves the other
+  working (rx_dte interface, Clocks and resets).
 - Before ``rst_n`` is asserted alone, software must quiesce the engine: clear
   ``CTRL.ENABLE``, then wait for ``STATUS.IDLE``.
+- After ``rst_n`` is released, ``s_axis_tready`` stays low until ``ENABLE``
+  has arrived again from the register file, which takes at most eight
+  ``pclk`` cycles. After ``presetn``, every register is at its reset value
+  and ``ENABLE`` is clear until software sets it again.
+
+With ``test_mode`` at 1 the reset pins bypass the synchronizers and reach
+the registers and the handshake outputs directly (Views).
 
 Write master
 ------------
@@ -283,9 +417,31 @@ The read master has at most one read outstanding.
 Scan
 ----
 
-The block has full scan in 16 chains, ``scan_in[15:0]`` to
-``scan_out[15:0]``. Chain 15 holds the ``pclk`` flops. Synchronizer flops are
-not in any chain.
+The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``pclk`` flops.
+Synchronizer flops are not in any chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 3, 5 to 8, 10 to 13
+     - ``clk``
+     - 2,501
+   * - 4, 9, 14
+     - ``clk``
+     - 2,502
+   * - 15
+     - ``pclk``
+     - 180
+
+The lengths are r27's, from its stitch report and from the floorplan check
+(37,698 flops in all). The chains are stitched again from each placement,
+so the final netlist gives the lengths that the test controller uses. A
+pattern load takes as many shift cycles as the longest chain, 2,502 on r27
+(25 us at 10 ns).
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +461,13 @@ not in any chain.
 
 ``test_mode`` bypasses the reset synchronizers, and clock gates take
 ``scan_en`` on their test enable. Both pins are static in functional
-operation. The chip's test controller needs each chain's length and the
-inversion along it, which follow from the final netlist.
+operation. Chain 15 shifts on ``pclk`` and the others on ``clk``.
+
+Every link runs from one flop's QN to the next one's SI, so a chain inverts
+its data when it holds an odd number of flops. On r13's routed netlist the
+scan shift run passed all 16 chains, and each chain of odd length came out
+inverted. ``make scan_shift`` reports each chain's cycles and polarity on
+the final netlist.
 
 The chains are stitched by location at placement: chains 0 to 14 each take
 a strip of the ``clk`` flops from west to east. After the clock tree, each
@@ -316,3 +477,217 @@ link from one flop's QN to the next one's SI has no logic, and this order
 keeps the launching flop clocked no earlier than the capturing one, so few
 links need hold buffers. The final order is in the clock-tree stage's
 ``scan_chains_cts.rpt``.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's M9 straps. They run north to south over
+the core's height (y = 1.071 to 180.639 um), 2.0 um wide, with 6.0 um
+between straps of one net and 1.0 um between the two nets, 75 for each net
+(``flow/scripts/pdn.tcl``, r27). In an unrotated copy the ``VSS`` straps are
+centred at x = 2.026 + 6k um and the ``VDD`` straps at x = 5.026 + 6k um
+(k = 0 to 74). M8 straps of the same width and pitch run east to west under
+them and are not in the LEF.
+
+The static drop in the block is at most 3% of the supply on each rail,
+judged from one feed point for each net at every node of a 50 um grid from
+the core's corner, each on the nearest M9 strap of its net
+(``signoff/power_sources.toml``, written from r27's straps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - x (um)
+     - y (um)
+     - Points
+   * - ``VDD``
+     - 29, 77, 125, 179, 227, 275, 329, 377, 425
+     - 26.08, 76.08, 126.08, 176.08
+     - 36
+   * - ``VSS``
+     - 26, 74, 128, 176, 224, 278, 326, 374, 428
+     - 26.08, 76.08, 126.08, 176.08
+     - 36
+
+The x values are the strap centres, 0.026 um above the whole numbers shown.
+The points stand for the chip grid's contacts. The chip's grid must reach
+our M9 at least that densely, since fewer contacts raise our drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and database
+     - Grid
+     - ``VDD``
+     - ``VSS``
+     - Kind
+   * - h_pdn_g1, r19's placement
+     - current grid
+     - 3.09%
+     - 3.81%
+     - estimate at placement
+   * - h_pdn_g1, r19's database after the tree, 304.5 mW
+     - current grid
+     - 6.44%
+     - 3.84%
+     - estimate, power overstated
+   * - r13, routed
+     - old grid
+     - 8.98%
+     - 6.66%
+     - sign-off's ir check
+
+The current grid has not been judged on a routed block, so the block's drop
+is open. The drops of the two levels add. Our 3% is counted from the feed
+points, and the chip's drop from its bumps to those points comes on top. The
+plan gives the block 3% from its feed points and sets no share for the
+chip's part. The chip's own budget must leave room for the block's 3%.
+
+The sign-off measured 216.4 mW on r13's routed block, at its typical corner
+(0.7 V) with the workload's activity. That includes the SRAMs' stated power
+at full rate, 92 mW (6 mW for each of the fourteen 256x128 and 4 mW for each
+of the two 256x64). No workload power at SS exists in the runs, and none
+yet for the current floorplan.
+
+Two instances
+-------------
+
+The chip places one copy unrotated (``R0``) and the other mirrored about
+the y axis (``MY``). Both use the same netlist, SPEF and timing views. In
+the ``MY`` copy the west and east edges change places, so its ingress pins
+are on its east edge and its write master pins on its west edge, the north
+and south pins run in the reverse order, and ``clk`` is at the southeast
+corner (x = 450.024 um from the copy's west edge), where that port's clock
+spine must end. Its ``VDD`` straps are centred at x = 2.258 + 6k um and its
+``VSS`` straps at x = 5.258 + 6k um from its west edge, so the chip's supply
+contacts follow each copy's own straps. A mirrored copy should be placed
+with ``place_macro``, which keeps its pins on the chip's tracks. The LEF
+states no ``SYMMETRY``, so a tool that honours it allows only ``R0`` until
+``SYMMETRY Y`` is added.
+
+The plan gives the block no halo at the chip top. Everything of the block
+but its pins lies at least 1.02 um inside the die's edges, since the core is
+inset by 1.026 um at the west, 1.080 um at the south, 1.032 um at the east
+and 1.084 um at the north. Only the pins reach the edge. The room that the
+chip leaves outside the edges for the wires to the pins is its own choice.
+The west edge needs the most, with 691 pins at one every 0.26 um on M4 and
+M6, and the east edge takes 669 at one every 0.14 um.
+
+Nothing of the chip may be routed over the block:
+
+- The LEF obstructs M1 to M7 over the whole outline.
+- M8 carries the block's supply straps but is not in the LEF, so the chip
+  must block M8 over the outline itself.
+- M9 carries the supply pins, and the 1.0 um between them is the kit's
+  spacing for wide wires, so no signal fits there. The chip's grid joins
+  the block on M9.
+
+Status
+------
+
+Nothing is signed off yet. ``signoff/pending`` lists every miss with its
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+     - Status
+   * - Bench, throughput and latency
+     - 16 of 16 items, 1,000 ingress and 1,000 write beats per 1,000
+       cycles, 28 cycles of hit latency
+     - CI of 6798c71
+     - met
+   * - Small blocks
+     - 264 blocks per 1,000 cycles at 1-byte blocks, against 1,000
+     - bench of 3b4ad02
+     - open
+   * - Coverage, mutants, four-state reset simulation
+     - pass
+     - CI of 6798c71
+     - met
+   * - Bench on the routed netlist
+     - 24 of 24 items
+     - r13
+     - met
+   * - Equivalence, structure, crossings
+     - pass on the routed netlist
+     - r13
+     - met
+   * - Netlist against the RTL
+     - 4 of 6 items, 4,127 registers and 2 SRAM enables read as differing
+       through register names that synthesis changed
+     - r10, r13
+     - open
+   * - Scan shift
+     - 16 of 16 chains
+     - r13
+     - met
+   * - Outline, floorplan and scan targets
+     - 18 of 18 checks
+     - r27
+     - met
+   * - Global route
+     - no overflow
+     - r22
+     - met
+   * - Setup and hold before routing
+     - -27.4 ps placed with ideal clocks, +0.17 ps and +5.0 ps after the
+       tree
+     - r27
+     - met, estimate
+   * - Clock insertion and skew
+     - 419.1 ps and 71.1 ps at SS (estimate), 675.3 ps and 209.8 ps routed
+     - r27, r13
+     - open
+   * - Detailed route
+     - not run on the current floorplan, and 118,054 violations left after
+       the first pass on the old one
+     - r13
+     - open
+   * - Setup and hold after routing
+     - setup -102.2 ps at SS in ``func``, hold -27.2 ps at FF in ``func``
+       and -31.3 ps at FF in ``shift``
+     - r13
+     - open
+   * - Slew
+     - 5,065 pins over 0.32 ns at SS, 106 clock pins over 60 ps at TT
+     - r13
+     - open
+   * - Port buffers
+     - ``scan_out[15]`` and ``scan_out[1]`` unbuffered, and the flow now
+       buffers every ``scan_out`` (not yet routed)
+     - r13
+     - open
+   * - Static drop
+     - 3.09% and 3.81% (estimate), 8.98% and 6.66% routed on the old grid
+     - h_pdn_g1, r13
+     - open
+   * - DRC, LVS
+     - 8,173 markers in 34 rules, 3,778 shorts
+     - r13
+     - open
+   * - Bus plan
+     - 13 of 20 items placed, 12 of 20 routed on the old floorplan
+     - r27, r13
+     - open
+   * - SLVT share
+     - 9.1% of cells
+     - r13
+     - met
+   * - Hand-off views
+     - written from the routed block, with its misses
+     - r13
+     - written, not signed off
+
+The SRAM macros have a Liberty view at one corner only (0.7 V, 25 C), so
+these figures rest on it and are estimates:
+
+- every setup and hold figure on a path through an SRAM, at both corners,
+  and the timing views' arcs through the SRAMs
+- the static drop and the power, since the SRAMs' power is the stated
+  6 mW and 4 mW added to their Liberty
+- the clock arrival at the SRAM clock pins, whose load comes from that view
