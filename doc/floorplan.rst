@@ -255,58 +255,47 @@ corners.
      - Interface
      - Pins
      - Layers
-     - Span (um)
+     - Span (um, from the die's lower left corner)
      - Slots at the smallest step
-     - Placed at
    * - West
      - ``s_axis_``
      - 691
-     - M4 346, M6 345
-     - whole edge, 148.9
-     - 1,551 + 1,163 (25% used)
-     - 0.384 on each layer, M6 offset by 0.192, y = 9 to 142
+     - M4 406, M6 285
+     - whole edge, y = 2.22 to 179.53
+     - 3,237 (21% used)
    * - East
      - ``m_axi_wr_``
      - 669
-     - M4 383, M6 286
-     - logic band, 63.9
-     - 665 + 499 (57% used)
-     - 0.144 on M4, 0.192 on M6, from y = 86
+     - M4 377, M6 292
+     - logic band, y = 87.12 to 179.54
+     - 1,688 (40% used)
    * - North
      - ``m_axi_rd_``
      - 347
      - M5
-     - walker span, x = 48.7 to 186.0
-     - 1,430 (24% used)
-     - 0.384, over 133.2
+     - walker span, x = 37.98 to 214.33
+     - 1,842 (19% used)
    * - South
-     - ``apb_``, ``irq``, ``pclk``, ``rst_n``, ``presetn``, ``scan_``,
-       ``test_mode``
-     - 119
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_``, ``test_mode``,
+       ``apb_``, ``irq``
+     - 120
      - M5
-     - west column, x = 2 to 19.1
-     - 178 (67% used)
-     - 0.144
-   * - South
-     - ``clk``
-     - 1
-     - M7
-     - x = 1.0
-     -
-     -
+     - west column, ``clk`` westmost at x = 1.260
+     - 186 (65% used)
 
-On the west edge, 691 pins on M4 alone within the logic band's 66 um would
-need 691 slots against 686, which is why the ingress takes the whole edge and
-both layers. Spread that way it uses a quarter of the slots and keeps the
-wires entering the block at one in every 0.192 um.
+The figures are those of r27's placed database. The ingress takes the whole
+west edge on both layers, at a fifth of the slots, so its wires enter the
+block at one in every 0.2 um or so.
 
 The ingress wires from the lower 84 um of the west edge cannot cross the
 handle cache column on M4. The M4 wires turn north in the west column on M5
 and M7, and the M6 wires run east over the macros and rise on M7 into the
-ingress area. The west column's 20 um offer 416 M5 and 312 M7 tracks, and
-these wires and the south pins take about 45% of them.
+ingress area. The west column's 20 um offer 416 M5 and 312 M7 tracks. With
+the handle cache's own 2 x 139 wires, which also rise there, these wires and
+the south pins take about 80% of them (review finding R3-7), although r22's
+global route had no overflow there.
 
-The east pins fit within the logic band's height at 57% of the slots. The
+The east pins fit within the logic band's height at 40% of the slots. The
 west and east spans are checked against these sides and layers by the
 floorplan check in CI.
 
@@ -488,11 +477,11 @@ their 390 M7 tracks. M5 is unchanged.
 Clock
 -----
 
-``clk`` enters at the southwest corner, on M7 at x = 1.0 um, at the end of
+``clk`` enters at the southwest corner, on M5 at x = 1.260 um, at the end of
 the chip's port clock spine. One wire with double width and double spacing
 runs north through the west column to the trunk's height (the mean height of
 the sinks, y = 97 um on the placement of r19), then east to the root buffer
-at the middle of the width (x = 224.7 um), 304 um in all. A buffer sits beside
+at the middle of the width (x = 224.7 um), about 320 um in all. A buffer sits beside
 the pin, and two more split the wire into pieces of about 100 um.
 
 From the root, a branch buffer at the middle of each half (112 um away)
