@@ -94,8 +94,8 @@ side, our own gate on constraints in every mode, macros and supplies, the
 floorplan and scan check, both checks on deliberately broken inputs (which
 must fail), and the sign-off's early check. Each job prints its verdict lines
 in one piece, and the flow writes `build/ci/global_place.log`. A fresh-clone
-run took 36 minutes on the 15-core machine while other runs kept its load
-between 24 and 35. The flow's stage times on a quieter machine add up to 16
+run of 4aefea8 passed in 35.7 minutes on the 15-core machine while a global
+route and other runs shared it. The flow's stage times on a quieter machine add up to 16
 minutes to global placement, and the checks after it take about 5.
 
 Global placement leaves the cells off their rows, so two items wait for the
