@@ -106,4 +106,31 @@ fill unit paths left the worst list; 66 of the 73 violating endpoints are the
 block sequencer's (build stage to ``at``, -27.4 ps), with the ingress
 continuation compare (-8.1 ps) and walk level 0 (-13.1 ps) beside them.
 
-Not run: the tree stage and global route of r23 to r26.
+r27 is r26 with the strengthened grid and the clock tree built from its
+stage delays, from the floorplan on: placed at -27.4 ps and -0.56 ns (the
+grid left the placement unchanged), 18 of 18 floorplan items, 13 of 20 bus
+plan items (the four layer items wait for routed wire). After the tree and
+its repair: setup +0.17 ps, hold +5.0 ps with 1,473 hold buffers, and our
+clock check read 419.1 ps and 71.1 ps at SS, 293.5 and 58.3 ps at FF. Its
+global route went into the extra iterations with overflow around the
+resident table's box and the node-fill stations moved beside it (x = 151 to
+156 um, y = 157 to 177 um) and around the window registers at x = 400 um::
+
+   violation type: Horizontal congestion
+   	comment: capacity:20 usage:21 overflow:1
+   	bbox = (151.6200, 164.1600) - (152.1900, 164.7300) on Layer -
+
+The congestion report shrank from 652 kB after five extra iterations to
+211 kB after fifteen (r22: 589 bytes after fifteen), each iteration taking
+about three minutes.
+
+r28 is r27 with ``synth_names.tcl`` at the canonicalize step, so that the
+flops keep the RTL's element names for the sign-off's rtl check. As on the
+old floorplan (r12, -134.6 ps), that synthesis places far worse: -135.9 ps
+and -2.28 ns at 111 endpoints, in walk levels 0 to 2 and the block
+sequencer. The flow keeps the stock naming, and the rtl check stays open.
+
+r29 keeps the node-fill stations where the placer puts them and moves the
+payload and write-data stations into 40 um around their x (commit a5cd60b):
+placed at -26.6 ps and -0.45 ns, 58 endpoints, 53 of them in the block
+sequencer.
