@@ -1,22 +1,23 @@
 # CLOCK TRUNK ROUTES
-# The nets that clock_trunk.tcl builds, from the pin through the root, the branches and the
-# taps to the group and gate buffers, carry double width and spacing. Clock nets that drive no
-# register pin (the trunk and the upper levels of the leaf trees) route on M6 and M7, where
-# the trunk was planned, so that a long branch neither drops to the thin layers nor detours
-# around the signal congestion of M2 to M5.
+# The trunk that clock_trunk.tcl builds, from the pin through the root and the branches to the
+# taps, carries double width and spacing. The nets from the gate taps to the clock gates keep
+# the default rule and every clock net keeps the full layer range: with the rule on those 261
+# short nets and the clock nets held to M6 and M7, single global-route cells beside the gates
+# took up to 200 wires against a capacity of 13 to 23 (r29).
 if {[[ord::get_db_block] findNonDefaultRule rx_dte_trunk] eq "NULL"} {
   create_ndr -name rx_dte_trunk -spacing {*2} -width {*2}
 }
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
-  if {[string match clktrunk_* $name] || $name eq "clk"} {
+  if {[regexp {^clktrunk_(pin|tap|[0-9])} $name] || $name eq "clk"} {
     assign_ndr -ndr rx_dte_trunk -net $name
     incr trunk_nets
+  } elseif {[string match clktrunk_gate* $name] && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
   }
 }
 if {$trunk_nets == 0} {
   error "clock_routes: no net of the clock trunk found"
 }
-set_routing_layers -clock M6-M7
-puts "clock_routes: trunk rule on $trunk_nets nets, clock nets without register pins on M6-M7"
+puts "clock_routes: trunk rule on $trunk_nets nets"
