@@ -133,4 +133,36 @@ sequencer. The flow keeps the stock naming, and the rtl check stays open.
 r29 keeps the node-fill stations where the placer puts them and moves the
 payload and write-data stations into 40 um around their x (commit a5cd60b):
 placed at -26.6 ps and -0.45 ns, 58 endpoints, 53 of them in the block
-sequencer.
+sequencer. After the tree: setup +0.08 ps, hold +5.0 ps with 1,570 hold
+buffers; our clock check read 425.2 ps and 77.6 ps at SS, 294.3 and 59.5 ps at
+FF. Its global route shrank the overflow like r22's, but after thirty extra
+iterations a few cells beside clock gates still held about 200 wires each::
+
+   violation type: Horizontal congestion
+   	comment: capacity:13 usage:200 overflow:187
+   	bbox = (251.3700, 141.9300) - (251.9400, 142.5000) on Layer -
+
+Each such cell held a single net, ``clktrunk_gate_4_31_net`` and the like:
+the nets from the gate taps to the clock gates, which carried the trunk's
+double-width rule and, with every clock net that drives no register pin,
+were held to M6 and M7 by ``set_routing_layers -clock``. The router then
+began to drop the rule net by net (GRT-0273) and was stopped by hand.
+
+r30 routes r29's tree database again with the rule on the 44 nets of the
+trunk itself (pin, root, branches and taps) and no layer range for clock
+nets (commit 036b475). Its global route ends without overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1504941        586585           38.98%             0 /  0 /  0
+   M3             2109950        819192           38.83%             0 /  0 /  0
+   M4             1810028        722248           39.90%             0 /  0 /  0
+   M5             1959922        364784           18.61%             0 /  0 /  0
+   M6             1515353        555505           36.66%             0 /  0 /  0
+   M7             1623145         67640            4.17%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2130359 um
+
+Pin access took 844 s and the routing 482 s, at eight threads. The tree of
+r30 was built with the rule on all 305 trunk and gate nets during its
+estimate; with the hook of 036b475 the tree stage applies it to the 44 only.
+The repair after r30's global route and its timing were not read: the
+session ended first. No run of this floorplan has been detail-routed.

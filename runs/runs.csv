@@ -31,4 +31,5 @@ r25,2026-12-26,b06a14d,placement,-121.9,-0.68,,,,132397,,later timing reweights 
 r26,2026-12-26,b06a14d,placement,-27.4,-0.56,,,,132397,,r25 with the resident table region and the stations moved after global placement; 66 of 73 violating endpoints in the block sequencer
 r27,2026-12-27,4aefea8,clock tree then global route,0.17,,5.0,,,132397,,r26 with the strengthened grid and the new tree: placed -27.4/-0.56; after the tree 1473 hold buffers and clock 419.1/71.1 ps at SS; floorplan check 18 of 18; bus plan 13 of 20 placed
 r28,2026-12-27,5ca8b96,placement,-135.9,-2.28,,,,131541,,r27 with synth_names.tcl at the canonicalize step (flops under the RTL's element names); walk levels and block sequencer 110 ps worse; not taken
-r29,2026-12-27,a5cd60b,placement,-26.6,-0.45,,,,132397,,r27 with the node-fill stations left to the placer and the payload and write-data stations moved into 40 um
+r29,2026-12-27,a5cd60b,global route (stopped),-26.6,-0.45,5.0,,,132397,,r27 with the node-fill stations left to the placer and the payload and write-data stations moved into 40 um; after the tree +0.08/+5.0 and clock 425.2/77.6 ps at SS; global route left cells of about 200 wires beside clock gates (trunk rule and M6-M7 on the gate nets) and was stopped
+r30,2026-12-27,036b475,global route,,,,0,,132397,,r29's tree database routed again with the trunk rule on 44 nets and no clock layer range; no overflow; 2130359 um

@@ -27,7 +27,7 @@ sign-off at the commit named. The outline is fixed, and the macro band now
 spans the whole core with the logic kept out of the pair channels
 (`runs/r22_floorplan.rst`). On that floorplan the current RTL (2fffe54) has
 been placed, taken through the tree stage and globally routed without
-overflow (r22, r27), where the old floorplan's global route had stopped on
+overflow (r22, r30), where the old floorplan's global route had stopped on
 GRT-0229 (r12, r19). It has not been detail-routed yet. The frozen RTL has
 been routed to GDS and through the whole sign-off once, on the old floorplan
 (r13, `runs/r13_first_gds.rst`), with the router stopped after its first pass:
@@ -47,7 +47,7 @@ placed netlist, but the flow does not use it yet
 | Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 6798c71 | met |
 | Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, 6798c71 | met |
 | Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 264 at 1-byte blocks (302 at 2, 417 at 4, 977 at 8, 1,000 at 16, 991 at 32 bytes); a leaf entry holds one block | bench `workload`, 3b4ad02 | open |
-| Global route | no overflow | none on any layer, M2 to M4 at 40 to 43% (r22); old floorplan stopped on GRT-0229 (r12, r19) | r22 | met |
+| Global route | no overflow | none on any layer, M2 to M4 at 39 to 40%, with the strengthened grid and the new tree (r30; r22 before them); old floorplan stopped on GRT-0229 (r12, r19) | r30, 036b475 | met |
 | Size | about 135,000 cells at `LEVELS` = 3 (the plan's estimate of 50,000, corrected after the first synthesis; sign-off's size check: 270,000 at synthesis) | 132,397 at synthesis (r19, 2fffe54); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r19, 2fffe54; r10, 72424fa | met |
 | SLVT share | at most 35% of cells | 9.1% of 149,988 logic cells on the routed block | r13, 6ac557a | met |
 | Start utilization | 52% | 51.2% (synthesized cells and macros in the fixed core) | floorplan check, r27 | met |
