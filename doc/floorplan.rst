@@ -516,9 +516,13 @@ Every buffer of the trunk and every gate of ``clk`` is SLVT. Positions come
 from the database (the core, the pin and the sinks), not from this
 placement.
 
-The trunk's nets carry a non-default rule of double width and spacing, and
-clock nets that drive no register pin route on M6 and M7, set before global
-routing. The technology LEF's width table for M6 and M7 lists 0.032, 0.160,
+The 44 nets of the trunk itself (pin, root, branches and taps) carry a
+non-default rule of double width and spacing, set before global routing.
+The nets from the gate taps to the clock gates keep the default rule, and no
+clock net is held to a layer range: with the rule on those nets too and the
+clock nets held to M6 and M7, single global-route cells beside the gates took
+about 200 wires (r29), and without both the global route ends without
+overflow (r30). The technology LEF's width table for M6 and M7 lists 0.032, 0.160,
 0.288, 0.416 and 0.544 um, and does not list the double width of 0.064 um. If
 the router or the kit's rules refuse 0.064 um, the trunk wires use 0.160 um,
 which only lowers their delay.
