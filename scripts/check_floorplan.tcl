@@ -222,27 +222,27 @@ if {$stage ni {global detailed}} {
   finish
 }
 set blocked [band_blocked_boxes]
+set blocked_dbu [lmap box $blocked {lmap value $box {band_dbu $value}}]
+proc in_blocked {bbox} {
+  foreach box $::blocked_dbu {
+    lassign $box x0 y0 x1 y1
+    if {[$bbox xMax] > $x0 && [$bbox xMin] < $x1 && [$bbox yMax] > $y0 && [$bbox yMin] < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
 set blocked_rows 0
 foreach row [$block getRows] {
-  set bbox [$row getBBox]
-  foreach box $blocked {
-    lassign [lmap value $box {band_dbu $value}] x0 y0 x1 y1
-    if {[$bbox xMax] > $x0 && [$bbox xMin] < $x1 && [$bbox yMax] > $y0 && [$bbox yMin] < $y1} {
-      incr blocked_rows
-      break
-    }
+  if {[in_blocked [$row getBBox]]} {
+    incr blocked_rows
   }
 }
 set blocked_cells {}
 foreach inst [$block getInsts] {
   if {$stage eq "global" || [[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} continue
-  set bbox [$inst getBBox]
-  foreach box $blocked {
-    lassign [lmap value $box {band_dbu $value}] x0 y0 x1 y1
-    if {[$bbox xMax] > $x0 && [$bbox xMin] < $x1 && [$bbox yMax] > $y0 && [$bbox yMin] < $y1} {
-      lappend blocked_cells [$inst getName]
-      break
-    }
+  if {[in_blocked [$inst getBBox]]} {
+    lappend blocked_cells [$inst getName]
   }
 }
 verdict macros:channel_blockage [expr {[llength $blocked] > 0 && $blocked_rows == 0 && [llength $blocked_cells] == 0}] \
@@ -259,26 +259,26 @@ foreach inst [$block getInsts] {
     lappend macros [macro_box $inst]
   }
 }
+proc in_halo {object} {
+  lassign [macro_box $object] lx ly ux uy
+  foreach box $::macros {
+    lassign $box mlx mly mux muy
+    if {$ux > $mlx - $::halo_x + 0.001 && $lx < $mux + $::halo_x - 0.001 && $uy > $mly - $::halo_y + 0.001 && $ly < $muy + $::halo_y - 0.001} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
   if {$stage eq "global" || [[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} continue
-  lassign [macro_box $inst] lx ly ux uy
-  foreach box $macros {
-    lassign $box mlx mly mux muy
-    if {$ux > $mlx - $halo_x + 0.001 && $lx < $mux + $halo_x - 0.001 && $uy > $mly - $halo_y + 0.001 && $ly < $muy + $halo_y - 0.001} {
-      lappend intruders [$inst getName]
-      break
-    }
+  if {[in_halo $inst]} {
+    lappend intruders [$inst getName]
   }
 }
 # Rows are judged at every stage: none may reach into a macro's halo
 foreach row [$block getRows] {
-  lassign [macro_box $row] lx ly ux uy
-  foreach box $macros {
-    lassign $box mlx mly mux muy
-    if {$ux > $mlx - $halo_x + 0.001 && $lx < $mux + $halo_x - 0.001 && $uy > $mly - $halo_y + 0.001 && $ly < $muy + $halo_y - 0.001} {
-      lappend intruders "row [$row getName]"
-      break
-    }
+  if {[in_halo $row]} {
+    lappend intruders "row [$row getName]"
   }
 }
 verdict halos [expr {$halo_x ne "" && $halo_x >= 1.0 && $halo_y >= 1.0 && [llength $intruders] == 0}] \

@@ -1,24 +1,23 @@
-# INTERFACE RESET SYNCHRONIZERS
-# Each interface's synchronizer gates that interface's handshake outputs, so a region keeps it
-# in a strip along the interface's pins. The region holds other cells too.
-# Members of a region: every instance under the unit's name
-proc rx_dte_region_group {region name inst_prefix} {
+# REGION MEMBERS
+# Every instance whose name, with its escapes removed, matches the pattern
+proc rx_dte_region_group {region name pattern} {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [[ord::get_db_block] getInsts] {
-    set inst_name [$inst getName]
-    if {[$inst getGroup] ne "NULL"} continue
-    if {[string match "${inst_prefix}/*" $inst_name] || [string match "${inst_prefix}.*" $inst_name]} {
+    if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
       $group addInst $inst
       incr members
     }
   }
   if {$members == 0} {
-    error "regions: no instance under $inst_prefix"
+    error "regions: no instance matches $pattern"
   }
   return $members
 }
 
+# INTERFACE RESET SYNCHRONIZERS
+# Each interface's synchronizer gates that interface's handshake outputs, so a region keeps it
+# in a strip along the interface's pins. The region holds other cells too.
 proc rx_dte_port_region {inst_prefix port_pattern depth} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -57,7 +56,7 @@ proc rx_dte_port_region {inst_prefix port_pattern depth} {
   set name "region_$inst_prefix"
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set members [rx_dte_region_group $region $name $inst_prefix]
+  set members [rx_dte_region_group $region $name "^[string map {. \.} $inst_prefix]\[./\]"]
   puts [format "regions: %s, %d cells, (%.1f %.1f) to (%.1f %.1f) um" $inst_prefix $members \
     [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
@@ -84,14 +83,7 @@ set y1 [expr {[$core yMax] - 44 * $step_y}]
 set y0 [expr {$y1 - 100 * $step_y}]
 set region [odb::dbRegion_create $block region_resident_table]
 odb::dbBox_create $region $x0 $y0 $x1 $y1
-set group [odb::dbGroup_create $region region_resident_table]
-set members 0
-foreach inst [$block getInsts] {
-  if {[regexp {^u_walk_engine\.u_fill_unit\.(g_resident|resident_valid)} [string map {\\ ""} [$inst getName]]]} {
-    $group addInst $inst
-    incr members
-  }
-}
+set members [rx_dte_region_group $region region_resident_table {^u_walk_engine\.u_fill_unit\.(g_resident|resident_valid)}]
 if {$members < 2304} {
   error "regions: $members cells of the resident table found"
 }
