@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] clock_parasitics.tcl]
+source [file join [file dirname [info script]] clock_common.tcl]
 source [file join [file dirname [file normalize [info script]]] verdict.tcl]
 
 # LIMITS
@@ -80,15 +80,6 @@ puts "INFO clock_tree:$check_corner: [file tail $::env(CHECK_ODB)], $parasitics,
 # Walk each clock net from its port through buffers, inverters and clock gates. Flop clock
 # pins and SRAM clock pins are sinks. A gate's clock input is not a sink, the flops behind
 # it are.
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc clock_sinks {port_name} {
   set bterm [[ord::get_db_block] findBTerm $port_name]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {

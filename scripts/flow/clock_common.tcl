@@ -1,4 +1,5 @@
-# Parasitics for the clock checks: a SPEF when one is named, an extraction of a routed block,
+# PARASITICS
+# For the clock checks: a SPEF when one is named, an extraction of a routed block,
 # the global route's estimate, or the placement estimate with the clock on M5. Returns what
 # was used.
 proc rx_dte_clock_parasitics {spef_file routed} {
@@ -23,4 +24,15 @@ proc rx_dte_clock_parasitics {spef_file routed} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   return "placement estimate"
+}
+
+# CLOCK WALK
+# The output pin of a buffer, inverter or gate that drives a net
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
 }

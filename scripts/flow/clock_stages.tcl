@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] clock_parasitics.tcl]
+source [file join [file dirname [info script]] clock_common.tcl]
 
 # INPUTS
 foreach variable {CHECK_ODB CHECK_CORNER} {
@@ -84,15 +84,6 @@ proc cell_stage {inst driver_stage} {
     return $driver_stage
   }
   return leaves
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 proc iterm_name {iterm} {
