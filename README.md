@@ -43,27 +43,27 @@ placed netlist, but the flow does not use it yet
 |---|---|---|---|---|
 | Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -27.4 ps (total -0.56 ns, 73 endpoints) in the fixed outline and spread band, ideal clocks, no timing repair (old floorplan: -23.5 ps, r19) | r27, 4aefea8 flow on 2fffe54 RTL | met |
 | Main clock after the tree | no negative slack | setup +0.17 ps, hold +5.0 ps (5 ps margin, 1,473 hold buffers), placement estimate | r27, 4aefea8 | met before routing |
-| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 6798c71 | met |
-| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 6798c71 | met |
-| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, 6798c71 | met |
+| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, CI run of a5cd60b | met |
+| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, CI run of a5cd60b | met |
+| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, CI run of a5cd60b | met |
 | Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 264 at 1-byte blocks (302 at 2, 417 at 4, 977 at 8, 1,000 at 16, 991 at 32 bytes); a leaf entry holds one block | bench `workload`, 3b4ad02 | open |
 | Global route | no overflow | none on any layer, M2 to M4 at 39 to 40%, with the strengthened grid and the new tree (r30; r22 before them); old floorplan stopped on GRT-0229 (r12, r19) | r30, 036b475 | met |
 | Size | about 135,000 cells at `LEVELS` = 3 (the plan's estimate of 50,000, corrected after the first synthesis; sign-off's size check: 270,000 at synthesis) | 132,397 at synthesis (r19, 2fffe54); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r19, 2fffe54; r10, 72424fa | met |
 | SLVT share | at most 35% of cells | 9.1% of 149,988 logic cells on the routed block | r13, 6ac557a | met |
-| Start utilization | 52% | 51.2% (synthesized cells and macros in the fixed core) | floorplan check, r27 | met |
-| Outline | about 2.5:1, long side east-west; die at most 82,005 um2 | die 451.284 x 181.714 um (82,005 um2), core 449.226 x 179.550 um, 2.502:1, fixed in the flow | floorplan check, r27 | met |
-| West column | 20 um | 20.003 um; pair channels 25.489 um, rows removed but a 4.968 um strip | floorplan check, r27 | met |
-| Floorplan and scan targets | fixed outline, channels, channel blockage, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 18 of 18 checks pass, on the detailed placement and on CI's global placement | r22, r27; CI of 4aefea8 | met |
+| Start utilization | 52% | 51.2% (synthesized cells and macros in the fixed core) | floorplan check, r27, 4aefea8 | met |
+| Outline | about 2.5:1, long side east-west; die at most 82,005 um2 | die 451.284 x 181.714 um (82,005 um2), core 449.226 x 179.550 um, 2.502:1, fixed in the flow | floorplan check, r27, 4aefea8 | met |
+| West column | 20 um | 20.003 um; pair channels 25.489 um, rows removed but a 4.968 um strip | floorplan check, r27, 4aefea8 | met |
+| Floorplan and scan targets | fixed outline, channels, channel blockage, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 18 of 18 checks pass, on the detailed placement and on CI's global placement | r22, b06a14d; r27, 4aefea8; CI of 4aefea8 and a5cd60b | met |
 | Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | after the tree, estimated: 419.1 ps and 71.1 ps at SS (r27); routed and extracted on the old floorplan and tree: 675 ps and 210 ps at SS (r13) | r27, 4aefea8; r13, 6ac557a | open |
-| Testbench | every run passes under the sign-off | 16 of 16 items | CI run of 6798c71 | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 (`runs/m02_mutants.rst`) | CI run of 6798c71 | met |
-| Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | CI run of 6798c71 | met |
-| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | CI run of 6798c71 | met |
+| Testbench | every run passes under the sign-off | 16 of 16 items | CI run of a5cd60b | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 (`runs/m02_mutants.rst`) | CI run of a5cd60b | met |
+| Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | CI run of a5cd60b | met |
+| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | CI run of a5cd60b | met |
 | Bench on the netlist | every bench run passes on the routed netlist | 24 of 24 items (sign-off's gatesim) | r13, 6ac557a | met |
 | Scan shift | every chain shifts in `shift` mode at 10 ns on the routed netlist | 16 of 16 chains, and the chains agree with the stitch report; fails with one chain cut | r13, 6ac557a | met |
 | Setup and hold in both modes and corners | no negative slack after routing | setup -102.2 ps at SS in func (753 endpoints, -19.2 ns), met at TT and FF; hold -27.2 ps at FF in func (723 endpoints), -31.3 ps at FF in shift; slew over 0.32 ns on 5,065 pins at SS; on the router's first pass (-13.4 ps setup and hold met at global route, r10) | r13, 6ac557a | open |
-| Bus plan | stations, structure, layers and repeaters as the plan gives them (derived again for the real core) | placed: 13 of 20 items, the four layer items not judged before routing, payload repeaters 2,711 against 2,240, node-fill station 1 and the walk-result station partly beyond 25 um (r27); routed, old floorplan: 12 of 20 (r13) | r27, 4aefea8; r13 | open |
-| Static IR drop | at most 3% per rail | estimate at placement with the strengthened grid: 3.09% on VDD and 3.81% on VSS (h_pdn_g1 on r19's placement); sign-off on r13's routed block with the old grid: 8.98% and 6.66% | h_pdn_g1; r13, 6ac557a | open |
+| Bus plan | stations, structure, layers and repeaters as the plan gives them (derived again for the real core) | placed: 13 of 20 items, the four layer items not judged before routing, payload repeaters 2,711 against 2,240, node-fill station 1 and the walk-result station partly beyond 25 um (r27); routed, old floorplan: 12 of 20 (r13) | r27, 4aefea8; r13, 6ac557a | open |
+| Static IR drop | at most 3% per rail | estimate at placement with the strengthened grid: 3.09% on VDD and 3.81% on VSS (h_pdn_g1 on r19's placement); sign-off on r13's routed block with the old grid: 8.98% and 6.66% | h_pdn_g1 (grid of 019c360 on r19), r13, 6ac557a | open |
 | DRC, LVS, antennas | no marker | DRC 8,173 markers in 34 rules on 175 of 874 windows; LVS 3,778 shorts, no open; antennas not applicable (no rules in the kit); the router left 118,054 violations after its first pass | r13, 6ac557a | open |
 | Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the routed netlist | r13, 6ac557a | met |
 | Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the r10 netlist: 4,127 registers and 2 SRAM enables read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the names kept (r12, not in the flow), every register and both enables match on the placed netlist; the same 4 of 6 on the routed netlist | r10, 72424fa; r12, e9b43b3; r13, 6ac557a | open |
