@@ -69,6 +69,10 @@ export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
+# No design or timing repair after global route: in r30 the stage's repair_design had reached 32,000
+# of 140,159 nets when it was stopped, at about 0.1% area, with timing met after the tree. Repair
+# after routing is the ECO stage's, on the extracted block.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Signals on M2 to M7; M8 and M9 carry the supply straps only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
