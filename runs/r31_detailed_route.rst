@@ -1,0 +1,62 @@
+r31: the first detailed route of the spread band
+===============================================
+
+r30's global route again (the same tree database, r29's, with the trunk rule
+on its 44 nets), now with no repair after global route
+(``SKIP_INCREMENTAL_REPAIR`` = 1: r30's ``repair_design`` there had covered
+32,000 of 140,159 nets when it was stopped), then the router to convergence
+(``DETAILED_ROUTE_END_ITERATION`` = 64), eight threads. Flow f32155f.
+
+Global route: the same as r30, to the wire (no overflow; M2 38.98%, M3 38.83%,
+M4 39.90%, M5 18.61%, M6 36.66%, M7 4.17%; 2,130,359 um; pin access 13 min 57 s,
+global route 8 min 1 s).
+
+Timing on the global route's parasitics (``estimate_parasitics
+-global_routing``, both corners, propagated clocks; a script of its own on
+``5_1_grt.odb``)::
+
+   worst slack max -34.55
+   tns max -2740.06
+   worst slack min -15.41
+
+The worst setup endpoints are the fill unit's ``install_root`` and the block
+sequencer's segment clock gates (-34.6 to -25.0 ps); the worst hold endpoints
+the ingress skid entries' D and SI pins (-15.4 to -4.9 ps at FF). 1,063 pins
+break the slew, capacitance or fanout limits at SS; the worst are the
+``scan_out`` buffers (580 ps against 320 ps): the tree stage's restitch gives
+each ``scan_out`` a BUFx2 beside the chain's last flop, up to 414 um from the
+ports at the southwest corner.
+
+Detailed route, first pass (the router's own lines)::
+
+   Completing 10% with 0 violations.      elapsed time = 00:04:29, memory = 21001.76 (MB).
+   Completing 20% with 17498 violations.  elapsed time = 00:12:04, memory = 36864.91 (MB).
+   Completing 30% with 22849 violations.  elapsed time = 00:16:51, memory = 36761.17 (MB).
+   Completing 50% with 40247 violations.  elapsed time = 00:32:38, memory = 39957.33 (MB).
+   Completing 80% with 61500 violations.  elapsed time = 00:59:19, memory = 43872.05 (MB).
+   Completing 100% with 76893 violations. elapsed time = 01:24:07, memory = 43014.91 (MB).
+   [INFO DRT-0199]   Number of violations = 103168.
+   [INFO DRT-0267] cpu time = 10:19:01, elapsed time = 01:24:24, memory = 42581.41 (MB), peak = 47105.03 (MB)
+
+r13 (old floorplan) had 25,692 at 20%, 29,665 at 30% and 118,054 at the end of
+its pass of 2 h 9 min. By layer (the router's table, all types):
+
+====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+1,209  50,612 612    26,043 2,115  16,991 905    2,737  262    1,421  113    148
+====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+The largest types: end-of-line keep-out 34,833 (M2 20,619), recheck 26,275,
+shorts 19,334 (M2 9,917), metal spacing 10,840. The second pass reached 10%
+after 7 min 26 s with the memory at 45 GB and 5 to 10 GB in swap, about 75
+minutes a pass. At that rate the route would not converge inside a session,
+and the first pass had left 103,168 violations, not the few tens of thousands
+at which a full route is worth running, so r31 was stopped there; its routed
+database was not written.
+
+Reading: half of the violations are on M2 and V2 and a quarter on M3 and V3,
+the layers that the cells' pins are reached from, while the global route had
+left M5 and M7 mostly empty: its reserve was 0.25 on M2 and M3 and 0.15 above,
+so it had no reason to take wire up. The router writes no marker positions
+before the end of its run, so r31 left no violation map.
