@@ -9,7 +9,7 @@ ORFS = $(MAKE) -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile -f $(CURDIR)/checks.mk
   DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan global_place ci-checks place final from-cts from-grt from-route from-finish check checks check-place check-floorplan check-bad check-backend check-bad-backend report image drop clean
+.PHONY: synth floorplan global_place ci-checks place final from-cts from-grt from-route from-eco from-finish check checks check-place check-floorplan check-bad check-backend check-bad-backend report image drop clean
 
 synth:
 	$(ORFS) synth
@@ -33,10 +33,13 @@ place:
 	$(ORFS) check-place
 	cp $(WORK_HOME)/results/asap7/rx_dte/base/3_place.odb $(WORK_HOME)/placed.odb
 
-# Clock tree, routing, fill, final report and GDS
+# Clock tree and routing, the ECO on the routed database, then fill, final report and GDS.
+# The finish stage is started by its do- target: the stock rule would copy the router's own
+# database over the ECO's.
 final:
-	$(ORFS) finish
-	$(ORFS) gds
+	$(ORFS) 5_2_route
+	$(ORFS) eco
+	$(ORFS) do-finish do-gds
 
 # Restart from a stage whose inputs changed, on the databases already in WORK_HOME
 from-cts:
@@ -44,11 +47,15 @@ from-cts:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) from-grt
 
 from-grt:
-	$(ORFS) do-route
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) from-finish
+	$(ORFS) do-5_1_grt
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) from-route
 
 from-route:
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) from-eco
+
+from-eco:
+	$(ORFS) do-eco
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) from-finish
 
 from-finish:

@@ -173,3 +173,29 @@ drop:
 	  DROP_LIMITS=$(PROJECT_DIR)/signoff/rx_dte.limits.toml DROP_LIBS="$(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)" \
 	  DROP_VOLTS=$(TC_VOLTAGE) DROP_ACTIVITY=$(DROP_ACTIVITY) $(OPENROAD_CMD) $(CHECK_DIR)/drop_map.tcl > $(DROP_DIR)/drop.log 2>&1; \
 	  status=$$?; grep -E "^(DROP|ERROR|drop:)" $(DROP_DIR)/drop.log; test $$status -eq 0
+
+# ECO STAGE
+# Repair on the routed database, between detailed routing and the finish stage. It reads the
+# router's own database, which it never writes, so the stage can run again from it. Its
+# result, with the filler cells placed, becomes the 5_route.odb that the finish stage reads.
+ECO_SCRIPT := $(PROJECT_DIR)/flow/scripts/eco.tcl
+
+.PHONY: eco do-eco
+
+define eco_stage
+mkdir -p $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
+@echo "eco: log in $(LOG_DIR)/5_4_eco.log"
+@$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_SCRIPT) -metrics $(LOG_DIR)/5_4_eco.json \
+  > $(LOG_DIR)/5_4_eco.log 2>&1 || { tail -30 $(LOG_DIR)/5_4_eco.log; exit 1; }
+@grep -E "^eco: |^Elapsed time" $(LOG_DIR)/5_4_eco.log
+cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb
+cp $(RESULTS_DIR)/5_1_grt.sdc $(RESULTS_DIR)/5_route.sdc
+endef
+
+eco: $(RESULTS_DIR)/5_4_eco.odb
+
+$(RESULTS_DIR)/5_4_eco.odb: $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_1_grt.sdc $(ECO_SCRIPT)
+	$(eco_stage)
+
+do-eco:
+	$(eco_stage)

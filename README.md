@@ -107,6 +107,29 @@ cells on the detailed placement. The port
 buffers and repair cells that placement adds join the supply nets after
 detailed placement, and CI's database gets the same `global_connect` first.
 
+After detailed routing, `make -C flow final` (and so `make signoff`) runs an
+ECO stage on the router's database, `flow/scripts/eco.tcl`. It extracts the
+routed wires with OpenRCX into both corners, repairs slew, capacitance, setup
+and hold with the flow's margins, legalizes the new and resized cells with
+every other cell locked, and routes the changed nets again, first in the
+incremental global route and then in the detailed router. It then places the
+filler cells, and its database goes to the fill, final report and GDS steps as
+`5_route.odb`. The router's own `5_2_route.odb` is kept, so
+`make -C flow from-eco` runs the stage again from it. A second round runs only
+when the first mended some misses and the routed block shows more than the
+repair had left on its own estimate. The figures before and after each round,
+in the timer's own lines, are written to `5_4_eco.rpt` in the flow's reports.
+The stage was run in full on ORFS's asap7 `gcd`, with the clock tightened to
+950 ps at SS, 60 ps of hold uncertainty and the flow's own repairs after the
+tree and global route left out. One round took the routed block from -22.1 ps
+of setup and 28 hold misses (-16.2 ps at FF) to none, with no router
+violation, and the fill, final report and GDS steps then ran on its database
+unchanged. On a copy of r13's routed database it was run through the
+extraction, the figures before (-102.2 ps of setup at SS, -18.4 ps of hold at
+FF, 5,106 slew violations), the repair and the incremental global route, in
+75 minutes on 2 threads at 8.4 GB, 56 of them in the router's pin access.
+r13's detailed routing is not clean, so its ECO route was not run.
+
 Other targets:
 
 | Target | What it does |
