@@ -1,5 +1,8 @@
-r31: the first detailed route of the spread band
-===============================================
+r31 to r33: the first detailed routes of the spread band
+========================================================
+
+r31
+---
 
 r30's global route again (the same tree database, r29's, with the trunk rule
 on its 44 nets), now with no repair after global route
@@ -60,3 +63,79 @@ the layers that the cells' pins are reached from, while the global route had
 left M5 and M7 mostly empty: its reserve was 0.25 on M2 and M3 and 0.15 above,
 so it had no reason to take wire up. The router writes no marker positions
 before the end of its run, so r31 left no violation map.
+
+r32: more of M2 to M4 in reserve
+--------------------------------
+
+r31's tree database through global route with the reserve raised on the pin
+layers and lowered above: 0.6 on M2, 0.5 on M3, 0.3 on M4 and 0.1 on M5 to M7.
+The router's first pass was to follow (flow f32155f with that change).
+
+The global route's own table of derated resources::
+
+   M2         Horizontal    2093125        725411          65.34%
+   M3         Vertical      2838018       1399902          50.67%
+   M4         Horizontal    2180088       1451297          33.43%
+   M5         Vertical      2374912       1976545          16.77%
+   M6         Horizontal    1961149       1720937          12.25%
+   M7         Vertical      2096381       1850325          11.74%
+
+It did not converge. The horizontal layers' capacity had fallen from
+4.83 to 3.90 million against a demand of about 1.86 million, and the first
+routing overflowed in 591 cells (3,893 wires over, nearly all horizontal).
+The clock trunk's nets, with their double width and spacing, crossed some of
+them, and in each such cell the global route counted 200 wires of use
+(``clktrunk_0_0_net``, x = 130 to 139 um, y = 120 um, at the fifth extra
+round), the same count as beside the clock gates in r29. The rounds took
+about 3.5 minutes each:
+
+===== ================ ==============
+Round Cells over       Wires over
+===== ================ ==============
+5     591              3,893
+10    266              325
+15    18               18
+20    3                189 (one cell of the trunk, 202 on 15)
+25    1                1
+===== ================ ==============
+
+It was stopped in its 25th round of 30, 58 minutes after the stage began, for milder settings
+(r33): with any overflow left at the last round the stage fails, and the
+trunk's count had come back once already.
+
+r33: a milder reserve
+---------------------
+
+r31's tree database again, with 0.5 on M2, 0.4 on M3, 0.2 on M4 and 0.1 on M5
+to M7 (``flow/scripts/pre_global_route.tcl``), then the router's first pass
+(``DETAILED_ROUTE_END_ITERATION`` = 0), eight threads.
+
+Global route: no overflow after 11 extra rounds (201 cells over at the fifth,
+1 at the tenth), and no cell with the 200-wire count of r32. The wire moved
+up:
+
+====== ================ ================ ========
+Layer  r31 demand       r33 demand       Change
+====== ================ ================ ========
+M2     586,585 (39.0%)  437,689 (43.9%)  -25%
+M3     819,192 (38.8%)  705,126 (43.7%)  -14%
+M4     722,248 (39.9%)  740,504 (45.2%)  +3%
+M5     364,784 (18.6%)  475,058 (24.0%)  +30%
+M6     555,505 (36.7%)  679,555 (39.5%)  +22%
+M7     67,640 (4.2%)    115,906 (6.3%)   +71%
+====== ================ ================ ========
+
+The percentages are of each run's own derated capacity. Wire length
+2,164,357 um against 2,130,359 (+1.6%).
+
+Timing on the global route's parasitics, the same script as r31::
+
+   worst slack max -39.10
+   tns max -3052.80
+   worst slack min -20.07
+
+Setup is 4.6 ps worse than r31 (the block sequencer's segment registers and
+the handle cache's valid bits now lead), hold 4.7 ps worse (the same ingress
+skid entries), and 1,649 pins break the electrical limits against 1,063: the
+extra vias and the longer wire. None of it is repaired at this stage; the
+repair is the ECO stage's, on the routed block.
