@@ -139,3 +139,60 @@ the handle cache's valid bits now lead), hold 4.7 ps worse (the same ingress
 skid entries), and 1,649 pins break the electrical limits against 1,063: the
 extra vias and the longer wire. None of it is repaired at this stage; the
 repair is the ECO stage's, on the routed block.
+
+The router's first pass (flow f32155f with the reserve of c578fcd)::
+
+   Completing 10% with 0 violations.      elapsed time = 00:03:27, memory = 21011.62 (MB).
+   Completing 20% with 11384 violations.  elapsed time = 00:08:26, memory = 36903.18 (MB).
+   Completing 30% with 14382 violations.  elapsed time = 00:12:06, memory = 36873.21 (MB).
+   Completing 50% with 24925 violations.  elapsed time = 00:22:16, memory = 40561.95 (MB).
+   Completing 80% with 37248 violations.  elapsed time = 00:40:21, memory = 43734.54 (MB).
+   Completing 100% with 46044 violations. elapsed time = 00:55:41, memory = 45954.95 (MB).
+   [INFO DRT-0199]   Number of violations = 71308.
+   [INFO DRT-0267] cpu time = 06:55:37, elapsed time = 00:55:54, memory = 44400.91 (MB), peak = 47755.55 (MB)
+
+71,308 violations against r31's 103,168 (-31%), in 56 minutes against 84;
+the stage took 1 h 12 min with its pin access, at 47.8 GB. By layer:
+
+====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+1,138  34,097 218    16,923 1,288  11,676 720    2,771  291    1,814  144    227
+====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+(V1 1.) M2 fell by a third (50,612 to 34,097) and M3 by 35%; M5 to M7 rose
+from 4,306 to 4,812. End-of-line keep-out 20,886, recheck 25,264, shorts
+10,038, metal spacing 7,762. The routed wire is 1,835,700 um (r31
+1,824,771), with 1,978,726 vias (r31 2,053,202).
+
+Where they are (``scripts/flow/drc_map.py`` on ``5_route_drc.rpt``, which
+holds 45,158 of the markers, at most 10,000 a type; hundreds per 25 x 20 um
+bin, '.' under 50)::
+
+    180   .   .   .   .   .   .   .   .   .   .   .   .   .   .   .   .   .   .   .
+    160   .   1   1   2   3   2   3   5   7  12  11   3   3   3   3   1   1   1   .
+    140   1   6   4   4   4   4   7  13  13  14   7   6   6   5   4   2   3   1   .
+    120   .   4   6   4   3   4   7   9   9   4   6   7   3   5   8   7   4   2   .
+    100   2   4   4   3   2   4   8  10   8   6   7   5   4   6   9  12   5   2   .
+     80   2   2   1   2   3   3   6   7   6   2   2   1   2   6   7  14   5   1   .
+     60   .   .   1   .   .   .   .   1   .   1   .   .   .   .   1   .   1   .   .
+     40   1   .   1   .   .   1   .   1   .   .   .   .   1   .   1   .   .   .   .
+     20   .   .   1   .   .   1   .   1   .   1   .   .   .   .   .   .   .   .   .
+      0   .   .   1   .   .   .   .   .   .   .   .   .   .   .   .   .   .   .   .
+
+The macro band (y under 60 um) is nearly clean. The markers gather in two
+places: x = 175 to 250 um in the band's north half (y = 140 to 180 um, up to
+1,400 a bin, where the fill unit's registers are the most numerous named
+cells)
+and x = 350 to 400 um, y = 80 to 120 um (1,400, the scatter unit). Cell area
+per bin (a script of its own on ``5_1_grt.odb``) is 60 to 78% in the band's
+rows and 83% in the scatter bin, with 20 to 27 cell pins per um2; the
+northern bins with the most markers hold 52 to 74% and 16 to 23 pins per
+um2, while the bin at x = 325 um, y = 140 um holds 77% and 23 pins per um2
+with 500 markers, so local density alone does not explain them.
+
+Verdict: better, but not the few tens of thousands at which a full route is
+worth the session (r31's second pass ran about 75 minutes). The routed
+database (``5_2_route.odb``) is kept for the next step. Next: read the two
+hot spots on the database (which nets and layers, and what lies along the
+north edge there), and judge each change again on the first pass.
