@@ -195,5 +195,5 @@ the machine is shared.
 Open beside the pending rows: the router's first pass on the spread band
 leaves 71,308 violations (r33), so no routed database of the current RTL
 exists yet, and the ECO stage has not run on this block; runs of equal
-blocks for the small-block goal need about 1,400 um2 less than they take to
-keep the start utilization at 52% (`runs/s01_run_slots.rst`).
+blocks for the small-block goal take about 1,100 um2 more than the room that
+keeps the start utilization within a point of 52% (`runs/s01_run_slots.rst`).
