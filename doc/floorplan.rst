@@ -480,60 +480,70 @@ Clock
 ``clk`` enters at the southwest corner, on M5 at x = 1.260 um, at the end of
 the chip's port clock spine. One wire with double width and double spacing
 runs north through the west column to the trunk's height (the mean height of
-the sinks, y = 97 um on the placement of r19), then east to the root buffer
-at the middle of the width (x = 224.7 um), about 320 um in all. A buffer sits beside
+the sinks, y = 118.7 um on the placement of r29), then east to the root buffer
+at the middle of the width (x = 225.6 um), 343 um in all. A buffer sits beside
 the pin, and two more split the wire into pieces of about 100 um.
 
 From the root, a branch buffer at the middle of each half (112 um away)
 drives the four taps of its half. The taps sit at the middles of eight equal
 slices of the width, 56 um apart, so a branch reaches its near taps over
 28 um and its far taps over 84 um. On the M5 estimate the near and far taps
-arrive within 8 ps of each other, one level of buffers earlier than a binary
+arrive within 4 ps of each other, one level of buffers earlier than a binary
 tree with a buffer at every split.
 
-Below each tap:
+Below each tap the flow builds the whole tree itself, from positions:
 
-- The slice's registers are cut by position into groups of at most 500, each
-  with its own buffer at the group's middle, and the tree builder makes a
-  leaf tree for each group from BUFx12f_ASAP7_75t_SL and
-  BUFx16f_ASAP7_75t_SL.
-- Every clock gate of ``clk`` becomes ICGx5_ASAP7_75t_SL and drives its
-  registers without a tree. A gate with more than 24 registers, or with
-  registers spread over more than 30 um, is split into copies with the same
-  enable, each at the middle of its registers.
-- Gate buffers (twelve gates each) and gate taps (eight gate buffers each) are
-  placed at the middles of what they drive and hang on the tap's net. A gated
-  register then passes the tap, a gate tap, a gate buffer and its gate, an
-  ungated one the tap, its group buffer and three leaf levels, which take
-  about the same time.
+- Every clock gate of ``clk`` becomes ICGx5_ASAP7_75t_SL, the strongest gate
+  in the kit, and drives its registers without a tree. A gate with more than
+  16 registers is split into copies with the same enable, and a copy whose
+  registers span more than 30 um (width plus height) is split again, down to
+  a single register. Each copy sits at the middle of its registers.
+- The slice's ungated registers are cut into leaves of at most 24, each
+  driven by a BUFx12f_ASAP7_75t_SL at its middle. Group buffers drive at most
+  twelve leaves, and gate buffers at most twelve gates.
+- The group and gate buffers of a slice are shared out by position over at
+  most eight tap buffers, eight loads each where the slice has few, which hang
+  on the tap's net. Every register then passes the tap, a tap buffer, a group
+  or gate buffer, and a leaf buffer or its gate.
 - Each SRAM clock pin gets its own BUFx12f_ASAP7_75t_SL beside the macro,
-  fed from the nearest net that drives leaf buffers of the register tree.
-  The tree builder would otherwise put the SRAMs on a separate macro tree
-  that arrives far from the registers, so the flow disconnects them before
-  the tree is built and connects them after.
+  fed from the nearest group net, so that it sits at a leaf's depth. The tree
+  builder would otherwise put the SRAMs on a separate macro tree that arrives
+  far from the registers, so the flow disconnects them before the tree is
+  built and connects them after.
 
-Every buffer of the trunk and every gate of ``clk`` is SLVT. Positions come
-from the database (the core, the pin and the sinks), not from this
-placement.
+The tree builder builds only the trees of ``pclk``. On r29 its register groups of
+500 took three levels (84 ps at SS) behind a group buffer that drove a single
+load, and the gate taps added a fourth level for the gated registers.
 
-The 44 nets of the trunk itself (pin, root, branches and taps) carry a
-non-default rule of double width and spacing, set before global routing.
-The nets from the gate taps to the clock gates keep the default rule, and no
-clock net is held to a layer range: with the rule on those nets too and the
-clock nets held to M6 and M7, single global-route cells beside the gates took
-about 200 wires (r29), and without both the global route ends without
-overflow (r30). The technology LEF's width table for M6 and M7 lists 0.032, 0.160,
-0.288, 0.416 and 0.544 um, and does not list the double width of 0.064 um. If
-the router or the kit's rules refuse 0.064 um, the trunk wires use 0.160 um,
-which only lowers their delay.
+Every buffer that the flow places in the tree of ``clk`` is SLVT, and
+BUFx16f_ASAP7_75t_SL unless named above.
+Positions come from the database (the core, the pin and the sinks), not from
+this placement.
+
+The 15 nets of the trunk itself (the pin's net, the pin wire, the root, the
+branches and the taps) carry a non-default rule of double width and spacing,
+set before the estimate after the tree and again before global routing. The
+nets below the taps keep the default rule, and no clock net is held to a
+layer range: with the rule on the gates' nets and the clock nets held to M6
+and M7, single global-route cells beside the gates took about 200 wires
+(r29), and without both the global route ends without overflow (r30).
+
+The technology LEF's width tables (LEF58_WIDTHTABLE) list 0.032, 0.160,
+0.288, 0.416 and 0.544 um on M6 and M7 and 0.024, 0.120 um and up on M4 and
+M5, so the double widths (0.064 and 0.048 um) are not among them. The next
+width in each table is five times the minimum. With that rule on the pin
+wire and the trunk the placement estimate put tap 7 50 ps later (273.4
+against 223.2 ps at SS, on h_clock3_c1), because the estimate's capacitance
+grows with the width. Whether the wide wire is faster once routed, and
+whether the router and the kit accept the double width, is shown only by
+extraction and the sign-off DRC of a routed block.
 
 Delays are estimated at placement with the clock wires on M5 (19.3 ohm/um,
 0.172 fF/um), as the flow builds the tree and our clock-tree check measures
-it. The platform's single clock value (51 ohm/um) is not used. At SS, one
-BUFx16f_ASAP7_75t_SL stage over 100 um takes about 36 ps. Design repair after the tree
-splits any clock wire over its long-wire limit with a small buffer, which a
-spacing of 150 um on the pin's wire crossed (h_clock_c1), so the spacing
-stays at 100 um.
+it. The platform's single clock value (51 ohm/um) is not used. Design repair
+after the tree splits any clock wire over its long-wire limit with a small
+buffer, which a spacing of 150 um on the pin's wire crossed (h_clock_c1), so
+the spacing stays at 100 um.
 
 Skew is at most 80 ps over every sink, SRAM clock pins included. Registers on
 port paths sit at the west, north and east ends, and they must lie within 5%
@@ -555,9 +565,10 @@ and SRAM clock pins). The sign-off's clock figures count registers only.
 Measured
 ~~~~~~~~
 
-Each run builds the tree on the placement of r19 and repairs timing after it.
-Figures are our clock-tree check's at SS and FF on the placement estimate,
-before routing.
+Each run builds the tree on the synthesis and placement of r29 and repairs
+timing after it. Figures are our clock-tree check's at SS and FF on the
+placement estimate, before routing. Setup and hold are the repair's last
+worst slack after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -568,65 +579,84 @@ before routing.
      - Setup / hold after the tree (ps)
      - Hold buffers
      - Clock gates
-   * - r19 (binary trunk, gate trees)
-     - 481.3 / 332.9
-     - 106.9 / 78.5
-     - +2.8 / +5.0
-     - 1,806
-     - 996
-   * - h_clock_c1 (branches to four taps, gates without trees)
-     - 468.9 / 330.3
-     - 68.7 / 58.1
-     - +0.3 / +5.0
-     - 151
-     - 2,155
-   * - h_clock_c2 (pin wire at 100 um, gates within 30 um)
-     - 450.2 / 329.8
-     - 60.5 / 54.8
-     - +0.3 / +5.0
-     - 155
-     - 2,846
-   * - h_clock_c3 (trunk rule before the estimate)
-     - 400.8 / 272.5
-     - 58.4 / 42.9
-     - +1.0 / +5.0
-     - 22
-     - 2,846
+   * - r29 (tree builder below the taps, gate taps)
+     - 425.2 / 294.3
+     - 77.6 / 59.5
+     - +0.08 / +5.0
+     - 1,570
+     - 2,700
+   * - h_clock3_c1 (own leaves, tap buffers, gates of at most 16)
+     - 392.8 / 269.6
+     - 52.1 / 39.1
+     - +0.11 / +5.0
+     - 1,407
+     - 3,568
+   * - h_clock3_c2 (up to twelve tap buffers a tap)
+     - 392.5 / 268.1
+     - 54.3 / 38.7
+     - +0.58 / +5.0
+     - 1,474
+     - 3,568
 
-Mean arrival at the end of each stage at SS, and the delay that the stage
-adds (ps):
+h_clock3_c2 gave the dense slices (3 and 4, with about 800 gates each) twelve
+tap buffers of six loads. Their taps then carried more, and their registers
+arrived 2 to 3 ps later on the mean, so the tree keeps eight tap buffers of
+nine or ten loads there.
+
+Mean arrival at the end of each stage, and the delay that the stage adds
+(ps):
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - r19
-     - h_clock_c3
-   * - Pin to root
-     - 126.3 (3 buffers)
-     - 126.6 (3 buffers)
-   * - Root to taps
-     - 248.8, +122.5 (3 levels)
-     - 215.4, +88.8 (2 levels)
+     - r29, SS
+     - h_clock3_c1, SS
+     - r29, FF
+     - h_clock3_c1, FF
+   * - Pin to root (3 buffers)
+     - 132.2
+     - 132.4
+     - 92.0
+     - 92.2
+   * - Root to taps (2 levels)
+     - 221.6, +89.4
+     - 221.8, +89.4
+     - 153.8, +61.8
+     - 154.0, +61.8
    * - Taps, group and gate buffers
-     - 324.9, +74.2
-     - 330.8, +115.5
+     - 331.6, +110.0 (3 levels)
+     - 331.0, +109.1 (3 levels)
+     - 226.3, +72.5
+     - 226.6, +72.5
    * - Clock gates
-     - 356.5, +31.0
-     - 364.3, +34.2
-   * - Leaf trees
-     - 409.2, +70.0
-     - 370.5, +84.6
+     - 365.4, +34.2 (max 425.2)
+     - 360.5, +31.4 (max 392.8)
+     - 246.6, +20.6
+     - 244.3, +19.0
+   * - Leaves
+     - 373.9, +84.3 (3 levels, max 413.2)
+     - 359.3, +26.4 (1 level, max 387.9)
+     - 255.2, +57.2
+     - 244.2, +16.4
    * - SRAM clock pins
-     - 405.8
-     - 370.3
+     - 378.4
+     - 367.4
+     - 257.6
+     - 248.3
 
-The placement estimate takes the trunk rule's double width into account.
-Without the rule before the estimate (h_clock_c2) the pin's wire took 28 ps
-more for the same buffers.
+The insertion limit is met at FF and missed by 43 ps at SS. On r29 the
+latest register (425.2 ps) sat behind a gate copy of six registers that were
+never split, 87 um from the gate. The ungated registers passed five buffers
+below the branch, the gated ones three buffers and their gate.
 
-The skew limit is met at both corners, and the insertion limit at FF. At SS
-the insertion is still 51 ps over the limit. About 215 ps of it is the pin's
-wire and the root's branches, which the distance from the southwest corner
-sets at the M5 estimate, and the rest is four or five buffer levels below
-each tap, at 25 to 45 ps each.
+The rest is close to what the cells and the M5 estimate allow. The port's
+driving cell takes 16 ps, and each BUFx16f_ASAP7_75t_SL of the trunk 27 to
+34 ps with 11 to 15 ps of wire per 100 um, so the 538 um from the pin to the
+far taps take about 207 ps. At its best spacing on the estimate (about
+170 um) the same buffer would save about 5 ps. On M7 at double width
+(6.3 ohm/um, 0.147 fF/um) it would take about 0.27 ps/um, some 60 ps less
+to the taps. Below the taps, about 4,100 gates and leaves need three levels
+of fanout from eight taps, and no level of BUFx16f_ASAP7_75t_SL takes less
+than 25 ps at SS. An inverter stage is faster, but its input capacitance
+(6 to 12 fF against 2.3 fF) slows the stage that drives it by more.

@@ -1,19 +1,19 @@
 # CLOCK TRUNK ROUTES
 # The trunk that clock_trunk.tcl builds, from the pin through the root and the branches to the
-# taps, carries double width and spacing. The nets from the gate taps to the clock gates keep
-# the default rule and every clock net keeps the full layer range: with the rule on those 261
-# short nets and the clock nets held to M6 and M7, single global-route cells beside the gates
-# took up to 200 wires against a capacity of 13 to 23 (r29).
+# taps, carries double width and spacing. The nets below the taps keep the default rule and
+# every clock net keeps the full layer range: with the rule on the short nets to the clock
+# gates and the clock nets held to M6 and M7, single global-route cells beside the gates took
+# up to 200 wires against a capacity of 13 to 23 (r29).
 if {[[ord::get_db_block] findNonDefaultRule rx_dte_trunk] eq "NULL"} {
   create_ndr -name rx_dte_trunk -spacing {*2} -width {*2}
 }
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
-  if {[regexp {^clktrunk_(pin|tap|[0-9])} $name] || $name eq "clk"} {
+  if {[regexp {^clktrunk_(pin_[0-9]+|[0-9]+_[0-9]+|tap_[0-9]+)_net$} $name] || $name eq "clk"} {
     assign_ndr -ndr rx_dte_trunk -net $name
     incr trunk_nets
-  } elseif {[string match clktrunk_gate* $name] && [$net getNonDefaultRule] ne "NULL"} {
+  } elseif {[string match clktrunk_* $name] && [$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }

@@ -1,21 +1,23 @@
 # CLOCK TRUNK
 # The plan's trunk for clk: a buffered wire from the pin to the root in the middle of the
 # sinks, a branch buffer at the middle of each half, and from each branch buffer equal-delay
-# wires to the taps of its half. Below each tap, register groups get leaf trees from the tree
-# builder, and gate taps feed the clock gates, which drive their registers directly. Gated
-# and ungated registers then pass about the same delay from the tap. Hook scripts are sourced
-# inside a procedure, so the settings are global.
+# wires to the taps of its half. Below each tap, tap buffers feed group buffers, which drive
+# leaf buffers of ungated registers, and gate buffers, which drive clock gates. A gate drives
+# its registers directly, so gated and ungated registers pass the same number of cells. Hook
+# scripts are sourced inside a procedure, so the settings are global.
 set ::rx_dte_trunk_buffer BUFx16f_ASAP7_75t_SL
 set ::rx_dte_trunk_taps 8
 set ::rx_dte_pin_spacing 100
-set ::rx_dte_tap_group_sinks 500
+set ::rx_dte_tap_loads 8
+set ::rx_dte_tap_buffers 8
+set ::rx_dte_group_leaves 12
+set ::rx_dte_leaf_sinks 24
+set ::rx_dte_leaf_buffer BUFx12f_ASAP7_75t_SL
 set ::rx_dte_gate_group 12
-set ::rx_dte_gate_tap_buffers 8
 set ::rx_dte_gate_buffer BUFx16f_ASAP7_75t_SL
 set ::rx_dte_gate_master ICGx5_ASAP7_75t_SL
-set ::rx_dte_gate_split_sinks 24
+set ::rx_dte_gate_split_sinks 16
 set ::rx_dte_gate_span 30
-set ::rx_dte_gate_min_sinks 4
 set ::rx_dte_clock_gates {}
 
 proc rx_dte_trunk_um {value} {
@@ -106,7 +108,7 @@ proc rx_dte_trunk_parts {items count} {
 proc rx_dte_trunk_compact {items span} {
   set xs [lsort -integer [lmap item $items {lindex $item 0}]]
   set ys [lsort -integer [lmap item $items {lindex $item 1}]]
-  if {[llength $items] < 2 * $::rx_dte_gate_min_sinks
+  if {[llength $items] < 2
       || [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $span} {
     return [list $items]
   }
@@ -321,8 +323,9 @@ proc rx_dte_clock_trunk {port_name} {
     set k [expr {min($rx_dte_trunk_taps - 1, max(0, int(($x / double($dbu) - $x0) / $slice)))}]
     lset tap_gates $k [concat [lindex $tap_gates $k] [list [list $x $y $iterm]]]
   }
-  set tree_nets {}
+  set group_nets {}
   set gate_nets 0
+  set gate_group 0
   for {set k 0} {$k < $rx_dte_trunk_taps} {incr k} {
     lassign [lindex $nodes $k] tx branch_net
     set tap [rx_dte_trunk_buffer clktrunk_tap_$k $tx $trunk_y]
@@ -330,81 +333,101 @@ proc rx_dte_clock_trunk {port_name} {
     set tap_net [rx_dte_trunk_net clktrunk_tap_${k}_net]
     [rx_dte_trunk_pin $tap out] connect $tap_net
 
-    # Register groups, each a net of its own for the tree builder
+    # Ungated registers in leaves by position, leaves in groups, and the groups and gate buffers
+    # shared out over the tap buffers of the slice. Every register then passes the tap, a tap
+    # buffer, a group or gate buffer and a leaf buffer or clock gate.
     set sinks [lindex $tap_flops $k]
-    set count [expr {max(1, int(ceil([llength $sinks] / double($::rx_dte_tap_group_sinks))))}]
-    set group 0
-    foreach part [rx_dte_trunk_parts $sinks $count] {
-      if {[llength $part] == 0} {
-        continue
-      }
-      lassign [rx_dte_trunk_middle $part] gx gy
-      set group_buffer [rx_dte_trunk_buffer clktrunk_tap_${k}_$group [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]]
-      [rx_dte_trunk_pin $group_buffer in] connect $tap_net
-      set group_net [rx_dte_trunk_net clktrunk_tap_${k}_${group}_net]
-      [rx_dte_trunk_pin $group_buffer out] connect $group_net
-      lappend tree_nets $group_net
-      foreach sink $part {
-        set iterm [lindex $sink 2]
-        $iterm disconnect
-        $iterm connect $group_net
-      }
-      incr group
-    }
-
-    # Gate buffers by position, each at the middle of its gates, and gate taps on the tap's
-    # net, each at the middle of a few gate buffers. The gates take the place of leaf buffers.
-    set gate_sinks [lindex $tap_gates $k]
-    set groups {}
-    if {[llength $gate_sinks] > 0} {
-      foreach members [rx_dte_trunk_parts $gate_sinks [expr {int(ceil([llength $gate_sinks] / double($rx_dte_gate_group)))}]] {
-        lappend groups [concat [rx_dte_trunk_middle $members] [list $members]]
-      }
-    }
-    set gate_taps 0
-    set gate_group 0
-    if {[llength $groups] > 0} {
-      foreach set_groups [rx_dte_trunk_parts $groups [expr {int(ceil([llength $groups] / double($::rx_dte_gate_tap_buffers)))}]] {
-        lassign [rx_dte_trunk_middle $set_groups] sx sy
-        set gate_tap [rx_dte_trunk_buffer clktrunk_gate_tap_${k}_$gate_taps [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}]]
-        [rx_dte_trunk_pin $gate_tap in] connect $tap_net
-        set gate_tap_net [rx_dte_trunk_net clktrunk_gate_tap_${k}_${gate_taps}_net]
-        [rx_dte_trunk_pin $gate_tap out] connect $gate_tap_net
-        incr gate_taps
-        foreach entry $set_groups {
-          lassign $entry gx gy members
-          set gate_buffer [rx_dte_trunk_buffer clktrunk_gate_${k}_$gate_group \
-            [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] $::rx_dte_gate_buffer]
-          [rx_dte_trunk_pin $gate_buffer in] connect $gate_tap_net
-          set gate_net [rx_dte_trunk_net clktrunk_gate_${k}_${gate_group}_net]
-          [rx_dte_trunk_pin $gate_buffer out] connect $gate_net
-          foreach member $members {
-            set iterm [lindex $member 2]
-            $iterm disconnect
-            $iterm connect $gate_net
-          }
-          incr gate_group
-          incr gate_nets
+    set leaves {}
+    if {[llength $sinks] > 0} {
+      foreach part [rx_dte_trunk_parts $sinks [expr {int(ceil([llength $sinks] / double($::rx_dte_leaf_sinks)))}]] {
+        if {[llength $part] > 0} {
+          lappend leaves [concat [rx_dte_trunk_middle $part] [list $part]]
         }
       }
     }
-    puts [format "clock_trunk: tap %d at x = %.1f um, %d registers in %d groups, %d clock gates on %d gate taps" \
-      $k $tx [llength $sinks] $group [llength $gate_sinks] $gate_taps]
+    set loads {}
+    if {[llength $leaves] > 0} {
+      foreach members [rx_dte_trunk_parts $leaves [expr {int(ceil([llength $leaves] / double($::rx_dte_group_leaves)))}]] {
+        if {[llength $members] > 0} {
+          lappend loads [concat [rx_dte_trunk_middle $members] [list [list group $members]]]
+        }
+      }
+    }
+    set gate_sinks [lindex $tap_gates $k]
+    if {[llength $gate_sinks] > 0} {
+      foreach members [rx_dte_trunk_parts $gate_sinks [expr {int(ceil([llength $gate_sinks] / double($rx_dte_gate_group)))}]] {
+        if {[llength $members] > 0} {
+          lappend loads [concat [rx_dte_trunk_middle $members] [list [list gate $members]]]
+        }
+      }
+    }
+    # At most rx_dte_tap_buffers on a tap, so that the taps of dense and sparse slices carry
+    # about the same load and a dense slice's tap buffers take more loads each
+    set tap_buffers 0
+    set leaf_count 0
+    set count [expr {max(1, min($::rx_dte_tap_buffers, int(ceil([llength $loads] / double($::rx_dte_tap_loads)))))}]
+    foreach tap_set [rx_dte_trunk_parts $loads $count] {
+      if {[llength $tap_set] == 0} {
+        continue
+      }
+      lassign [rx_dte_trunk_middle $tap_set] sx sy
+      set tap_buffer [rx_dte_trunk_buffer clktrunk_tap_${k}_$tap_buffers [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}]]
+      [rx_dte_trunk_pin $tap_buffer in] connect $tap_net
+      set tap_buffer_net [rx_dte_trunk_net clktrunk_tap_${k}_${tap_buffers}_net]
+      [rx_dte_trunk_pin $tap_buffer out] connect $tap_buffer_net
+      incr tap_buffers
+      foreach entry $tap_set {
+        lassign $entry gx gy load
+        lassign $load kind members
+        if {$kind eq "group"} {
+          set name clktrunk_group_${k}_[llength $group_nets]
+        } else {
+          set name clktrunk_gate_${k}_$gate_group
+        }
+        set buffer [rx_dte_trunk_buffer $name [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] $::rx_dte_gate_buffer]
+        [rx_dte_trunk_pin $buffer in] connect $tap_buffer_net
+        set buffer_net [rx_dte_trunk_net ${name}_net]
+        [rx_dte_trunk_pin $buffer out] connect $buffer_net
+        if {$kind eq "gate"} {
+          foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $buffer_net
+          }
+          incr gate_group
+          incr gate_nets
+          continue
+        }
+        lappend group_nets $buffer_net
+        foreach leaf $members {
+          lassign $leaf lx ly part
+          set leaf_buffer [rx_dte_trunk_buffer clktrunk_leaf_${k}_$leaf_count \
+            [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}] $::rx_dte_leaf_buffer]
+          [rx_dte_trunk_pin $leaf_buffer in] connect $buffer_net
+          set leaf_net [rx_dte_trunk_net clktrunk_leaf_${k}_${leaf_count}_net]
+          [rx_dte_trunk_pin $leaf_buffer out] connect $leaf_net
+          foreach sink $part {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $leaf_net
+          }
+          incr leaf_count
+        }
+      }
+    }
+    puts [format "clock_trunk: tap %d at x = %.1f um, %d registers in %d leaves, %d clock gates, %d tap buffers" \
+      $k $tx [llength $sinks] [llength $leaves] [llength $gate_sinks] $tap_buffers]
   }
   global_connect
   puts [format "clock_trunk: root at (%.1f, %.1f) um, %d taps, %d register groups, %d gate nets" $root_x $trunk_y \
-    $rx_dte_trunk_taps [llength $tree_nets] $gate_nets]
-  return $tree_nets
+    $rx_dte_trunk_taps [llength $group_nets] $gate_nets]
 }
 
-# Nets that the tree builder gets: the register groups' nets, the other clocks' pin nets and
-# the nets behind their clock gates. The gates of clk drive their registers directly.
-proc rx_dte_tree_nets {group_nets other_ports} {
+# Nets that the tree builder gets: the other clocks' pin nets and the nets behind their clock
+# gates. The gates of clk drive their registers directly.
+proc rx_dte_tree_nets {other_ports} {
   set block [ord::get_db_block]
   set names {}
-  foreach net $group_nets {
-    lappend names [$net getName]
-  }
   foreach port $other_ports {
     lappend names [[[$block findBTerm $port] getNet] getName]
   }

@@ -102,8 +102,8 @@ if {[llength $bare] > 0} {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the nearest net that
-# drives the tree builder's leaf buffers on a path of buffers only from the port. The SRAM is
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the nearest group net,
+# which drives leaf buffers on a path of buffers only from the port. The SRAM is
 # then clocked about with the registers around it, and its 25 fF stay off their leaf nets.
 set ::rx_dte_sram_buffer BUFx12f_ASAP7_75t_SL
 
@@ -147,7 +147,7 @@ proc rx_dte_buffer_only_path {inst port_name} {
 proc rx_dte_leaf_parent_nets {port_name} {
   set parents [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_leaf* [$inst getName]]} {
+    if {![string match clktrunk_leaf_* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm A] getNet]

@@ -22,14 +22,14 @@ if {[llength $::rx_dte_sram_clock_pins] != 16} {
   error "pre_cts: expected 16 SRAM clock pins"
 }
 
-# TRUNK
+# TRUNK AND LEAVES
 source [file join [file dirname [info script]] clock_trunk.tcl]
-set group_nets [rx_dte_clock_trunk clk]
-set tree_nets [rx_dte_tree_nets $group_nets pclk]
+rx_dte_clock_trunk clk
+set tree_nets [rx_dte_tree_nets pclk]
 
-# LEAF TREES
-# BUFx24 starts 4 to 6 ps slower than BUFx16f below 40 fF, which is all that a leaf tree's
-# nets carry, and the weaker buffers slow the leaves more than they save
+# PCLK TREE
+# clk's tree is complete here, so the tree builder gets only pclk and the nets behind its gates.
+# BUFx24 starts 4 to 6 ps slower than BUFx16f below 40 fF, which is all that a leaf net carries.
 set ::env(CTS_ARGS) [concat -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list [list [list BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]] \

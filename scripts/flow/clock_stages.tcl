@@ -57,16 +57,16 @@ set parasitics [rx_dte_clock_parasitics $spef_file $routed]
 # STAGES
 # A cell's stage follows from the names that clock_trunk.tcl gives, a clock gate from its
 # master. A buffer that repair put into the pin's chain or the trunk stays in that stage, and
-# every other buffer belongs to a leaf tree.
+# every other buffer belongs to the leaves.
 set stage_names {pin_to_root trunk taps gates leaves}
 set stage_labels {
   pin_to_root "pin to root"
   trunk "trunk, root to taps"
-  taps "taps and group buffers"
+  taps "taps, group and gate buffers"
   gates "clock gates"
-  leaves "leaf trees"
-  gated_leaves "leaf trees behind gates"
-  sram "leaf trees to SRAM pins"
+  leaves "leaf buffers"
+  gated_leaves "leaf buffers behind gates"
+  sram "SRAM clock pins"
 }
 
 proc cell_stage {inst driver_stage} {
@@ -78,7 +78,7 @@ proc cell_stage {inst driver_stage} {
     return pin_to_root
   } elseif {[regexp {^clktrunk_[0-9]+_[0-9]+$} $name]} {
     return trunk
-  } elseif {[regexp {^clktrunk_(tap|gate)_} $name]} {
+  } elseif {[regexp {^clktrunk_(tap|gate|group)_} $name]} {
     return taps
   } elseif {$driver_stage in {pin_to_root trunk}} {
     return $driver_stage
