@@ -274,7 +274,10 @@ yet" until then.
        level less below the taps.
      - ``make -C flow clock-stages``, our clock check on the routed block at SS
        and FF
-     - open: 400.8 ps and 58.4 ps at SS
+     - open: one buffer level less below the taps (h_clock3_c1 on r29's
+       placement, commit 901f43f): 392.8 ps and 52.1 ps at SS, 269.6 ps and
+       39.1 ps at FF, estimated; r29 425.2 ps and 77.6 ps. The trunk on M7 at
+       0.160 um is not tried: the estimate prices every clock wire as M5
    * - R3-4
      - A struct of 1, 2 and 5-byte fields (unequal blocks) cannot form a run. A
        beat of 24 blocks spans five or six leaf nodes and needs two or three
