@@ -101,8 +101,8 @@ side, our own gate on constraints in every mode, macros and supplies, the
 floorplan and scan check, both checks on deliberately broken inputs (which
 must fail), and the sign-off's early check. Each job prints its verdict lines
 in one piece, and the flow writes `build/ci/global_place.log`. Fresh-clone
-runs passed in 35.7 minutes (4aefea8), 30.9 minutes (a5cd60b) and 28.2
-minutes (1384b94) on the
+runs passed in 35.7 minutes (4aefea8), 30.9 minutes (a5cd60b), 28.2
+minutes (1384b94) and 28.3 minutes (f4bc0db) on the
 15-core machine while global routes and other runs shared it. The flow's stage times on a quieter machine add up to 16
 minutes to global placement, and the checks after it take about 5.
 
