@@ -186,6 +186,11 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   set drt_args $::env(DETAILED_ROUTE_ARGS)
 }
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+# Pin access with the flow's arguments, as in its global-route stage
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
 # An ECO route can stop with DRT-1231 on a pin of a net that the ECO never touched. Those
 # nets lose their wires as well, and the router runs again.
@@ -222,13 +227,13 @@ proc eco_route {drt_args drc_report} {
     }
     puts "eco: DRT-1231 on [join [lsort -unique $cleared] {, }]; their wires are removed and the router runs again"
   }
-  set violations 0
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set violations [regexp -all -line {^violation type} [read $channel]]
-    close $channel
+  # The router's own count after its last pass. The marker report is no stand-in: it holds at
+  # most 10,000 markers of a type.
+  set counts [regexp -all -inline {Number of violations = ([0-9]+)} $output]
+  if {[llength $counts] == 0} {
+    return "not read (no DRT-0199 line in the router's output)"
   }
-  return $violations
+  return [lindex $counts end]
 }
 
 # ROUNDS
@@ -265,10 +270,6 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
   }
   # The global router takes its pin positions from the router's access points, which new and
   # moved cells do not have yet
-  set access_args {}
-  append_env_var access_args dbProcessNode -db_process_node 1
-  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   log_cmd pin_access {*}$access_args
   log_cmd global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
