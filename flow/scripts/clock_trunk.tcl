@@ -129,6 +129,21 @@ proc rx_dte_trunk_middle {items} {
   return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
 }
 
+# Items cut by position into parts of at most size each: {x y part} for each part that is not
+# empty, with x and y its middle
+proc rx_dte_trunk_clusters {items size} {
+  set clusters {}
+  if {[llength $items] == 0} {
+    return $clusters
+  }
+  foreach part [rx_dte_trunk_parts $items [expr {int(ceil([llength $items] / double($size)))}]] {
+    if {[llength $part] > 0} {
+      lappend clusters [concat [rx_dte_trunk_middle $part] [list $part]]
+    }
+  }
+  return $clusters
+}
+
 # GATE SPLIT
 # A gate drives its registers without a tree, so one with too many or too spread registers
 # is split into copies with the same enable, each placed at the middle of its share of the
@@ -337,29 +352,16 @@ proc rx_dte_clock_trunk {port_name} {
     # shared out over the tap buffers of the slice. Every register then passes the tap, a tap
     # buffer, a group or gate buffer and a leaf buffer or clock gate.
     set sinks [lindex $tap_flops $k]
-    set leaves {}
-    if {[llength $sinks] > 0} {
-      foreach part [rx_dte_trunk_parts $sinks [expr {int(ceil([llength $sinks] / double($::rx_dte_leaf_sinks)))}]] {
-        if {[llength $part] > 0} {
-          lappend leaves [concat [rx_dte_trunk_middle $part] [list $part]]
-        }
-      }
-    }
+    set leaves [rx_dte_trunk_clusters $sinks $::rx_dte_leaf_sinks]
     set loads {}
-    if {[llength $leaves] > 0} {
-      foreach members [rx_dte_trunk_parts $leaves [expr {int(ceil([llength $leaves] / double($::rx_dte_group_leaves)))}]] {
-        if {[llength $members] > 0} {
-          lappend loads [concat [rx_dte_trunk_middle $members] [list [list group $members]]]
-        }
-      }
+    foreach cluster [rx_dte_trunk_clusters $leaves $::rx_dte_group_leaves] {
+      lassign $cluster x y members
+      lappend loads [list $x $y [list group $members]]
     }
     set gate_sinks [lindex $tap_gates $k]
-    if {[llength $gate_sinks] > 0} {
-      foreach members [rx_dte_trunk_parts $gate_sinks [expr {int(ceil([llength $gate_sinks] / double($rx_dte_gate_group)))}]] {
-        if {[llength $members] > 0} {
-          lappend loads [concat [rx_dte_trunk_middle $members] [list [list gate $members]]]
-        }
-      }
+    foreach cluster [rx_dte_trunk_clusters $gate_sinks $rx_dte_gate_group] {
+      lassign $cluster x y members
+      lappend loads [list $x $y [list gate $members]]
     }
     # At most rx_dte_tap_buffers on a tap, so that the taps of dense and sparse slices carry
     # about the same load and a dense slice's tap buffers take more loads each
