@@ -478,8 +478,7 @@ Clock
 -----
 
 ``clk`` enters at the southwest corner, on M5 at x = 1.260 um, at the end of
-the chip's port clock spine. One wire with double width and double spacing
-runs north through the west column to the trunk's height (the mean height of
+the chip's port clock spine. One wire with double spacing runs north through the west column to the trunk's height (the mean height of
 the sinks, y = 118.7 um on the placement of r29), then east to the root buffer
 at the middle of the width (x = 225.6 um), 343 um in all. A buffer sits beside
 the pin, and two more split the wire into pieces of about 100 um.
@@ -521,22 +520,26 @@ Positions come from the database (the core, the pin and the sinks), not from
 this placement.
 
 The 15 nets of the trunk itself (the pin's net, the pin wire, the root, the
-branches and the taps) carry a non-default rule of double width and spacing,
-set before the estimate after the tree and again before global routing. The
-nets below the taps keep the default rule, and no clock net is held to a
-layer range: with the rule on the gates' nets and the clock nets held to M6
-and M7, single global-route cells beside the gates took about 200 wires
-(r29), and without both the global route ends without overflow (r30).
+branches and the taps) carry a non-default rule of double spacing at each
+layer's own width, set before the estimate after the tree and again before
+global routing. The nets below the taps keep the default rule, and no clock
+net is held to a layer range: with the rule on the gates' nets and the clock
+nets held to M6 and M7, single global-route cells beside the gates took about
+200 wires (r29), and without both the global route ends without overflow
+(r30).
 
-The technology LEF's width tables (LEF58_WIDTHTABLE) list 0.032, 0.160,
-0.288, 0.416 and 0.544 um on M6 and M7 and 0.024, 0.120 um and up on M4 and
-M5, so the double widths (0.064 and 0.048 um) are not among them. The next
-width in each table is five times the minimum. With that rule on the pin
-wire and the trunk the placement estimate put tap 7 50 ps later (273.4
-against 223.2 ps at SS, on h_clock3_c1), because the estimate's capacitance
-grows with the width. Whether the wide wire is faster once routed, and
-whether the router and the kit accept the double width, is shown only by
-extraction and the sign-off DRC of a routed block.
+The plan asks for double width as well. The technology LEF's width tables
+(LEF58_WIDTHTABLE) list 0.018 and 0.090 um and up on M2 and M3, 0.024 and
+0.120 um and up on M4 and M5, and 0.032, 0.160, 0.288, 0.416 and 0.544 um on
+M6 and M7, so the double widths (0.036, 0.048 and 0.064 um) are not among
+them, and the next width in each table is five times the minimum. The
+router's first pass on r33 (double width on 44 trunk nets) left 925 'Rect
+Only' markers, 751 of them on the trunk's wires, so the flow keeps the
+minimum width. With the five-times width on the pin wire and the trunk the
+placement estimate put tap 7 50 ps later (273.4 against 223.2 ps at SS, on
+h_clock3_c1), because the estimate's capacitance grows with the width.
+Whether a wide wire would be faster once routed and extracted has not been
+run.
 
 Delays are estimated at placement with the clock wires on M5 (19.3 ohm/um,
 0.172 fF/um), as the flow builds the tree and our clock-tree check measures
@@ -597,6 +600,13 @@ worst slack after the tree.
      - +0.58 / +5.0
      - 1,474
      - 3,568
+   * - h_clock4 (h_clock3_c1 with the trunk at minimum width, double
+       spacing)
+     - 446.2 / 323.4
+     - 51.1 / 42.8
+     - +0.52 / +5.0
+     - 1,593
+     - 3,568
 
 h_clock3_c2 gave the dense slices (3 and 4, with about 800 gates each) twelve
 tap buffers of six loads. Their taps then carried more, and their registers
@@ -645,7 +655,13 @@ Mean arrival at the end of each stage, and the delay that the stage adds
      - 257.6
      - 248.3
 
-The insertion limit is met at FF and missed by 43 ps at SS. On r29 the
+At minimum width (h_clock4, the rule that the flow now sets) the pin to
+the root takes 164.0 ps at SS and 124.0 ps at FF, and the root to the taps
+another 107.2 and 79.5 ps, against 132.4 and 89.4 ps at SS with double width;
+the stages below the taps add the same. The estimate's wire is M5 (19.3 ohm/um)
+at the rule's width, so halving the width doubles its resistance. With that
+rule the insertion limit is met at FF (323.4 ps) and missed by 96 ps at SS
+(446.2 ps); with double width it was missed by 43 ps. On r29 the
 latest register (425.2 ps) sat behind a gate copy of six registers that were
 never split, 87 um from the gate. The ungated registers passed five buffers
 below the branch, the gated ones three buffers and their gate.

@@ -219,8 +219,8 @@ Clock
 -----
 
 ``clk`` enters on M5 at x = 1.260 um, the westmost pin of the south edge,
-where the chip's port clock spine must end. Inside, one wire of double width
-and spacing runs north through the west column and east to the root at the
+where the chip's port clock spine must end. Inside, one wire of double spacing
+runs north through the west column and east to the root at the
 middle of the width, and a balanced tree of eight taps spreads the clock
 over the block (rx_dte floorplan and clocking, Clock). The write side sits
 at the far east, so the host interface's paths to and from the east pins

@@ -213,8 +213,8 @@ if {$joined != 16} {
 global_connect
 
 # TRUNK RULE
-# The trunk's double-width rule goes on before the estimate, which then takes the wide
-# wires that the routing hook asks for (the same script again before global routing)
+# The trunk's rule (double spacing) goes on before the estimate, as the routing hook asks
+# for it (the same script again before global routing)
 source [file join [file dirname [info script]] clock_routes.tcl]
 
 # PORT BUDGETS AFTER THE TREE
