@@ -276,8 +276,13 @@ yet" until then.
        and FF
      - open: one buffer level less below the taps (h_clock3_c1 on r29's
        placement, commit 901f43f): 392.8 ps and 52.1 ps at SS, 269.6 ps and
-       39.1 ps at FF, estimated; r29 425.2 ps and 77.6 ps. The trunk on M7 at
-       0.160 um is not tried: the estimate prices every clock wire as M5
+       39.1 ps at FF, estimated, with a double-width trunk; r29 425.2 ps and
+       77.6 ps. The double width is in none of the kit's width tables (751
+       'Rect Only' markers on the trunk in r33's first routing pass), so the
+       trunk keeps the minimum width with double spacing: 446.2 ps and
+       51.1 ps at SS, 323.4 ps and 42.8 ps at FF (h_clock4, commit 51732fa).
+       The trunk on M7 at 0.160 um is not tried: the estimate prices every
+       clock wire as M5.
    * - R3-4
      - A struct of 1, 2 and 5-byte fields (unequal blocks) cannot form a run. A
        beat of 24 blocks spans five or six leaf nodes and needs two or three

@@ -37,3 +37,4 @@ r31,2026-12-27,f32155f,detailed route first pass (stopped),-34.55,-2.74,-15.41,0
 r32,2026-12-27,f32155f,global route (stopped),,,,1,,132397,,r31 with the global-route reserve at 0.6 on M2 0.5 on M3 0.3 on M4 0.1 above; horizontal overflow and 200-wire counts on the clock trunk; stopped in its 25th extra round
 r33,2026-12-27,c578fcd,detailed route first pass,-39.10,-3.05,-20.07,0,71308,132397,,r31 with the global-route reserve at 0.5 on M2 0.4 on M3 0.2 on M4 0.1 above; timing on the global-route estimate; router first pass 56 min at 8 threads and 47.8 GB; 5_2_route.odb kept (runs/r31_detailed_routes.rst)
 h_clock3_c1,2026-12-27,901f43f,clock tree,0.11,,5.0,,,132397,,r29 placement; the flow builds the tree below the taps (leaves of 24 ungated registers, gate copies of at most 16, tap buffers); clock 392.8/52.1 ps at SS and 269.6/39.1 at FF; 1407 hold buffers; rerun with the final scripts gave the same figures
+h_clock4,2026-12-27,51732fa,clock tree,0.52,,5.0,,,132397,,r29 placement; h_clock3_c1 with the trunk rule at minimum width and double spacing; clock 446.2/51.1 ps at SS and 323.4/42.8 at FF; 1593 hold buffers

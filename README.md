@@ -61,7 +61,7 @@ placed netlist, but the flow does not use it yet
 | Outline | about 2.5:1, long side east-west; die at most 82,005 um2 | die 451.284 x 181.714 um (82,005 um2), core 449.226 x 179.550 um, 2.502:1, fixed in the flow | floorplan check, r27, 4aefea8 | met |
 | West column | 20 um | 20.003 um; pair channels 25.489 um, rows removed but a 4.968 um strip | floorplan check, r27, 4aefea8 | met |
 | Floorplan and scan targets | fixed outline, channels, channel blockage, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 18 of 18 checks pass, on the detailed placement and on CI's global placement | r22, b06a14d; r27, 4aefea8; CI of 4aefea8 and a5cd60b | met |
-| Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | after the tree, estimated: 392.8 ps and 52.1 ps at SS, 269.6 ps and 39.1 ps at FF, with the flow's own tree below the taps (h_clock3_c1 on r29's placement; 419.1 and 71.1 ps at SS in r27); routed and extracted on the old floorplan and tree: 675 ps and 210 ps at SS (r13) | h_clock3_c1, 901f43f; r13, 6ac557a | open |
+| Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | after the tree, estimated: 446.2 ps and 51.1 ps at SS, 323.4 ps and 42.8 ps at FF, with the flow's own tree below the taps and the trunk at minimum width with double spacing (h_clock4 on r29's placement; 392.8 ps at SS with the double width that the kit's width tables do not allow, h_clock3_c1; 419.1 and 71.1 ps in r27); routed and extracted on the old floorplan and tree: 675 ps and 210 ps at SS (r13) | h_clock4, 51732fa; r13, 6ac557a | open |
 | Testbench | every run passes under the sign-off | 16 of 16 items | CI run of a5cd60b | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 (`runs/m02_mutants.rst`) | CI run of a5cd60b | met |
 | Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | CI run of a5cd60b | met |
