@@ -1,6 +1,9 @@
 PROJECT_DIR := $(abspath $(CURDIR)/..)
 WORK_HOME ?= $(PROJECT_DIR)/build/flow
 NUM_CORES := 8
+# Detailed routing and the ECO stage, whose router re-routes every region, hold up to 48 GB and
+# run with the machine to themselves (runs/r31_detailed_routes.rst, r33f)
+ROUTE_CORES := 14
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -37,8 +40,9 @@ place:
 # The finish stage is started by its do- target: the stock rule would copy the router's own
 # database over the ECO's.
 final:
-	$(ORFS) 5_2_route
-	$(ORFS) eco
+	$(ORFS) 5_1_grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) 5_2_route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) eco
 	$(ORFS) do-finish do-gds
 
 # Restart from a stage whose inputs changed, on the databases already in WORK_HOME
@@ -51,11 +55,11 @@ from-grt:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) from-route
 
 from-route:
-	$(ORFS) do-5_2_route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) from-eco
 
 from-eco:
-	$(ORFS) do-eco
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-eco
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) from-finish
 
 from-finish:

@@ -76,13 +76,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Signals on M2 to M7; M8 and M9 carry the supply straps only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Detailed routing stops after its first pass. In r11 that pass alone ran 2 h 32 min at 48 GB and
-# left 118,054 violations; a full convergence doesn't fit a run here. The first pass gives a
-# complete, if dirty, routing for GDS, extraction and sign-off, and its violation report.
-# The router counts its passes from 0: a bound of 1 let the second pass start (r11), and 0 stopped
-# after the first on a small design. Antenna repair after it would start the router again, so it
-# waits for a clean routing as well.
-export DETAILED_ROUTE_END_ITERATION ?= 0
+# Detailed routing runs to convergence. On r33's global route it took 2 h 43 min at 14 threads
+# (first pass 40 min, three passes that re-route every region 1 h 57 min, then 58 short passes
+# to one violation) at up to 48 GB, so the stage gets the machine alone and ROUTE_CORES threads
+# (flow/Makefile). The kit's technology LEF has no antenna rules, so there is no antenna repair
+# after it.
+export DETAILED_ROUTE_END_ITERATION ?= 64
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # FINISH

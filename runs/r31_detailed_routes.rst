@@ -196,3 +196,83 @@ worth the session (r31's second pass ran about 75 minutes). The routed
 database (``5_2_route.odb``) is kept for the next step. Next: read the two
 hot spots on the database (which nets and layers, and what lies along the
 north edge there), and judge each change again on the first pass.
+
+r33c: the router again on r33's own routing (stopped)
+----------------------------------------------------
+
+The router reads the wires of a routed database and can start again on them.
+On asap7 ``gcd`` (a first pass of 73 violations written to a database and
+read in a new session) this took the count to 49 at once, left it there in
+the three passes that re-route every net, and cleared it in the following
+passes that work only where violations are. On r33's ``5_2_route.odb``, at
+12 threads (a script of its own, the flow's router arguments):
+
+- Without the router's pin access (``-no_pin_access``, the database already
+  holds its access points), two pins at once had no access point::
+
+     [ERROR DRT-1231] Pin u_csr.count\[0\]\[53\]$_SDFF_PN0_/SI does not have access point
+     [ERROR DRT-1231] Pin u_walk_engine.u_block_sequencer.entry\[7472\]$_DFF_P_/SI does not have access point
+
+  It was stopped there.
+- With pin access (10 min 7 s), the first pass re-routed every region
+  (10% after 2 min 23 s at 27.4 GB, about as fast as r33's own first pass),
+  and three more pins lost their access point on the way. The command
+  failed at the end of its first group of regions::
+
+     Error: cont.tcl, 12 DRT-1231
+     Elapsed (wall clock) time (h:mm:ss or m:ss): 17:52.72
+     Maximum resident set size (kbytes): 48942480
+
+The pins are register inputs of the configuration counters, the block
+sequencer, the fill unit and an ingress skid entry; why they lost their
+access points was not read on the database. A second session gains nothing over one long
+run: its first passes re-route everything again, and it needs those nets'
+wires removed first. The route is therefore run to the end in one session
+(r33f).
+
+r33f: r33's global route routed to the end
+------------------------------------------
+
+r33's ``5_1_grt.odb`` in one router run to convergence (``-droute_end_iter
+64``, the flow's other router arguments), at 14 threads with the machine to
+itself, a script of its own. Before the router started, the trunk's
+double-width rule on its 44 nets was replaced by double spacing at the
+layers' minimum widths (now the flow's rule, 51732fa), since the double
+widths are in none of the kit's width tables and r33's first pass had left
+925 'Rect Only' markers, 751 of them on the trunk.
+
+The router's own counts after each pass::
+
+   pass    0      1      2      3     4    5    6    7    8    9    10 ... 16 ... 60
+   count   70397  16949  15406  1352  252  152  81   35   27   27   15 ... 1  ... 1
+   time    39:50  47:12  30:22  17:10 4:10 2:34 2:11 2:35 2:51 1:57 1:04    (s)   0:11
+
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 1833353 um.
+   Total number of vias = 1968211.
+   [INFO DRT-0267] cpu time = 29:07:57, elapsed time = 02:43:24, memory = 38872.96 (MB), peak = 47747.36 (MB)
+
+Pin access took 7 min 57 s and track assignment 1 min. The first pass
+(70,397 violations, no 'Rect Only' among them) took 40 minutes at 14 threads
+against r33's 56 at 8; the three passes that re-route every region took
+1 h 57 min, and the 58 that work only where violations are 38 min. Memory
+stayed at 39 to 47 GB from the first pass on, with up to 16 GB in swap
+during the second pass; the run's peak resident size was 48.9 GB.
+
+One violation is left, from the 17th pass on::
+
+   violation type: Metal Spacing
+   	srcs: inst:u_walk_engine.u_handle_cache.u_way_0.u_sram net:u_walk_engine.u_handle_cache.u_way_1.rdata\[0\]
+   	bbox = (21.0290, 43.1040) - (21.0530, 43.1520) on Layer M4
+
+a wire of the second cache way's read data beside the first way's macro on
+M4, at the macro's pin edge. The routed database is kept in the scratch
+folder; it carries r29's tree (the flow's tree of 901f43f is not in it), so
+it is not a build product of main.
+
+Reading: the route converges inside a session. The first-pass count that
+the earlier records took as too high fell to 1,352 in four passes, and the
+passes that follow each take minutes. The cost is the three full passes
+(2 h 37 min with the first) and memory at the machine's limit, so the
+route stage needs the machine alone and more threads than the other
+stages.

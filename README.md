@@ -28,10 +28,13 @@ spans the whole core with the logic kept out of the pair channels
 (`runs/r22_floorplan.rst`). On that floorplan the current RTL (2fffe54) has
 been placed, taken through the tree stage and globally routed without
 overflow (r22, r30, r33), where the old floorplan's global route had stopped
-on GRT-0229 (r12, r19). The router's first pass on it leaves 71,308
-violations (r33, with more of the pin layers M2 and M3 kept in reserve in
-global route; 103,168 without, r31), too many for a full route inside a
-session, so it has not been routed to the end (`runs/r31_detailed_routes.rst`).
+on GRT-0229 (r12, r19). The router's first pass on it leaves 70,397
+violations (with more of the pin layers M2 and M3 kept in reserve in global
+route; 103,168 without, r31), and routed to the end in one run it converges
+to a single violation in 61 passes, 2 h 43 min at 14 threads (r33f, with
+r29's tree and the trunk at minimum width; `runs/r31_detailed_routes.rst`).
+That database is not yet a build product of main: the flow's tree has
+changed since (901f43f, 51732fa), and the flow now routes to convergence.
 After routing, a scripted ECO stage repairs timing and the electrical limits
 on the routed database; it has been run on a small design and in part on
 r13, not yet on this block. The frozen RTL has
@@ -54,7 +57,7 @@ placed netlist, but the flow does not use it yet
 | Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, CI run of a5cd60b | met |
 | Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 264 at 1-byte blocks (302 at 2, 417 at 4, 977 at 8, 1,000 at 16, 991 at 32 bytes); a leaf entry holds one block; runs of equal blocks in leaf slots, built and tested in a scratch copy and not taken: 996 (1,000 at 1 to 16 bytes), at 54.4% start utilization and -90.4 ps placed (`runs/s01_run_slots.rst`) | bench `workload`, 3b4ad02; s01 | open |
 | Global route | no overflow | none on any layer, with M2 to M7 at 43.9, 43.7, 45.2, 24.0, 39.5 and 6.3% of their derated capacity (reserve 0.5, 0.4, 0.2 and 0.1 on M2, M3, M4 and M5 to M7); 0.25/0.15 before (r30, r31); old floorplan stopped on GRT-0229 (r12, r19) | r33, c578fcd | met |
-| Detailed route | no violation | router's first pass only: 71,308 violations, half on M2 (r33); 103,168 with the old reserve (r31); old floorplan 118,054 (r13) | r33, c578fcd | open |
+| Detailed route | no violation | 1 violation after 61 passes (M4 spacing beside a cache SRAM's pins), 2 h 43 min at 14 threads, 47.7 GB; first pass 70,397, 1,352 after the fourth (r33f, r29's tree, trunk at minimum width); first pass 103,168 with the old reserve (r31), old floorplan 118,054 (r13) | r33f, c578fcd flow with the trunk rule of 51732fa | open |
 | Size | about 135,000 cells at `LEVELS` = 3 (the plan's estimate of 50,000, corrected after the first synthesis; sign-off's size check: 270,000 at synthesis) | 132,397 at synthesis (r19, 2fffe54); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r19, 2fffe54; r10, 72424fa | met |
 | SLVT share | at most 35% of cells | 9.1% of 149,988 logic cells on the routed block | r13, 6ac557a | met |
 | Start utilization | 52% | 51.2% (synthesized cells and macros in the fixed core) | floorplan check, r27, 4aefea8 | met |
@@ -192,8 +195,8 @@ flow at global placement and runs its parts side by side; its fresh-clone
 time is given under Building and testing, over the aim of 20 minutes while
 the machine is shared.
 
-Open beside the pending rows: the router's first pass on the spread band
-leaves 71,308 violations (r33), so no routed database of the current RTL
-exists yet, and the ECO stage has not run on this block; runs of equal
+Open beside the pending rows: the spread band routes to one violation
+(r33f), but on r29's tree, not the flow's current one, so no routed database
+of main's flow exists yet, and the ECO stage has not run on this block; runs of equal
 blocks for the small-block goal take about 1,100 um2 more than the room that
 keeps the start utilization within a point of 52% (`runs/s01_run_slots.rst`).
