@@ -512,7 +512,8 @@ An access to an address outside the map returns ``apb_pslverr`` = 1 and reads
 - ``INVAL_BUSY`` is 1 from a write to ``INVAL`` until the invalidation has
   taken effect.
 - ``SNAP_BUSY`` is 1 from a write to ``SNAP`` until the snapshot can be read.
-- ``CLK_RESET`` is 1 while the ``clk`` domain is in reset.
+- ``CLK_RESET`` is 1 while the ``clk`` domain is in reset, and ``IDLE`` reads
+  0 then.
 
 Counters (32 bits, wrapping, cleared by ``rst_n``):
 
@@ -557,7 +558,8 @@ Where requests meet
   ``clk`` domain always ends with the last values written.
 - Invalidation against lookup: a lookup whose tag compare comes before the
   invalidation takes effect hits the old entry. Every later compare misses.
-  A write to ``INVAL`` while ``INVAL_BUSY`` is set is ignored.
+  A write to ``INVAL`` while ``INVAL_BUSY`` or ``CLK_RESET`` is set is
+  ignored.
 - Invalidation against fill: an invalidation of the handle being filled, or
   ``ALL`` during any fill, cancels the installation, so the waiting beats miss
   again and fetch the descriptor anew.
@@ -568,7 +570,7 @@ Where requests meet
   visible at the ports.
 - Counter read against increment: all eight snapshot values are taken in the
   same ``clk`` cycle. An event in that cycle is in the snapshot. A write to
-  ``SNAP`` while ``SNAP_BUSY`` is set is ignored.
+  ``SNAP`` while ``SNAP_BUSY`` or ``CLK_RESET`` is set is ignored.
 - Error clear against a new error: an error that arrives in the cycle of a
   write-one-to-clear of its bit leaves the bit set.
 

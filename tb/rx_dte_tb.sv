@@ -1355,9 +1355,15 @@ module rx_dte_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic pclk_reset(input int edges = PRESETN_EDGES);
-    @(posedge pclk);
-    #(realtime'(pick(5, 95)) / 10.0);
+  // Assertion at once
+  // A fall at the instant of a pclk edge would race the monitors at that edge, so it is moved 0.1 ns on.
+  task automatic pclk_reset_now(input int edges = PRESETN_EDGES);
+    realtime now;
+    realtime phase;
+    now = $realtime;
+    phase = now - PCLK_PHASE - PCLK_HALF * $floor((now - PCLK_PHASE) / PCLK_HALF);
+    if (phase < 0.05 || phase > PCLK_HALF - 0.05)
+      #0.1;
     presetn = 1'b0;
     if (verbose)
       note($sformatf("presetn falls for %0d edges", edges));
@@ -1365,6 +1371,19 @@ module rx_dte_tb;
       @(posedge pclk);
     #(PRELEASE);
     presetn = 1'b1;
+  endtask
+
+  task automatic pclk_reset(input int edges = PRESETN_EDGES);
+    @(posedge pclk);
+    #(realtime'(pick(5, 95)) / 10.0);
+    pclk_reset_now(edges);
+  endtask
+
+  // Assertion between the clk edges of the next cycle
+  task automatic pclk_reset_in_clk_cycle(input int edges = PRESETN_EDGES);
+    @(posedge clk);
+    #(realtime'(pick(150, 850)) * period_ns / 1000.0);
+    pclk_reset_now(edges);
   endtask
 
   // CONFIGURATION

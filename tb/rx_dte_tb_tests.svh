@@ -1170,20 +1170,23 @@
 
   // RESET CASES
   // Case                              Where it is tested (resets run unless named)
-  // rst_n alone                       quiesced rst_n of 600 edges, DR-4, DR-5, crossing steps, clk-cycle sweep
-  // presetn alone                     presetn alone, crossing steps
-  // In mid-traffic                    DR-4 (stream handshake), DR-5 (fill and write bursts open), presetn
-  //                                   alone (packets under way), both resets (random backpressure)
+  // rst_n alone                       quiesced rst_n of 1,000 edges, with the register file read and
+  //                                   written during it and irq held; DR-4, DR-5, crossing steps, sweep
+  // presetn alone                     presetn alone, crossing steps, presetn sweep
+  // In mid-traffic                    DR-4 (stream handshake), DR-5 (three node beats in and a write burst
+  //                                   open), presetn alone (packets under way, and once inside an APB
+  //                                   write), both resets (random backpressure, a crossing under way)
   // First cycle after the release     rst_n: DR-5 and both resets offer a beat, which waits for ENABLE and
   //                                   is written. presetn: presetn alone and both resets start an APB read
   //                                   of ID or a write of IRQ_ENABLE, which is read back.
-  // Minimum length alone              48 clk edges in DR-4, DR-5, crossing steps and the sweep, 4 pclk
-  //                                   edges in presetn alone and the crossing steps
-  // Minimum length together           start-up of this run, both resets
+  // Minimum length alone              48 clk edges in DR-4 (with CLK_RESET read during it), DR-5, crossing
+  //                                   steps and the sweep, 4 pclk edges in presetn alone, the crossing
+  //                                   steps and the presetn sweep
+  // Minimum length together           start-up of this run, both resets (always overlapping)
   // From a random start state         start-up of every run from the first flop state (zeros in RTL, random
-  //                                   in gatesim), both resets after random traffic and invalidations
+  //                                   in gatesim), both resets after random traffic with a crossing open
   // Each cycle of a transfer          crossing steps: each reset in each of the first eight pclk cycles of
-  //                                   the four transfers. clk-cycle sweep: rst_n in each of the first
+  //                                   the four transfers. Sweeps: rst_n, then presetn, in each of the first
   //                                   sixteen clk cycles.
   // Monitors in every run check that the handshake outputs are low while their reset is low, also between
   // edges, how bready and pready follow each release, and that tready waits for ENABLE after rst_n.
@@ -1220,18 +1223,23 @@
   endtask
 
   // presetn, then an access at once
-  // A write must reach its register, so it is read back and cleared again.
-  task automatic pclk_reset_with_access(input bit write = 1'b0);
+  // A write must reach its register, so it is read back and cleared again. With cut set, presetn falls
+  // in the access phase of a write to IRQ_ENABLE, which must then read 0.
+  task automatic pclk_reset_with_access(input bit write = 1'b0, input bit cut = 1'b0);
     bit [31:0] value;
     bit [31:0] written;
     bit error;
-    @(posedge pclk);
-    #(realtime'(pick(5, 95)) / 10.0);
-    presetn = 1'b0;
-    repeat (PRESETN_EDGES)
-      @(posedge pclk);
-    #(PRELEASE);
-    presetn = 1'b1;
+    if (cut)
+      fork
+        apb_access(1'b1, ADDR_IRQ_ENABLE, 32'hF, value, error);
+        begin
+          @(posedge apb_penable);
+          #(realtime'(pick(5, 75)) / 10.0);
+          pclk_reset_now(PRESETN_EDGES);
+        end
+      join
+    else
+      pclk_reset(PRESETN_EDGES);
     apb_waits_allowed = 2;
     if (write) begin
       written = 32'(pick(1, 15));
@@ -1300,6 +1308,21 @@
     mirror_bases = '{0, base_one, base_two};
   endtask
 
+  // STATUS read back to back from the fall of rst_n until after its release
+  task automatic watch_clk_reset(output bit seen);
+    bit [31:0] value;
+    bit error;
+    seen = 1'b0;
+    while (rst_n)
+      @(negedge rst_n);
+    do begin
+      apb_access(1'b0, ADDR_STATUS, 32'h0, value, error, 1'b0);
+      seen |= (value & STATUS_CLK_RESET) != 0;
+    end while (!rst_n);
+  endtask
+
+  localparam int QUIESCED_EDGES = 1000;
+
   task automatic test_resets();
     int handles [$];
     bit [31:0] value;
@@ -1317,39 +1340,77 @@
     warm(handles);
 
     // Quiesced rst_n
+    // An error and its interrupt stand over the reset, and the register file is written while it lasts.
+    // The configuration written then is sent after the release, so traffic fetches at the new base.
+    begin
+      logic [63:0] keeps [$];
+      keeps = '{64'h0000_0000_0000_0F0F};
+      void'(send_keeps(handles[0], 0, random_base(), keeps));
+    end
     send_random(handles, 20, 1024);
     wait_cycles(pick(50, 400));
     set_enable(1'b0);
     wait_status(STATUS_IDLE, STATUS_IDLE, 400, "IDLE before rst_n");
+    apb_write(ADDR_IRQ_ENABLE, ERR_TKEEP);
+    check_err_status(ERR_TKEEP, "a tkeep error before a quiesced rst_n");
+    check_irq("before a quiesced rst_n");
     begin
       bit [31:0] counts [8];
       read_counters(counts);
     end
     drop_on_clk_reset = 1'b0;
-    seen = 1'b0;
     fork
-      clk_reset(600);
+      clk_reset(QUIESCED_EDGES);
       begin
         wait_cycles(60);
         check_held_counts("during rst_n");
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < 4; i++) begin
           read_status(status);
-          seen |= (status & STATUS_CLK_RESET) != 0;
+          if ((status & (STATUS_CLK_RESET | STATUS_IDLE)) != STATUS_CLK_RESET)
+            fail($sformatf("STATUS %h during rst_n, expected CLK_RESET set and IDLE clear", status));
+        end
+        apb_write(ADDR_SNAP, 32'h1);
+        read_status(status);
+        if (status & STATUS_SNAP_BUSY)
+          fail($sformatf("STATUS %h after a SNAP write during rst_n, which must be ignored", status));
+        apb_write(ADDR_DESC_BASE_HI, base_two[63:32]);
+        apb_write(ADDR_CTRL, 32'h1);
+        check_register(ADDR_ERR_STATUS, ERR_TKEEP, "ERR_STATUS during rst_n");
+        check_register(ADDR_IRQ_ENABLE, ERR_TKEEP, "IRQ_ENABLE during rst_n");
+        if (rst_n)
+          fail("bench: rst_n ended before the accesses made during it");
+      end
+      begin
+        bit dropped;
+        dropped = 1'b0;
+        @(negedge rst_n);
+        while (!rst_n && !dropped) begin
+          @(posedge pclk);
+          if (irq !== 1'b1) begin
+            fail("irq fell during rst_n alone with ERR_STATUS.TKEEP and its enable set");
+            dropped = 1'b1;
+          end
         end
       end
     join
     drop_on_clk_reset = 1'b1;
-    if (!seen)
-      fail("STATUS.CLK_RESET never read 1 during rst_n");
+    wait_ready(resend_cycles(), "after a quiesced rst_n, with ENABLE written during it");
     wait_status(STATUS_CLK_RESET, 0, 20, "CLK_RESET clear");
     check_held_counts("after a quiesced rst_n");
-    check_register(ADDR_CTRL, 0, "CTRL after rst_n");
-    check_register(ADDR_DESC_BASE_LO, base_one[31:0], "DESC_BASE_LO kept over rst_n");
-    set_enable(1'b1);
-    drain(200000, "traffic after a quiesced rst_n");
+    check_register(ADDR_CTRL, 1, "CTRL written during rst_n");
+    check_register(ADDR_DESC_BASE_LO, base_two[31:0], "DESC_BASE_LO kept over rst_n");
+    check_register(ADDR_DESC_BASE_HI, base_two[63:32], "DESC_BASE_HI written during rst_n");
+    check_err_status(ERR_TKEEP, "a quiesced rst_n");
+    check_irq("after a quiesced rst_n");
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    apb_write(ADDR_ERR_STATUS, 32'hF);
+    desc_base = base_two;
+    mirror_bases.delete();
     send_random(handles, 20, 1024);
     drain(100000, "traffic after a quiesced rst_n");
     check_counters();
+    mirror_bases = '{0, base_one, base_two};
+    configure(base_one, 1'b1);
 
     // DR-4 rst_n during a stream handshake
     for (int round = 0; round < 3; round++) begin
@@ -1365,12 +1426,19 @@
       end while (!(s_axis_tvalid && s_axis_tready) && waited < 4000);
       if (waited >= 4000)
         fail("bench: no stream handshake to reset into");
-      rst_n = 1'b0;
-      repeat (RST_N_EDGES)
-        @(posedge clk);
-      #(release_delay);
-      rst_n = 1'b1;
-      wait_ready(resend_cycles(), "after rst_n during a handshake");
+      fork
+        begin
+          rst_n = 1'b0;
+          repeat (RST_N_EDGES)
+            @(posedge clk);
+          #(release_delay);
+          rst_n = 1'b1;
+          wait_ready(resend_cycles(), "after rst_n during a handshake");
+        end
+        watch_clk_reset(seen);
+      join
+      if (!seen)
+        fail("STATUS.CLK_RESET never read 1 during rst_n of the minimum length");
       check_held_counts("after rst_n during a handshake");
       drain(40000, "traffic after rst_n during a handshake");
       check_err_status(0, "rst_n during a handshake");
@@ -1385,22 +1453,25 @@
       store_both(handle, random_descriptor(3, 8, 100, 60, 20, 1, 70 + round));
       rvalid_percent = 30;
       wready_percent = 40;
+      bresp_delay_max = 60;
       send_random(handles, 6, 2048, 0);
       void'(send(handle, 0, random_base(), 1024));
       send_random(handles, 10, 2048, 0);
+
+      // Three node beats in and a write burst open
       begin
         int waited;
         waited = 0;
-        while (!(reads_outstanding > 0 && read_current.data.size() >= 3 && !read_current.header) &&
+        while (!(reads_outstanding > 0 && read_current.data.size() >= 3 && !read_current.header &&
+                 (address_queue.size() > 0 || data_queue.size() > 0 || bursts_outstanding > 0 ||
+                  m_axi_wr_wvalid)) &&
                waited < 40000) begin
           @(posedge clk);
           waited++;
         end
         if (waited >= 40000)
-          fail("no node burst under way for the rst_n case");
+          fail("bench: no node burst under way with a write burst open for the rst_n case");
       end
-      if (!(address_queue.size() > 0 || data_queue.size() > 0 || bursts_outstanding > 0))
-        note("rst_n falls with no write burst open");
       clk_reset(RST_N_EDGES);
       @(posedge clk);
       if (!s_axis_tvalid)
@@ -1426,7 +1497,7 @@
       wait_cycles(pick(20, 300));
       beats_at_reset = count_beats;
       reads_at_reset = reads_total;
-      pclk_reset_with_access(round == 1);
+      pclk_reset_with_access(round == 1, round == 2);
       waited = 0;
       while (s_axis_tready && waited < 200) begin
         @(posedge clk);
@@ -1447,6 +1518,7 @@
         if (count_beats != beats_now)
           fail("beats accepted after presetn without ENABLE");
       end
+      wait_status(STATUS_IDLE, STATUS_IDLE, 10, "IDLE after presetn alone, with ENABLE taken as 0");
       check_reset_values("after presetn");
       desc_base = base_one;
       configure(base_one, 1'b1);
@@ -1461,17 +1533,24 @@
     end
 
     // Both resets at minimum length
+    // A crossing transfer is under way when they fall. presetn falls 10.5 to 19.5 ns after the pclk edge
+    // that follows its write, and rst_n 0.2 to 31 ns after it, so the two always overlap, in either order.
     for (int round = 0; round < 4; round++) begin
-      bit running;
       host_random(50);
       send_random(handles, 12, 2048, 0);
       for (int h = 8; h < 16; h++)
         invalidate(h);
       send_random('{8, 9, 10, 11, 12, 13, 14, 15}, 8, 512, 0);
       wait_cycles(pick(50, 1500));
+      case (pick(0, 2))
+        0: apb_write(ADDR_DESC_BASE_HI, base_two[63:32]);
+        1: apb_write(ADDR_INVAL, 32'(pick(8, 15)));
+        default: apb_write(ADDR_SNAP, 32'h1);
+      endcase
+      @(posedge pclk);
       fork
         begin
-          wait_cycles(pick(0, 40));
+          #(realtime'(pick(0, 300)) / 10.0);
           fork
             clk_reset(RST_N_EDGES);
             begin
@@ -1483,12 +1562,10 @@
           if (!s_axis_tvalid)
             fail("bench: no stream beat offered in the first cycle after rst_n of both resets");
         end
-        begin
-          #(realtime'(pick(0, 400)) / 10.0);
-          pclk_reset_with_access(round % 2 == 1);
-        end
+        pclk_reset_with_access(round % 2 == 1);
       join
       host_ready();
+      wait_status(STATUS_IDLE | STATUS_CLK_RESET, STATUS_IDLE, 10, "IDLE after both resets, with ENABLE clear");
       check_reset_values("after both resets");
       configure(base_one, 1'b1);
       drain(200000, "traffic after both resets");
@@ -1508,6 +1585,58 @@
     for (int kind = 0; kind < 4; kind++)
       for (int offset = 0; offset < CLK_OFFSETS; offset++)
         clk_reset_in_transfer(kind, offset);
+
+    // presetn in each clk cycle of the start of a transfer
+    // The clk domain keeps its cache over presetn, so one group of handles is warmed once.
+    configure(base_one, 1'b1);
+    host_ready();
+    begin
+      int group [$];
+      int target;
+      target = 16 + 8 * pick(0, 3);
+      for (int m = 0; m < 8; m++)
+        group.push_back(target ^ m);
+      warm(group);
+      for (int kind = 0; kind < 4; kind++)
+        for (int offset = 0; offset < CLK_OFFSETS; offset++)
+          presetn_in_transfer(kind, offset, group);
+    end
+    configure(base_one, 1'b1);
+  endtask
+
+  // tready stays low while CTRL holds its reset value
+  task automatic check_enable_clear(input int cycles, input string what);
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk);
+      if (s_axis_tready) begin
+        fail($sformatf("tready high after %s, with CTRL at its reset value", what));
+        return;
+      end
+    end
+  endtask
+
+  localparam int UNCACHED_HANDLE = 200;
+  localparam int STORED_HANDLE = 63;
+
+  // One more transfer of a kind, so that the next toggle of its crossing flips the other way
+  // A reset clears every toggle, so without it each step would test one direction of the toggle only.
+  task automatic flip_toggle(input int kind);
+    case (kind)
+      0: set_enable(1'b1);
+      1: invalidate(UNCACHED_HANDLE);
+      2: begin
+        apb_write(ADDR_SNAP, 32'h1);
+        wait_status(STATUS_SNAP_BUSY, 0, 50, "SNAP_BUSY clear");
+      end
+      default: begin
+        logic [63:0] keeps [$];
+        keeps = '{64'h0000_0000_0000_0F0F};
+        void'(send_keeps(STORED_HANDLE, 0, random_base(), keeps));
+        drain(20000, "an error ahead of a transfer");
+        check_err_status(ERR_TKEEP, "an error ahead of a transfer");
+        apb_write(ADDR_ERR_STATUS, 32'hF);
+      end
+    endcase
   endtask
 
   function automatic string transfer_name(int kind);
@@ -1529,6 +1658,8 @@
     handle = 16 + pick(0, 31);
     if (kind == 1)
       warm('{handle});
+    if (offset % 2 == 1)
+      flip_toggle(kind);
     apb_write(ADDR_ERR_STATUS, 32'hF);
     base = (desc_base == base_one) ? base_two : base_one;
 
@@ -1609,6 +1740,104 @@
     drain(40000, what);
   endtask
 
+  // presetn falls in a clk cycle counted from the end of the write, or from the error beat. Every check
+  // is of the state that presetn must leave: both domains at the reset values, the cache kept, no handle
+  // but the target invalidated, no snapshot or error taken after the fall. The engine then runs at
+  // DESC_BASE 0, where the tables stand too, so only ENABLE is written again.
+  task automatic presetn_in_transfer(input int kind, input int offset, input int group [$]);
+    string what;
+    int handle;
+    int prior [int];
+    bit [31:0] value;
+    what = $sformatf("presetn in clk cycle %0d of a %s transfer", offset, transfer_name(kind));
+    handle = (kind == 0) ? 60 + pick(0, 3) : group[0];
+    if (kind == 0)
+      invalidate(handle);
+    foreach (group[i])
+      prior[group[i]] = reads_of(group[i]);
+    prior[handle] = reads_of(handle);
+    if (offset % 2 == 1)
+      flip_toggle(kind);
+    if (kind == 3) begin
+      logic [63:0] keeps [$];
+      apb_write(ADDR_ERR_STATUS, 32'hF);
+      keeps = '{64'h0000_0000_0000_0F0F};
+      void'(send_keeps(group[1], 0, random_base(), keeps));
+    end
+
+    fork
+      begin
+        case (kind)
+          0: apb_write(ADDR_DESC_BASE_HI, base_two[63:32]);
+          1: apb_write(ADDR_INVAL, 32'(handle));
+          2: apb_write(ADDR_SNAP, 32'h1);
+          default: ;
+        endcase
+      end
+      begin
+        if (kind == 3)
+          while (stream_queue.size() > 0 || source_valid)
+            @(posedge clk);
+        else
+          @(negedge apb_penable);
+        repeat (offset)
+          @(posedge clk);
+        pclk_reset_in_clk_cycle(PRESETN_EDGES);
+      end
+    join
+    check_enable_clear(60, what);
+    desc_base = 0;
+
+    case (kind)
+      0: begin
+        check_register(ADDR_CTRL, 0, what);
+        check_register(ADDR_DESC_BASE_HI, 0, what);
+        mirror_bases.delete();
+        set_enable(1'b1);
+        void'(send(handle, 0, random_base(), pick(1, 256)));
+        drain(20000, what);
+        if (reads_of(handle) != prior[handle] + 1)
+          fail($sformatf("no fetch at base 0 after %s", what));
+        mirror_bases = '{0, base_one, base_two};
+      end
+      1: begin
+        wait_status(STATUS_INVAL_BUSY, 0, 10, "INVAL_BUSY clear");
+        set_enable(1'b1);
+        foreach (group[i])
+          void'(send(group[i], 0, random_base(), 16));
+        drain(20000, what);
+        foreach (group[i])
+          if (group[i] != handle && reads_of(group[i]) != prior[group[i]])
+            fail($sformatf("handle %0d invalidated by %s of handle %0d", group[i], what, handle));
+        invalidate(handle);
+        value = reads_of(handle);
+        void'(send(handle, 0, random_base(), 16));
+        drain(20000, what);
+        if (reads_of(handle) != value + 1)
+          fail($sformatf("an invalidation after %s did not take effect", what));
+      end
+      2: begin
+        wait_status(STATUS_SNAP_BUSY, 0, 10, "SNAP_BUSY clear");
+        check_register(ADDR_COUNT + 4 * COUNT_BEATS, 0, $sformatf("COUNT BEATS after %s", what));
+        check_register(ADDR_COUNT + 4 * COUNT_WRITES, 0, $sformatf("COUNT WRITES after %s", what));
+        set_enable(1'b1);
+        check_counters();
+      end
+      default: begin
+        check_register(ADDR_ERR_STATUS, 0, $sformatf("ERR_STATUS after %s", what));
+        set_enable(1'b1);
+        begin
+          logic [63:0] keeps [$];
+          keeps = '{64'hFFFF_FFFF_FFFF_FFFF, 64'h0};
+          void'(send_keeps(group[2], 0, random_base(), keeps));
+        end
+        drain(20000, what);
+        check_err_status(ERR_TKEEP, $sformatf("an error after %s", what));
+        apb_write(ADDR_ERR_STATUS, 32'hF);
+      end
+    endcase
+  endtask
+
   // Kind: configuration, invalidation, snapshot, error
   task automatic reset_in_transfer(input int kind, input int which, input int step);
     string what;
@@ -1666,7 +1895,7 @@
 
     // Recovery
     if (which == 1) begin
-      wait_cycles(200);
+      check_enable_clear(200, what);
       check_reset_values(what);
       desc_base = base_one;
       configure(base_one, 1'b1);
