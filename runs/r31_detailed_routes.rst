@@ -276,3 +276,30 @@ passes that follow each take minutes. The cost is the three full passes
 (2 h 37 min with the first) and memory at the machine's limit, so the
 route stage needs the machine alone and more threads than the other
 stages.
+
+r33f's routed block, before any ECO
+-----------------------------------
+
+The flow's fill, final report and GDS steps (ORFS ``do-5_3_fillcell``,
+``do-finish``, ``do-gds``) ran on r33f's database with r33's flow, and
+``make routed_image`` drew the GDS (``doc/routed.png``). The final report's
+OpenRCX extraction, read into both corners with the flow's SDC and
+propagated clocks (a script of its own on ``6_final.odb`` and
+``6_final.spef``; one extraction for both corners, so the fast corner's
+wire is the same as the slow corner's)::
+
+   worst slack max -49.44
+   tns max -5965.93
+   worst slack min -17.59
+   tns min -417.25
+
+The worst setup endpoint is a segment register of the block sequencer
+(``g_segment[2].segment_q[1]``); r33's global-route estimate read -39.1 ps
+and -3.05 ns. 4,294 pins break the slew limit and 8 the capacitance limit;
+the worst are six ``scan_out`` buffers (741 ps against 320 ps at
+``scan_out_buffer_10``), then inputs of the ingress stations and the
+scatter's lane registers (490 to 548 ps). None of it has been repaired: the
+flow leaves that to its ECO stage on the routed database, which has not
+been run on this block. The flow's own drop analysis in the final report
+(its default feed points, not the sign-off's) read 6.14% on VDD and 3.58%
+on VSS. The sign-off was not run on this database.

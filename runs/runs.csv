@@ -38,3 +38,5 @@ r32,2026-12-27,f32155f,global route (stopped),,,,1,,132397,,r31 with the global-
 r33,2026-12-27,c578fcd,detailed route first pass,-39.10,-3.05,-20.07,0,71308,132397,,r31 with the global-route reserve at 0.5 on M2 0.4 on M3 0.2 on M4 0.1 above; timing on the global-route estimate; router first pass 56 min at 8 threads and 47.8 GB; 5_2_route.odb kept (runs/r31_detailed_routes.rst)
 h_clock3_c1,2026-12-27,901f43f,clock tree,0.11,,5.0,,,132397,,r29 placement; the flow builds the tree below the taps (leaves of 24 ungated registers, gate copies of at most 16, tap buffers); clock 392.8/52.1 ps at SS and 269.6/39.1 at FF; 1407 hold buffers; rerun with the final scripts gave the same figures
 h_clock4,2026-12-27,51732fa,clock tree,0.52,,5.0,,,132397,,r29 placement; h_clock3_c1 with the trunk rule at minimum width and double spacing; clock 446.2/51.1 ps at SS and 323.4/42.8 at FF; 1593 hold buffers
+r33c,2026-12-27,c578fcd,detailed route restart (stopped),,,,,,132397,,the router again on r33's routed database at 12 threads: every region re-routed; DRT-1231 on 5 pins; the command failed after 17 min 53 s at 48.9 GB
+r33f,2026-12-27,c578fcd,detailed route,,,,0,1,132397,,r33's global route routed to the end at 14 threads with the trunk rule of 51732fa (minimum width): 70397 after the first pass and 1352 after the fourth; 1 after 61 passes; 2 h 43 min; 47.7 GB

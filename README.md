@@ -12,8 +12,10 @@ port.
 
 ![Routed block](doc/routed.png)
 
-The picture is the routed GDS of run r13 (`make routed_image`), the frozen
-RTL 739da8a routed at commit 6ac557a: M2 blue, M3 orange, M4 green, M5 yellow, M6
+The picture is the routed GDS of run r33f (`make routed_image` on its GDS):
+the RTL 2fffe54 in the spread band, r33's global route (flow c578fcd)
+routed to a single violation with the trunk rule of 51732fa, with fill and
+no ECO: M2 blue, M3 orange, M4 green, M5 yellow, M6
 light blue, M7 grey, and the M8 and M9 supply straps purple and red. The
 macro band lies along the south edge. The placement of the current RTL in the
 spread band, with its units, is in `doc/placement.png`, and the placer's
@@ -71,7 +73,7 @@ placed netlist, but the flow does not use it yet
 | Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | CI run of a5cd60b | met |
 | Bench on the netlist | every bench run passes on the routed netlist | 24 of 24 items (sign-off's gatesim) | r13, 6ac557a | met |
 | Scan shift | every chain shifts in `shift` mode at 10 ns on the routed netlist | 16 of 16 chains, and the chains agree with the stitch report; fails with one chain cut | r13, 6ac557a | met |
-| Setup and hold in both modes and corners | no negative slack after routing | setup -102.2 ps at SS in func (753 endpoints, -19.2 ns), met at TT and FF; hold -27.2 ps at FF in func (723 endpoints), -31.3 ps at FF in shift; slew over 0.32 ns on 5,065 pins at SS; on the router's first pass (-13.4 ps setup and hold met at global route, r10) | r13, 6ac557a | open |
+| Setup and hold in both modes and corners | no negative slack after routing | spread band routed to the end, before the ECO stage, one extraction read at both corners with the flow's SDC: setup -49.4 ps (total -5.97 ns), hold -17.6 ps (total -0.42 ns), 4,294 pins over the slew limit, worst the scan_out buffers (r33f); frozen RTL on the old floorplan, sign-off on the router's first pass: setup -102.2 ps at SS in func (753 endpoints, -19.2 ns), met at TT and FF; hold -27.2 ps at FF in func (723 endpoints), -31.3 ps at FF in shift; slew over 0.32 ns on 5,065 pins at SS; on the router's first pass (-13.4 ps setup and hold met at global route, r10) | r33f, c578fcd flow; r13, 6ac557a | open |
 | Bus plan | stations, structure, layers and repeaters as the plan gives them (derived again for the real core) | placed: 13 of 20 items, the four layer items not judged before routing, payload repeaters 2,711 against 2,240, node-fill station 1 and the walk-result station partly beyond 25 um (r27); routed, old floorplan: 12 of 20 (r13) | r27, 4aefea8; r13, 6ac557a | open |
 | Static IR drop | at most 3% per rail | estimate at placement with the strengthened grid: 3.09% on VDD and 3.81% on VSS (h_pdn_g1 on r19's placement); sign-off on r13's routed block with the old grid: 8.98% and 6.66% | h_pdn_g1 (grid of 019c360 on r19), r13, 6ac557a | open |
 | DRC, LVS, antennas | no marker | DRC 8,173 markers in 34 rules on 175 of 874 windows; LVS 3,778 shorts, no open; antennas not applicable (no rules in the kit); the router left 118,054 violations after its first pass | r13, 6ac557a | open |
