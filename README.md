@@ -119,7 +119,10 @@ cells on the detailed placement. The port
 buffers and repair cells that placement adds join the supply nets after
 detailed placement, and CI's database gets the same `global_connect` first.
 
-After detailed routing, `make -C flow final` (and so `make signoff`) runs an
+Detailed routing runs to convergence at 14 threads (`ROUTE_CORES` in
+`flow/Makefile`) and holds up to 48 GB, so it needs the machine's memory to
+itself; on r33's global route it took 2 h 43 min (r33f). After detailed
+routing, `make -C flow final` (and so `make signoff`) runs an
 ECO stage on the router's database, `flow/scripts/eco.tcl`. It extracts the
 routed wires with OpenRCX into both corners, repairs slew, capacitance, setup
 and hold with the flow's margins, legalizes the new and resized cells with
