@@ -302,4 +302,67 @@ scatter's lane registers (490 to 548 ps). None of it has been repaired: the
 flow leaves that to its ECO stage on the routed database, which has not
 been run on this block. The flow's own drop analysis in the final report
 (its default feed points, not the sign-off's) read 6.14% on VDD and 3.58%
-on VSS. The sign-off was not run on this database.
+on VSS. Of the sign-off, only its routing, drc and lvs checks were run on
+this database (below); its timing, clock and drop checks were not.
+
+r33e: the ECO stage on r33f's database (stopped in its route)
+------------------------------------------------------------
+
+The flow's ECO stage (``make do-eco`` with the flow of 343b158, 8 threads) on
+a copy of r33f's routed database. Its own figures before the first round,
+on the routed block's extraction read at both corners::
+
+   eco: setup violation count 395
+   eco: hold violation count 104
+   eco: slew violation count 4294
+   eco: capacitance violation count 6
+   eco: fanout violation count 0
+
+Extraction took 2 minutes. The repair then worked to the flow's margins
+(80% of the slew and capacitance limits, 5 ps of hold): ``repair_design``
+resized 159 cells and inserted 1,666 buffers on 1,417 nets (42 s), setup
+repair ended at +0.060 ps (309 endpoints, 107 s), and hold repair at
++5.011 ps with 309 hold buffers (30 s)::
+
+   eco: round 1, 197 misses left by the repair on its own estimate
+   eco: 136974 cells held in place
+   eco: 2278 cells new, resized or moved; 4275 nets changed, 2231 of them still had wires, 9 s
+
+Legalization of the new and resized cells took 10 s with every other cell
+locked. The incremental global route with its pin access followed, and then
+the router, whose first passes re-route every region (r33c). The
+incremental global route's pin access took 12 min 13 s and its end 8 s; the
+router's own pin access and track assignment followed, and its first pass
+stood at 30% with 24,541 violations after 9 min 37 s at 41.7 GB::
+
+   Completing 20% with 16341 violations.
+   elapsed time = 00:06:37, memory = 41676.13 (MB).
+   Completing 30% with 24541 violations.
+   elapsed time = 00:09:37, memory = 41747.07 (MB).
+
+It was stopped there, since the route of the changed block takes about as
+long as r33f's (three passes over every region) and did not fit the
+session. The repair's figures above are on its own estimate; the routed
+result of the ECO has not been seen.
+
+Sign-off layout checks on r33f's GDS
+------------------------------------
+
+``signoff run signoff/rx_dte.toml --only routing,drc,lvs -j 4`` on a copy of
+main at 343b158 whose results folder is r33f's (the other checks were not
+run)::
+
+   FAIL  lvs          7 of 8 items passed, 374 s
+           fail pending/shorts: nothing fails under the pending row rx_dte:lvs:shorts: remove the row
+   FAIL  routing      5 of 7 items passed, 2743 s
+           fail pending/shorts: nothing fails under the pending row rx_dte:routing:shorts: remove the row
+           fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: inst:u_walk_engine.u_handle_cache.u_way_0.u_sram and u_walk_engine.u_handle_cache.u_way_1.rdata[0] at 21.041 43.128 um
+   FAIL  drc          3 of 4 items passed, 3698 s
+           fail pending/rule/*: nothing fails under the pending row rx_dte:drc:rule/*: remove the row
+           note: the deck ran on 175 of the die's 874 windows; --seed draws others
+           note: 165077 markers lie in 18 rules that stock blocks break too, and are not judged
+
+So the GDS of the converged route has no short and no open, no judged DRC
+marker on the windows drawn, and one routing-rule marker, the router's last
+violation. The pending rows name r13's figures, since r13 is still the
+flow's routed build on record; they now give r33f's beside them.

@@ -76,7 +76,7 @@ placed netlist, but the flow does not use it yet
 | Setup and hold in both modes and corners | no negative slack after routing | spread band routed to the end, before the ECO stage, one extraction read at both corners with the flow's SDC: setup -49.4 ps (total -5.97 ns), hold -17.6 ps (total -0.42 ns), 4,294 pins over the slew limit, worst the scan_out buffers (r33f); frozen RTL on the old floorplan, sign-off on the router's first pass: setup -102.2 ps at SS in func (753 endpoints, -19.2 ns), met at TT and FF; hold -27.2 ps at FF in func (723 endpoints), -31.3 ps at FF in shift; slew over 0.32 ns on 5,065 pins at SS; on the router's first pass (-13.4 ps setup and hold met at global route, r10) | r33f, c578fcd flow; r13, 6ac557a | open |
 | Bus plan | stations, structure, layers and repeaters as the plan gives them (derived again for the real core) | placed: 13 of 20 items, the four layer items not judged before routing, payload repeaters 2,711 against 2,240, node-fill station 1 and the walk-result station partly beyond 25 um (r27); routed, old floorplan: 12 of 20 (r13) | r27, 4aefea8; r13, 6ac557a | open |
 | Static IR drop | at most 3% per rail | estimate at placement with the strengthened grid: 3.09% on VDD and 3.81% on VSS (h_pdn_g1 on r19's placement); sign-off on r13's routed block with the old grid: 8.98% and 6.66% | h_pdn_g1 (grid of 019c360 on r19), r13, 6ac557a | open |
-| DRC, LVS, antennas | no marker | DRC 8,173 markers in 34 rules on 175 of 874 windows; LVS 3,778 shorts, no open; antennas not applicable (no rules in the kit); the router left 118,054 violations after its first pass | r13, 6ac557a | open |
+| DRC, LVS, antennas | no marker | spread band routed to the end, before the ECO stage: no judged DRC marker on the 175 windows drawn, LVS with no short or open, one routing-rule marker (M4 spacing at a cache SRAM, the router's last violation) (r33f, sign-off's drc, routing and lvs alone); old floorplan on the router's first pass: DRC 8,173 markers, LVS 3,778 shorts (r13); antennas not applicable (no rules in the kit) | r33f, c578fcd flow; r13, 6ac557a | open |
 | Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the routed netlist | r13, 6ac557a | met |
 | Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the r10 netlist: 4,127 registers and 2 SRAM enables read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the names kept (r12, not in the flow), every register and both enables match on the placed netlist; the same 4 of 6 on the routed netlist | r10, 72424fa; r12, e9b43b3; r13, 6ac557a | open |
 | Hand-off views | GDS, LEF, netlists, Liberty at each corner, SPEF and SDC | written from the routed block (`make views`), one corner a session; they carry the routed block's misses above | r13, 6ac557a | written, not signed off |
