@@ -38,8 +38,8 @@ r29's tree and the trunk at minimum width; `runs/r31_detailed_routes.rst`).
 That database is not yet a build product of main: the flow's tree has
 changed since (901f43f, 51732fa), and the flow now routes to convergence.
 After routing, a scripted ECO stage repairs timing and the electrical limits
-on the routed database; it has been run on a small design and in part on
-r13, not yet on this block. The frozen RTL has
+on the routed database; it has been run on a small design and, up to its
+route, on r13 and r33f. The frozen RTL has
 been routed to GDS and through the whole sign-off once, on the old floorplan
 (r13, `runs/r13_first_gds.rst`), with the router stopped after its first pass:
 118,054 router violations are left, so that GDS fails DRC and LVS (shorts), and
@@ -143,7 +143,12 @@ unchanged. On a copy of r13's routed database it was run through the
 extraction, the figures before (-102.2 ps of setup at SS, -18.4 ps of hold at
 FF, 5,106 slew violations), the repair and the incremental global route, in
 75 minutes on 2 threads at 8.4 GB, 56 of them in the router's pin access.
-r13's detailed routing is not clean, so its ECO route was not run.
+r13's detailed routing is not clean, so its ECO route was not run. On
+r33f's routed database it ran through the repair (r33e): 395 setup, 104
+hold and 4,294 slew misses before it, setup +0.06 ps and hold +5.0 ps after
+it with 1,666 buffers and 309 hold cells, and 197 misses left on its own
+estimate; its router re-routes every region in its first passes, like a
+full route, and was stopped in the first of them.
 
 Other targets:
 
