@@ -12,11 +12,12 @@ place, connect, time and supply the block. The behaviour at the ports is
 specified in the rx_dte interface.
 
 The block is not signed off (Status). The current floorplan has been placed,
-taken through the clock tree and globally routed (runs r22 to r27), but not
-yet detail-routed, so its figures here are placement estimates. The only
-routed block is r13, the frozen RTL on the old floorplan with the router
-stopped after its first pass. The hand-off views written so far come from
-r13.
+taken through the clock tree and globally routed (runs r22 to r34), and one
+of its global routes has been routed to a single router violation (r33f, on
+an earlier tree than the flow's), so the clock figures here are placement
+estimates of the flow's current tree. The hand-off views written so far come
+from r13, the frozen RTL on the old floorplan with the router stopped after
+its first pass.
 
 Views
 -----
@@ -240,14 +241,14 @@ over every sink of ``clk`` (registers, clock gates and SRAM clock pins):
      - Run
      - Kind
    * - Insertion delay (latest sink)
-     - 419.1
-     - 293.5
-     - r27, after the tree
+     - 446.2
+     - 323.4
+     - h_clock4, after the tree
      - estimate
    * - Earliest sink
-     - 348.0
-     - 235.2
-     - r27, after the tree
+     - 395.0
+     - 280.6
+     - h_clock4, clock stages
      - estimate
    * - Mean over every sink
      - 368.4
@@ -255,14 +256,14 @@ over every sink of ``clk`` (registers, clock gates and SRAM clock pins):
      - r27, clock stages
      - estimate
    * - Skew
-     - 71.1
-     - 58.3
-     - r27, after the tree
+     - 51.1
+     - 42.8
+     - h_clock4, after the tree
      - estimate
    * - SRAM clock pins
-     - 365.9 to 389.7
-     - 249.1 to 269.1
-     - r27, after the tree
+     - 407.4 to 432.1
+     - 289.6 to 309.6
+     - h_clock4, clock stages
      - estimate
    * - Insertion delay, routed and extracted
      - 675.3
