@@ -20,8 +20,8 @@ slaves, the APB master, ``clk_reset``, ``pclk_reset``, ``start_up``) and
 Cases on main
 -------------
 
-Line numbers are those of main's ``tb/rx_dte_tb_tests.svh`` (``T``) and
-``tb/rx_dte_tb.sv`` (``B``). Every run carries the monitors of B 275-363:
+Line numbers are those of ``tb/rx_dte_tb_tests.svh`` (``T``) and
+``tb/rx_dte_tb.sv`` (``B``) at commit ea617c1, before the change. Every run carries the monitors of B 275-363:
 no handshake output high while its reset is low, also 1 ps after each reset
 edge, ``bready`` low for two edges after the release of ``rst_n`` and high
 by the eighth, ``pready`` low at the first ``pclk`` edge after the release of
@@ -125,7 +125,7 @@ What was added
 
 Everything is in ``test_resets`` and adds no run, since the bench already has
 the twelve that the sign-off allows. Line numbers are those of the changed
-``tb/rx_dte_tb_tests.svh``.
+``tb/rx_dte_tb_tests.svh`` at commit 343b158.
 
 .. list-table::
    :header-rows: 1

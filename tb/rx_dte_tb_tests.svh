@@ -1342,11 +1342,7 @@
     // Quiesced rst_n
     // An error and its interrupt stand over the reset, and the register file is written while it lasts.
     // The configuration written then is sent after the release, so traffic fetches at the new base.
-    begin
-      logic [63:0] keeps [$];
-      keeps = '{64'h0000_0000_0000_0F0F};
-      void'(send_keeps(handles[0], 0, random_base(), keeps));
-    end
+    send_tkeep_error(handles[0]);
     send_random(handles, 20, 1024);
     wait_cycles(pick(50, 400));
     set_enable(1'b0);
@@ -1615,6 +1611,13 @@
     end
   endtask
 
+  // A beat whose tkeep has gaps, which the ingress reports in ERR_STATUS.TKEEP
+  task automatic send_tkeep_error(input int unsigned handle);
+    logic [63:0] keeps [$];
+    keeps = '{64'h0000_0000_0000_0F0F};
+    void'(send_keeps(handle, 0, random_base(), keeps));
+  endtask
+
   localparam int UNCACHED_HANDLE = 200;
   localparam int STORED_HANDLE = 63;
 
@@ -1629,9 +1632,7 @@
         wait_status(STATUS_SNAP_BUSY, 0, 50, "SNAP_BUSY clear");
       end
       default: begin
-        logic [63:0] keeps [$];
-        keeps = '{64'h0000_0000_0000_0F0F};
-        void'(send_keeps(STORED_HANDLE, 0, random_base(), keeps));
+        send_tkeep_error(STORED_HANDLE);
         drain(20000, "an error ahead of a transfer");
         check_err_status(ERR_TKEEP, "an error ahead of a transfer");
         apb_write(ADDR_ERR_STATUS, 32'hF);
@@ -1670,11 +1671,7 @@
           0: apb_write(ADDR_DESC_BASE_HI, base[63:32]);
           1: apb_write(ADDR_INVAL, 32'(handle));
           2: apb_write(ADDR_SNAP, 32'h1);
-          default: begin
-            logic [63:0] keeps [$];
-            keeps = '{64'h0000_0000_0000_0F0F};
-            void'(send_keeps(handle, 0, random_base(), keeps));
-          end
+          default: send_tkeep_error(handle);
         endcase
       end
       begin
@@ -1759,10 +1756,8 @@
     if (offset % 2 == 1)
       flip_toggle(kind);
     if (kind == 3) begin
-      logic [63:0] keeps [$];
       apb_write(ADDR_ERR_STATUS, 32'hF);
-      keeps = '{64'h0000_0000_0000_0F0F};
-      void'(send_keeps(group[1], 0, random_base(), keeps));
+      send_tkeep_error(group[1]);
     end
 
     fork
@@ -1870,11 +1865,7 @@
           end
           1: apb_write(ADDR_INVAL, 32'(target));
           2: apb_write(ADDR_SNAP, 32'h1);
-          default: begin
-            logic [63:0] keeps [$];
-            keeps = '{64'h0000_0000_0000_0F0F};
-            void'(send_keeps(group[0], 0, random_base(), keeps));
-          end
+          default: send_tkeep_error(group[0]);
         endcase
       end
       begin
