@@ -69,10 +69,12 @@ export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
-# No design or timing repair after global route: in r30 the stage's repair_design had reached 32,000
-# of 140,159 nets when it was stopped, at about 0.1% area, with timing met after the tree. Repair
-# after routing is the ECO stage's, on the extracted block.
+# The stage's stock repair re-estimates each net that it changes from the global router and
+# took 26 to 33 min for repair_design alone (r08, r10; r30's had reached 32,000 of 140,159 nets
+# when it was stopped). It is skipped: POST_GLOBAL_ROUTE_TCL repairs on one SPEF of the global
+# route's parasitics instead, and routes the changed nets again (r35: 2 min of repair).
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl
 # Signals on M2 to M7; M8 and M9 carry the supply straps only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

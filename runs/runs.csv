@@ -41,4 +41,5 @@ h_clock4,2026-12-27,51732fa,clock tree,0.52,,5.0,,,132397,,r29 placement; h_cloc
 r33c,2026-12-27,c578fcd,detailed route restart (stopped),,,,,,132397,,the router again on r33's routed database at 12 threads: every region re-routed; DRT-1231 on 5 pins; the command failed after 17 min 53 s at 48.9 GB
 r33f,2026-12-27,c578fcd,detailed route,,,,0,1,132397,,r33's global route routed to the end at 14 threads with the trunk rule of 51732fa (minimum width): 70397 after the first pass and 1352 after the fourth; 1 after 61 passes; 2 h 43 min; 47.7 GB
 r33e,2026-12-27,343b158,ECO on r33f (stopped in its route),0.06,,5.0,,,132397,,before: 395 setup 104 hold 4294 slew 6 cap misses; repair 1666 buffers and 309 hold cells; 197 misses left on its own estimate; router first pass at 30% with 24541 violations after 9 min 37 s at 41.7 GB when stopped
-r34,2026-12-27,343b158,global route,,,,0,,132397,,h_clock4 tree database (51732fa: trunk at minimum width on 15 nets) routed globally: no overflow after 11 extra rounds; 2157367 um; M2-M7 at 43.9/42.7/44.8/23.8/39.7/6.7%; detailed route not started
+r34,2026-12-27,343b158,global route,,,,0,,132397,,h_clock4 tree database (51732fa: trunk at minimum width on 15 nets) routed globally: no overflow after 11 extra rounds; 2157367 um; M2-M7 at 43.9/42.7/44.8/23.8/39.7/6.7%; global route's estimate -55.4 ps (TNS -1.97 ns) hold -15.2 ps 1184 slew misses; its detailed route was stopped after 16 min for r35
+r35,2026-12-27,1298800 and the repair hook,global route with repair,-35.4,-0.24,,0,,,,r34's global route with the repair of post_global_route.tcl (one SPEF of the global route's parasitics; slew margin 30): 1182 misses before (64 setup 90 hold 1026 slew 2 cap); 1978 buffers and 229 hold buffers; 39 on the new global route (24 setup 15 slew); worst into u_ingress.g_skid[1] clock gate enables

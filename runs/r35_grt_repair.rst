@@ -1,0 +1,131 @@
+r34 and r35: repair on the global route
+=======================================
+
+r34: the flow's tree on r29's placement, global route
+------------------------------------------------------
+
+The tree stage of 51732fa (h_clock4) on r29's placement (flow a5cd60b up to
+placement), then the global route of 343b158: no overflow after 11 extra
+rounds, 2,157,367 um, M2 to M7 at 43.9, 42.7, 44.8, 23.8, 39.7 and 6.7%.
+The stage has no repair (``SKIP_INCREMENTAL_REPAIR`` = 1).
+
+Its timing was read in a script of its own on ``5_1_grt.odb`` (both corners,
+propagated clocks, the clock wires on M5 as in the tree stage), first on the
+placement estimate and then on the global route's parasitics
+(``estimate_parasitics -placement`` and ``-global_routing``)::
+
+   EST placement slew 28 cap 1
+   worst slack max -12.47
+   worst slack min 0.37
+   tns max -80.83
+   EST global_routing slew 1184 cap 2
+   worst slack max -55.44
+   worst slack min -15.23
+   tns max -1968.14
+
+The tree stage's repair works on the placement estimate, and met it to 12 ps;
+the global route reads 43 ps worse, 15 ps of hold short and 1,184 pins over
+the slew limit. r33f, routed to the end from the same placement with r29's
+tree, read -49.4 ps, -17.6 ps and 4,294 slew misses on its extraction
+(``runs/r31_detailed_routes.rst``, r33f's routed block), so the global route's
+estimate is the one that the routed block follows. r34's detailed route had
+been started at 14 threads before this was read; it was stopped after 16
+minutes (50% of its first pass, 25,424 violations, 41.6 GB), since the rule is
+to route only with timing nearly met at global route.
+
+Where the estimates part: on r33f's databases, one net in 25 (5,546 signal
+nets), the wire capacitance and the driver's slew at SS on the placement
+estimate, on the global route's estimate (``5_1_grt.odb``) and on the routed
+extraction (``6_final.spef``):
+
+================= ===== ============= ============= ========= ========= =========
+placement wire    nets  wire, global  wire, routed  slew,     slew,     slew,
+(fF)                    / placement   / placement   placement global    routed
+================= ===== ============= ============= ========= ========= =========
+0 to 1            3,681 1.49          1.04          29        31        31
+1 to 2            514   1.16          1.11          47        50        49
+2 to 5            666   1.14          1.11          62        65        66
+5 to 10           360   1.19          1.24          95        107       113
+10 to 20          282   1.17          1.26          120       135       146
+20 to 50          42    1.14          1.29          106       123       135
+================= ===== ============= ============= ========= ========= =========
+
+(slews are means in ps). The totals: 1.19 times the placement's wire on the
+global route and 1.20 times on the routed block. The slew misses sit at the
+tail: the worst nets of the sample are flop outputs in the scatter lanes and
+the ingress stations, with 8 to 14 fF on the placement estimate, 17 to 24 on
+the global route and 20 to 28 routed (``u_scatter.g_slot[0].g_lane[0].lane_data[69]``:
+188, 321 and 393 ps), where the router goes round the crowded lanes. At the
+tail the routed slew ran up to 1.35 times the global route's (225 to 303 ps,
+230 to 308 ps).
+
+Reading: the misses that the routed block shows come from wire that the
+placement estimate does not see, and the global route sees most of it. A
+repair must run on the global route, before detailed routing: after it, the
+ECO stage's router re-routes every region and costs as much as the route
+itself (r33e).
+
+r35: the repair on the global route's parasitics
+------------------------------------------------
+
+The stock repair of the global-route stage re-estimates each net that it
+changes from the global router, and took 26 to 33 minutes for
+``repair_design`` alone (r10, r08). ``flow/scripts/post_global_route.tcl``
+(``POST_GLOBAL_ROUTE_TCL``) repairs instead on one SPEF of the global route's
+parasitics (``estimate_parasitics -global_routing -spef_file``, one file a
+corner, read into its corner), with the placement estimate for the nets that
+the repair changes, as the ECO stage does with its extraction; the procedures
+are shared with the ECO stage (``flow/scripts/repair_common.tcl``). Slew is
+repaired to 70% of the limit (``SLEW_MARGIN`` 30 here, 20 before routing),
+from the 1.35 above. New and resized cells are legalized with all others
+locked, and the changed nets are routed again by the incremental global
+route after a pin access for the new cells.
+
+r35 applied the hook to r34's ``5_1_grt.odb`` in a session of its own
+(``make run`` with a script that loads the stage's database and sources the
+hook), 14 threads, flow of this commit. Three trials came first:
+
+- trial 1, slew margin 20, one round, repair ahead of the incremental route:
+  1,182 misses before (64 setup, 90 hold, 1,026 slew, 2 capacitance on the
+  SPEF of the global route), 876 buffers on 712 nets, 59 resized, setup to
+  +0.31 ps, 229 hold buffers to +5.01 ps; 31 misses on the new global route
+  (16 setup, worst -4.8 ps; 1 hold, -9.2 ps; 14 slew, worst 452 ps at a scan
+  input).
+- trial 2, slew margin 30, two rounds: 1,978 buffers on 1,302 nets, 153
+  resized, 229 hold buffers; 49 misses on the new global route (19 setup,
+  worst -16.8 ps at ``u_block_sequencer.early_end[16]``; 3 hold, worst
+  -9.2 ps; 27 slew). The second round's detailed placement then stopped with
+  signal 11 in the global router's callback (``grt::GlobalRouter::addDirtyNet``
+  from the placer's ``setOrient``), so the hook keeps one round.
+- trial 3, as trial 2 with one round: the same figures, but its database had
+  540 nets of two pins or more without a route guide (the repair had made them
+  before the incremental route started), and the router's stage refused it
+  ("Global routing failed"). The incremental route now starts before the
+  repair on the global route, and the hook fails when a net is left without a
+  guide (its check gives "540 nets without a route guide" on trial 3's
+  database).
+
+r35 itself, with the hook as committed (one round, the incremental route
+started before the repair, slew margin 30): before, the 1,182 misses above;
+``repair_design`` 1,978 buffers on 1,302 nets and 153 cells resized (33 s),
+setup repair to +0.31 ps (9 buffers, 2 removed, 67 s), 229 hold buffers to
++5.01 ps (16 s), one miss left on the repair's own estimate. Legalization
+held 137,471 cells and moved the 2,388 new or resized ones (7 s); 4,084 nets
+changed; pin access 5 min 13 s, the incremental route 5 s (it wrote no
+congestion report), and every signal net has a route guide. On the new global
+route::
+
+   grt_repair: setup violation count 24
+   grt_repair: hold violation count 0
+   grt_repair: slew violation count 15
+   grt_repair: capacitance violation count 0
+   grt_repair: 1182 misses before, 1 left on the repair's estimate, 39 on the new global route
+
+The worst setup path is now -35.4 ps (24 endpoints, TNS -0.24 ns), into the
+split clock gates of ``u_ingress.g_skid[1].u_clock_gate``: their enable runs
+from ``u_ingress.capture_last`` through eleven ``BUFx4f`` that the repair
+strung along the gates, and one of its wires (``wire44208``, 34.9 fF on the
+global route) takes 52.8 ps. The worst slew is 330.8 ps at
+``u_ingress.capture_data[463]``. Trials 1 and 2 had read better (-4.8 and
+-16.8 ps) only because the nets that the repair made there had no route and
+were estimated from placement. The session took 11 min 34 s.

@@ -37,8 +37,12 @@ to a single violation in 61 passes, 2 h 43 min at 14 threads (r33f, with
 r29's tree and the trunk at minimum width; `runs/r31_detailed_routes.rst`).
 That database is not yet a build product of main: the flow's tree has
 changed since (901f43f, 51732fa), and the flow now routes to convergence.
-After routing, a scripted ECO stage repairs timing and the electrical limits
-on the routed database; it has been run on a small design and, up to its
+The global-route stage now repairs on the global route's own parasitics
+before detailed routing (r35: 1,182 setup, hold, slew and capacitance misses
+before, 39 after, worst -35.4 ps; `runs/r35_grt_repair.rst`), since the
+placement estimate that the tree stage repairs on misses most of what the
+routed block shows. After routing, a scripted ECO stage repairs timing and
+the electrical limits on the routed database; it has been run on a small design and, up to its
 route, on r13 and r33f. The frozen RTL has
 been routed to GDS and through the whole sign-off once, on the old floorplan
 (r13, `runs/r13_first_gds.rst`), with the router stopped after its first pass:
