@@ -68,7 +68,7 @@
       "+test=errors",
       "+test=backpressure",
       "+test=registers",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=capacity",
       "+test=boundaries"
     ]

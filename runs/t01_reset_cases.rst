@@ -99,7 +99,8 @@ by the eighth, ``pready`` low at the first ``pclk`` edge after the release of
      - start-up from the first flop state, both resets after random traffic
      - As above.
      - In part. The RTL starts from zeros, and random flop states come only
-       from the sign-off's gatesim, which CI does not run.
+       from the sign-off's gatesim, which CI does not run. The sign-off's
+       ``resets`` run now starts from a random state (Random start below).
    * - Each cycle of a transfer
      - ``rst_n``
      - ``reset_in_transfer`` (T 1613-1737) in each of eight ``pclk`` cycles of
@@ -227,15 +228,8 @@ within the sign-off's 40 s. The sign-off's own ``rtl_simulation_s`` read
 different load. Seeds 2 and 3 of the ``resets`` run (``+seed=N``) pass on
 the final bench, and seeds 2 to 7 passed on an earlier state of it.
 
-The ``resets`` run was also started from random flop states (Verilator's
-``+verilator+rand+reset+2``, which the sign-off does not pass). On an
-earlier state of the bench 5 of 10 starts passed, and the other 5 stopped at
-time 0 on RTL assertions in ``block_sequencer`` and ``walk_engine`` (for
-example ``segment read and re-walk run in one cycle``), before the reset had
-reached the units. Those assertions are disabled by each unit's registered
-reset copy, which is itself random until ``rst_n`` has passed the
-synchronizer. No bench check failed in any of them. Both starts tried on the
-final bench passed.
+The runs of the ``resets`` test from random flop states are given under
+Random start below.
 
 Bad inputs
 ----------
@@ -312,6 +306,113 @@ should be. Where it takes the toggle from 0 to 1, the error is delivered
 after the release. Without the flip every step of the sweep came in with the
 toggle at 1.
 
+Random start
+------------
+
+The sign-off builds the bench with ``--x-initial unique --x-assign
+unique``, so ``+verilator+rand+reset+2`` gives every flop, SRAM model word
+and uninitialized bench variable a random value at time 0. Each
+``plusargs`` entry of ``design.json`` is one run and can carry several
+plusargs separated by spaces. The run is named after them
+(``test=resets,verilator+rand+reset+2,verilator+seed+2``), and its command
+line puts ``+verilator+seed+1`` before the entry and ``+period_ns=0.941``
+after it. Verilator takes the last ``+verilator+seed``, so the entry's seed
+sets the start state. The stimulus does not change with it, because the
+bench reseeds ``$urandom`` from ``+seed``.
+
+The design check allows twelve runs, and a thirteenth entry gave
+``fail bench/runs: 13 runs (at most 12)``. The bench already has twelve, so
+the ``resets`` entry itself now starts from a random state::
+
+   +test=resets +verilator+rand+reset+2 +verilator+seed+2
+
+The other eleven runs start from zeros as before.
+
+Each unit's reset copy is random until the first ``clk`` edge after
+``rst_n`` falls, and the RTL assertions that it disables fire at that edge
+on flops that no reset has cleared yet. The bench therefore turns every
+assertion off at time 0 (``$assertoff``, in ``assertions_after_start`` of
+``tb/rx_dte_tb.sv``) and on again (``$asserton``) at the third ``clk`` edge
+after both resets have been released. ``u_reset_clk`` releases on the second
+edge and each unit's copy one edge later (rx_dte specification, Register
+file and crossings), so at that edge every unit has left reset with its
+registers cleared. Later resets need nothing, since the copies are then
+valid. The bench has no assertions of its own, and a run fails if the RTL's
+are still off when it ends.
+
+Verilator 5.046 honours both tasks in this build, for concurrent and
+immediate assertions. In a probe of one unit with both kinds, 2 of 12
+random starts stopped at the first edge without ``$assertoff`` and none
+with it, and an assertion broken after ``$asserton`` still stopped the run.
+
+Runs of ``+test=resets`` with the sign-off's build of the bench, one at a time
+on one core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Start
+     - Result
+     - Wall time
+   * - Before the change
+     - ``+verilator+seed+1`` to ``10``
+     - 3 passed (seeds 4, 8, 10). 7 stopped at time 0 on
+       ``counter zero flag differs from its count`` or ``re-walk run read
+       through a stale select`` (``block_sequencer``), or ``walk queue
+       overflow`` (``walk_engine``).
+     - 
+   * - Final
+     - zeros
+     - ``BENCH PASS``
+     - 8.9 s
+   * - Final
+     - ``+verilator+seed+1`` to ``10``
+     - ``BENCH PASS`` in all ten, each printing the same lines as the
+       zero start
+     - 8.6 to 10.0 s
+
+The sign-off on the final bench, ``signoff run signoff/rx_dte.toml --only
+lock,design,bench``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 63 s
+   SIGNOFF PARTIAL rx_dte (not signed off): 3 passed
+
+Its ``rtl_simulation_s`` read 21.1 s, against 18.8 s for main's bench on the
+same machine, within the 40 s for all runs. The eleven zero-start runs
+printed the same lines as with main's bench.
+
+The bad input F10 was made in a scratch copy of the repository with the
+final bench. It removes the reset of ``dropping`` in ``rtl/ingress.sv``,
+which discards the rest of a packet after a ``tkeep`` error, although
+``rst_n`` clears every ``clk`` register (rx_dte interface, Clocks and
+resets). ``dropping`` is set only inside a packet whose error beat is not
+its last, and no such packet stands at a reset of this run, so a zero start
+cannot show the fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Result
+   * - zeros
+     - ``BENCH PASS``
+   * - ``+verilator+seed+2``
+     - ``BENCH FAIL``, first line ``warm-up did not drain: 0 beats queued, 16
+       bytes unwritten`` at cycle 20,271
+   * - ``+verilator+seed+1`` to ``10``
+     - Failed at seeds 2 and 10 in the same way, passed at the other eight
+
+The sign-off on the scratch copy read ``FAIL  bench  15 of 16 items
+passed`` with ``fail run/test=resets,verilator+rand+reset+2,verilator+seed+2:
+BENCH FAIL``. The entry's seed was chosen after this sweep, so that the run
+is seen to fail on F10. With the release edge count set beyond the end of
+the runs, every run failed on ``RTL assertions still off at the end of the
+run`` (``FAIL  bench  0 of 12 items passed``). The scratch copy was then
+removed.
+
 Open
 ----
 
@@ -319,11 +420,17 @@ Open
   still finds each toggle going one way only. The flip is in the two ``clk``
   sweeps, which hit the same crossings but not at every ``pclk`` step of the
   acknowledge.
-- The bench cannot start the RTL from random flop states. That needs
-  ``+verilator+rand+reset+2`` among the run's plusargs in ``design.json``,
-  and the RTL assertions above would then need a reset that is valid from
-  the first cycle. Until then random starts come only from the sign-off's
-  gatesim, outside CI.
+- The sign-off makes one random start of the ``resets`` test. A one-bit
+  register left without its reset is caught only where that start sets it
+  (2 of 10 seeds for F10), and more seeds would need runs beyond the twelve.
+- The zero-start ``resets`` run is no longer in the sign-off. It was run
+  outside the sign-off for this record and printed the same lines as the
+  random starts.
+- The gatesim check was not run. It adds its own random starts and an
+  all-ones start to every run, and whether its plusargs come before or after
+  the entry's was not looked into. If they come before, the entry's
+  ``+verilator+rand+reset+2 +verilator+seed+2`` replaces them in all four
+  netlist runs of ``resets``.
 - A write of ``INVAL`` while ``CLK_RESET`` is set is not tested, since
   ``rst_n`` empties the cache and no port shows whether it was ignored.
 - On the master ports the first cycle after ``rst_n`` is covered only by the

@@ -59,6 +59,24 @@ module rx_dte_tb;
     resets_started = 1'b1;
   end
 
+  // RTL ASSERTIONS AT START
+  // From a random start each unit's reset copy is random until the first clk edge after rst_n falls, so
+  // the RTL assertions that it disables are held off until both resets have been released. The units
+  // leave reset at the third clk edge after the release of rst_n (two in u_reset_clk, one in the copy).
+  localparam int UNIT_RELEASE_EDGES = 3;
+
+  bit assertions_on = 1'b0;
+
+  initial begin : assertions_after_start
+    $assertoff;
+    wait (resets_started);
+    wait (rst_n && presetn);
+    repeat (UNIT_RELEASE_EDGES)
+      @(posedge clk);
+    $asserton;
+    assertions_on = 1'b1;
+  end
+
   real period_ns = 0.941;
   realtime clk_high = 0.470;
   realtime clk_low = 0.471;
@@ -1675,6 +1693,8 @@ module rx_dte_tb;
   task automatic finish_run();
     drain(40000, "final traffic");
     errors += checker_errors();
+    if (!assertions_on)
+      fail("RTL assertions still off at the end of the run");
     if (errors == 0)
       $display("BENCH PASS");
     else begin
