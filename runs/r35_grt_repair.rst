@@ -129,3 +129,77 @@ global route) takes 52.8 ps. The worst slew is 330.8 ps at
 ``u_ingress.capture_data[463]``. Trials 1 and 2 had read better (-4.8 and
 -16.8 ps) only because the nets that the repair made there had no route and
 were estimated from placement. The session took 11 min 34 s.
+
+r35's detailed route
+--------------------
+
+r35's database routed at 14 threads with the machine to itself (flow 29e3171):
+the first pass left 97,069 violations in 23 min 54 s (r33f: 70,397), the
+second 39,992 (r33f: 16,949), the third 38,107 (15,406) and the fourth 19,918
+(1,352); the fifth stood at 17,377 at 80% after 20 min 39 s when it was
+stopped, 2 h 15 min into the route, since it would not have converged inside
+the session. By layer after the third pass: end-of-line keep-out 16,024 (M2
+5,551, M4 6,366), shorts 8,824 (M2 3,466, M4 2,878), metal spacing 5,006, cut
+spacing 2,554 (V3 1,351, V4 971). Peak 47.8 GB, up to 11 GB in swap. No
+routed database was written.
+
+The first pass stood at 39,159 at 50% against 25,424 for r34's global route
+without the repair (its route of this session, stopped there) and 24,519 for
+r33f. Where the repair put its cells (new and resized cells of r35 against
+r34, 25 x 20 um bins, ``sta/newcells.tcl`` in the scratch folder): of 2,216
+new cells (1,552 ``wire`` and 426 ``load_slew`` buffers, 229 hold buffers, 9
+``rebuffer``), about 1,000 stand in six bins at x 325 to 400 um and y 80 to
+120 um, where r33's first pass had one of its two crowded spots.
+
+r35b to r35d: stronger scan flops, a second round
+-------------------------------------------------
+
+Three more sessions of the hook on r34's global route, five threads each, side
+by side, with the stronger scan flops (SDFHx2 to SDFHx4) allowed to the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slew margin, rounds
+     - Buffers, resized
+     - Misses on the new global route
+     - Worst setup
+   * - r35 (above)
+     - 30, one
+     - 1,978, 153
+     - 39 (24 setup, 15 slew)
+     - -35.4 ps
+   * - r35b
+     - 30, one
+     - 852, 802
+     - 38 (23 setup, 15 slew)
+     - -31.8 ps
+   * - r35c
+     - 20, one
+     - 346, 459
+     - 25 (23 setup, 2 slew)
+     - -31.8 ps
+   * - r35d
+     - 30, two
+     - 852, 802 in the first round; 107 cells changed in the second
+     - 8 (7 setup, 1 slew)
+     - -23.4 ps
+
+The second round ran without the crash of trial 2, now that the incremental
+route starts before the repair. The worst setup path stays the enable of
+``u_ingress.g_skid[1]``'s split clock gates in every run; the worst slew
+330.8 ps at ``u_ingress.capture_data[463]``. The hook takes r35d's settings.
+
+The router's first pass on r35c stood at 37,789 at 50% (10 threads) and on
+r35d at 42,589 (14 threads), against r35's 39,159 and r34's 25,424 without
+the repair, so the number of buffers is not what raised it. These
+sessions loaded the stage's database and sourced the hook alone: the stage's
+own ``pre_global_route.tcl`` (layer adjustments of 0.5 on M2, 0.4 on M3, 0.2
+on M4 and 0.1 above, ``TNS_END_PERCENT`` 20, no last gasp) was not sourced,
+so the incremental route of the changed nets and the timing repair did not
+run under the stage's settings. Whether that raised the first pass has not
+been tested; the hook inside the stage (``make -C flow from-grt``) is the run
+that tells. The hook keeps r35d's settings for that run, whose timing on
+the global route is the best of the four, though its first pass is the
+highest.

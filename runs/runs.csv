@@ -43,3 +43,7 @@ r33f,2026-12-27,c578fcd,detailed route,,,,0,1,132397,,r33's global route routed 
 r33e,2026-12-27,343b158,ECO on r33f (stopped in its route),0.06,,5.0,,,132397,,before: 395 setup 104 hold 4294 slew 6 cap misses; repair 1666 buffers and 309 hold cells; 197 misses left on its own estimate; router first pass at 30% with 24541 violations after 9 min 37 s at 41.7 GB when stopped
 r34,2026-12-27,343b158,global route,,,,0,,132397,,h_clock4 tree database (51732fa: trunk at minimum width on 15 nets) routed globally: no overflow after 11 extra rounds; 2157367 um; M2-M7 at 43.9/42.7/44.8/23.8/39.7/6.7%; global route's estimate -55.4 ps (TNS -1.97 ns) hold -15.2 ps 1184 slew misses; its detailed route was stopped after 16 min for r35
 r35,2026-12-27,1298800 and the repair hook,global route with repair,-35.4,-0.24,,0,,,,r34's global route with the repair of post_global_route.tcl (one SPEF of the global route's parasitics; slew margin 30): 1182 misses before (64 setup 90 hold 1026 slew 2 cap); 1978 buffers and 229 hold buffers; 39 on the new global route (24 setup 15 slew); worst into u_ingress.g_skid[1] clock gate enables
+r35 route,2026-12-27,29e3171,detailed route (stopped),,,,0,17377,,,r35's global route at 14 threads: 97069 after the first pass (23 min 54 s) 39992 38107 19918; stopped at 80% of the fifth pass (17377) after 2 h 15 min; 47.8 GB; no database written
+r35b,2026-12-27,29e3171 with stronger scan flops,global route with repair,-31.8,-0.22,,0,,,,hook session on r34 with SDFHx2-x4 allowed; slew margin 30; one round: 852 buffers 802 resized; 38 misses (23 setup 15 slew)
+r35c,2026-12-27,29e3171 with stronger scan flops,global route with repair,-31.8,-0.22,,0,,,,as r35b with slew margin 20: 346 buffers 459 resized; 25 misses (23 setup 2 slew); router first pass 37789 at 50% (10 threads; r34 25424; r35 39159)
+r35d,2026-12-27,29e3171 with stronger scan flops and two rounds,global route with repair,-23.4,-0.13,,0,,,,as r35b with a second round (incremental route first): 8 misses (7 setup 1 slew) on the new global route; router first pass 42589 at 50% (14 threads)

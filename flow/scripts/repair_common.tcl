@@ -187,7 +187,9 @@ proc repair_touch_nets {} {
 # the incremental route has started (RSZ-0074). On the global route (stage 'global') every net
 # has a route, and the incremental route starts first, so that the router sees each net that
 # the repair makes: with the repair ahead of it, 540 nets of two pins or more were left without a route
-# guide in r35, and the router's stage refused the database.
+# guide in r35, and the router's stage refused the database, and a second round stopped with
+# signal 11 in the global router's callback (addDirtyNet, from the placer's setOrient); with the
+# route first, two rounds ran (r35d).
 # Returns the misses that the repair left on its own estimate and the number of nets changed
 # (0: the routing stands).
 proc repair_round {stage round} {

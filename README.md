@@ -38,10 +38,14 @@ r29's tree and the trunk at minimum width; `runs/r31_detailed_routes.rst`).
 That database is not yet a build product of main: the flow's tree has
 changed since (901f43f, 51732fa), and the flow now routes to convergence.
 The global-route stage now repairs on the global route's own parasitics
-before detailed routing (r35: 1,182 setup, hold, slew and capacitance misses
-before, 39 after, worst -35.4 ps; `runs/r35_grt_repair.rst`), since the
-placement estimate that the tree stage repairs on misses most of what the
-routed block shows. After routing, a scripted ECO stage repairs timing and
+before detailed routing, since the placement estimate that the tree stage
+repairs on misses most of what the routed block shows: 1,182 setup, hold,
+slew and capacitance misses before, 8 after two rounds with the stronger
+scan flops allowed, worst -23.4 ps (r35d, in a session of its own on r34's
+global route; `runs/r35_grt_repair.rst`). The router's first pass on such a
+database left half as many violations again as without the repair (r35:
+97,069; r35c at 50% as r35), and r35's route, stopped in its fifth pass
+at 17,377 after 2 h 15 min, did not converge in the session. After routing, a scripted ECO stage repairs timing and
 the electrical limits on the routed database; it has been run on a small design and, up to its
 route, on r13 and r33f. The frozen RTL has
 been routed to GDS and through the whole sign-off once, on the old floorplan
@@ -63,7 +67,7 @@ placed netlist, but the flow does not use it yet
 | Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, CI run of a5cd60b | met |
 | Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 264 at 1-byte blocks (302 at 2, 417 at 4, 977 at 8, 1,000 at 16, 991 at 32 bytes); a leaf entry holds one block; runs of equal blocks in leaf slots, built and tested in a scratch copy and not taken: 996 (1,000 at 1 to 16 bytes), at 54.4% start utilization and -90.4 ps placed (`runs/s01_run_slots.rst`) | bench `workload`, 3b4ad02; s01 | open |
 | Global route | no overflow | none on any layer, with M2 to M7 at 43.9, 43.7, 45.2, 24.0, 39.5 and 6.3% of their derated capacity (reserve 0.5, 0.4, 0.2 and 0.1 on M2, M3, M4 and M5 to M7); 0.25/0.15 before (r30, r31); old floorplan stopped on GRT-0229 (r12, r19) | r33, c578fcd | met |
-| Detailed route | no violation | 1 violation after 61 passes (M4 spacing beside a cache SRAM's pins), 2 h 43 min at 14 threads, 47.7 GB; first pass 70,397, 1,352 after the fourth (r33f, r29's tree, trunk at minimum width); first pass 103,168 with the old reserve (r31), old floorplan 118,054 (r13) | r33f, c578fcd flow with the trunk rule of 51732fa | open |
+| Detailed route | no violation | with the repair on the global route: 97,069 after the first pass, 19,918 after the fourth, stopped at 17,377 in the fifth after 2 h 15 min (r35, 29e3171); without it: 1 violation after 61 passes (M4 spacing beside a cache SRAM's pins), 2 h 43 min at 14 threads, 47.7 GB; first pass 70,397, 1,352 after the fourth (r33f, r29's tree, trunk at minimum width); first pass 103,168 with the old reserve (r31), old floorplan 118,054 (r13) | r35, 29e3171; r33f, c578fcd flow with the trunk rule of 51732fa | open |
 | Size | about 135,000 cells at `LEVELS` = 3 (the plan's estimate of 50,000, corrected after the first synthesis; sign-off's size check: 270,000 at synthesis) | 132,397 at synthesis (r19, 2fffe54); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r19, 2fffe54; r10, 72424fa | met |
 | SLVT share | at most 35% of cells | 9.1% of 149,988 logic cells on the routed block | r13, 6ac557a | met |
 | Start utilization | 52% | 51.2% (synthesized cells and macros in the fixed core) | floorplan check, r27, 4aefea8 | met |
