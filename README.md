@@ -75,10 +75,10 @@ placed netlist, but the flow does not use it yet
 | West column | 20 um | 20.003 um; pair channels 25.489 um, rows removed but a 4.968 um strip | floorplan check, r27, 4aefea8 | met |
 | Floorplan and scan targets | fixed outline, channels, channel blockage, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 18 of 18 checks pass, on the detailed placement and on CI's global placement | r22, b06a14d; r27, 4aefea8; CI of 4aefea8 and a5cd60b | met |
 | Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | after the tree, estimated: 446.2 ps and 51.1 ps at SS, 323.4 ps and 42.8 ps at FF, with the flow's own tree below the taps and the trunk at minimum width with double spacing (h_clock4 on r29's placement; 392.8 ps at SS with the double width that the kit's width tables do not allow, h_clock3_c1; 419.1 and 71.1 ps in r27); routed and extracted on the old floorplan and tree: 675 ps and 210 ps at SS (r13) | h_clock4, 51732fa; r13, 6ac557a | open |
-| Testbench | every run passes under the sign-off | 16 of 16 items | fresh-clone CI run of da4e170 | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 (`runs/m02_mutants.rst`) | fresh-clone CI run of da4e170 | met |
-| Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | fresh-clone CI run of da4e170 | met |
-| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | fresh-clone CI run of da4e170 | met |
+| Testbench | every run passes under the sign-off | 16 of 16 items, the resets run from a random flop state (`runs/t01_reset_cases.rst`, Random start) | fresh-clone CI run of 29bbda8 | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 (`runs/m02_mutants.rst`) | fresh-clone CI run of 29bbda8 | met |
+| Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | fresh-clone CI run of 29bbda8 | met |
+| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | fresh-clone CI run of 29bbda8 | met |
 | Bench on the netlist | every bench run passes on the routed netlist | 24 of 24 items (sign-off's gatesim) | r13, 6ac557a | met |
 | Scan shift | every chain shifts in `shift` mode at 10 ns on the routed netlist | 16 of 16 chains, and the chains agree with the stitch report; fails with one chain cut | r13, 6ac557a | met |
 | Setup and hold in both modes and corners | no negative slack after routing | spread band routed to the end, before the ECO stage, one extraction read at both corners with the flow's SDC: setup -49.4 ps (total -5.97 ns), hold -17.6 ps (total -0.42 ns), 4,294 pins over the slew limit, worst the scan_out buffers (r33f); frozen RTL on the old floorplan, sign-off on the router's first pass: setup -102.2 ps at SS in func (753 endpoints, -19.2 ns), met at TT and FF; hold -27.2 ps at FF in func (723 endpoints), -31.3 ps at FF in shift; slew over 0.32 ns on 5,065 pins at SS; on the router's first pass (-13.4 ps setup and hold met at global route, r10) | r33f, c578fcd flow; r13, 6ac557a | open |
@@ -117,7 +117,8 @@ in one piece, and the flow writes `build/ci/global_place.log`. Fresh-clone
 runs passed in 35.7 minutes (4aefea8), 30.9 minutes (a5cd60b), 28.2
 minutes (1384b94), 28.3 minutes (f4bc0db) and 26.5 minutes (104bd62) on the
 15-core machine while global routes and other runs shared it, and in 19.5
-minutes (da4e170) with the machine to itself. The flow's stage times on a quieter machine add up to 16
+minutes (da4e170) and 17.5 minutes (29bbda8, rc 0, empty HOME) with the
+machine to itself. The flow's stage times on a quieter machine add up to 16
 minutes to global placement, and the checks after it take about 5.
 
 Global placement leaves the cells off their rows, so two items wait for the
@@ -212,10 +213,16 @@ The rows of `signoff/pending` list what is missed, with its figure.
 `make views` wrote the hand-off views from r13's routed block. CI stops the
 flow at global placement and runs its parts side by side; its fresh-clone
 time is given under Building and testing: within the aim of 20 minutes on a
-quiet machine (19.5 minutes), over it while the machine is shared.
+quiet machine (17.5 minutes for 29bbda8), over it while the machine is shared.
 
 Open beside the pending rows: the spread band routes to one violation
 (r33f), but on r29's tree, not the flow's current one, so no routed database
-of main's flow exists yet, and the ECO stage has not run on this block; runs of equal
+of main's flow exists yet, and the ECO stage has not run on this block. With
+the repair on the global route the router did not converge in a session
+(r35), and `make signoff` as the flow stands (about 1 h to global route, 15
+min of repair, 2 h 45 min or more of detailed route, the ECO stage's route as
+long again, then finish and about 80 min of sign-off) is longer than the
+eight hours of a session on this machine, so the release run has not been
+made. Runs of equal
 blocks for the small-block goal take about 1,100 um2 more than the room that
 keeps the start utilization within a point of 52% (`runs/s01_run_slots.rst`).
