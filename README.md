@@ -129,6 +129,17 @@ cells on the detailed placement. The port
 buffers and repair cells that placement adds join the supply nets after
 detailed placement, and CI's database gets the same `global_connect` first.
 
+The global-route stage repairs before detailed routing
+(`flow/scripts/post_global_route.tcl`, `POST_GLOBAL_ROUTE_TCL`): it writes
+the global route's parasitics once as SPEF for each corner, repairs slew (to
+70% of the limit), capacitance, setup and hold on them, with the stronger
+scan flops allowed, legalizes the new and resized cells with every other
+cell locked and routes the changed nets again in the incremental global
+route, in up to two rounds; it fails when a net is left without a route
+guide. Its report is `5_1_grt_repair.rpt` (`runs/r35_grt_repair.rst`). The
+procedures it shares with the ECO stage below are in
+`flow/scripts/repair_common.tcl`.
+
 Detailed routing runs to convergence at 14 threads (`ROUTE_CORES` in
 `flow/Makefile`) and holds up to 48 GB, so it needs the machine's memory to
 itself; on r33's global route it took 2 h 43 min (r33f). After detailed
@@ -144,6 +155,8 @@ filler cells, and its database goes to the fill, final report and GDS steps as
 when the first mended some misses and the routed block shows more than the
 repair had left on its own estimate. The figures before and after each round,
 in the timer's own lines, are written to `5_4_eco.rpt` in the flow's reports.
+Since 29e3171 the ECO stage takes these procedures from
+`repair_common.tcl`, in the same order; that form of it has not been run.
 The stage was run in full on ORFS's asap7 `gcd`, with the clock tightened to
 950 ps at SS, 60 ps of hold uncertainty and the flow's own repairs after the
 tree and global route left out. One round took the routed block from -22.1 ps
