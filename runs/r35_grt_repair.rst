@@ -203,3 +203,25 @@ been tested; the hook inside the stage (``make -C flow from-grt``) is the run
 that tells. The hook keeps r35d's settings for that run, whose timing on
 the global route is the best of the four, though its first pass is the
 highest.
+
+r36: the hook inside the stage
+------------------------------
+
+The global-route stage of 29bbda8 (``do-5_1_grt``, 14 threads) on r34's tree
+database, so the hook ran after the stage's own global route and under its
+``pre_global_route.tcl``. The global route before the repair equals r34's
+(the same 1,182 misses). Then::
+
+   grt_repair: round 1, 1182 misses before, 1 left on the repair's estimate, 406 on the new global route
+   grt_repair: round 2, 406 misses before, 1 left on the repair's estimate, 89 on the new global route
+
+After the first round 15 setup and 391 slew misses, after the second 6
+setup (worst -23.65 ps, TNS -0.13 ns, the enable of ``u_ingress.g_skid[1]``'s
+split clock gates as in r35d) and 83 slew (worst 487.7 ps at
+``u_ingress.station_data[0][633]``), no hold miss. The first round changed
+2,163 cells (1,912 in r35d) and 4,645 nets, the second 394 cells and 1,113
+nets. Under the stage's settings the incremental route of the changed nets
+leaves far more slew misses than in the sessions of their own (406 against
+38 after one round), which fits the stage's layer adjustments sending the
+changed nets round the reserved M2 to M4 tracks; the router's first pass on
+this database was not run. The stage took 37 min 55 s, at 9.1 GB.

@@ -47,3 +47,4 @@ r35 route,2026-12-27,29e3171,detailed route (stopped),,,,0,17377,,,r35's global 
 r35b,2026-12-27,29e3171 with stronger scan flops,global route with repair,-31.8,-0.22,,0,,,,hook session on r34 with SDFHx2-x4 allowed; slew margin 30; one round: 852 buffers 802 resized; 38 misses (23 setup 15 slew)
 r35c,2026-12-27,29e3171 with stronger scan flops,global route with repair,-31.8,-0.22,,0,,,,as r35b with slew margin 20: 346 buffers 459 resized; 25 misses (23 setup 2 slew); router first pass 37789 at 50% (10 threads; r34 25424; r35 39159)
 r35d,2026-12-27,29e3171 with stronger scan flops and two rounds,global route with repair,-23.4,-0.13,,0,,,,as r35b with a second round (incremental route first): 8 misses (7 setup 1 slew) on the new global route; router first pass 42589 at 50% (14 threads)
+r36,2026-12-27,29bbda8,global route with repair (in the stage),-23.65,-0.13,,0,,,,do-5_1_grt on r34's tree database: 1182 misses before; 406 after the first round (15 setup 391 slew); 89 after the second (6 setup 83 slew; worst slew 487.7 ps); 37 min 55 s; router not run

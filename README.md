@@ -42,7 +42,8 @@ before detailed routing, since the placement estimate that the tree stage
 repairs on misses most of what the routed block shows: 1,182 setup, hold,
 slew and capacitance misses before, 8 after two rounds with the stronger
 scan flops allowed, worst -23.4 ps (r35d, in a session of its own on r34's
-global route; `runs/r35_grt_repair.rst`). The router's first pass on such a
+global route; `runs/r35_grt_repair.rst`); inside the stage itself, under its
+layer adjustments, 89 (6 setup, 83 slew, r36). The router's first pass on such a
 database left half as many violations again as without the repair (r35:
 97,069; r35c at 50% as r35), and r35's route, stopped in its fifth pass
 at 17,377 after 2 h 15 min, did not converge in the session. After routing, a scripted ECO stage repairs timing and
