@@ -222,6 +222,7 @@ split clock gates as in r35d) and 83 slew (worst 487.7 ps at
 2,163 cells (1,912 in r35d) and 4,645 nets, the second 394 cells and 1,113
 nets. Under the stage's settings the incremental route of the changed nets
 leaves far more slew misses than in the sessions of their own (406 against
-38 after one round), which fits the stage's layer adjustments sending the
-changed nets round the reserved M2 to M4 tracks; the router's first pass on
+38 after one round); the stage's layer adjustments sending the
+changed nets round the reserved M2 to M4 tracks would explain it, but that
+was not tested. The router's first pass on
 this database was not run. The stage took 37 min 55 s, at 9.1 GB.
