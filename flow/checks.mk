@@ -6,7 +6,7 @@ CASE_DIR := $(PROJECT_DIR)/tests/cases/flow
 PLACED_ODB ?= $(RESULTS_DIR)/3_place.odb
 CHECK_STAGE ?= detailed
 CHECK_MODES := flow func shift
-BAD_CASES := bad-place-names bad-place-database bad-floorplan-settings bad-floorplan-database
+BAD_CASES := bad-place-names bad-place-database bad-floorplan-settings bad-floorplan-database bad-in-place
 
 .PHONY: checks check-place check-floorplan check-bad global-placed ci-checks break-placement report-paths image congestion-image \
   $(addprefix check-place-,$(CHECK_MODES)) $(BAD_CASES)
@@ -59,6 +59,15 @@ bad-place-database: break-placement
 	  "sdc:flow:constrained macros:legal supply:pins" -- \
 	  env CHECK_ODB=$(OBJECTS_DIR)/bad/placed.odb CHECK_SDC=$(RX_DTE_SDC) CHECK_MODE=flow CHECK_STAGE=$(CHECK_STAGE) \
 	  $(OPENROAD_CMD) $(CHECK_DIR)/check_place.tcl
+
+# The ECO stage's in-place round refuses anything but a change of flavour, and an unread line
+# of the slew report
+bad-in-place:
+	mkdir -p $(LOG_DIR)
+	$(CHECK_DIR)/expect_failures.sh $(LOG_DIR)/bad_in_place.log \
+	  "in_place:outline in_place:added in_place:moved in_place:slew_line" -- \
+	  env CHECK_ODB=$(PLACED_ODB) REPAIR_COMMON=$(PROJECT_DIR)/flow/scripts/repair_common.tcl \
+	  $(OPENROAD_CMD) $(CASE_DIR)/in_place_guards.tcl
 
 bad-floorplan-settings:
 	mkdir -p $(LOG_DIR)

@@ -19,8 +19,8 @@ close [open $report w]
 # One extraction from the routed wires with the platform's rules, read into every corner
 # (repair_common.tcl)
 define_process_corner -ext_model_index 0 X
-proc eco_parasitics {} {
-  repair_parasitics extraction $::env(OBJECTS_DIR)/5_4_eco.spef
+proc eco_parasitics {{source extraction}} {
+  repair_parasitics $source $::env(OBJECTS_DIR)/5_4_eco.spef
 }
 
 source [file join [file dirname [info script]] repair_common.tcl]
@@ -94,13 +94,28 @@ if {![grt::have_routes]} {
   error "eco: 5_2_route.odb has no global routes"
 }
 eco_parasitics
-set misses [repair_report "before round 1"]
+set misses [repair_report "before the in-place round"]
 
-# A second round runs only when the first mended some misses and the routed block shows more
-# than the repair had left on its own estimate. Those extra misses come from the new wiring,
-# which the next round sees. The rest the repair could not mend, and another round would
-# only repeat it.
+# IN-PLACE ROUND
+# Threshold swaps alone, which keep every wire (repair_common.tcl), so they cost no route. The
+# wires are still those extracted, and the extraction's file is read again, since the swaps may
+# have left their nets to the placement estimate.
+if {$misses > 0 && [repair_in_place] > 0} {
+  eco_parasitics written
+  set misses [repair_report "after the in-place round"]
+}
+
+# ROUTED ROUNDS
+# Each adds and resizes cells, and its route re-routes every region of the block, about as long
+# as the routing stage itself (r33e). ECO_ROUTED_ROUNDS sets how many may run. A second round
+# runs only when the first mended some misses and the routed block shows more than the repair
+# had left on its own estimate. Those extra misses come from the new wiring, which the next
+# round sees. The rest the repair could not mend, and another round would only repeat it.
 set rounds 2
+if {[info exists ::env(ECO_ROUTED_ROUNDS)]} {
+  set rounds $::env(ECO_ROUTED_ROUNDS)
+}
+puts "eco: up to $rounds routed rounds"
 for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
   lassign [repair_round routed $round] unrepaired touched
   if {$touched == 0} {

@@ -7,10 +7,15 @@
 # The caller's parasitics are written as SPEF and read into every corner. The placement estimate
 # comes first: the SPEF then replaces it on every net, and the repair estimates the nets that it
 # changes from placement. Without it the repair falls back to wire load models (EST-0027).
-# Source is 'extraction' (the routed wires, with the platform's rules) or 'global_routing'.
+# Source is 'extraction' (the routed wires, with the platform's rules), 'global_routing', or
+# 'written' (the extraction's file again, for wires that have not changed since).
 proc repair_parasitics {source spef} {
   set files {}
-  if {$source eq "extraction"} {
+  if {$source eq "written"} {
+    foreach corner $::env(CORNERS) {
+      dict set files $corner $spef
+    }
+  } elseif {$source eq "extraction"} {
     log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
     log_cmd write_spef $spef
     foreach corner $::env(CORNERS) {
@@ -175,6 +180,164 @@ proc repair_touch_nets {} {
   }
   puts "$::repair_tag: [dict size $changed] cells new, resized or moved; $touched nets changed, $cleared of them still had wires, [expr {[clock seconds] - $start}] s"
   return $touched
+}
+
+# IN-PLACE ROUND
+# The kit's threshold flavours of a cell share its outline, pins and wiring shapes and differ
+# only in their implant layers, so a cell that takes another flavour keeps every wire: on the
+# routed block such a round needs no router, where a round that adds or resizes cells re-routes
+# every region (r33e). Each cell on a path that misses setup, and the driver of each pin over
+# its slew limit, takes the fastest flavour. repair_in_place returns the number of cells that
+# changed flavour; a cell added, removed, moved or given another outline is an error.
+set ::repair_fastest_flavour SL
+
+# Name of a cell without its flavour, or "" for a cell that has no flavours
+proc repair_stem {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> stem]} {
+    return $stem
+  }
+  return ""
+}
+
+# Pins over the slew limit, from the text of the report of the violators
+# (report_check_types -max_slew -violators): one line a pin with its limit, slew and slack
+# under a rule of dashes. A line there that does not read so is an error.
+proc repair_read_slew_report {text} {
+  set pins {}
+  set in_list 0
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[regexp {^-+$} $line]} {
+      set in_list 1
+    } elseif {$line eq ""} {
+      set in_list 0
+    } elseif {$in_list} {
+      if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+        error "$::repair_tag: unread line in the slew report: $line"
+      }
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc repair_slew_pins {} {
+  tee -quiet -variable output {report_check_types -max_slew -violators}
+  return [repair_read_slew_report $output]
+}
+
+# After the in-place round only flavours may differ from the state that repair_state saved:
+# the same cells at the same places, each in a flavour of its own cell. Returns the number of
+# cells that changed flavour.
+proc repair_check_in_place {} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set insts [$block getInsts]
+  if {[llength $insts] != [dict size $::repair_cells]} {
+    error "$::repair_tag: the in-place round changed the cell count from [dict size $::repair_cells] to [llength $insts]"
+  }
+  foreach inst $insts {
+    set name [$inst getName]
+    if {![dict exists $::repair_cells $name]} {
+      error "$::repair_tag: the in-place round added $name"
+    }
+    lassign [dict get $::repair_cells $name] before x y orient
+    if {[list {*}[$inst getOrigin] [$inst getOrient]] ne [list $x $y $orient]} {
+      error "$::repair_tag: the in-place round moved $name"
+    }
+    set master [$inst getMaster]
+    set after [$master getName]
+    if {$after eq $before} {
+      continue
+    }
+    set old [[ord::get_db] findMaster $before]
+    if {[repair_stem $before] eq "" || [repair_stem $after] ne [repair_stem $before]
+        || [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+      error "$::repair_tag: the in-place round changed $name from $before to $after"
+    }
+    incr swapped
+  }
+  return $swapped
+}
+
+# Swaps one cell to the fastest flavour through the database, which keeps its nets' wires (the
+# resizer's own swaps take the wires off the nets that they touch). Cells that drive a clock
+# net are left alone, since their delay is every branch's below them. Returns 1 for a swap.
+proc repair_swap_faster {inst} {
+  set current [[$inst getMaster] getName]
+  set stem [repair_stem $current]
+  if {$stem eq "" || $current eq "${stem}$::repair_fastest_flavour"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  set faster [[ord::get_db] findMaster ${stem}$::repair_fastest_flavour]
+  if {$faster eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $faster
+  return 1
+}
+
+proc repair_in_place {} {
+  set block [ord::get_db_block]
+  repair_state
+  set margin 0
+  if {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN]} {
+    set margin $::env(SETUP_SLACK_MARGIN)
+  }
+
+  # Setup: every cell on a path that misses at the slow corner, until a pass swaps none
+  set for_setup 0
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set swaps 0
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set swaps [expr {$swaps + [repair_swap_faster [sta::sta_to_db_inst [$pin instance]]]}]
+      }
+    }
+    incr for_setup $swaps
+    puts "$::repair_tag: setup pass $pass, $swaps cells to the fastest flavour"
+    if {$swaps == 0} {
+      break
+    }
+  }
+
+  # Slew: the drivers of the pins over the limit
+  set for_slew 0
+  foreach pin [repair_slew_pins] {
+    if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name]} {
+      continue
+    }
+    # The report prints names plain; the database keeps the brackets of flattened names escaped
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      error "$::repair_tag: the slew report names $pin, which the database does not hold"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr for_slew [repair_swap_faster [$iterm getInst]]
+      }
+    }
+  }
+
+  set swapped [repair_check_in_place]
+  puts "$::repair_tag: in-place round, $swapped cells changed flavour ($for_setup swaps for setup, $for_slew for slew)"
+  return $swapped
 }
 
 # ONE ROUND
