@@ -65,7 +65,7 @@ bad-place-database: break-placement
 bad-in-place:
 	mkdir -p $(LOG_DIR)
 	$(CHECK_DIR)/expect_failures.sh $(LOG_DIR)/bad_in_place.log \
-	  "in_place:outline in_place:added in_place:moved in_place:slew_line" -- \
+	  "in_place:outline in_place:added in_place:moved in_place:pins in_place:slew_line" -- \
 	  env CHECK_ODB=$(PLACED_ODB) REPAIR_COMMON=$(PROJECT_DIR)/flow/scripts/repair_common.tcl \
 	  $(OPENROAD_CMD) $(CASE_DIR)/in_place_guards.tcl
 
@@ -203,7 +203,7 @@ endef
 
 eco: $(RESULTS_DIR)/5_4_eco.odb
 
-$(RESULTS_DIR)/5_4_eco.odb: $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_1_grt.sdc $(ECO_SCRIPT)
+$(RESULTS_DIR)/5_4_eco.odb: $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_1_grt.sdc $(ECO_SCRIPT) $(PROJECT_DIR)/flow/scripts/repair_common.tcl
 	$(eco_stage)
 
 do-eco:

@@ -100,8 +100,7 @@ set misses [repair_report "before the in-place round"]
 # Threshold swaps alone, which keep every wire (repair_common.tcl), so they cost no route. The
 # wires are still those extracted, and the extraction's file is read again, since the swaps may
 # have left their nets to the placement estimate.
-if {$misses > 0 && [repair_in_place] > 0} {
-  eco_parasitics written
+if {$misses > 0 && [repair_in_place {eco_parasitics written}] > 0} {
   set misses [repair_report "after the in-place round"]
 }
 
@@ -111,9 +110,12 @@ if {$misses > 0 && [repair_in_place] > 0} {
 # runs only when the first mended some misses and the routed block shows more than the repair
 # had left on its own estimate. Those extra misses come from the new wiring, which the next
 # round sees. The rest the repair could not mend, and another round would only repeat it.
-set rounds 2
-if {[info exists ::env(ECO_ROUTED_ROUNDS)]} {
+set rounds 0
+if {[env_var_exists_and_non_empty ECO_ROUTED_ROUNDS]} {
   set rounds $::env(ECO_ROUTED_ROUNDS)
+}
+if {![string is integer -strict $rounds] || $rounds < 0} {
+  error "eco: ECO_ROUTED_ROUNDS is $rounds, not a count"
 }
 puts "eco: up to $rounds routed rounds"
 for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {

@@ -184,12 +184,18 @@ proc repair_touch_nets {} {
 
 # IN-PLACE ROUND
 # The kit's threshold flavours of a cell share its outline, pins and wiring shapes and differ
-# only in their implant layers, so a cell that takes another flavour keeps every wire: on the
-# routed block such a round needs no router, where a round that adds or resizes cells re-routes
-# every region (r33e). Each cell on a path that misses setup, and the driver of each pin over
-# its slew limit, takes the fastest flavour. repair_in_place returns the number of cells that
-# changed flavour; a cell added, removed, moved or given another outline is an error.
+# only in their implant layers, so a cell that takes another flavour through the database keeps
+# every wire: on the routed block such a round needs no router, where a round that adds or
+# resizes cells re-routes every region (r33e). The resizer's own flavour swaps are no use here,
+# since they take the wires off the nets that they touch (on gcd the design was left unrouted).
+# The data cells of each path that misses setup at the slow corner, and the drivers of each pin
+# over its slew limit, take the fastest flavour; a swapped cell on a path that then misses hold
+# takes its old flavour back. Cells that drive a clock net, and the hold delay cells, are left
+# alone, and the fastest flavour's share of the logic cells stays below the specification's 35%.
+# repair_in_place returns the number of cells that changed flavour; a cell added, removed, moved
+# or given another outline, or a net that lost its wire or changed its pins, is an error.
 set ::repair_fastest_flavour SL
+set ::repair_fastest_share 0.33
 
 # Name of a cell without its flavour, or "" for a cell that has no flavours
 proc repair_stem {master_name} {
@@ -200,8 +206,9 @@ proc repair_stem {master_name} {
 }
 
 # Pins over the slew limit, from the text of the report of the violators
-# (report_check_types -max_slew -violators): one line a pin with its limit, slew and slack
-# under a rule of dashes. A line there that does not read so is an error.
+# (report_check_types -max_slew -violators): one line a pin under a rule of dashes, with the
+# port's direction for a port, then its limit, slew and slack. A line there that does not read
+# so is an error.
 proc repair_read_slew_report {text} {
   set pins {}
   set in_list 0
@@ -212,7 +219,7 @@ proc repair_read_slew_report {text} {
     } elseif {$line eq ""} {
       set in_list 0
     } elseif {$in_list} {
-      if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      if {![regexp {^(\S+)(?:\s+\((?:input|output|inout|bidirect)\))?\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
         error "$::repair_tag: unread line in the slew report: $line"
       }
       lappend pins $pin
@@ -226,9 +233,110 @@ proc repair_slew_pins {} {
   return [repair_read_slew_report $output]
 }
 
+# The database's net of a pin or port that a report names. The report prints names plain; the
+# database keeps the brackets of flattened names escaped.
+proc repair_find_net {name} {
+  set block [ord::get_db_block]
+  if {[regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+      return [[$inst findITerm $pin_name] getNet]
+    }
+  } else {
+    set port [$block findBTerm $name]
+    if {$port ne "NULL"} {
+      return [$port getNet]
+    }
+  }
+  error "$::repair_tag: the report names $name, which the database does not hold"
+}
+
+# Cells that may take the fastest flavour: flavoured, not yet fastest, not a hold delay cell,
+# driving no clock net
+proc repair_may_speed_up {inst} {
+  set current [[$inst getMaster] getName]
+  set stem [repair_stem $current]
+  if {$stem eq "" || $current eq "${stem}$::repair_fastest_flavour" || [string match HB* $current]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return [expr {[[ord::get_db] findMaster ${stem}$::repair_fastest_flavour] ne "NULL"}]
+}
+
+# Logic cells with flavours, and those in the fastest one
+proc repair_flavour_counts {} {
+  set total 0
+  set fastest 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[repair_stem $name] eq "" || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+      continue
+    }
+    incr total
+    if {[string match "*_$::repair_fastest_flavour" $name]} {
+      incr fastest
+    }
+  }
+  return [list $total $fastest]
+}
+
+# Swaps the cells named (database instances) to the fastest flavour while the share allows it.
+# Returns the instances swapped.
+proc repair_speed_up {insts} {
+  lassign [repair_flavour_counts] total fastest
+  set room [expr {int($::repair_fastest_share * $total) - $fastest}]
+  set swapped {}
+  foreach inst [lsort -unique $insts] {
+    if {![repair_may_speed_up $inst]} {
+      continue
+    }
+    if {[llength $swapped] >= $room} {
+      puts "$::repair_tag: the fastest flavour has reached [expr {100 * $::repair_fastest_share}]% of $total logic cells; [expr {[llength $insts] - [llength $swapped]}] cells left as they are"
+      break
+    }
+    set stem [repair_stem [[$inst getMaster] getName]]
+    $inst swapMaster [[ord::get_db] findMaster ${stem}$::repair_fastest_flavour]
+    lappend swapped $inst
+  }
+  return $swapped
+}
+
+# The database instances of the data part of each path that the search gives. A path lists its
+# pins from the endpoint back to the clock source; the data part ends at the path's start (the
+# launching register's output or an input port), so that the launching clock's buffers are
+# not among them.
+proc repair_path_cells {args} {
+  set insts {}
+  foreach path_end [find_timing_paths {*}$args -group_path_count 100000 -endpoint_path_count 1] {
+    set path [$path_end path]
+    set start [[$path start_path] pin]
+    set reached 0
+    foreach pin [$path pins] {
+      if {![$pin is_top_level_port]} {
+        lappend insts [sta::sta_to_db_inst [$pin instance]]
+      }
+      if {$pin eq $start} {
+        set reached 1
+        break
+      }
+    }
+    if {!$reached} {
+      error "$::repair_tag: the pins of the path to [get_full_name [$path pin]] do not hold its start"
+    }
+  }
+  return [lsort -unique $insts]
+}
+
 # After the in-place round only flavours may differ from the state that repair_state saved:
-# the same cells at the same places, each in a flavour of its own cell. Returns the number of
-# cells that changed flavour.
+# the same cells at the same places, each in a flavour of its own cell, and every net with the
+# same pins and, where it had one, its wire. Returns the number of cells that changed flavour.
 proc repair_check_in_place {} {
   set block [ord::get_db_block]
   set swapped 0
@@ -257,87 +365,96 @@ proc repair_check_in_place {} {
     }
     incr swapped
   }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::repair_nets $name] || [dict get $::repair_nets $name] ne [repair_net_pins $net]} {
+      error "$::repair_tag: the in-place round changed the pins of net $name"
+    }
+    if {[dict exists $::repair_wired $name] && [$net getWire] eq "NULL"} {
+      error "$::repair_tag: the in-place round took the wire off net $name"
+    }
+  }
   return $swapped
 }
 
-# Swaps one cell to the fastest flavour through the database, which keeps its nets' wires (the
-# resizer's own swaps take the wires off the nets that they touch). Cells that drive a clock
-# net are left alone, since their delay is every branch's below them. Returns 1 for a swap.
-proc repair_swap_faster {inst} {
-  set current [[$inst getMaster] getName]
-  set stem [repair_stem $current]
-  if {$stem eq "" || $current eq "${stem}$::repair_fastest_flavour"} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return 0
-    }
-  }
-  set faster [[ord::get_db] findMaster ${stem}$::repair_fastest_flavour]
-  if {$faster eq "NULL"} {
-    return 0
-  }
-  $inst swapMaster $faster
-  return 1
-}
-
-proc repair_in_place {} {
-  set block [ord::get_db_block]
+# The round. 'reread' is a script, run in the caller's scope, that reads the routed parasitics
+# again, since the swaps may leave their nets to the placement estimate.
+proc repair_in_place {reread} {
   repair_state
   set margin 0
   if {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN]} {
     set margin $::env(SETUP_SLACK_MARGIN)
   }
-
-  # Setup: every cell on a path that misses at the slow corner, until a pass swaps none
-  set for_setup 0
-  for {set pass 1} {$pass <= 5} {incr pass} {
-    set swaps 0
-    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
-                        -endpoint_path_count 1 -slack_max $margin] {
-      foreach pin [[$path_end path] pins] {
-        if {[$pin is_top_level_port]} {
-          continue
-        }
-        set swaps [expr {$swaps + [repair_swap_faster [sta::sta_to_db_inst [$pin instance]]]}]
-      }
-    }
-    incr for_setup $swaps
-    puts "$::repair_tag: setup pass $pass, $swaps cells to the fastest flavour"
-    if {$swaps == 0} {
-      break
-    }
+  set hold_margin 0
+  if {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN]} {
+    set hold_margin $::env(HOLD_SLACK_MARGIN)
   }
 
+  # Setup: the data cells of every path under the setup margin at the slow corner, until a
+  # pass swaps none
+  set swapped {}
+  set passes 4
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set cells [repair_speed_up [repair_path_cells -path_delay max -scenes slow -slack_max $margin]]
+    lappend swapped {*}$cells
+    puts "$::repair_tag: setup pass $pass, [llength $cells] cells to the fastest flavour"
+    uplevel 1 $reread
+    if {[llength $cells] == 0} {
+      break
+    }
+    if {$pass == $passes} {
+      puts "$::repair_tag: setup passes stopped after $passes, the last still swapping"
+    }
+  }
+  set for_setup [llength $swapped]
+
   # Slew: the drivers of the pins over the limit
-  set for_slew 0
+  set drivers {}
   foreach pin [repair_slew_pins] {
-    if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name]} {
-      continue
-    }
-    # The report prints names plain; the database keeps the brackets of flattened names escaped
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    }
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-      error "$::repair_tag: the slew report names $pin, which the database does not hold"
-    }
-    set net [[$inst findITerm $pin_name] getNet]
+    set net [repair_find_net $pin]
     if {$net eq "NULL"} {
       continue
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        incr for_slew [repair_swap_faster [$iterm getInst]]
+        lappend drivers [$iterm getInst]
       }
     }
   }
+  set cells [repair_speed_up $drivers]
+  lappend swapped {*}$cells
+  set for_slew [llength $cells]
+  uplevel 1 $reread
 
-  set swapped [repair_check_in_place]
-  puts "$::repair_tag: in-place round, $swapped cells changed flavour ($for_setup swaps for setup, $for_slew for slew)"
-  return $swapped
+  # Hold: a swapped cell on a path under the hold margin at either corner goes back
+  set undone 0
+  set swapped_names [dict create]
+  foreach inst $swapped {
+    dict set swapped_names [$inst getName] 1
+  }
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set back 0
+    foreach inst [repair_path_cells -path_delay min -slack_max $hold_margin] {
+      set name [$inst getName]
+      if {[dict exists $swapped_names $name]} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $::repair_cells $name] 0]]
+        dict unset swapped_names $name
+        incr back
+      }
+    }
+    incr undone $back
+    if {$back == 0} {
+      break
+    }
+    uplevel 1 $reread
+  }
+
+  set changed [repair_check_in_place]
+  puts "$::repair_tag: in-place round, $changed cells changed flavour ($for_setup swaps for setup, $for_slew for slew, $undone taken back for hold)"
+  return $changed
 }
 
 # ONE ROUND

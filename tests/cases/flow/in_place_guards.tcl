@@ -1,6 +1,7 @@
 # BROKEN INPUTS FOR THE ECO STAGE'S IN-PLACE ROUND
 # The in-place round (flow/scripts/repair_common.tcl) may only change cells' threshold flavours,
-# and it reads the violators from the slew report. On CHECK_ODB, each guard gets one input that
+# and it reads the violators from the slew report. The guard on wires needs a routed database
+# and is not among these cases. On CHECK_ODB, each guard gets one input that
 # it must refuse, and prints FAIL in_place:CASE with its error when it does. A flavour-only
 # change must pass first: if it does not, the script stops before the broken cases, and their
 # FAIL lines are missing.
@@ -64,6 +65,16 @@ repair_state
 lassign [$inst getOrigin] x y
 $inst setOrigin [expr {$x + 54}] $y
 expect_refusal moved {repair_check_in_place}
+
+# A net with other pins
+repair_state
+foreach iterm [$inst getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+    break
+  }
+}
+expect_refusal pins {repair_check_in_place}
 
 # A line in the slew report's list that does not read as pin, limit, slew and slack
 set report "max slew\n\nPin Limit Slew Slack\n------------\nu_a/Y 320.00 331.00 -11.00 (VIOLATED)\nu_b/Y 320.00\n"
