@@ -36,14 +36,15 @@ place:
 	$(ORFS) check-place
 	cp $(WORK_HOME)/results/asap7/rx_dte/base/3_place.odb $(WORK_HOME)/placed.odb
 
-# Clock tree and routing, the ECO on the routed database, then fill, final report and GDS.
+# Clock tree and routing, the ECO on the routed database, then fill, final report, the DEF's
+# path ends (checks.mk) and GDS.
 # The finish stage is started by its do- target: the stock rule would copy the router's own
 # database over the ECO's.
 final:
 	$(ORFS) 5_1_grt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) 5_2_route
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) eco
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-finish def-path-ends do-gds
 
 # Restart from a stage whose inputs changed, on the databases already in WORK_HOME
 from-cts:
@@ -63,7 +64,7 @@ from-eco:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) from-finish
 
 from-finish:
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-finish def-path-ends do-gds
 
 # Floorplan and scan targets, and the same checks on broken inputs
 check: check-floorplan check-bad

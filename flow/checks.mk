@@ -183,6 +183,13 @@ drop:
 	  DROP_VOLTS=$(TC_VOLTAGE) DROP_ACTIVITY=$(DROP_ACTIVITY) $(OPENROAD_CMD) $(CHECK_DIR)/drop_map.tcl > $(DROP_DIR)/drop.log 2>&1; \
 	  status=$$?; grep -E "^(DROP|ERROR|drop:)" $(DROP_DIR)/drop.log; test $$status -eq 0
 
+# PATH ENDS FOR THE GDS
+# The routed DEF loses 3 to 9 nm stubs' worth of metal where a path ends on a stub shorter than
+# half the width (scripts/flow/def_path_ends.py); the stubs are dropped before the GDS is written
+.PHONY: def-path-ends
+def-path-ends:
+	python3 $(CHECK_DIR)/def_path_ends.py $(TECH_LEF) $(RESULTS_DIR)/6_final.def
+
 # ECO STAGE
 # Repair on the routed database, between detailed routing and the finish stage. It reads the
 # router's own database, which it never writes, so the stage can run again from it. Its
