@@ -195,12 +195,16 @@ def-path-ends:
 # router's own database, which it never writes, so the stage can run again from it. Its
 # result, with the filler cells placed, becomes the 5_route.odb that the finish stage reads.
 ECO_SCRIPT := $(PROJECT_DIR)/flow/scripts/eco.tcl
+ECO_EXTRACT_SCRIPT := $(PROJECT_DIR)/flow/scripts/eco_extract.tcl
 
 .PHONY: eco do-eco
 
 define eco_stage
 mkdir -p $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
-@echo "eco: log in $(LOG_DIR)/5_4_eco.log"
+@echo "eco: logs in $(LOG_DIR)/5_4_eco_extract.log and $(LOG_DIR)/5_4_eco.log"
+rm -f $(OBJECTS_DIR)/5_4_eco.spef
+@$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_EXTRACT_SCRIPT) \
+  > $(LOG_DIR)/5_4_eco_extract.log 2>&1 || { tail -30 $(LOG_DIR)/5_4_eco_extract.log; exit 1; }
 @$(TIME_CMD) $(OPENROAD_CMD) -no_splash $(ECO_SCRIPT) -metrics $(LOG_DIR)/5_4_eco.json \
   > $(LOG_DIR)/5_4_eco.log 2>&1 || { tail -30 $(LOG_DIR)/5_4_eco.log; exit 1; }
 @grep -E "^eco: |^Elapsed time" $(LOG_DIR)/5_4_eco.log
@@ -210,7 +214,7 @@ endef
 
 eco: $(RESULTS_DIR)/5_4_eco.odb
 
-$(RESULTS_DIR)/5_4_eco.odb: $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_1_grt.sdc $(ECO_SCRIPT) $(PROJECT_DIR)/flow/scripts/repair_common.tcl
+$(RESULTS_DIR)/5_4_eco.odb: $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_1_grt.sdc $(ECO_SCRIPT) $(ECO_EXTRACT_SCRIPT) $(PROJECT_DIR)/flow/scripts/repair_common.tcl
 	$(eco_stage)
 
 do-eco:

@@ -17,11 +17,15 @@ close [open $report w]
 
 # PARASITICS
 # One extraction from the routed wires with the platform's rules, read into every corner
-# (repair_common.tcl)
+# (repair_common.tcl). The router's own wires are extracted in a session of their own
+# (eco_extract.tcl), since extraction drops the router's patches from the database that it
+# reads, and this stage writes that database. After a routed round the wires are new, and
+# they are extracted here.
 define_process_corner -ext_model_index 0 X
 proc eco_parasitics {{source extraction}} {
   repair_parasitics $source $::env(OBJECTS_DIR)/5_4_eco.spef
 }
+set ::eco_extracted 0
 
 source [file join [file dirname [info script]] repair_common.tcl]
 set ::repair_report $report
@@ -93,7 +97,10 @@ proc eco_route {drt_args drc_report} {
 if {![grt::have_routes]} {
   error "eco: 5_2_route.odb has no global routes"
 }
-eco_parasitics
+if {![file exists $::env(OBJECTS_DIR)/5_4_eco.spef]} {
+  error "eco: no extraction of the routed wires in $::env(OBJECTS_DIR)/5_4_eco.spef (eco_extract.tcl)"
+}
+eco_parasitics written
 set misses [repair_report "before the in-place round"]
 
 # IN-PLACE ROUND
@@ -132,6 +139,7 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
   eco_parasitics
+  set ::eco_extracted 1
   set left [repair_report "after round $round"]
   set channel [open $report a]
   puts $channel "router violations $violations"
@@ -145,6 +153,12 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
 
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
+}
+# The extraction after a routed round has dropped the router's patches from these wires, so a
+# database written now would lose them (minimum-area and via end-cap metal). Routing the
+# block's patches again after that extraction is not written yet; the stage stops.
+if {$::eco_extracted} {
+  error "eco: a routed round's extraction dropped the router's patches; this stage cannot write its database yet"
 }
 
 # FILL
