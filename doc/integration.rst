@@ -11,13 +11,11 @@ interface from its east edge. These notes give what the chip top needs to
 place, connect, time and supply the block. The behaviour at the ports is
 specified in the rx_dte interface.
 
-The block is not signed off (Status). The current floorplan has been placed,
-taken through the clock tree and globally routed (runs r22 to r34), and one
-of its global routes has been routed to a single router violation (r33f, on
-an earlier tree than the flow's), so the clock figures here are placement
-estimates of the flow's current tree. The hand-off views written so far come
-from r13, the frozen RTL on the old floorplan with the router stopped after
-its first pass.
+The block is not signed off (Status). The current floorplan has been
+routed to the end once with the flow's current tree and repairs (r36: one
+router violation left), and taken through the whole sign-off on that block;
+the figures here are r36's unless a row names another run. The hand-off
+views are written from r36's routed block.
 
 Views
 -----
@@ -211,10 +209,7 @@ keep to the logic band, above the macro band and its halo.
 
 The chip should take every pin from the pin table of the views
 (``rx_dte_pins.csv``, Views), which ``make views`` writes from the routed
-block. The table written so far is r13's, on the old floorplan, and its pins
-stand elsewhere (its ``clk``, for example, is on M5 at x = 1.548 um). The
-table of the current floorplan will exist once that floorplan has been
-routed.
+block; on r36 its ``clk`` is on M5 at x = 1.260 um, as planned.
 
 Clock
 -----
@@ -241,60 +236,43 @@ over every sink of ``clk`` (registers, clock gates and SRAM clock pins):
      - Run
      - Kind
    * - Insertion delay (latest sink)
+     - 431.4
+     - 318.4
+     - r36
+     - routed
+   * - Earliest sink
+     - 360.3
+     - 258.2
+     - r36
+     - routed
+   * - Skew
+     - 71.1
+     - 60.2
+     - r36
+     - routed
+   * - SRAM clock pins
+     - 377.7 to 413.1
+     - 269.9 to 300.3
+     - r36
+     - routed
+   * - Insertion delay (latest sink), after the tree
      - 446.2
      - 323.4
-     - h_clock4, after the tree
+     - h_clock4 (r36's tree)
      - estimate
-   * - Earliest sink
-     - 395.0
-     - 280.6
-     - h_clock4, clock stages
-     - estimate
-   * - Mean over every sink
-     - 368.4
-     - 249.4
-     - r27, clock stages
-     - estimate
-   * - Skew
-     - 51.1
-     - 42.8
-     - h_clock4, after the tree
-     - estimate
-   * - SRAM clock pins
-     - 407.4 to 432.1
-     - 289.6 to 309.6
-     - h_clock4, clock stages
-     - estimate
-   * - Insertion delay, routed and extracted
-     - 675.3
-     - 540.7
-     - r13, old floorplan and tree
-     - routed
-   * - Skew, routed and extracted
-     - 209.8
-     - 191.7
-     - r13, old floorplan and tree
-     - routed
-   * - Mean arrival at the registers, as the SDC views use it
-     - 524
-     - 397
-     - r13, old floorplan and tree
-     - routed
 
-The limits are 350 ps of insertion and 80 ps of skew. r27 meets both at FF
-and the skew at SS, and is 69 ps over the insertion at SS.
+The limits are 350 ps of insertion and 80 ps of skew. r36 meets both at FF
+and the skew at SS, and is 81.4 ps over the insertion at SS. The figures
+are extracted from r36's routed wires with the platform's rules at each
+corner, and the SRAM clock pins' load comes from their typical-only view.
+The latest sink is ``u_walk_engine.u_block_sequencer.entry[57]`` at both
+corners. The chip's tree must be balanced on the views of the final routed
+block; the SDC views state the mean arrival that their port budgets count
+from in their first lines.
 
-The r27 figures are a placement estimate with the clock wires taken on M5,
-and the SRAM clock pins' load comes from their typical-only view. The routed
-figure of the current floorplan does not exist yet, because that floorplan
-has not been detail-routed. Routing moved r13 about 180 ps above its own
-estimate after the tree (492.1 ps at SS in r10), so the r27 figures must not
-be taken as routed ones. The chip's tree must be balanced on the views of
-the final routed block.
-
-``pclk`` is asynchronous to ``clk`` and needs no balance with it. r27
-estimates its insertion at 200.3 ps at SS and 128.7 ps at FF, with 16.4 and
-9.6 ps of skew over its 194 sinks.
+``pclk`` is asynchronous to ``clk`` and needs no balance with it. On r36
+its insertion is 181.6 ps at SS and 117.9 ps at FF, with 18.5 and 11.2 ps
+of skew over its 194 sinks.
 
 Port budgets
 ------------
@@ -533,14 +511,19 @@ our M9 at least that densely, since fewer contacts raise our drop.
      - 6.44%
      - 3.84%
      - estimate, power overstated
+   * - r36, routed, 194 mW
+     - current grid
+     - 1.45% (10.2 mV)
+     - 1.69% (11.8 mV)
+     - sign-off's ir check
    * - r13, routed
      - old grid
      - 8.98%
      - 6.66%
      - sign-off's ir check
 
-The current grid has not been judged on a routed block, so the block's drop
-is open. The drops of the two levels add. Our 3% is counted from the feed
+On r36 the block's drop is within its 3% on both rails. The drops of the
+two levels add. Our 3% is counted from the feed
 points, and the chip's drop from its bumps to those points comes on top. The
 plan gives the block 3% from its feed points and sets no share for the
 chip's part. The chip's own budget must leave room for the block's 3%.
@@ -588,7 +571,8 @@ Status
 ------
 
 Nothing is signed off yet. ``signoff/pending`` lists every miss with its
-figure.
+figure. r36's sign-off ran in groups (``--only``), so it gives no verdict of
+its own; its groups' results are these.
 
 .. list-table::
    :header-rows: 1
@@ -600,88 +584,87 @@ figure.
    * - Bench, throughput and latency
      - 16 of 16 items, 1,000 ingress and 1,000 write beats per 1,000
        cycles, 28 cycles of hit latency
-     - CI of 6798c71
+     - r36 sign-off
      - met
    * - Small blocks
      - 264 blocks per 1,000 cycles at 1-byte blocks, against 1,000
-     - bench of 3b4ad02
+     - r36 sign-off
      - open
    * - Coverage, mutants, four-state reset simulation
-     - pass
-     - CI of 6798c71
+     - pass (mutants 27 of 30 and 18 of 20)
+     - r36 sign-off
      - met
    * - Bench on the routed netlist
      - 24 of 24 items
-     - r13
+     - r36
      - met
    * - Equivalence, structure, crossings
      - pass on the routed netlist
-     - r13
+     - r36
      - met
    * - Netlist against the RTL
-     - 4 of 6 items, 4,127 registers and 2 SRAM enables read as differing
+     - 4 of 6 items, 15,856 registers and 20 SRAM inputs read as differing
        through register names that synthesis changed
-     - r10, r13
+     - r36
      - open
    * - Scan shift
-     - 16 of 16 chains
-     - r13
+     - 16 of 16 chains, on the routed netlist
+     - r36
      - met
    * - Outline, floorplan and scan targets
-     - 18 of 18 checks
-     - r27
+     - 18 of 18 checks, on the routed block
+     - r36
      - met
-   * - Global route
-     - no overflow
-     - r22
-     - met
-   * - Setup and hold before routing
-     - -27.4 ps placed with ideal clocks, +0.17 ps and +5.0 ps after the
-       tree
-     - r27
-     - met, estimate
-   * - Clock insertion and skew
-     - 419.1 ps and 71.1 ps at SS (estimate), 675.3 ps and 209.8 ps routed
-     - r27, r13
-     - open
    * - Detailed route
-     - not run on the current floorplan, and 118,054 violations left after
-       the first pass on the old one
-     - r13
+     - 1 violation after 64 passes (M4 spacing at the stacked handle-cache
+       SRAMs)
+     - r36
      - open
-   * - Setup and hold after routing
-     - setup -102.2 ps at SS in ``func``, hold -27.2 ps at FF in ``func``
-       and -31.3 ps at FF in ``shift``
-     - r13
+   * - Setup after routing
+     - met in both modes at SS, TT and FF (after the ECO stage's
+       threshold swaps)
+     - r36
+     - met
+   * - Hold after routing
+     - -22.1 ps at FF (31 endpoints, the ``s_axis`` capture registers),
+       -11.3 ps at TT, -0.34 ps at SS; in ``shift`` also -2.3 ps at SS from
+       ``scan_in[15]``
+     - r36
      - open
    * - Slew
-     - 5,065 pins over 0.32 ns at SS, 106 clock pins over 60 ps at TT
-     - r13
+     - 187 pins over 0.32 ns at SS, 150 at TT, 204 at FF
+     - r36
      - open
    * - Port buffers
-     - ``scan_out[15]`` and ``scan_out[1]`` unbuffered, and the flow now
-       buffers every ``scan_out`` (not yet routed)
-     - r13
+     - ``scan_in[15]`` meets logic with no buffer
+     - r36
      - open
+   * - Clock insertion and skew
+     - 431.4 ps and 71.1 ps at SS, 318.4 ps and 60.2 ps at FF
+     - r36
+     - skew met, insertion open at SS
    * - Static drop
-     - 3.09% and 3.81% (estimate), 8.98% and 6.66% routed on the old grid
-     - h_pdn_g1, r13
-     - open
+     - 1.45% on ``VDD`` and 1.69% on ``VSS``
+     - r36
+     - met
    * - DRC, LVS
-     - 8,173 markers in 34 rules, 3,778 shorts
-     - r13
+     - six DRC rules on the sampled windows (V1.M2.EN.2 51,369 at stacked
+       vias), no short and no open, 9 places where the GDS's wire is 3 nm
+       shorter than the database's
+     - r36, r36g
      - open
    * - Bus plan
-     - 13 of 20 items placed, 12 of 20 routed on the old floorplan
-     - r27, r13
+     - 12 of 20 items on the routed block
+     - r36
      - open
    * - SLVT share
-     - 9.1% of cells
-     - r13
+     - 9.3% of logic cells
+     - r36
      - met
    * - Hand-off views
-     - written from the routed block, with its misses
-     - r13
+     - written from the routed block, with its misses; 23 of 23 items of
+       the views check
+     - r36
      - written, not signed off
 
 The SRAM macros have a Liberty view at one corner only (0.7 V, 25 C), so

@@ -12,10 +12,11 @@ port.
 
 ![Routed block](doc/routed.png)
 
-The picture is the routed GDS of run r33f (`make routed_image` on its GDS):
-the RTL 2fffe54 in the spread band, r33's global route (flow c578fcd)
-routed to a single violation with the trunk rule of 51732fa, with fill and
-no ECO: M2 blue, M3 orange, M4 green, M5 yellow, M6
+The picture is the routed GDS of run r36 (`make routed_image` on its first
+GDS, before the path-end mend of 2f6643d): the RTL 2fffe54 in the spread band,
+the tree of 51732fa, the global route with its repair (29bbda8), the
+detailed route to one violation, the ECO stage's in-place round (baa7f47),
+fill and GDS: M2 blue, M3 orange, M4 green, M5 yellow, M6
 light blue, M7 grey, and the M8 and M9 supply straps purple and red. The
 macro band lies along the south edge. The placement of the current RTL in the
 spread band, with its units, is in `doc/placement.png`, and the placer's
@@ -25,39 +26,23 @@ congestion estimate (RUDY) over it in `doc/congestion.png` (both r27,
 ## Targets and results
 
 Figures come from the runs in `runs/` and from the testbench under the
-sign-off at the commit named. The outline is fixed, and the macro band now
-spans the whole core with the logic kept out of the pair channels
-(`runs/r22_floorplan.rst`). On that floorplan the current RTL (2fffe54) has
-been placed, taken through the tree stage and globally routed without
-overflow (r22, r30, r33), where the old floorplan's global route had stopped
-on GRT-0229 (r12, r19). The router's first pass on it leaves 70,397
-violations (with more of the pin layers M2 and M3 kept in reserve in global
-route; 103,168 without, r31), and routed to the end in one run it converges
-to a single violation in 61 passes, 2 h 43 min at 14 threads (r33f, with
-r29's tree and the trunk at minimum width; `runs/r31_detailed_routes.rst`).
-That database is not yet a build product of main: the flow's tree has
-changed since (901f43f, 51732fa), and the flow now routes to convergence.
-The global-route stage now repairs on the global route's own parasitics
-before detailed routing, since the placement estimate that the tree stage
-repairs on misses most of what the routed block shows: 1,182 setup, hold,
-slew and capacitance misses before, 8 after two rounds with the stronger
-scan flops allowed, worst -23.4 ps (r35d, in a session of its own on r34's
-global route; `runs/r35_grt_repair.rst`); inside the stage itself, under its
-layer adjustments, 89 (6 setup, 83 slew, r36). The router's first pass on such a
-database left half as many violations again as without the repair (r35:
-97,069; r35c at 50% as r35), and r35's route, stopped in its fifth pass
-at 17,377 after 2 h 15 min, did not converge in the session. After routing, a scripted ECO stage repairs timing and
-the electrical limits on the routed database; it has been run on a small design and, up to its
-route, on r13 and r33f. The frozen RTL has
-been routed to GDS and through the whole sign-off once, on the old floorplan
-(r13, `runs/r13_first_gds.rst`), with the router stopped after its first pass:
-118,054 router violations are left, so that GDS fails DRC and LVS (shorts), and
-its extracted timing, slew, clock tree and IR drop fail as well. The block is
-not signed off. The bench, coverage, mutants, the bench on the routed
-netlist, equivalence, structure and crossings pass. A synthesis that keeps
-the RTL's register-array names (r12) made the sign-off's rtl check match on a
-placed netlist, but the flow does not use it yet
-(`runs/r12_register_names.rst`).
+sign-off at the commit named. r36 (`runs/r36_routed.rst`) is the first
+block of the current flow routed to the end and taken through the whole
+sign-off, in groups side by side (`signoff run --only GROUP`, each with its
+own folder): the repaired global route routed to one violation in 2 h 14 min
+(the M4 spacing at the stacked handle-cache SRAMs that r33f kept too), the
+ECO stage's in-place round took setup from -55.6 ps to met without touching
+a wire, and the sign-off passed setup in every mode and corner, the static
+drop (1.45% on VDD, 1.69% on VSS), the bench on the final netlist (24 of
+24), equivalence, structure, crossings, placement, grid, macros and power;
+the floorplan and scan check (18 of 18), the scan shift through all 16
+chains and the four-state run passed on it too. Open on it: hold at the
+input ports (-22.1 ps at FF, 31 endpoints), 187 pins over the slew limit at
+SS, clock insertion at SS (431.4 ps against 350), the bus plan (12 of 20),
+DRC (six rules on the sampled windows, most at stacked V1 and V2 vias that
+r33f did not have) and the GDS's wires (9 places where the DEF loses a 3 nm
+stub after a pin), the one router violation, and the rtl check's register
+names. The block is not signed off.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -68,27 +53,27 @@ placed netlist, but the flow does not use it yet
 | Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, CI run of a5cd60b | met |
 | Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 264 at 1-byte blocks (302 at 2, 417 at 4, 977 at 8, 1,000 at 16, 991 at 32 bytes); a leaf entry holds one block; runs of equal blocks in leaf slots, built and tested in a scratch copy and not taken: 996 (1,000 at 1 to 16 bytes), at 54.4% start utilization and -90.4 ps placed (`runs/s01_run_slots.rst`) | bench `workload`, 3b4ad02; s01 | open |
 | Global route | no overflow | none on any layer, with M2 to M7 at 43.9, 43.7, 45.2, 24.0, 39.5 and 6.3% of their derated capacity (reserve 0.5, 0.4, 0.2 and 0.1 on M2, M3, M4 and M5 to M7); 0.25/0.15 before (r30, r31); old floorplan stopped on GRT-0229 (r12, r19) | r33, c578fcd | met |
-| Detailed route | no violation | with the repair on the global route: 97,069 after the first pass, 19,918 after the fourth, stopped at 17,377 in the fifth after 2 h 15 min (r35, 29e3171); without it: 1 violation after 61 passes (M4 spacing beside a cache SRAM's pins), 2 h 43 min at 14 threads, 47.7 GB; first pass 70,397, 1,352 after the fourth (r33f, r29's tree, trunk at minimum width); first pass 103,168 with the old reserve (r31), old floorplan 118,054 (r13) | r35, 29e3171; r33f, c578fcd flow with the trunk rule of 51732fa | open |
+| Detailed route | no violation | 1 violation after 64 passes, 2 h 14 min at 14 threads, 47.8 GB, first pass 74,175: M4 spacing between the stacked handle-cache SRAMs, whose way-1 `rd_out[0]` pin lies 48 nm above the shared edge (as in r33f); with the repair tried in sessions of its own the route did not converge (r35: 17,377 in the fifth pass) | r36, 29bbda8 | open |
 | Size | about 135,000 cells at `LEVELS` = 3 (the plan's estimate of 50,000, corrected after the first synthesis; sign-off's size check: 270,000 at synthesis) | 132,397 at synthesis (r19, 2fffe54); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r19, 2fffe54; r10, 72424fa | met |
-| SLVT share | at most 35% of cells | 9.1% of 149,988 logic cells on the routed block | r13, 6ac557a | met |
+| SLVT share | at most 35% of cells | 9.3% of 138,841 logic cells on the routed block, after the ECO's 366 swaps | r36, baa7f47 | met |
 | Start utilization | 52% | 51.2% (synthesized cells and macros in the fixed core) | floorplan check, r27, 4aefea8 | met |
 | Outline | about 2.5:1, long side east-west; die at most 82,005 um2 | die 451.284 x 181.714 um (82,005 um2), core 449.226 x 179.550 um, 2.502:1, fixed in the flow | floorplan check, r27, 4aefea8 | met |
 | West column | 20 um | 20.003 um; pair channels 25.489 um, rows removed but a 4.968 um strip | floorplan check, r27, 4aefea8 | met |
-| Floorplan and scan targets | fixed outline, channels, channel blockage, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 18 of 18 checks pass, on the detailed placement and on CI's global placement | r22, b06a14d; r27, 4aefea8; CI of 4aefea8 and a5cd60b | met |
-| Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | after the tree, estimated: 446.2 ps and 51.1 ps at SS, 323.4 ps and 42.8 ps at FF, with the flow's own tree below the taps and the trunk at minimum width with double spacing (h_clock4 on r29's placement; 392.8 ps at SS with the double width that the kit's width tables do not allow, h_clock3_c1; 419.1 and 71.1 ps in r27); routed and extracted on the old floorplan and tree: 675 ps and 210 ps at SS (r13) | h_clock4, 51732fa; r13, 6ac557a | open |
-| Testbench | every run passes under the sign-off | 16 of 16 items, the resets run from a random flop state (`runs/t01_reset_cases.rst`, Random start) | fresh-clone CI run of 29bbda8 | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 (`runs/m02_mutants.rst`) | fresh-clone CI run of 29bbda8 | met |
+| Floorplan and scan targets | fixed outline, channels, channel blockage, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 18 of 18 checks pass, on the routed block, the detailed placement and CI's global placement | r36, baa7f47; r27, 4aefea8; CI of 29bbda8 | met |
+| Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | routed and extracted: 431.4 ps and 71.1 ps at SS, 318.4 ps and 60.2 ps at FF (SRAM clock pins 377.7 to 413.1 ps at SS), with the flow's own tree below the taps and the trunk at minimum width with double spacing; 446.2 ps estimated after the tree (h_clock4); old floorplan and tree: 675 ps and 210 ps at SS (r13) | r36, h_clock4 tree of 51732fa | skew met, insertion open at SS |
+| Testbench | every run passes under the sign-off | 16 of 16 items, the resets run from a random flop state (`runs/t01_reset_cases.rst`, Random start) | r36 sign-off (checkout of baa7f47); fresh-clone CI run of 29bbda8 | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 (`runs/m02_mutants.rst`) | r36 sign-off; CI of 29bbda8 | met |
 | Coverage | 90% of lines and branches | passed (3 of 3 items), in CI | fresh-clone CI run of 29bbda8 | met |
 | Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | fresh-clone CI run of 29bbda8 | met |
-| Bench on the netlist | every bench run passes on the routed netlist | 24 of 24 items (sign-off's gatesim) | r13, 6ac557a | met |
-| Scan shift | every chain shifts in `shift` mode at 10 ns on the routed netlist | 16 of 16 chains, and the chains agree with the stitch report; fails with one chain cut | r13, 6ac557a | met |
-| Setup and hold in both modes and corners | no negative slack after routing | spread band routed to the end, before the ECO stage, one extraction read at both corners with the flow's SDC: setup -49.4 ps (total -5.97 ns), hold -17.6 ps (total -0.42 ns), 4,294 pins over the slew limit, worst the scan_out buffers (r33f); frozen RTL on the old floorplan, sign-off on the router's first pass: setup -102.2 ps at SS in func (753 endpoints, -19.2 ns), met at TT and FF; hold -27.2 ps at FF in func (723 endpoints), -31.3 ps at FF in shift; slew over 0.32 ns on 5,065 pins at SS; on the router's first pass (-13.4 ps setup and hold met at global route, r10) | r33f, c578fcd flow; r13, 6ac557a | open |
-| Bus plan | stations, structure, layers and repeaters as the plan gives them (derived again for the real core) | placed: 13 of 20 items, the four layer items not judged before routing, payload repeaters 2,711 against 2,240, node-fill station 1 and the walk-result station partly beyond 25 um (r27); routed, old floorplan: 12 of 20 (r13) | r27, 4aefea8; r13, 6ac557a | open |
-| Static IR drop | at most 3% per rail | estimate at placement with the strengthened grid: 3.09% on VDD and 3.81% on VSS (h_pdn_g1 on r19's placement); sign-off on r13's routed block with the old grid: 8.98% and 6.66% | h_pdn_g1 (grid of 019c360 on r19), r13, 6ac557a | open |
-| DRC, LVS, antennas | no marker | spread band routed to the end, before the ECO stage: no judged DRC marker on the 175 windows drawn, LVS with no short or open, one routing-rule marker (M4 spacing at a cache SRAM, the router's last violation) (r33f, sign-off's drc, routing and lvs alone); old floorplan on the router's first pass: DRC 8,173 markers, LVS 3,778 shorts (r13); antennas not applicable (no rules in the kit) | r33f, c578fcd flow; r13, 6ac557a | open |
-| Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the routed netlist | r13, 6ac557a | met |
-| Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the r10 netlist: 4,127 registers and 2 SRAM enables read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the names kept (r12, not in the flow), every register and both enables match on the placed netlist; the same 4 of 6 on the routed netlist | r10, 72424fa; r12, e9b43b3; r13, 6ac557a | open |
-| Hand-off views | GDS, LEF, netlists, Liberty at each corner, SPEF and SDC | written from the routed block (`make views`), one corner a session; they carry the routed block's misses above | r13, 6ac557a | written, not signed off |
+| Bench on the netlist | every bench run passes on the routed netlist | 24 of 24 items (sign-off's gatesim, on the synthesised and the routed netlist) | r36, baa7f47 | met |
+| Scan shift | every chain shifts in `shift` mode at 10 ns on the routed netlist | 16 of 16 chains, and the chains agree with the stitch report; fails with one chain cut | r36, baa7f47 | met |
+| Setup and hold in both modes and corners | no negative slack after routing | sign-off on the routed block: setup met in both modes at SS, TT and FF; hold -22.1 ps at FF in func (31 of 80,961 endpoints, worst `s_axis_tdata[144]` to `u_ingress.capture_data[144]`), -11.3 ps at TT (4), -0.34 ps at SS (1), and in shift the same plus `scan_in[15]` to `u_csr.config_hold[12]` (-2.3 ps at SS); 187 pins over the slew limit at SS (worst 461.2 ps), 150 at TT, 204 at FF; `scan_in[15]` meets logic with no buffer. Before the ECO's in-place round the flow's extraction read -55.6 ps of setup (122 endpoints) | r36, baa7f47 | setup met; hold and slew open |
+| Bus plan | stations, structure, layers and repeaters as the plan gives them (derived again for the real core) | routed: 12 of 20 items; open: the layer items of payload, write data, node fill and walk result (21 to 71% of the horizontal wire on M4 and M6 against 80%), payload repeaters 2,928 against 2,240, node-fill stations (medians 162.9, 167.0 and 169.9 um against 146, 146 and 125), the walk-result station (35 of 110 registers beyond 25 um) and one payload station register | r36, baa7f47 | open |
+| Static IR drop | at most 3% per rail | sign-off on the routed block: 1.45% on VDD (10.2 mV) and 1.69% on VSS (11.8 mV) at 194 mW, from the 36 feed points of `signoff/power_sources.toml` | r36, baa7f47 | met |
+| DRC, LVS, antennas | no marker | DRC on 175 sampled windows: six rules judged, V1.M2.EN.2 51,369 (V1 without 5 nm of M2 on any side, at V1 and V2 vias stacked on a pin, 128,250 such stacks in r36's DEF against none in r33f's), M3.S.6 5,405, M2.S.6 1,027, V1.S.3 119, M4.S.2 8, M2.S.2 5; LVS: no short and no open, but 9 places where the database's wire is 3 nm longer than the GDS's (33 before the path-end mend of 2f6643d); antennas not applicable (no rules in the kit) | r36, baa7f47 and 2f6643d | open |
+| Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the routed netlist | r36, baa7f47 | met |
+| Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the routed netlist: 15,856 of 35,511 registers and 20 of 2,096 SRAM inputs read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the names kept (r12, not in the flow), every register and both enables matched on a placed netlist | r36, baa7f47; r12, e9b43b3 | open |
+| Hand-off views | GDS, LEF, netlists, Liberty at each corner, SPEF and SDC | written from r36's routed block (`make views`, one corner a session), 23 of 23 items of `make check_views`, each of its four broken copies failing; they carry the routed block's misses above | r36, baa7f47 | written, not signed off |
 
 The RTL was frozen at commit 739da8a (`runs/rtl_freeze.rst`): later RTL
 changes need a reason from a report, a review or a failing test. The cuts
@@ -144,35 +129,37 @@ procedures it shares with the ECO stage below are in
 Detailed routing runs to convergence at 14 threads (`ROUTE_CORES` in
 `flow/Makefile`) and holds up to 48 GB, so it needs the machine's memory to
 itself; on r33's global route it took 2 h 43 min (r33f). After detailed
-routing, `make -C flow final` (and so `make signoff`) runs an
-ECO stage on the router's database, `flow/scripts/eco.tcl`. It extracts the
-routed wires with OpenRCX into both corners, repairs slew, capacitance, setup
-and hold with the flow's margins, legalizes the new and resized cells with
-every other cell locked, and routes the changed nets again, first in the
-incremental global route and then in the detailed router. It then places the
-filler cells, and its database goes to the fill, final report and GDS steps as
-`5_route.odb`. The router's own `5_2_route.odb` is kept, so
-`make -C flow from-eco` runs the stage again from it. A second round runs only
-when the first mended some misses and the routed block shows more than the
-repair had left on its own estimate. The figures before and after each round,
-in the timer's own lines, are written to `5_4_eco.rpt` in the flow's reports.
-Since 29e3171 the ECO stage takes these procedures from
-`repair_common.tcl`, in the same order; that form of it has not been run.
-The stage was run in full on ORFS's asap7 `gcd`, with the clock tightened to
-950 ps at SS, 60 ps of hold uncertainty and the flow's own repairs after the
-tree and global route left out. One round took the routed block from -22.1 ps
-of setup and 28 hold misses (-16.2 ps at FF) to none, with no router
-violation, and the fill, final report and GDS steps then ran on its database
-unchanged. On a copy of r13's routed database it was run through the
-extraction, the figures before (-102.2 ps of setup at SS, -18.4 ps of hold at
-FF, 5,106 slew violations), the repair and the incremental global route, in
-75 minutes on 2 threads at 8.4 GB, 56 of them in the router's pin access.
-r13's detailed routing is not clean, so its ECO route was not run. On
-r33f's routed database it ran through the repair (r33e): 395 setup, 104
-hold and 4,294 slew misses before it, setup +0.06 ps and hold +5.0 ps after
-it with 1,666 buffers and 309 hold cells, and 197 misses left on its own
-estimate; its router re-routes every region in its first passes, like a
-full route, and was stopped in the first of them.
+routing, `make -C flow final` (and so `make signoff`) runs an ECO stage on
+the router's database, `flow/scripts/eco.tcl`. It extracts the routed wires
+with OpenRCX into both corners and starts with an in-place round: the data
+cells of each path that misses setup at SS and the drivers of each pin over
+its slew limit take the SLVT flavour of their cell, whose outline, pins and
+wiring shapes are those of the LVT one, so every wire stays as it is and no
+route runs; a swapped cell on a path that then misses hold goes back, the
+SLVT share stays under 33% of the logic cells, and the round fails if any
+cell was added, moved or given another outline or any net lost its wire or
+changed its pins (`flow/scripts/repair_common.tcl`; the broken-input case
+`bad-in-place` in CI). Rounds that add and resize cells follow only when
+`ECO_ROUTED_ROUNDS` asks for them (0 by default): they repair slew,
+capacitance, setup and hold with the flow's margins, legalize the new and
+resized cells with every other cell locked, and route the changed nets again
+in the incremental global route and the detailed router, whose first passes
+re-route every region (r33e), so that one such round costs about as much as
+the routing stage. The stage then places the filler cells, and its database
+goes to the fill, final report and GDS steps as `5_route.odb`. The router's
+own `5_2_route.odb` is kept, so `make -C flow from-eco` runs the stage again
+from it. The figures before and after each round, in the timer's own lines,
+are written to `5_4_eco.rpt` in the flow's reports. The in-place round was
+run on ORFS's asap7 `gcd` (routed with LVT, RVT and SLVT, clock tightened to
+330 ps): 55 cells swapped for setup before the share stopped it and 25 taken
+back for hold, total setup slack -22.4 to -18.9 ns, hold misses 22 to 21.
+The routed rounds were run in full on `gcd` with the clock at 950 ps (one
+round: -22.1 ps of setup and 28 hold misses to none, no router violation,
+and the fill, final report and GDS steps unchanged on its database), and on
+r33f's routed database through the repair (r33e: 395 setup, 104 hold and
+4,294 slew misses before it, setup +0.06 ps and hold +5.0 ps on its own
+estimate with 1,666 buffers and 309 hold cells), where its router was
+stopped in the first of its passes over every region.
 
 Other targets:
 
