@@ -225,3 +225,20 @@ r36p: r36 again from the ECO stage
 The ECO, finish and GDS stages of 14ddd15 (``make -C flow from-eco``) on
 r36's routed database, in a folder of their own (r36p) whose earlier stages
 are r36's.
+
+The extraction session took 2 min 34 s and the ECO stage 15 min 11 s
+(7.8 GB); its figures equal r36's to the last digit (122 setup, 21 hold and
+415 slew misses before; 366 swaps, 322 for setup, 45 for slew and one taken
+back; 0, 21 and 279 after). ``6_final.odb`` now holds 313,529 patches, and
+its DEF as many ``RECT`` in its nets;
+KLayout's DEF reader warned about no short path end, and the path-end mend
+changed 85 places on M2. The finish took 13 min 1 s. The GDS copy of the
+first attempt failed for want of disk space and was written again by
+``do-gds`` alone (the same inputs).
+
+Sign-off on r36p, the checks that its database changes, each alone: lvs is
+open with only its gds/wires item, 9 places on M2 (the pending row): no
+short, no open, and the pending row for shorts is gone. drc and routing:
+below. The timing, function, logic and layout groups were not run again on
+r36p: its wires and cells are r36's with the patches back, which the
+sign-off's own extraction reads (a few fF of patch metal on M2 and M3).

@@ -12,11 +12,11 @@ port.
 
 ![Routed block](doc/routed.png)
 
-The picture is the routed GDS of run r36 (`make routed_image` on its first
-GDS, before the path-end mend of 2f6643d): the RTL 2fffe54 in the spread band,
-the tree of 51732fa, the global route with its repair (29bbda8), the
-detailed route to one violation, the ECO stage's in-place round (baa7f47),
-fill and GDS: M2 blue, M3 orange, M4 green, M5 yellow, M6
+The picture is the routed GDS of run r36p (`make routed_image` on its GDS):
+the RTL 2fffe54 in the spread band, the tree of 51732fa, the global route
+with its repair (29bbda8), the detailed route to one violation (r36), then
+the ECO stage's in-place round, fill, the path-end mend and GDS of 14ddd15:
+M2 blue, M3 orange, M4 green, M5 yellow, M6
 light blue, M7 grey, and the M8 and M9 supply straps purple and red. The
 macro band lies along the south edge. The placement of the current RTL in the
 spread band, with its units, is in `doc/placement.png`, and the placer's
@@ -104,7 +104,8 @@ runs passed in 35.7 minutes (4aefea8), 30.9 minutes (a5cd60b), 28.2
 minutes (1384b94), 28.3 minutes (f4bc0db) and 26.5 minutes (104bd62) on the
 15-core machine while global routes and other runs shared it, and in 19.5
 minutes (da4e170) and 17.5 minutes (29bbda8, rc 0, empty HOME) with the
-machine to itself. The flow's stage times on a quieter machine add up to 16
+machine to itself, and in 26.6 minutes (72463de, rc 0, empty HOME) beside
+four sign-off checks and the ECO stage of r36p. The flow's stage times on a quieter machine add up to 16
 minutes to global placement, and the checks after it take about 5.
 
 Global placement leaves the cells off their rows, so two items wait for the
@@ -130,8 +131,11 @@ Detailed routing runs to convergence at 14 threads (`ROUTE_CORES` in
 `flow/Makefile`) and holds up to 48 GB, so it needs the machine's memory to
 itself; on r33's global route it took 2 h 43 min (r33f). After detailed
 routing, `make -C flow final` (and so `make signoff`) runs an ECO stage on
-the router's database, `flow/scripts/eco.tcl`. It extracts the routed wires
-with OpenRCX into both corners and starts with an in-place round: the data
+the router's database, `flow/scripts/eco.tcl`. The routed wires are
+extracted with OpenRCX in a session of their own (`eco_extract.tcl`), since
+extraction drops the router's patches from the database that it reads (r36
+lost all of them so, r36p kept them), and the stage reads that extraction
+into both corners and starts with an in-place round: the data
 cells of each path that misses setup at SS and the drivers of each pin over
 its slew limit take the SLVT flavour of their cell, whose outline, pins and
 wiring shapes are those of the LVT one, so every wire stays as it is and no
@@ -145,7 +149,8 @@ capacitance, setup and hold with the flow's margins, legalize the new and
 resized cells with every other cell locked, and route the changed nets again
 in the incremental global route and the detailed router, whose first passes
 re-route every region (r33e), so that one such round costs about as much as
-the routing stage. The stage then places the filler cells, and its database
+the routing stage; since their own extraction would drop the new patches,
+the stage stops after them for now. The stage then places the filler cells, and its database
 goes to the fill, final report and GDS steps as `5_route.odb`. The router's
 own `5_2_route.odb` is kept, so `make -C flow from-eco` runs the stage again
 from it. The figures before and after each round, in the timer's own lines,
