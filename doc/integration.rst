@@ -648,10 +648,9 @@ its own; its groups' results are these.
      - r36
      - met
    * - DRC, LVS
-     - six DRC rules on the sampled windows (V1.M2.EN.2 51,369 at stacked
-       vias), no short and no open, 9 places where the GDS's wire is 3 nm
-       shorter than the database's
-     - r36, r36g
+     - no judged DRC marker on the sampled windows, no short and no open;
+       9 places where the GDS's wire is 3 nm shorter than the database's
+     - r36p
      - open
    * - Bus plan
      - 12 of 20 items on the routed block

@@ -242,3 +242,12 @@ short, no open, and the pending row for shorts is gone. drc and routing:
 below. The timing, function, logic and layout groups were not run again on
 r36p: its wires and cells are r36's with the patches back, which the
 sign-off's own extraction reads (a few fF of patch metal on M2 and M3).
+
+- drc (3 cores, 45 min): no judged marker on the 175 sampled windows, so
+  the pending row for the rules goes (168,137 markers in 17 rules that
+  stock blocks break too; V1.M2.EN.2 in the raw count 42 on the first 87
+  windows against r36's 64,847 on all); the gds/wires item as lvs, 9.
+- The rest of r36's timing group, which took 2 h 21 min in all (its
+  single-threaded audit of ``shift`` at SS ran from 01:30 to 03:28): clocks
+  passes but for its pending row (clock slew and port skew met; the row
+  goes), and sdc, constrained and exceptions pass.

@@ -50,3 +50,4 @@ r35d,2026-12-27,29e3171 with stronger scan flops and two rounds,global route wit
 r36,2026-12-27,29bbda8,global route with repair (in the stage),-23.65,-0.13,,0,,,,do-5_1_grt on r34's tree database: 1182 misses before; 406 after the first round (15 setup 391 slew); 89 after the second (6 setup 83 slew; worst slew 487.7 ps); 37 min 55 s; router not run
 r36 route,2026-12-28,29bbda8,detailed route,,,,0,1,,,r36's repaired global route at 14 threads: 74175 after the first pass then 18114 17786 2274 711 341 205 178 129 24 8 7 7 2 and 1 from the 17th to the 64th pass (M4 spacing at the stacked handle-cache SRAMs as in r33f); 2 h 14 min 36 s; 47.8 GB
 r36 eco,2026-12-28,baa7f47,ECO in-place round on the routed block,0.69,0,-18.6,0,1,,,flow's extraction at both corners: 122 setup (-55.6 ps; TNS -1.57 ns) 21 hold (-18.6 ps FF) 415 slew before; 366 cells to SLVT (322 for setup 45 for slew 1 taken back); 0 setup 21 hold 279 slew after; no routed round; 13 min 38 s
+r36p,2026-12-28,14ddd15,ECO in-place round with the patches kept; finish and GDS,0.69,0,-18.6,0,1,,,r36's routed database again from the ECO stage: same in-place figures; 313529 patches kept; 85 path ends mended; sign-off lvs and drc: no short no open no judged DRC marker; 9 gds/wires places

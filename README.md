@@ -32,16 +32,21 @@ sign-off, in groups side by side (`signoff run --only GROUP`, each with its
 own folder): the repaired global route routed to one violation in 2 h 14 min
 (the M4 spacing at the stacked handle-cache SRAMs that r33f kept too), the
 ECO stage's in-place round took setup from -55.6 ps to met without touching
-a wire, and the sign-off passed setup in every mode and corner, the static
-drop (1.45% on VDD, 1.69% on VSS), the bench on the final netlist (24 of
-24), equivalence, structure, crossings, placement, grid, macros and power;
+a wire, and the sign-off passed setup in every mode and corner, the clocks
+check (clock slew and the port registers' skew), the SDC, constraint and
+exception checks, the static drop (1.45% on VDD, 1.69% on VSS), the bench
+on the final netlist (24 of 24), equivalence, structure, crossings,
+placement, grid, macros and power;
 the floorplan and scan check (18 of 18), the scan shift through all 16
-chains and the four-state run passed on it too. Open on it: hold at the
-input ports (-22.1 ps at FF, 31 endpoints), 187 pins over the slew limit at
-SS, clock insertion at SS (431.4 ps against 350), the bus plan (12 of 20),
-DRC (six rules on the sampled windows, most at stacked V1 and V2 vias that
-r33f did not have) and the GDS's wires (9 places where the DEF loses a 3 nm
-stub after a pin), the one router violation, and the rtl check's register
+chains and the four-state run passed on it too. The ECO stage's extraction had
+dropped the router's patches from r36's database, which gave DRC and routing
+rule markers by the ten thousand; mended (14ddd15) and run again from the
+ECO stage (r36p), the GDS has no judged DRC marker on the sampled windows
+and LVS finds no short and no open. Open: hold at the input ports (-22.1 ps
+at FF, 31 endpoints), 187 pins over the slew limit at SS, clock insertion
+at SS (431.4 ps against 350), the bus plan (12 of 20), 9 places where the
+GDS's wire is 3 nm shorter than the database's, the one router violation,
+and the rtl check's register
 names. The block is not signed off.
 
 | Target | Specification | Measured | Run, commit | Status |
@@ -70,7 +75,7 @@ names. The block is not signed off.
 | Setup and hold in both modes and corners | no negative slack after routing | sign-off on the routed block: setup met in both modes at SS, TT and FF; hold -22.1 ps at FF in func (31 of 80,961 endpoints, worst `s_axis_tdata[144]` to `u_ingress.capture_data[144]`), -11.3 ps at TT (4), -0.34 ps at SS (1), and in shift the same plus `scan_in[15]` to `u_csr.config_hold[12]` (-2.3 ps at SS); 187 pins over the slew limit at SS (worst 461.2 ps), 150 at TT, 204 at FF; `scan_in[15]` meets logic with no buffer. Before the ECO's in-place round the flow's extraction read -55.6 ps of setup (122 endpoints) | r36, baa7f47 | setup met; hold and slew open |
 | Bus plan | stations, structure, layers and repeaters as the plan gives them (derived again for the real core) | routed: 12 of 20 items; open: the layer items of payload, write data, node fill and walk result (21 to 71% of the horizontal wire on M4 and M6 against 80%), payload repeaters 2,928 against 2,240, node-fill stations (medians 162.9, 167.0 and 169.9 um against 146, 146 and 125), the walk-result station (35 of 110 registers beyond 25 um) and one payload station register | r36, baa7f47 | open |
 | Static IR drop | at most 3% per rail | sign-off on the routed block: 1.45% on VDD (10.2 mV) and 1.69% on VSS (11.8 mV) at 194 mW, from the 36 feed points of `signoff/power_sources.toml` | r36, baa7f47 | met |
-| DRC, LVS, antennas | no marker | DRC on 175 sampled windows: six rules judged, V1.M2.EN.2 51,369 (V1 without 5 nm of M2 on any side, at V1 and V2 vias stacked on a pin, 128,250 such stacks in r36's DEF against none in r33f's), M3.S.6 5,405, M2.S.6 1,027, V1.S.3 119, M4.S.2 8, M2.S.2 5; LVS: no short and no open, but 9 places where the database's wire is 3 nm longer than the GDS's (33 before the path-end mend of 2f6643d); antennas not applicable (no rules in the kit) | r36, baa7f47 and 2f6643d | open |
+| DRC, LVS, antennas | no marker | DRC on 175 sampled windows: no judged marker (r36p; r36, whose ECO stage had dropped the router's patches, had six rules, V1.M2.EN.2 51,369 the most); LVS: no short and no open; both read 9 places where the database's wire is 3 nm longer than the GDS's (33 before the path-end mend of 2f6643d); antennas not applicable (no rules in the kit) | r36p, 14ddd15 | open (9 wire ends) |
 | Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the routed netlist | r36, baa7f47 | met |
 | Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the routed netlist: 15,856 of 35,511 registers and 20 of 2,096 SRAM inputs read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the names kept (r12, not in the flow), every register and both enables matched on a placed netlist | r36, baa7f47; r12, e9b43b3 | open |
 | Hand-off views | GDS, LEF, netlists, Liberty at each corner, SPEF and SDC | written from r36's routed block (`make views`, one corner a session), 23 of 23 items of `make check_views`, each of its four broken copies failing; they carry the routed block's misses above | r36, baa7f47 | written, not signed off |
