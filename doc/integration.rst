@@ -14,8 +14,9 @@ specified in the rx_dte interface.
 The block is not signed off (Status). The current floorplan has been
 routed to the end once with the flow's current tree and repairs (r36: one
 router violation left), and taken through the whole sign-off on that block;
-the figures here are r36's unless a row names another run. The hand-off
-views are written from r36's routed block.
+the figures here are r36's unless a row names another run. r36p is r36 again
+from the ECO stage with the router's patches kept, which its layout checks
+judged; the hand-off views are written from r36p's routed block.
 
 Views
 -----
@@ -618,7 +619,7 @@ its own; its groups' results are these.
    * - Detailed route
      - 1 violation after 64 passes (M4 spacing at the stacked handle-cache
        SRAMs)
-     - r36
+     - r36, r36p
      - open
    * - Setup after routing
      - met in both modes at SS, TT and FF (after the ECO stage's
@@ -663,7 +664,7 @@ its own; its groups' results are these.
    * - Hand-off views
      - written from the routed block, with its misses; 23 of 23 items of
        the views check
-     - r36
+     - r36p
      - written, not signed off
 
 The SRAM macros have a Liberty view at one corner only (0.7 V, 25 C), so

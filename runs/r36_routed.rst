@@ -251,3 +251,8 @@ sign-off's own extraction reads (a few fF of patch metal on M2 and M3).
   single-threaded audit of ``shift`` at SS ran from 01:30 to 03:28): clocks
   passes but for its pending row (clock slew and port skew met; the row
   goes), and sdc, constrained and exceptions pass.
+- routing (2 cores, 55 min): only the router's one violation (M4 metal
+  spacing at the stacked handle-cache SRAMs), no short and no open; the
+  patch-related markers of r36 are gone.
+- ``make views`` on r36p (checkout of 28f2943): 23 of 23 items of the views
+  check, each of its four broken copies failing.

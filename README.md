@@ -41,8 +41,9 @@ the floorplan and scan check (18 of 18), the scan shift through all 16
 chains and the four-state run passed on it too. The ECO stage's extraction had
 dropped the router's patches from r36's database, which gave DRC and routing
 rule markers by the ten thousand; mended (14ddd15) and run again from the
-ECO stage (r36p), the GDS has no judged DRC marker on the sampled windows
-and LVS finds no short and no open. Open: hold at the input ports (-22.1 ps
+ECO stage (r36p), the GDS has no judged DRC marker on the sampled windows,
+LVS finds no short and no open, and the routing check finds only the
+router's one violation. Open: hold at the input ports (-22.1 ps
 at FF, 31 endpoints), 187 pins over the slew limit at SS, clock insertion
 at SS (431.4 ps against 350), the bus plan (12 of 20), 9 places where the
 GDS's wire is 3 nm shorter than the database's, the one router violation,
@@ -78,7 +79,7 @@ names. The block is not signed off.
 | DRC, LVS, antennas | no marker | DRC on 175 sampled windows: no judged marker (r36p; r36, whose ECO stage had dropped the router's patches, had six rules, V1.M2.EN.2 51,369 the most); LVS: no short and no open; both read 9 places where the database's wire is 3 nm longer than the GDS's (33 before the path-end mend of 2f6643d); antennas not applicable (no rules in the kit) | r36p, 14ddd15 | open (9 wire ends) |
 | Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the routed netlist | r36, baa7f47 | met |
 | Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the routed netlist: 15,856 of 35,511 registers and 20 of 2,096 SRAM inputs read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the names kept (r12, not in the flow), every register and both enables matched on a placed netlist | r36, baa7f47; r12, e9b43b3 | open |
-| Hand-off views | GDS, LEF, netlists, Liberty at each corner, SPEF and SDC | written from r36's routed block (`make views`, one corner a session), 23 of 23 items of `make check_views`, each of its four broken copies failing; they carry the routed block's misses above | r36, baa7f47 | written, not signed off |
+| Hand-off views | GDS, LEF, netlists, Liberty at each corner, SPEF and SDC | written from r36p's routed block (`make views`, one corner a session), 23 of 23 items of `make check_views`, each of its four broken copies failing; they carry the routed block's misses above | r36p, 28f2943 | written, not signed off |
 
 The RTL was frozen at commit 739da8a (`runs/rtl_freeze.rst`): later RTL
 changes need a reason from a report, a review or a failing test. The cuts
