@@ -184,8 +184,9 @@ drop:
 	  status=$$?; grep -E "^(DROP|ERROR|drop:)" $(DROP_DIR)/drop.log; test $$status -eq 0
 
 # PATH ENDS FOR THE GDS
-# The routed DEF loses 3 to 9 nm stubs' worth of metal where a path ends on a stub shorter than
-# half the width (scripts/flow/def_path_ends.py); the stubs are dropped before the GDS is written
+# The routed DEF loses up to 6 nm of the database's metal where a run ends on a stub shorter
+# than half the width (scripts/flow/def_path_ends.py); before the GDS is written, such stubs
+# are dropped at path ends, and the database's extension is written as a path of its own inside
 .PHONY: def-path-ends
 def-path-ends:
 	python3 $(CHECK_DIR)/def_path_ends.py $(TECH_LEF) $(RESULTS_DIR)/6_final.def

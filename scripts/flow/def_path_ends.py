@@ -13,7 +13,8 @@ a stub follows a via inside a path, the piece that the database adds back past t
 written as a path of its own.
 
 Usage: def_path_ends.py TECH_LEF DEF   (the DEF is rewritten in place)
-Prints the number of stubs dropped per layer; fails on a path that it cannot read.
+Prints the number of path ends mended (stubs dropped and extensions written) per layer; fails
+on a path that it cannot read.
 """
 import re
 import sys
