@@ -77,27 +77,37 @@ if {$rx_dte_mode eq "shift"} {
 }
 set apb_budget 5000
 
+# Minimum input delay. The flow asks 30 ps more of input hold than sign-off does: after the
+# global route's repair the s_axis captures read +1.9 ps at FF at worst, and routed and extracted
+# -22.1 ps (r36), since the routed clock reaches those registers later against the reference
+# register's mean arrival than the estimates did
+if {$rx_dte_mode eq "flow"} {
+  set input_min -30
+} else {
+  set input_min 0
+}
+
 # Ingress
 set_input_delay {*}$outside -max $ingress_budget [rx_dte_inputs s_axis_*]
-set_input_delay {*}$outside -min 0 [rx_dte_inputs s_axis_*]
+set_input_delay {*}$outside -min $input_min [rx_dte_inputs s_axis_*]
 set_output_delay {*}$outside -max $ingress_budget [rx_dte_outputs s_axis_*]
 set_output_delay {*}$outside -min 0 [rx_dte_outputs s_axis_*]
 
 # Read master
 set_input_delay {*}$outside -max $read_budget [rx_dte_inputs m_axi_rd_*]
-set_input_delay {*}$outside -min 0 [rx_dte_inputs m_axi_rd_*]
+set_input_delay {*}$outside -min $input_min [rx_dte_inputs m_axi_rd_*]
 set_output_delay {*}$outside -max $read_budget [rx_dte_outputs m_axi_rd_*]
 set_output_delay {*}$outside -min 0 [rx_dte_outputs m_axi_rd_*]
 
 # Write master
 set_input_delay {*}$outside -max $write_budget [rx_dte_inputs m_axi_wr_*]
-set_input_delay {*}$outside -min 0 [rx_dte_inputs m_axi_wr_*]
+set_input_delay {*}$outside -min $input_min [rx_dte_inputs m_axi_wr_*]
 set_output_delay {*}$outside -max $write_budget [rx_dte_outputs m_axi_wr_*]
 set_output_delay {*}$outside -min 0 [rx_dte_outputs m_axi_wr_*]
 
 # APB and interrupt
 set_input_delay {*}$register_side -max $apb_budget [rx_dte_inputs apb_*]
-set_input_delay {*}$register_side -min 0 [rx_dte_inputs apb_*]
+set_input_delay {*}$register_side -min $input_min [rx_dte_inputs apb_*]
 set_output_delay {*}$register_side -max $apb_budget [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
 set_output_delay {*}$register_side -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
 
@@ -109,11 +119,12 @@ if {$rx_dte_mode ne "func"} {
   set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
   set_input_delay {*}$outside -max $test_budget [concat [get_ports {scan_en test_mode}] $clk_scan_in]
-  set_input_delay {*}$outside -min 0 [concat [get_ports {scan_en test_mode}] $clk_scan_in]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -min $input_min $clk_scan_in
   set_output_delay {*}$outside -max $test_budget $clk_scan_out
   set_output_delay {*}$outside -min 0 $clk_scan_out
   set_input_delay {*}$register_side -max $test_budget [get_ports {scan_in[15]}]
-  set_input_delay {*}$register_side -min 0 [get_ports {scan_in[15]}]
+  set_input_delay {*}$register_side -min $input_min [get_ports {scan_in[15]}]
   set_output_delay {*}$register_side -max $test_budget [get_ports {scan_out[15]}]
   set_output_delay {*}$register_side -min 0 [get_ports {scan_out[15]}]
 } else {

@@ -57,12 +57,17 @@ Macro band
 ----------
 
 The band is 84 um tall and sits flush with the south edge. West to east it
-holds the handle cache column (way 0 below way 1, abutted), the three walker
+holds the handle cache column (way 0 below way 1, 1 um apart, so that the
+column stands 85 um tall), the three walker
 pairs in level order and the four payload pairs (lane group 0, bytes 0 to 15,
 westmost). Each pair faces its pins across a shared channel. The west macro
 of a pair is mirrored about the y axis (``MY``), so its pins are on its east
 edge, and the east macro stays unrotated (``R0``). The handle cache column
-stays unrotated and faces its pins into the west column. Pairs stand back to
+stays unrotated and faces its pins into the west column. Way 1's lowest pin
+lies 48 nm above its south edge; with the two abutted, the router left an M4
+spacing violation between that pin's wire and way 0 in every run that routed
+to the end (r33f, r36), so they stand 1 um apart, and the rows' macro halo
+keeps the gap free of cells. Pairs stand back to
 back, with a halo of 1 um on each back edge and above the band, and the band
 runs over the whole core width.
 

@@ -128,11 +128,15 @@ foreach column $columns {
   lassign [macro_box $first] first_lx first_ly first_ux first_uy
   lassign [macro_box $second] second_lx second_ly second_ux second_uy
   if {$kind eq "column"} {
-    # Both handle cache ways stacked, pins to the west
+    # Both handle cache ways stacked with the band's column gap (up to one track more, from the
+    # pins' track snap), pins to the west
+    set column_gap [expr {$second_ly - $first_uy}]
     if {[$first getOrient] ne "R0" || [$second getOrient] ne "R0" || abs($first_lx - $second_lx) > 0.001 \
-        || abs($first_uy - $second_ly) > 0.001 || $first_ly < $core_ly - 0.001 || $first_ly - $core_ly > $south_tolerance} {
+        || $column_gap < $::band_column_gap - 0.001 || $column_gap > $::band_column_gap + $south_tolerance \
+        || $first_ly < $core_ly - 0.001 || $first_ly - $core_ly > $south_tolerance} {
       set order_ok 0
-      lappend order_notes "$label not stacked at the south edge facing west"
+      lappend order_notes [format "%s not stacked at the south edge facing west with a %.3f um gap (%.3f um)" \
+        $label $::band_column_gap $column_gap]
     }
     set west_column [expr {$first_lx - $core_lx}]
     set east $first_ux

@@ -9,6 +9,11 @@ set ::band_channel_min 22.0
 # Strip down the middle of each pair channel that keeps its rows, for the SRAM inputs' hold
 # buffers; the rest of the channel has no rows, so the placer cannot fill it with logic
 set ::band_strip_width 4.968
+# Gap between the two handle cache macros of the column. Abutted, way 1's lowest pin (rd_out[0])
+# lies 48 nm above the shared edge, and the router left one M4 spacing violation between its
+# wire and way 0 in every run that routed to the end (r33f, r36). The rows' macro halo keeps
+# the gap free of cells.
+set ::band_column_gap 1.0
 
 proc band_micron {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -150,7 +155,7 @@ proc band_layout {} {
       foreach inst $instances {
         set y [band_track_y [$inst getMaster] $y]
         lappend placements [list $inst $x [band_micron $y] R0]
-        set y [expr {$y + [[$inst getMaster] getHeight]}]
+        set y [expr {$y + [[$inst getMaster] getHeight] + [band_dbu $::band_column_gap]}]
       }
       set x [expr {$x + $width}]
     } else {

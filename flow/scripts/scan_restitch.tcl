@@ -406,6 +406,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+# The new order drops the placement stage's scan_in buffers with the old links, and a scan_in
+# port then meets its first flop directly (r36: scan_in[15]). Each scan_in port that drives anything
+# but one buffer gets a buffer of its own again, at the port.
+set core_ly [[$block getCoreArea] yMin]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set link_net [$bterm getNet]
+  set sinks [$link_net getITerms]
+  if {[llength $sinks] == 1 && [scan_is_buffer [[lindex $sinks 0] getInst]]} continue
+  set buffer [odb::dbInst_create $block $port_master "scan_in_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_in_net_$chain"]
+  $bterm disconnect
+  if {[$link_net getName] eq [$bterm getName]} {
+    $link_net rename "scan_in_link_$chain"
+  }
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $link_net
+  lassign [restitch_port_point "scan_in\[$chain\]"] x y
+  $buffer setLocation $x $core_ly
+  $buffer setPlacementStatus PLACED
+}
 global_connect
 
 # CHECK
