@@ -6,8 +6,11 @@ puts "eco: [ord::thread_count] threads"
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-# Hold repair may use the kit's delay cells, as after the clock tree
+# Hold repair may use the kit's delay cells, as after the clock tree, and the scan flops may
+# take a stronger drive, as on the global route (r36 routed: 7 of the 21 nets over the slew
+# limit are SDFHx1 outputs with ten loads)
 unset_dont_use [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_L}]
+unset_dont_use [get_lib_cells -quiet {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -19,13 +22,28 @@ close [open $report w]
 # One extraction from the routed wires with the platform's rules, read into every corner
 # (repair_common.tcl). The router's own wires are extracted in a session of their own
 # (eco_extract.tcl), since extraction drops the router's patches from the database that it
-# reads, and this stage writes that database. After a routed round the wires are new, and
-# they are extracted here.
+# reads, and this stage writes that database.
 define_process_corner -ext_model_index 0 X
 proc eco_parasitics {{source extraction}} {
   repair_parasitics $source $::env(OBJECTS_DIR)/5_4_eco.spef
 }
-set ::eco_extracted 0
+# After a routed round the new wires are extracted the same way: the database is written as it
+# stands, a session of its own extracts it, and this one reads the SPEF, so that the router's
+# new patches stay in the database that this stage writes
+set ::eco_script_dir [file dirname [info script]]
+proc eco_parasitics_routed {round} {
+  set odb 5_4_eco_round$round.odb
+  log_cmd write_db $::env(RESULTS_DIR)/$odb
+  set log $::env(LOG_DIR)/5_4_eco_extract_round$round.log
+  set ::env(ECO_EXTRACT_ODB) $odb
+  set failed [catch {exec {*}$::env(OPENROAD_CMD) -no_splash [file join $::eco_script_dir eco_extract.tcl] >& $log} message]
+  unset ::env(ECO_EXTRACT_ODB)
+  if {$failed} {
+    error "eco: the extraction after round $round failed ($message), see $log"
+  }
+  file delete $::env(RESULTS_DIR)/$odb
+  eco_parasitics written
+}
 
 source [file join [file dirname [info script]] repair_common.tcl]
 set ::repair_report $report
@@ -138,8 +156,7 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-  eco_parasitics
-  set ::eco_extracted 1
+  eco_parasitics_routed $round
   set left [repair_report "after round $round"]
   set channel [open $report a]
   puts $channel "router violations $violations"
@@ -153,12 +170,6 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
 
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
-}
-# The extraction after a routed round has dropped the router's patches from these wires, so a
-# database written now would lose them (minimum-area and via end-cap metal). Routing the
-# block's patches again after that extraction is not written yet; the stage stops.
-if {$::eco_extracted} {
-  error "eco: a routed round's extraction dropped the router's patches; this stage cannot write its database yet"
 }
 
 # FILL

@@ -5,9 +5,13 @@
 # written without an extraction, 309,180), and the sign-off found 37,655 M2 minimum-area
 # markers and V1 vias without their M2 end caps. So the routed wires are
 # extracted here, in a session that writes no database, and the ECO stage (eco.tcl) reads
-# the SPEF.
+# the SPEF. After a routed round the stage names its database in ECO_EXTRACT_ODB.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+set eco_extract_odb 5_2_route.odb
+if {[env_var_exists_and_non_empty ECO_EXTRACT_ODB]} {
+  set eco_extract_odb $::env(ECO_EXTRACT_ODB)
+}
+load_design $eco_extract_odb 5_1_grt.sdc
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 log_cmd write_spef $::env(OBJECTS_DIR)/5_4_eco.spef
