@@ -46,6 +46,7 @@ proc eco_parasitics_routed {round} {
 }
 
 source [file join [file dirname [info script]] repair_common.tcl]
+source [file join [file dirname [info script]] eco_held.tcl]
 set ::repair_report $report
 set ::repair_tag eco
 
@@ -109,6 +110,42 @@ proc eco_route {drt_args drc_report} {
   return [lindex $counts end]
 }
 
+# Only the changed nets are routed, the others held (eco_held.tcl). A new or moved cell can land
+# on a held net's wire, which the router then cannot move: held nets named in the router's
+# markers lose their wires and are routed again with the changed ones, up to twice.
+proc eco_route_held {drt_args drc_report} {
+  set changed $::repair_changed_nets
+  for {set attempt 1} {1} {incr attempt} {
+    held_hold $changed
+    set failed [catch {eco_route $drt_args $drc_report} violations]
+    held_release
+    if {$failed} {
+      error $violations
+    }
+    if {![string is integer -strict $violations] || $violations == 0 || $attempt == 3} {
+      return $violations
+    }
+    set channel [open $drc_report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+    close $channel
+    set added 0
+    foreach name $names {
+      set name [string range $name 4 end]
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed $name]} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set changed $name 1
+      incr added
+    }
+    if {$added == 0} {
+      return $violations
+    }
+    puts "eco: $violations router violations touch $added held nets, which are routed again with the changed ones"
+  }
+}
+
 # ROUNDS
 # The saved guides are read here, ahead of any change to the netlist. Without this, the
 # repair's first pin swap crashed in the global router's callback.
@@ -130,8 +167,9 @@ if {$misses > 0 && [repair_in_place {eco_parasitics written}] > 0} {
 }
 
 # ROUTED ROUNDS
-# Each adds and resizes cells, and its route re-routes every region of the block, about as long
-# as the routing stage itself (r33e). ECO_ROUTED_ROUNDS sets how many may run. A second round
+# Each adds and resizes cells, and its route takes only the changed nets, with every other net
+# held (eco_held.tcl); unheld, the router re-routed every region of the block, about as long as
+# the routing stage itself (r33e, r36q). ECO_ROUTED_ROUNDS sets how many may run. A second round
 # runs only when the first mended some misses and the routed block shows more than the repair
 # had left on its own estimate. Those extra misses come from the new wiring, which the next
 # round sees. The rest the repair could not mend, and another round would only repeat it.
@@ -148,7 +186,7 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
   if {$touched == 0} {
     break
   }
-  set violations [eco_route $drt_args $drc_report]
+  set violations [eco_route_held $drt_args $drc_report]
   if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     for {set repair 0} {$repair < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {incr repair} {
       set violations [eco_route $drt_args $drc_report]

@@ -135,7 +135,7 @@ proc repair_place {} {
 # and also of those whose trial edits it takes back, so a net that lost its wire counts as
 # changed too. One pin of each changed net is then connected again, which puts the net on the
 # incremental global route's list: the repair ran before that route started, so the router saw
-# none of its changes.
+# none of its changes. The changed nets' names are kept in ::repair_changed_nets.
 proc repair_touch_nets {} {
   set start [clock seconds]
   set block [ord::get_db_block]
@@ -148,6 +148,7 @@ proc repair_touch_nets {} {
   }
   set touched 0
   set cleared 0
+  set ::repair_changed_nets [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -167,6 +168,7 @@ proc repair_touch_nets {} {
       continue
     }
     incr touched
+    dict set ::repair_changed_nets $name 1
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
