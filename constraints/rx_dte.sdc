@@ -80,7 +80,8 @@ set apb_budget 5000
 # Minimum input delay. The flow asks 30 ps more of input hold than sign-off does: after the
 # global route's repair the s_axis captures read +1.9 ps at FF at worst, and routed and extracted
 # -22.1 ps (r36), since the routed clock reaches those registers later against the reference
-# register's mean arrival than the estimates did
+# register's mean arrival than the estimates did. That comes from the clock, not the port, so
+# every input budget takes the margin; scan_en and test_mode, held constant at sign-off, do not.
 if {$rx_dte_mode eq "flow"} {
   set input_min -30
 } else {

@@ -215,7 +215,7 @@ endef
 
 eco: $(RESULTS_DIR)/5_4_eco.odb
 
-$(RESULTS_DIR)/5_4_eco.odb: $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_1_grt.sdc $(ECO_SCRIPT) $(ECO_EXTRACT_SCRIPT) $(PROJECT_DIR)/flow/scripts/repair_common.tcl
+$(RESULTS_DIR)/5_4_eco.odb: $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_1_grt.sdc $(ECO_SCRIPT) $(ECO_EXTRACT_SCRIPT) $(PROJECT_DIR)/flow/scripts/repair_common.tcl $(PROJECT_DIR)/flow/scripts/eco_held.tcl
 	$(eco_stage)
 
 do-eco:

@@ -86,10 +86,10 @@ export MAX_ROUTING_LAYER = M7
 export DETAILED_ROUTE_END_ITERATION ?= 64
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 # ECO stage (flow/scripts/eco.tcl): threshold swaps that keep every wire, then up to
-# ECO_ROUTED_ROUNDS rounds that add and resize cells. The router re-routes every region in each
-# of those (r33e: 24,541 violations at 30% of its first pass), about as long as the routing
-# stage, and with one the whole flow and its sign-off no longer fit an eight-hour session, so
-# none runs unless asked for on the command line.
+# ECO_ROUTED_ROUNDS rounds that add and resize cells. Unheld, the router re-routed every region
+# in each of those (r33e: 24,541 violations at 30% of its first pass; r36q), about as long as
+# the routing stage; a round now routes only its changed nets, with the others held
+# (eco_held.tcl), which has run on gcd only, so none runs unless asked for on the command line.
 export ECO_ROUTED_ROUNDS ?= 0
 
 # FINISH

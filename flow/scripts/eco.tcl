@@ -36,6 +36,7 @@ proc eco_parasitics_routed {round} {
   log_cmd write_db $::env(RESULTS_DIR)/$odb
   set log $::env(LOG_DIR)/5_4_eco_extract_round$round.log
   set ::env(ECO_EXTRACT_ODB) $odb
+  file delete $::env(OBJECTS_DIR)/5_4_eco.spef
   set failed [catch {exec {*}$::env(OPENROAD_CMD) -no_splash [file join $::eco_script_dir eco_extract.tcl] >& $log} message]
   unset ::env(ECO_EXTRACT_ODB)
   if {$failed} {
@@ -67,7 +68,9 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 }
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 # An ECO route can stop with DRT-1231 on a pin of a net that the ECO never touched. Those
-# nets lose their wires as well, and the router runs again.
+# nets lose their wires as well, and the router runs again. A held net's pins are off it during
+# the route (eco_held.tcl), so a held net named so stops the route with its name, and
+# eco_route_held routes it again with the changed nets.
 proc eco_route {drt_args drc_report} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -81,8 +84,13 @@ proc eco_route {drt_args drc_report} {
       error $message
     }
     set cleared {}
+    set held {}
     foreach line $lines {
       foreach word [regexp -all -inline {[^\s(),:]+} $line] {
+        if {[dict exists $::held_pin_nets $word]} {
+          lappend held [dict get $::held_pin_nets $word]
+          continue
+        }
         set net [$block findNet $word]
         if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
           set inst [$block findInst $inst_name]
@@ -95,6 +103,9 @@ proc eco_route {drt_args drc_report} {
           lappend cleared [$net getName]
         }
       }
+    }
+    if {[llength $held] > 0} {
+      error "eco: DRT-1231 on held nets: [lsort -unique $held]"
     }
     if {[llength $cleared] == 0} {
       error $message
@@ -116,9 +127,22 @@ proc eco_route {drt_args drc_report} {
 proc eco_route_held {drt_args drc_report} {
   set changed $::repair_changed_nets
   for {set attempt 1} {1} {incr attempt} {
-    held_hold $changed
-    set failed [catch {eco_route $drt_args $drc_report} violations]
+    set failed [catch {
+      held_hold $changed
+      eco_route $drt_args $drc_report
+    } violations]
     held_release
+    if {$failed && [regexp {^eco: DRT-1231 on held nets: (.*)$} $violations -> names] && $attempt < 3} {
+      foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set changed $name 1
+      }
+      puts "eco: DRT-1231 on [llength $names] held nets, which are routed again with the changed ones"
+      continue
+    }
     if {$failed} {
       error $violations
     }
@@ -180,6 +204,9 @@ if {[env_var_exists_and_non_empty ECO_ROUTED_ROUNDS]} {
 if {![string is integer -strict $rounds] || $rounds < 0} {
   error "eco: ECO_ROUTED_ROUNDS is $rounds, not a count"
 }
+if {$rounds > 0 && ![env_var_exists_and_non_empty OPENROAD_CMD]} {
+  error "eco: routed rounds extract in a session of their own, and OPENROAD_CMD (set by the flow's make) is missing"
+}
 puts "eco: up to $rounds routed rounds"
 for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
   lassign [repair_round routed $round] unrepaired touched
@@ -187,6 +214,7 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
     break
   }
   set violations [eco_route_held $drt_args $drc_report]
+  # Antenna repair (off in this flow: the kit has no antenna rules) would route every net again
   if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     for {set repair 0} {$repair < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {incr repair} {
       set violations [eco_route $drt_args $drc_report]

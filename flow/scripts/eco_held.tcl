@@ -41,6 +41,7 @@ proc held_patches {wire} {
       lappend offsets $values
     }
   }
+  rename $decoder {}
   if {[llength $references] != [llength $offsets]} {
     error "held: [llength $references] patches decoded against [llength $offsets] raw ones on [[$wire getNet] getName]"
   }
@@ -54,16 +55,30 @@ proc held_patches {wire} {
 }
 
 # Every routed signal net that is not in 'changed' (a dict of net names) is held. Returns the
-# number of held nets.
+# number of held nets. A net goes on the held list as soon as it gets its special wiring, so
+# that held_release undoes a hold that stopped part way. SWIG leaves a Tcl command behind for
+# each object that a call returns; those are removed as they are used, which at 140,000 nets
+# and some 4 million shapes and 2 million guides would otherwise hold gigabytes.
+set ::held_nets {}
+set ::held_pin_nets [dict create]
 proc held_hold {changed} {
   set start [clock seconds]
   set ::held_nets {}
-  set shapes 0
+  set ::held_pin_nets [dict create]
+  set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} continue
+    if {[$net isDoNotTouch]} {
+      error "held: [$net getName] is dont_touch, and its wiring cannot be held"
+    }
+    lappend nets $net
+  }
+  set shapes 0
+  foreach net $nets {
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
     set swire [odb::dbSWire_create $net ROUTED]
+    set item [list $net $wire $swire {} {}]
+    lappend ::held_nets $item
     set paths [odb::dbWirePathItr]
     $paths begin $wire
     set path [odb::dbWirePath]
@@ -77,15 +92,18 @@ proc held_hold {changed} {
             set via [$shape getVia]
           }
           lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire $via $x $y NONE
+          rename [odb::dbSBox_create $swire $via $x $y NONE] {}
         } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          rename [odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE] {}
         }
         incr shapes
       }
     }
+    rename $paths {}
+    rename $path {}
+    rename $path_shape {}
     foreach patch [held_patches $wire] {
-      odb::dbSBox_create $swire {*}$patch NONE
+      rename [odb::dbSBox_create $swire {*}$patch NONE] {}
       incr shapes
     }
     # The router reads every net's guides and stops on a special net's (DRT-0218), so a held
@@ -95,24 +113,28 @@ proc held_hold {changed} {
       set box [$guide getBox]
       lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
         [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+      rename $box {}
     }
-    $net clearGuides
     # The router looks for a preferred access point on every pin of a net and stops on a
-    # special net's pins, which it gives none (DRT-0300), so a held net's pins are taken off it
+    # special net's pins, which it gives none (DRT-0300), so a held net's pins are taken off it.
+    # It writes access points only for the pins that it routed, so the held pins have none in
+    # the database afterwards (nothing after this stage reads them).
     set iterms [$net getITerms]
+    lset ::held_nets end [list $net $wire $swire $guides $iterms]
+    $net clearGuides
     foreach iterm $iterms {
+      dict set ::held_pin_nets [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$net getName]
       $iterm disconnect
     }
     $wire detach
     $net setSpecial
-    lappend ::held_nets [list $net $wire $swire $guides $iterms]
   }
   puts "held: [llength $::held_nets] nets held as special wiring ($shapes shapes), [expr {[clock seconds] - $start}] s"
   return [llength $::held_nets]
 }
 
-# Each held net loses its special wiring and gets its own wire back. A held net that the
-# router gave a wire of its own is an error.
+# Each held net loses its special wiring and gets its pins, in their old order, its guides and
+# its own wire back. A held net that the router gave a wire of its own is an error.
 proc held_release {} {
   set start [clock seconds]
   set routed {}
@@ -120,24 +142,35 @@ proc held_release {} {
     lassign $item net wire swire guides iterms
     odb::dbSWire_destroy $swire
     $net clearSpecial
-    foreach iterm $iterms {
-      $iterm connect $net
+    # A pin joins the front of its net's list, so the pins go back in reverse order
+    foreach iterm [lreverse $iterms] {
+      if {[$iterm getNet] eq "NULL"} {
+        $iterm connect $net
+      }
     }
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL" && [$net getWire] ne $wire} {
       lappend routed [$net getName]
       odb::dbWire_destroy [$net getWire]
     }
-    $wire attach $net
-    $net clearGuides
+    if {[$net getWire] eq "NULL"} {
+      $wire attach $net
+    }
+    if {[llength $guides] > 0} {
+      $net clearGuides
+    }
     foreach guide $guides {
       lassign $guide layer via_layer x1 y1 x2 y2 congested connected jumper
-      set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      set rect [odb::new_Rect $x1 $y1 $x2 $y2]
+      set new [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+      rename $rect {}
       $new setIsConnectedToTerm $connected
       $new setIsJumper $jumper
+      rename $new {}
     }
   }
   puts "held: [llength $::held_nets] nets released, [expr {[clock seconds] - $start}] s"
   set ::held_nets {}
+  set ::held_pin_nets [dict create]
   if {[llength $routed] > 0} {
     error "held: the router wired [llength $routed] held nets, among them [lrange $routed 0 9]"
   }

@@ -10,10 +10,9 @@ stub's start (180.699 um), and the GDS written from the DEF ends at the stub's e
 lies inside the segment's extension before it, so dropping it leaves the database's wire
 unchanged and gives the DEF path the same outline. The same holds at a path's start. Where such
 a stub follows a via inside a path, the piece that the database adds back past the via is
-written as a path of its own. A path that is nothing but such a stub keeps both points, written
-from its zero end to the other end's extension with both extensions explicit: dropping a point
-would leave a path of one point, which draws no metal (r36p: 9 places on M2 after the first
-form of this mend).
+written as a path of its own. A path that is nothing but such a stub is left as it is:
+dropping a point would leave a path of one point, which draws no metal (r36p: 9 places on M2
+after the first form of this mend).
 
 Usage: def_path_ends.py TECH_LEF DEF   (the DEF is rewritten in place)
 Prints the number of path ends mended (stubs dropped and extensions written) per layer; fails
@@ -44,24 +43,6 @@ TOKEN = re.compile(r'\(\s*([-0-9*]+)\s+([-0-9*]+)(?:\s+([-0-9]+))?\s*\)|\S+')
 
 
 VIA = re.compile(r'^VIA(\d)(\d)$')
-
-
-def stub_path(items, half, counts, layer):
-    """A two-point path whose one end has an extension of 0 and is closer than half a width to
-    the other, written from the zero end to the other end's own extension (half a width unless
-    it gives one), both extensions 0. Returns None for any other two-point path."""
-    p, q = items
-    if (p[4] == '0') == (q[4] == '0'):
-        return None
-    zero, other = (p, q) if p[4] == '0' else (q, p)
-    hw = int(round(half * 1000))
-    dx, dy = other[2] - zero[2], other[3] - zero[3]
-    if (dx == 0) == (dy == 0) or abs(dx) + abs(dy) > hw:
-        return None
-    ext = hw if other[4] is None else int(other[4])
-    sx, sy = (dx > 0) - (dx < 0), (dy > 0) - (dy < 0)
-    counts[layer] = counts.get(layer, 0) + 1
-    return '( %d %d 0 ) ( %d %d 0 )' % (zero[2], zero[3], other[2] + ext * sx, other[3] + ext * sy)
 
 
 def fix_path(text, half, counts, layer):
@@ -128,12 +109,9 @@ def fix_path(text, half, counts, layer):
     changed = bool(extra)
     limit = half[end_layer] * 1000  # database units of the DEF: 1000 a micron
     layer = end_layer
-    # A path of two points and nothing else is a stub of its own, with no segment beside it
-    # whose extension covers it: dropping a point would leave a path of one point, which
-    # KLayout draws as nothing (r36p: 9 such places lost their metal). It is written with both
-    # extensions explicit, so that it keeps the database's outline.
-    if len(items) == 2 and len(points) == 2 and start_layer == end_layer:
-        return stub_path(items, half[start_layer], counts, start_layer) or text
+    # A path of two points is left as it is: with no segment beside it whose extension covers
+    # a stub, dropping a point would leave a path of one point, which KLayout draws as nothing
+    # (r36p: 9 such places lost their metal), hence the third point that each rule below asks for
     # The end
     last, before = points[-1], points[-2]
     if (last == len(items) - 1 and before == last - 1 and items[last][4] == '0' and len(points) > 2
