@@ -6,7 +6,7 @@ CASE_DIR := $(PROJECT_DIR)/tests/cases/flow
 PLACED_ODB ?= $(RESULTS_DIR)/3_place.odb
 CHECK_STAGE ?= detailed
 CHECK_MODES := flow func shift
-BAD_CASES := bad-place-names bad-place-database bad-floorplan-settings bad-floorplan-database bad-in-place
+BAD_CASES := bad-place-names bad-place-database bad-floorplan-settings bad-floorplan-database bad-column-gap bad-in-place
 
 .PHONY: checks check-place check-floorplan check-bad global-placed ci-checks break-placement report-paths image congestion-image \
   $(addprefix check-place-,$(CHECK_MODES)) $(BAD_CASES)
@@ -80,6 +80,15 @@ bad-floorplan-database: break-placement
 	$(CHECK_DIR)/expect_failures.sh $(LOG_DIR)/bad_floorplan_database.log \
 	  "macros:order macros:pin_tracks macros:channel_blockage pins:sides pins:clock_corner scan:chains scan:full" -- \
 	  env CHECK_ODB=$(OBJECTS_DIR)/bad/placed.odb CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(DESIGN_CONFIG) CHECK_STAGE=$(CHECK_STAGE) \
+	  $(OPENROAD_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+# The handle cache's macros abutted, as before the gap: the macro order item alone must fail
+bad-column-gap:
+	mkdir -p $(OBJECTS_DIR)/bad $(LOG_DIR)
+	CHECK_ODB=$(PLACED_ODB) BAD_ODB=$(OBJECTS_DIR)/bad/column_gap.odb \
+	  $(OPENROAD_CMD) $(CASE_DIR)/break_column_gap.tcl > $(LOG_DIR)/break_column_gap.log 2>&1
+	$(CHECK_DIR)/expect_failures.sh $(LOG_DIR)/bad_column_gap.log "macros:order" -- \
+	  env CHECK_ODB=$(OBJECTS_DIR)/bad/column_gap.odb CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(DESIGN_CONFIG) CHECK_STAGE=$(CHECK_STAGE) \
 	  $(OPENROAD_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 report-paths:
