@@ -649,10 +649,11 @@ its own; its groups' results are these.
      - r36
      - met
    * - DRC, LVS
-     - no judged DRC marker on the sampled windows, no short and no open;
-       9 places where the GDS's wire is 3 nm shorter than the database's
-     - r36p
-     - open
+     - no judged DRC marker on the sampled windows, no short and no open,
+       and the GDS carries all of the database's metal (r36m: r36p's
+       database with the corrected path-end mend)
+     - r36p, r36m
+     - met
    * - Bus plan
      - 12 of 20 items on the routed block
      - r36

@@ -51,3 +51,6 @@ r36,2026-12-27,29bbda8,global route with repair (in the stage),-23.65,-0.13,,0,,
 r36 route,2026-12-28,29bbda8,detailed route,,,,0,1,,,r36's repaired global route at 14 threads: 74175 after the first pass then 18114 17786 2274 711 341 205 178 129 24 8 7 7 2 and 1 from the 17th to the 64th pass (M4 spacing at the stacked handle-cache SRAMs as in r33f); 2 h 14 min 36 s; 47.8 GB
 r36 eco,2026-12-28,baa7f47,ECO in-place round on the routed block,0.69,0,-18.6,0,1,,,flow's extraction at both corners: 122 setup (-55.6 ps; TNS -1.57 ns) 21 hold (-18.6 ps FF) 415 slew before; 366 cells to SLVT (322 for setup 45 for slew 1 taken back); 0 setup 21 hold 279 slew after; no routed round; 13 min 38 s
 r36p,2026-12-28,14ddd15,ECO in-place round with the patches kept; finish and GDS,0.69,0,-18.6,0,1,,,r36's routed database again from the ECO stage: same in-place figures; 313529 patches kept; 85 path ends mended; sign-off lvs and drc: no short no open no judged DRC marker; 9 gds/wires places
+r36q,2026-12-28,a456dc6,ECO routed round on r36p's block (not held),,,,0,,,,one routed round after the in-place round (nothing left to swap): 196 buffers in 292 nets 81 resized 121 hold buffers; 952 nets changed; pin_access 12 min 7 s; the router assigned tracks to every net and re-routed every region: 16712 violations at 40% of its first pass after 16 min 37 s at up to 41.2 GB; stopped
+r36m,2026-12-28,f687a4d,GDS of r36p's database with the corrected path-end mend,0.69,0,-18.6,0,1,,,84 path ends mended and no one-point path left; sign-off lvs and drc: no gds/wires place (9 on r36p)
+r37 grt,2026-12-28,d7f92c4,synthesis to global route with repair,,,,0,,,,first run of the whole flow in one folder: handle-cache SRAMs 1.008 um apart; flow input hold 30 ps over sign-off's; scan_in port buffers; tree stage hold repair left -14.4 ps (flow estimate) at u_write_master.data_count[1]; global route's repair 1843 misses before then 1116 and 424 (1 setup 15 hold 407 slew); no overflow; 1 h 48 min from synthesis with other runs beside it

@@ -45,10 +45,10 @@ ECO stage (r36p), the GDS has no judged DRC marker on the sampled windows,
 LVS finds no short and no open, and the routing check finds only the
 router's one violation. Open: hold at the input ports (-22.1 ps
 at FF, 31 endpoints), 187 pins over the slew limit at SS, clock insertion
-at SS (431.4 ps against 350), the bus plan (12 of 20), 9 places where the
-GDS's wire is 3 nm shorter than the database's, the one router violation,
-and the rtl check's register
-names. The block is not signed off.
+at SS (431.4 ps against 350), the bus plan (12 of 20), the one router
+violation and the rtl check's register names. The 9 places where r36p's
+GDS lacked 3 nm of the database's metal came from the path-end mend itself
+and are gone (r36m). The block is not signed off.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -76,7 +76,7 @@ names. The block is not signed off.
 | Setup and hold in both modes and corners | no negative slack after routing | sign-off on the routed block: setup met in both modes at SS, TT and FF; hold -22.1 ps at FF in func (31 of 80,961 endpoints, worst `s_axis_tdata[144]` to `u_ingress.capture_data[144]`), -11.3 ps at TT (4), -0.34 ps at SS (1), and in shift the same plus `scan_in[15]` to `u_csr.config_hold[12]` (-2.3 ps at SS); 187 pins over the slew limit at SS (worst 461.2 ps), 150 at TT, 204 at FF; `scan_in[15]` meets logic with no buffer. Before the ECO's in-place round the flow's extraction read -55.6 ps of setup (122 endpoints) | r36, baa7f47 | setup met; hold and slew open |
 | Bus plan | stations, structure, layers and repeaters as the plan gives them (derived again for the real core) | routed: 12 of 20 items; open: the layer items of payload, write data, node fill and walk result (21 to 71% of the horizontal wire on M4 and M6 against 80%), payload repeaters 2,928 against 2,240, node-fill stations (medians 162.9, 167.0 and 169.9 um against 146, 146 and 125), the walk-result station (35 of 110 registers beyond 25 um) and one payload station register | r36, baa7f47 | open |
 | Static IR drop | at most 3% per rail | sign-off on the routed block: 1.45% on VDD (10.2 mV) and 1.69% on VSS (11.8 mV) at 194 mW, from the 36 feed points of `signoff/power_sources.toml` | r36, baa7f47 | met |
-| DRC, LVS, antennas | no marker | DRC on 175 sampled windows: no judged marker (r36p; r36, whose ECO stage had dropped the router's patches, had six rules, V1.M2.EN.2 51,369 the most); LVS: no short and no open; both read 9 places where the database's wire is 3 nm longer than the GDS's (33 before the path-end mend of 2f6643d); antennas not applicable (no rules in the kit) | r36p, 14ddd15 | open (9 wire ends) |
+| DRC, LVS, antennas | no marker | DRC on 175 sampled windows: no judged marker (r36p; r36, whose ECO stage had dropped the router's patches, had six rules, V1.M2.EN.2 51,369 the most); LVS: no short and no open; no place where the GDS lacks the database's metal once the path-end mend leaves two-point paths alone (r36m: r36p's database, GDS of f687a4d; 9 places on r36p, 33 on r36 before the mend); antennas not applicable (no rules in the kit) | r36p, 14ddd15; r36m, f687a4d | met on r36m, but for the router's one violation (routing row) |
 | Netlist equivalence, structure and crossings | sign-off's size, equiv, structure and crossings | all pass on the routed netlist | r36, baa7f47 | met |
 | Netlist against the RTL | sign-off's rtl check | 4 of 6 items on the routed netlist: 15,856 of 35,511 registers and 20 of 2,096 SRAM inputs read as differing, because synthesis named flops after widened register arrays; the bench passes on that netlist (gatesim, 24 of 24 items). With the names kept (r12, not in the flow), every register and both enables matched on a placed netlist | r36, baa7f47; r12, e9b43b3 | open |
 | Hand-off views | GDS, LEF, netlists, Liberty at each corner, SPEF and SDC | written from r36p's routed block (`make views`, one corner a session), 23 of 23 items of `make check_views`, each of its four broken copies failing; they carry the routed block's misses above | r36p, 28f2943 | written, not signed off |
@@ -111,7 +111,9 @@ minutes (1384b94), 28.3 minutes (f4bc0db) and 26.5 minutes (104bd62) on the
 15-core machine while global routes and other runs shared it, and in 19.5
 minutes (da4e170) and 17.5 minutes (29bbda8, rc 0, empty HOME) with the
 machine to itself, and in 26.6 minutes (72463de, rc 0, empty HOME) beside
-four sign-off checks and the ECO stage of r36p. The flow's stage times on a quieter machine add up to 16
+four sign-off checks and the ECO stage of r36p, and in 25.7 minutes
+(c65084a, rc 0, empty HOME) beside the end of r37's global route and the
+start of its detailed route. The flow's stage times on a quieter machine add up to 16
 minutes to global placement, and the checks after it take about 5.
 
 Global placement leaves the cells off their rows, so two items wait for the
@@ -149,14 +151,21 @@ route runs; a swapped cell on a path that then misses hold goes back, the
 SLVT share stays under 33% of the logic cells, and the round fails if any
 cell was added, moved or given another outline or any net lost its wire or
 changed its pins (`flow/scripts/repair_common.tcl`; the broken-input case
-`bad-in-place` in CI). Rounds that add and resize cells follow only when
+`bad-in-place` in CI). Rounds that add and resize cells follow when
 `ECO_ROUTED_ROUNDS` asks for them (0 by default): they repair slew,
 capacitance, setup and hold with the flow's margins, legalize the new and
-resized cells with every other cell locked, and route the changed nets again
-in the incremental global route and the detailed router, whose first passes
-re-route every region (r33e), so that one such round costs about as much as
-the routing stage; since their own extraction would drop the new patches,
-the stage stops after them for now. The stage then places the filler cells, and its database
+resized cells with every other cell locked, route the changed nets again in
+the incremental global route, and then run the detailed router on the
+changed nets alone. The router has no incremental mode: on a routed block
+it assigns tracks to every net and re-routes every region (r33e, and r36q:
+16,712 violations at 40% of its first pass after 17 minutes, stopped), so
+every routed net that the round did not change is held as special wiring
+built from its own segments, vias and patches, with its pins, guides and
+wire set aside and given back after the route (`flow/scripts/eco_held.tcl`;
+held nets that the router's markers name are routed again with the changed
+ones). Each routed round's wires are extracted in a session of their own
+from the database as it then stands, so the router's new patches stay. The
+stage then places the filler cells, and its database
 goes to the fill, final report and GDS steps as `5_route.odb`. The router's
 own `5_2_route.odb` is kept, so `make -C flow from-eco` runs the stage again
 from it. The figures before and after each round, in the timer's own lines,
@@ -164,13 +173,11 @@ are written to `5_4_eco.rpt` in the flow's reports. The in-place round was
 run on ORFS's asap7 `gcd` (routed with LVT, RVT and SLVT, clock tightened to
 330 ps): 55 cells swapped for setup before the share stopped it and 25 taken
 back for hold, total setup slack -22.4 to -18.9 ns, hold misses 22 to 21.
-The routed rounds were run in full on `gcd` with the clock at 950 ps (one
-round: -22.1 ps of setup and 28 hold misses to none, no router violation,
-and the fill, final report and GDS steps unchanged on its database), and on
-r33f's routed database through the repair (r33e: 395 setup, 104 hold and
-4,294 slew misses before it, setup +0.06 ps and hold +5.0 ps on its own
-estimate with 1,666 buffers and 309 hold cells), where its router was
-stopped in the first of its passes over every region.
+A routed round on that `gcd` took hold misses from 22 to 5 with no router
+violation and kept the router's patches (584 in its DEF); holding was run
+on `gcd`'s routed block with one buffer added by hand (392 nets held, the two
+changed nets routed with no violation, every held net's routing unchanged)
+(`runs/r37_routed.rst`).
 
 Other targets:
 
@@ -221,20 +228,26 @@ signed off.
 
 ## Open items
 
-The rows of `signoff/pending` list what is missed, with its figure.
-`make views` wrote the hand-off views from r13's routed block. CI stops the
-flow at global placement and runs its parts side by side; its fresh-clone
-time is given under Building and testing: within the aim of 20 minutes on a
-quiet machine (17.5 minutes for 29bbda8), over it while the machine is shared.
+The rows of `signoff/pending` list what is missed, with its figure and the
+run that gave it. CI stops the flow at global placement and runs its parts
+side by side; its fresh-clone time is given under Building and testing:
+within the aim of 20 minutes on a quiet machine (17.5 minutes for 29bbda8),
+over it while the machine is shared (25.7 minutes for c65084a beside r37's
+global route and detailed route).
 
-Open beside the pending rows: the spread band routes to one violation
-(r33f), but on r29's tree, not the flow's current one, so no routed database
-of main's flow exists yet, and the ECO stage has not run on this block. With
-the repair on the global route the router did not converge in a session
-(r35), and `make signoff` as the flow stands (about 1 h to global route, 15
-min of repair, 2 h 45 min or more of detailed route, the ECO stage's route as
-long again, then finish and about 80 min of sign-off) is longer than the
-eight hours of a session on this machine, so the release run has not been
-made. Runs of equal
-blocks for the small-block goal take about 1,100 um2 more than the room that
-keeps the start utilization within a point of 52% (`runs/s01_run_slots.rst`).
+Open beside the pending rows: `make signoff` has not been run from a clean
+checkout, so release 1.0 is not made. The flow now fits a session only with
+little to spare: r37 took 1 h 48 min from synthesis to the repaired global
+route (beside other runs), about 2 h 15 min of detailed route with the
+machine to itself, then the ECO stage, finish and GDS, and the sign-off's
+groups side by side need about 2 h 20 min more, most of it the timing
+group's single-threaded audit of `shift` at SS. The held ECO route
+(`flow/scripts/eco_held.tcl`) has run on `gcd` and on r37 only. Runs of
+equal blocks for the small-block goal take about 1,100 um2 more than the
+room that keeps the start utilization within a point of 52%
+(`runs/s01_run_slots.rst`). The clock insertion at SS is set mostly before
+the tree's taps: on r34's tree the wire from the port at the southwest
+corner to the root (343 um, three buffers) takes 164 ps and the trunk to
+the taps 107 ps more, against 114 ps for the taps, groups and gate buffers
+and about 30 ps for the gates or leaf buffers (`clock_stages`, placement
+estimate).
