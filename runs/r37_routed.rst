@@ -78,3 +78,29 @@ each find no gds/wires place, and the two pending rows go. KLayout draws
 that form and the untouched path alike (three such stubs put into gcd's
 DEF, compared layer by layer), and the final form changes nothing in r36p's
 DEF. Nothing else of r36p changed.
+
+r37 through detailed routing
+----------------------------
+
+Synthesis to the repaired global route took 1 h 48 min (beside r36q, the
+sign-off's drc on r36m and a CI run): yosys 4 min, global placement 12 min,
+the tree stage 9 min 53 s (its hold repair left -14.4 ps on the flow's
+estimate at ``u_write_master.data_count[1]``, a write-master input path
+whose setup budget leaves no room for the extra 30 ps; RSZ-0064), and the
+global route 1 h 8 min with no overflow (M2 to M7 at 44.3, 43.3, 45.7, 24.4,
+39.7 and 6.6%). Its repair read 53 setup, 173 hold and 1,616 slew misses
+before, 1,116 misses after the first round and 424 after the second (1
+setup, 15 hold, 407 slew), against r36's 89.
+
+Detailed routing at 14 threads, the machine to itself but for a CI run at
+its start: 76,570 violations after the first pass (r36 74,175), then 21,748,
+19,939, 3,228, 1,333, 1,028, 799, 697, 605, 442, 263, 163, 93, 35, 35, 33,
+33, 33, 22, 13, 12, 12 and 3 from the 23rd pass on, at a peak of 47.6 GB.
+The handle-cache violation of r33f and r36 is gone. The three left are on
+M3 and M4 at x 201.26 um, y 153.6 to 160.1 um, each between a signal net
+and a VDD strap (two metal spacings, ``_047759_`` and ``net36288``, and a
+short, ``net36526``). The route converges more slowly than r36's (24
+violations after the tenth pass there, 442 here) and was still in its 35th
+pass at 3 violations when this record was written, so its database, the
+ECO stage with the held round, the finish, GDS and sign-off of r37 are not
+done.
