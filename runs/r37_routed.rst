@@ -99,8 +99,10 @@ its start: 76,570 violations after the first pass (r36 74,175), then 21,748,
 The handle-cache violation of r33f and r36 is gone. The three left are on
 M3 and M4 at x 201.26 um, y 153.6 to 160.1 um, each between a signal net
 and a VDD strap (two metal spacings, ``_047759_`` and ``net36288``, and a
-short, ``net36526``). The route converges more slowly than r36's (24
-violations after the tenth pass there, 442 here) and was still in its 35th
-pass at 3 violations when this record was written, so its database, the
-ECO stage with the held round, the finish, GDS and sign-off of r37 are not
-done.
+short, ``net36526``). The route converged more slowly than r36's (24
+violations after the tenth pass there, 442 here): 2 from the 36th pass and
+none after the 46th. It ended with no violation after 4 h 14 min 53 s at
+a peak of 48.8 GB (r36: 2 h 14 min; the CI runs beside it took some of the
+machine), so r37's ``5_2_route.odb`` is the first routed database of the
+flow with no router violation. Its ECO stage with the held round, finish,
+GDS and sign-off did not fit this session and were not run.

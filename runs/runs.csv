@@ -54,3 +54,4 @@ r36p,2026-12-28,14ddd15,ECO in-place round with the patches kept; finish and GDS
 r36q,2026-12-28,a456dc6,ECO routed round on r36p's block (not held),,,,0,,,,one routed round after the in-place round (nothing left to swap): 196 buffers in 292 nets 81 resized 121 hold buffers; 952 nets changed; pin_access 12 min 7 s; the router assigned tracks to every net and re-routed every region: 16712 violations at 40% of its first pass after 16 min 37 s at up to 41.2 GB; stopped
 r36m,2026-12-28,f687a4d,GDS of r36p's database with the corrected path-end mend,0.69,0,-18.6,0,1,,,84 path ends mended and no one-point path left; sign-off lvs and drc: no gds/wires place (9 on r36p)
 r37 grt,2026-12-28,d7f92c4,synthesis to global route with repair,,,,0,,,,first run of the whole flow in one folder: handle-cache SRAMs 1.008 um apart; flow input hold 30 ps over sign-off's; scan_in port buffers; tree stage hold repair left -14.4 ps (flow estimate) at u_write_master.data_count[1]; global route's repair 1843 misses before then 1116 and 424 (1 setup 15 hold 407 slew); no overflow; 1 h 48 min from synthesis with other runs beside it
+r37 route,2026-12-28,d7f92c4,detailed route,,,,0,0,,,76570 after the first pass then 21748 19939 3228 1333 1028 799 697 605 442 263 163 93 35 ... 3 from the 23rd pass (signal nets against VDD at x 201.26 um) 2 from the 36th and 0 after the 46th; 4 h 14 min 53 s at 14 threads beside two CI runs; 48.8 GB; the handle-cache spacing violation of r33f and r36 gone; ECO finish and sign-off not run

@@ -59,7 +59,7 @@ and are gone (r36m). The block is not signed off.
 | Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 | bench `latency`, CI run of a5cd60b | met |
 | Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 264 at 1-byte blocks (302 at 2, 417 at 4, 977 at 8, 1,000 at 16, 991 at 32 bytes); a leaf entry holds one block; runs of equal blocks in leaf slots, built and tested in a scratch copy and not taken: 996 (1,000 at 1 to 16 bytes), at 54.4% start utilization and -90.4 ps placed (`runs/s01_run_slots.rst`) | bench `workload`, 3b4ad02; s01 | open |
 | Global route | no overflow | none on any layer, with M2 to M7 at 43.9, 43.7, 45.2, 24.0, 39.5 and 6.3% of their derated capacity (reserve 0.5, 0.4, 0.2 and 0.1 on M2, M3, M4 and M5 to M7); 0.25/0.15 before (r30, r31); old floorplan stopped on GRT-0229 (r12, r19) | r33, c578fcd | met |
-| Detailed route | no violation | 1 violation after 64 passes, 2 h 14 min at 14 threads, 47.8 GB, first pass 74,175: M4 spacing between the stacked handle-cache SRAMs, whose way-1 `rd_out[0]` pin lies 48 nm above the shared edge (as in r33f); with the repair tried in sessions of its own the route did not converge (r35: 17,377 in the fifth pass); r37, with the two macros 1 um apart: that violation gone, 3 left from the 23rd pass (signal nets against a VDD strap on M3 and M4 at x 201.26 um), still routing at the end of the session | r36, 29bbda8; r37, d7f92c4 | open |
+| Detailed route | no violation | 1 violation after 64 passes, 2 h 14 min at 14 threads, 47.8 GB, first pass 74,175: M4 spacing between the stacked handle-cache SRAMs, whose way-1 `rd_out[0]` pin lies 48 nm above the shared edge (as in r33f); with the repair tried in sessions of its own the route did not converge (r35: 17,377 in the fifth pass); r37, with the two macros 1 um apart: no violation after the 46th pass (4 h 14 min 53 s, 48.8 GB), its ECO, GDS and sign-off not yet run | r36, 29bbda8; r37, d7f92c4 | met by the router on r37; open until signed off |
 | Size | about 135,000 cells at `LEVELS` = 3 (the plan's estimate of 50,000, corrected after the first synthesis; sign-off's size check: 270,000 at synthesis) | 132,397 at synthesis (r19, 2fffe54); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r19, 2fffe54; r10, 72424fa | met |
 | SLVT share | at most 35% of cells | 9.3% of 138,841 logic cells on the routed block, after the ECO's 366 swaps | r36, baa7f47 | met |
 | Start utilization | 52% | 51.2% (synthesized cells and macros in the fixed core) | floorplan check, r27, 4aefea8 | met |
@@ -113,7 +113,8 @@ minutes (da4e170) and 17.5 minutes (29bbda8, rc 0, empty HOME) with the
 machine to itself, and in 26.6 minutes (72463de, rc 0, empty HOME) beside
 four sign-off checks and the ECO stage of r36p, and in 25.7 minutes
 (c65084a, rc 0, empty HOME) beside the end of r37's global route and the
-start of its detailed route. The flow's stage times on a quieter machine add up to 16
+start of its detailed route, and in about 50 minutes (c662e16, rc 0, empty
+HOME) beside the late passes of r37's detailed route. The flow's stage times on a quieter machine add up to 16
 minutes to global placement, and the checks after it take about 5.
 
 Global placement leaves the cells off their rows, so two items wait for the
