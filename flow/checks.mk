@@ -34,10 +34,13 @@ $(addprefix check-place-,$(CHECK_MODES)): check-place-%:
 	  $(OPENROAD_CMD) $(CHECK_DIR)/check_place.tcl > $(LOG_DIR)/check_place_$*.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|INFO) |passed," $(LOG_DIR)/check_place_$*.log; test $$status -eq 0
 
+# The floorplan and scan check on database $(1) with flow settings $(2)
+floorplan_check = env CHECK_ODB=$(1) CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(2) \
+  CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
 check-floorplan:
 	mkdir -p $(LOG_DIR)
-	@CHECK_ODB=$(PLACED_ODB) CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(DESIGN_CONFIG) \
-	  CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
+	@$(call floorplan_check,$(PLACED_ODB),$(DESIGN_CONFIG)) > $(LOG_DIR)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) |passed," $(LOG_DIR)/check_floorplan.log; test $$status -eq 0
 
 # A check passes here only when it fails on its broken input
@@ -73,14 +76,12 @@ bad-floorplan-settings:
 	mkdir -p $(LOG_DIR)
 	$(CHECK_DIR)/expect_failures.sh $(LOG_DIR)/bad_floorplan_settings.log \
 	  "settings:outline routing:layers halos" -- \
-	  env CHECK_ODB=$(PLACED_ODB) CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(CASE_DIR)/bad_settings.mk CHECK_STAGE=$(CHECK_STAGE) \
-	  $(OPENROAD_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	  $(call floorplan_check,$(PLACED_ODB),$(CASE_DIR)/bad_settings.mk)
 
 bad-floorplan-database: break-placement
 	$(CHECK_DIR)/expect_failures.sh $(LOG_DIR)/bad_floorplan_database.log \
 	  "macros:order macros:pin_tracks macros:channel_blockage pins:sides pins:clock_corner scan:chains scan:full" -- \
-	  env CHECK_ODB=$(OBJECTS_DIR)/bad/placed.odb CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(DESIGN_CONFIG) CHECK_STAGE=$(CHECK_STAGE) \
-	  $(OPENROAD_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	  $(call floorplan_check,$(OBJECTS_DIR)/bad/placed.odb,$(DESIGN_CONFIG))
 
 # The handle cache's macros abutted, as before the gap: the macro order item alone must fail
 bad-column-gap:
@@ -88,8 +89,7 @@ bad-column-gap:
 	CHECK_ODB=$(PLACED_ODB) BAD_ODB=$(OBJECTS_DIR)/bad/column_gap.odb \
 	  $(OPENROAD_CMD) $(CASE_DIR)/break_column_gap.tcl > $(LOG_DIR)/break_column_gap.log 2>&1
 	$(CHECK_DIR)/expect_failures.sh $(LOG_DIR)/bad_column_gap.log "macros:order" -- \
-	  env CHECK_ODB=$(OBJECTS_DIR)/bad/column_gap.odb CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(DESIGN_CONFIG) CHECK_STAGE=$(CHECK_STAGE) \
-	  $(OPENROAD_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	  $(call floorplan_check,$(OBJECTS_DIR)/bad/column_gap.odb,$(DESIGN_CONFIG))
 
 report-paths:
 	CHECK_ODB=$(PLACED_ODB) $(OPENROAD_CMD) $(CHECK_DIR)/report_paths.tcl 2>&1 | tee $(REPORTS_DIR)/placed_paths.rpt

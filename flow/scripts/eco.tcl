@@ -124,6 +124,23 @@ proc eco_route {drt_args drc_report} {
 # Only the changed nets are routed, the others held (eco_held.tcl). A new or moved cell can land
 # on a held net's wire, which the router then cannot move: held nets named in the router's
 # markers lose their wires and are routed again with the changed ones, up to twice.
+# Held nets of 'names' that are not in the dict that 'changed_var' names yet lose their wires
+# and join it; returns how many joined
+proc eco_unhold {names changed_var} {
+  upvar $changed_var changed
+  set added 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed $name]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set changed $name 1
+    incr added
+  }
+  return $added
+}
+
 proc eco_route_held {drt_args drc_report} {
   set changed $::repair_changed_nets
   for {set attempt 1} {1} {incr attempt} {
@@ -133,14 +150,8 @@ proc eco_route_held {drt_args drc_report} {
     } violations]
     held_release
     if {$failed && [regexp {^eco: DRT-1231 on held nets: (.*)$} $violations -> names] && $attempt < 3} {
-      foreach name $names {
-        set net [[ord::get_db_block] findNet $name]
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        dict set changed $name 1
-      }
-      puts "eco: DRT-1231 on [llength $names] held nets, which are routed again with the changed ones"
+      set added [eco_unhold $names changed]
+      puts "eco: DRT-1231 on $added held nets, which are routed again with the changed ones"
       continue
     }
     if {$failed} {
@@ -152,17 +163,7 @@ proc eco_route_held {drt_args drc_report} {
     set channel [open $drc_report]
     set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
     close $channel
-    set added 0
-    foreach name $names {
-      set name [string range $name 4 end]
-      set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed $name]} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set changed $name 1
-      incr added
-    }
+    set added [eco_unhold [lmap name $names {string range $name 4 end}] changed]
     if {$added == 0} {
       return $violations
     }
