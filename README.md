@@ -65,7 +65,7 @@ and are gone (r36m). The block is not signed off.
 | Start utilization | 52% | 51.2% (synthesized cells and macros in the fixed core) | floorplan check, r27, 4aefea8 | met |
 | Outline | about 2.5:1, long side east-west; die at most 82,005 um2 | die 451.284 x 181.714 um (82,005 um2), core 449.226 x 179.550 um, 2.502:1, fixed in the flow | floorplan check, r27, 4aefea8 | met |
 | West column | 20 um | 20.003 um; pair channels 25.489 um, rows removed but a 4.968 um strip | floorplan check, r27, 4aefea8 | met |
-| Floorplan and scan targets | fixed outline, channels, channel blockage, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 18 of 18 checks pass, on the routed block, the detailed placement and CI's global placement | r36, baa7f47; r27, 4aefea8; CI of 29bbda8 | met |
+| Floorplan and scan targets | fixed outline, channels, channel blockage, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 18 of 18 checks pass, on the routed block, the detailed placement and CI's global placement; on r37's detailed placement with the handle-cache gap, 18 of 18 | r36, baa7f47; r27, 4aefea8; CI of 29bbda8; r37, 1263d18 | met |
 | Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | routed and extracted: 431.4 ps and 71.1 ps at SS, 318.4 ps and 60.2 ps at FF (SRAM clock pins 377.7 to 413.1 ps at SS), with the flow's own tree below the taps and the trunk at minimum width with double spacing; 446.2 ps estimated after the tree (h_clock4); old floorplan and tree: 675 ps and 210 ps at SS (r13) | r36, h_clock4 tree of 51732fa | skew met, insertion open at SS |
 | Testbench | every run passes under the sign-off | 16 of 16 items, the resets run from a random flop state (`runs/t01_reset_cases.rst`, Random start) | r36 sign-off (checkout of baa7f47); fresh-clone CI run of 29bbda8 | met |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 18 of 20 (`runs/m02_mutants.rst`) | r36 sign-off; CI of 29bbda8 | met |
