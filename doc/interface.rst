@@ -185,8 +185,9 @@ Clocks and resets
 -----------------
 
 ``clk`` runs everything except the register file, which runs on ``pclk``. The
-two clocks are asynchronous. Both clocks must run while either reset is
-asserted.
+two clocks are asynchronous. The block works with ``clk`` from 941 ps to
+3.5 ns and ``pclk`` from 10 to 12 ns, at any phase. Both clocks must run
+while either reset is asserted.
 
 Each reset is asserted asynchronously and released synchronously to its own
 clock. While ``rst_n`` is low, ``s_axis_tready``, ``m_axi_rd_arvalid``,
@@ -216,13 +217,14 @@ the same way. No port accepts a transfer while the logic behind it is in reset.
      - Every register of the register file to its reset value, the ``pclk``
        half of every crossing
      - The ``clk`` domain keeps its cache and traffic. Its half of every
-       crossing is cleared, a counter snapshot or invalidation in flight is
-       abandoned, and ``ENABLE`` and ``DESC_BASE`` are taken as 0 until the
-       register file sends them again after the release.
+       crossing is cleared. An invalidation in flight may or may not take
+       effect, and a counter snapshot in flight is abandoned. ``ENABLE`` and
+       ``DESC_BASE`` are taken as 0 until the register file sends them again
+       after the release.
 
 The lengths cover the synchronizers of both domains: 48 edges of ``clk`` are
-45 ns, which is more than three ``pclk`` periods, so the ``pclk`` half sees
-every ``rst_n`` pulse of the minimum length.
+at least 45 ns, which is more than three ``pclk`` periods in that range, so
+the ``pclk`` half sees every ``rst_n`` pulse of the minimum length.
 
 ``rst_n`` is also the reset of the AXI peers on the three AXI links. A
 transaction in flight when ``rst_n`` falls is abandoned on both sides, and
@@ -371,7 +373,16 @@ Rows are handed out in order as descriptors are fetched. A fetch whose nodes
 do not fit in the free rows of some level first flushes the whole cache: all
 handles and resident lists are dropped and every level starts again at row 0.
 A single descriptor must fit in an empty cache (at most 256 nodes per level,
-which the 63-node limit guarantees).
+which the 63-node limit guarantees). Rows written by a fill that fails or is
+cancelled stay used until the next flush.
+
+A read error after a level has run out of rows fails the fill with ``READ``,
+and a malformed node at the node that finds no row fails it with ``DESC``.
+Neither flushes the cache. Nodes after the first one without a row are
+checked only in the fetch after the flush. An invalidation of the handle
+does not stop the flush and the second fetch of a fill that runs out of rows,
+but it cancels the installation, and the waiting beats fetch the descriptor
+again. A cancelled fill sets no error bit.
 
 Node rows are written only while no walk is in progress, so a walk never sees
 a row change.
@@ -406,12 +417,14 @@ accepted, so the peer must accept write data ahead of its address. At most 16
 bursts are outstanding. ``m_axi_wr_bready`` is high outside reset. A response
 other than OKAY sets ``ERR_STATUS.WRITE``; the write is not repeated.
 
-Where the stream pauses between two beats of a packet, the bytes of one block
-in one host line can take two write beats, one for each payload beat. How
-beats are grouped into bursts within these rules is free, so a peer must
-not expect any particular burst length. Writes leave in the order in which
-their beats were accepted, across packets too. The order in which the host
-sees them complete is that of the AXI link.
+Where a packet's next beat is not accepted in the cycle after the beat before
+it, or misses, the bytes of one block in one host line can take two write
+beats, one for each payload beat. A packet cut short by a ``tkeep`` error and
+a later packet of the same handle and base at the next offset may share a
+write beat. How beats are grouped into bursts within these rules is free, so
+a peer must not expect any particular burst length. Writes leave in the order
+in which their beats were accepted, across packets too. The order in which the
+host sees them complete is that of the AXI link.
 
 Descriptor reads
 ----------------
@@ -429,6 +442,7 @@ takes every beat of the burst.
 Each missing handle is fetched once, however many of its beats are waiting. A
 hit or miss is decided at the tag compare. The beat that missed and every
 beat after it wait and are looked up again, in order, once the fill has ended.
+Beats that a failed fill discards are not compared again.
 
 Registers
 ---------
@@ -436,6 +450,7 @@ Registers
 The register file is on ``pclk``. Accesses complete without wait states.
 An access to an address outside the map returns ``apb_pslverr`` = 1 and reads
 0. Writes to read-only bits are ignored, and write-only registers read 0.
+Bits outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -499,21 +514,33 @@ An access to an address outside the map returns ``apb_pslverr`` = 1 and reads
 
 ``irq`` is high while any bit of ``ERR_STATUS & IRQ_ENABLE`` is set.
 
+Each error bit is set within ten ``pclk`` cycles and nine ``clk`` cycles
+(11 ``pclk`` cycles at the rated clocks) of the handshake or check that
+raises it. An error transfer can wait for the one before it, which takes most
+of that time. For ``READ`` and ``DESC`` the bound counts from the last R beat
+of the read that fails the fill, and for ``WRITE`` from the B handshake. For
+``TKEEP`` it counts from the bad beat leaving the ingress, which follows the
+beats ahead of it.
+
 ``STATUS`` fields:
 
 - ``IDLE`` is 1 when ``ENABLE`` is clear in the ``clk`` domain and every
   accepted beat has been written and its response received, with no fill in
   progress. The ``clk`` domain registers this state two ``clk`` cycles after
-  the last AXI handshake and one after it takes ``ENABLE`` clear. It is read
-  through a synchronizer, and a read whose setup edge is the third ``pclk``
-  edge after that returns it.
+  the last AXI handshake and one after it takes ``ENABLE`` clear. Where a
+  failed fill ends the work, the beats that it discards must also have left
+  the engine, which happens at most 22 ``clk`` cycles after the last AXI
+  handshake. The state is read through a synchronizer, and a read whose setup
+  edge is the third ``pclk`` edge after that returns it.
 - ``CONFIG_BUSY`` is 1 from a write to ``CTRL`` or ``DESC_BASE_*`` until the
   ``clk`` domain holds the new values.
 - ``INVAL_BUSY`` is 1 from a write to ``INVAL`` until the invalidation has
   taken effect.
 - ``SNAP_BUSY`` is 1 from a write to ``SNAP`` until the snapshot can be read.
-- ``CLK_RESET`` is 1 while the ``clk`` domain is in reset, and ``IDLE`` reads
-  0 then.
+- ``CLK_RESET`` is 1 while the ``clk`` domain is in reset. ``IDLE`` then
+  reads 0 and ``CONFIG_BUSY`` reads 1, except in the first ``pclk`` cycle of
+  ``CLK_RESET``, in which both can still read as before. ``CONFIG_BUSY`` stays
+  1 until ``CTRL`` and ``DESC_BASE`` have been sent again after the release.
 
 Counters (32 bits, wrapping, cleared by ``rst_n``):
 
@@ -535,7 +562,8 @@ Counters (32 bits, wrapping, cleared by ``rst_n``):
        again)
    * - ``COUNT_3``
      - ``MISSES``
-     - Tag compares that missed
+     - Tag compares that missed (beats that a failed fill discards are not
+       compared again)
    * - ``COUNT_4``
      - ``FILLS``
      - Descriptors installed
@@ -555,7 +583,11 @@ Where requests meet
 - Configuration: the ``clk`` domain takes ``CTRL`` and both ``DESC_BASE``
   registers together, as they stood when the transfer started. A write during
   a transfer is sent in a further transfer once the first ends, so the
-  ``clk`` domain always ends with the last values written.
+  ``clk`` domain always ends with the last values written. A fill reads the
+  table that ``DESC_BASE`` named in the ``clk`` domain when its beat missed,
+  also when it starts again after a flush. A replaced table must therefore
+  stay readable until every beat accepted before ``CONFIG_BUSY`` read 0 after
+  the change has been written or discarded.
 - Invalidation against lookup: a lookup whose tag compare comes before the
   invalidation takes effect hits the old entry. Every later compare misses.
   A write to ``INVAL`` while ``INVAL_BUSY`` or ``CLK_RESET`` is set is
@@ -585,11 +617,11 @@ that arrives at an idle engine with the host ready takes at most
 
 With the host always ready and every handle cached, the write data channel
 carries a beat in every cycle while there is work for it, provided that every
-leaf node covers at least 32 message bytes. Where blocks are 64 bytes or more,
-fill whole host lines and lie on 64-byte host boundaries, the ingress then
-takes one beat in every cycle. A block that straddles host lines needs one
-write beat for each line that it touches, and the ingress slows by exactly
-that.
+leaf node covers at least 32 message bytes and no tree is deeper than
+``LEVELS`` levels. Where blocks are 64 bytes or more, fill whole host lines
+and lie on 64-byte host boundaries, the ingress then takes one beat in every
+cycle. A block that straddles host lines needs one write beat for each line
+that it touches, and the ingress slows by exactly that.
 
 A beat that spans more than two leaf nodes waits for a re-walk for each
 further leaf, about 20 cycles each, so leaf nodes under 32 bytes run below

@@ -719,11 +719,13 @@ by reset is therefore never taken as a transfer. An RTL simulation has no
 metastability, so this ordering is not visible in the testbench.
 
 While a domain sees the other in reset, it holds its own half of every
-crossing cleared: toggles, received values and busy flags are 0, and errors
-pending in the ``clk`` domain are dropped. The configuration sender marks
-the configuration as changed during a reset of the ``clk`` domain, and its
-reset value marks it changed too, so a transfer follows the end of either
-reset.
+crossing cleared: toggles, received values and the invalidation and snapshot
+busy flags are 0, and errors pending in the ``clk`` domain are dropped. The
+configuration sender marks the configuration as changed during a reset of the
+``clk`` domain, and its reset value marks it changed too, so a transfer
+follows the end of either reset. ``CONFIG_BUSY`` shows that mark, so it reads
+1 while the ``pclk`` domain sees the ``clk`` domain in reset, from the
+``pclk`` edge after the reset reaches it.
 
 ``u_reset_clk`` synchronizes ``rst_n`` for the units, and its output is
 registered once more in one copy for each unit (ingress, walk engine, payload
