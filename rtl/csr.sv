@@ -216,10 +216,11 @@ module csr #(
                       & (config_ack_sync == config_ack_delay)
                       & clk_running;
 
-  // The configuration is sent again after either reset
+  // The configuration is sent again after a reset of the clk domain. Reset
+  // values are not sent after presetn, so the clk domain keeps its base.
   always_ff @(posedge pclk) begin
     if (!presetn) begin
-      config_dirty <= 1'b1;
+      config_dirty <= 1'b0;
       config_busy  <= 1'b0;
       config_req   <= 1'b0;
     end else if (!clk_running) begin
@@ -444,21 +445,28 @@ module csr #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (config_clear) begin
+      cfg_enable <= 1'b0;
+    end else if (config_new) begin
+      cfg_enable <= config_hold[53];
+    end
+  end
+
+  // The base is kept through presetn
   logic config_clk;
 
   clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (config_new | config_clear),
+    .enable      (config_new | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
 
   always_ff @(posedge config_clk) begin
-    if (config_clear) begin
-      cfg_enable    <= 1'b0;
+    if (!rst_n) begin
       cfg_desc_base <= 53'd0;
     end else begin
-      cfg_enable    <= config_hold[53];
       cfg_desc_base <= config_hold[52:0];
     end
   end

@@ -489,13 +489,15 @@ module fill_unit #(
     if (state == IDLE && start) begin
       handle <= start_handle;
     end
-    // header address, two add stages
+    // The base is sampled once, in the low stage, because a configuration
+    // transfer can load a new base before the high stage.
     if (state == ADDRESS_LOW) begin
       {header_carry, header_address[26:11]} <= {1'b0, desc_base[26:11]} + {1'b0, handle};
-      header_address[10:0] <= 11'd0;
+      header_address[63:27] <= desc_base[63:27];
+      header_address[10:0]  <= 11'd0;
     end
     if (state == ADDRESS_HIGH) begin
-      header_address[63:27] <= desc_base[63:27] + {36'd0, header_carry};
+      header_address[63:27] <= header_address[63:27] + {36'd0, header_carry};
     end
     if (state == HEADER_DATA && beat_valid) begin
       recip  <= beat_data[31:0];
