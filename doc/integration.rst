@@ -379,7 +379,10 @@ is abandoned on both sides. ``presetn`` resets the ``pclk`` domain.
 - After ``rst_n`` is released, ``s_axis_tready`` stays low until ``ENABLE``
   has arrived again from the register file, which takes at most eight
   ``pclk`` cycles. After ``presetn``, every register is at its reset value
-  and ``ENABLE`` is clear until software sets it again.
+  and ``ENABLE`` is clear until software sets it again. Beats accepted before
+  ``presetn`` are still written through the descriptor table last sent.
+  Software must write ``DESC_BASE`` again before it sets ``ENABLE``, because
+  a write to ``CTRL`` sends both ``DESC_BASE`` registers as they then stand.
 
 With ``test_mode`` at 1 the reset pins bypass the synchronizers and reach
 the registers and the handshake outputs directly (Views).

@@ -218,9 +218,11 @@ the same way. No port accepts a transfer while the logic behind it is in reset.
        half of every crossing
      - The ``clk`` domain keeps its cache and traffic. Its half of every
        crossing is cleared. An invalidation in flight may or may not take
-       effect, and a counter snapshot in flight is abandoned. ``ENABLE`` and
-       ``DESC_BASE`` are taken as 0 until the register file sends them again
-       after the release.
+       effect, and a counter snapshot in flight is abandoned. ``ENABLE`` is
+       taken as 0 until software writes ``CTRL`` again, and ``DESC_BASE``
+       keeps the value last sent, so fills of beats already accepted read the
+       table that software configured. The register file sends nothing after
+       the release.
 
 The lengths cover the synchronizers of both domains: 48 edges of ``clk`` are
 at least 45 ns, which is more than three ``pclk`` periods in that range, so

@@ -440,7 +440,8 @@ The fill starts only when no walk is in the walker, no re-walk is owed and
 the oldest beat in the result queue is the one that missed. The header is
 then read, and the resident-list table is looked up in the next cycle by
 the registered list identifier. The header address is added in two stages
-after the miss, low bits first, while the fill waits for the engine.
+after the miss, low bits first, from one sample of ``DESC_BASE`` taken in the
+first stage, while the fill waits for the engine.
 
 Each node beat is checked in two stages. In the cycle after the beat, the
 map is read for its children, and a child that is in the check station is
@@ -719,11 +720,13 @@ by reset is therefore never taken as a transfer. An RTL simulation has no
 metastability, so this ordering is not visible in the testbench.
 
 While a domain sees the other in reset, it holds its own half of every
-crossing cleared: toggles, received values and the invalidation and snapshot
-busy flags are 0, and errors pending in the ``clk`` domain are dropped. The
-configuration sender marks the configuration as changed during a reset of the
-``clk`` domain, and its reset value marks it changed too, so a transfer
-follows the end of either reset. ``CONFIG_BUSY`` shows that mark, so it reads
+crossing cleared: toggles, the received invalidation and ``ENABLE``, and the
+invalidation and snapshot busy flags are 0, and errors pending in the ``clk``
+domain are dropped. The received ``DESC_BASE`` is cleared by ``rst_n`` alone.
+The configuration sender marks the configuration as changed during a reset of
+the ``clk`` domain, so a transfer follows the end of that reset. Its reset
+value leaves it unmarked, so after ``presetn`` alone nothing is sent until
+software writes ``CTRL`` or a ``DESC_BASE`` register. ``CONFIG_BUSY`` shows that mark, so it reads
 1 while the ``pclk`` domain sees the ``clk`` domain in reset, from the
 ``pclk`` edge after the reset reaches it.
 
