@@ -378,11 +378,15 @@ is abandoned on both sides. ``presetn`` resets the ``pclk`` domain.
   ``CTRL.ENABLE``, then wait for ``STATUS.IDLE``.
 - After ``rst_n`` is released, ``s_axis_tready`` stays low until ``ENABLE``
   has arrived again from the register file, which takes at most eight
-  ``pclk`` cycles. After ``presetn``, every register is at its reset value
-  and ``ENABLE`` is clear until software sets it again. Beats accepted before
-  ``presetn`` are still written through the descriptor table last sent.
-  Software must write ``DESC_BASE`` again before it sets ``ENABLE``, because
-  a write to ``CTRL`` sends both ``DESC_BASE`` registers as they then stand.
+  ``pclk`` cycles. After ``presetn`` alone, every register but
+  ``DESC_BASE_LO`` and ``DESC_BASE_HI`` is at its reset value and ``ENABLE``
+  is clear until software sets it again. The two ``DESC_BASE`` registers keep
+  their values, which are those that the ``clk`` domain holds, so beats
+  accepted before ``presetn`` are still written through the descriptor table
+  last sent, and set-up may write ``CTRL`` and either ``DESC_BASE`` half in
+  any order: each write sends both halves as they then stand. A reset of
+  both domains, as at power-up, sets ``DESC_BASE`` to 0 (rx_dte interface,
+  Clocks and resets).
 
 With ``test_mode`` at 1 the reset pins bypass the synchronizers and reach
 the registers and the handshake outputs directly (Views).

@@ -214,15 +214,23 @@ the same way. No port accepts a transfer while the logic behind it is in reset.
        again.
    * - ``presetn``
      - 4 rising edges of ``pclk``
-     - Every register of the register file to its reset value, the ``pclk``
-       half of every crossing
+     - Every register of the register file to its reset value except
+       ``DESC_BASE_LO`` and ``DESC_BASE_HI``, which keep their values; the
+       ``pclk`` half of every crossing
      - The ``clk`` domain keeps its cache and traffic. Its half of every
        crossing is cleared. An invalidation in flight may or may not take
        effect, and a counter snapshot in flight is abandoned. ``ENABLE`` is
        taken as 0 until software writes ``CTRL`` again, and ``DESC_BASE``
-       keeps the value last sent, so fills of beats already accepted read the
-       table that software configured. The register file sends nothing after
-       the release.
+       keeps the value last sent, which is also the value that the register
+       file keeps, so fills of beats already accepted read the table that
+       software configured, and any later transfer carries a base that
+       software wrote. The register file sends nothing after the release.
+
+``DESC_BASE_LO`` and ``DESC_BASE_HI`` are set to 0 by a reset of both
+domains: a rising edge of ``pclk`` at which ``presetn`` is low and ``rst_n``
+has been low since before the two edges ahead of it (the register file sees
+``rst_n`` through a synchronizer of two stages). At power-up both resets are asserted
+together, each for at least its minimum length.
 
 The lengths cover the synchronizers of both domains: 48 edges of ``clk`` are
 at least 45 ns, which is more than three ``pclk`` periods in that range, so
@@ -481,12 +489,12 @@ Bits outside the listed fields read 0 and ignore writes.
    * - 0x010
      - ``DESC_BASE_LO``
      - RW
-     - 0
+     - 0, kept through ``presetn`` alone
      - [31:11] descriptor table address bits 31:11, [10:0] read 0
    * - 0x014
      - ``DESC_BASE_HI``
      - RW
-     - 0
+     - 0, kept through ``presetn`` alone
      - [31:0] descriptor table address bits 63:32
    * - 0x020
      - ``INVAL``

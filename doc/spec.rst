@@ -723,6 +723,9 @@ While a domain sees the other in reset, it holds its own half of every
 crossing cleared: toggles, the received invalidation and ``ENABLE``, and the
 invalidation and snapshot busy flags are 0, and errors pending in the ``clk``
 domain are dropped. The received ``DESC_BASE`` is cleared by ``rst_n`` alone.
+The register file's ``DESC_BASE`` registers are cleared only by ``presetn``
+while the ``pclk`` domain sees the ``clk`` domain in reset, so after either
+reset alone both domains hold the same base, and a reset of both clears both.
 The configuration sender marks the configuration as changed during a reset of
 the ``clk`` domain, so a transfer follows the end of that reset. Its reset
 value leaves it unmarked, so after ``presetn`` alone nothing is sent until

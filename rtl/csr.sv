@@ -181,21 +181,34 @@ module csr #(
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       ctrl_enable <= 1'b0;
-      base_low    <= 21'd0;
-      base_high   <= 32'd0;
       irq_enable  <= 4'd0;
     end else if (write) begin
       if (select_ctrl) begin
         ctrl_enable <= apb_pwdata[0];
       end
+      if (select_irq_enable) begin
+        irq_enable <= apb_pwdata[3:0];
+      end
+    end
+  end
+
+  // DESC_BASE keeps its value through presetn alone, as the clk domain keeps
+  // the base that it last received, so the two agree after the release and
+  // any later transfer carries a base that software wrote. A reset of both
+  // domains (presetn low while this domain sees the clk domain in reset)
+  // clears it, as rst_n clears the received base.
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      if (!clk_running) begin
+        base_low  <= 21'd0;
+        base_high <= 32'd0;
+      end
+    end else if (write) begin
       if (select_base_low) begin
         base_low <= apb_pwdata[31:11];
       end
       if (select_base_high) begin
         base_high <= apb_pwdata;
-      end
-      if (select_irq_enable) begin
-        irq_enable <= apb_pwdata[3:0];
       end
     end
   end
