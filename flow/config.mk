@@ -53,6 +53,13 @@ export PLACE_DENSITY_LB_ADDON = 0.25
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {20 16 13}
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_detail_place.tcl
+# Legalizing search window in um. Repair can drop a buffer on a net that crosses the macro band,
+# where the stock window (500 sites by 100 rows, 27 um) reaches no row: the band is 84 um tall and
+# its channels stand about 59 um apart (r40: a BUFx16f over two SRAMs stopped the stage)
+# The stock placement stage alone keeps DETAIL_PLACEMENT_ARGS, so the tree and route hooks read the
+# window from a variable of their own.
+export LEGAL_DISPLACEMENT = 40 95
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGAL_DISPLACEMENT)}
 # Design repair works to 80% of the slew and capacitance limits. The placement estimate's slews run
 # below the routed ones (5,065 pins over the limit at SS after r13's routing), and on the placed
 # worst paths weak cells drove long nets near the limit.

@@ -95,7 +95,7 @@ foreach name $bare {
   rx_dte_gate_tree $name
 }
 global_connect
-detailed_placement
+detailed_placement -max_displacement $::env(LEGAL_DISPLACEMENT)
 set bare [rx_dte_bare_gate_nets]
 if {[llength $bare] > 0} {
   error "post_cts: clock gate nets still without a tree: $bare"
@@ -241,5 +241,5 @@ repair_timing_helper -setup {*}$repair_limit
 # One of them gives the delay of several buffers in less area.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing_helper -hold {*}$repair_limit
-detailed_placement
+detailed_placement -max_displacement $::env(LEGAL_DISPLACEMENT)
 check_placement -verbose

@@ -122,7 +122,7 @@ proc repair_place {} {
       lappend locked $inst
     }
   }
-  log_cmd detailed_placement
+  log_cmd detailed_placement -max_displacement $::env(LEGAL_DISPLACEMENT)
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
