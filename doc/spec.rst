@@ -174,7 +174,10 @@ for the slot select in the same cycle. Levels 1 and 2 make their compares a
 cycle early, on the sums at the memory output and the remainder one stage
 before the compare, and register the three results. The compare stage then
 starts from those registers with the slot select. Level 0 compares in its
-compare stage, on the held root row. The leaf fields of a level's output
+compare stage, on the held root row. The displacement of each slot (the path
+displacement plus the slot's entry) is also added in a prefix tree whose
+levels are kept through synthesis, because a ripple of 16 carry cells behind
+the wire from the walk register takes most of the cycle. The leaf fields of a level's output
 are read only where its done bit is set, and its remainder only where that
 bit is clear. A level therefore takes the leaf fields from every node that it
 walks, whether the slot is a leaf or a child, and passes them on unchanged

@@ -182,12 +182,35 @@ module walk_level #(
   end
 
   // Displacement per slot. A leaf slot keeps the path displacement, so the leaf bit is out of the select.
+  // Each add is a prefix tree with its levels kept through synthesis, which otherwise maps it as a ripple
+  // of 16 carry cells, most of the cycle behind the walk register's wire (r40: -194 ps at placement).
   logic [19:0] disp_after [4];
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      disp_after[k] = entries_q[25*k+24] ? c_disp : c_disp + {4'd0, entries_q[25*k +: 16]};
+  for (genvar k = 0; k < 4; k++) begin : g_disp
+    (* keep *) logic [5:0][19:0] generated;  // level l: carry out of the group of 2**l bits ending here
+    (* keep *) logic [5:0][19:0] propagated;
+    logic [19:0] step;
+
+    assign step = {4'd0, entries_q[25*k +: 16]};
+
+    always_comb begin
+      generated[0]  = c_disp & step;
+      propagated[0] = c_disp ^ step;
+      for (int level = 1; level < 6; level++) begin
+        for (int i = 0; i < 20; i++) begin
+          if ((i >> (level - 1)) % 2 == 1) begin
+            generated[level][i]  = generated[level-1][i]
+                                 | (propagated[level-1][i] & generated[level-1][((i >> (level - 1)) << (level - 1)) - 1]);
+            propagated[level][i] = propagated[level-1][i] & propagated[level-1][((i >> (level - 1)) << (level - 1)) - 1];
+          end else begin
+            generated[level][i]  = generated[level-1][i];
+            propagated[level][i] = propagated[level-1][i];
+          end
+        end
+      end
     end
+
+    assign disp_after[k] = entries_q[25*k+24] ? c_disp : propagated[0] ^ {generated[5][18:0], 1'b0};
   end
 
   assign slot_rem   = rem_after[slot];
