@@ -16,6 +16,7 @@ module rx_dte_tb;
   localparam bit [11:0] ADDR_SNAP = 12'h040;
   localparam bit [11:0] ADDR_COUNT = 12'h080;
 
+  // LEVELS in bits 3:0 is 3 in this build and may be 2 to 4, so those bits follow the ID read at start-up
   localparam bit [31:0] ID_VALUE = 32'hD7E0_1003;
 
   localparam bit [31:0] STATUS_IDLE = 32'h1;
@@ -405,6 +406,20 @@ module rx_dte_tb;
   longint unsigned mirror_bases [$];   // further bases that hold the same tables
   descriptor desc_of [int];
   int levels = 3;
+
+  function automatic bit [31:0] id_expected();
+    return {ID_VALUE[31:4], 4'(levels)};
+  endfunction
+
+  function automatic void take_levels(bit [31:0] id);
+    if (id[31:4] != ID_VALUE[31:4])
+      fail($sformatf("ID %h, expected %h with LEVELS in bits 3:0", id, ID_VALUE[31:4]));
+    levels = int'(id[3:0]);
+    if (levels < 2 || levels > 4) begin
+      fail($sformatf("LEVELS %0d outside 2 to 4", levels));
+      levels = 3;
+    end
+  endfunction
 
   function automatic void store(int handle, descriptor item);
     descriptor_view view;
@@ -1654,13 +1669,7 @@ module rx_dte_tb;
       end
     join
     apb_read(ADDR_ID, value);
-    if (value != ID_VALUE)
-      fail($sformatf("ID %h, expected %h", value, ID_VALUE));
-    levels = int'(value[3:0]);
-    if (levels < 2 || levels > 4) begin
-      fail($sformatf("LEVELS %0d outside 2 to 4", levels));
-      levels = 3;
-    end
+    take_levels(value);
     configure(base, 1'b1);
   endtask
 

@@ -936,7 +936,7 @@
   endtask
 
   task automatic check_reset_values(input string what);
-    check_register(ADDR_ID, ID_VALUE, what);
+    check_register(ADDR_ID, id_expected(), what);
     check_register(ADDR_CTRL, 0, what);
     check_register(ADDR_DESC_BASE_LO, 0, what);
     check_register(ADDR_DESC_BASE_HI, 0, what);
@@ -974,7 +974,7 @@
 
     // Reset values
     apb_read(ADDR_ID, value);
-    levels = int'(value[3:0]);
+    take_levels(value);
     check_reset_values("reset value");
     wait_cycles(100);
     apb_read(ADDR_STATUS, status);
@@ -1008,7 +1008,7 @@
 
     // Byte address bits
     for (int i = 1; i < 4; i++)
-      check_register(ADDR_ID + 12'(i), ID_VALUE, "ID at an unaligned address");
+      check_register(ADDR_ID + 12'(i), id_expected(), "ID at an unaligned address");
     apb_write(ADDR_IRQ_ENABLE + 12'h3, 32'hA);
     check_register(ADDR_IRQ_ENABLE, 32'hA, "IRQ_ENABLE written at an unaligned address");
     apb_write(ADDR_IRQ_ENABLE, 32'h0);
@@ -1253,7 +1253,7 @@
     else begin
       apb_access(1'b0, ADDR_ID, 0, value, error, 1'b0);
       apb_waits_allowed = 0;
-      if (error || value != ID_VALUE)
+      if (error || value != id_expected())
         fail($sformatf("first access after presetn: pslverr %b data %h", error, value));
     end
   endtask
