@@ -717,6 +717,7 @@ module rx_dte_tb;
   int stale_reads [int];          // reads served from the stale copy
   logic [255:0] last_header [int];
   longint unsigned last_read_cycle = 0;
+  longint unsigned read_log [$];       // address of every descriptor read
 
   // Fill predictor, checked while strict is set
   bit strict = 1'b0;
@@ -809,6 +810,7 @@ module rx_dte_tb;
     read_current.data.delete();
     reads_total++;
     last_read_cycle = cycle;
+    read_log.push_back(address);
     if (verbose)
       note($sformatf("read %h length %0d", address, length));
     if (relative >= 64'd65536 * HANDLE_BYTES) begin

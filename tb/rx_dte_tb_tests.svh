@@ -407,6 +407,82 @@
     if (reads_total != reads_before)
       fail($sformatf("%0d descriptor reads in a round of cached handles", reads_total - reads_before));
     check_counters(-1, -1, 1'b1);
+
+    base_write_around_miss();
+    check_counters(-1, -1, 1'b1);
+  endtask
+
+  // DESC_BASE WRITTEN AROUND A MISS
+  // Two tables hold the same descriptors, and each step writes DESC_BASE_LO to move from one to the
+  // other while a one-beat packet of a new handle misses. The packet leaves one clk cycle later in each
+  // step, so the configuration transfer reaches the clk domain in every cycle around the miss and the
+  // fill's start. The header must be read from one table, as DESC_BASE stood before or after the write.
+  localparam longint unsigned MOVE_BASE_OLD = 64'h0000_0040_1234_5800;
+  localparam longint unsigned MOVE_BASE_NEW = 64'h0000_0040_9876_5000;
+  localparam int MOVE_STEPS = 60;
+  localparam int MOVE_LEAD = 12;         // puts the miss in the middle of the sweep
+
+  task automatic base_write_around_miss();
+    descriptor item;
+    longint unsigned tables [2];
+    int current;
+    int from_old;
+    int from_new;
+    tables = '{MOVE_BASE_OLD, MOVE_BASE_NEW};
+    from_old = 0;
+    from_new = 0;
+    invalidate(0, 1'b1);
+    item = one_node_descriptor(0);
+    configure(MOVE_BASE_OLD, 1'b1);
+    mirror_bases = '{MOVE_BASE_NEW};
+    current = 0;
+    for (int step = 0; step < MOVE_STEPS; step++) begin
+      int handle;
+      int mark;
+      longint unsigned address;
+      longint unsigned old_header;
+      longint unsigned new_header;
+      handle = 16'h52d7 + 16'h0101 * step;
+      foreach (tables[t])
+        item.store(memory, tables[t], handle);
+      desc_of[handle] = item;
+      old_header = tables[current] + longint'(handle) * HANDLE_BYTES;
+      new_header = tables[1 - current] + longint'(handle) * HANDLE_BYTES;
+      mark = read_log.size();
+      stream_hold = 1'b1;
+      void'(send(handle, 0, random_base(), pick(1, 64)));
+      @(posedge pclk);
+      fork
+        apb_write(ADDR_DESC_BASE_LO, tables[1 - current][31:0]);
+        begin
+          repeat (MOVE_LEAD + step)
+            @(posedge clk);
+          stream_hold = 1'b0;
+        end
+      join
+      wait_status(STATUS_CONFIG_BUSY, 0, 50, "CONFIG_BUSY clear");
+      current = 1 - current;
+      desc_base = tables[current];
+      mirror_bases = '{tables[1 - current]};
+      drain(20000, "DESC_BASE written around a miss");
+      if (read_log.size() == mark) begin
+        fail($sformatf("step %0d: no descriptor read after the miss of handle %h", step, handle));
+        continue;
+      end
+      address = read_log[mark];
+      if (address == old_header)
+        from_old++;
+      else if (address == new_header)
+        from_new++;
+      else
+        fail($sformatf("step %0d: header of handle %h read at %h, neither %h (table before the write) nor %h (after)",
+                       step, handle, address, old_header, new_header));
+    end
+    note($sformatf("DESC_BASE written around a miss: %0d headers read from the table before the write, %0d after",
+                   from_old, from_new));
+    if (from_old == 0 || from_new == 0)
+      fail("bench: the DESC_BASE write never moved across the miss");
+    mirror_bases.delete();
   endtask
 
   // DEEP
