@@ -1446,6 +1446,81 @@ module rx_dte_tb;
       handle_cached.delete(handle);
   endtask
 
+  // DESC_BASE IN THE REGISTER FILE
+  // DESC_BASE_LO and DESC_BASE_HI keep their values through presetn alone. A reset of both domains sets
+  // them to 0: a pclk edge at which presetn is low and rst_n has been low since before the two edges
+  // ahead of it. The register file sees each reset through synchronizers, so an overlap that meets the
+  // rule only within those stages may or may not clear a register, and either value is then accepted.
+  bit [31:0] base_low_written = 0;
+  bit [31:0] base_high_written = 0;
+  bit base_low_uncertain = 1'b0;       // may also read 0
+  bit base_high_uncertain = 1'b0;
+  realtime pclk_edge_times [3] = '{-100.0, -100.0, -100.0};   // newest first
+  realtime rst_n_fell = 0.0;
+  realtime rst_n_rose = -100.0;
+  realtime presetn_rose = -100.0;
+
+  always @(negedge rst_n)
+    rst_n_fell = $realtime;
+
+  always @(posedge rst_n)
+    rst_n_rose = $realtime;
+
+  always @(posedge presetn)
+    presetn_rose = $realtime;
+
+  always @(posedge pclk) begin
+    realtime now;
+    bit cleared;
+    bit maybe;
+    now = $realtime;
+
+    // Both resets
+    cleared = resets_started && !presetn && !rst_n && rst_n_fell < pclk_edge_times[1] - period_ns;
+    maybe = resets_started && (!presetn || presetn_rose > pclk_edge_times[1]) &&
+            (!rst_n || rst_n_rose > pclk_edge_times[2] - 4.0 * period_ns);
+    if (cleared) begin
+      base_low_written = 0;
+      base_high_written = 0;
+      base_low_uncertain = 1'b0;
+      base_high_uncertain = 1'b0;
+    end
+    else if (maybe) begin
+      base_low_uncertain |= base_low_written != 0;
+      base_high_uncertain |= base_high_written != 0;
+    end
+
+    // Writes
+    if (presetn && apb_psel && apb_penable && apb_pwrite && apb_pready) begin
+      if (apb_paddr[11:2] == ADDR_DESC_BASE_LO[11:2]) begin
+        base_low_written = {apb_pwdata[31:11], 11'h0};
+        base_low_uncertain = 1'b0;
+      end
+      if (apb_paddr[11:2] == ADDR_DESC_BASE_HI[11:2]) begin
+        base_high_written = apb_pwdata;
+        base_high_uncertain = 1'b0;
+      end
+    end
+    pclk_edge_times = '{now, pclk_edge_times[0], pclk_edge_times[1]};
+  end
+
+  function automatic longint unsigned written_base();
+    return {base_high_written, base_low_written};
+  endfunction
+
+  task automatic check_base_registers(input string what);
+    bit [31:0] low;
+    bit [31:0] high;
+    apb_read(ADDR_DESC_BASE_LO, low);
+    apb_read(ADDR_DESC_BASE_HI, high);
+    if (low != base_low_written && !(base_low_uncertain && low == 0))
+      fail($sformatf("%s: DESC_BASE_LO reads %h, expected the last written %h%s", what, low, base_low_written,
+                     base_low_uncertain ? " or 0" : ""));
+    if (high != base_high_written && !(base_high_uncertain && high == 0))
+      fail($sformatf("%s: DESC_BASE_HI reads %h, expected the last written %h%s", what, high, base_high_written,
+                     base_high_uncertain ? " or 0" : ""));
+  endtask
+
   // Values of the last snapshot, which presetn clears
   bit [31:0] held_counts [8];
 

@@ -1011,11 +1011,11 @@
       fail($sformatf("%s: %h reads %h, expected %h", what, address, value, expected));
   endtask
 
+  // Reset values, and DESC_BASE as its last write and the resets since leave it
   task automatic check_reset_values(input string what);
     check_register(ADDR_ID, id_expected(), what);
     check_register(ADDR_CTRL, 0, what);
-    check_register(ADDR_DESC_BASE_LO, 0, what);
-    check_register(ADDR_DESC_BASE_HI, 0, what);
+    check_base_registers(what);
     check_register(ADDR_ERR_STATUS, 0, what);
     check_register(ADDR_IRQ_ENABLE, 0, what);
     for (int i = 0; i < 8; i++)
@@ -1268,8 +1268,8 @@
   // edges, how bready and pready follow each release, and that tready waits for ENABLE after rst_n.
 
   // RESETS
-  // Tables at two bases, so that a fetch at a stale base is seen. After presetn the engine takes
-  // DESC_BASE as 0, so the tables stand at 0 as well.
+  // Tables at two bases, so that a fetch at a stale base is seen. A reset of both domains sets DESC_BASE
+  // to 0, so the tables stand at 0 as well.
   longint unsigned base_one = 64'h0000_0040_0000_0000;
   longint unsigned base_two = 64'h0000_1000_0000_0000;
 
@@ -1814,9 +1814,9 @@
   endtask
 
   // presetn falls in a clk cycle counted from the end of the write, or from the error beat. Every check
-  // is of the state that presetn must leave: both domains at the reset values, the cache kept, no handle
-  // but the target invalidated, no snapshot or error taken after the fall. The engine then runs at
-  // DESC_BASE 0, where the tables stand too, so only ENABLE is written again.
+  // is of the state that presetn must leave: the register file at its reset values but DESC_BASE, which
+  // both domains keep, the cache kept, no handle but the target invalidated, no snapshot or error taken
+  // after the fall. Only ENABLE is written again, and the engine runs at the base last written.
   task automatic presetn_in_transfer(input int kind, input int offset, input int group [$]);
     string what;
     int handle;
@@ -1857,18 +1857,18 @@
       end
     join
     check_enable_clear(60, what);
-    desc_base = 0;
+    desc_base = written_base();
 
     case (kind)
       0: begin
         check_register(ADDR_CTRL, 0, what);
-        check_register(ADDR_DESC_BASE_HI, 0, what);
+        check_base_registers(what);
         mirror_bases.delete();
         set_enable(1'b1);
         void'(send(handle, 0, random_base(), pick(1, 256)));
         drain(20000, what);
         if (reads_of(handle) != prior[handle] + 1)
-          fail($sformatf("no fetch at base 0 after %s", what));
+          fail($sformatf("no fetch at base %h after %s", desc_base, what));
         mirror_bases = '{0, base_one, base_two};
       end
       1: begin
