@@ -1248,10 +1248,13 @@
   // Case                              Where it is tested (resets run unless named)
   // rst_n alone                       quiesced rst_n of 1,000 edges, with the register file read and
   //                                   written during it and irq held; DR-4, DR-5, crossing steps, sweep
-  // presetn alone                     presetn alone, crossing steps, presetn sweep
+  // presetn alone                     presetn alone, crossing steps, presetn sweep, presetn with fills
+  //                                   owed (DESC_BASE not written again)
   // In mid-traffic                    DR-4 (stream handshake), DR-5 (three node beats in and a write burst
   //                                   open), presetn alone (packets under way, and once inside an APB
-  //                                   write), both resets (random backpressure, a crossing under way)
+  //                                   write), presetn with fills owed (a miss and a lookup behind it owed
+  //                                   while the write channel is held), both resets (random backpressure, a
+  //                                   crossing under way)
   // First cycle after the release     rst_n: DR-5 and both resets offer a beat, which waits for ENABLE and
   //                                   is written. presetn: presetn alone and both resets start an APB read
   //                                   of ID or a write of IRQ_ENABLE, which is read back.
@@ -1397,6 +1400,195 @@
     end while (!rst_n);
   endtask
 
+  // PRESETN WITH FILLS OWED
+  // The write channel is held while a hit packet, a packet that misses and one behind it are accepted,
+  // so the miss's fill and the lookup behind it are owed when presetn falls. Each fill must read the
+  // table that DESC_BASE named when its beat was accepted, as software writes it again after the
+  // release in any order and at any time, or as it stands when software does not write it.
+  localparam longint unsigned OWED_BASE = 64'h0000_0034_5678_9800;
+  localparam int OWED_HIT = 16'h0a11;
+  localparam int OWED_MISS = 16'h1020;
+  localparam int OWED_BEHIND = 16'h2041;
+  localparam int OWED_LIST = 200;
+
+  // Set-up after the release: each order is a list of registers written
+  localparam int SETUP_NONE = 0;
+  localparam int SETUP_LOW = 1;
+  localparam int SETUP_HIGH = 2;
+  localparam int SETUP_LOW_HIGH = 3;
+  localparam int SETUP_HIGH_LOW = 4;
+  localparam int SETUP_CTRL = 5;
+  localparam int SETUP_CTRL_LOW_HIGH = 6;
+  localparam int SETUP_LOW_THEN_HIGH = 7;   // DESC_BASE_LO, then the rest once the write channel has run
+
+  // When: the set-up ends before the write channel runs again, the write channel runs again once the
+  // first register of the set-up is written, or the set-up starts a number of clk cycles after the
+  // write channel runs again at the release
+  localparam int SETUP_BEFORE = -1;
+  localparam int SETUP_AROUND = -2;
+  localparam int SETUP_GAP = 400;
+
+  function automatic string setup_name(int order);
+    case (order)
+      SETUP_NONE: return "none, DESC_BASE not written again";
+      SETUP_LOW: return "DESC_BASE_LO, CTRL";
+      SETUP_HIGH: return "DESC_BASE_HI, CTRL";
+      SETUP_LOW_HIGH: return "DESC_BASE_LO, DESC_BASE_HI, CTRL";
+      SETUP_HIGH_LOW: return "DESC_BASE_HI, DESC_BASE_LO, CTRL";
+      SETUP_CTRL: return "CTRL";
+      SETUP_CTRL_LOW_HIGH: return "CTRL, DESC_BASE_LO, DESC_BASE_HI";
+      default: return "DESC_BASE_LO, then DESC_BASE_HI and CTRL 400 cycles after the write channel runs";
+    endcase
+  endfunction
+
+  function automatic descriptor owed_descriptor();
+    descriptor item;
+    node row;
+    item = new();
+    row = new();
+    for (int k = 0; k < 4; k++) begin
+      row.sum[k] = 64 * (k + 1);
+      row.disp[k] = 128 * k;
+    end
+    item.nodes.push_back(row);
+    item.stride = 16'd512;
+    item.list = 8'(OWED_LIST);
+    return item;
+  endfunction
+
+  task automatic setup_write(input bit [11:0] address);
+    case (address)
+      ADDR_DESC_BASE_LO: apb_write(address, OWED_BASE[31:0]);
+      ADDR_DESC_BASE_HI: apb_write(address, OWED_BASE[63:32]);
+      default: apb_write(address, 32'h1);
+    endcase
+  endtask
+
+  // The split order writes DESC_BASE_LO as its first part and the rest as its second
+  task automatic setup_writes(input int order, input bit second_part = 1'b0, input bit run_after_first = 1'b0);
+    bit [11:0] list [$];
+    case (order)
+      SETUP_LOW: list = '{ADDR_DESC_BASE_LO, ADDR_CTRL};
+      SETUP_HIGH: list = '{ADDR_DESC_BASE_HI, ADDR_CTRL};
+      SETUP_LOW_HIGH: list = '{ADDR_DESC_BASE_LO, ADDR_DESC_BASE_HI, ADDR_CTRL};
+      SETUP_HIGH_LOW: list = '{ADDR_DESC_BASE_HI, ADDR_DESC_BASE_LO, ADDR_CTRL};
+      SETUP_CTRL: list = '{ADDR_CTRL};
+      SETUP_CTRL_LOW_HIGH: list = '{ADDR_CTRL, ADDR_DESC_BASE_LO, ADDR_DESC_BASE_HI};
+      SETUP_LOW_THEN_HIGH: list = second_part ? '{ADDR_DESC_BASE_HI, ADDR_CTRL} : '{ADDR_DESC_BASE_LO};
+      default: ;
+    endcase
+    foreach (list[i]) begin
+      setup_write(list[i]);
+      if (run_after_first)
+        wready_low = 1'b0;
+    end
+    if (list.size() > 0)
+      wait_status(STATUS_CONFIG_BUSY, 0, 50, "CONFIG_BUSY clear after the set-up");
+  endtask
+
+  task automatic presetn_with_fills_owed(input int order, input int start);
+    string what;
+    int packet_hit;
+    int packet_miss;
+    int packet_behind;
+    int mark;
+    int waited;
+    bit enabled;
+    longint unsigned header_miss;
+    longint unsigned header_behind;
+    int reads_miss;
+    int reads_behind;
+    what = $sformatf("presetn with fills owed, set-up %s, %s", setup_name(order),
+                     (start == SETUP_BEFORE) ? "before the write channel runs" :
+                     (start == SETUP_AROUND) ? "the write channel running after its first write" :
+                     $sformatf("%0d cycles after the write channel runs", start));
+    host_ready();
+    configure(OWED_BASE, 1'b1);
+    mirror_bases.delete();
+    warm('{OWED_HIT});
+    invalidate(OWED_MISS);
+    invalidate(OWED_BEHIND);
+
+    // Three packets back to back with the write channel held
+    wready_low = 1'b1;
+    mark = read_log.size();
+    packet_hit = send(OWED_HIT, 0, random_base(), 12 * 64);
+    packet_miss = send(OWED_MISS, 0, random_base(), 2 * 64);
+    packet_behind = send(OWED_BEHIND, 0, random_base(), 2 * 64);
+    waited = 0;
+    while (packets[packet_behind].accepted < 2 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (packets[packet_behind].accepted < 2)
+      fail($sformatf("%s: %0d of 16 beats accepted with the write channel held", what,
+                     packets[packet_hit].accepted + packets[packet_miss].accepted + packets[packet_behind].accepted));
+    wait_cycles(40);
+    pclk_reset(PRESETN_EDGES);
+
+    // Set-up in the chosen order and time
+    if (start >= 0)
+      wready_low = 1'b0;
+    repeat (3)
+      @(posedge pclk);
+    if (start > 0)
+      wait_cycles(start);
+    setup_writes(order, 1'b0, start == SETUP_AROUND);
+    wready_low = 1'b0;
+    if (order == SETUP_LOW_THEN_HIGH) begin
+      wait_cycles(SETUP_GAP);
+      setup_writes(order, 1'b1);
+    end
+    drain(3000, what);
+
+    // Both fills at the table that software configured
+    header_miss = OWED_BASE + longint'(OWED_MISS) * HANDLE_BYTES;
+    header_behind = OWED_BASE + longint'(OWED_BEHIND) * HANDLE_BYTES;
+    reads_miss = 0;
+    reads_behind = 0;
+    for (int i = mark; i < read_log.size(); i++) begin
+      if (read_log[i] == header_miss)
+        reads_miss++;
+      else if (read_log[i] == header_behind)
+        reads_behind++;
+      else
+        fail($sformatf("%s: descriptor read at %h, where the table at %h holds no descriptor of the packets owed",
+                       what, read_log[i], OWED_BASE));
+    end
+    if (reads_miss != 1 || reads_behind != 1)
+      fail($sformatf("%s: %0d header reads of handle %h at %h and %0d of handle %h at %h, expected one each", what,
+                     reads_miss, OWED_MISS, header_miss, reads_behind, OWED_BEHIND, header_behind));
+
+    // Registers after the set-up
+    enabled = order != SETUP_NONE;
+    check_register(ADDR_CTRL, 32'(enabled), what);
+    if (order != SETUP_NONE)
+      check_base_registers(what);
+    if (written_base() != OWED_BASE)
+      fail($sformatf("bench: %s: DESC_BASE last written %h, expected %h", what, written_base(), OWED_BASE));
+
+    // A case that failed leaves nothing behind for the next
+    if (pending_bytes != 0)
+      drop_expectations();
+    apb_write(ADDR_ERR_STATUS, 32'hF);
+  endtask
+
+  task automatic presetn_fill_cases();
+    descriptor item;
+    item = owed_descriptor();
+    item.store(memory, OWED_BASE, OWED_HIT);
+    item.store(memory, OWED_BASE, OWED_MISS);
+    item.store(memory, OWED_BASE, OWED_BEHIND);
+    desc_of[OWED_HIT] = item;
+    desc_of[OWED_MISS] = item;
+    desc_of[OWED_BEHIND] = item;
+
+    // DESC_BASE is not written after the release
+    presetn_with_fills_owed(SETUP_NONE, SETUP_BEFORE);
+    configure(base_one, 1'b1);
+    mirror_bases = '{0, base_one, base_two};
+  endtask
+
   localparam int QUIESCED_EDGES = 1000;
 
   task automatic test_resets();
@@ -1414,6 +1606,7 @@
         handles.push_back(h);
     end
     warm(handles);
+    presetn_fill_cases();
 
     // Quiesced rst_n
     // An error and its interrupt stand over the reset, and the register file is written while it lasts.
