@@ -1249,7 +1249,7 @@
   // rst_n alone                       quiesced rst_n of 1,000 edges, with the register file read and
   //                                   written during it and irq held; DR-4, DR-5, crossing steps, sweep
   // presetn alone                     presetn alone, crossing steps, presetn sweep, presetn with fills
-  //                                   owed (DESC_BASE not written again)
+  //                                   owed (DESC_BASE not written again, or set up in every order)
   // In mid-traffic                    DR-4 (stream handshake), DR-5 (three node beats in and a write burst
   //                                   open), presetn alone (packets under way, and once inside an APB
   //                                   write), presetn with fills owed (a miss and a lookup behind it owed
@@ -1574,6 +1574,8 @@
   endtask
 
   task automatic presetn_fill_cases();
+    int orders [$];
+    int starts [$];
     descriptor item;
     item = owed_descriptor();
     item.store(memory, OWED_BASE, OWED_HIT);
@@ -1585,6 +1587,15 @@
 
     // DESC_BASE is not written after the release
     presetn_with_fills_owed(SETUP_NONE, SETUP_BEFORE);
+
+    // Every order of the set-up, before, while and after the fills run
+    orders = '{SETUP_LOW, SETUP_HIGH, SETUP_LOW_HIGH, SETUP_HIGH_LOW, SETUP_CTRL, SETUP_CTRL_LOW_HIGH};
+    starts = '{SETUP_BEFORE, SETUP_AROUND, 0, 150, SETUP_GAP};
+    foreach (orders[i])
+      foreach (starts[j])
+        presetn_with_fills_owed(orders[i], starts[j]);
+    presetn_with_fills_owed(SETUP_LOW_THEN_HIGH, SETUP_BEFORE);
+    presetn_with_fills_owed(SETUP_LOW_THEN_HIGH, 0);
     configure(base_one, 1'b1);
     mirror_bases = '{0, base_one, base_two};
   endtask
