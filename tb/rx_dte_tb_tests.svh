@@ -1001,6 +1001,83 @@
     end
     host_ready();
     check_counters();
+
+    full_queue_cases();
+    check_counters();
+  endtask
+
+  // WRITE CHANNEL HELD WITH THE ENGINE FULL
+  // Two packets in one long block are offered back to back while the host holds the write channel, so
+  // the engine fills with beats that wait for writes and the ingress stops. The write channel runs
+  // again 100 cycles after the last beat is accepted. Every byte must be written once, at its own
+  // address. The first packet's length is swept, so the engine stops with every possible mix of the
+  // two packets in it.
+  localparam int LONG_HANDLE = 16'h2468;
+  localparam int LONG_LIST = 60;
+  localparam longint unsigned LONG_BASE_FIRST = 64'h0000_0040_0230_0000;
+  localparam longint unsigned LONG_BASE_SECOND = 64'h0000_0080_0230_0000;
+
+  task automatic hold_writes_until_full(input int handle, input int first_beats, input bit [31:0] first_offset,
+                                        input int second_beats, input bit [31:0] second_offset);
+    string what;
+    what = $sformatf("%0d and %0d beats with the write channel held", first_beats, second_beats);
+    wready_low = 1'b1;
+    void'(send(handle, first_offset, LONG_BASE_FIRST, 64 * first_beats));
+    void'(send(handle, second_offset, LONG_BASE_SECOND, 64 * second_beats));
+    while (!stream_idle() && cycle < last_accept_cycle + 300)
+      @(posedge clk);
+    while (cycle < last_accept_cycle + 100)
+      @(posedge clk);
+    wready_low = 1'b0;
+    drain(20000, what);
+  endtask
+
+  task automatic full_queue_cases();
+    int long_handles [$];
+    host_ready();
+    store(LONG_HANDLE, one_leaf_node('{20000, 20000, 20000, 20000}, '{0, 0, 0, 0}, 20000, LONG_LIST));
+    warm('{LONG_HANDLE});
+
+    // First packet of 35 beats at LEVELS 3, 32 at LEVELS 2, then a sweep of its length
+    hold_writes_until_full(LONG_HANDLE, (levels == 2) ? 32 : 35, 0, 4, 6400);
+    for (int beats = 20; beats <= 48; beats++)
+      hold_writes_until_full(LONG_HANDLE, beats, 0, 4, 6400);
+
+    // Random blocks of 4,000 to 65,535 bytes, or two blocks with a gap, packets of 20 to 60 beats back to
+    // back, the write channel ready in 15 to 85% of cycles, and the handles invalidated now and then
+    for (int draw = 0; draw < 4; draw++) begin
+      long_handles.delete();
+      for (int h = 0; h < 3; h++) begin
+        int handle;
+        int extent;
+        handle = 16'h3000 + 4 * draw + h;
+        extent = pick(4000, 65535);
+        if (h == 2)
+          store(handle, one_leaf_node('{20000, 20000, 25535, 25535}, '{0, 20000, 40000, 0}, 65535,
+                                      LONG_LIST + 1 + 4 * draw + h));
+        else
+          store(handle, one_leaf_node('{extent, extent, extent, extent}, '{0, 0, 0, 0}, pick(extent, 65535),
+                                      LONG_LIST + 1 + 4 * draw + h));
+        long_handles.push_back(handle);
+      end
+      warm(long_handles);
+      host_ready();
+      wready_percent = pick(15, 85);
+      for (int p = 0; p < 12; p++) begin
+        int handle;
+        int bytes;
+        handle = long_handles[pick(0, long_handles.size() - 1)];
+        bytes = 64 * pick(20, 60) - pick(0, 63);
+        void'(send(handle, random_offset(handle, bytes, 5), random_base(), bytes));
+      end
+      if (draw % 2 == 1)
+        while (!stream_idle()) begin
+          wait_cycles(pick(100, 600));
+          invalidate(long_handles[pick(0, long_handles.size() - 1)]);
+        end
+      drain(100000, "long blocks with the write channel ready at random");
+    end
+    host_ready();
   endtask
 
   // REGISTERS
