@@ -930,6 +930,7 @@ module rx_dte_tb;
   int awready_percent = 100;
   int wready_percent = 100;
   bit wready_low = 1'b0;
+  int bresp_delay_min = 0;
   int bresp_delay_max = 2;
   int write_error_bursts = 0;
   longint unsigned wvalid_cycle = 0;
@@ -1030,7 +1031,7 @@ module rx_dte_tb;
         response_t response;
         if (!item.last)
           fail($sformatf("wlast low on the last beat of the burst at %h", address_queue[0].address));
-        response.due = cycle + longint'(pick(0, bresp_delay_max));
+        response.due = cycle + longint'(pick(bresp_delay_min, bresp_delay_max));
         response.response = 2'b00;
         if (write_error_bursts > 0) begin
           response.response = 2'b10;

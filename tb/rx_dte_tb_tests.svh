@@ -88,6 +88,7 @@
     rvalid_percent = 100;
     awready_percent = 100;
     wready_percent = 100;
+    bresp_delay_min = 0;
     bresp_delay_max = 2;
     stream_gap_percent = 0;
   endtask
@@ -609,6 +610,82 @@
       drain(200000, "eight-byte blocks after the pause");
     end
     check_counters();
+
+    rewalk_rates();
+    check_counters();
+  endtask
+
+  // WRITE RATE AROUND RE-WALKS
+  // With the host always ready and every handle cached, the write channel must carry a beat in every
+  // cycle while there is work for it, where every leaf node covers at least 32 message bytes. Each case
+  // feeds packets back to back with tvalid high in every cycle, each B two cycles after its burst, and
+  // counts the W beats in REWALK_WINDOW_CYCLES after REWALK_WARM_CYCLES from its first beat.
+  // a: blocks of 64 bytes that fill host lines, at offsets 64k + 1 to 64k + 63, so every packet's last
+  //    beat runs past its block (stride 128, and stride 64 for a contiguous buffer)
+  // b: leaf nodes of one 32-byte block, two blocks in every beat
+  // c: leaf nodes of four 8-byte blocks in four lines, at offsets 32k + 16, so a beat spans three
+  localparam int REWALK_WARM_CYCLES = 2000;
+  localparam int REWALK_WINDOW_CYCLES = 8000;
+
+  function automatic descriptor one_leaf_node(int unsigned sums [4], int unsigned disps [4], int stride, int list);
+    descriptor item;
+    node row;
+    item = new();
+    row = new();
+    for (int k = 0; k < 4; k++) begin
+      row.sum[k] = sums[k];
+      row.disp[k] = disps[k];
+    end
+    item.nodes.push_back(row);
+    item.stride = 16'(stride);
+    item.list = 8'(list);
+    return item;
+  endfunction
+
+  task automatic rewalk_window(input string name, input int handles [$], input int beats_min, input int beats_max,
+                               input int offset_step, input int offset_low, input int offset_high);
+    int first;
+    int count;
+    longint unsigned start_cycle;
+    longint unsigned end_cycle;
+    host_ready();
+    bresp_delay_min = 2;
+    bresp_delay_max = 2;
+    warm(handles);
+    first = accept_log.size();
+    start_cycle = 0;
+    end_cycle = 0;
+    while (start_cycle == 0 || cycle <= end_cycle) begin
+      if (stream_queue.size() < 64) begin
+        int handle;
+        handle = handles[pick(0, handles.size() - 1)];
+        void'(send(handle, 32'(offset_step * pick(0, 4000) + pick(offset_low, offset_high)), random_base(64),
+                   64 * pick(beats_min, beats_max)));
+      end
+      if (start_cycle == 0 && accept_log.size() > first) begin
+        start_cycle = accept_log[first] + REWALK_WARM_CYCLES;
+        end_cycle = start_cycle + REWALK_WINDOW_CYCLES;
+      end
+      @(posedge clk);
+    end
+    wait_stream(100000);
+    count = window_count(write_log, start_cycle, end_cycle);
+    $display("NOTE rewalk %s W %0d of %0d", name, count, REWALK_WINDOW_CYCLES);
+    if (count < REWALK_WINDOW_CYCLES)
+      fail($sformatf("rewalk %s: %0d W beats in %0d cycles with the host always ready and work queued, expected one in every cycle",
+                     name, count, REWALK_WINDOW_CYCLES));
+    drain(100000, $sformatf("rewalk %s", name));
+    host_ready();
+  endtask
+
+  task automatic rewalk_rates();
+    store(40, one_leaf_node('{64, 64, 64, 64}, '{0, 0, 0, 0}, 128, 40));
+    store(41, one_leaf_node('{64, 64, 64, 64}, '{0, 0, 0, 0}, 64, 40));
+    rewalk_window("a", '{40, 41}, 8, 30, 64, 1, 63);
+    store(42, one_leaf_node('{32, 32, 32, 32}, '{0, 0, 0, 0}, 64, 42));
+    rewalk_window("b", '{42}, 2, 30, 64, 0, 0);
+    store(43, one_leaf_node('{8, 16, 24, 32}, '{0, 64, 128, 192}, 256, 43));
+    rewalk_window("c", '{43}, 2, 30, 32, 16, 16);
   endtask
 
   // INVAL
