@@ -418,71 +418,93 @@
   // other while a one-beat packet of a new handle misses. The packet leaves one clk cycle later in each
   // step, so the configuration transfer reaches the clk domain in every cycle around the miss and the
   // fill's start. The header must be read from one table, as DESC_BASE stood before or after the write.
+  // The pclk phase moves the transfer by up to a cycle from step to step, so the steps where the header
+  // moves to the new table are run again a few times.
   localparam longint unsigned MOVE_BASE_OLD = 64'h0000_0040_1234_5800;
   localparam longint unsigned MOVE_BASE_NEW = 64'h0000_0040_9876_5000;
   localparam int MOVE_STEPS = 60;
   localparam int MOVE_LEAD = 12;         // puts the miss in the middle of the sweep
+  localparam int MOVE_AGAIN = 4;
+
+  localparam int MOVE_READ_OLD = 0;
+  localparam int MOVE_READ_NEW = 1;
+  localparam int MOVE_READ_OTHER = 2;
+
+  longint unsigned move_tables [2] = '{MOVE_BASE_OLD, MOVE_BASE_NEW};
+  int move_current = 0;
+  int move_handles = 0;
+
+  task automatic move_base_step(input descriptor item, input int step, output int outcome);
+    int handle;
+    int mark;
+    longint unsigned address;
+    longint unsigned old_header;
+    longint unsigned new_header;
+    handle = 16'h52d7 + 16'h0101 * move_handles++;
+    foreach (move_tables[t])
+      item.store(memory, move_tables[t], handle);
+    desc_of[handle] = item;
+    old_header = move_tables[move_current] + longint'(handle) * HANDLE_BYTES;
+    new_header = move_tables[1 - move_current] + longint'(handle) * HANDLE_BYTES;
+    mark = read_log.size();
+    stream_hold = 1'b1;
+    void'(send(handle, 0, random_base(), pick(1, 64)));
+    @(posedge pclk);
+    fork
+      apb_write(ADDR_DESC_BASE_LO, move_tables[1 - move_current][31:0]);
+      begin
+        repeat (MOVE_LEAD + step)
+          @(posedge clk);
+        stream_hold = 1'b0;
+      end
+    join
+    wait_status(STATUS_CONFIG_BUSY, 0, 50, "CONFIG_BUSY clear");
+    move_current = 1 - move_current;
+    desc_base = move_tables[move_current];
+    mirror_bases = '{move_tables[1 - move_current]};
+    drain(20000, "DESC_BASE written around a miss");
+    if (pending_bytes != 0)
+      drop_expectations();
+    outcome = MOVE_READ_OTHER;
+    if (read_log.size() == mark) begin
+      fail($sformatf("step %0d: no descriptor read after the miss of handle %h", step, handle));
+      return;
+    end
+    address = read_log[mark];
+    if (address == old_header)
+      outcome = MOVE_READ_OLD;
+    else if (address == new_header)
+      outcome = MOVE_READ_NEW;
+    else
+      fail($sformatf("step %0d: header of handle %h read at %h, neither %h (table before the write) nor %h (after)",
+                     step, handle, address, old_header, new_header));
+  endtask
 
   task automatic base_write_around_miss();
     descriptor item;
-    longint unsigned tables [2];
-    int current;
-    int from_old;
-    int from_new;
-    tables = '{MOVE_BASE_OLD, MOVE_BASE_NEW};
-    from_old = 0;
-    from_new = 0;
+    int counts [3];
+    int outcome;
+    int first_new;
+    counts = '{0, 0, 0};
+    first_new = -1;
     invalidate(0, 1'b1);
     item = one_node_descriptor(0);
     configure(MOVE_BASE_OLD, 1'b1);
     mirror_bases = '{MOVE_BASE_NEW};
-    current = 0;
+    move_current = 0;
     for (int step = 0; step < MOVE_STEPS; step++) begin
-      int handle;
-      int mark;
-      longint unsigned address;
-      longint unsigned old_header;
-      longint unsigned new_header;
-      handle = 16'h52d7 + 16'h0101 * step;
-      foreach (tables[t])
-        item.store(memory, tables[t], handle);
-      desc_of[handle] = item;
-      old_header = tables[current] + longint'(handle) * HANDLE_BYTES;
-      new_header = tables[1 - current] + longint'(handle) * HANDLE_BYTES;
-      mark = read_log.size();
-      stream_hold = 1'b1;
-      void'(send(handle, 0, random_base(), pick(1, 64)));
-      @(posedge pclk);
-      fork
-        apb_write(ADDR_DESC_BASE_LO, tables[1 - current][31:0]);
-        begin
-          repeat (MOVE_LEAD + step)
-            @(posedge clk);
-          stream_hold = 1'b0;
-        end
-      join
-      wait_status(STATUS_CONFIG_BUSY, 0, 50, "CONFIG_BUSY clear");
-      current = 1 - current;
-      desc_base = tables[current];
-      mirror_bases = '{tables[1 - current]};
-      drain(20000, "DESC_BASE written around a miss");
-      if (read_log.size() == mark) begin
-        fail($sformatf("step %0d: no descriptor read after the miss of handle %h", step, handle));
-        continue;
-      end
-      address = read_log[mark];
-      if (address == old_header)
-        from_old++;
-      else if (address == new_header)
-        from_new++;
-      else
-        fail($sformatf("step %0d: header of handle %h read at %h, neither %h (table before the write) nor %h (after)",
-                       step, handle, address, old_header, new_header));
+      move_base_step(item, step, outcome);
+      counts[outcome]++;
+      if (outcome == MOVE_READ_NEW && first_new < 0)
+        first_new = step;
     end
     note($sformatf("DESC_BASE written around a miss: %0d headers read from the table before the write, %0d after",
-                   from_old, from_new));
-    if (from_old == 0 || from_new == 0)
+                   counts[MOVE_READ_OLD], counts[MOVE_READ_NEW]));
+    if (counts[MOVE_READ_OLD] == 0 || counts[MOVE_READ_NEW] == 0)
       fail("bench: the DESC_BASE write never moved across the miss");
+    for (int again = 0; again < MOVE_AGAIN && first_new >= 0; again++)
+      for (int step = first_new - 2; step <= first_new + 2; step++)
+        move_base_step(item, step, outcome);
     mirror_bases.delete();
   endtask
 
@@ -1098,6 +1120,7 @@
                                         input int second_beats, input bit [31:0] second_offset);
     string what;
     what = $sformatf("%0d and %0d beats with the write channel held", first_beats, second_beats);
+    note(what);
     wready_low = 1'b1;
     void'(send(handle, first_offset, LONG_BASE_FIRST, 64 * first_beats));
     void'(send(handle, second_offset, LONG_BASE_SECOND, 64 * second_beats));
