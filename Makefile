@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/rx_dte.toml
 BUILD          := build
 NUM_CORES      ?= 8
 
-.PHONY: test ci ci_flow ci_checks ci_early bench mutants coverage four_state scan_shift flow_place floorplan_check early signoff backend_checks power_sources routed_image views check_views clean
+.PHONY: test ci ci_flow ci_checks ci_early bench mutants coverage four_state levels scan_shift flow_place floorplan_check early signoff backend_checks power_sources routed_image views check_views clean
 
 # CI ENTRY POINT
 # The function checks run beside the flow, which stops at global placement, and the checks on
@@ -14,7 +14,7 @@ CI_JOBS ?= 7
 test:
 	$(MAKE) -j $(CI_JOBS) -k --output-sync=target --no-print-directory ci
 
-ci: bench mutants coverage four_state ci_checks ci_early
+ci: bench mutants coverage four_state levels ci_checks ci_early
 
 # Synthesis, scan insertion, floorplan, power grid and global placement with the scan chains
 # stitched, into build/flow/global_placed.odb
@@ -50,6 +50,10 @@ coverage:
 
 four_state:
 	bash tests/four_state/run.sh
+
+# The bench on a copy of the RTL at LEVELS = 2, for the runs whose cases hold at both values
+levels:
+	bash tests/levels/run.sh
 
 # Every chain flushed on the routed netlist, and the same check on a netlist with one chain cut
 FINAL_ODB := $(BUILD)/flow/results/asap7/rx_dte/base/6_final.odb
