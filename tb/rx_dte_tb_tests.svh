@@ -1109,8 +1109,8 @@
   // Two packets in one long block are offered back to back while the host holds the write channel, so
   // the engine fills with beats that wait for writes and the ingress stops. The write channel runs
   // again 100 cycles after the last beat is accepted. Every byte must be written once, at its own
-  // address. The first packet's length is swept, so the engine stops with every possible mix of the
-  // two packets in it.
+  // address. The first packet's length is swept, so the engine stops with a different mix of the two
+  // packets in it each time.
   localparam int LONG_HANDLE = 16'h2468;
   localparam int LONG_LIST = 60;
   localparam longint unsigned LONG_BASE_FIRST = 64'h0000_0040_0230_0000;
