@@ -16,6 +16,7 @@ module rx_dte_tb;
   localparam bit [11:0] ADDR_SNAP = 12'h040;
   localparam bit [11:0] ADDR_COUNT = 12'h080;
 
+  // LEVELS in bits 3:0 is 3 in this build and may be 2 to 4, so those bits follow the ID read at start-up
   localparam bit [31:0] ID_VALUE = 32'hD7E0_1003;
 
   localparam bit [31:0] STATUS_IDLE = 32'h1;
@@ -406,6 +407,20 @@ module rx_dte_tb;
   descriptor desc_of [int];
   int levels = 3;
 
+  function automatic bit [31:0] id_expected();
+    return {ID_VALUE[31:4], 4'(levels)};
+  endfunction
+
+  function automatic void take_levels(bit [31:0] id);
+    if (id[31:4] != ID_VALUE[31:4])
+      fail($sformatf("ID %h, expected %h with LEVELS in bits 3:0", id, ID_VALUE[31:4]));
+    levels = int'(id[3:0]);
+    if (levels < 2 || levels > 4) begin
+      fail($sformatf("LEVELS %0d outside 2 to 4", levels));
+      levels = 3;
+    end
+  endfunction
+
   function automatic void store(int handle, descriptor item);
     descriptor_view view;
     string problem;
@@ -702,6 +717,7 @@ module rx_dte_tb;
   int stale_reads [int];          // reads served from the stale copy
   logic [255:0] last_header [int];
   longint unsigned last_read_cycle = 0;
+  longint unsigned read_log [$];       // address of every descriptor read
 
   // Fill predictor, checked while strict is set
   bit strict = 1'b0;
@@ -794,6 +810,7 @@ module rx_dte_tb;
     read_current.data.delete();
     reads_total++;
     last_read_cycle = cycle;
+    read_log.push_back(address);
     if (verbose)
       note($sformatf("read %h length %0d", address, length));
     if (relative >= 64'd65536 * HANDLE_BYTES) begin
@@ -913,6 +930,7 @@ module rx_dte_tb;
   int awready_percent = 100;
   int wready_percent = 100;
   bit wready_low = 1'b0;
+  int bresp_delay_min = 0;
   int bresp_delay_max = 2;
   int write_error_bursts = 0;
   longint unsigned wvalid_cycle = 0;
@@ -1013,7 +1031,7 @@ module rx_dte_tb;
         response_t response;
         if (!item.last)
           fail($sformatf("wlast low on the last beat of the burst at %h", address_queue[0].address));
-        response.due = cycle + longint'(pick(0, bresp_delay_max));
+        response.due = cycle + longint'(pick(bresp_delay_min, bresp_delay_max));
         response.response = 2'b00;
         if (write_error_bursts > 0) begin
           response.response = 2'b10;
@@ -1429,6 +1447,81 @@ module rx_dte_tb;
       handle_cached.delete(handle);
   endtask
 
+  // DESC_BASE IN THE REGISTER FILE
+  // DESC_BASE_LO and DESC_BASE_HI keep their values through presetn alone. A reset of both domains sets
+  // them to 0: a pclk edge at which presetn is low and rst_n has been low since before the two edges
+  // ahead of it. The register file sees each reset through synchronizers, so an overlap that meets the
+  // rule only within those stages may or may not clear a register, and either value is then accepted.
+  bit [31:0] base_low_written = 0;
+  bit [31:0] base_high_written = 0;
+  bit base_low_uncertain = 1'b0;       // may also read 0
+  bit base_high_uncertain = 1'b0;
+  realtime pclk_edge_times [3] = '{-100.0, -100.0, -100.0};   // newest first
+  realtime rst_n_fell = 0.0;
+  realtime rst_n_rose = -100.0;
+  realtime presetn_rose = -100.0;
+
+  always @(negedge rst_n)
+    rst_n_fell = $realtime;
+
+  always @(posedge rst_n)
+    rst_n_rose = $realtime;
+
+  always @(posedge presetn)
+    presetn_rose = $realtime;
+
+  always @(posedge pclk) begin
+    realtime now;
+    bit cleared;
+    bit maybe;
+    now = $realtime;
+
+    // Both resets
+    cleared = resets_started && !presetn && !rst_n && rst_n_fell < pclk_edge_times[1] - period_ns;
+    maybe = resets_started && (!presetn || presetn_rose > pclk_edge_times[1]) &&
+            (!rst_n || rst_n_rose > pclk_edge_times[2] - 4.0 * period_ns);
+    if (cleared) begin
+      base_low_written = 0;
+      base_high_written = 0;
+      base_low_uncertain = 1'b0;
+      base_high_uncertain = 1'b0;
+    end
+    else if (maybe) begin
+      base_low_uncertain |= base_low_written != 0;
+      base_high_uncertain |= base_high_written != 0;
+    end
+
+    // Writes
+    if (presetn && apb_psel && apb_penable && apb_pwrite && apb_pready) begin
+      if (apb_paddr[11:2] == ADDR_DESC_BASE_LO[11:2]) begin
+        base_low_written = {apb_pwdata[31:11], 11'h0};
+        base_low_uncertain = 1'b0;
+      end
+      if (apb_paddr[11:2] == ADDR_DESC_BASE_HI[11:2]) begin
+        base_high_written = apb_pwdata;
+        base_high_uncertain = 1'b0;
+      end
+    end
+    pclk_edge_times = '{now, pclk_edge_times[0], pclk_edge_times[1]};
+  end
+
+  function automatic longint unsigned written_base();
+    return {base_high_written, base_low_written};
+  endfunction
+
+  task automatic check_base_registers(input string what);
+    bit [31:0] low;
+    bit [31:0] high;
+    apb_read(ADDR_DESC_BASE_LO, low);
+    apb_read(ADDR_DESC_BASE_HI, high);
+    if (low != base_low_written && !(base_low_uncertain && low == 0))
+      fail($sformatf("%s: DESC_BASE_LO reads %h, expected the last written %h%s", what, low, base_low_written,
+                     base_low_uncertain ? " or 0" : ""));
+    if (high != base_high_written && !(base_high_uncertain && high == 0))
+      fail($sformatf("%s: DESC_BASE_HI reads %h, expected the last written %h%s", what, high, base_high_written,
+                     base_high_uncertain ? " or 0" : ""));
+  endtask
+
   // Values of the last snapshot, which presetn clears
   bit [31:0] held_counts [8];
 
@@ -1654,13 +1747,7 @@ module rx_dte_tb;
       end
     join
     apb_read(ADDR_ID, value);
-    if (value != ID_VALUE)
-      fail($sformatf("ID %h, expected %h", value, ID_VALUE));
-    levels = int'(value[3:0]);
-    if (levels < 2 || levels > 4) begin
-      fail($sformatf("LEVELS %0d outside 2 to 4", levels));
-      levels = 3;
-    end
+    take_levels(value);
     configure(base, 1'b1);
   endtask
 

@@ -88,6 +88,7 @@
     rvalid_percent = 100;
     awready_percent = 100;
     wready_percent = 100;
+    bresp_delay_min = 0;
     bresp_delay_max = 2;
     stream_gap_percent = 0;
   endtask
@@ -407,6 +408,104 @@
     if (reads_total != reads_before)
       fail($sformatf("%0d descriptor reads in a round of cached handles", reads_total - reads_before));
     check_counters(-1, -1, 1'b1);
+
+    base_write_around_miss();
+    check_counters(-1, -1, 1'b1);
+  endtask
+
+  // DESC_BASE WRITTEN AROUND A MISS
+  // Two tables hold the same descriptors, and each step writes DESC_BASE_LO to move from one to the
+  // other while a one-beat packet of a new handle misses. The packet leaves one clk cycle later in each
+  // step, so the configuration transfer reaches the clk domain in every cycle around the miss and the
+  // fill's start. The header must be read from one table, as DESC_BASE stood before or after the write.
+  // The pclk phase moves the transfer by up to a cycle from step to step, so the steps where the header
+  // moves to the new table are run again a few times.
+  localparam longint unsigned MOVE_BASE_OLD = 64'h0000_0040_1234_5800;
+  localparam longint unsigned MOVE_BASE_NEW = 64'h0000_0040_9876_5000;
+  localparam int MOVE_STEPS = 60;
+  localparam int MOVE_LEAD = 12;         // puts the miss in the middle of the sweep
+  localparam int MOVE_AGAIN = 4;
+
+  localparam int MOVE_READ_OLD = 0;
+  localparam int MOVE_READ_NEW = 1;
+  localparam int MOVE_READ_OTHER = 2;
+
+  longint unsigned move_tables [2] = '{MOVE_BASE_OLD, MOVE_BASE_NEW};
+  int move_current = 0;
+  int move_handles = 0;
+
+  task automatic move_base_step(input descriptor item, input int step, output int outcome);
+    int handle;
+    int mark;
+    longint unsigned address;
+    longint unsigned old_header;
+    longint unsigned new_header;
+    handle = 16'h52d7 + 16'h0101 * move_handles++;
+    foreach (move_tables[t])
+      item.store(memory, move_tables[t], handle);
+    desc_of[handle] = item;
+    old_header = move_tables[move_current] + longint'(handle) * HANDLE_BYTES;
+    new_header = move_tables[1 - move_current] + longint'(handle) * HANDLE_BYTES;
+    mark = read_log.size();
+    stream_hold = 1'b1;
+    void'(send(handle, 0, random_base(), pick(1, 64)));
+    @(posedge pclk);
+    fork
+      apb_write(ADDR_DESC_BASE_LO, move_tables[1 - move_current][31:0]);
+      begin
+        repeat (MOVE_LEAD + step)
+          @(posedge clk);
+        stream_hold = 1'b0;
+      end
+    join
+    wait_status(STATUS_CONFIG_BUSY, 0, 50, "CONFIG_BUSY clear");
+    move_current = 1 - move_current;
+    desc_base = move_tables[move_current];
+    mirror_bases = '{move_tables[1 - move_current]};
+    drain(20000, "DESC_BASE written around a miss");
+    if (pending_bytes != 0)
+      drop_expectations();
+    outcome = MOVE_READ_OTHER;
+    if (read_log.size() == mark) begin
+      fail($sformatf("step %0d: no descriptor read after the miss of handle %h", step, handle));
+      return;
+    end
+    address = read_log[mark];
+    if (address == old_header)
+      outcome = MOVE_READ_OLD;
+    else if (address == new_header)
+      outcome = MOVE_READ_NEW;
+    else
+      fail($sformatf("step %0d: header of handle %h read at %h, neither %h (table before the write) nor %h (after)",
+                     step, handle, address, old_header, new_header));
+  endtask
+
+  task automatic base_write_around_miss();
+    descriptor item;
+    int counts [3];
+    int outcome;
+    int first_new;
+    counts = '{0, 0, 0};
+    first_new = -1;
+    invalidate(0, 1'b1);
+    item = one_node_descriptor(0);
+    configure(MOVE_BASE_OLD, 1'b1);
+    mirror_bases = '{MOVE_BASE_NEW};
+    move_current = 0;
+    for (int step = 0; step < MOVE_STEPS; step++) begin
+      move_base_step(item, step, outcome);
+      counts[outcome]++;
+      if (outcome == MOVE_READ_NEW && first_new < 0)
+        first_new = step;
+    end
+    note($sformatf("DESC_BASE written around a miss: %0d headers read from the table before the write, %0d after",
+                   counts[MOVE_READ_OLD], counts[MOVE_READ_NEW]));
+    if (counts[MOVE_READ_OLD] == 0 || counts[MOVE_READ_NEW] == 0)
+      fail("bench: the DESC_BASE write never moved across the miss");
+    for (int again = 0; again < MOVE_AGAIN && first_new >= 0; again++)
+      for (int step = first_new - 2; step <= first_new + 2; step++)
+        move_base_step(item, step, outcome);
+    mirror_bases.delete();
   endtask
 
   // DEEP
@@ -533,6 +632,82 @@
       drain(200000, "eight-byte blocks after the pause");
     end
     check_counters();
+
+    rewalk_rates();
+    check_counters();
+  endtask
+
+  // WRITE RATE AROUND RE-WALKS
+  // With the host always ready and every handle cached, the write channel must carry a beat in every
+  // cycle while there is work for it, where every leaf node covers at least 32 message bytes. Each case
+  // feeds packets back to back with tvalid high in every cycle, each B two cycles after its burst, and
+  // counts the W beats in REWALK_WINDOW_CYCLES after REWALK_WARM_CYCLES from its first beat.
+  // a: blocks of 64 bytes that fill host lines, at offsets 64k + 1 to 64k + 63, so every packet's last
+  //    beat runs past its block (stride 128, and stride 64 for a contiguous buffer)
+  // b: leaf nodes of one 32-byte block, two blocks in every beat
+  // c: leaf nodes of four 8-byte blocks in four lines, at offsets 32k + 16, so a beat spans three
+  localparam int REWALK_WARM_CYCLES = 2000;
+  localparam int REWALK_WINDOW_CYCLES = 8000;
+
+  function automatic descriptor one_leaf_node(int unsigned sums [4], int unsigned disps [4], int stride, int list);
+    descriptor item;
+    node row;
+    item = new();
+    row = new();
+    for (int k = 0; k < 4; k++) begin
+      row.sum[k] = sums[k];
+      row.disp[k] = disps[k];
+    end
+    item.nodes.push_back(row);
+    item.stride = 16'(stride);
+    item.list = 8'(list);
+    return item;
+  endfunction
+
+  task automatic rewalk_window(input string name, input int handles [$], input int beats_min, input int beats_max,
+                               input int offset_step, input int offset_low, input int offset_high);
+    int first;
+    int count;
+    longint unsigned start_cycle;
+    longint unsigned end_cycle;
+    host_ready();
+    bresp_delay_min = 2;
+    bresp_delay_max = 2;
+    warm(handles);
+    first = accept_log.size();
+    start_cycle = 0;
+    end_cycle = 0;
+    while (start_cycle == 0 || cycle <= end_cycle) begin
+      if (stream_queue.size() < 64) begin
+        int handle;
+        handle = handles[pick(0, handles.size() - 1)];
+        void'(send(handle, 32'(offset_step * pick(0, 4000) + pick(offset_low, offset_high)), random_base(64),
+                   64 * pick(beats_min, beats_max)));
+      end
+      if (start_cycle == 0 && accept_log.size() > first) begin
+        start_cycle = accept_log[first] + REWALK_WARM_CYCLES;
+        end_cycle = start_cycle + REWALK_WINDOW_CYCLES;
+      end
+      @(posedge clk);
+    end
+    wait_stream(100000);
+    count = window_count(write_log, start_cycle, end_cycle);
+    $display("NOTE rewalk %s W %0d of %0d", name, count, REWALK_WINDOW_CYCLES);
+    if (count < REWALK_WINDOW_CYCLES)
+      fail($sformatf("rewalk %s: %0d W beats in %0d cycles with the host always ready and work queued, expected one in every cycle",
+                     name, count, REWALK_WINDOW_CYCLES));
+    drain(100000, $sformatf("rewalk %s", name));
+    host_ready();
+  endtask
+
+  task automatic rewalk_rates();
+    store(40, one_leaf_node('{64, 64, 64, 64}, '{0, 0, 0, 0}, 128, 40));
+    store(41, one_leaf_node('{64, 64, 64, 64}, '{0, 0, 0, 0}, 64, 40));
+    rewalk_window("a", '{40, 41}, 8, 30, 64, 1, 63);
+    store(42, one_leaf_node('{32, 32, 32, 32}, '{0, 0, 0, 0}, 64, 42));
+    rewalk_window("b", '{42}, 2, 30, 64, 0, 0);
+    store(43, one_leaf_node('{8, 16, 24, 32}, '{0, 64, 128, 192}, 256, 43));
+    rewalk_window("c", '{43}, 2, 30, 32, 16, 16);
   endtask
 
   // INVAL
@@ -925,6 +1100,84 @@
     end
     host_ready();
     check_counters();
+
+    full_queue_cases();
+    check_counters();
+  endtask
+
+  // WRITE CHANNEL HELD WITH THE ENGINE FULL
+  // Two packets in one long block are offered back to back while the host holds the write channel, so
+  // the engine fills with beats that wait for writes and the ingress stops. The write channel runs
+  // again 100 cycles after the last beat is accepted. Every byte must be written once, at its own
+  // address. The first packet's length is swept, so the engine stops with a different mix of the two
+  // packets in it each time.
+  localparam int LONG_HANDLE = 16'h2468;
+  localparam int LONG_LIST = 60;
+  localparam longint unsigned LONG_BASE_FIRST = 64'h0000_0040_0230_0000;
+  localparam longint unsigned LONG_BASE_SECOND = 64'h0000_0080_0230_0000;
+
+  task automatic hold_writes_until_full(input int handle, input int first_beats, input bit [31:0] first_offset,
+                                        input int second_beats, input bit [31:0] second_offset);
+    string what;
+    what = $sformatf("%0d and %0d beats with the write channel held", first_beats, second_beats);
+    note(what);
+    wready_low = 1'b1;
+    void'(send(handle, first_offset, LONG_BASE_FIRST, 64 * first_beats));
+    void'(send(handle, second_offset, LONG_BASE_SECOND, 64 * second_beats));
+    while (!stream_idle() && cycle < last_accept_cycle + 300)
+      @(posedge clk);
+    while (cycle < last_accept_cycle + 100)
+      @(posedge clk);
+    wready_low = 1'b0;
+    drain(20000, what);
+  endtask
+
+  task automatic full_queue_cases();
+    int long_handles [$];
+    host_ready();
+    store(LONG_HANDLE, one_leaf_node('{20000, 20000, 20000, 20000}, '{0, 0, 0, 0}, 20000, LONG_LIST));
+    warm('{LONG_HANDLE});
+
+    // First packet of 35 beats at LEVELS 3, 32 at LEVELS 2, then a sweep of its length
+    hold_writes_until_full(LONG_HANDLE, (levels == 2) ? 32 : 35, 0, 4, 6400);
+    for (int beats = 20; beats <= 48; beats++)
+      hold_writes_until_full(LONG_HANDLE, beats, 0, 4, 6400);
+
+    // Random blocks of 4,000 to 65,535 bytes, or two blocks with a gap, packets of 20 to 60 beats back to
+    // back, the write channel ready in 15 to 85% of cycles, and the handles invalidated now and then
+    for (int draw = 0; draw < 4; draw++) begin
+      long_handles.delete();
+      for (int h = 0; h < 3; h++) begin
+        int handle;
+        int extent;
+        handle = 16'h3000 + 4 * draw + h;
+        extent = pick(4000, 65535);
+        if (h == 2)
+          store(handle, one_leaf_node('{20000, 20000, 25535, 25535}, '{0, 20000, 40000, 0}, 65535,
+                                      LONG_LIST + 1 + 4 * draw + h));
+        else
+          store(handle, one_leaf_node('{extent, extent, extent, extent}, '{0, 0, 0, 0}, pick(extent, 65535),
+                                      LONG_LIST + 1 + 4 * draw + h));
+        long_handles.push_back(handle);
+      end
+      warm(long_handles);
+      host_ready();
+      wready_percent = pick(15, 85);
+      for (int p = 0; p < 12; p++) begin
+        int handle;
+        int bytes;
+        handle = long_handles[pick(0, long_handles.size() - 1)];
+        bytes = 64 * pick(20, 60) - pick(0, 63);
+        void'(send(handle, random_offset(handle, bytes, 5), random_base(), bytes));
+      end
+      if (draw % 2 == 1)
+        while (!stream_idle()) begin
+          wait_cycles(pick(100, 600));
+          invalidate(long_handles[pick(0, long_handles.size() - 1)]);
+        end
+      drain(100000, "long blocks with the write channel ready at random");
+    end
+    host_ready();
   endtask
 
   // REGISTERS
@@ -935,11 +1188,11 @@
       fail($sformatf("%s: %h reads %h, expected %h", what, address, value, expected));
   endtask
 
+  // Reset values, and DESC_BASE as its last write and the resets since leave it
   task automatic check_reset_values(input string what);
-    check_register(ADDR_ID, ID_VALUE, what);
+    check_register(ADDR_ID, id_expected(), what);
     check_register(ADDR_CTRL, 0, what);
-    check_register(ADDR_DESC_BASE_LO, 0, what);
-    check_register(ADDR_DESC_BASE_HI, 0, what);
+    check_base_registers(what);
     check_register(ADDR_ERR_STATUS, 0, what);
     check_register(ADDR_IRQ_ENABLE, 0, what);
     for (int i = 0; i < 8; i++)
@@ -974,7 +1227,7 @@
 
     // Reset values
     apb_read(ADDR_ID, value);
-    levels = int'(value[3:0]);
+    take_levels(value);
     check_reset_values("reset value");
     wait_cycles(100);
     apb_read(ADDR_STATUS, status);
@@ -1008,7 +1261,7 @@
 
     // Byte address bits
     for (int i = 1; i < 4; i++)
-      check_register(ADDR_ID + 12'(i), ID_VALUE, "ID at an unaligned address");
+      check_register(ADDR_ID + 12'(i), id_expected(), "ID at an unaligned address");
     apb_write(ADDR_IRQ_ENABLE + 12'h3, 32'hA);
     check_register(ADDR_IRQ_ENABLE, 32'hA, "IRQ_ENABLE written at an unaligned address");
     apb_write(ADDR_IRQ_ENABLE, 32'h0);
@@ -1172,10 +1425,13 @@
   // Case                              Where it is tested (resets run unless named)
   // rst_n alone                       quiesced rst_n of 1,000 edges, with the register file read and
   //                                   written during it and irq held; DR-4, DR-5, crossing steps, sweep
-  // presetn alone                     presetn alone, crossing steps, presetn sweep
+  // presetn alone                     presetn alone, crossing steps, presetn sweep, presetn with fills
+  //                                   owed (DESC_BASE not written again, or set up in every order)
   // In mid-traffic                    DR-4 (stream handshake), DR-5 (three node beats in and a write burst
   //                                   open), presetn alone (packets under way, and once inside an APB
-  //                                   write), both resets (random backpressure, a crossing under way)
+  //                                   write), presetn with fills owed (a miss and a lookup behind it owed
+  //                                   while the write channel is held), both resets (random backpressure, a
+  //                                   crossing under way)
   // First cycle after the release     rst_n: DR-5 and both resets offer a beat, which waits for ENABLE and
   //                                   is written. presetn: presetn alone and both resets start an APB read
   //                                   of ID or a write of IRQ_ENABLE, which is read back.
@@ -1192,8 +1448,8 @@
   // edges, how bready and pready follow each release, and that tready waits for ENABLE after rst_n.
 
   // RESETS
-  // Tables at two bases, so that a fetch at a stale base is seen. After presetn the engine takes
-  // DESC_BASE as 0, so the tables stand at 0 as well.
+  // Tables at two bases, so that a fetch at a stale base is seen. A reset of both domains sets DESC_BASE
+  // to 0, so the tables stand at 0 as well.
   longint unsigned base_one = 64'h0000_0040_0000_0000;
   longint unsigned base_two = 64'h0000_1000_0000_0000;
 
@@ -1253,7 +1509,7 @@
     else begin
       apb_access(1'b0, ADDR_ID, 0, value, error, 1'b0);
       apb_waits_allowed = 0;
-      if (error || value != ID_VALUE)
+      if (error || value != id_expected())
         fail($sformatf("first access after presetn: pslverr %b data %h", error, value));
     end
   endtask
@@ -1321,6 +1577,206 @@
     end while (!rst_n);
   endtask
 
+  // PRESETN WITH FILLS OWED
+  // The write channel is held while a hit packet, a packet that misses and one behind it are accepted,
+  // so the miss's fill and the lookup behind it are owed when presetn falls. Each fill must read the
+  // table that DESC_BASE named when its beat was accepted, as software writes it again after the
+  // release in any order and at any time, or as it stands when software does not write it.
+  localparam longint unsigned OWED_BASE = 64'h0000_0034_5678_9800;
+  localparam int OWED_HIT = 16'h0a11;
+  localparam int OWED_MISS = 16'h1020;
+  localparam int OWED_BEHIND = 16'h2041;
+  localparam int OWED_LIST = 200;
+
+  // Set-up after the release: each order is a list of registers written
+  localparam int SETUP_NONE = 0;
+  localparam int SETUP_LOW = 1;
+  localparam int SETUP_HIGH = 2;
+  localparam int SETUP_LOW_HIGH = 3;
+  localparam int SETUP_HIGH_LOW = 4;
+  localparam int SETUP_CTRL = 5;
+  localparam int SETUP_CTRL_LOW_HIGH = 6;
+  localparam int SETUP_LOW_THEN_HIGH = 7;   // DESC_BASE_LO, then the rest once the write channel has run
+
+  // When: the set-up ends before the write channel runs again, the write channel runs again once the
+  // first register of the set-up is written, or the set-up starts a number of clk cycles after the
+  // write channel runs again at the release
+  localparam int SETUP_BEFORE = -1;
+  localparam int SETUP_AROUND = -2;
+  localparam int SETUP_GAP = 400;
+
+  function automatic string setup_name(int order);
+    case (order)
+      SETUP_NONE: return "none, DESC_BASE not written again";
+      SETUP_LOW: return "DESC_BASE_LO, CTRL";
+      SETUP_HIGH: return "DESC_BASE_HI, CTRL";
+      SETUP_LOW_HIGH: return "DESC_BASE_LO, DESC_BASE_HI, CTRL";
+      SETUP_HIGH_LOW: return "DESC_BASE_HI, DESC_BASE_LO, CTRL";
+      SETUP_CTRL: return "CTRL";
+      SETUP_CTRL_LOW_HIGH: return "CTRL, DESC_BASE_LO, DESC_BASE_HI";
+      default: return "DESC_BASE_LO, then DESC_BASE_HI and CTRL 400 cycles after the write channel runs";
+    endcase
+  endfunction
+
+  function automatic descriptor owed_descriptor();
+    descriptor item;
+    node row;
+    item = new();
+    row = new();
+    for (int k = 0; k < 4; k++) begin
+      row.sum[k] = 64 * (k + 1);
+      row.disp[k] = 128 * k;
+    end
+    item.nodes.push_back(row);
+    item.stride = 16'd512;
+    item.list = 8'(OWED_LIST);
+    return item;
+  endfunction
+
+  task automatic setup_write(input bit [11:0] address);
+    case (address)
+      ADDR_DESC_BASE_LO: apb_write(address, OWED_BASE[31:0]);
+      ADDR_DESC_BASE_HI: apb_write(address, OWED_BASE[63:32]);
+      default: apb_write(address, 32'h1);
+    endcase
+  endtask
+
+  // The split order writes DESC_BASE_LO as its first part and the rest as its second
+  task automatic setup_writes(input int order, input bit second_part = 1'b0, input bit run_after_first = 1'b0);
+    bit [11:0] list [$];
+    case (order)
+      SETUP_LOW: list = '{ADDR_DESC_BASE_LO, ADDR_CTRL};
+      SETUP_HIGH: list = '{ADDR_DESC_BASE_HI, ADDR_CTRL};
+      SETUP_LOW_HIGH: list = '{ADDR_DESC_BASE_LO, ADDR_DESC_BASE_HI, ADDR_CTRL};
+      SETUP_HIGH_LOW: list = '{ADDR_DESC_BASE_HI, ADDR_DESC_BASE_LO, ADDR_CTRL};
+      SETUP_CTRL: list = '{ADDR_CTRL};
+      SETUP_CTRL_LOW_HIGH: list = '{ADDR_CTRL, ADDR_DESC_BASE_LO, ADDR_DESC_BASE_HI};
+      SETUP_LOW_THEN_HIGH: list = second_part ? '{ADDR_DESC_BASE_HI, ADDR_CTRL} : '{ADDR_DESC_BASE_LO};
+      default: ;
+    endcase
+    foreach (list[i]) begin
+      setup_write(list[i]);
+      if (run_after_first)
+        wready_low = 1'b0;
+    end
+    if (list.size() > 0)
+      wait_status(STATUS_CONFIG_BUSY, 0, 50, "CONFIG_BUSY clear after the set-up");
+  endtask
+
+  task automatic presetn_with_fills_owed(input int order, input int start);
+    string what;
+    int packet_hit;
+    int packet_miss;
+    int packet_behind;
+    int mark;
+    int waited;
+    bit enabled;
+    longint unsigned header_miss;
+    longint unsigned header_behind;
+    int reads_miss;
+    int reads_behind;
+    what = $sformatf("presetn with fills owed, set-up %s, %s", setup_name(order),
+                     (start == SETUP_BEFORE) ? "before the write channel runs" :
+                     (start == SETUP_AROUND) ? "the write channel running after its first write" :
+                     $sformatf("%0d cycles after the write channel runs", start));
+    host_ready();
+    configure(OWED_BASE, 1'b1);
+    mirror_bases.delete();
+    warm('{OWED_HIT});
+    invalidate(OWED_MISS);
+    invalidate(OWED_BEHIND);
+
+    // Three packets back to back with the write channel held
+    wready_low = 1'b1;
+    mark = read_log.size();
+    packet_hit = send(OWED_HIT, 0, random_base(), 12 * 64);
+    packet_miss = send(OWED_MISS, 0, random_base(), 2 * 64);
+    packet_behind = send(OWED_BEHIND, 0, random_base(), 2 * 64);
+    waited = 0;
+    while (packets[packet_behind].accepted < 2 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (packets[packet_behind].accepted < 2)
+      fail($sformatf("%s: %0d of 16 beats accepted with the write channel held", what,
+                     packets[packet_hit].accepted + packets[packet_miss].accepted + packets[packet_behind].accepted));
+    wait_cycles(40);
+    pclk_reset(PRESETN_EDGES);
+
+    // Set-up in the chosen order and time
+    if (start >= 0)
+      wready_low = 1'b0;
+    repeat (3)
+      @(posedge pclk);
+    if (start > 0)
+      wait_cycles(start);
+    setup_writes(order, 1'b0, start == SETUP_AROUND);
+    wready_low = 1'b0;
+    if (order == SETUP_LOW_THEN_HIGH) begin
+      wait_cycles(SETUP_GAP);
+      setup_writes(order, 1'b1);
+    end
+    drain(3000, what);
+
+    // Both fills at the table that software configured
+    header_miss = OWED_BASE + longint'(OWED_MISS) * HANDLE_BYTES;
+    header_behind = OWED_BASE + longint'(OWED_BEHIND) * HANDLE_BYTES;
+    reads_miss = 0;
+    reads_behind = 0;
+    for (int i = mark; i < read_log.size(); i++) begin
+      if (read_log[i] == header_miss)
+        reads_miss++;
+      else if (read_log[i] == header_behind)
+        reads_behind++;
+      else
+        fail($sformatf("%s: descriptor read at %h, where the table at %h holds no descriptor of the packets owed",
+                       what, read_log[i], OWED_BASE));
+    end
+    if (reads_miss != 1 || reads_behind != 1)
+      fail($sformatf("%s: %0d header reads of handle %h at %h and %0d of handle %h at %h, expected one each", what,
+                     reads_miss, OWED_MISS, header_miss, reads_behind, OWED_BEHIND, header_behind));
+
+    // Registers after the set-up
+    enabled = order != SETUP_NONE;
+    check_register(ADDR_CTRL, 32'(enabled), what);
+    if (order != SETUP_NONE)
+      check_base_registers(what);
+    if (written_base() != OWED_BASE)
+      fail($sformatf("bench: %s: DESC_BASE last written %h, expected %h", what, written_base(), OWED_BASE));
+
+    // A case that failed leaves nothing behind for the next
+    if (pending_bytes != 0)
+      drop_expectations();
+    apb_write(ADDR_ERR_STATUS, 32'hF);
+  endtask
+
+  task automatic presetn_fill_cases();
+    int orders [$];
+    int starts [$];
+    descriptor item;
+    item = owed_descriptor();
+    item.store(memory, OWED_BASE, OWED_HIT);
+    item.store(memory, OWED_BASE, OWED_MISS);
+    item.store(memory, OWED_BASE, OWED_BEHIND);
+    desc_of[OWED_HIT] = item;
+    desc_of[OWED_MISS] = item;
+    desc_of[OWED_BEHIND] = item;
+
+    // DESC_BASE is not written after the release
+    presetn_with_fills_owed(SETUP_NONE, SETUP_BEFORE);
+
+    // Every order of the set-up, before, while and after the fills run
+    orders = '{SETUP_LOW, SETUP_HIGH, SETUP_LOW_HIGH, SETUP_HIGH_LOW, SETUP_CTRL, SETUP_CTRL_LOW_HIGH};
+    starts = '{SETUP_BEFORE, SETUP_AROUND, 0, 150, SETUP_GAP};
+    foreach (orders[i])
+      foreach (starts[j])
+        presetn_with_fills_owed(orders[i], starts[j]);
+    presetn_with_fills_owed(SETUP_LOW_THEN_HIGH, SETUP_BEFORE);
+    presetn_with_fills_owed(SETUP_LOW_THEN_HIGH, 0);
+    configure(base_one, 1'b1);
+    mirror_bases = '{0, base_one, base_two};
+  endtask
+
   localparam int QUIESCED_EDGES = 1000;
 
   task automatic test_resets();
@@ -1338,6 +1794,7 @@
         handles.push_back(h);
     end
     warm(handles);
+    presetn_fill_cases();
 
     // Quiesced rst_n
     // An error and its interrupt stand over the reset, and the register file is written while it lasts.
@@ -1738,9 +2195,9 @@
   endtask
 
   // presetn falls in a clk cycle counted from the end of the write, or from the error beat. Every check
-  // is of the state that presetn must leave: both domains at the reset values, the cache kept, no handle
-  // but the target invalidated, no snapshot or error taken after the fall. The engine then runs at
-  // DESC_BASE 0, where the tables stand too, so only ENABLE is written again.
+  // is of the state that presetn must leave: the register file at its reset values but DESC_BASE, which
+  // both domains keep, the cache kept, no handle but the target invalidated, no snapshot or error taken
+  // after the fall. Only ENABLE is written again, and the engine runs at the base last written.
   task automatic presetn_in_transfer(input int kind, input int offset, input int group [$]);
     string what;
     int handle;
@@ -1781,18 +2238,18 @@
       end
     join
     check_enable_clear(60, what);
-    desc_base = 0;
+    desc_base = written_base();
 
     case (kind)
       0: begin
         check_register(ADDR_CTRL, 0, what);
-        check_register(ADDR_DESC_BASE_HI, 0, what);
+        check_base_registers(what);
         mirror_bases.delete();
         set_enable(1'b1);
         void'(send(handle, 0, random_base(), pick(1, 256)));
         drain(20000, what);
         if (reads_of(handle) != prior[handle] + 1)
-          fail($sformatf("no fetch at base 0 after %s", what));
+          fail($sformatf("no fetch at base %h after %s", desc_base, what));
         mirror_bases = '{0, base_one, base_two};
       end
       1: begin
