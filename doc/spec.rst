@@ -273,6 +273,16 @@ waits until the later beat is decided. Without this rule the decider could
 fall behind a freed entry and take the next beat pushed into it for the old
 one.
 
+The flags of an entry are cleared only when a beat is pushed into it, so
+with every entry in use, the slot after the newest beat is the head, whose
+flags still belong to an older beat. The prepare stage therefore keeps a
+count of the entries pushed and not yet passed, with a zero flag registered
+beside it, and takes the entry at its pointer only while the count is
+nonzero. The decider needs no such count, because every entry is decided
+before it is freed and its decided flag is cleared at the push. The piece
+loop reads the flags of the next beat only once its own beat is decided as
+not terminal, which needs the next beat pushed.
+
 A piece never runs into a beat whose request has not hit, so every byte of
 a beat that is later discarded stays unwritten. A piece that would cross the
 end of a terminal beat is cut there. A beat taken as terminal because no

@@ -572,6 +572,12 @@ module block_sequencer #(
   logic        read_valid;
   logic        build_valid;
 
+  // Entries pushed and not yet passed by the prepare stage. With every entry in use, the slot after
+  // the newest beat is the head, whose flags still belong to an older beat, so the prepare stage takes
+  // an entry only while this count is nonzero.
+  logic [5:0]  unprepared;
+  logic        prepare_owed;  // unprepared is nonzero, registered beside it
+
   logic        prepare_present;
   logic        prepare_decided;
   logic        prepare_terminal;
@@ -583,7 +589,7 @@ module block_sequencer #(
   logic [15:0] prepare_next_back;
 
   assign prepare_next_select = rotate(prepare_select, 1);
-  assign prepare_present     = |(allocated & present & prepare_select);
+  assign prepare_present     = prepare_owed & |(allocated & present & prepare_select);
   assign prepare_decided     = |(decided & prepare_select);
   assign prepare_terminal    = |(terminal & prepare_select);
   assign prepare_rewalked    = |(rewalked & prepare_select);
@@ -692,6 +698,16 @@ module block_sequencer #(
           end
         endcase
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unprepared   <= 6'd0;
+      prepare_owed <= 1'b0;
+    end else begin
+      unprepared   <= unprepared + {5'd0, push} - {5'd0, prepare_advance};
+      prepare_owed <= push | (unprepared > 6'd1) | ((unprepared == 6'd1) & ~prepare_advance);
     end
   end
 
@@ -1511,6 +1527,22 @@ module block_sequencer #(
 
   assert property (zero_flags_match)
     else $error("counter zero flag differs from its count");
+
+  property prepared_entry_pushed;
+    @(posedge clk) disable iff (!rst_n)
+      (prepare_advance || prepare_state != P_OWN) |-> prepare_owed;
+  endproperty
+
+  assert property (prepared_entry_pushed)
+    else $error("prepare stage past an entry that was not pushed");
+
+  property owed_flag_matches;
+    @(posedge clk) disable iff (!rst_n)
+      prepare_owed == (unprepared != 6'd0);
+  endproperty
+
+  assert property (owed_flag_matches)
+    else $error("prepare count zero flag differs from its count");
 
   property chain_issued_free;
     @(posedge clk) disable iff (!rst_n)
