@@ -242,15 +242,20 @@ the beat runs past that point, the rest of the beat is resolved in this order:
 1. If the next beat's result is in the queue and its leaf starts exactly where
    this one ends (the same element and offset, or the next element at
    remainder 0), that leaf continues this beat.
-2. Otherwise the sequencer issues a re-walk at the end offset (at an element
+2. Otherwise, if the leaf node is the whole element (it starts at element
+   remainder 0, its last sum is the extent and all four slots are leaf
+   blocks), the same node continues the beat in the next element at
+   remainder 0. The sequencer forms this repeat run itself, with the element
+   address plus the stride, and issues no walk.
+3. Otherwise the sequencer issues a re-walk at the end offset (at an element
    end, as the next element with remainder 0), and waits for it.
 
-A re-walk is decided as early as possible: when the next beat's result arrives
-and rule 1 fails, or when a last beat's result arrives and it runs past its
-leaf. A last beat, or a beat whose successor was dropped by a miss, never
-waits for a next beat. This removes the wait in which a beat holds the
-sequencer for a result that only a fill can bring, which would deadlock with
-the fill's wait for an empty walker.
+A re-walk or repeat is decided as early as possible: when the next beat's
+result arrives and rule 1 fails, or when a last beat's result arrives and it
+runs past its leaf. A last beat, or a beat whose successor was dropped by a
+miss, never waits for a next beat. This removes the wait in which a beat
+holds the sequencer for a result that only a fill can bring, which would
+deadlock with the fill's wait for an empty walker.
 
 The sequencer keeps one decision for each beat, made in beat order as soon
 as the beat's result is present:
@@ -261,8 +266,9 @@ as the beat's result is present:
   has hit at its tag compare, and, where its own leaf ends inside the beat,
   until the next result is present.
 - A beat that runs past its leaf continues with the next result when that
-  result's run of leaf slots starts exactly at the end (rule 1), and issues
-  an early re-walk otherwise. Only one early re-walk is issued for each
+  result's run of leaf slots starts exactly at the end (rule 1), repeats its
+  leaf node when that node is the whole element (rule 2), and issues an
+  early re-walk otherwise (rule 3). Only one early re-walk is issued for each
   beat. Should the re-walk's leaf end inside the beat again, a further
   re-walk is issued when the sequencer reaches it, and the pieces wait for
   it.
@@ -295,18 +301,48 @@ re-walk result whose step flag is set adds the stride to it. A chain of
 re-walks that crosses several elements therefore adds one stride per step.
 The decision stalls while the buffer is full, which leaves the sequencer
 time to consume older entries, so it never waits for an entry that only it
-can free. With leaf nodes of 32 bytes or more, a beat needs at most one
-re-walk, and the early re-walks keep the write channel busy in every cycle.
-Shorter leaf nodes need a chain of re-walks, and each further link costs a
-round trip of the walker.
+can free. Shorter leaf nodes need a chain of re-walks, and each further
+link costs a round trip of the walker.
+
+Elements of one node never need the walker after the beat's own walk. A
+beat repeats the node in as many further elements as it reaches, one repeat
+run per cycle, and then ends or joins the next beat's run as after a
+re-walk. The prepare stage then takes one cycle for each run, and one
+more for a beat whose own run came with the beat before it (a
+continuation) and whose first repeat run does not reach its end. The write
+channel stays busy while the beats give at least as many pieces as these
+cycles. Packets at offsets that start an element need no such cycle. Nor
+does a beat whose first repeat run reaches its end, as where 64-byte
+blocks fill their elements at any offset. Several blocks in an element
+give more pieces than runs (8-byte blocks four to an element, packets
+16 bytes into an element: eight pieces in three cycles). With one block per
+element and packets that start inside a block, a beat gives one piece for
+each run and needs one cycle more. One 32-byte block per element at a stride
+of 64 bytes, packets 16 bytes into a block, gives two pieces in three
+cycles.
+
+In an element of several nodes with leaf nodes of 32 bytes or more, a beat
+that the next beat of its packet follows needs at most one re-walk, and a
+last beat at most two. Each re-walk holds a buffer entry for about
+``3 * LEVELS + 9`` cycles, from its decision to its run, so the four entries
+allow one such re-walk in about ``(3 * LEVELS + 9) / 4`` cycles. A stream in which
+re-walks come more often slows the write channel. Where every beat needs
+one and gives two write beats, as with two leaf nodes of 32 bytes in each
+element, the channel carries about 440 write beats per 1,000 cycles at
+``LEVELS`` = 3 and 530 at ``LEVELS`` = 2, against the walker's own bound
+of 1,000 (one new request and one re-walk per payload beat). The last beat
+of a packet whose bytes run into a further leaf node of such an element
+waits for its re-walk as well, so the write channel idles for part of that
+round trip at the end of each such packet.
 
 The sequencer decides the next run of leaf slots in one cycle, reads the
 entry of that run in the next, and builds its segment (block addresses,
 lengths and the first piece) in the third. The read takes the result queue
 and the re-walk buffer through a single one-hot port, which serves the
-beat's own run, the continuation from its successor and a re-walk run, so
-these never meet in one cycle. The select of this port is held in eight
-identical copies, each of which reads its own share of the entry bits,
+beat's own run, a repeat run, the continuation from its successor and a
+re-walk run, so these never meet in one cycle. The select of this port is
+held in eight identical copies, each of which reads its own share of the
+entry bits,
 because a single select bit would drive some 270 bits and its buffer tree
 alone would take half the cycle. The fields that the build needs are
 registered at the end of the read. The build then starts from registers, so
@@ -352,9 +388,15 @@ The decider's tests do not read the 16-bit fields of its beat. Two tests
 are made beside every entry of the result queue: whether the entry's run
 ends inside its beat (its reach is below the beat's byte count), and whether
 the next entry's run starts where this one ends (the reach and the next
-entry's bytes before its walk point add up to 64). The decider selects one
-bit of each, so its decision and the update of the beat's flags fit in one
-cycle.
+entry's bytes before its walk point add up to 64). Whether the leaf node is
+the whole element is found as the result enters the queue, from three
+compares of registered fields beside the subtracts, and is kept as one bit
+of the entry. The decider selects one bit of each, so its decision and the
+update of the beat's flags fit in one cycle. The decider keeps one flag for
+a beat that needs a re-walk or a repeat, and the prepare stage tells the
+two apart by the whole-element bit. A repeat decision therefore waits for a
+free request register and buffer entry as a re-walk does, although it takes
+neither, and the whole-element bit stays off the path of the decision.
 
 A re-walk starts at the element remainder where the run ends, the sum of
 the entry's element remainder and its reach. The decider adds them behind
@@ -369,13 +411,26 @@ cycle that set it. A chained request is issued only while none is held,
 which an assertion checks, so its 60 registers take no enable from the
 prepare stage's decision to issue it.
 
-The remaining and gap byte counts of a re-walk run are read only in the
-re-walk state of the prepare stage, which is entered from the state that
-waits for the beat after an entry. They are loaded in every cycle of that
-waiting state and at every re-walk run, without the late advance decision
-in their enable. The element of a stepped re-walk (the element plus one in
-its upper 48 bits) is formed for each of its three sources ahead of the
-source select.
+The remaining and gap byte counts of a re-walk or repeat run are read only
+in the re-walk and repeat states of the prepare stage, which are entered
+from the state that prepares a beat's own run and the state that waits for
+the beat after an entry. They are loaded in every cycle of those two states
+and at every re-walk or repeat run, without the late advance decision in
+their enable, and so is the entry's extent, held to 128 bytes. The element
+of a stepped re-walk (the element plus one in its upper 48 bits) is formed
+for each of its three sources ahead of the source select.
+
+A repeat run reads the beat's own entry from the start of its run. Where
+the beat was decided before its own run was prepared, the repeat state
+follows the own run at once, so a beat of two elements takes two cycles.
+Where one repeat run reaches the end of the beat, the waiting state
+prepares it itself and moves on to the next beat. This test (the extent
+and the reach add up to at least the beat's byte count) is made beside
+every entry, like the decider's tests, and registered, so the prepare
+stage selects one bit of a register. It is read only once the entry is
+decided, a cycle or more after its result and byte count were written.
+Otherwise the repeat state prepares one run per cycle until the beat ends
+or the next beat's run starts where the last run ends.
 
 The piece loop keeps the place of its next piece in registers: the slot,
 the address relative to the element, the block bytes left, the bytes to the
@@ -389,7 +444,8 @@ next place follows from these registers and not from the piece length.
 - The element of a re-walk that steps into the next element (the beat's
   element plus the stride) is summed when the segment before it is built,
   and is kept beside that segment's element. It is therefore ready for a
-  re-walk segment built in the next cycle.
+  re-walk segment built in the next cycle. A repeat run always takes this
+  element, so each run of a chain of repeats adds one stride.
 
 Result queue entries are taken at the walk request and freed as the
 scatter accepts the pieces that release them. The queue has

@@ -98,6 +98,7 @@ module block_sequencer #(
   } build_t;
 
   typedef struct packed {
+    logic        whole;        // the leaf node's slots are all leaf blocks and cover the element
     logic [15:0] extent;
     logic [7:0]  root;
     logic [15:0] element_rem;  // element remainder at the walk point
@@ -266,7 +267,14 @@ module block_sequencer #(
     end
   end
 
+  // A node that starts at element remainder 0, spans the extent and holds only leaf blocks is the
+  // whole element, so the walk of the next element at remainder 0 finds it again
+  logic in_whole;
+
+  assign in_whole = (in_leaf == 4'b1111) & (in_sum[3] == result_extent) & (result_element_rem == in_rem);
+
   always_comb begin
+    incoming.whole              = in_whole;
     incoming.extent             = result_extent;
     incoming.root               = result_root;
     incoming.element_rem        = result_element_rem;
@@ -298,7 +306,7 @@ module block_sequencer #(
   logic [RESULTS-1:0] discarded;
   logic [RESULTS-1:0] decided;
   logic [RESULTS-1:0] terminal;
-  logic [RESULTS-1:0] rewalked;
+  logic [RESULTS-1:0] beyond;     // needs a re-walk, or a repeat where the entry is its whole element
   logic [RESULTS-1:0] continued;
   logic [RESULTS-1:0] last_flag;
   logic [RESULTS-1:0] joined_flag;
@@ -430,6 +438,7 @@ module block_sequencer #(
   logic       decide_go;
   logic       decide_terminal;
   logic       decide_rewalk;
+  logic       decide_beyond;
   logic       decide_continue;
   logic       decide_known;
   logic       successor_pushed;
@@ -454,6 +463,8 @@ module block_sequencer #(
   logic               decide_present;
   logic [RESULTS-1:0] runs_short;  // the entry's run ends inside its beat
   logic [RESULTS-1:0] joins_next;  // the next entry's run starts where this one ends
+  logic [RESULTS-1:0] whole_node;  // the entry's leaf node is its whole element
+  logic [RESULTS-1:0] repeat_once; // one repeat run reaches the end of the entry's beat
 
   assign decide_next_select = rotate(decide_select, 1);
 
@@ -506,8 +517,20 @@ module block_sequencer #(
     localparam int NEXT = (i + 1) % RESULTS;
 
     assign runs_short[i] = (entry[i].reach[15:7] == 9'd0) & (entry[i].reach[6:0] < entry_bytes[i]);
+    assign whole_node[i] = entry[i].whole;
     assign joins_next[i] = (entry[NEXT].back[15:7] == 9'd0)
                          & sum_is({10'd0, entry[i].reach[6:0]}, {10'd0, entry[NEXT].back[6:0]}, 17'd64);
+
+    // Registered, so its add is off the prepare stage's path. The prepare stage reads it only once the
+    // entry is decided, which is at least one cycle after the entry's result and bytes were written.
+    logic once_q;
+
+    always_ff @(posedge clk) begin
+      once_q <= (entry[i].extent[15:7] != 9'd0)
+              | (({1'b0, entry[i].extent[6:0]} + {1'b0, entry[i].reach[6:0]}) >= {1'b0, entry_bytes[i]});
+    end
+
+    assign repeat_once[i] = once_q;
   end
 
   assign decide_present   = |(allocated & present & ~decided & decide_select);
@@ -540,16 +563,20 @@ module block_sequencer #(
 
   assign decide_discarded = |(discarded & decide_select);
   assign decide_continue  = ~decide_terminal & need_more & ~decide_discarded & |(joins_next & decide_select);
-  assign decide_rewalk    = need_more & ~decide_continue & ~decide_discarded;
-  assign decide_go        = decide_present & decide_known & (~decide_rewalk | request_free);
+  // A repeat needs no request, but it waits for a free one like a re-walk, which keeps the whole-element
+  // bit off the path of the decision and of the flag updates
+  assign decide_beyond    = need_more & ~decide_continue & ~decide_discarded;
+  assign decide_rewalk    = decide_beyond & ~(|(whole_node & decide_select));
+  assign decide_go        = decide_present & decide_known & (~decide_beyond | request_free);
 
   // PREPARE
   // Turns results into runs for the piece loop, in message order
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     P_OWN,
     P_AFTER,
     P_REWALK,
-    P_CONTINUE
+    P_CONTINUE,
+    P_REPEAT
   } prepare_t;
 
   prepare_t           prepare_state;
@@ -560,6 +587,7 @@ module block_sequencer #(
   logic        prepare_push;
   logic        prepare_use_rewalk;
   logic        prepare_from_start;
+  logic        prepare_repeat;
   logic        prepare_discard;
   logic        prepare_advance;
   logic        prepare_fresh;
@@ -581,28 +609,50 @@ module block_sequencer #(
   logic        prepare_present;
   logic        prepare_decided;
   logic        prepare_terminal;
+  logic        prepare_beyond;
   logic        prepare_rewalked;
+  logic        prepare_repeated;
+  logic        prepare_once;
   logic        prepare_continued;
   logic        prepare_discarded;
   logic [6:0]  prepare_bytes;
   logic [15:0] prepare_reach;
   logic [15:0] prepare_next_back;
+  logic [7:0]  prepare_extent;   // extent of the entry, 128 for 128 bytes or more
+  logic [7:0]  repeat_bytes;     // prepare_extent, registered for the repeat runs
+  logic        repeat_done;
+  logic        repeat_joins;
 
   assign prepare_next_select = rotate(prepare_select, 1);
   assign prepare_present     = prepare_owed & |(allocated & present & prepare_select);
   assign prepare_decided     = |(decided & prepare_select);
   assign prepare_terminal    = |(terminal & prepare_select);
-  assign prepare_rewalked    = |(rewalked & prepare_select);
+  assign prepare_beyond      = |(beyond & prepare_select);
+  assign prepare_rewalked    = |(beyond & ~whole_node & prepare_select);
+  assign prepare_repeated    = |(beyond & whole_node & prepare_select);
+  assign prepare_once        = |(repeat_once & prepare_select);
   assign prepare_continued   = |(continued & prepare_select);
   assign prepare_discarded   = |(discarded & prepare_select);
   assign prepare_bytes       = bytes_at(prepare_select);
   assign prepare_reach       = reach_at(prepare_select);
   assign prepare_next_back   = back_at(prepare_next_select);
 
+  always_comb begin
+    prepare_extent = 8'd0;
+    for (int i = 0; i < RESULTS; i++) begin
+      prepare_extent = prepare_extent
+                     | ({|entry[i].extent[15:7], entry[i].extent[6:0]} & {8{prepare_select[i]}});
+    end
+  end
+
   assign segment_space     = (segment_used + {2'd0, read_valid} + {2'd0, build_valid}) < 3'(SEGMENTS);
   assign rewalk_done       = take_reach >= {9'd0, prepare_rest};
   assign rewalk_joins      = ~prepare_terminal
                            & sum_is({1'b0, take_reach}, {1'b0, prepare_next_back}, {10'd0, prepare_gap});
+  assign repeat_done       = repeat_bytes >= {1'b0, prepare_rest};
+  assign repeat_joins      = ~prepare_terminal & (prepare_next_back[15:7] == 9'd0)
+                           & sum_is({10'd0, repeat_bytes[6:0]}, {10'd0, prepare_next_back[6:0]},
+                                    {10'd0, prepare_gap});
 
   logic after_ready;
   logic after_simple;
@@ -610,7 +660,7 @@ module block_sequencer #(
   logic rewalk_ready_now;
 
   assign after_ready      = prepare_decided;
-  assign after_simple     = ~prepare_rewalked & ~prepare_continued;
+  assign after_simple     = ~prepare_beyond & ~prepare_continued;
   assign after_fresh      = prepare_terminal | (prepare_reach == {9'd0, prepare_bytes});
   assign rewalk_ready_now = take_present & segment_space & (rewalk_done | rewalk_joins | ~chain_valid);
 
@@ -618,6 +668,7 @@ module block_sequencer #(
     prepare_push           = 1'b0;
     prepare_use_rewalk     = 1'b0;
     prepare_from_start     = 1'b0;
+    prepare_repeat         = 1'b0;
     prepare_discard        = 1'b0;
     prepare_advance        = 1'b0;
     prepare_fresh          = 1'b1;
@@ -642,6 +693,11 @@ module block_sequencer #(
           prepare_from_start     = 1'b1;
           prepare_advance        = 1'b1;
           prepare_fresh          = 1'b0;
+        end else if (after_ready && prepare_repeated && prepare_once && segment_space) begin
+          prepare_push           = 1'b1;
+          prepare_from_start     = 1'b1;
+          prepare_repeat         = 1'b1;
+          prepare_advance        = 1'b1;
         end
       end
       P_REWALK: begin
@@ -664,6 +720,17 @@ module block_sequencer #(
           prepare_fresh          = 1'b0;
         end
       end
+      P_REPEAT: begin
+        if (segment_space) begin
+          prepare_push       = 1'b1;
+          prepare_from_start = 1'b1;
+          prepare_repeat     = 1'b1;
+          if (repeat_done) begin
+            prepare_advance = 1'b1;
+            prepare_fresh   = 1'b1;
+          end
+        end
+      end
       default: begin
       end
     endcase
@@ -681,16 +748,23 @@ module block_sequencer #(
         case (prepare_state)
           P_OWN: begin
             if (prepare_push) begin
-              prepare_state <= P_AFTER;
+              prepare_state <= (after_ready && prepare_repeated) ? P_REPEAT : P_AFTER;
             end
           end
           P_AFTER: begin
             if (after_ready && prepare_rewalked) begin
               prepare_state <= P_REWALK;
+            end else if (after_ready && prepare_repeated && !prepare_once) begin
+              prepare_state <= P_REPEAT;
             end
           end
           P_REWALK: begin
             if (prepare_push && !chain_issue) begin
+              prepare_state <= P_CONTINUE;
+            end
+          end
+          P_REPEAT: begin
+            if (prepare_push && repeat_joins) begin
               prepare_state <= P_CONTINUE;
             end
           end
@@ -711,33 +785,40 @@ module block_sequencer #(
     end
   end
 
-  // The run counts are read only in P_REWALK, which is entered from P_AFTER alone, so they load in
-  // every P_AFTER cycle and at every re-walk run, without the late advance and rewalked terms
+  // The run counts are read only in P_REWALK and P_REPEAT, which are entered from P_OWN and P_AFTER
+  // alone, so they load in every cycle of those two states and at every re-walk or repeat run, without
+  // the late advance and decision terms
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prepare_rest <= 7'd0;
       prepare_gap  <= 7'd0;
-    end else if (prepare_state == P_AFTER) begin
+      repeat_bytes <= 8'd0;
+    end else if (prepare_state == P_OWN || prepare_state == P_AFTER) begin
       prepare_rest <= prepare_bytes - prepare_reach[6:0];
       prepare_gap  <= 7'd64 - prepare_reach[6:0];
+      repeat_bytes <= prepare_extent;
     end else if (prepare_state == P_REWALK && prepare_push) begin
       prepare_rest <= prepare_rest - take_reach[6:0];
       prepare_gap  <= prepare_gap - take_reach[6:0];
+    end else if (prepare_state == P_REPEAT && prepare_push) begin
+      prepare_rest <= prepare_rest - repeat_bytes[6:0];
+      prepare_gap  <= prepare_gap - repeat_bytes[6:0];
     end
   end
 
   // SEGMENT READ
-  // The prepare stage decides in one cycle, the next one reads the entry of an own or continued run and
-  // registers the fields that the build needs, and the segment is built from those registers in the
-  // third. A re-walk run is read from the small re-walk buffer in its prepare cycle, so it skips the read
+  // The prepare stage decides in one cycle, the next one reads the entry of an own, repeat or continued
+  // run and registers the fields that the build needs, and the segment is built from those registers in
+  // the third. A re-walk run is read from the small re-walk buffer in its prepare cycle, so it skips the read
   // stage and its piece is not delayed further behind the walker. It never meets a read, because the
   // cycle before a re-walk run is prepared holds either the step into P_REWALK or another re-walk run.
   // The read port therefore selects the re-walk buffer from the cycle before P_REWALK on.
   logic [READS-1:0]   read_select_next;  // one-hot over the result queue and the re-walk buffer
   logic               take_next;
   logic               read_from_start;
+  logic               read_repeat;
   logic               read_discard;
-  logic               build_use_rewalk;
+  logic               build_carried;  // the element follows the segment built before (re-walk or repeat run)
   logic               build_from_start;
   logic               build_discard;
 
@@ -753,8 +834,9 @@ module block_sequencer #(
 
   always_ff @(posedge clk) begin
     read_from_start  <= prepare_from_start;
+    read_repeat      <= prepare_repeat;
     read_discard     <= prepare_discard;
-    build_use_rewalk <= prepare_use_rewalk;
+    build_carried    <= prepare_use_rewalk | (read_valid & read_repeat);
     build_from_start <= read_valid & read_from_start;
     build_discard    <= read_valid & read_discard;
   end
@@ -765,7 +847,7 @@ module block_sequencer #(
   always_comb begin
     if (take_next) begin
       read_select_next = {take_select, RESULTS'(0)};
-    end else if (prepare_state == P_AFTER || prepare_state == P_CONTINUE) begin
+    end else if ((prepare_state == P_AFTER && !prepare_repeated) || prepare_state == P_CONTINUE) begin
       read_select_next = {REWALKS'(0), prepare_next_select};
     end else begin
       read_select_next = {REWALKS'(0), prepare_select};
@@ -823,7 +905,7 @@ module block_sequencer #(
   always_comb begin
     build_in.stride      = read_entry.stride;
     build_in.element     = read_entry.element;
-    build_in.step        = read_entry.step;
+    build_in.step        = read_entry.step | read_repeat;  // a repeat run is always in the next element
     build_in.slot_left   = read_entry.slot_left;
     build_in.slot_offset = read_entry.slot_offset;
     build_in.run_end     = read_entry.run_end;
@@ -850,10 +932,11 @@ module block_sequencer #(
     build_entry <= build_in;
   end
 
-  // RE-WALK ELEMENT
+  // RE-WALK AND REPEAT ELEMENT
   // Re-walks carry no address. Their element is the beat's own, plus one stride for each re-walk that
   // stepped into the next element, so the build stage keeps the element of the segment it built last,
-  // and that element plus its stride. A re-walk segment can be built in the next cycle.
+  // and that element plus its stride. A repeat run is always one element on from the segment before
+  // it. A re-walk or repeat segment can be built in the next cycle.
   logic [63:0] prepare_element;
   logic [16:0] stepped_low;
   logic [47:0] stepped_high;
@@ -862,10 +945,10 @@ module block_sequencer #(
   logic [5:0]  source_line_byte;
 
   assign stepped_element  = {stepped_low[16] ? stepped_high : prepare_element[63:16], stepped_low[15:0]};
-  assign source_element   = ~build_use_rewalk ? build_entry.element
+  assign source_element   = ~build_carried ? build_entry.element
                           : build_entry.step ? stepped_element
                           : prepare_element;
-  assign source_line_byte = ~build_use_rewalk ? build_entry.element[5:0]
+  assign source_line_byte = ~build_carried ? build_entry.element[5:0]
                           : build_entry.step ? stepped_low[5:0]
                           : prepare_element[5:0];
 
@@ -878,7 +961,7 @@ module block_sequencer #(
   assign entry_high_next   = build_entry.element[63:16] + 48'd1;
   assign prepare_high_next = prepare_element[63:16] + 48'd1;
   assign stepped_high_next = stepped_high + 48'd1;
-  assign source_high_next  = ~build_use_rewalk ? entry_high_next
+  assign source_high_next  = ~build_carried ? entry_high_next
                            : build_entry.step && stepped_low[16] ? stepped_high_next
                            : prepare_high_next;
 
@@ -1406,7 +1489,7 @@ module block_sequencer #(
       discarded      <= '0;
       decided        <= '0;
       terminal       <= '0;
-      rewalked       <= '0;
+      beyond         <= '0;
       continued      <= '0;
       rewalk_present <= '0;
       rewalk_alloc   <= 3'd0;
@@ -1433,7 +1516,7 @@ module block_sequencer #(
         discarded[tail] <= 1'b0;
         decided[tail]   <= 1'b0;
         terminal[tail]  <= 1'b0;
-        rewalked[tail]  <= 1'b0;
+        beyond[tail]    <= 1'b0;
         continued[tail] <= 1'b0;
       end
 
@@ -1455,7 +1538,7 @@ module block_sequencer #(
           if (decide_select[i]) begin
             decided[i]   <= 1'b1;
             terminal[i]  <= decide_terminal;
-            rewalked[i]  <= decide_rewalk;
+            beyond[i]    <= decide_beyond;
             continued[i] <= decide_continue;
           end
         end
