@@ -236,26 +236,30 @@ yet" until then.
        needs a chained re-walk and the rate falls far below one block per
        cycle.
      - serious
-     - Open for a leaf with a single small block. Full rate needs leaves
-       that cover at least 32 message bytes (rx_dte interface, Latency and
-       throughput). A descriptor meets that by repeating a short element
-       four times in one node (extent and stride times four), which the
-       host's descriptor builder does. The engine does not repack.
-     - ``workload`` mixed window (leaves of 32 bytes or more). No run covers
-       the open case.
-     - open for leaves under 32 bytes
+     - Where the leaf node is the whole element, the sequencer continues the
+       beat in the next elements itself (repeat runs, rx_dte specification,
+       Block sequencer), with no walk. Open for a single block per element
+       with packets that start inside it (about 690 write beats per 1,000
+       cycles at 32 bytes, rx_dte interface, Latency and throughput), and
+       for elements of several nodes with leaf nodes under 32 bytes.
+     - ``workload`` small-block window (one block per element, 1 to 32
+       bytes); ``small`` re-walk windows a, b and c
+     - passed for elements of one node, bench at a004b31 (1,000 blocks per
+       1,000 cycles at every size); open as stated
    * - R3-1
      - An element of one 32-byte block at stride 64. Every beat covers two
        elements, the next beat's leaf never continues it, so each beat needs a
        re-walk; four re-walk entries at about 17 cycles allow 0.24 re-walks a
        cycle, about 0.47 write beats a cycle against one.
      - serious
-     - Open. Either a deeper re-walk buffer or the interface's condition raised
-       to leaf nodes of 64 message bytes; to be decided with the run slots'
-       RTL.
-     - ``workload`` with this element as single blocks and as a one-block run,
-       write beats per 1,000 cycles
-     - not run yet
+     - Such an element is one node of leaf blocks, so it takes repeat runs
+       and no re-walk. The same rate stands for elements of several nodes
+       whose every beat needs a re-walk (two leaf nodes of 32 bytes: about
+       440 write beats per 1,000 cycles), which the interface now states;
+       the walk front takes one walk a cycle, so such a stream cannot pass
+       500 without a second walk port.
+     - ``small`` re-walk window b (8,000 write beats in 8,000 cycles)
+     - passed, bench at a004b31; open for elements of several nodes
    * - R3-2
      - The strengthened grid reads 3.09% on VDD and 3.81% on VSS at placement
        and 6.44% on VDD after the tree (at 304 mW, about 4.6% at the sign-off's
