@@ -1,0 +1,192 @@
+r40 to r42: five RTL faults at the ports, their mends, and the new RTL to global route
+=======================================================================================
+
+Five faults of the RTL were found at the ports after r37 had been routed.
+Each is mended at its cause, and each has a case in the testbench that
+fails on the RTL before the mend and passes after it. The block is then
+laid out again from synthesis, since the mends touch the fill unit, the
+register file and the block sequencer. This record gives the causes, the
+mends with their before-and-after figures, and the runs of the new RTL as
+far as they went.
+
+Faults and mends
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - Fault
+     - Cause
+     - Mend
+     - Test (run)
+   * - A fill's header address took its halves from two descriptor bases
+     - The fill unit added bits 26:11 of the live ``cfg_desc_base`` in
+       ADDRESS_LOW and bits 63:27 in ADDRESS_HIGH, so a configuration
+       transfer between the two states mixed two bases
+     - The low state also copies bits 63:27 into the address register, and
+       the high state adds the carry to that copy (8d29003)
+     - ``miss``: DESC_BASE_LO moves between two tables while a new handle
+       misses, the write swept over 60 ``clk`` cycles; on ea7d8db a header
+       was read at ``0x0000_0040_13F5_F000``, in neither table
+   * - ``presetn`` alone sent the fills of accepted beats to DESC_BASE 0
+     - ``config_clear`` cleared ``cfg_desc_base`` while the ``clk`` domain
+       saw ``presetn``, and the reset values were sent after the release
+     - ``cfg_desc_base`` is cleared by ``rst_n`` only, and nothing is sent
+       after ``presetn`` (8d29003)
+     - ``resets``: a miss's fill and a lookup behind it owed across
+       ``presetn``; on ea7d8db a header was read at
+       ``0x0000_0000_0102_0800``
+   * - After ``presetn`` alone, a set-up sent a base with one half at its
+       reset value
+     - ``presetn`` reset the register file's DESC_BASE_LO and DESC_BASE_HI
+       while the ``clk`` domain kept its base, and any write sent both
+       halves as they stood
+     - The register file's DESC_BASE registers keep their values through
+       ``presetn`` alone and are cleared only by a reset of both domains
+       (3274d8c)
+     - ``resets``: 33 set-up orders and times after ``presetn``; on a875e28
+       a header was read at ``0x0000_0000_577A_A000`` and DESC_BASE_HI read
+       back 0
+   * - With the result queue full, the prepare stage took the oldest entry
+       for the newest beat
+     - The prepare stage read the entry's allocated, present and decided
+       flags, which are cleared only at a push, without knowing whether the
+       entry had been pushed since it last passed that slot
+     - A count of entries pushed and not yet passed by the prepare stage is
+       a condition of those reads (2114fa6)
+     - ``backpressure``: 35 + 4 beats of one 20,000-byte block with the
+       write channel held, swept from 20 to 48 beats, and random long
+       blocks; on a875e28 the scatter's assertion fired ("read pointer 65
+       away from piece beat 37")
+   * - The write channel idled around re-walks
+     - A beat that ran past its leaf node, and the last beat of each
+       packet, waited for a walker re-walk of about 17 cycles, and the
+       walk front takes one walk per cycle
+     - A beat whose leaf node is its whole element continues in the next
+       elements without a walk (repeat runs, 6c90d42)
+     - ``small``: cases a, b and c, W beats in 8,000 cycles
+
+Each test was run on the RTL before its mend and seen to fail there, with
+the messages above, and passes on a004b31 (the bench's twelve runs 16 of 16
+items, and ``make levels`` at ``LEVELS`` = 2).
+
+Write beats around re-walks
+---------------------------
+
+W beats in 8,000 cycles after 2,000 of warm-up, host always ready, each B
+two cycles after its burst, every handle cached, packets of 2 to 30 full
+beats back to back. Cases a to c are the bench's (``small``); d to g were
+measured in a scratch copy of the bench that counts W beats from cycle
+stamps, and are not in the project's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``LEVELS`` = 3, a875e28
+     - a004b31
+     - ``LEVELS`` = 2, a875e28
+     - a004b31
+   * - a) one-node elements of one 64-byte block, stride 128, offsets 64k + r
+     - 6,189 to 6,243
+     - 8,000
+     - 6,412 to 6,438
+     - 8,000
+   * - a) the same at stride 64
+     - 6,159 to 6,193
+     - 8,000
+     - 6,440 to 6,442
+     - 8,000
+   * - b) one 32-byte block per element, stride 64, aligned packets
+     - 3,554
+     - 8,000
+     - 4,266
+     - 8,000
+   * - c) four 8-byte blocks per 32-byte element, offsets 32k + 16
+     - 7,823 to 7,828
+     - 8,000
+     - 7,992 to 7,996
+     - 8,000
+   * - d) root node with two 32-byte leaf nodes, aligned
+     - 3,554
+     - 3,554
+     - 4,266
+     - 4,266
+   * - e) root node with two 64-byte leaf nodes, offsets 64k + r
+     - 6,205
+     - 6,205 to 6,229
+     - 6,458
+     - 6,441 to 6,458
+   * - f) one 32-byte block per element, stride 64, offsets 32k + 16
+     - 3,036
+     - 5,511
+     - 3,641
+     - 5,501
+   * - g) one 16-byte block per element, stride 64, offsets 16k + 8
+     - 854
+     - 6,501
+     - 1,019
+     - 6,505
+
+The bench's small-block window (one block per element, 1 to 32 bytes) went
+from 264 blocks per 1,000 cycles at 1 byte (991 at 32) to 1,000 at every
+size. Hit latency stays at 28 cycles at ``LEVELS`` = 3 and 25 at 2.
+
+Cases d and e need the walker: its front takes one walk per cycle, and the
+four re-walk buffer entries, each held about ``3 * LEVELS + 9`` cycles,
+bound d. With eight entries in a scratch copy d reached about 667 per 1,000
+cycles, so the request path is a second limit. In f and g a beat whose own
+run came as a continuation, and whose first repeat run does not reach its
+end, takes one prepare cycle more than its pieces. The interface document
+(Latency and throughput) states these bounds. They are open.
+
+Synthesis of the flow's synthesis stage at ``LEVELS`` = 3: 132,654 cells
+and 37,734 flops at a875e28, 133,686 and 37,807 with the sequencer changes
+(the whole-element and once bits of each entry, the prepare count and its
+flag, the held extent and two state bits).
+
+r40: main's RTL of 3274d8c to global route
+-------------------------------------------
+
+r40 took the RTL with the fill-unit and register-file mends (3274d8c)
+through the flow from synthesis, 131,909 cells. Its detailed placement
+stopped::
+
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  wire46804
+   [ERROR DPL-0036] Detailed placement failed.
+
+``wire46804`` is a BUFx16f that the placement stage's repair dropped at
+(213.4, 30.0) um, over the abutting edge of level 2's entries SRAM and a
+payload SRAM. The legalizer searches 500 sites by 100 rows (27 um) by
+default, and the macro band is 84 um tall with its channels about 59 um
+apart, so no row lay in reach. The flow now gives the legalizer 40 um
+across and 95 um up or down (``LEGAL_DISPLACEMENT``, dd28fc8) in the
+placement stage, the tree hook and the route hook, and r40 went on from
+detailed placement with it.
+
+Placement, ideal clocks and no timing repair: -194.4 ps worst, -3.33 ns
+total, every worst path in the walk levels' ``o_disp``::
+
+   u_walk_engine.stage[0][2024]$_DFF_P_/CLK  u_walk_engine.g_level[0].u_walk_level.o_disp[18]$_DFF_P_/D  -194.4
+   62.2   62.2 v u_walk_engine.stage[0][2024]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   ...    16 x MAJx2_ASAP7_75t_L, 170.5 to 703.0
+   102.8  985.8 ^ place37530/Y (BUFx24_ASAP7_75t_L)
+
+Synthesis had mapped the 20-bit add of the path displacement and a slot's
+entry as a ripple of 16 carry cells (about 580 ps), with the wire from the
+walk register behind it. The tree stage's repair took -224.8 ps to
+-43.5 ps (7 endpoints, level 0's ``o_disp[19]``). Global route: no
+overflow, M2 to M7 at 45.2, 44.8, 46.7, 26.5, 40.3 and 7.4%. Its repair:
+2,829 misses before (247 setup, worst -88.0 ps at sequencer entries; 189
+hold; 2,393 slew), 788 after the first round, 301 after the second (6 setup,
+worst -24.0 ps at level 1's ``o_disp[19]``; 8 hold, worst -21.5 ps at
+``u_ingress.capture_data[157]``; 287 slew). CTS and global route took 69
+minutes at 8 threads beside other work.
+
+Each walk level now adds its slot displacements in prefix trees of five
+levels, kept through synthesis as its compares already were (b1f7e29).
+Yosys's ``equiv_simple`` and ``equiv_induct`` proved the new module equal to
+the ripple form for both values of ``FIRST`` (68,400 and 68,208 cells), and
+the same check fails with one carry level taken out.
