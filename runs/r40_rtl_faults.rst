@@ -190,3 +190,24 @@ levels, kept through synthesis as its compares already were (b1f7e29).
 Yosys's ``equiv_simple`` and ``equiv_induct`` proved the new module equal to
 the ripple form for both values of ``FIRST`` (68,400 and 68,208 cells), and
 the same check fails with one carry level taken out.
+
+r41: the prefix adds, to global route
+-------------------------------------
+
+r41 is r40's flow on the RTL of b1f7e29 with the bench of the fault tests
+(commit 4b32a19): the prefix adds, without the sequencer changes. Synthesis
+gave 135,382 cells (+3,473 for the kept trees of twelve adds), start
+utilization 51.7%. Placement, ideal clocks: -47.6 ps worst, -0.14 ns total,
+and no walk-level ``o_disp`` among the misses::
+
+   -47.6  u_walk_engine.u_block_sequencer.build_entry[191]  ->  u_block_sequencer.stepped_low[16]
+   -25.4  u_scatter.queue_nonempty  ->  u_scatter.read_next[8]
+    -6.3  u_walk_engine.g_level[0].u_walk_level.g_hold.hold_3[32]  ->  ...o_row[0]
+
+The tree stage's repair ended at +0.2 ps with hold met. Global route: no
+overflow, M2 to M7 at 45.3, 45.2, 47.6, 27.1, 41.4 and 8.3%. Its repair:
+2,985 misses before (178 setup, 145 hold, 2,659 slew), 963 after the first
+round, 223 after the second (12 setup, worst -7.1 ps at the sequencer's
+``terminal[15]``; 6 hold, worst -11.5 ps at ``u_ingress.capture_data[144]``;
+205 slew). Against r40 the worst setup at global route went from -24.0 to
+-7.1 ps. Synthesis to global route took 1 h 37 min beside other runs.

@@ -55,3 +55,7 @@ r36q,2026-12-28,a456dc6,ECO routed round on r36p's block (not held),,,,0,,,,one 
 r36m,2026-12-28,f687a4d,GDS of r36p's database with the corrected path-end mend,0.69,0,-18.6,0,1,,,84 path ends mended and no one-point path left; sign-off lvs and drc: no gds/wires place (9 on r36p)
 r37 grt,2026-12-28,d7f92c4,synthesis to global route with repair,,,,0,,,,first run of the whole flow in one folder: handle-cache SRAMs 1.008 um apart; flow input hold 30 ps over sign-off's; scan_in port buffers; tree stage hold repair left -14.4 ps (flow estimate) at u_write_master.data_count[1]; global route's repair 1843 misses before then 1116 and 424 (1 setup 15 hold 407 slew); no overflow; 1 h 48 min from synthesis with other runs beside it
 r37 route,2026-12-28,d7f92c4,detailed route,,,,0,0,,,76570 after the first pass then 21748 19939 3228 1333 1028 799 697 605 442 263 163 93 35 ... 3 from the 23rd pass (signal nets against VDD at x 201.26 um) 2 from the 36th and 0 after the 46th; 4 h 14 min 53 s at 14 threads beside two CI runs; 48.8 GB; the handle-cache spacing violation of r33f and r36 gone; ECO finish and sign-off not run
+r40 place,2026-12-29,3274d8c,placement,-194.4,-3.33,-33.7,,,131909,,fault mends in fill unit and register file; detailed placement first stopped on DPL-0036 (a BUFx16f over two SRAMs) and went on with the legalizer window of dd28fc8; worst paths the walk levels' o_disp (16-stage MAJx2 ripple)
+r40 grt,2026-12-29,dd28fc8,global route with repair,-24.0,,-21.5,0,,,,tree stage repair -224.8 to -43.5 ps; GRT repair 2829 misses then 788 then 301 (6 setup 8 hold 287 slew); M2-M7 45.2 44.8 46.7 26.5 40.3 7.4%
+r41 place,2026-12-29,4b32a19,placement,-47.6,-0.14,-33.6,,,135382,,walk levels' displacement adds as kept prefix trees (b1f7e29); o_disp no longer among the misses; utilization 51.7%
+r41 grt,2026-12-29,4b32a19,global route with repair,-7.1,,-11.5,0,,,,tree stage repair to +0.2 ps; GRT repair 2985 misses then 963 then 223 (12 setup 6 hold 205 slew); M2-M7 45.3 45.2 47.6 27.1 41.4 8.3%; 1 h 37 min from synthesis
