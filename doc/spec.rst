@@ -310,19 +310,13 @@ link costs a round trip of the walker.
 Elements of one node never need the walker after the beat's own walk. A
 beat repeats the node in as many further elements as it reaches, one repeat
 run per cycle, and then ends or joins the next beat's run as after a
-re-walk. The prepare stage then takes one cycle for each run, and one
-more for a beat whose own run came with the beat before it (a
-continuation) and whose first repeat run does not reach its end. The write
-channel stays busy while the beats give at least as many pieces as these
-cycles. Packets at offsets that start an element need no such cycle. Nor
-does a beat whose first repeat run reaches its end, as where 64-byte
-blocks fill their elements at any offset. Several blocks in an element
-give more pieces than runs (8-byte blocks four to an element, packets
-16 bytes into an element: eight pieces in three cycles). With one block per
-element and packets that start inside a block, a beat gives one piece for
-each run and needs one cycle more. One 32-byte block per element at a stride
-of 64 bytes, packets 16 bytes into a block, gives two pieces in three
-cycles.
+re-walk. Once the beat is decided, the prepare stage prepares one of its
+runs in every cycle, also where the beat's own run came with the beat
+before it (a continuation). Every run gives at least one piece, so the
+write channel stays busy. With one block per element and packets that
+start inside a block, a beat gives one piece for each run (one 32-byte
+block per element at a stride of 64 bytes, packets 16 bytes into a block:
+two pieces in two cycles).
 
 In an element of several nodes with leaf nodes of 32 bytes or more, a beat
 that the next beat of its packet follows needs at most one re-walk, and a
@@ -419,21 +413,32 @@ in the re-walk and repeat states of the prepare stage, which are entered
 from the state that prepares a beat's own run and the state that waits for
 the beat after an entry. They are loaded in every cycle of those two states
 and at every re-walk or repeat run, without the late advance decision in
-their enable, and so is the entry's extent, held to 128 bytes. The element
-of a stepped re-walk (the element plus one in its upper 48 bits) is formed
-for each of its three sources ahead of the source select.
+their enable, and so is the entry's extent, held to 128 bytes. A re-walk
+run takes its bytes off both counts. Repeat runs leave them as loaded and
+add the extent to a third count, the bytes of the repeat runs up to and
+including the next one, which the repeat state compares with them. That
+count starts at one extent in the state that prepares the beat's own run
+and at two in the waiting state, because the waiting state enters the
+repeat state only after it has prepared the first repeat run. The repeat
+state's tests therefore read registers only. The element of a stepped
+re-walk (the element plus one in its upper 48 bits) is formed for each of
+its three sources ahead of the source select.
 
 A repeat run reads the beat's own entry from the start of its run. Where
 the beat was decided before its own run was prepared, the repeat state
 follows the own run at once, so a beat of two elements takes two cycles.
-Where one repeat run reaches the end of the beat, the waiting state
-prepares it itself and moves on to the next beat. This test (the extent
-and the reach add up to at least the beat's byte count) is made beside
-every entry, like the decider's tests, and registered, so the prepare
-stage selects one bit of a register. It is read only once the entry is
-decided, a cycle or more after its result and byte count were written.
-Otherwise the repeat state prepares one run per cycle until the beat ends
-or the next beat's run starts where the last run ends.
+Otherwise the waiting state prepares the first repeat run itself. It then
+moves on to the next beat where this run reaches the end of the beat, to
+the next beat's run where that one starts at the end of this run, and to
+the repeat state otherwise. Both tests (the extent and the reach add up
+to at least the beat's byte count, and the reach, the extent and the next
+entry's bytes before its walk point add up to 64) are made beside every
+entry, like the decider's tests, and registered, so the prepare stage
+selects one bit of a register for each. They are read only once the entry
+is decided, and a beat is decided as needing more than its run only with
+the next result present, so both were written a cycle or more before. The
+repeat state prepares one run per cycle until the beat ends or the next
+beat's run starts where the last run ends.
 
 The piece loop keeps the place of its next piece in registers: the slot,
 the address relative to the element, the block bytes left, the bytes to the

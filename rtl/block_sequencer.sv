@@ -465,6 +465,7 @@ module block_sequencer #(
   logic [RESULTS-1:0] joins_next;  // the next entry's run starts where this one ends
   logic [RESULTS-1:0] whole_node;  // the entry's leaf node is its whole element
   logic [RESULTS-1:0] repeat_once; // one repeat run reaches the end of the entry's beat
+  logic [RESULTS-1:0] repeat_joins_next; // the next entry's run starts where one repeat run ends
 
   assign decide_next_select = rotate(decide_select, 1);
 
@@ -531,6 +532,18 @@ module block_sequencer #(
     end
 
     assign repeat_once[i] = once_q;
+
+    // Registered like once_q. The prepare stage reads it only for a beat decided as not terminal and
+    // needing more than its run, which needs the next entry's result, so it too was written a cycle before.
+    logic joins_q;
+
+    always_ff @(posedge clk) begin
+      joins_q <= (entry[i].extent[15:7] == 9'd0) & (entry[NEXT].back[15:7] == 9'd0)
+               & (({2'd0, entry[i].reach[6:0]} + {2'd0, entry[i].extent[6:0]} + {2'd0, entry[NEXT].back[6:0]})
+                  == 9'd64);
+    end
+
+    assign repeat_joins_next[i] = joins_q;
   end
 
   assign decide_present   = |(allocated & present & ~decided & decide_select);
@@ -613,6 +626,7 @@ module block_sequencer #(
   logic        prepare_rewalked;
   logic        prepare_repeated;
   logic        prepare_once;
+  logic        prepare_once_joins;
   logic        prepare_continued;
   logic        prepare_discarded;
   logic [6:0]  prepare_bytes;
@@ -620,6 +634,7 @@ module block_sequencer #(
   logic [15:0] prepare_next_back;
   logic [7:0]  prepare_extent;   // extent of the entry, 128 for 128 bytes or more
   logic [7:0]  repeat_bytes;     // prepare_extent, registered for the repeat runs
+  logic [7:0]  repeat_reach;     // bytes of the repeat runs up to and including the next one
   logic        repeat_done;
   logic        repeat_joins;
 
@@ -631,6 +646,7 @@ module block_sequencer #(
   assign prepare_rewalked    = |(beyond & ~whole_node & prepare_select);
   assign prepare_repeated    = |(beyond & whole_node & prepare_select);
   assign prepare_once        = |(repeat_once & prepare_select);
+  assign prepare_once_joins  = |(repeat_joins_next & prepare_select) & ~prepare_terminal;
   assign prepare_continued   = |(continued & prepare_select);
   assign prepare_discarded   = |(discarded & prepare_select);
   assign prepare_bytes       = bytes_at(prepare_select);
@@ -649,10 +665,9 @@ module block_sequencer #(
   assign rewalk_done       = take_reach >= {9'd0, prepare_rest};
   assign rewalk_joins      = ~prepare_terminal
                            & sum_is({1'b0, take_reach}, {1'b0, prepare_next_back}, {10'd0, prepare_gap});
-  assign repeat_done       = repeat_bytes >= {1'b0, prepare_rest};
+  assign repeat_done       = repeat_reach >= {1'b0, prepare_rest};
   assign repeat_joins      = ~prepare_terminal & (prepare_next_back[15:7] == 9'd0)
-                           & sum_is({10'd0, repeat_bytes[6:0]}, {10'd0, prepare_next_back[6:0]},
-                                    {10'd0, prepare_gap});
+                           & sum_is({9'd0, repeat_reach}, {10'd0, prepare_next_back[6:0]}, {10'd0, prepare_gap});
 
   logic after_ready;
   logic after_simple;
@@ -693,11 +708,11 @@ module block_sequencer #(
           prepare_from_start     = 1'b1;
           prepare_advance        = 1'b1;
           prepare_fresh          = 1'b0;
-        end else if (after_ready && prepare_repeated && prepare_once && segment_space) begin
+        end else if (after_ready && prepare_repeated && segment_space) begin
           prepare_push           = 1'b1;
           prepare_from_start     = 1'b1;
           prepare_repeat         = 1'b1;
-          prepare_advance        = 1'b1;
+          prepare_advance        = prepare_once;
         end
       end
       P_REWALK: begin
@@ -754,8 +769,8 @@ module block_sequencer #(
           P_AFTER: begin
             if (after_ready && prepare_rewalked) begin
               prepare_state <= P_REWALK;
-            end else if (after_ready && prepare_repeated && !prepare_once) begin
-              prepare_state <= P_REPEAT;
+            end else if (prepare_repeat) begin
+              prepare_state <= prepare_once_joins ? P_CONTINUE : P_REPEAT;
             end
           end
           P_REWALK: begin
@@ -787,22 +802,26 @@ module block_sequencer #(
 
   // The run counts are read only in P_REWALK and P_REPEAT, which are entered from P_OWN and P_AFTER
   // alone, so they load in every cycle of those two states and at every re-walk or repeat run, without
-  // the late advance and decision terms
+  // the late advance and decision terms. The repeat runs count up in repeat_reach and leave the beat's
+  // counts as they were loaded. P_AFTER enters P_REPEAT only after it has prepared the first repeat run
+  // itself, so there the count starts at two runs. The doubled extent is used only below 128 bytes,
+  // because a larger extent reaches the end of the beat in one repeat run.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prepare_rest <= 7'd0;
       prepare_gap  <= 7'd0;
       repeat_bytes <= 8'd0;
+      repeat_reach <= 8'd0;
     end else if (prepare_state == P_OWN || prepare_state == P_AFTER) begin
       prepare_rest <= prepare_bytes - prepare_reach[6:0];
       prepare_gap  <= 7'd64 - prepare_reach[6:0];
       repeat_bytes <= prepare_extent;
+      repeat_reach <= (prepare_state == P_OWN) ? prepare_extent : {prepare_extent[6:0], 1'b0};
     end else if (prepare_state == P_REWALK && prepare_push) begin
       prepare_rest <= prepare_rest - take_reach[6:0];
       prepare_gap  <= prepare_gap - take_reach[6:0];
     end else if (prepare_state == P_REPEAT && prepare_push) begin
-      prepare_rest <= prepare_rest - repeat_bytes[6:0];
-      prepare_gap  <= prepare_gap - repeat_bytes[6:0];
+      repeat_reach <= repeat_reach + repeat_bytes;
     end
   end
 

@@ -581,7 +581,7 @@
     int handles [$];
     int beats_before;
     int high_late;
-    watchdog_cycles = 50000;
+    watchdog_cycles = 150000;
     start_up();
     host_ready();
     for (int h = 0; h < 8; h++) begin
@@ -646,6 +646,13 @@
   //    beat runs past its block (stride 128, and stride 64 for a contiguous buffer)
   // b: leaf nodes of one 32-byte block, two blocks in every beat
   // c: leaf nodes of four 8-byte blocks in four lines, at offsets 32k + 16, so a beat spans three
+  // f: one 32-byte block per element at offsets 32k + 16, so a beat ends one element, repeats the node once
+  //    and joins the next beat's run in the third
+  // g: one 16-byte block per element at offsets 16k + 8, so a beat repeats the node three times
+  // d and e are measured without a bar, because their elements have two leaf nodes and every walker
+  // re-walk takes a re-walk buffer entry for a round trip of the walker
+  // d: two leaf nodes of one 32-byte block each, aligned packets, so every beat needs a re-walk
+  // e: two leaf nodes of one 64-byte block each, at offsets 64k + 1 to 64k + 63
   localparam int REWALK_WARM_CYCLES = 2000;
   localparam int REWALK_WINDOW_CYCLES = 8000;
 
@@ -664,8 +671,36 @@
     return item;
   endfunction
 
+  // Root with two leaf nodes of one block each, the second block one block size after the first
+  function automatic descriptor two_leaf_nodes(int size, int stride, int list);
+    descriptor item;
+    node root;
+    item = new();
+    for (int n = 0; n < 2; n++) begin
+      node row;
+      row = new();
+      row.depth = 1;
+      for (int k = 0; k < 4; k++)
+        row.sum[k] = size;
+      item.nodes.push_back(row);
+    end
+    root = new();
+    for (int k = 0; k < 4; k++)
+      root.sum[k] = (k == 0) ? size : 2 * size;
+    for (int n = 0; n < 2; n++) begin
+      root.leaf[n] = 1'b0;
+      root.child[n] = n;
+      root.disp[n] = n * size;
+    end
+    item.nodes.push_back(root);
+    item.stride = 16'(stride);
+    item.list = 8'(list);
+    return item;
+  endfunction
+
   task automatic rewalk_window(input string name, input int handles [$], input int beats_min, input int beats_max,
-                               input int offset_step, input int offset_low, input int offset_high);
+                               input int offset_step, input int offset_low, input int offset_high,
+                               input bit measured = 1'b0);
     int first;
     int count;
     longint unsigned start_cycle;
@@ -693,7 +728,7 @@
     wait_stream(100000);
     count = window_count(write_log, start_cycle, end_cycle);
     $display("NOTE rewalk %s W %0d of %0d", name, count, REWALK_WINDOW_CYCLES);
-    if (count < REWALK_WINDOW_CYCLES)
+    if (count < REWALK_WINDOW_CYCLES && !measured)
       fail($sformatf("rewalk %s: %0d W beats in %0d cycles with the host always ready and work queued, expected one in every cycle",
                      name, count, REWALK_WINDOW_CYCLES));
     drain(100000, $sformatf("rewalk %s", name));
@@ -708,6 +743,14 @@
     rewalk_window("b", '{42}, 2, 30, 64, 0, 0);
     store(43, one_leaf_node('{8, 16, 24, 32}, '{0, 64, 128, 192}, 256, 43));
     rewalk_window("c", '{43}, 2, 30, 32, 16, 16);
+    store(44, one_leaf_node('{32, 32, 32, 32}, '{0, 0, 0, 0}, 64, 44));
+    rewalk_window("f", '{44}, 2, 30, 32, 16, 16);
+    store(45, one_leaf_node('{16, 16, 16, 16}, '{0, 0, 0, 0}, 64, 45));
+    rewalk_window("g", '{45}, 2, 30, 16, 8, 8);
+    store(46, two_leaf_nodes(32, 64, 46));
+    rewalk_window("d", '{46}, 2, 30, 64, 0, 0, 1'b1);
+    store(47, two_leaf_nodes(64, 128, 47));
+    rewalk_window("e", '{47}, 8, 30, 64, 1, 63, 1'b1);
   endtask
 
   // INVAL
