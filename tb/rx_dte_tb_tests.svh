@@ -649,10 +649,12 @@
   // f: one 32-byte block per element at offsets 32k + 16, so a beat ends one element, repeats the node once
   //    and joins the next beat's run in the third
   // g: one 16-byte block per element at offsets 16k + 8, so a beat repeats the node three times
-  // d and e are measured without a bar, because their elements have two leaf nodes and every walker
-  // re-walk takes a re-walk buffer entry for a round trip of the walker
-  // d: two leaf nodes of one 32-byte block each, aligned packets, so every beat needs a re-walk
-  // e: two leaf nodes of one 64-byte block each, at offsets 64k + 1 to 64k + 63
+  // d and e are measured without a bar. Their elements have two leaf nodes, so a beat that runs past its
+  // leaf node and is not continued by the next beat waits for a walker re-walk.
+  // d: two leaf nodes of one 32-byte block each, aligned packets, so every beat needs a re-walk and the
+  //    four re-walk buffer entries bound the rate
+  // e: two leaf nodes of one 64-byte block each, at offsets 64k + 1 to 64k + 63, so the last beat of
+  //    every packet waits for the round trip of its re-walk
   localparam int REWALK_WARM_CYCLES = 2000;
   localparam int REWALK_WINDOW_CYCLES = 8000;
 
