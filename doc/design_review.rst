@@ -8,7 +8,9 @@ hazards. Only faults that could be shown with a failing case were kept, and
 the plan was then fixed.
 
 Rows DR-1 to DR-17 are the findings of the Design review of the rx_dte plan.
-Rows C-1 to C-4 come from a second review of the fixed plan. Rows R3-1 to
+Rows C-1 to C-4 come from a second review of the fixed plan. Rows RR-1 and
+RR-2 come from a review of the block sequencer's repeat runs, given the
+specification, the interface document and the change. Rows R3-1 to
 R3-13 come from a review of the plan as reworked after the first full pass
 (the spread macro band, the clock tree built from its stage delays, the
 strengthened grid and leaf runs of equal blocks), given the requirements and
@@ -238,14 +240,12 @@ yet" until then.
      - serious
      - Where the leaf node is the whole element, the sequencer continues the
        beat in the next elements itself (repeat runs, rx_dte specification,
-       Block sequencer), with no walk. Open for a single block per element
-       with packets that start inside it (about 690 write beats per 1,000
-       cycles at 32 bytes, rx_dte interface, Latency and throughput), and
-       for elements of several nodes with leaf nodes under 32 bytes.
+       Block sequencer), with no walk. Open for elements of several nodes
+       with leaf nodes under 32 bytes.
      - ``workload`` small-block window (one block per element, 1 to 32
-       bytes); ``small`` re-walk windows a, b and c
-     - passed for elements of one node, bench at a004b31 (1,000 blocks per
-       1,000 cycles at every size); open as stated
+       bytes); ``small`` re-walk windows a, b, c, f and g
+     - passed for elements of one node, bench at 61915b5 (1,000 blocks per
+       1,000 cycles at every size); open for elements of several nodes
    * - R3-1
      - An element of one 32-byte block at stride 64. Every beat covers two
        elements, the next beat's leaf never continues it, so each beat needs a
@@ -259,7 +259,7 @@ yet" until then.
        the walk front takes one walk a cycle, so such a stream cannot pass
        500 without a second walk port.
      - ``small`` re-walk window b (8,000 write beats in 8,000 cycles)
-     - passed, bench at a004b31; open for elements of several nodes
+     - passed, bench at 61915b5; open for elements of several nodes
    * - R3-2
      - The strengthened grid reads 3.09% on VDD and 3.81% on VSS at placement
        and 6.44% on VDD after the tree (at 304 mW, about 4.6% at the sign-off's
@@ -371,3 +371,29 @@ yet" until then.
      - Open. None changes a conclusion.
      - CI floorplan check, reading spans and layers from the database
      - not run yet
+   * - RR-1
+     - Elements of one node holding one block of 24 or 40 bytes, stride 64,
+       packets at element starts. Every beat after the first starts inside
+       an element, its own run comes as a continuation, and the prepare
+       stage spent one idle cycle in its waiting state before the first
+       repeat run: 6,451 and 6,411 write beats in 8,000 cycles against
+       8,000.
+     - moderate
+     - The waiting state prepares the first repeat run itself, with its
+       join test registered beside each entry (398ae42).
+     - ``small`` re-walk windows f and g (the same cause at 32 and 16
+       bytes, packets inside a block); the 24- and 40-byte case in a
+       scratch copy of the bench
+     - passed, 8,000 of 8,000 at 24, 32 and 40 bytes, scratch bench on
+       61915b5; f and g in the bench at 61915b5
+   * - RR-2
+     - The interface document still promised a write beat in every cycle
+       for every leaf node of 32 bytes or more, which elements of several
+       nodes do not reach (two 32-byte leaf nodes: 3,553 of 8,000), while
+       the specification gave the re-walk bound.
+     - minor
+     - The interface states the promise for elements of one node and the
+       re-walk bounds for elements of several nodes (rx_dte interface,
+       Latency and throughput).
+     - ``small`` re-walk window d (figure printed, no bar)
+     - passed, documents at 61915b5

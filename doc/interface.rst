@@ -629,17 +629,10 @@ With the host always ready and every handle cached, the write data channel
 carries a beat in every cycle while there is work for it, provided that no
 tree is deeper than ``LEVELS`` levels and every element is one node of leaf
 blocks (the node starts at the element's start and its last sum is the
-extent), with one exception below. Where blocks are 64 bytes or more, fill
+extent). Where blocks are 64 bytes or more, fill
 whole host lines and lie on 64-byte host boundaries, the ingress then takes
 one beat in every cycle. A block that straddles host lines needs one write
 beat for each line that it touches, and the ingress slows by exactly that.
-
-The exception is an element under 64 bytes that holds one block, with
-packets that start inside that block. A payload beat then needs one cycle
-more than the write beats that it gives, and the write channel carries
-about 690 beats per 1,000 cycles for 32-byte blocks at a stride of 64 bytes
-and packets 16 bytes into a block, and about 810 for 16-byte blocks 8 bytes
-in.
 
 In an element of several nodes, a beat that runs past its leaf node waits
 for a re-walk of the tree, about ``3 * LEVELS + 9`` cycles, and at most four

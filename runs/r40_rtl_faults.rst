@@ -64,11 +64,13 @@ Faults and mends
        packet, waited for a walker re-walk of about 17 cycles, and the
        walk front takes one walk per cycle
      - A beat whose leaf node is its whole element continues in the next
-       elements without a walk (repeat runs, 6c90d42)
-     - ``small``: cases a, b and c, W beats in 8,000 cycles
+       elements without a walk (repeat runs, 8d04c2e), and the prepare
+       stage prepares one of its runs in every cycle (398ae42)
+     - ``small``: cases a, b, c, f and g, W beats in 8,000 cycles; on
+       a875e28 a 6,213, b 3,553, c 7,810
 
 Each test was run on the RTL before its mend and seen to fail there, with
-the messages above, and passes on a004b31 (the bench's twelve runs 16 of 16
+the messages above, and passes on 61915b5 (the bench's twelve runs 16 of 16
 items, and ``make levels`` at ``LEVELS`` = 2).
 
 Write beats around re-walks
@@ -76,18 +78,19 @@ Write beats around re-walks
 
 W beats in 8,000 cycles after 2,000 of warm-up, host always ready, each B
 two cycles after its burst, every handle cached, packets of 2 to 30 full
-beats back to back. Cases a to c are the bench's (``small``); d to g were
-measured in a scratch copy of the bench that counts W beats from cycle
-stamps, and are not in the project's bench.
+beats back to back. All cases are in the bench's ``small`` run at 61915b5
+(a, b, c, f and g must reach 8,000; d and e print their figure); the
+figures before the mends come from a scratch copy of the bench that counts
+W beats from cycle stamps.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - ``LEVELS`` = 3, a875e28
-     - a004b31
+     - 61915b5
      - ``LEVELS`` = 2, a875e28
-     - a004b31
+     - 61915b5
    * - a) one-node elements of one 64-byte block, stride 128, offsets 64k + r
      - 6,189 to 6,243
      - 8,000
@@ -110,24 +113,37 @@ stamps, and are not in the project's bench.
      - 8,000
    * - d) root node with two 32-byte leaf nodes, aligned
      - 3,554
-     - 3,554
+     - 3,553
      - 4,266
-     - 4,266
+     - 4,265
    * - e) root node with two 64-byte leaf nodes, offsets 64k + r
      - 6,205
-     - 6,205 to 6,229
+     - 6,189
      - 6,458
-     - 6,441 to 6,458
+     - 6,423
    * - f) one 32-byte block per element, stride 64, offsets 32k + 16
      - 3,036
-     - 5,511
+     - 8,000
      - 3,641
-     - 5,501
+     - 8,000
    * - g) one 16-byte block per element, stride 64, offsets 16k + 8
      - 854
-     - 6,501
+     - 8,000
      - 1,019
-     - 6,505
+     - 8,000
+
+The repeat runs of 8d04c2e alone gave f 5,511 and g 6,501: a beat whose own
+run came as a continuation, and whose first repeat run did not reach its
+end, spent a cycle in the prepare stage's waiting state with no run. A
+review of the repeat runs found the same cause at packets that start an
+element, with one block of 24 or 40 bytes per element (6,451 and 6,411;
+``doc/design_review.rst``, RR-1). Since 398ae42 the waiting state prepares
+the first repeat run itself, and f, g and the 24- and 40-byte case (in the
+review's scratch bench) reach 8,000. The review's random streams of
+one-node and mixed descriptors (depths 0 to ``LEVELS`` + 2, strides 0 to
+65,535, bases near 2^64 and below 4 KiB boundaries, tkeep cuts, held write
+channels, invalidations and fills) passed on 61915b5 for three seeds, with
+5,600 to 106,000 repeat runs each.
 
 The bench's small-block window (one block per element, 1 to 32 bytes) went
 from 264 blocks per 1,000 cycles at 1 byte (991 at 32) to 1,000 at every
@@ -136,15 +152,19 @@ size. Hit latency stays at 28 cycles at ``LEVELS`` = 3 and 25 at 2.
 Cases d and e need the walker: its front takes one walk per cycle, and the
 four re-walk buffer entries, each held about ``3 * LEVELS + 9`` cycles,
 bound d. With eight entries in a scratch copy d reached about 667 per 1,000
-cycles, so the request path is a second limit. In f and g a beat whose own
-run came as a continuation, and whose first repeat run does not reach its
-end, takes one prepare cycle more than its pieces. The interface document
-(Latency and throughput) states these bounds. They are open.
+cycles, so the request path is a second limit. In e the last beat's re-walk
+into the element's other leaf node is issued only when its result reaches
+the decider, and the result queue holds too little work ahead of it to
+cover the round trip (with 32 entries in a scratch copy e rose to 6,863).
+The interface document (Latency and throughput) states both bounds. They
+are open.
 
 Synthesis of the flow's synthesis stage at ``LEVELS`` = 3: 132,654 cells
-and 37,734 flops at a875e28, 133,686 and 37,807 with the sequencer changes
-(the whole-element and once bits of each entry, the prepare count and its
-flag, the held extent and two state bits).
+and 37,734 flops at a875e28, 133,686 and 37,807 with the repeat runs of
+8d04c2e (the whole-element and once bits of each entry, the prepare count
+and its flag, the held extent and two state bits), and 138,820 and 37,843
+at 398ae42 (with the prefix adds; +2,321 cells and +36 flops over a004b31
+for the registered join test beside each entry and the repeat count).
 
 r40: main's RTL of 3274d8c to global route
 -------------------------------------------
