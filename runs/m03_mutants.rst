@@ -7,7 +7,10 @@ bars in 669 s: 27 of 30 caught over all modules and 17 of 20 in control
 logic, with one more control draw found equivalent by the check and seven
 draws set aside by the check's rule (a RAM's idle pins, unused reads or
 scan mode) and drawn again. Coverage on the same commit: 99.62% of lines
-and 99.18% of branches.
+and 99.18% of branches. The same check on 61915b5 (the prepare stage's
+first repeat run of 398ae42 added) gave the same counts and the same six
+survivors in 664 s, and coverage 99.62% of lines (1,840 of 1,847) and
+99.18% of branches (729 of 735).
 
 The six survivors are those of the earlier records, for the reasons given
 there:

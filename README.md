@@ -64,11 +64,11 @@ and are gone (r36m). The block is not signed off.
 |---|---|---|---|---|
 | Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -27.4 ps (total -0.56 ns, 73 endpoints) in the fixed outline and spread band, ideal clocks, no timing repair (old floorplan: -23.5 ps, r19) | r27, 4aefea8 flow on 2fffe54 RTL | met |
 | Main clock after the tree | no negative slack | setup +0.17 ps, hold +5.0 ps (5 ps margin, 1,473 hold buffers), placement estimate | r27, 4aefea8 | met before routing |
-| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, a004b31 | met |
-| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, a004b31 | met |
-| Write rate around re-walks | a write beat in every cycle with the host ready and every handle cached, for elements of one node (interface, Latency and throughput) | 8,000 of 8,000 W beats in each of the windows a (64-byte blocks, packets at offsets 64k + r), b (one 32-byte block per element, stride 64) and c (four 8-byte blocks per element, offsets 32k + 16), at `LEVELS` 3 and 2; before the repeat runs 6,213, 3,553 and 7,810. Open: one 32-byte block per element entered mid-block 5,511 (16 bytes: 6,501), and elements of several nodes 3,554 (two 32-byte leaf nodes) and 6,205 (two 64-byte leaf nodes, unaligned), scratch bench | bench `small`, `make levels`, a004b31 (`runs/r40_rtl_faults.rst`) | met for a, b, c; open as stated |
-| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 (25 at `LEVELS` 2) | bench `latency`, a004b31 | met |
-| Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 1,000 at every size from 1 to 32 bytes, one block per element (264 at 1 byte before the repeat runs); one block per element with packets entering it mid-block stays below, as in the row above | bench `workload`, a004b31 | met in the bench's window |
+| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 61915b5 | met |
+| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 61915b5 | met |
+| Write rate around re-walks | a write beat in every cycle with the host ready and every handle cached, for elements of one node (interface, Latency and throughput) | 8,000 of 8,000 W beats in each of the windows a (64-byte blocks, packets at offsets 64k + r), b (one 32-byte block per element, stride 64), c (four 8-byte blocks per element, offsets 32k + 16), f (one 32-byte block per element, offsets 32k + 16) and g (16 bytes, offsets 16k + 8), at `LEVELS` 3 and 2; on a875e28 6,213, 3,553, 7,810, 3,036 and 854. Elements of several nodes, as the interface states: d (two 32-byte leaf nodes) 3,553 and e (two 64-byte leaf nodes, unaligned) 6,189 | bench `small`, `make levels`, 61915b5 (`runs/r40_rtl_faults.rst`) | met for one-node elements; d and e open |
+| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 (25 at `LEVELS` 2) | bench `latency`, 61915b5 | met |
+| Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 1,000 at every size from 1 to 32 bytes, one block per element (264 at 1 byte before the repeat runs); elements of several nodes with leaf nodes under 32 bytes stay below (a re-walk for each further leaf node) | bench `workload`, 61915b5 | met for elements of one node |
 | Global route | no overflow | none on any layer, with M2 to M7 at 43.9, 43.7, 45.2, 24.0, 39.5 and 6.3% of their derated capacity (reserve 0.5, 0.4, 0.2 and 0.1 on M2, M3, M4 and M5 to M7); 0.25/0.15 before (r30, r31); old floorplan stopped on GRT-0229 (r12, r19) | r33, c578fcd | met |
 | Detailed route | no violation | 1 violation after 64 passes, 2 h 14 min at 14 threads, 47.8 GB, first pass 74,175: M4 spacing between the stacked handle-cache SRAMs, whose way-1 `rd_out[0]` pin lies 48 nm above the shared edge (as in r33f); with the repair tried in sessions of its own the route did not converge (r35: 17,377 in the fifth pass); r37, with the two macros 1 um apart: no violation after the 46th pass (4 h 14 min 53 s, 48.8 GB), its ECO, GDS and sign-off not yet run | r36, 29bbda8; r37, d7f92c4 | met by the router on r37; open until signed off |
 | Size | about 135,000 cells at `LEVELS` = 3 (the plan's estimate of 50,000, corrected after the first synthesis; sign-off's size check: 270,000 at synthesis) | 132,397 at synthesis (r19, 2fffe54); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r19, 2fffe54; r10, 72424fa | met |
@@ -78,10 +78,10 @@ and are gone (r36m). The block is not signed off.
 | West column | 20 um | 20.003 um; pair channels 25.489 um, rows removed but a 4.968 um strip | floorplan check, r27, 4aefea8 | met |
 | Floorplan and scan targets | fixed outline, channels, channel blockage, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 18 of 18 checks pass, on the routed block, the detailed placement and CI's global placement; on r37's detailed placement with the handle-cache gap, 18 of 18 | r36, baa7f47; r27, 4aefea8; CI of 29bbda8; r37, 1263d18 | met |
 | Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | routed and extracted: 431.4 ps and 71.1 ps at SS, 318.4 ps and 60.2 ps at FF (SRAM clock pins 377.7 to 413.1 ps at SS), with the flow's own tree below the taps and the trunk at minimum width with double spacing; 446.2 ps estimated after the tree (h_clock4); old floorplan and tree: 675 ps and 210 ps at SS (r13) | r36, h_clock4 tree of 51732fa | skew met, insertion open at SS |
-| Testbench | every run passes under the sign-off | 16 of 16 items (26.3 s of simulation beside two flow runs), the resets run from a random flop state (`runs/t01_reset_cases.rst`, Random start); at `LEVELS` 2 (`make levels`) the miss, small, backpressure and resets runs pass, and the capacity run is left out because it fails there on a bench prediction (`sixteen lists of depth 2 predicted a flush`) | `make bench` and `make levels`, a004b31 | met at `LEVELS` 3 |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 (`runs/m03_mutants.rst`) | `make mutants` (4 cores), a004b31 | met |
-| Coverage | 90% of lines and branches | 99.62% of lines, 99.18% of branches | `make coverage`, a004b31 | met |
-| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | `make four_state`, a004b31 | met |
+| Testbench | every run passes under the sign-off | 16 of 16 items (34.7 s of simulation beside two flow runs, against the sign-off's 40), the resets run from a random flop state (`runs/t01_reset_cases.rst`, Random start); at `LEVELS` 2 (`make levels`) the miss, small, backpressure and resets runs pass, and the capacity run is left out because it fails there on a bench prediction (`sixteen lists of depth 2 predicted a flush`) | `make bench` and `make levels`, 61915b5 | met at `LEVELS` 3 |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 (`runs/m03_mutants.rst`) | `make mutants` (4 cores), a004b31 and 61915b5 | met |
+| Coverage | 90% of lines and branches | 99.62% of lines, 99.18% of branches | `make coverage`, 61915b5 | met |
+| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | `make four_state`, 61915b5 | met |
 | Bench on the netlist | every bench run passes on the routed netlist | 24 of 24 items (sign-off's gatesim, on the synthesised and the routed netlist) | r36, baa7f47 | met |
 | Scan shift | every chain shifts in `shift` mode at 10 ns on the routed netlist | 16 of 16 chains, and the chains agree with the stitch report; fails with one chain cut | r36, baa7f47 | met |
 | Setup and hold in both modes and corners | no negative slack after routing | sign-off on the routed block: setup met in both modes at SS, TT and FF; hold -22.1 ps at FF in func (31 of 80,961 endpoints, worst `s_axis_tdata[144]` to `u_ingress.capture_data[144]`), -11.3 ps at TT (4), -0.34 ps at SS (1), and in shift the same plus `scan_in[15]` to `u_csr.config_hold[12]` (-2.3 ps at SS); 187 pins over the slew limit at SS (worst 461.2 ps), 150 at TT, 204 at FF; `scan_in[15]` meets logic with no buffer. Before the ECO's in-place round the flow's extraction read -55.6 ps of setup (122 endpoints) | r36, baa7f47 | setup met; hold and slew open |
@@ -96,7 +96,7 @@ The RTL was frozen at commit 739da8a (`runs/rtl_freeze.rst`): later RTL
 changes need a reason from a report, a review or a failing test. Such
 changes are the cuts of the placed worst paths (378c816 to 2fffe54), the
 mends of the five faults found at the ports (8d29003, 3274d8c, 2114fa6,
-8d04c2e) and the walk levels' prefix adds (b1f7e29, r40's placement).
+8d04c2e, 398ae42) and the walk levels' prefix adds (b1f7e29, r40's placement).
 
 `LEVELS` stays at the planned 3. Every value of `LEVELS` came out at about
 twice the first estimate of 50,000 cells, and at 2 the mixed workload's
