@@ -1,4 +1,4 @@
-r40 to r42: five RTL faults at the ports, their mends, and the new RTL to global route
+r40 to r43: five RTL faults at the ports, their mends, and the new RTL to global route
 =======================================================================================
 
 Five faults of the RTL were found at the ports after r37 had been routed.
@@ -231,3 +231,35 @@ round, 223 after the second (12 setup, worst -7.1 ps at the sequencer's
 ``terminal[15]``; 6 hold, worst -11.5 ps at ``u_ingress.capture_data[144]``;
 205 slew). Against r40 the worst setup at global route went from -24.0 to
 -7.1 ps. Synthesis to global route took 1 h 37 min beside other runs.
+
+r42: the repeat runs of 8d04c2e
+-------------------------------
+
+r42 took a004b31 (the repeat runs of 8d04c2e with the prefix adds) from
+synthesis: 136,499 cells, start utilization 51.9%. Placement, ideal clocks:
+-96.4 ps worst, -0.60 ns total. Its new worst paths ran from the prepare
+stage's one-hot select through the repeat run's subtracts into the
+remaining and gap counts::
+
+   -96.4  u_walk_engine.u_block_sequencer.prepare_select[18]  ->  u_block_sequencer.prepare_rest[6]
+   -70.5  u_walk_engine.u_block_sequencer.prepare_select[18]  ->  u_block_sequencer.prepare_gap[5]
+   -23.0  u_walk_engine.g_level[0].u_walk_level.g_hold.hold_3[32]  ->  ...o_disp[17]
+
+The tree stage's repair ended at +0.6 ps with hold met. The global route's
+first repair round left 1,463 misses on the new route (365 setup, worst
+-50.7 ps at ``u_fill_unit.rd_arvalid``; 5 hold; 1,093 slew). 398ae42 had by
+then taken the repeat runs off those counts, so r42 was stopped in its
+second round, and r43 took its place.
+
+r43: the RTL of 61915b5
+-----------------------
+
+r43 is the flow of dd28fc8 on the RTL of 61915b5, the RTL that the bench,
+mutants and coverage above ran on: 138,820 cells, start utilization 52.2%.
+Placement, ideal clocks: -14.0 ps worst, -0.06 ns total, all but two of the
+misses in the sequencer's decider::
+
+   -14.0  u_walk_engine.u_block_sequencer.entry_bytes[0][99]  ->  u_block_sequencer.rewalk_used[1]
+   -12.3  u_walk_engine.u_block_sequencer.entry_bytes[0][99]  ->  u_block_sequencer.continued[16]
+    -4.5  u_walk_engine.u_block_sequencer.build_from_start  ->  u_block_sequencer.at[1]
+    -1.1  u_scatter.queue_nonempty  ->  u_write_master.outstanding[0]

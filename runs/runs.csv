@@ -59,3 +59,6 @@ r40 place,2026-12-29,3274d8c,placement,-194.4,-3.33,-33.7,,,131909,,fault mends 
 r40 grt,2026-12-29,dd28fc8,global route with repair,-24.0,,-21.5,0,,,,tree stage repair -224.8 to -43.5 ps; GRT repair 2829 misses then 788 then 301 (6 setup 8 hold 287 slew); M2-M7 45.2 44.8 46.7 26.5 40.3 7.4%
 r41 place,2026-12-29,4b32a19,placement,-47.6,-0.14,-33.6,,,135382,,walk levels' displacement adds as kept prefix trees (b1f7e29); o_disp no longer among the misses; utilization 51.7%
 r41 grt,2026-12-29,4b32a19,global route with repair,-7.1,,-11.5,0,,,,tree stage repair to +0.2 ps; GRT repair 2985 misses then 963 then 223 (12 setup 6 hold 205 slew); M2-M7 45.3 45.2 47.6 27.1 41.4 8.3%; 1 h 37 min from synthesis
+r42 place,2026-12-29,a004b31,placement,-96.4,-0.60,-33.8,,,136499,,repeat runs of 8d04c2e; worst paths prepare_select to prepare_rest and prepare_gap (the repeat run's subtracts); utilization 51.9%
+r42 grt,2026-12-29,a004b31,global route with repair (stopped),-50.7,,,0,,,,tree stage repair to +0.6 ps; first GRT repair round 2904 misses then 1463 (365 setup 5 hold 1093 slew); stopped in the second round once 398ae42 had taken the repeat runs off those counts
+r43 place,2026-12-29,61915b5,placement,-14.0,-0.06,-33.5,,,138820,,first repeat run prepared in the waiting state (398ae42); worst paths in the sequencer's decider; utilization 52.2%
