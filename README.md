@@ -31,8 +31,8 @@ test that fails before its mend (a fill's header address from two bases,
 two faults of `presetn` alone against the descriptor base, the result queue
 taken as empty when full, and idle write cycles around re-walks), and the
 walk levels' displacement adds became prefix trees after r40 placed at
--194.4 ps on them (`runs/r40_rtl_faults.rst`). That RTL (a004b31) has been
-taken through global route only (r42), so no routed figure, hand-off view
+-194.4 ps on them (`runs/r40_rtl_faults.rst`). That RTL (61915b5) has been
+taken through global route only (r43), so no routed figure, hand-off view
 or sign-off result below describes it, and the block is not signed off.
 
 Figures come from the runs in `runs/` and from the testbench under the
@@ -251,13 +251,18 @@ within the aim of 20 minutes on a quiet machine (17.5 minutes for 29bbda8),
 over it while the machine is shared (25.7 minutes for c65084a beside r37's
 global route and detailed route).
 
-Open beside the pending rows: the current RTL (a004b31) has not been
+Open beside the pending rows: the current RTL (61915b5) has not been
 routed, and the pending rows' routed figures are of r36 and r37 on the RTL
 of 2fffe54; its layout, the ECO stage and the sign-off are the next run.
 ECO scripts and metal changes made for r36 and r37 are general stages of
 the flow and still serve; none is tied to the old RTL. The write-rate
-bounds of the interface for elements of several nodes and for one small
-block per element entered mid-block are open (`runs/r40_rtl_faults.rst`).
+bounds of the interface for elements of several nodes are open (two 32-byte
+leaf nodes 3,553 and two 64-byte leaf nodes at unaligned offsets 6,189 of
+8,000 W beats; `runs/r40_rtl_faults.rst`). `make levels` leaves out the
+bench's capacity run, which fails at `LEVELS` 2 on the bench's own
+prediction of a flush for sixteen lists of depth 2. The bench's twelve runs
+took 34.7 s of simulation at 61915b5 with the machine loaded, against the
+sign-off's 40.
 `make signoff` has not been run from a clean checkout, so release 1.0 is
 not made. The flow now fits a session only with
 little to spare: r37 took 1 h 48 min from synthesis to the repaired global
