@@ -128,7 +128,8 @@ machine to itself, and in 26.6 minutes (72463de, rc 0, empty HOME) beside
 four sign-off checks and the ECO stage of r36p, and in 25.7 minutes
 (c65084a, rc 0, empty HOME) beside the end of r37's global route and the
 start of its detailed route, and in about 50 minutes (c662e16, rc 0, empty
-HOME) beside the late passes of r37's detailed route. The flow's stage times on a quieter machine add up to 16
+HOME) beside the late passes of r37's detailed route, and in 25.1 minutes
+(62331ef, rc 0, empty HOME) beside r43's tree and global route. The flow's stage times on a quieter machine add up to 16
 minutes to global placement, and the checks after it take about 5.
 
 Global placement leaves the cells off their rows, so two items wait for the
