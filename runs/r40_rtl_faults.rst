@@ -263,3 +263,53 @@ misses in the sequencer's decider::
    -12.3  u_walk_engine.u_block_sequencer.entry_bytes[0][99]  ->  u_block_sequencer.continued[16]
     -4.5  u_walk_engine.u_block_sequencer.build_from_start  ->  u_block_sequencer.at[1]
     -1.1  u_scatter.queue_nonempty  ->  u_write_master.outstanding[0]
+
+The tree stage's repair ended at +0.3 ps, hold +5.0 ps. Global route: no
+overflow, M2 to M7 at 46.8, 48.2, 49.9, 32.6, 42.0 and 10.8%, more than
+r41 on every layer (M5 27.1%). Before its repair the global route read
+-130.2 ps (sequencer ``build_entry[0]`` and ``present[20]``, scatter
+``shift_bytes``), with 229 setup, 349 hold and 5,090 slew misses, against
+r41's 178, 145 and 2,659. After the first round the new global route read
+19 setup misses (worst -59.6 ps at ``u_block_sequencer.build_entry[1]``,
+then -24.4 ps at ``u_fill_unit.check_child_total[3][8]``), 8 hold and
+2,191 slew misses.
+The second round left 1,120 misses on the new global route: 4 setup
+(worst -40.6 ps at ``u_ingress.capture_data[398]``, then -19.4 ps at
+``u_fill_unit.install_root[1]`` and -10.4 ps at the sequencer's
+``rewalk_used[1]``), 8 hold (worst -22.4 ps at the scan input of
+``u_scatter.g_slot[0].g_lane[0].lane_data[11]``), 1,107 slew and 1
+capacitance miss. Synthesis to global route took 2 h 3 min beside CI and
+the other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (RTL)
+     - Placed, ideal clocks
+     - Global route before repair
+     - After the route's repair
+   * - r40 (3274d8c)
+     - -194.4 ps
+     - -88.0 ps, 2,829 misses
+     - -24.0 ps setup, -21.5 ps hold, 287 slew
+   * - r41 (b1f7e29)
+     - -47.6 ps
+     - 2,985 misses
+     - -7.1 ps setup, -11.5 ps hold, 205 slew
+   * - r42 (a004b31)
+     - -96.4 ps
+     - 2,904 misses
+     - stopped after the first round
+   * - r43 (61915b5)
+     - -14.0 ps
+     - -130.2 ps, 5,686 misses
+     - -40.6 ps setup, -22.4 ps hold, 1,107 slew
+
+r43 is not ready for detailed routing: its global route has four times
+r41's slew misses and a wider setup miss, though it placed best. The
+causes are not yet read. The next steps are the global route's worst paths
+and slew pins against r41's, which share the flow and differ by the
+sequencer changes of 8d04c2e and 398ae42 (about 3,400 more cells and more
+wire on M5), and then the detailed route, ECO stage and sign-off of the
+result. Not run on any of these databases: detailed route, the ECO stage,
+GDS, the sign-off's layout and timing groups, gatesim on a netlist.
