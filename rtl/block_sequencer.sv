@@ -387,6 +387,14 @@ module block_sequencer #(
     end
   endfunction
 
+  // Extent of the selected entry, 128 for 128 bytes or more
+  function automatic logic [7:0] extent_at(input logic [RESULTS-1:0] select);
+    extent_at = 8'd0;
+    for (int i = 0; i < RESULTS; i++) begin
+      extent_at = extent_at | ({|entry[i].extent[15:7], entry[i].extent[6:0]} & {8{select[i]}});
+    end
+  endfunction
+
   // REWALK BUFFER
   result_t            rewalk_entry [REWALKS];
   logic [REWALKS-1:0] rewalk_present;
@@ -653,13 +661,7 @@ module block_sequencer #(
   assign prepare_reach       = reach_at(prepare_select);
   assign prepare_next_back   = back_at(prepare_next_select);
 
-  always_comb begin
-    prepare_extent = 8'd0;
-    for (int i = 0; i < RESULTS; i++) begin
-      prepare_extent = prepare_extent
-                     | ({|entry[i].extent[15:7], entry[i].extent[6:0]} & {8{prepare_select[i]}});
-    end
-  end
+  assign prepare_extent      = extent_at(prepare_select);
 
   assign segment_space     = (segment_used + {2'd0, read_valid} + {2'd0, build_valid}) < 3'(SEGMENTS);
   assign rewalk_done       = take_reach >= {9'd0, prepare_rest};
