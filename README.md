@@ -18,10 +18,11 @@ with its repair (29bbda8), the detailed route to one violation (r36), then
 the ECO stage's in-place round, fill, the path-end mend and GDS of 14ddd15:
 M2 blue, M3 orange, M4 green, M5 yellow, M6
 light blue, M7 grey, and the M8 and M9 supply straps purple and red. The
-macro band lies along the south edge. The placement of the current RTL in the
-spread band, with its units, is in `doc/placement.png`, and the placer's
-congestion estimate (RUDY) over it in `doc/congestion.png` (both r27,
-`make -C flow image congestion-image`).
+macro band lies along the south edge. The detailed placement of the current
+RTL (r43, 61915b5), with its units, is in `doc/placement.png` (`make -C
+flow image`), and the placer's congestion estimate (RUDY) over r27's
+placement of the RTL of 2fffe54 in `doc/congestion.png` (`make -C flow
+congestion-image`).
 
 ## Targets and results
 
