@@ -1,7 +1,8 @@
 // Result queue in beat order, re-walk decisions and pieces of one host write beat each.
 module block_sequencer #(
-  parameter int RESULTS = 22,  // result queue entries, one per beat in flight
-  parameter int REWALKS = 4    // re-walk result buffer
+  parameter int RESULTS   = 22,  // result queue entries, one per beat in flight
+  parameter int REWALKS   = 4,   // re-walk result buffer
+  parameter int SLOT_BITS = 5    // result entry index, wide enough for the re-walk buffer index too
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,21 +15,21 @@ module block_sequencer #(
   input  logic         push_last,
   input  logic [8:0]   push_beat,
   input  logic         push_joined,
-  output logic [4:0]   push_slot,
+  output logic [SLOT_BITS-1:0] push_slot,
   output logic         room_next,  // an entry is free in the next cycle
 
   // tag compare outcome
   input  logic         hit_mark,
-  input  logic [4:0]   hit_slot,
+  input  logic [SLOT_BITS-1:0] hit_slot,
   input  logic         discard_mark,
-  input  logic [4:0]   discard_slot,
+  input  logic [SLOT_BITS-1:0] discard_slot,
   input  logic         miss_pending,
-  input  logic [4:0]   miss_slot,
+  input  logic [SLOT_BITS-1:0] miss_slot,
 
   // walk results
   input  logic         result_valid,
   input  logic         result_rewalk,
-  input  logic [4:0]   result_slot,
+  input  logic [SLOT_BITS-1:0] result_slot,
   input  logic [149:0] result_leaf,
   input  logic [19:0]  result_disp,
   input  logic [63:0]  result_element,
@@ -42,7 +43,7 @@ module block_sequencer #(
   output logic         rewalk_valid,
   output logic         rewalk_held,  // same as rewalk_valid, for the idle logic
   input  logic         rewalk_ready,
-  output logic [2:0]   rewalk_slot,
+  output logic [$clog2(REWALKS)-1:0] rewalk_slot,
   output logic         rewalk_step,
   output logic [15:0]  rewalk_rem,
   output logic [7:0]   rewalk_root,
@@ -65,6 +66,8 @@ module block_sequencer #(
 );
 
   localparam int REWALK_BITS = $clog2(REWALKS);
+  localparam int COUNT_BITS  = SLOT_BITS + 1;           // result queue counts
+  localparam int RCOUNT_BITS = $clog2(REWALKS + 1);     // re-walk buffer count
   localparam int SEGMENTS    = 4;
   localparam int READS       = RESULTS + REWALKS;
 
@@ -137,17 +140,17 @@ module block_sequencer #(
     logic [1:0]  release_count;
   } piece_t;
 
-  function automatic logic [4:0] wrap(input logic [4:0] index, input logic [1:0] step);
-    logic [5:0] sum;
-    sum = {1'b0, index} + {4'd0, step};
-    if (sum >= 6'(RESULTS)) begin
-      sum = sum - 6'(RESULTS);
+  function automatic logic [SLOT_BITS-1:0] wrap(input logic [SLOT_BITS-1:0] index, input logic [1:0] step);
+    logic [SLOT_BITS:0] sum;
+    sum = {1'b0, index} + COUNT_BITS'(step);
+    if (sum >= COUNT_BITS'(RESULTS)) begin
+      sum = sum - COUNT_BITS'(RESULTS);
     end
-    wrap = sum[4:0];
+    wrap = sum[SLOT_BITS-1:0];
   endfunction
 
-  function automatic logic [2:0] rewalk_step_next(input logic [2:0] index);
-    rewalk_step_next = (index == 3'(REWALKS - 1)) ? 3'd0 : index + 3'd1;
+  function automatic logic [REWALK_BITS-1:0] rewalk_step_next(input logic [REWALK_BITS-1:0] index);
+    rewalk_step_next = (index == REWALK_BITS'(REWALKS - 1)) ? '0 : index + REWALK_BITS'(1);
   endfunction
 
   function automatic logic [RESULTS-1:0] rotate(input logic [RESULTS-1:0] select, input int step);
@@ -311,26 +314,26 @@ module block_sequencer #(
   logic [RESULTS-1:0] last_flag;
   logic [RESULTS-1:0] joined_flag;
 
-  logic [4:0] head;
-  logic [4:0] tail;
-  logic [5:0] used;
-  logic [1:0] freed;
+  logic [SLOT_BITS-1:0] head;
+  logic [SLOT_BITS-1:0] tail;
+  logic [SLOT_BITS:0]   used;
+  logic [1:0]           freed;
 
-  logic [5:0] used_next;
-  logic [5:0] used_pushed;
+  logic [SLOT_BITS:0]   used_next;
+  logic [SLOT_BITS:0]   used_pushed;
 
   assign push_slot   = tail;
-  assign used_pushed = used + {5'd0, push};
-  assign used_next   = used_pushed - {4'd0, freed};
+  assign used_pushed = used + COUNT_BITS'(push);
+  assign used_next   = used_pushed - COUNT_BITS'(freed);
 
   // The freed count comes from the scatter's ready late in the cycle, so it selects among bounds
   // formed ahead of it from the pushed count
   always_comb begin
     case (freed)
-      2'd1:    room_next = (used_pushed != 6'd0) & (used_pushed <= 6'(RESULTS));
-      2'd2:    room_next = (used_pushed >= 6'd2) & (used_pushed <= 6'(RESULTS + 1));
-      2'd3:    room_next = (used_pushed >= 6'd3) & (used_pushed <= 6'(RESULTS + 2));
-      default: room_next = used_pushed < 6'(RESULTS);
+      2'd1:    room_next = (used_pushed != '0) & (used_pushed <= COUNT_BITS'(RESULTS));
+      2'd2:    room_next = (used_pushed >= COUNT_BITS'(2)) & (used_pushed <= COUNT_BITS'(RESULTS + 1));
+      2'd3:    room_next = (used_pushed >= COUNT_BITS'(3)) & (used_pushed <= COUNT_BITS'(RESULTS + 2));
+      default: room_next = used_pushed < COUNT_BITS'(RESULTS);
     endcase
   end
 
@@ -339,7 +342,7 @@ module block_sequencer #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (result_valid & ~result_rewalk & (result_slot == 5'(i))),
+      .enable      (result_valid & ~result_rewalk & (result_slot == SLOT_BITS'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -353,7 +356,7 @@ module block_sequencer #(
     assign entry[i] = entry_q;
 
     always_ff @(posedge clk) begin
-      if (push && tail == 5'(i)) begin
+      if (push && tail == SLOT_BITS'(i)) begin
         entry_bytes[i]  <= push_bytes;
         entry_last[i]   <= push_last;
         entry_beat[i]   <= push_beat;
@@ -398,23 +401,31 @@ module block_sequencer #(
   // REWALK BUFFER
   result_t            rewalk_entry [REWALKS];
   logic [REWALKS-1:0] rewalk_present;
-  logic [2:0]         rewalk_alloc;
-  logic [2:0]         rewalk_take;
+  logic [REWALK_BITS-1:0] rewalk_alloc;
+  logic [REWALK_BITS-1:0] rewalk_take;
   logic [REWALKS-1:0] take_select;  // one-hot copy of rewalk_take
-  logic [3:0]         rewalk_used;
+  logic [RCOUNT_BITS-1:0] rewalk_used;
+  logic [RCOUNT_BITS-1:0] rewalk_used_next;
   logic               rewalk_none;  // rewalk_used is zero, registered beside it for the status outputs
-  logic               rewalk_count_up;
-  logic               rewalk_count_down;
+  logic [1:0]         rewalk_count_up;
+  logic [1:0]         rewalk_count_down;
   logic [REWALK_BITS-1:0] take_index;
 
-  assign take_index = rewalk_take[REWALK_BITS-1:0];
+  // A terminal beat's re-walk takes two entries in a row, a pair. Its result is checked on arrival, and
+  // where its run ends inside the beat, the chained re-walk from that end is issued at once into the
+  // second entry. The sequencer therefore finds it there without a further round trip of the walker.
+  logic [REWALKS-1:0] rewalk_pair;     // the entry is the first of a pair
+  logic [REWALKS-1:0] rewalk_checked;  // the first entry of a pair has been checked
+  logic [6:0]         rewalk_rest [REWALKS];  // beat bytes after the beat's own run, for a pair
+
+  assign take_index = rewalk_take;
 
   for (genvar i = 0; i < REWALKS; i++) begin : g_rewalk
     logic rewalk_clk;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (result_valid & result_rewalk & (result_slot[2:0] == 3'(i))),
+      .enable      (result_valid & result_rewalk & (result_slot[REWALK_BITS-1:0] == REWALK_BITS'(i))),
       .test_enable (scan_en),
       .gated_clk   (rewalk_clk)
     );
@@ -429,20 +440,33 @@ module block_sequencer #(
   end
 
   logic [15:0] take_reach;
-  logic        take_present;
+  logic        take_present;  // present, and checked where it is the first entry of a pair
+  logic        take_pair;
 
   always_comb begin
     take_reach   = 16'd0;
     take_present = 1'b0;
+    take_pair    = 1'b0;
     for (int i = 0; i < REWALKS; i++) begin
       take_reach   = take_reach | (rewalk_entry[i].reach & {16{take_select[i]}});
-      take_present = take_present | (rewalk_present[i] & take_select[i]);
+      take_present = take_present | (rewalk_present[i] & (~rewalk_pair[i] | rewalk_checked[i]) & take_select[i]);
+      take_pair    = take_pair | (rewalk_pair[i] & take_select[i]);
     end
   end
 
+  function automatic logic [REWALK_BITS-1:0] rewalk_step_by(input logic [REWALK_BITS-1:0] index,
+                                                            input logic [1:0] step);
+    rewalk_step_by = index;
+    for (int k = 0; k < 2; k++) begin
+      if (k < int'(step)) begin
+        rewalk_step_by = rewalk_step_next(rewalk_step_by);
+      end
+    end
+  endfunction
+
   // DECIDER
   // Runs ahead in beat order and settles for each beat whether its successor continues it
-  logic [4:0] decide_next;
+  logic [SLOT_BITS-1:0] decide_next;
   logic       decide_go;
   logic       decide_terminal;
   logic       decide_rewalk;
@@ -453,16 +477,24 @@ module block_sequencer #(
   logic       need_more;
   logic [16:0] decide_end;
   logic       request_free;
+  logic       decide_pair;   // the re-walk takes a pair of entries
+  logic [6:0] decide_rest;   // beat bytes after the beat's own run
+  logic       early_taken;  // the walk front takes the early request in this cycle
 
   // re-walk request registers: chain requests from the prepare stage go first
   logic       early_valid;
   logic       chain_valid;
-  logic [2:0] early_slot;
-  logic [2:0] chain_slot;
+  logic [REWALK_BITS-1:0] early_slot;
+  logic [REWALK_BITS-1:0] chain_slot;
   logic [39:0] early_shape;   // {extent, root, stride}
   logic [39:0] chain_shape;
   logic [16:0] early_end;
   logic [16:0] chain_end;
+  logic        pair_valid;
+  logic        pair_taken;
+  logic [REWALK_BITS-1:0] pair_slot;
+  logic [39:0] pair_shape;
+  logic [16:0] pair_end;
 
   // The decider reads its beat and the next one through one-hot selects kept beside the pointers
   logic [RESULTS-1:0] decide_select;
@@ -487,16 +519,18 @@ module block_sequencer #(
   // Re-walk ends of the decider and of a chained request: element_rem + reach behind the entry selects.
   // The carries come from a prefix tree whose levels are kept, because synthesis otherwise maps the sum
   // as a ripple of carry cells, and behind the one-hot read the ripple takes most of the cycle.
-  logic [15:0] end_a [2];
-  logic [15:0] end_b [2];
-  logic [16:0] end_out [2];
+  logic [15:0] end_a [3];
+  logic [15:0] end_b [3];
+  logic [16:0] end_out [3];
 
   assign end_a[0] = decide_entry.element_rem;
   assign end_b[0] = decide_entry.reach;
   assign end_a[1] = rewalk_entry[take_index].element_rem;
   assign end_b[1] = rewalk_entry[take_index].reach;
+  assign end_a[2] = check_entry.element_rem;
+  assign end_b[2] = check_entry.reach;
 
-  for (genvar n = 0; n < 2; n++) begin : g_end
+  for (genvar n = 0; n < 3; n++) begin : g_end
     (* keep *) logic [4:0][15:0] generated;  // level l: carry out of the group of 2**l bits ending here
     (* keep *) logic [4:0][15:0] propagated;
 
@@ -559,7 +593,8 @@ module block_sequencer #(
 
   assign need_more        = |(runs_short & decide_select);
   assign decide_end       = end_out[0];
-  assign request_free     = ~early_valid & (rewalk_used < 4'(REWALKS));
+  // Two entries are kept free for a decision, so that a pair needs no late term
+  assign request_free     = (~early_valid | early_taken) & (rewalk_used < RCOUNT_BITS'(REWALKS - 1));
 
   always_comb begin
     decide_known    = 1'b0;
@@ -589,6 +624,41 @@ module block_sequencer #(
   assign decide_beyond    = need_more & ~decide_continue & ~decide_discarded;
   assign decide_rewalk    = decide_beyond & ~(|(whole_node & decide_select));
   assign decide_go        = decide_present & decide_known & (~decide_beyond | request_free);
+  // Leaf nodes of 32 bytes or more end a beat with one re-walk where at most 32 bytes are left
+  assign decide_pair      = decide_terminal & (decide_rest > 7'd32);
+  assign decide_rest      = bytes_at(decide_select) - decide_entry.reach[6:0];
+
+  // PAIR CHECK
+  // Passes the re-walk entries in the order of their allocation. At the first entry of a pair it waits
+  // for the result and issues the chained re-walk where the run ends inside the beat.
+  logic [REWALKS-1:0]     check_select;
+  logic [REWALK_BITS-1:0] check_index;
+  logic [RCOUNT_BITS-1:0] unchecked;   // entries allocated and not yet passed by the check
+  logic                   check_owed;  // unchecked is nonzero, registered beside it
+  logic                   check_pair;
+  logic                   check_present;
+  logic                   check_need;
+  logic                   check_go;
+  logic                   check_issue;
+  logic [6:0]             check_rest;
+  result_t                check_entry;
+
+  always_comb begin
+    check_entry   = '0;
+    check_pair    = 1'b0;
+    check_present = 1'b0;
+    check_rest    = 7'd0;
+    for (int i = 0; i < REWALKS; i++) begin
+      check_entry   = check_entry | (rewalk_entry[i] & {$bits(result_t){check_select[i]}});
+      check_pair    = check_pair | (rewalk_pair[i] & check_select[i]);
+      check_present = check_present | (rewalk_present[i] & check_select[i]);
+      check_rest    = check_rest | (rewalk_rest[i] & {7{check_select[i]}});
+    end
+  end
+
+  assign check_need  = check_entry.reach < {9'd0, check_rest};
+  assign check_go    = check_owed & (~check_pair | (check_present & (~check_need | ~pair_valid | pair_taken)));
+  assign check_issue = check_go & check_pair & check_need;
 
   // PREPARE
   // Turns results into runs for the piece loop, in message order
@@ -624,7 +694,7 @@ module block_sequencer #(
   // Entries pushed and not yet passed by the prepare stage. With every entry in use, the slot after
   // the newest beat is the head, whose flags still belong to an older beat, so the prepare stage takes
   // an entry only while this count is nonzero.
-  logic [5:0]  unprepared;
+  logic [SLOT_BITS:0] unprepared;
   logic        prepare_owed;  // unprepared is nonzero, registered beside it
 
   logic        prepare_present;
@@ -640,6 +710,9 @@ module block_sequencer #(
   logic [6:0]  prepare_bytes;
   logic [15:0] prepare_reach;
   logic [15:0] prepare_next_back;
+  logic [6:0]  next_bytes;
+  logic [15:0] next_reach;
+  logic        next_rewalked;    // the next beat is decided and needs a re-walk
   logic [7:0]  prepare_extent;   // extent of the entry, 128 for 128 bytes or more
   logic [7:0]  repeat_bytes;     // prepare_extent, registered for the repeat runs
   logic [7:0]  repeat_reach;     // bytes of the repeat runs up to and including the next one
@@ -660,6 +733,9 @@ module block_sequencer #(
   assign prepare_bytes       = bytes_at(prepare_select);
   assign prepare_reach       = reach_at(prepare_select);
   assign prepare_next_back   = back_at(prepare_next_select);
+  assign next_bytes          = bytes_at(prepare_next_select);
+  assign next_reach          = reach_at(prepare_next_select);
+  assign next_rewalked       = |(decided & beyond & ~whole_node & prepare_next_select);
 
   assign prepare_extent      = extent_at(prepare_select);
 
@@ -679,7 +755,7 @@ module block_sequencer #(
   assign after_ready      = prepare_decided;
   assign after_simple     = ~prepare_beyond & ~prepare_continued;
   assign after_fresh      = prepare_terminal | (prepare_reach == {9'd0, prepare_bytes});
-  assign rewalk_ready_now = take_present & segment_space & (rewalk_done | rewalk_joins | ~chain_valid);
+  assign rewalk_ready_now = take_present & segment_space & (rewalk_done | rewalk_joins | take_pair | ~chain_valid);
 
   always_comb begin
     prepare_push           = 1'b0;
@@ -724,7 +800,7 @@ module block_sequencer #(
           if (rewalk_done) begin
             prepare_advance = 1'b1;
             prepare_fresh   = 1'b1;
-          end else if (!rewalk_joins) begin
+          end else if (!rewalk_joins && !take_pair) begin
             chain_issue = 1'b1;
           end
         end
@@ -760,12 +836,14 @@ module block_sequencer #(
     end else begin
       if (prepare_advance) begin
         prepare_select <= prepare_next_select;
-        prepare_state  <= prepare_fresh ? P_OWN : P_AFTER;
+        prepare_state  <= prepare_fresh ? P_OWN : next_rewalked ? P_REWALK : P_AFTER;
       end else begin
         case (prepare_state)
           P_OWN: begin
             if (prepare_push) begin
-              prepare_state <= (after_ready && prepare_repeated) ? P_REPEAT : P_AFTER;
+              prepare_state <= (after_ready && prepare_repeated) ? P_REPEAT
+                             : (after_ready && prepare_rewalked) ? P_REWALK
+                             : P_AFTER;
             end
           end
           P_AFTER: begin
@@ -776,7 +854,8 @@ module block_sequencer #(
             end
           end
           P_REWALK: begin
-            if (prepare_push && !chain_issue) begin
+            // after the first entry of a pair, the second holds the chained re-walk
+            if (prepare_push && !chain_issue && !take_pair) begin
               prepare_state <= P_CONTINUE;
             end
           end
@@ -794,18 +873,19 @@ module block_sequencer #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      unprepared   <= 6'd0;
+      unprepared   <= '0;
       prepare_owed <= 1'b0;
     end else begin
-      unprepared   <= unprepared + {5'd0, push} - {5'd0, prepare_advance};
-      prepare_owed <= push | (unprepared > 6'd1) | ((unprepared == 6'd1) & ~prepare_advance);
+      unprepared   <= unprepared + COUNT_BITS'(push) - COUNT_BITS'(prepare_advance);
+      prepare_owed <= push | (unprepared > COUNT_BITS'(1)) | ((unprepared == COUNT_BITS'(1)) & ~prepare_advance);
     end
   end
 
-  // The run counts are read only in P_REWALK and P_REPEAT, which are entered from P_OWN and P_AFTER
-  // alone, so they load in every cycle of those two states and at every re-walk or repeat run, without
-  // the late advance and decision terms. The repeat runs count up in repeat_reach and leave the beat's
-  // counts as they were loaded. P_AFTER enters P_REPEAT only after it has prepared the first repeat run
+  // The run counts are read only in P_REWALK and P_REPEAT. They load in every cycle of P_OWN and P_AFTER,
+  // from which both are entered, and at every re-walk or repeat run. An advance loads the next beat's
+  // counts instead, because a continuation into a beat that is decided as needing a re-walk enters
+  // P_REWALK at once. The repeat runs count up in repeat_reach and leave the beat's counts as they were
+  // loaded. P_AFTER enters P_REPEAT only after it has prepared the first repeat run
   // itself, so there the count starts at two runs. The doubled extent is used only below 128 bytes,
   // because a larger extent reaches the end of the beat in one repeat run.
   always_ff @(posedge clk) begin
@@ -814,6 +894,9 @@ module block_sequencer #(
       prepare_gap  <= 7'd0;
       repeat_bytes <= 8'd0;
       repeat_reach <= 8'd0;
+    end else if (prepare_advance) begin
+      prepare_rest <= next_bytes - next_reach[6:0];
+      prepare_gap  <= 7'd64 - next_reach[6:0];
     end else if (prepare_state == P_OWN || prepare_state == P_AFTER) begin
       prepare_rest <= prepare_bytes - prepare_reach[6:0];
       prepare_gap  <= 7'd64 - prepare_reach[6:0];
@@ -828,14 +911,12 @@ module block_sequencer #(
   end
 
   // SEGMENT READ
-  // The prepare stage decides in one cycle, the next one reads the entry of an own, repeat or continued
-  // run and registers the fields that the build needs, and the segment is built from those registers in
-  // the third. A re-walk run is read from the small re-walk buffer in its prepare cycle, so it skips the read
-  // stage and its piece is not delayed further behind the walker. It never meets a read, because the
-  // cycle before a re-walk run is prepared holds either the step into P_REWALK or another re-walk run.
-  // The read port therefore selects the re-walk buffer from the cycle before P_REWALK on.
+  // The prepare stage decides in one cycle, the next one reads the entry of the run, from the result
+  // queue or the re-walk buffer, and registers the fields that the build needs, and the segment is built
+  // from those registers in the third. Every kind of run passes the same read port, so a re-walk run
+  // can follow its beat's own run in the next cycle.
   logic [READS-1:0]   read_select_next;  // one-hot over the result queue and the re-walk buffer
-  logic               take_next;
+  logic               read_rewalk;
   logic               read_from_start;
   logic               read_repeat;
   logic               read_discard;
@@ -848,25 +929,23 @@ module block_sequencer #(
       read_valid  <= 1'b0;
       build_valid <= 1'b0;
     end else begin
-      read_valid  <= prepare_push & ~prepare_use_rewalk;
-      build_valid <= read_valid | prepare_use_rewalk;
+      read_valid  <= prepare_push;
+      build_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    read_rewalk      <= prepare_use_rewalk;
     read_from_start  <= prepare_from_start;
     read_repeat      <= prepare_repeat;
     read_discard     <= prepare_discard;
-    build_carried    <= prepare_use_rewalk | (read_valid & read_repeat);
+    build_carried    <= read_valid & (read_rewalk | read_repeat);
     build_from_start <= read_valid & read_from_start;
     build_discard    <= read_valid & read_discard;
   end
 
-  assign take_next = (prepare_state == P_REWALK)
-                   | ((prepare_state == P_AFTER) & after_ready & prepare_rewalked);
-
   always_comb begin
-    if (take_next) begin
+    if (prepare_state == P_REWALK) begin
       read_select_next = {take_select, RESULTS'(0)};
     end else if ((prepare_state == P_AFTER && !prepare_repeated) || prepare_state == P_CONTINUE) begin
       read_select_next = {REWALKS'(0), prepare_next_select};
@@ -944,7 +1023,7 @@ module block_sequencer #(
 
   clock_gate u_build_gate (
     .clk         (clk),
-    .enable      (read_valid | prepare_use_rewalk),
+    .enable      (read_valid),
     .test_enable (scan_en),
     .gated_clk   (build_clk)
   );
@@ -1417,16 +1496,22 @@ module block_sequencer #(
     if (!rst_n) begin
       early_valid <= 1'b0;
       chain_valid <= 1'b0;
+      pair_valid  <= 1'b0;
     end else begin
       if (rewalk_valid && rewalk_ready) begin
         if (chain_valid) begin
           chain_valid <= 1'b0;
+        end else if (pair_valid) begin
+          pair_valid <= 1'b0;
         end else begin
           early_valid <= 1'b0;
         end
       end
       if (decide_go && decide_rewalk) begin
         early_valid <= 1'b1;
+      end
+      if (check_issue) begin
+        pair_valid <= 1'b1;
       end
       if (chain_issue) begin
         chain_valid <= 1'b1;
@@ -1439,16 +1524,20 @@ module block_sequencer #(
   // the longest of the placement.
   logic early_held;
   logic chain_held;
+  logic pair_held;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       early_held <= 1'b0;
       chain_held <= 1'b0;
+      pair_held  <= 1'b0;
     end else begin
       if (rewalk_valid && rewalk_ready) begin
         if (chain_valid) begin
           chain_held <= 1'b0;
+        end else if (pair_valid) begin
+          pair_held <= 1'b0;
         end else begin
           early_held <= 1'b0;
         end
@@ -1456,22 +1545,33 @@ module block_sequencer #(
       if (decide_go && decide_rewalk) begin
         early_held <= 1'b1;
       end
+      if (check_issue) begin
+        pair_held <= 1'b1;
+      end
       if (chain_issue) begin
         chain_held <= 1'b1;
       end
     end
   end
 
-  assign rewalk_held = early_held | chain_held;
+  assign rewalk_held = early_held | chain_held | pair_held;
 
   // Each request is loaded in every cycle without one, so it holds the decision that set it. A chain
   // request is issued only while none is held, and its registers then need no enable from the prepare
   // stage's late decision.
+  assign early_taken = early_valid & ~chain_valid & ~pair_valid & rewalk_ready;
+  assign pair_taken  = pair_valid & ~chain_valid & rewalk_ready;
+
   always_ff @(posedge clk) begin
-    if (!early_valid) begin
+    if (!early_valid || early_taken) begin
       early_slot    <= rewalk_alloc;
       early_shape   <= {decide_entry.extent, decide_entry.root, decide_entry.stored.stride};
       early_end     <= decide_end;
+    end
+    if (!pair_valid || pair_taken) begin
+      pair_slot     <= rewalk_step_next(check_index);
+      pair_shape    <= {check_entry.extent, check_entry.root, check_entry.stored.stride};
+      pair_end      <= end_out[2];
     end
     if (!chain_valid) begin
       chain_slot    <= rewalk_take;
@@ -1485,11 +1585,11 @@ module block_sequencer #(
   logic [39:0] request_shape;
   logic [16:0] request_end;
 
-  assign request_shape  = chain_valid ? chain_shape : early_shape;
-  assign request_end    = chain_valid ? chain_end : early_end;
+  assign request_shape  = chain_valid ? chain_shape : pair_valid ? pair_shape : early_shape;
+  assign request_end    = chain_valid ? chain_end : pair_valid ? pair_end : early_end;
 
-  assign rewalk_valid   = chain_valid | early_valid;
-  assign rewalk_slot    = chain_valid ? chain_slot : early_slot;
+  assign rewalk_valid   = chain_valid | pair_valid | early_valid;
+  assign rewalk_slot    = chain_valid ? chain_slot : pair_valid ? pair_slot : early_slot;
   assign rewalk_step    = request_end >= {1'b0, request_shape[39:24]};
   assign rewalk_rem     = rewalk_step ? 16'd0 : request_end[15:0];
   assign rewalk_root    = request_shape[23:16];
@@ -1499,10 +1599,10 @@ module block_sequencer #(
   // QUEUE STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head           <= 5'd0;
-      tail           <= 5'd0;
-      used           <= 6'd0;
-      decide_next    <= 5'd1;
+      head           <= '0;
+      tail           <= '0;
+      used           <= '0;
+      decide_next    <= SLOT_BITS'(1);
       decide_select  <= RESULTS'(1);
       allocated      <= '0;
       hit            <= '0;
@@ -1513,10 +1613,16 @@ module block_sequencer #(
       beyond         <= '0;
       continued      <= '0;
       rewalk_present <= '0;
-      rewalk_alloc   <= 3'd0;
-      rewalk_take    <= 3'd0;
+      rewalk_alloc   <= '0;
+      rewalk_take    <= '0;
       take_select    <= REWALKS'(1);
-      rewalk_used    <= 4'd0;
+      rewalk_used    <= '0;
+      rewalk_pair    <= '0;
+      rewalk_checked <= '0;
+      check_index    <= '0;
+      check_select   <= REWALKS'(1);
+      unchecked      <= '0;
+      check_owed     <= 1'b0;
       rewalk_none    <= 1'b1;
     end else begin
       used <= used_next;
@@ -1576,48 +1682,65 @@ module block_sequencer #(
         end
       end
       if (decide_go && decide_rewalk) begin
-        rewalk_alloc <= rewalk_step_next(rewalk_alloc);
+        rewalk_alloc                               <= rewalk_step_by(rewalk_alloc, rewalk_count_up);
+        rewalk_pair[rewalk_alloc]                  <= decide_pair;
+        rewalk_pair[rewalk_step_next(rewalk_alloc)] <= 1'b0;
+        rewalk_checked[rewalk_alloc]               <= 1'b0;
       end
-      if (prepare_use_rewalk && !chain_issue) begin
-        rewalk_take <= rewalk_step_next(rewalk_take);
-        take_select <= {take_select[REWALKS-2:0], take_select[REWALKS-1]};
+      if (check_go && check_pair) begin
+        rewalk_checked[check_index] <= 1'b1;
       end
-      rewalk_used <= rewalk_used + {3'd0, rewalk_count_up} - {3'd0, rewalk_count_down};
-      rewalk_none <= (rewalk_none & (rewalk_count_up == rewalk_count_down))
-                   | ((rewalk_used == 4'd1) & rewalk_count_down & ~rewalk_count_up);
+      if (check_go) begin
+        check_index  <= rewalk_step_by(check_index, check_pair ? 2'd2 : 2'd1);
+        check_select <= check_pair ? {check_select[REWALKS-3:0], check_select[REWALKS-1:REWALKS-2]}
+                                   : {check_select[REWALKS-2:0], check_select[REWALKS-1]};
+      end
+      unchecked  <= unchecked_next;
+      check_owed <= unchecked_next != '0;
+      if (rewalk_count_down != 2'd0) begin
+        rewalk_take <= rewalk_step_by(rewalk_take, rewalk_count_down);
+        take_select <= (rewalk_count_down == 2'd2) ? {take_select[REWALKS-3:0], take_select[REWALKS-1:REWALKS-2]}
+                                                    : {take_select[REWALKS-2:0], take_select[REWALKS-1]};
+      end
+      rewalk_used <= rewalk_used_next;
+      rewalk_none <= rewalk_used_next == '0;
     end
   end
 
-  assign rewalk_count_up   = decide_go & decide_rewalk;
-  assign rewalk_count_down = prepare_use_rewalk & ~chain_issue;
+  logic [RCOUNT_BITS-1:0] unchecked_next;
+
+  assign rewalk_count_up   = !(decide_go && decide_rewalk) ? 2'd0 : decide_pair ? 2'd2 : 2'd1;
+  assign rewalk_count_down = !(prepare_use_rewalk && !chain_issue) ? 2'd0 : (take_pair && rewalk_done) ? 2'd2 : 2'd1;
+  assign rewalk_used_next  = rewalk_used + RCOUNT_BITS'(rewalk_count_up) - RCOUNT_BITS'(rewalk_count_down);
+  assign unchecked_next    = unchecked + RCOUNT_BITS'(rewalk_count_up)
+                           - (!check_go ? RCOUNT_BITS'(0) : check_pair ? RCOUNT_BITS'(2) : RCOUNT_BITS'(1));
+
+  // The rest of a pair's beat is kept beside its first entry
+  always_ff @(posedge clk) begin
+    if (decide_go && decide_rewalk) begin
+      rewalk_rest[rewalk_alloc] <= decide_rest;
+    end
+  end
 
   // STATUS
   // The counters' zero flags stand for their compares, so the status is a narrow AND of flops.
   assign idle  = out_none & segment_none & ~read_valid & ~build_valid
-               & rewalk_none & ~rewalk_held & ((used == 6'd0) | ~present[head]);
-  assign empty = (used == 6'd0) & out_none & segment_none & ~read_valid & ~build_valid
+               & rewalk_none & ~rewalk_held & ((used == '0) | ~present[head]);
+  assign empty = (used == '0) & out_none & segment_none & ~read_valid & ~build_valid
                & rewalk_none & ~rewalk_held;
 
   // ASSERTIONS
   property no_overflow;
     @(posedge clk) disable iff (!rst_n)
-      push |-> used < 6'(RESULTS);
+      push |-> used < COUNT_BITS'(RESULTS);
   endproperty
 
   assert property (no_overflow)
     else $error("result queue overflow");
 
-  property read_apart_from_rewalk;
-    @(posedge clk) disable iff (!rst_n)
-      read_valid |-> prepare_state != P_REWALK;
-  endproperty
-
-  assert property (read_apart_from_rewalk)
-    else $error("segment read and re-walk run in one cycle");
-
   property rewalk_read_selected;
     @(posedge clk) disable iff (!rst_n)
-      prepare_state == P_REWALK |-> read_select[0] == {take_select, RESULTS'(0)};
+      read_valid |-> (read_select[0][RESULTS-1:0] == '0) == read_rewalk;
   endproperty
 
   assert property (rewalk_read_selected)
@@ -1626,7 +1749,7 @@ module block_sequencer #(
   property zero_flags_match;
     @(posedge clk) disable iff (!rst_n)
       (segment_none == (segment_used == 3'd0)) && (out_none == (out_used == 2'd0))
-      && (rewalk_none == (rewalk_used == 4'd0));
+      && (rewalk_none == (rewalk_used == '0));
   endproperty
 
   assert property (zero_flags_match)
@@ -1642,11 +1765,35 @@ module block_sequencer #(
 
   property owed_flag_matches;
     @(posedge clk) disable iff (!rst_n)
-      prepare_owed == (unprepared != 6'd0);
+      prepare_owed == (unprepared != '0);
   endproperty
 
   assert property (owed_flag_matches)
     else $error("prepare count zero flag differs from its count");
+
+  property pair_only_terminal;
+    @(posedge clk) disable iff (!rst_n)
+      prepare_use_rewalk && take_pair |-> prepare_terminal && !rewalk_joins;
+  endproperty
+
+  assert property (pair_only_terminal)
+    else $error("pair of re-walk entries taken for a beat that is not terminal");
+
+  property pair_chain_issued;
+    @(posedge clk) disable iff (!rst_n)
+      prepare_use_rewalk && take_pair && !rewalk_done |-> rewalk_checked[take_index];
+  endproperty
+
+  assert property (pair_chain_issued)
+    else $error("first entry of a pair taken before its check");
+
+  property check_behind_allocation;
+    @(posedge clk) disable iff (!rst_n)
+      (check_owed == (unchecked != '0)) && (unchecked <= rewalk_used);
+  endproperty
+
+  assert property (check_behind_allocation)
+    else $error("pair check ahead of the re-walk allocation");
 
   property chain_issued_free;
     @(posedge clk) disable iff (!rst_n)

@@ -53,7 +53,13 @@ module walk_engine #(
 );
 
   localparam int QUEUE   = 8;
-  localparam int RESULTS = 3 * LEVELS + 19;  // seven more than the cycles from a request to its first piece
+  // A last beat's result arrives one walk after its push and its re-walk's run is prepared one walk after
+  // that, so the results queued ahead of it cover two walks, about 6 * LEVELS + 20 cycles, and a few spare.
+  // Where every beat needs a re-walk, one is issued in every other cycle and each holds its entry for about
+  // one walk, so 2 * LEVELS + 6 entries cover it.
+  localparam int RESULTS   = 6 * LEVELS + 24;
+  localparam int REWALKS   = 2 * LEVELS + 6;
+  localparam int SLOT_BITS = $clog2(RESULTS > REWALKS ? RESULTS : REWALKS);
   localparam int STAGES  = 3 * LEVELS + 6;  // last stage holds the walker output
 
   typedef enum logic [1:0] {
@@ -65,7 +71,7 @@ module walk_engine #(
 
   typedef struct packed {
     kind_t       kind;
-    logic [4:0]  slot;         // result entry, or re-walk buffer entry
+    logic [SLOT_BITS-1:0] slot;  // result entry, or re-walk buffer entry
     logic        rewalk;       // result goes to the re-walk buffer
     logic [15:0] handle;
     logic [31:0] offset;
@@ -89,7 +95,7 @@ module walk_engine #(
   logic [15:0] queue_handle [QUEUE];
   logic [31:0] queue_offset [QUEUE];
   logic [63:0] queue_base [QUEUE];
-  logic [4:0]  queue_slot [QUEUE];
+  logic [SLOT_BITS-1:0] queue_slot [QUEUE];
   logic        queue_joined [QUEUE];
   logic        queue_last [QUEUE];
   logic [3:0]  queue_head;  // oldest request before its tag compare
@@ -99,7 +105,7 @@ module walk_engine #(
   logic [3:0]  queue_used_next;
   logic        push;
   logic        push_joined;
-  logic [4:0]  push_slot;
+  logic [SLOT_BITS-1:0] push_slot;
   logic        results_room;
 
   assign push        = req_valid & req_ready;
@@ -118,7 +124,7 @@ module walk_engine #(
     logic [15:0] handle_q;
     logic [31:0] offset_q;
     logic [63:0] base_q;
-    logic [4:0]  slot_q;
+    logic [SLOT_BITS-1:0] slot_q;
     logic        joined_q;
     logic        last_q;
 
@@ -173,7 +179,7 @@ module walk_engine #(
   logic        rewalk_valid;
   logic        rewalk_held;
   logic        rewalk_ready;
-  logic [2:0]  rewalk_slot;
+  logic [$clog2(REWALKS)-1:0] rewalk_slot;
   logic        rewalk_step;
   logic [15:0] rewalk_rem;
   logic [7:0]  rewalk_root;
@@ -183,7 +189,7 @@ module walk_engine #(
   logic        sequencer_empty;
 
   logic        miss_pending;
-  logic [4:0]  miss_slot;
+  logic [SLOT_BITS-1:0] miss_slot;
   logic [15:0] miss_handle;
   logic        discard_mode;
   logic        discard_first;
@@ -249,7 +255,7 @@ module walk_engine #(
       front.disp        = last_disp;
     end else if (rewalk_valid) begin
       front.kind        = K_REWALK;
-      front.slot        = {2'd0, rewalk_slot};
+      front.slot        = SLOT_BITS'(rewalk_slot);
       front.rewalk      = 1'b1;
       front.step        = rewalk_step;
       front.rem         = rewalk_rem;
@@ -514,7 +520,9 @@ module walk_engine #(
 
   // SEQUENCER
   block_sequencer #(
-    .RESULTS (RESULTS)
+    .RESULTS   (RESULTS),
+    .REWALKS   (REWALKS),
+    .SLOT_BITS (SLOT_BITS)
   ) u_block_sequencer (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -652,7 +660,7 @@ module walk_engine #(
       queue_used    <= 4'd0;
       req_ready     <= 1'b0;
       miss_pending  <= 1'b0;
-      miss_slot     <= 5'd0;
+      miss_slot     <= '0;
       discard_mode  <= 1'b0;
       discard_first <= 1'b0;
     end else begin
