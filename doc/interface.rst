@@ -627,22 +627,16 @@ that arrives at an idle engine with the host ready takes at most
 
 With the host always ready and every handle cached, the write data channel
 carries a beat in every cycle while there is work for it, provided that no
-tree is deeper than ``LEVELS`` levels and every element is one node of leaf
-blocks (the node starts at the element's start and its last sum is the
-extent). Where blocks are 64 bytes or more, fill
-whole host lines and lie on 64-byte host boundaries, the ingress then takes
-one beat in every cycle. A block that straddles host lines needs one write
-beat for each line that it touches, and the ingress slows by exactly that.
+tree is deeper than ``LEVELS`` levels and that each element either is one
+node of leaf blocks (the node starts at the element's start and its last sum
+is the extent) or has every run of leaf blocks in a node, between child
+slots or node ends, cover at least 32 message bytes. Where blocks are 64
+bytes or more, fill whole host lines and lie on 64-byte host boundaries, the
+ingress then takes one beat in every cycle. A block that straddles host
+lines needs one write beat for each line that it touches, and the ingress
+slows by exactly that.
 
-In an element of several nodes, a beat that runs past its leaf node waits
-for a re-walk of the tree, about ``3 * LEVELS + 9`` cycles, and at most four
-are in flight. With leaf nodes of 32 bytes or more a beat needs at most one
-re-walk, and a last beat at most two. Where every beat needs one, as with
-two leaf nodes of 32 bytes in each element, the write channel carries about
-440 beats per 1,000 cycles at ``LEVELS`` = 3 and 530 at ``LEVELS`` = 2.
-Where only the last beat of each packet runs into a further leaf node, the
-channel idles for part of that re-walk at the end of each packet (about 780
-beats per 1,000 cycles for two leaf nodes of 64 bytes, packets of 2 to 30
-beats at offsets that are not a multiple of 64). Leaf nodes under 32 bytes
-need a chain of re-walks, one round trip of the walker for each further
-leaf node.
+Where a run of leaf blocks in an element of several nodes covers less than
+32 message bytes, a beat can span more than three such runs, and it waits
+for a re-walk of the tree, about ``3 * LEVELS + 9`` cycles, for each further
+run.

@@ -272,9 +272,12 @@ as the beat's result is present:
   result's run of leaf slots starts exactly at the end (rule 1), repeats its
   leaf node when that node is the whole element (rule 2), and issues an
   early re-walk otherwise (rule 3). Only one early re-walk is issued for each
-  beat. Should the re-walk's leaf end inside the beat again, a further
-  re-walk is issued when the sequencer reaches it, and the pieces wait for
-  it.
+  beat. A terminal beat with more than 32 bytes left after its own run may
+  need a second re-walk, from the end of the first one's run, and that one is
+  issued as soon as the first result arrives (see the pair check below).
+  Should a re-walk's leaf end inside the beat again in any other case, which
+  leaf nodes under 32 bytes can cause, a further re-walk is issued when the
+  prepare stage reaches it, and the pieces wait for it.
 
 A beat's entry is freed only after its decision is made. This also holds for
 a beat that a piece of the beat before it covers completely, so that piece
@@ -298,14 +301,34 @@ end of a terminal beat is cut there. A beat taken as terminal because no
 request was waiting can therefore give two write beats for one block in one
 host line, once for each payload beat.
 
-Re-walk results are kept in a buffer of four entries, taken in beat order.
-The sequencer keeps the element address of the beat that it prepares, and a
+Re-walk results are kept in a buffer of ``2 * LEVELS + 6`` entries (12 at
+three levels), allocated by the decider and taken in beat order. The
+sequencer keeps the element address of the beat that it prepares, and a
 re-walk result whose step flag is set adds the stride to it. A chain of
 re-walks that crosses several elements therefore adds one stride per step.
-The decision stalls while the buffer is full, which leaves the sequencer
-time to consume older entries, so it never waits for an entry that only it
-can free. Shorter leaf nodes need a chain of re-walks, and each further
-link costs a round trip of the walker.
+The decision stalls while fewer than two entries are free, which leaves the
+sequencer time to consume older entries, so it never waits for an entry
+that only it can free. Shorter leaf nodes need a chain of re-walks, and
+each further link costs a round trip of the walker.
+
+The early re-walk of a terminal beat with more than 32 bytes after its own
+run takes two entries in a row, a pair. A pair check passes the entries in
+the order of their allocation, one or a pair per cycle. At the first entry
+of a pair it waits for the result, and where that run ends inside the beat
+(its reach is below the bytes left after the beat's own run), it issues the
+second re-walk, from the end of the run, into the second entry. The prepare
+stage takes the first entry of a pair only once the check has passed it.
+It makes the same comparison: where the first run reaches the end of the
+beat, it passes over the second entry, which then holds no request, and
+otherwise it goes on to the second entry. A beat that is not terminal never
+needs a pair where leaf nodes cover 32 bytes or more: a re-walk run that
+ends inside the beat leaves less than 32 bytes of it, so the next leaf node
+also holds the start of the next beat, whose run then joins (rule 1).
+
+Three request registers feed the walk front: the prepare stage's chained
+request first, then the pair check's, then the decider's early request. The
+early request register is loaded again in the cycle in which the front
+takes it, so a re-walk can be decided in every cycle.
 
 Elements of one node never need the walker after the beat's own walk. A
 beat repeats the node in as many further elements as it reaches, one repeat
@@ -320,17 +343,18 @@ two pieces in two cycles).
 
 In an element of several nodes with leaf nodes of 32 bytes or more, a beat
 that the next beat of its packet follows needs at most one re-walk, and a
-last beat at most two. Each re-walk holds a buffer entry for about
-``3 * LEVELS + 9`` cycles, from its decision to its run, so the four entries
-allow one such re-walk in about ``(3 * LEVELS + 9) / 4`` cycles. A stream in which
-re-walks come more often slows the write channel. Where every beat needs
-one and gives two write beats, as with two leaf nodes of 32 bytes in each
-element, the channel carries about 440 write beats per 1,000 cycles at
-``LEVELS`` = 3 and 530 at ``LEVELS`` = 2, against the walker's own bound
-of 1,000 (one new request and one re-walk per payload beat). The last beat
-of a packet whose bytes run into a further leaf node of such an element
-waits for its re-walk as well, so the write channel idles for part of that
-round trip at the end of each such packet.
+last beat at most two. Each re-walk holds a buffer entry for about one
+walk, ``3 * LEVELS + 9`` cycles from its decision to its run. Where every
+beat needs one and gives two write beats, as with two leaf nodes of 32 bytes
+in each element, a re-walk is decided in every other cycle, so about
+``(3 * LEVELS + 9) / 2`` entries are in use, fewer than the buffer's
+``2 * LEVELS + 6``. The walker then takes one new request and one
+re-walk per payload beat, its own bound, and the write channel one beat in
+every cycle. The last beat of a packet whose bytes run into a further leaf
+node is decided only when its own result arrives, and its re-walk run
+reaches the piece loop about one walk later; the beats queued ahead of it
+keep the write channel busy in that time (see the size of the result queue
+below).
 
 The sequencer decides the next run of leaf slots in one cycle, reads the
 entry of that run in the next, and builds its segment (block addresses,
@@ -347,7 +371,7 @@ the line room and the first piece's length (the smaller of the block bytes
 and the line room) fit in its cycle. The slot lengths and block
 displacements are formed from the walker's result on its way into the
 queue, beside the run bounds, and the entries hold them in that form. The
-read is then a plain select, because an adder behind the 26-way select does
+read is then a plain select, because an adder behind the 54-way select does
 not fit in its cycle.
 
 These sums are made in the cycle in which the walker's last level hands
@@ -359,13 +383,13 @@ ahead of them. Each sum is split into two halves with a carry select, and
 the halves are kept through synthesis, because one ripple of carry cells
 takes most of that cycle.
 
-A re-walk run is read in its prepare cycle and skips the read stage, so a
-re-walk result reaches the piece loop two cycles after the prepare stage
-takes it. It never meets a read from the result queue, because the cycle
-before it either moves the prepare stage to the re-walk or prepares another
-re-walk run. The port's select is therefore set to the re-walk buffer from
-the cycle before the prepare stage reaches the re-walk. Assertions check
-both rules.
+A re-walk run passes the read stage like every other run, so the prepare
+stage takes a beat's own run and its re-walk run in consecutive cycles. A
+continuation into a beat that is already decided as needing a re-walk goes
+to that re-walk in the next cycle as well, so the last beat of a packet
+costs the prepare stage no idle cycle where the next beat's run prepares
+one piece per cycle. An assertion checks that a read of the re-walk buffer
+selects no entry of the result queue.
 
 The segment queue has four entries, because its space check also counts the
 segments in the read and build stages, and a run of one piece can then be
@@ -378,7 +402,7 @@ queue, the piece queue and the re-walk buffer therefore each keep a zero flag,
 registered beside the count, and the status reads the flags, not the count
 bits that also drive the queues' own logic. An assertion checks that each
 flag matches its count.
-The two re-walk request flags drive the walk front's selects, so the idle
+The three re-walk request flags drive the walk front's selects, so the idle
 and empty outputs read copies of them, loaded by the same logic.
 
 The decider's tests do not read the 16-bit fields of its beat. Two tests
@@ -397,23 +421,26 @@ neither, and the whole-element bit stays off the path of the decision.
 
 A re-walk starts at the element remainder where the run ends, the sum of
 the entry's element remainder and its reach. The decider adds them behind
-its one-hot read, and a chained request behind the read of the re-walk
-buffer. Both adds are prefix trees whose levels are kept through
+its one-hot read, a chained request behind the read of the re-walk buffer,
+and the pair check behind its own read of that buffer. The three adds are
+prefix trees whose levels are kept through
 synthesis, because a ripple of carry cells behind the select does not fit
 in the cycle.
 
-The registers of the early and of the chained request are loaded in every
-cycle in which that request is not held, so each holds the values of the
-cycle that set it. A chained request is issued only while none is held,
+The registers of the early, the pair and the chained request are loaded in
+every cycle in which that request is not held or is taken, so each holds the
+values of the cycle that set it. A chained request is issued only while none is held,
 which an assertion checks, so its 60 registers take no enable from the
 prepare stage's decision to issue it.
 
 The remaining and gap byte counts of a re-walk or repeat run are read only
 in the re-walk and repeat states of the prepare stage, which are entered
 from the state that prepares a beat's own run and the state that waits for
-the beat after an entry. They are loaded in every cycle of those two states
-and at every re-walk or repeat run, without the late advance decision in
-their enable, and so is the entry's extent, held to 128 bytes. A re-walk
+the beat after an entry, and the re-walk state also from a continuation
+into a beat decided as needing a re-walk. They are loaded in every cycle of
+those two states and at every re-walk or repeat run, and so is the entry's
+extent, held to 128 bytes; an advance to the next beat loads that beat's
+counts instead. A re-walk
 run takes its bytes off both counts. Repeat runs leave them as loaded and
 add the extent to a third count, the bytes of the repeat runs up to and
 including the next one, which the repeat state compares with them. That
@@ -457,15 +484,14 @@ next place follows from these registers and not from the piece length.
 
 Result queue entries are taken at the walk request and freed as the
 scatter accepts the pieces that release them. The queue has
-``3 * LEVELS + 19`` entries (28 at three levels), seven more than the
-``3 * LEVELS + 12`` cycles from a request to its first piece. Two more would
-keep a stream of hits going, and the other five give an early re-walk
-(about 17 cycles to its piece) enough backlog ahead of it that the piece
-stream does not stop while it is out. A run from the result queue takes
-three cycles from the prepare stage to the piece loop, so a segment queue
-that drained while a re-walk was out refills slowly, and more backlog is
-needed. With one entry fewer, the mixed workload of the testbench still
-shows an idle write cycle in some random draws.
+``6 * LEVELS + 24`` entries (42 at three levels). A last beat's result
+arrives about one walk after its push, and where the beat runs into a
+further leaf node, its re-walk run reaches the piece loop about one walk
+after that. With the queue full, the beats ahead of such a beat must keep
+the write channel busy for both walks, about ``6 * LEVELS + 20`` cycles,
+and the queue holds four entries more. Two entries fewer leave an idle write
+cycle at the end of some packets of two 64-byte leaf nodes per element at
+unaligned offsets. The entry index is six bits wide.
 
 Piece interface to the scatter:
 

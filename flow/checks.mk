@@ -6,7 +6,8 @@ CASE_DIR := $(PROJECT_DIR)/tests/cases/flow
 PLACED_ODB ?= $(RESULTS_DIR)/3_place.odb
 CHECK_STAGE ?= detailed
 CHECK_MODES := flow func shift
-BAD_CASES := bad-place-names bad-place-database bad-floorplan-settings bad-floorplan-database bad-column-gap bad-in-place
+BAD_CASES := bad-place-names bad-place-database bad-floorplan-settings bad-floorplan-database bad-column-gap bad-in-place \
+  bad-open-rows
 
 .PHONY: checks check-place check-floorplan check-bad global-placed ci-checks break-placement report-paths image congestion-image \
   $(addprefix check-place-,$(CHECK_MODES)) $(BAD_CASES)
@@ -35,7 +36,9 @@ $(addprefix check-place-,$(CHECK_MODES)): check-place-%:
 	  status=$$?; grep -E "^(PASS|FAIL|INFO) |passed," $(LOG_DIR)/check_place_$*.log; test $$status -eq 0
 
 # The floorplan and scan check on database $(1) with flow settings $(2)
+# Items with a row keyed floorplan:ITEM in the project's pending list are judged as open
 floorplan_check = env CHECK_ODB=$(1) CHECK_SYNTH_STAT=$(REPORTS_DIR)/synth_stat.txt CHECK_SETTINGS=$(2) \
+  CHECK_OPEN=$(if $(3),$(3),$(PROJECT_DIR)/signoff/pending) \
   CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 check-floorplan:
@@ -82,6 +85,12 @@ bad-floorplan-database: break-placement
 	$(CHECK_DIR)/expect_failures.sh $(LOG_DIR)/bad_floorplan_database.log \
 	  "macros:order macros:pin_tracks macros:channel_blockage pins:sides pins:clock_corner scan:chains scan:full" -- \
 	  $(call floorplan_check,$(OBJECTS_DIR)/bad/placed.odb,$(DESIGN_CONFIG))
+
+# An open row whose item passes, and one that names no item
+bad-open-rows:
+	mkdir -p $(LOG_DIR)
+	$(CHECK_DIR)/expect_failures.sh $(LOG_DIR)/bad_open_rows.log "outline:aspect open:outline:nothing" -- \
+	  $(call floorplan_check,$(PLACED_ODB),$(DESIGN_CONFIG),$(CASE_DIR)/open_rows.txt)
 
 # The handle cache's macros abutted, as before the gap: the macro order item alone must fail
 bad-column-gap:

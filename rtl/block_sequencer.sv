@@ -410,6 +410,7 @@ module block_sequencer #(
   logic [1:0]         rewalk_count_up;
   logic [1:0]         rewalk_count_down;
   logic [REWALK_BITS-1:0] take_index;
+  logic [RCOUNT_BITS-1:0] unchecked_next;  // entries allocated and not yet passed by the pair check, next
 
   // A terminal beat's re-walk takes two entries in a row, a pair. Its result is checked on arrival, and
   // where its run ends inside the beat, the chained re-walk from that end is issued at once into the
@@ -519,6 +520,8 @@ module block_sequencer #(
   // Re-walk ends of the decider and of a chained request: element_rem + reach behind the entry selects.
   // The carries come from a prefix tree whose levels are kept, because synthesis otherwise maps the sum
   // as a ripple of carry cells, and behind the one-hot read the ripple takes most of the cycle.
+  result_t     check_entry;  // the pair check's entry, read below with the check
+
   logic [15:0] end_a [3];
   logic [15:0] end_b [3];
   logic [16:0] end_out [3];
@@ -641,7 +644,6 @@ module block_sequencer #(
   logic                   check_go;
   logic                   check_issue;
   logic [6:0]             check_rest;
-  result_t                check_entry;
 
   always_comb begin
     check_entry   = '0;
@@ -1706,8 +1708,6 @@ module block_sequencer #(
       rewalk_none <= rewalk_used_next == '0;
     end
   end
-
-  logic [RCOUNT_BITS-1:0] unchecked_next;
 
   assign rewalk_count_up   = !(decide_go && decide_rewalk) ? 2'd0 : decide_pair ? 2'd2 : 2'd1;
   assign rewalk_count_down = !(prepare_use_rewalk && !chain_issue) ? 2'd0 : (take_pair && rewalk_done) ? 2'd2 : 2'd1;

@@ -10,6 +10,13 @@ foreach variable {CHECK_ODB CHECK_SYNTH_STAT CHECK_SETTINGS} {
     finish
   }
 }
+if {[info exists ::env(CHECK_OPEN)]} {
+  if {![file exists $::env(CHECK_OPEN)]} {
+    verdict inputs 0 "CHECK_OPEN names no file"
+    finish
+  }
+  read_open_items $::env(CHECK_OPEN) floorplan
+}
 
 # TARGETS
 set target_utilization 52.0
