@@ -639,9 +639,11 @@
 
   // WRITE RATE AROUND RE-WALKS
   // With the host always ready and every handle cached, the write channel must carry a beat in every
-  // cycle while there is work for it, where every leaf node covers at least 32 message bytes. Each case
-  // feeds packets back to back with tvalid high in every cycle, each B two cycles after its burst, and
-  // counts the W beats in REWALK_WINDOW_CYCLES after REWALK_WARM_CYCLES from its first beat.
+  // cycle while there is work for it, where every leaf node covers at least 32 message bytes and no tree
+  // is deeper than LEVELS levels. Each case feeds packets back to back with tvalid high in every cycle,
+  // each B two cycles after its burst, and counts the W beats in a window that opens a warm-up after its
+  // first beat: REWALK_WINDOW_CYCLES after REWALK_WARM_CYCLES for a to g, and the PAIR lengths for pair32
+  // and pair64.
   // a: blocks of 64 bytes that fill host lines, at offsets 64k + 1 to 64k + 63, so every packet's last
   //    beat runs past its block (stride 128, and stride 64 for a contiguous buffer)
   // b: leaf nodes of one 32-byte block, two blocks in every beat
@@ -649,14 +651,15 @@
   // f: one 32-byte block per element at offsets 32k + 16, so a beat ends one element, repeats the node once
   //    and joins the next beat's run in the third
   // g: one 16-byte block per element at offsets 16k + 8, so a beat repeats the node three times
-  // d and e are measured without a bar. Their elements have two leaf nodes, so a beat that runs past its
-  // leaf node and is not continued by the next beat waits for a walker re-walk.
-  // d: two leaf nodes of one 32-byte block each, aligned packets, so every beat needs a re-walk and the
-  //    four re-walk buffer entries bound the rate
-  // e: two leaf nodes of one 64-byte block each, at offsets 64k + 1 to 64k + 63, so the last beat of
-  //    every packet waits for the round trip of its re-walk
+  // The elements of pair32 and pair64 are a root over two leaf nodes of one block each.
+  // pair32: 32-byte blocks in lines of their own (extent 64, stride 128), packets at offsets 64k, so every
+  //    beat runs past its first leaf node into the second, two write beats per payload beat
+  // pair64: 64-byte blocks at offsets 64k + 1 to 64k + 63 (extent 128, stride 128 and 256), so the last
+  //    beat of every packet runs into a further leaf node
   localparam int REWALK_WARM_CYCLES = 2000;
   localparam int REWALK_WINDOW_CYCLES = 8000;
+  localparam int PAIR_WARM_CYCLES = 1000;
+  localparam int PAIR_WINDOW_CYCLES = 3000;
 
   function automatic descriptor one_leaf_node(int unsigned sums [4], int unsigned disps [4], int stride, int list);
     descriptor item;
@@ -673,8 +676,8 @@
     return item;
   endfunction
 
-  // Root with two leaf nodes of one block each, the second block one block size after the first
-  function automatic descriptor two_leaf_nodes(int size, int stride, int list);
+  // Root with two leaf nodes of one block each, the second block spacing bytes after the first
+  function automatic descriptor two_leaf_nodes(int size, int spacing, int stride, int list);
     descriptor item;
     node root;
     item = new();
@@ -692,7 +695,7 @@
     for (int n = 0; n < 2; n++) begin
       root.leaf[n] = 1'b0;
       root.child[n] = n;
-      root.disp[n] = n * size;
+      root.disp[n] = n * spacing;
     end
     item.nodes.push_back(root);
     item.stride = 16'(stride);
@@ -702,7 +705,8 @@
 
   task automatic rewalk_window(input string name, input int handles [$], input int beats_min, input int beats_max,
                                input int offset_step, input int offset_low, input int offset_high,
-                               input bit measured = 1'b0);
+                               input int warm_cycles = REWALK_WARM_CYCLES,
+                               input int window_cycles = REWALK_WINDOW_CYCLES);
     int first;
     int count;
     longint unsigned start_cycle;
@@ -722,17 +726,17 @@
                    64 * pick(beats_min, beats_max)));
       end
       if (start_cycle == 0 && accept_log.size() > first) begin
-        start_cycle = accept_log[first] + REWALK_WARM_CYCLES;
-        end_cycle = start_cycle + REWALK_WINDOW_CYCLES;
+        start_cycle = accept_log[first] + warm_cycles;
+        end_cycle = start_cycle + window_cycles;
       end
       @(posedge clk);
     end
     wait_stream(100000);
     count = window_count(write_log, start_cycle, end_cycle);
-    $display("NOTE rewalk %s W %0d of %0d", name, count, REWALK_WINDOW_CYCLES);
-    if (count < REWALK_WINDOW_CYCLES && !measured)
+    $display("NOTE rewalk %s W %0d of %0d", name, count, window_cycles);
+    if (count < window_cycles)
       fail($sformatf("rewalk %s: %0d W beats in %0d cycles with the host always ready and work queued, expected one in every cycle",
-                     name, count, REWALK_WINDOW_CYCLES));
+                     name, count, window_cycles));
     drain(100000, $sformatf("rewalk %s", name));
     host_ready();
   endtask
@@ -749,10 +753,11 @@
     rewalk_window("f", '{44}, 2, 30, 32, 16, 16);
     store(45, one_leaf_node('{16, 16, 16, 16}, '{0, 0, 0, 0}, 64, 45));
     rewalk_window("g", '{45}, 2, 30, 16, 8, 8);
-    store(46, two_leaf_nodes(32, 64, 46));
-    rewalk_window("d", '{46}, 2, 30, 64, 0, 0, 1'b1);
-    store(47, two_leaf_nodes(64, 128, 47));
-    rewalk_window("e", '{47}, 8, 30, 64, 1, 63, 1'b1);
+    store(46, two_leaf_nodes(32, 64, 128, 46));
+    rewalk_window("pair32", '{46}, 2, 30, 64, 0, 0, PAIR_WARM_CYCLES, PAIR_WINDOW_CYCLES);
+    store(47, two_leaf_nodes(64, 64, 128, 47));
+    store(48, two_leaf_nodes(64, 64, 256, 47));
+    rewalk_window("pair64", '{47, 48}, 2, 30, 64, 1, 63, PAIR_WARM_CYCLES, PAIR_WINDOW_CYCLES);
   endtask
 
   // INVAL
