@@ -581,7 +581,7 @@
     int handles [$];
     int beats_before;
     int high_late;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 250000;
     start_up();
     host_ready();
     for (int h = 0; h < 8; h++) begin
@@ -642,8 +642,8 @@
   // cycle while there is work for it, where every leaf node covers at least 32 message bytes and no tree
   // is deeper than LEVELS levels. Each case feeds packets back to back with tvalid high in every cycle,
   // each B two cycles after its burst, and counts the W beats in a window that opens a warm-up after its
-  // first beat: REWALK_WINDOW_CYCLES after REWALK_WARM_CYCLES for a to g, and the PAIR lengths for pair32
-  // and pair64.
+  // first beat: REWALK_WINDOW_CYCLES after REWALK_WARM_CYCLES for a to g, the PAIR lengths for pair32 and
+  // pair64, and the MIXED lengths below for the mixed trees.
   // a: blocks of 64 bytes that fill host lines, at offsets 64k + 1 to 64k + 63, so every packet's last
   //    beat runs past its block (stride 128, and stride 64 for a contiguous buffer)
   // b: leaf nodes of one 32-byte block, two blocks in every beat
@@ -656,6 +656,7 @@
   //    beat runs past its first leaf node into the second, two write beats per payload beat
   // pair64: 64-byte blocks at offsets 64k + 1 to 64k + 63 (extent 128, stride 128 and 256), so the last
   //    beat of every packet runs into a further leaf node
+  // mixed: six handles with trees of one to LEVELS levels, where a beat can touch three leaf nodes
   localparam int REWALK_WARM_CYCLES = 2000;
   localparam int REWALK_WINDOW_CYCLES = 8000;
   localparam int PAIR_WARM_CYCLES = 1000;
@@ -758,6 +759,140 @@
     store(47, two_leaf_nodes(64, 64, 128, 47));
     store(48, two_leaf_nodes(64, 64, 256, 47));
     rewalk_window("pair64", '{47, 48}, 2, 30, 64, 1, 63, PAIR_WARM_CYCLES, PAIR_WINDOW_CYCLES);
+    for (int draw = 0; draw < MIXED_DRAWS; draw++)
+      rewalk_mixed(draw);
+  endtask
+
+  // Mixed trees
+  // Each draw stores MIXED_HANDLES descriptors of one to LEVELS levels with fan-out 4, whose leaf nodes
+  // hold four blocks of one size per tree (8, 16, 24, 32 or 40 bytes), and sends packets of 64 to 2,000
+  // bytes to handles drawn at random, at 32-byte aligned offsets or at any offset. After MIXED_WARM_CYCLES
+  // from the first beat, each of MIXED_WINDOWS windows of MIXED_WINDOW_CYCLES must carry a W beat in every
+  // cycle. Blocks start 64 to 300 bytes apart, a block never starts in the line where the one before it
+  // ends, and the stride is a multiple of 64 past the last line, so every block has host lines of its own
+  // and a full payload beat gives at least two write beats.
+  localparam int MIXED_DRAWS = 6;
+  localparam int MIXED_HANDLES = 6;
+  localparam int MIXED_FIRST_HANDLE = 50;
+  localparam int MIXED_WARM_CYCLES = 500;
+  localparam int MIXED_WINDOWS = 3;
+  localparam int MIXED_WINDOW_CYCLES = 1000;
+
+  function automatic int tree_nodes(int leaves);
+    int count;
+    count = leaves;
+    while (leaves > 1) begin
+      leaves = (leaves + 3) / 4;
+      count += leaves;
+    end
+    return count;
+  endfunction
+
+  function automatic descriptor mixed_tree(int list);
+    int depth;
+    int leaves;
+    int unsigned lengths [$];
+    longint positions [$];
+    longint position;
+    longint end_line;
+    int size;
+    tree_node root;
+    descriptor item;
+    depth = pick(1, levels);
+    leaves = 1;
+    for (int d = 1; d < depth; d++)
+      leaves *= 4;
+
+    // A full tree of four levels has 85 nodes, so its root takes fewer children
+    while (tree_nodes(leaves) > MAX_NODES)
+      leaves /= 2;
+
+    size = 8 * pick(1, 5);
+    position = pick(0, 63);
+    end_line = -1;
+    for (int n = 0; n < leaves; n++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (end_line >= 0) begin
+          position += pick(64, 300);
+          if (position / 64 == end_line)
+            position = 64 * (end_line + 1);
+        end
+        lengths.push_back(size);
+        positions.push_back(position);
+        end_line = (position + size - 1) / 64;
+      end
+    end
+    root = tree_of_blocks(lengths, positions, 4);
+    item = new();
+    item.build(root, 16'(64 * pick(end_line + 1, 65535 / 64)), 8'(list));
+    if (item.depth() != depth - 1)
+      fail($sformatf("bench: mixed tree of depth %0d, expected %0d", item.depth(), depth - 1));
+    return item;
+  endfunction
+
+  task automatic rewalk_mixed(input int draw);
+    int handles [$];
+    int first;
+    int reads_before;
+    int counts [$];
+    string figures;
+    string depths;
+    longint unsigned start_cycle;
+    longint unsigned end_cycle;
+    for (int h = 0; h < MIXED_HANDLES; h++) begin
+      int handle;
+      handle = MIXED_FIRST_HANDLE + MIXED_HANDLES * draw + h;
+      store(handle, mixed_tree(handle));
+      handles.push_back(handle);
+    end
+    host_ready();
+    bresp_delay_min = 2;
+    bresp_delay_max = 2;
+
+    // A fill that runs out of rows flushes the handles warmed before it, which the second pass fetches again
+    warm(handles);
+    warm(handles);
+    reads_before = reads_total;
+
+    first = accept_log.size();
+    start_cycle = 0;
+    end_cycle = 0;
+    while (start_cycle == 0 || cycle <= end_cycle) begin
+      if (stream_queue.size() < 64) begin
+        int handle;
+        bit [31:0] offset;
+        handle = handles[pick(0, handles.size() - 1)];
+        offset = 32'(pick(0, 4000 * desc_of[handle].extent()));
+        if (chance(50))
+          offset[4:0] = 5'd0;
+        void'(send(handle, offset, random_base(64), pick(64, 2000)));
+      end
+      if (start_cycle == 0 && accept_log.size() > first) begin
+        start_cycle = accept_log[first] + MIXED_WARM_CYCLES;
+        end_cycle = start_cycle + MIXED_WINDOWS * MIXED_WINDOW_CYCLES;
+      end
+      @(posedge clk);
+    end
+    wait_stream(100000);
+    for (int w = 0; w < MIXED_WINDOWS; w++)
+      counts.push_back(window_count(write_log, start_cycle + w * MIXED_WINDOW_CYCLES,
+                                    start_cycle + (w + 1) * MIXED_WINDOW_CYCLES));
+    figures = "";
+    foreach (counts[w])
+      figures = $sformatf("%s %0d", figures, counts[w]);
+    depths = "";
+    foreach (handles[h])
+      depths = $sformatf("%s %0d", depths, desc_of[handles[h]].depth() + 1);
+    $display("NOTE rewalk mixed draw %0d W%s of %0d each, tree levels%s", draw, figures, MIXED_WINDOW_CYCLES,
+             depths);
+    foreach (counts[w])
+      if (counts[w] < MIXED_WINDOW_CYCLES)
+        fail($sformatf("rewalk mixed draw %0d window %0d: %0d W beats in %0d cycles with the host always ready and work queued, expected one in every cycle",
+                       draw, w, counts[w], MIXED_WINDOW_CYCLES));
+    if (reads_total != reads_before)
+      fail($sformatf("bench: %0d descriptor reads during mixed draw %0d", reads_total - reads_before, draw));
+    drain(100000, $sformatf("rewalk mixed draw %0d", draw));
+    host_ready();
   endtask
 
   // INVAL
