@@ -51,7 +51,7 @@ coverage:
 four_state:
 	bash tests/four_state/run.sh
 
-# The bench on a copy of the RTL at LEVELS = 2, for the runs whose cases hold at both values
+# The bench on copies of the RTL at LEVELS = 2 and 4, for the runs whose cases hold at every value
 levels:
 	bash tests/levels/run.sh
 

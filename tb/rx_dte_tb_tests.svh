@@ -340,6 +340,8 @@
     end
     drain(20000, "latency");
     check_counters();
+    if (worst > 19 + 3 * levels)
+      fail($sformatf("hit latency %0d cycles, over the bound of 19 + 3 * LEVELS = %0d", worst, 19 + 3 * levels));
     $display("FIGURE hit_latency_cycles %0d", worst);
     $display("FIGURE levels %0d", levels);
   endtask

@@ -114,7 +114,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off's lock, design and bench checks, the mutants, the
 sign-off's coverage check, the four-state reset simulation and the bench at
-`LEVELS` = 2 beside the flow,
+`LEVELS` = 2 and 4 beside the flow,
 which stops after global placement with the scan chains stitched
 (`build/flow/global_placed.odb`). On that database it then runs, side by
 side, our own gate on constraints in every mode, macros and supplies, the
@@ -204,7 +204,7 @@ Other targets:
 | `make mutants` | the sign-off's mutants check, on 6 cores |
 | `make coverage` | the sign-off's coverage check |
 | `make four_state` | Icarus four-state simulation of both resets |
-| `make levels` | the bench's miss, small, backpressure and resets runs on a build with `LEVELS` = 2 (`tests/levels/run.sh`, Verilator against a copy of the RTL) |
+| `make levels` | the bench's miss, small, backpressure, resets and latency runs on builds with `LEVELS` = 2 and 4, each in a folder of its own (`tests/levels/run.sh`, Verilator against a copy of the RTL) |
 | `make ci_flow` | synthesis, scan insertion, floorplan, power grid and global placement, as in CI |
 | `make ci_checks` | the gate, the floorplan and scan check and their broken inputs on the globally placed database |
 | `make ci_early` | `signoff run --early` on the globally placed database |
