@@ -67,7 +67,7 @@ and are gone (r36m). The block is not signed off.
 | Main clock after the tree | no negative slack | setup +0.17 ps, hold +5.0 ps (5 ps margin, 1,473 hold buffers), placement estimate | r27, 4aefea8 | met before routing |
 | Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 61915b5 | met |
 | Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 61915b5 | met |
-| Write rate around re-walks | a write beat in every cycle with the host ready and every handle cached, for elements of one node (interface, Latency and throughput) | 8,000 of 8,000 W beats in each of the windows a (64-byte blocks, packets at offsets 64k + r), b (one 32-byte block per element, stride 64), c (four 8-byte blocks per element, offsets 32k + 16), f (one 32-byte block per element, offsets 32k + 16) and g (16 bytes, offsets 16k + 8), at `LEVELS` 3 and 2; on a875e28 6,213, 3,553, 7,810, 3,036 and 854. Elements of several nodes, as the interface states: d (two 32-byte leaf nodes) 3,553 and e (two 64-byte leaf nodes, unaligned) 6,189 | bench `small`, `make levels`, 61915b5 (`runs/r40_rtl_faults.rst`) | met for one-node elements; d and e open |
+| Write rate around re-walks | a write beat in every cycle with the host ready and every handle cached, for elements of one node (interface, Latency and throughput) | 8,000 of 8,000 W beats in each of the windows a (64-byte blocks, packets at offsets 64k + r), b (one 32-byte block per element, stride 64), c (four 8-byte blocks per element, offsets 32k + 16), f (one 32-byte block per element, offsets 32k + 16) and g (16 bytes, offsets 16k + 8), at `LEVELS` 3 and 2; on a875e28 6,213, 3,553, 7,810, 3,036 and 854. Elements of several nodes are held to the same rate by the windows pair32 (two leaf nodes of one 32-byte block each, stride 128), pair64 (two leaf nodes of one 64-byte block each, offsets 64k + r) and mixed (six trees of one to `LEVELS` levels, windows of 1,000 cycles): at aadf152 1,335 and 2,312 of 3,000 and one window of 993 at `LEVELS` 3, and short at 2 and 4 too | bench `small`, `make levels`, 61915b5; pair32, pair64 and mixed aadf152 (`runs/r40_rtl_faults.rst`) | met for one-node elements; pair32, pair64 and mixed fail |
 | Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 (25 at `LEVELS` 2) | bench `latency`, 61915b5 | met |
 | Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 1,000 at every size from 1 to 32 bytes, one block per element (264 at 1 byte before the repeat runs); elements of several nodes with leaf nodes under 32 bytes stay below (a re-walk for each further leaf node) | bench `workload`, 61915b5 | met for elements of one node |
 | Global route | no overflow | none on any layer, with M2 to M7 at 43.9, 43.7, 45.2, 24.0, 39.5 and 6.3% of their derated capacity (reserve 0.5, 0.4, 0.2 and 0.1 on M2, M3, M4 and M5 to M7); 0.25/0.15 before (r30, r31); old floorplan stopped on GRT-0229 (r12, r19) | r33, c578fcd | met |
@@ -260,7 +260,8 @@ ECO scripts and metal changes made for r36 and r37 are general stages of
 the flow and still serve; none is tied to the old RTL. The write-rate
 bounds of the interface for elements of several nodes are open (two 32-byte
 leaf nodes 3,553 and two 64-byte leaf nodes at unaligned offsets 6,189 of
-8,000 W beats; `runs/r40_rtl_faults.rst`). `make levels` leaves out the
+8,000 W beats; `runs/r40_rtl_faults.rst`), and the bench's small run fails
+on them at every `LEVELS` from 2 to 4 (aadf152). `make levels` leaves out the
 bench's capacity run, which fails at `LEVELS` 2 on the bench's own
 prediction of a flush for sixteen lists of depth 2. The bench's twelve runs
 took 34.7 s of simulation at 61915b5 with the machine loaded, against the
