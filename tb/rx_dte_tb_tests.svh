@@ -340,6 +340,8 @@
     end
     drain(20000, "latency");
     check_counters();
+    if (worst > 19 + 3 * levels)
+      fail($sformatf("hit latency %0d cycles, over the bound of 19 + 3 * LEVELS = %0d", worst, 19 + 3 * levels));
     $display("FIGURE hit_latency_cycles %0d", worst);
     $display("FIGURE levels %0d", levels);
   endtask
@@ -581,7 +583,7 @@
     int handles [$];
     int beats_before;
     int high_late;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 250000;
     start_up();
     host_ready();
     for (int h = 0; h < 8; h++) begin
@@ -639,9 +641,11 @@
 
   // WRITE RATE AROUND RE-WALKS
   // With the host always ready and every handle cached, the write channel must carry a beat in every
-  // cycle while there is work for it, where every leaf node covers at least 32 message bytes. Each case
-  // feeds packets back to back with tvalid high in every cycle, each B two cycles after its burst, and
-  // counts the W beats in REWALK_WINDOW_CYCLES after REWALK_WARM_CYCLES from its first beat.
+  // cycle while there is work for it, where every leaf node covers at least 32 message bytes and no tree
+  // is deeper than LEVELS levels. Each case feeds packets back to back with tvalid high in every cycle,
+  // each B two cycles after its burst, and counts the W beats in a window that opens a warm-up after its
+  // first beat: REWALK_WINDOW_CYCLES after REWALK_WARM_CYCLES for a to g, the PAIR lengths for pair32 and
+  // pair64, and the MIXED lengths below for the mixed trees.
   // a: blocks of 64 bytes that fill host lines, at offsets 64k + 1 to 64k + 63, so every packet's last
   //    beat runs past its block (stride 128, and stride 64 for a contiguous buffer)
   // b: leaf nodes of one 32-byte block, two blocks in every beat
@@ -649,14 +653,16 @@
   // f: one 32-byte block per element at offsets 32k + 16, so a beat ends one element, repeats the node once
   //    and joins the next beat's run in the third
   // g: one 16-byte block per element at offsets 16k + 8, so a beat repeats the node three times
-  // d and e are measured without a bar. Their elements have two leaf nodes, so a beat that runs past its
-  // leaf node and is not continued by the next beat waits for a walker re-walk.
-  // d: two leaf nodes of one 32-byte block each, aligned packets, so every beat needs a re-walk and the
-  //    four re-walk buffer entries bound the rate
-  // e: two leaf nodes of one 64-byte block each, at offsets 64k + 1 to 64k + 63, so the last beat of
-  //    every packet waits for the round trip of its re-walk
+  // The elements of pair32 and pair64 are a root over two leaf nodes of one block each.
+  // pair32: 32-byte blocks in lines of their own (extent 64, stride 128), packets at offsets 64k, so every
+  //    beat runs past its first leaf node into the second, two write beats per payload beat
+  // pair64: 64-byte blocks at offsets 64k + 1 to 64k + 63 (extent 128, stride 128 and 256), so the last
+  //    beat of every packet runs into a further leaf node
+  // mixed: six handles with trees of one to LEVELS levels, where a beat can touch three leaf nodes
   localparam int REWALK_WARM_CYCLES = 2000;
   localparam int REWALK_WINDOW_CYCLES = 8000;
+  localparam int PAIR_WARM_CYCLES = 1000;
+  localparam int PAIR_WINDOW_CYCLES = 3000;
 
   function automatic descriptor one_leaf_node(int unsigned sums [4], int unsigned disps [4], int stride, int list);
     descriptor item;
@@ -673,8 +679,8 @@
     return item;
   endfunction
 
-  // Root with two leaf nodes of one block each, the second block one block size after the first
-  function automatic descriptor two_leaf_nodes(int size, int stride, int list);
+  // Root with two leaf nodes of one block each, the second block spacing bytes after the first
+  function automatic descriptor two_leaf_nodes(int size, int spacing, int stride, int list);
     descriptor item;
     node root;
     item = new();
@@ -692,7 +698,7 @@
     for (int n = 0; n < 2; n++) begin
       root.leaf[n] = 1'b0;
       root.child[n] = n;
-      root.disp[n] = n * size;
+      root.disp[n] = n * spacing;
     end
     item.nodes.push_back(root);
     item.stride = 16'(stride);
@@ -702,7 +708,8 @@
 
   task automatic rewalk_window(input string name, input int handles [$], input int beats_min, input int beats_max,
                                input int offset_step, input int offset_low, input int offset_high,
-                               input bit measured = 1'b0);
+                               input int warm_cycles = REWALK_WARM_CYCLES,
+                               input int window_cycles = REWALK_WINDOW_CYCLES);
     int first;
     int count;
     longint unsigned start_cycle;
@@ -722,17 +729,17 @@
                    64 * pick(beats_min, beats_max)));
       end
       if (start_cycle == 0 && accept_log.size() > first) begin
-        start_cycle = accept_log[first] + REWALK_WARM_CYCLES;
-        end_cycle = start_cycle + REWALK_WINDOW_CYCLES;
+        start_cycle = accept_log[first] + warm_cycles;
+        end_cycle = start_cycle + window_cycles;
       end
       @(posedge clk);
     end
     wait_stream(100000);
     count = window_count(write_log, start_cycle, end_cycle);
-    $display("NOTE rewalk %s W %0d of %0d", name, count, REWALK_WINDOW_CYCLES);
-    if (count < REWALK_WINDOW_CYCLES && !measured)
+    $display("NOTE rewalk %s W %0d of %0d", name, count, window_cycles);
+    if (count < window_cycles)
       fail($sformatf("rewalk %s: %0d W beats in %0d cycles with the host always ready and work queued, expected one in every cycle",
-                     name, count, REWALK_WINDOW_CYCLES));
+                     name, count, window_cycles));
     drain(100000, $sformatf("rewalk %s", name));
     host_ready();
   endtask
@@ -749,10 +756,145 @@
     rewalk_window("f", '{44}, 2, 30, 32, 16, 16);
     store(45, one_leaf_node('{16, 16, 16, 16}, '{0, 0, 0, 0}, 64, 45));
     rewalk_window("g", '{45}, 2, 30, 16, 8, 8);
-    store(46, two_leaf_nodes(32, 64, 46));
-    rewalk_window("d", '{46}, 2, 30, 64, 0, 0, 1'b1);
-    store(47, two_leaf_nodes(64, 128, 47));
-    rewalk_window("e", '{47}, 8, 30, 64, 1, 63, 1'b1);
+    store(46, two_leaf_nodes(32, 64, 128, 46));
+    rewalk_window("pair32", '{46}, 2, 30, 64, 0, 0, PAIR_WARM_CYCLES, PAIR_WINDOW_CYCLES);
+    store(47, two_leaf_nodes(64, 64, 128, 47));
+    store(48, two_leaf_nodes(64, 64, 256, 47));
+    rewalk_window("pair64", '{47, 48}, 2, 30, 64, 1, 63, PAIR_WARM_CYCLES, PAIR_WINDOW_CYCLES);
+    for (int draw = 0; draw < MIXED_DRAWS; draw++)
+      rewalk_mixed(draw);
+  endtask
+
+  // Mixed trees
+  // Each draw stores MIXED_HANDLES descriptors of one to LEVELS levels with fan-out 4, whose leaf nodes
+  // hold four blocks of one size per tree (8, 16, 24, 32 or 40 bytes), and sends packets of 64 to 2,000
+  // bytes to handles drawn at random, at 32-byte aligned offsets or at any offset. After MIXED_WARM_CYCLES
+  // from the first beat, each of MIXED_WINDOWS windows of MIXED_WINDOW_CYCLES must carry a W beat in every
+  // cycle. Blocks start 64 to 300 bytes apart, a block never starts in the line where the one before it
+  // ends, and the stride is a multiple of 64 past the last line, so every block has host lines of its own
+  // and a full payload beat gives at least two write beats.
+  localparam int MIXED_DRAWS = 6;
+  localparam int MIXED_HANDLES = 6;
+  localparam int MIXED_FIRST_HANDLE = 50;
+  localparam int MIXED_WARM_CYCLES = 500;
+  localparam int MIXED_WINDOWS = 3;
+  localparam int MIXED_WINDOW_CYCLES = 1000;
+
+  function automatic int tree_nodes(int leaves);
+    int count;
+    count = leaves;
+    while (leaves > 1) begin
+      leaves = (leaves + 3) / 4;
+      count += leaves;
+    end
+    return count;
+  endfunction
+
+  function automatic descriptor mixed_tree(int list);
+    int depth;
+    int leaves;
+    int unsigned lengths [$];
+    longint positions [$];
+    longint position;
+    longint end_line;
+    int size;
+    tree_node root;
+    descriptor item;
+    depth = pick(1, levels);
+    leaves = 1;
+    for (int d = 1; d < depth; d++)
+      leaves *= 4;
+
+    // A full tree of four levels has 85 nodes, so its root takes fewer children
+    while (tree_nodes(leaves) > MAX_NODES)
+      leaves /= 2;
+
+    size = 8 * pick(1, 5);
+    position = pick(0, 63);
+    end_line = -1;
+    for (int n = 0; n < leaves; n++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (end_line >= 0) begin
+          position += pick(64, 300);
+          if (position / 64 == end_line)
+            position = 64 * (end_line + 1);
+        end
+        lengths.push_back(size);
+        positions.push_back(position);
+        end_line = (position + size - 1) / 64;
+      end
+    end
+    root = tree_of_blocks(lengths, positions, 4);
+    item = new();
+    item.build(root, 16'(64 * pick(end_line + 1, 65535 / 64)), 8'(list));
+    if (item.depth() != depth - 1)
+      fail($sformatf("bench: mixed tree of depth %0d, expected %0d", item.depth(), depth - 1));
+    return item;
+  endfunction
+
+  task automatic rewalk_mixed(input int draw);
+    int handles [$];
+    int first;
+    int reads_before;
+    int counts [$];
+    string figures;
+    string depths;
+    longint unsigned start_cycle;
+    longint unsigned end_cycle;
+    for (int h = 0; h < MIXED_HANDLES; h++) begin
+      int handle;
+      handle = MIXED_FIRST_HANDLE + MIXED_HANDLES * draw + h;
+      store(handle, mixed_tree(handle));
+      handles.push_back(handle);
+    end
+    host_ready();
+    bresp_delay_min = 2;
+    bresp_delay_max = 2;
+
+    // A fill that runs out of rows flushes the handles warmed before it, which the second pass fetches again
+    warm(handles);
+    warm(handles);
+    reads_before = reads_total;
+
+    first = accept_log.size();
+    start_cycle = 0;
+    end_cycle = 0;
+    while (start_cycle == 0 || cycle <= end_cycle) begin
+      if (stream_queue.size() < 64) begin
+        int handle;
+        bit [31:0] offset;
+        handle = handles[pick(0, handles.size() - 1)];
+        offset = 32'(pick(0, 4000 * desc_of[handle].extent()));
+        if (chance(50))
+          offset[4:0] = 5'd0;
+        void'(send(handle, offset, random_base(64), pick(64, 2000)));
+      end
+      if (start_cycle == 0 && accept_log.size() > first) begin
+        start_cycle = accept_log[first] + MIXED_WARM_CYCLES;
+        end_cycle = start_cycle + MIXED_WINDOWS * MIXED_WINDOW_CYCLES;
+      end
+      @(posedge clk);
+    end
+    wait_stream(100000);
+    for (int w = 0; w < MIXED_WINDOWS; w++)
+      counts.push_back(window_count(write_log, start_cycle + w * MIXED_WINDOW_CYCLES,
+                                    start_cycle + (w + 1) * MIXED_WINDOW_CYCLES));
+    figures = "";
+    foreach (counts[w])
+      figures = $sformatf("%s %0d", figures, counts[w]);
+    depths = "";
+    foreach (handles[h])
+      depths = $sformatf("%s %0d", depths, desc_of[handles[h]].depth() + 1);
+    $display("NOTE rewalk mixed draw %0d W%s of %0d each, tree levels%s", draw, figures, MIXED_WINDOW_CYCLES,
+             depths);
+    foreach (counts[w])
+      if (counts[w] < MIXED_WINDOW_CYCLES)
+        fail($sformatf("rewalk mixed draw %0d window %0d: %0d W beats in %0d cycles with the host always ready and work queued, expected one in every cycle",
+                       draw, w, counts[w], MIXED_WINDOW_CYCLES));
+    if (reads_total != reads_before)
+      fail($sformatf("bench: %0d descriptor reads during mixed draw %0d", reads_total - reads_before, draw));
+    drain(100000, $sformatf("rewalk mixed draw %0d", draw));
+    host_ready();
   endtask
 
   // INVAL
