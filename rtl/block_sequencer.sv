@@ -677,6 +677,11 @@ module block_sequencer #(
   logic [RESULTS-1:0] prepare_next_select;
   logic [6:0]         prepare_rest;  // beat bytes after the runs so far
   logic [6:0]         prepare_gap;   // 64 less the run bytes so far
+  logic [6:0]         next_rest;     // the same counts of the next beat
+  logic [6:0]         next_gap;
+  logic               rest_next;     // the re-walk state was entered by an advance and reads next_rest
+  logic [6:0]         taken_rest;    // the counts that a re-walk run reads
+  logic [6:0]         taken_gap;
   logic        prepare_push;
   logic        prepare_use_rewalk;
   logic        prepare_from_start;
@@ -742,9 +747,11 @@ module block_sequencer #(
   assign prepare_extent      = extent_at(prepare_select);
 
   assign segment_space     = (segment_used + {2'd0, read_valid} + {2'd0, build_valid}) < 3'(SEGMENTS);
-  assign rewalk_done       = take_reach >= {9'd0, prepare_rest};
+  assign taken_rest        = rest_next ? next_rest : prepare_rest;
+  assign taken_gap         = rest_next ? next_gap : prepare_gap;
+  assign rewalk_done       = take_reach >= {9'd0, taken_rest};
   assign rewalk_joins      = ~prepare_terminal
-                           & sum_is({1'b0, take_reach}, {1'b0, prepare_next_back}, {10'd0, prepare_gap});
+                           & sum_is({1'b0, take_reach}, {1'b0, prepare_next_back}, {10'd0, taken_gap});
   assign repeat_done       = repeat_reach >= {1'b0, prepare_rest};
   assign repeat_joins      = ~prepare_terminal & (prepare_next_back[15:7] == 9'd0)
                            & sum_is({9'd0, repeat_reach}, {10'd0, prepare_next_back[6:0]}, {10'd0, prepare_gap});
@@ -884,29 +891,44 @@ module block_sequencer #(
   end
 
   // The run counts are read only in P_REWALK and P_REPEAT. They load in every cycle of P_OWN and P_AFTER,
-  // from which both are entered, and at every re-walk or repeat run. An advance loads the next beat's
-  // counts instead, because a continuation into a beat that is decided as needing a re-walk enters
-  // P_REWALK at once. The repeat runs count up in repeat_reach and leave the beat's counts as they were
-  // loaded. P_AFTER enters P_REPEAT only after it has prepared the first repeat run
+  // from which both are entered, and at every re-walk or repeat run, without the late advance and decision
+  // terms. A continuation into a beat that is decided as needing a re-walk enters P_REWALK at once, so the
+  // next beat's counts are kept beside them, loaded in every cycle outside P_REWALK, and P_REWALK reads
+  // those until its first run where an advance entered it. The repeat runs count up in repeat_reach and
+  // leave the beat's counts as they were loaded. P_AFTER enters P_REPEAT only after it has prepared the first repeat run
   // itself, so there the count starts at two runs. The doubled extent is used only below 128 bytes,
   // because a larger extent reaches the end of the beat in one repeat run.
+  always_ff @(posedge clk) begin
+    if (prepare_state != P_REWALK) begin
+      next_rest <= next_bytes - next_reach[6:0];
+      next_gap  <= 7'd64 - next_reach[6:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rest_next <= 1'b0;
+    end else if (prepare_advance) begin
+      rest_next <= 1'b1;
+    end else if (prepare_state != P_REWALK || prepare_push) begin
+      rest_next <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prepare_rest <= 7'd0;
       prepare_gap  <= 7'd0;
       repeat_bytes <= 8'd0;
       repeat_reach <= 8'd0;
-    end else if (prepare_advance) begin
-      prepare_rest <= next_bytes - next_reach[6:0];
-      prepare_gap  <= 7'd64 - next_reach[6:0];
     end else if (prepare_state == P_OWN || prepare_state == P_AFTER) begin
       prepare_rest <= prepare_bytes - prepare_reach[6:0];
       prepare_gap  <= 7'd64 - prepare_reach[6:0];
       repeat_bytes <= prepare_extent;
       repeat_reach <= (prepare_state == P_OWN) ? prepare_extent : {prepare_extent[6:0], 1'b0};
     end else if (prepare_state == P_REWALK && prepare_push) begin
-      prepare_rest <= prepare_rest - take_reach[6:0];
-      prepare_gap  <= prepare_gap - take_reach[6:0];
+      prepare_rest <= taken_rest - take_reach[6:0];
+      prepare_gap  <= taken_gap - take_reach[6:0];
     end else if (prepare_state == P_REPEAT && prepare_push) begin
       repeat_reach <= repeat_reach + repeat_bytes;
     end
