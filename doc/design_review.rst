@@ -245,7 +245,8 @@ yet" until then.
      - ``workload`` small-block window (one block per element, 1 to 32
        bytes); ``small`` re-walk windows a, b, c, f and g
      - passed for elements of one node, bench at 61915b5 (1,000 blocks per
-       1,000 cycles at every size); open for elements of several nodes
+       1,000 cycles at every size); open for elements of several nodes with
+       runs of leaf blocks under 32 bytes
    * - R3-1
      - An element of one 32-byte block at stride 64. Every beat covers two
        elements, the next beat's leaf never continues it, so each beat needs a
@@ -253,13 +254,14 @@ yet" until then.
        cycle, about 0.47 write beats a cycle against one.
      - serious
      - Such an element is one node of leaf blocks, so it takes repeat runs
-       and no re-walk. The same rate stands for elements of several nodes
-       whose every beat needs a re-walk (two leaf nodes of 32 bytes: about
-       440 write beats per 1,000 cycles), which the interface now states;
-       the walk front takes one walk a cycle, so such a stream cannot pass
-       500 without a second walk port.
-     - ``small`` re-walk window b (8,000 write beats in 8,000 cycles)
-     - passed, bench at 61915b5; open for elements of several nodes
+       and no re-walk. Where every beat of an element of several nodes needs
+       a re-walk (two leaf nodes of 32 bytes), each beat gives two write
+       beats, so one walk per cycle (a new request and a re-walk per beat)
+       suffices; the re-walk buffer holds ``2 * LEVELS + 6`` entries and
+       the early request reloads as it is taken (0fa4c66).
+     - ``small`` re-walk windows b and pair32
+     - passed, bench at 9e4b54e (8,000 of 8,000 and 3,000 of 3,000 at
+       ``LEVELS`` 2, 3 and 4)
    * - R3-2
      - The strengthened grid reads 3.09% on VDD and 3.81% on VSS at placement
        and 6.44% on VDD after the tree (at 304 mW, about 4.6% at the sign-off's
@@ -392,8 +394,9 @@ yet" until then.
        nodes do not reach (two 32-byte leaf nodes: 3,553 of 8,000), while
        the specification gave the re-walk bound.
      - minor
-     - The interface states the promise for elements of one node and the
-       re-walk bounds for elements of several nodes (rx_dte interface,
-       Latency and throughput).
-     - ``small`` re-walk window d (figure printed, no bar)
-     - passed, documents at 61915b5
+     - The write channel reaches the promise for elements of several nodes
+       too (0fa4c66), and the interface states it for every element whose
+       runs of leaf blocks cover 32 bytes or more (rx_dte interface, Latency
+       and throughput).
+     - ``small`` re-walk windows pair32, pair64 and mixed
+     - passed, bench at 9e4b54e

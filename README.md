@@ -26,15 +26,18 @@ congestion-image`).
 
 ## Targets and results
 
-The routed figures below are of the RTL of 2fffe54 (r36 and r37). Five
+The routed figures below are of the RTL of 2fffe54 (r36 and r37). Six
 faults of the RTL found at the ports have since been mended, each with a
 test that fails before its mend (a fill's header address from two bases,
 two faults of `presetn` alone against the descriptor base, the result queue
-taken as empty when full, and idle write cycles around re-walks), and the
-walk levels' displacement adds became prefix trees after r40 placed at
--194.4 ps on them (`runs/r40_rtl_faults.rst`). That RTL (61915b5) has been
-taken through global route only (r43), so no routed figure, hand-off view
-or sign-off result below describes it, and the block is not signed off.
+taken as empty when full, and idle write cycles around re-walks in elements
+of one node and of several nodes), and the walk levels' displacement adds
+became prefix trees after r40 placed at -194.4 ps on them
+(`runs/r40_rtl_faults.rst`, `runs/r44_rewalk_rate.rst`). The last mend
+grows the result queue and the re-walk buffer, so the current RTL (fc43738)
+fills 56.8% of the fixed core at synthesis. It has been taken through
+placement only (r44), so no routed figure, hand-off view or sign-off result
+below describes it, and the block is not signed off.
 
 Figures come from the runs in `runs/` and from the testbench under the
 sign-off at the commit named. r36 (`runs/r36_routed.rst`) is the first
@@ -67,22 +70,22 @@ and are gone (r36m). The block is not signed off.
 | Main clock after the tree | no negative slack | setup +0.17 ps, hold +5.0 ps (5 ps margin, 1,473 hold buffers), placement estimate | r27, 4aefea8 | met before routing |
 | Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 61915b5 | met |
 | Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 61915b5 | met |
-| Write rate around re-walks | a write beat in every cycle with the host ready and every handle cached, for elements of one node (interface, Latency and throughput) | 8,000 of 8,000 W beats in each of the windows a (64-byte blocks, packets at offsets 64k + r), b (one 32-byte block per element, stride 64), c (four 8-byte blocks per element, offsets 32k + 16), f (one 32-byte block per element, offsets 32k + 16) and g (16 bytes, offsets 16k + 8), at `LEVELS` 3 and 2; on a875e28 6,213, 3,553, 7,810, 3,036 and 854. Elements of several nodes are held to the same rate by the windows pair32 (two leaf nodes of one 32-byte block each, stride 128), pair64 (two leaf nodes of one 64-byte block each, offsets 64k + r) and mixed (six trees of one to `LEVELS` levels, windows of 1,000 cycles): at aadf152 1,335 and 2,312 of 3,000 and one window of 993 at `LEVELS` 3, and short at 2 and 4 too | bench `small`, `make levels`, 61915b5; pair32, pair64 and mixed aadf152 (`runs/r40_rtl_faults.rst`) | met for one-node elements; pair32, pair64 and mixed fail |
-| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 (25 at `LEVELS` 2) | bench `latency`, 61915b5 | met |
+| Write rate around re-walks | a write beat in every cycle with the host ready and every handle cached, where no tree is deeper than `LEVELS` levels and each element is one node of leaf blocks or has every run of leaf blocks cover 32 bytes or more (interface, Latency and throughput) | 8,000 of 8,000 W beats in each of the windows a (64-byte blocks, packets at offsets 64k + r), b (one 32-byte block per element, stride 64), c (four 8-byte blocks per element, offsets 32k + 16), f (one 32-byte block per element, offsets 32k + 16) and g (16 bytes, offsets 16k + 8); 3,000 of 3,000 in pair32 (two leaf nodes of one 32-byte block each, stride 128) and pair64 (two leaf nodes of one 64-byte block each, offsets 64k + r); 1,000 in each of the 18 mixed windows (six draws of six trees of one to `LEVELS` levels); at `LEVELS` 3, 2 and 4. At aadf152 pair32 1,335, pair64 2,312 and a mixed window 993 at `LEVELS` 3, short at 2 and 4 too | bench `small`, `make levels`, 9e4b54e; aadf152 (`runs/r44_rewalk_rate.rst`) | met |
+| Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 (25 at `LEVELS` 2, 31 at 4, each run checking its own bound) | bench `latency`, `make levels`, 9e4b54e | met |
 | Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 1,000 at every size from 1 to 32 bytes, one block per element (264 at 1 byte before the repeat runs); elements of several nodes with leaf nodes under 32 bytes stay below (a re-walk for each further leaf node) | bench `workload`, 61915b5 | met for elements of one node |
 | Global route | no overflow | none on any layer, with M2 to M7 at 43.9, 43.7, 45.2, 24.0, 39.5 and 6.3% of their derated capacity (reserve 0.5, 0.4, 0.2 and 0.1 on M2, M3, M4 and M5 to M7); 0.25/0.15 before (r30, r31); old floorplan stopped on GRT-0229 (r12, r19) | r33, c578fcd | met |
 | Detailed route | no violation | 1 violation after 64 passes, 2 h 14 min at 14 threads, 47.8 GB, first pass 74,175: M4 spacing between the stacked handle-cache SRAMs, whose way-1 `rd_out[0]` pin lies 48 nm above the shared edge (as in r33f); with the repair tried in sessions of its own the route did not converge (r35: 17,377 in the fifth pass); r37, with the two macros 1 um apart: no violation after the 46th pass (4 h 14 min 53 s, 48.8 GB), its ECO, GDS and sign-off not yet run | r36, 29bbda8; r37, d7f92c4 | met by the router on r37; open until signed off |
-| Size | about 135,000 cells at `LEVELS` = 3 (the plan's estimate of 50,000, corrected after the first synthesis; sign-off's size check: 270,000 at synthesis) | 132,397 at synthesis (r19, 2fffe54); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r19, 2fffe54; r10, 72424fa | met |
+| Size | about 135,000 cells at `LEVELS` = 3 (the plan's estimate of 50,000, corrected after the first synthesis; sign-off's size check: 270,000 at synthesis) | 161,137 at synthesis with the larger result queue and re-walk buffer (r44, 0fa4c66; 138,820 at r43, 61915b5); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r44, 0fa4c66; r10, 72424fa | met |
 | SLVT share | at most 35% of cells | 9.3% of 138,841 logic cells on the routed block, after the ECO's 366 swaps | r36, baa7f47 | met |
-| Start utilization | 52% | 51.2% (synthesized cells and macros in the fixed core) | floorplan check, r27, 4aefea8 | met |
+| Start utilization | 52% | 56.8% (45,823 um2 of synthesized cells and macros in the fixed core; 51.2% at r27 and 52.0% at r43 before the larger result queue and re-walk buffer); the die area is held by the limits | floorplan check, r44, fc43738 | open (`signoff/pending`) |
 | Outline | about 2.5:1, long side east-west; die at most 82,005 um2 | die 451.284 x 181.714 um (82,005 um2), core 449.226 x 179.550 um, 2.502:1, fixed in the flow | floorplan check, r27, 4aefea8 | met |
 | West column | 20 um | 20.003 um; pair channels 25.489 um, rows removed but a 4.968 um strip | floorplan check, r27, 4aefea8 | met |
 | Floorplan and scan targets | fixed outline, channels, channel blockage, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 18 of 18 checks pass, on the routed block, the detailed placement and CI's global placement; on r37's detailed placement with the handle-cache gap, 18 of 18 | r36, baa7f47; r27, 4aefea8; CI of 29bbda8; r37, 1263d18 | met |
 | Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | routed and extracted: 431.4 ps and 71.1 ps at SS, 318.4 ps and 60.2 ps at FF (SRAM clock pins 377.7 to 413.1 ps at SS), with the flow's own tree below the taps and the trunk at minimum width with double spacing; 446.2 ps estimated after the tree (h_clock4); old floorplan and tree: 675 ps and 210 ps at SS (r13) | r36, h_clock4 tree of 51732fa | skew met, insertion open at SS |
-| Testbench | every run passes under the sign-off | 16 of 16 items (34.7 s of simulation beside two flow runs, against the sign-off's 40), the resets run from a random flop state (`runs/t01_reset_cases.rst`, Random start); at `LEVELS` 2 (`make levels`) the miss, small, backpressure and resets runs pass, and the capacity run is left out because it fails there on a bench prediction (`sixteen lists of depth 2 predicted a flush`) | `make bench` and `make levels`, 61915b5 | met at `LEVELS` 3 |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 17 of 20 (`runs/m03_mutants.rst`) | `make mutants` (4 cores), a004b31 and 61915b5 | met |
-| Coverage | 90% of lines and branches | 99.62% of lines, 99.18% of branches | `make coverage`, 61915b5 | met |
-| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | `make four_state`, 61915b5 | met |
+| Testbench | every run passes under the sign-off | 16 of 16 items (50 s of simulation beside a placement and three other jobs, against the sign-off's 40; 34.2 s with the machine lightly loaded, bench of a791cd0 on 0fa4c66), the resets run from a random flop state (`runs/t01_reset_cases.rst`, Random start); at `LEVELS` 2 and 4 (`make levels`) the latency, miss, small, backpressure and resets runs pass, and the capacity run is left out because it fails at 2 on a bench prediction (`sixteen lists of depth 2 predicted a flush`) | `make bench` and `make levels`, 9e4b54e | met at `LEVELS` 3 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 (`runs/m04_mutants.rst`; one survivor unreachable, five as in earlier records) | `make mutants` (4 cores), 9e4b54e | met |
+| Coverage | 90% of lines and branches | 99.63% of lines, 99.22% of branches | `make coverage`, 9e4b54e | met |
+| Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | `make four_state`, b488443 | met |
 | Bench on the netlist | every bench run passes on the routed netlist | 24 of 24 items (sign-off's gatesim, on the synthesised and the routed netlist) | r36, baa7f47 | met |
 | Scan shift | every chain shifts in `shift` mode at 10 ns on the routed netlist | 16 of 16 chains, and the chains agree with the stitch report; fails with one chain cut | r36, baa7f47 | met |
 | Setup and hold in both modes and corners | no negative slack after routing | sign-off on the routed block: setup met in both modes at SS, TT and FF; hold -22.1 ps at FF in func (31 of 80,961 endpoints, worst `s_axis_tdata[144]` to `u_ingress.capture_data[144]`), -11.3 ps at TT (4), -0.34 ps at SS (1), and in shift the same plus `scan_in[15]` to `u_csr.config_hold[12]` (-2.3 ps at SS); 187 pins over the slew limit at SS (worst 461.2 ps), 150 at TT, 204 at FF; `scan_in[15]` meets logic with no buffer. Before the ECO's in-place round the flow's extraction read -55.6 ps of setup (122 endpoints) | r36, baa7f47 | setup met; hold and slew open |
@@ -96,8 +99,9 @@ and are gone (r36m). The block is not signed off.
 The RTL was frozen at commit 739da8a (`runs/rtl_freeze.rst`): later RTL
 changes need a reason from a report, a review or a failing test. Such
 changes are the cuts of the placed worst paths (378c816 to 2fffe54), the
-mends of the five faults found at the ports (8d29003, 3274d8c, 2114fa6,
-8d04c2e, 398ae42) and the walk levels' prefix adds (b1f7e29, r40's placement).
+mends of the six faults found at the ports (8d29003, 3274d8c, 2114fa6,
+8d04c2e, 398ae42, 0fa4c66) and the walk levels' prefix adds (b1f7e29, r40's
+placement).
 
 `LEVELS` stays at the planned 3. Every value of `LEVELS` came out at about
 twice the first estimate of 50,000 cells, and at 2 the mixed workload's
@@ -253,19 +257,22 @@ within the aim of 20 minutes on a quiet machine (17.5 minutes for 29bbda8),
 over it while the machine is shared (25.7 minutes for c65084a beside r37's
 global route and detailed route).
 
-Open beside the pending rows: the current RTL (61915b5) has not been
+Open beside the pending rows: the current RTL (fc43738) has not been
 routed, and the pending rows' routed figures are of r36 and r37 on the RTL
 of 2fffe54; its layout, the ECO stage and the sign-off are the next run.
 ECO scripts and metal changes made for r36 and r37 are general stages of
-the flow and still serve; none is tied to the old RTL. The write-rate
-bounds of the interface for elements of several nodes are open (two 32-byte
-leaf nodes 3,553 and two 64-byte leaf nodes at unaligned offsets 6,189 of
-8,000 W beats; `runs/r40_rtl_faults.rst`), and the bench's small run fails
-on them at every `LEVELS` from 2 to 4 (aadf152). `make levels` leaves out the
-bench's capacity run, which fails at `LEVELS` 2 on the bench's own
-prediction of a flush for sixteen lists of depth 2. The bench's twelve runs
-took 34.7 s of simulation at 61915b5 with the machine loaded, against the
-sign-off's 40.
+the flow and still serve; none is tied to the old RTL. The larger result
+queue and re-walk buffer fill 56.8% of the fixed core at synthesis, against
+the floorplan target of 52%, and the limits hold the die area, so the
+floorplan check's utilization item is open, and routing congestion and
+timing at that density are judged only once r44 is routed. `make levels`
+leaves out the bench's capacity run, which fails at `LEVELS` 2 on the
+bench's own prediction of a flush for sixteen lists of depth 2. The bench's
+mixed windows draw their trees from the same random source as the bus
+models, and at `LEVELS` 3 one seed in five of the RTL before the mend left
+no window short, so the bar rests on the seed in the design file. The
+bench's twelve runs took 34.2 s of simulation with the machine lightly
+loaded (a791cd0 on 0fa4c66) and up to 52 s loaded, against the sign-off's 40.
 `make signoff` has not been run from a clean checkout, so release 1.0 is
 not made. The flow now fits a session only with
 little to spare: r37 took 1 h 48 min from synthesis to the repaired global
