@@ -136,3 +136,25 @@ counts' load; b488443 keeps the next beat's counts in registers of their own
 instead. The decider's paths read one-hot selects over 42 entries in place
 of 28. The run was stopped in the tree stage, and r45 places b488443.
 
+r45 (b488443, 8 threads) placed in 41 minutes with a worst slack of
+-127.2 ps and a total of -28.3 ns. The prepare stage's counts are off the
+list. Its worst paths:
+
+.. code-block:: text
+
+   -127.2  26  u_block_sequencer.decide_select[17] -> check_owed/D
+   -105.0  20  u_ingress.skid_nonempty -> u_block_sequencer.decided[12]/D
+    -94.3  19  u_block_sequencer.out_none -> u_fill_unit.state[2]/D
+    -81.8  10  g_level[2].u_walk_level.o_valid -> u_walk_engine.stage[0][387]/D
+
+The first group runs from the decision through the pair flag (the beat's
+rest after its own run, compared with 32 behind the decider's read) into the
+adders of the pair check's and the buffer's counts. The second is the
+ingress push, decoded into the 42 entries' writes. The third is the
+sequencer's idle flags into the fill unit's wait. None of these was closed
+in this session; the next step is a registered per-entry pair flag beside
+the decider's other per-entry tests, counts updated from bounds formed ahead
+of the late decision (as ``room_next`` is), and the push decode and the
+idle flags placed or registered closer to their readers. The block has not
+been taken past placement.
+

@@ -36,8 +36,11 @@ became prefix trees after r40 placed at -194.4 ps on them
 (`runs/r40_rtl_faults.rst`, `runs/r44_rewalk_rate.rst`). The last mend
 grows the result queue and the re-walk buffer, so the current RTL (fc43738)
 fills 56.8% of the fixed core at synthesis. It has been taken through
-placement only (r44), so no routed figure, hand-off view or sign-off result
-below describes it, and the block is not signed off.
+placement only: r44 (0fa4c66) placed at -252.7 ps and r45 (b488443) at
+-127.2 ps, with the worst paths in the sequencer's decider and the pair
+check's counts, against -14.0 ps for r43 (61915b5), so no routed figure,
+hand-off view or sign-off result below describes it, and the block is not
+signed off.
 
 Figures come from the runs in `runs/` and from the testbench under the
 sign-off at the commit named. r36 (`runs/r36_routed.rst`) is the first
@@ -134,7 +137,9 @@ four sign-off checks and the ECO stage of r36p, and in 25.7 minutes
 (c65084a, rc 0, empty HOME) beside the end of r37's global route and the
 start of its detailed route, and in about 50 minutes (c662e16, rc 0, empty
 HOME) beside the late passes of r37's detailed route, and in 25.1 minutes
-(62331ef, rc 0, empty HOME) beside r43's tree and global route. The flow's stage times on a quieter machine add up to 16
+(62331ef, rc 0, empty HOME) beside r43's tree and global route, and in
+30.0 minutes (d041998, rc 0, empty HOME, with the bench at `LEVELS` 2 and 4)
+beside r45's placement and two other jobs. The flow's stage times on a quieter machine add up to 16
 minutes to global placement, and the checks after it take about 5.
 
 Global placement leaves the cells off their rows, so two items wait for the
@@ -265,7 +270,10 @@ the flow and still serve; none is tied to the old RTL. The larger result
 queue and re-walk buffer fill 56.8% of the fixed core at synthesis, against
 the floorplan target of 52%, and the limits hold the die area, so the
 floorplan check's utilization item is open, and routing congestion and
-timing at that density are judged only once r44 is routed. `make levels`
+timing at that density are judged only once the current RTL is routed.
+Its placement misses timing by 127.2 ps (r45, `runs/r44_rewalk_rate.rst`),
+so the RTL needs a round of timing work on the decider, the pair check's
+counts, the ingress push and the idle flags before its layout. `make levels`
 leaves out the bench's capacity run, which fails at `LEVELS` 2 on the
 bench's own prediction of a flush for sixteen lists of depth 2. The bench's
 mixed windows draw their trees from the same random source as the bus
