@@ -400,3 +400,36 @@ yet" until then.
        and throughput).
      - ``small`` re-walk windows pair32, pair64 and mixed
      - passed, bench at 9e4b54e
+   * - RR-3
+     - Two leaf nodes of one 32-byte block each per element (extent 64,
+       stride 128), packets of 2 to 30 beats starting 8 or 40 bytes into
+       an element, host always ready. Every last beat takes a pair of
+       re-walk entries, and every entry is held from its decision until
+       the prepare stage reaches it, up to the depth of the result queue:
+       the buffer of ``2 * LEVELS + 6`` entries is full in most cycles, the
+       decider stalls, the result queue fills and the ingress stops. 6,270
+       write beats in 8,000 cycles at ``LEVELS`` 3 (one-beat packets
+       4,108; two 64-byte leaf nodes, one-beat packets, 6,289), against
+       8,000.
+     - serious
+     - Open. A scratch copy with 42 entries reached 3,000 of 3,000 in most
+       such windows and 2,982 to 2,996 in the rest, and one with 24
+       entries fell to 2,828 with two 48-byte leaf nodes and one-beat
+       packets. The buffer size, or a bound on how far the decider runs
+       ahead of the prepare stage, is still to be derived, and either adds
+       to the 56.8% utilization.
+     - the review's scratch bench (rate windows at 64k + 8, 64k + 40 and
+       one-beat packets, ``LEVELS`` 2 to 4); not yet in the bench
+     - fails, scratch bench on the RTL of fc43738
+   * - RR-4
+     - An element of one 64-byte block (stride 128), packets of two or
+       three beats whose last beat is short, starting 0 to 63 bytes into
+       an element: 2,467 to 2,644 write beats in 3,000 cycles against
+       3,000, with the walker idle and the result queue not full while the
+       prepare stage waits in its own-run state. 2,850 on aadf152 and
+       2,838 on fc43738 with 30% of the last beats short, so the shortfall
+       is older than the re-walk pairs.
+     - moderate
+     - Open; cause not yet found.
+     - the review's scratch bench; not yet in the bench
+     - fails, scratch bench on the RTL of fc43738 and aadf152

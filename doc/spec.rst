@@ -343,14 +343,18 @@ two pieces in two cycles).
 
 In an element of several nodes with leaf nodes of 32 bytes or more, a beat
 that the next beat of its packet follows needs at most one re-walk, and a
-last beat at most two. Each re-walk holds a buffer entry for about one
-walk, ``3 * LEVELS + 9`` cycles from its decision to its run. Where every
-beat needs one and gives two write beats, as with two leaf nodes of 32 bytes
-in each element, a re-walk is decided in every other cycle, so about
-``(3 * LEVELS + 9) / 2`` entries are in use, fewer than the buffer's
-``2 * LEVELS + 6``. The walker then takes one new request and one
-re-walk per payload beat, its own bound, and the write channel one beat in
-every cycle. The last beat of a packet whose bytes run into a further leaf
+last beat at most two. A re-walk holds its buffer entry from its decision
+until the prepare stage takes its run. That is at least one walk,
+``3 * LEVELS + 9`` cycles, and as long as the decider runs ahead of the
+prepare stage, up to the depth of the result queue, and a pair holds two
+entries. Where every beat needs one re-walk and gives two write beats, as
+with two leaf nodes of 32 bytes in each element and packets at element
+starts, a re-walk is decided in every other cycle and the buffer's
+``2 * LEVELS + 6`` entries keep the write channel busy; the walker then
+takes one new request and one re-walk per payload beat, its own bound.
+Where such packets start inside an element, every last beat takes a pair,
+the decider stalls on a full buffer and the ingress with it, and the write
+channel falls short of one beat per cycle (design review, RR-3). The last beat of a packet whose bytes run into a further leaf
 node is decided only when its own result arrives, and its re-walk run
 reaches the piece loop about one walk later; the beats queued ahead of it
 keep the write channel busy in that time (see the size of the result queue

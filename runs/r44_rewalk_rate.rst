@@ -158,3 +158,23 @@ of the late decision (as ``room_next`` is), and the push decode and the
 idle flags placed or registered closer to their readers. The block has not
 been taken past placement.
 
+
+Review
+------
+
+A review of 0fa4c66 and fc43738 in a scratch copy of the bench found no
+wrong, doubled or missing byte, no hang and no assertion in about 5,500
+random packets (trees of one to ``LEVELS`` + 2 levels, leaf runs of 8 to 64
+bytes, pairs, chains, recirculating and stepped re-walks, host pauses with
+a full result queue, invalidations, ``tkeep`` errors, ``rst_n`` and
+``presetn`` mid-traffic, ``LEVELS`` 2 to 4). It found the write rate short
+where packets start inside an element of several nodes (RR-3): with two
+32-byte leaf nodes per element and packets at 64k + 8, 6,270 of 8,000 W
+beats at ``LEVELS`` 3, one-beat packets 4,108. A probe showed the re-walk
+buffer within one entry of full in 1,857 of 3,000 cycles, the decider
+stalled for a free entry in the same cycles, the result queue full and the
+walk front idle in 643. The bench's pair32 window starts its packets at
+element starts, where no pair is taken, so it cannot see this. With 42
+buffer entries most such windows reached 3,000 of 3,000. The review also
+found short last beats in elements of one node falling short on the RTL
+before the change as well (RR-4).

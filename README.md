@@ -73,7 +73,7 @@ and are gone (r36m). The block is not signed off.
 | Main clock after the tree | no negative slack | setup +0.17 ps, hold +5.0 ps (5 ps margin, 1,473 hold buffers), placement estimate | r27, 4aefea8 | met before routing |
 | Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 61915b5 | met |
 | Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 61915b5 | met |
-| Write rate around re-walks | a write beat in every cycle with the host ready and every handle cached, where no tree is deeper than `LEVELS` levels and each element is one node of leaf blocks or has every run of leaf blocks cover 32 bytes or more (interface, Latency and throughput) | 8,000 of 8,000 W beats in each of the windows a (64-byte blocks, packets at offsets 64k + r), b (one 32-byte block per element, stride 64), c (four 8-byte blocks per element, offsets 32k + 16), f (one 32-byte block per element, offsets 32k + 16) and g (16 bytes, offsets 16k + 8); 3,000 of 3,000 in pair32 (two leaf nodes of one 32-byte block each, stride 128) and pair64 (two leaf nodes of one 64-byte block each, offsets 64k + r); 1,000 in each of the 18 mixed windows (six draws of six trees of one to `LEVELS` levels); at `LEVELS` 3, 2 and 4. At aadf152 pair32 1,335, pair64 2,312 and a mixed window 993 at `LEVELS` 3, short at 2 and 4 too | bench `small`, `make levels`, 9e4b54e; aadf152 (`runs/r44_rewalk_rate.rst`) | met |
+| Write rate around re-walks | a write beat in every cycle with the host ready and every handle cached, where no tree is deeper than `LEVELS` levels and each element is one node of leaf blocks or has every run of leaf blocks cover 32 bytes or more (interface, Latency and throughput) | 8,000 of 8,000 W beats in each of the windows a (64-byte blocks, packets at offsets 64k + r), b (one 32-byte block per element, stride 64), c (four 8-byte blocks per element, offsets 32k + 16), f (one 32-byte block per element, offsets 32k + 16) and g (16 bytes, offsets 16k + 8); 3,000 of 3,000 in pair32 (two leaf nodes of one 32-byte block each, stride 128) and pair64 (two leaf nodes of one 64-byte block each, offsets 64k + r); 1,000 in each of the 18 mixed windows (six draws of six trees of one to `LEVELS` levels); at `LEVELS` 3, 2 and 4. At aadf152 pair32 1,335, pair64 2,312 and a mixed window 993 at `LEVELS` 3, short at 2 and 4 too | bench `small`, `make levels`, 9e4b54e; aadf152 (`runs/r44_rewalk_rate.rst`) | met in the bench's windows; open where packets start inside an element of several nodes (two 32-byte leaf nodes, packets at 64k + 8: 6,270 of 8,000) and for short last beats in elements of one node (2,467 to 2,644 of 3,000), design review RR-3 and RR-4, review scratch bench |
 | Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 (25 at `LEVELS` 2, 31 at 4, each run checking its own bound) | bench `latency`, `make levels`, 9e4b54e | met |
 | Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 1,000 at every size from 1 to 32 bytes, one block per element (264 at 1 byte before the repeat runs); elements of several nodes with leaf nodes under 32 bytes stay below (a re-walk for each further leaf node) | bench `workload`, 61915b5 | met for elements of one node |
 | Global route | no overflow | none on any layer, with M2 to M7 at 43.9, 43.7, 45.2, 24.0, 39.5 and 6.3% of their derated capacity (reserve 0.5, 0.4, 0.2 and 0.1 on M2, M3, M4 and M5 to M7); 0.25/0.15 before (r30, r31); old floorplan stopped on GRT-0229 (r12, r19) | r33, c578fcd | met |
@@ -273,7 +273,12 @@ floorplan check's utilization item is open, and routing congestion and
 timing at that density are judged only once the current RTL is routed.
 Its placement misses timing by 127.2 ps (r45, `runs/r44_rewalk_rate.rst`),
 so the RTL needs a round of timing work on the decider, the pair check's
-counts, the ingress push and the idle flags before its layout. `make levels`
+counts, the ingress push and the idle flags before its layout. A review of
+the change found the write rate still short where packets start inside an
+element of several nodes, because the re-walk buffer fills (RR-3), and,
+older than the change, for short last beats in elements of one node (RR-4);
+neither case is in the bench yet, and the write-rate target stays open until they are
+mended, tested and laid out. `make levels`
 leaves out the bench's capacity run, which fails at `LEVELS` 2 on the
 bench's own prediction of a flush for sixteen lists of depth 2. The bench's
 mixed windows draw their trees from the same random source as the bus
