@@ -63,5 +63,6 @@ r42 place,2026-12-29,a004b31,placement,-96.4,-0.60,-33.8,,,136499,,repeat runs o
 r42 grt,2026-12-29,a004b31,global route with repair (stopped),-50.7,,,0,,,,tree stage repair to +0.6 ps; first GRT repair round 2904 misses then 1463 (365 setup 5 hold 1093 slew); stopped in the second round once 398ae42 had taken the repeat runs off those counts
 r43 place,2026-12-29,61915b5,placement,-14.0,-0.06,-33.5,,,138820,,first repeat run prepared in the waiting state (398ae42); worst paths in the sequencer's decider; utilization 52.2%
 r43 grt,2026-12-29,61915b5,global route with repair,-40.6,,-22.4,0,,,,tree stage repair to +0.3 ps; GRT before repair -130.2 ps and 5686 misses (229 setup 349 hold 5090 slew); after round 1 2227 (19 setup -59.6 ps 8 hold 2191 slew); after round 2 1120 (4 setup 8 hold 1107 slew 1 cap); M2-M7 46.8 48.2 49.9 32.6 42.0 10.8%; 2 h 3 min from synthesis beside CI
+r43t grt,2026-12-30,aadf152,global route with repair (stopped in round 4),-33.0,,-78.2,0,,,,copy of r43 4_cts.odb with up to four GRT repair rounds in a scratch copy of the hook; rounds 1 and 2 as r43; after round 3 1 setup 10 hold 737 slew 0 cap (748); round 4 found 494 slew nets and inserted 20 buffers; the limit of two rounds stays
 r44 place,2026-12-30,0fa4c66,placement,-252.7,-29.91,-33.4,,,161137,,result queue 42 and re-walk buffer 12 entries; utilization 57.0%; worst paths the sequencer's empty status to walk_empty (wire through 12 buffers) then prepare_select to prepare_gap and prepare_rest (-149) and the decider (-124); stopped in the tree stage
 r45 place,2026-12-30,b488443,placement,-127.2,-28.31,-33.7,,,,,next beat's run counts in registers of their own (b488443); worst paths the decider to the pair check's counts (check_owed -127.2) and to rewalk_used, the ingress push to the entry writes (-105.0), the sequencer's empty flags to the fill unit's state (-94.3); utilization 57.0%
