@@ -139,7 +139,8 @@ start of its detailed route, and in about 50 minutes (c662e16, rc 0, empty
 HOME) beside the late passes of r37's detailed route, and in 25.1 minutes
 (62331ef, rc 0, empty HOME) beside r43's tree and global route, and in
 30.0 minutes (d041998, rc 0, empty HOME, with the bench at `LEVELS` 2 and 4)
-beside r45's placement and two other jobs. The flow's stage times on a quieter machine add up to 16
+beside r45's placement and two other jobs, and in 28.3 minutes (d163c02,
+rc 0, empty HOME) beside r45's global route. The flow's stage times on a quieter machine add up to 16
 minutes to global placement, and the checks after it take about 5.
 
 Global placement leaves the cells off their rows, so two items wait for the
