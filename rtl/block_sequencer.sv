@@ -455,6 +455,10 @@ module block_sequencer #(
     end
   end
 
+  function automatic logic [REWALKS-1:0] rotate_rewalk(input logic [REWALKS-1:0] select, input logic [1:0] step);
+    rotate_rewalk = (select << step) | (select >> (REWALKS - int'(step)));
+  endfunction
+
   function automatic logic [REWALK_BITS-1:0] rewalk_step_by(input logic [REWALK_BITS-1:0] index,
                                                             input logic [1:0] step);
     rewalk_step_by = index;
@@ -1580,9 +1584,9 @@ module block_sequencer #(
 
   assign rewalk_held = early_held | chain_held | pair_held;
 
-  // Each request is loaded in every cycle without one, so it holds the decision that set it. A chain
-  // request is issued only while none is held, and its registers then need no enable from the prepare
-  // stage's late decision.
+  // Each request is loaded in every cycle in which it is not held or is taken, so it holds the decision
+  // that set it. A chain request is issued only while none is held, and its registers then need no enable
+  // from the prepare stage's late decision.
   assign early_taken = early_valid & ~chain_valid & ~pair_valid & rewalk_ready;
   assign pair_taken  = pair_valid & ~chain_valid & rewalk_ready;
 
@@ -1716,15 +1720,13 @@ module block_sequencer #(
       end
       if (check_go) begin
         check_index  <= rewalk_step_by(check_index, check_pair ? 2'd2 : 2'd1);
-        check_select <= check_pair ? {check_select[REWALKS-3:0], check_select[REWALKS-1:REWALKS-2]}
-                                   : {check_select[REWALKS-2:0], check_select[REWALKS-1]};
+        check_select <= rotate_rewalk(check_select, check_pair ? 2'd2 : 2'd1);
       end
       unchecked  <= unchecked_next;
       check_owed <= unchecked_next != '0;
       if (rewalk_count_down != 2'd0) begin
         rewalk_take <= rewalk_step_by(rewalk_take, rewalk_count_down);
-        take_select <= (rewalk_count_down == 2'd2) ? {take_select[REWALKS-3:0], take_select[REWALKS-1:REWALKS-2]}
-                                                    : {take_select[REWALKS-2:0], take_select[REWALKS-1]};
+        take_select <= rotate_rewalk(take_select, rewalk_count_down);
       end
       rewalk_used <= rewalk_used_next;
       rewalk_none <= rewalk_used_next == '0;
