@@ -19,7 +19,7 @@ the ECO stage's in-place round, fill, the path-end mend and GDS of 14ddd15:
 M2 blue, M3 orange, M4 green, M5 yellow, M6
 light blue, M7 grey, and the M8 and M9 supply straps purple and red. The
 macro band lies along the south edge. The detailed placement of the current
-RTL (r43, 61915b5), with its units, is in `doc/placement.png` (`make -C
+RTL (r45, b488443), with its units, is in `doc/placement.png` (`make -C
 flow image`), and the placer's congestion estimate (RUDY) over r27's
 placement of the RTL of 2fffe54 in `doc/congestion.png` (`make -C flow
 congestion-image`).
@@ -69,7 +69,7 @@ and are gone (r36m). The block is not signed off.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | -27.4 ps (total -0.56 ns, 73 endpoints) in the fixed outline and spread band, ideal clocks, no timing repair (old floorplan: -23.5 ps, r19) | r27, 4aefea8 flow on 2fffe54 RTL | met |
+| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | current RTL: -127.2 ps (total -28.3 ns; r44 on 0fa4c66: -252.7 ps), worst paths in the sequencer's decider, pair check and idle flags; RTL of 2fffe54: -27.4 ps (total -0.56 ns, 73 endpoints) in the fixed outline and spread band, ideal clocks, no timing repair (old floorplan: -23.5 ps, r19) | r45, b488443; r27, 4aefea8 flow on 2fffe54 RTL | open for the current RTL |
 | Main clock after the tree | no negative slack | setup +0.17 ps, hold +5.0 ps (5 ps margin, 1,473 hold buffers), placement estimate | r27, 4aefea8 | met before routing |
 | Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 61915b5 | met |
 | Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 61915b5 | met |
