@@ -70,12 +70,12 @@ and are gone (r36m). The block is not signed off.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | current RTL: -127.2 ps (total -28.3 ns; r44 on 0fa4c66: -252.7 ps), worst paths in the sequencer's decider, pair check and idle flags; RTL of 2fffe54: -27.4 ps (total -0.56 ns, 73 endpoints) in the fixed outline and spread band, ideal clocks, no timing repair (old floorplan: -23.5 ps, r19) | r45, b488443; r27, 4aefea8 flow on 2fffe54 RTL | open for the current RTL |
-| Main clock after the tree | no negative slack | setup +0.17 ps, hold +5.0 ps (5 ps margin, 1,473 hold buffers), placement estimate | r27, 4aefea8 | met before routing |
-| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 61915b5 | met |
-| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 61915b5 | met |
+| Main clock after the tree | no negative slack | setup +0.17 ps, hold +5.0 ps (5 ps margin, 1,473 hold buffers), placement estimate | r27, 4aefea8 (RTL of 2fffe54; the current RTL has not reached the tree) | met before routing on 2fffe54 |
+| Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 9e4b54e | met |
+| Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 9e4b54e | met |
 | Write rate around re-walks | a write beat in every cycle with the host ready and every handle cached, where no tree is deeper than `LEVELS` levels and each element is one node of leaf blocks or has every run of leaf blocks cover 32 bytes or more (interface, Latency and throughput) | 8,000 of 8,000 W beats in each of the windows a (64-byte blocks, packets at offsets 64k + r), b (one 32-byte block per element, stride 64), c (four 8-byte blocks per element, offsets 32k + 16), f (one 32-byte block per element, offsets 32k + 16) and g (16 bytes, offsets 16k + 8); 3,000 of 3,000 in pair32 (two leaf nodes of one 32-byte block each, stride 128) and pair64 (two leaf nodes of one 64-byte block each, offsets 64k + r); 1,000 in each of the 18 mixed windows (six draws of six trees of one to `LEVELS` levels); at `LEVELS` 3, 2 and 4. At aadf152 pair32 1,335, pair64 2,312 and a mixed window 993 at `LEVELS` 3, short at 2 and 4 too | bench `small`, `make levels`, 9e4b54e; aadf152 (`runs/r44_rewalk_rate.rst`) | met in the bench's windows; open where packets start inside an element of several nodes (two 32-byte leaf nodes, packets at 64k + 8: 6,270 of 8,000) and for short last beats in elements of one node (2,467 to 2,644 of 3,000), design review RR-3 and RR-4, review scratch bench |
 | Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 (25 at `LEVELS` 2, 31 at 4, each run checking its own bound) | bench `latency`, `make levels`, 9e4b54e | met |
-| Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 1,000 at every size from 1 to 32 bytes, one block per element (264 at 1 byte before the repeat runs); elements of several nodes with leaf nodes under 32 bytes stay below (a re-walk for each further leaf node) | bench `workload`, 61915b5 | met for elements of one node |
+| Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 1,000 at every size from 1 to 32 bytes, one block per element (264 at 1 byte before the repeat runs); elements of several nodes with leaf nodes under 32 bytes stay below (a re-walk for each further leaf node) | bench `workload`, 9e4b54e | met for elements of one node |
 | Global route | no overflow | none on any layer, with M2 to M7 at 43.9, 43.7, 45.2, 24.0, 39.5 and 6.3% of their derated capacity (reserve 0.5, 0.4, 0.2 and 0.1 on M2, M3, M4 and M5 to M7); 0.25/0.15 before (r30, r31); old floorplan stopped on GRT-0229 (r12, r19) | r33, c578fcd | met |
 | Detailed route | no violation | 1 violation after 64 passes, 2 h 14 min at 14 threads, 47.8 GB, first pass 74,175: M4 spacing between the stacked handle-cache SRAMs, whose way-1 `rd_out[0]` pin lies 48 nm above the shared edge (as in r33f); with the repair tried in sessions of its own the route did not converge (r35: 17,377 in the fifth pass); r37, with the two macros 1 um apart: no violation after the 46th pass (4 h 14 min 53 s, 48.8 GB), its ECO, GDS and sign-off not yet run | r36, 29bbda8; r37, d7f92c4 | met by the router on r37; open until signed off |
 | Size | about 135,000 cells at `LEVELS` = 3 (the plan's estimate of 50,000, corrected after the first synthesis; sign-off's size check: 270,000 at synthesis) | 161,137 at synthesis with the larger result queue and re-walk buffer (r44, 0fa4c66; 138,820 at r43, 61915b5); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r44, 0fa4c66; r10, 72424fa | met |
