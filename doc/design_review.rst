@@ -418,8 +418,10 @@ yet" until then.
        packets. The buffer size, or a bound on how far the decider runs
        ahead of the prepare stage, is still to be derived, and either adds
        to the 56.8% utilization.
-     - the review's scratch bench (rate windows at 64k + 8, 64k + 40 and
-       one-beat packets, ``LEVELS`` 2 to 4); not yet in the bench
+     - ``small`` re-walk windows inside32 (packets of 2 to 30 beats at
+       64k + 8 and 64k + 40) and single (one-beat packets in elements of
+       two 32-byte and of two 64-byte leaf nodes), at ``LEVELS`` 3, and at
+       2 and 4 through ``make levels``
      - fails, scratch bench on the RTL of fc43738
    * - RR-4
      - An element of one 64-byte block (stride 128), packets of two or
@@ -431,5 +433,7 @@ yet" until then.
        is older than the re-walk pairs.
      - moderate
      - Open; cause not yet found.
-     - the review's scratch bench; not yet in the bench
+     - ``small`` re-walk windows short (two or three beats, last beat of
+       1 to 63 bytes, stride 128 and 64) and short16 (96-byte packets at
+       64k + 16), at ``LEVELS`` 3, and at 2 and 4 through ``make levels``
      - fails, scratch bench on the RTL of fc43738 and aadf152

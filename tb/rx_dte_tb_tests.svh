@@ -711,7 +711,6 @@
                                input int warm_cycles = REWALK_WARM_CYCLES,
                                input int window_cycles = REWALK_WINDOW_CYCLES);
     int first;
-    int count;
     longint unsigned start_cycle;
     longint unsigned end_cycle;
     host_ready();
@@ -735,6 +734,12 @@
       @(posedge clk);
     end
     wait_stream(100000);
+    judge_window(name, start_cycle, end_cycle, window_cycles);
+  endtask
+
+  task automatic judge_window(input string name, input longint unsigned start_cycle, input longint unsigned end_cycle,
+                              input int window_cycles);
+    int count;
     count = window_count(write_log, start_cycle, end_cycle);
     $display("NOTE rewalk %s W %0d of %0d", name, count, window_cycles);
     if (count < window_cycles)
@@ -763,6 +768,7 @@
     rewalk_window("pair64", '{47, 48}, 2, 30, 64, 1, 63, PAIR_WARM_CYCLES, PAIR_WINDOW_CYCLES);
     for (int draw = 0; draw < MIXED_DRAWS; draw++)
       rewalk_mixed(draw);
+    shaped_rates();
   endtask
 
   // Mixed trees
@@ -895,6 +901,127 @@
       fail($sformatf("bench: %0d descriptor reads during mixed draw %0d", reads_total - reads_before, draw));
     drain(100000, $sformatf("rewalk mixed draw %0d", draw));
     host_ready();
+  endtask
+
+  // Packets inside elements of several nodes, and short last beats
+  // The write rate above, with packets drawn from a list of shapes. Every payload beat gives at least one
+  // write beat in each window, so the write channel always has work. The windows are shorter than those
+  // above to keep the small run fast.
+  // inside32: two leaf nodes of one 32-byte block each (extent 64, stride 128), packets of 2 to 30 beats at
+  //    offsets 64k + 8 and 64k + 40, so a packet of n beats gives 2n + 1 write beats and its last beat runs
+  //    into a further leaf node
+  // single: one-beat packets, half at offsets 64k + 8 and 64k + 40 in those elements (three write beats),
+  //    half at 64k + 1 to 64k + 63 in elements of two 64-byte leaf nodes (two write beats), stride 128 or 256
+  // short: one 64-byte block per element (stride 128, and 64 for a contiguous buffer), packets of two or
+  //    three beats at offsets 64k to 64k + 63 whose last beat holds 1 to 63 bytes
+  // short16: the same elements, every packet 96 bytes at offset 64k + 16
+  localparam int SHAPED_WARM_CYCLES = 1000;
+  localparam int SHAPED_WINDOW_CYCLES = 3000;
+  localparam int SHORT16_WARM_CYCLES = 500;
+  localparam int SHORT16_WINDOW_CYCLES = 1000;
+
+  typedef struct {
+    int handle;
+    int beats_min;
+    int beats_max;
+    int offset_step;
+    int offset_low;
+    int offset_high;
+    int last_min;   // bytes in the last beat
+    int last_max;
+  } packet_shape;
+
+  function automatic packet_shape shape(int handle, int beats_min, int beats_max, int offset_step, int offset_low,
+                                        int offset_high, int last_min = 64, int last_max = 64);
+    packet_shape item;
+    item.handle = handle;
+    item.beats_min = beats_min;
+    item.beats_max = beats_max;
+    item.offset_step = offset_step;
+    item.offset_low = offset_low;
+    item.offset_high = offset_high;
+    item.last_min = last_min;
+    item.last_max = last_max;
+    return item;
+  endfunction
+
+  task automatic shaped_window(input string name, input packet_shape shapes [$], input int warm_cycles,
+                               input int window_cycles);
+    int handles [$];
+    bit listed [int];
+    int first;
+    int reads_before;
+    longint unsigned start_cycle;
+    longint unsigned end_cycle;
+    foreach (shapes[s])
+      if (!listed.exists(shapes[s].handle)) begin
+        listed[shapes[s].handle] = 1'b1;
+        handles.push_back(shapes[s].handle);
+      end
+    host_ready();
+    bresp_delay_min = 2;
+    bresp_delay_max = 2;
+
+    // A fill that runs out of rows flushes the handles warmed before it, which the second pass fetches again
+    warm(handles);
+    warm(handles);
+    reads_before = reads_total;
+
+    first = accept_log.size();
+    start_cycle = 0;
+    end_cycle = 0;
+    while (start_cycle == 0 || cycle <= end_cycle) begin
+      if (stream_queue.size() < 64) begin
+        packet_shape item;
+        int beats;
+        int offset;
+        int last;
+        item = shapes[pick(0, shapes.size() - 1)];
+        beats = pick(item.beats_min, item.beats_max);
+        offset = item.offset_step * pick(0, 4000);
+        offset += pick(item.offset_low, item.offset_high);
+        last = pick(item.last_min, item.last_max);
+        void'(send(item.handle, 32'(offset), random_base(64), 64 * (beats - 1) + last));
+      end
+      if (start_cycle == 0 && accept_log.size() > first) begin
+        start_cycle = accept_log[first] + warm_cycles;
+        end_cycle = start_cycle + window_cycles;
+      end
+      @(posedge clk);
+    end
+    wait_stream(100000);
+    if (reads_total != reads_before)
+      fail($sformatf("bench: %0d descriptor reads during rewalk %s", reads_total - reads_before, name));
+    judge_window(name, start_cycle, end_cycle, window_cycles);
+  endtask
+
+  task automatic shaped_rates();
+    packet_shape shapes [$];
+    store(90, two_leaf_nodes(32, 64, 128, 90));
+    store(91, two_leaf_nodes(64, 64, 128, 91));
+    store(92, two_leaf_nodes(64, 64, 256, 91));
+    store(93, one_leaf_node('{64, 64, 64, 64}, '{0, 0, 0, 0}, 128, 93));
+    store(94, one_leaf_node('{64, 64, 64, 64}, '{0, 0, 0, 0}, 64, 93));
+
+    shapes.push_back(shape(90, 2, 30, 32, 8, 8));
+    shaped_window("inside32", shapes, SHAPED_WARM_CYCLES, SHAPED_WINDOW_CYCLES);
+
+    shapes.delete();
+    shapes.push_back(shape(90, 1, 1, 32, 8, 8));
+    shapes.push_back(shape(90, 1, 1, 32, 8, 8));
+    shapes.push_back(shape(91, 1, 1, 64, 1, 63));
+    shapes.push_back(shape(92, 1, 1, 64, 1, 63));
+    shaped_window("single", shapes, SHAPED_WARM_CYCLES, SHAPED_WINDOW_CYCLES);
+
+    shapes.delete();
+    shapes.push_back(shape(93, 2, 3, 64, 0, 63, 1, 63));
+    shapes.push_back(shape(94, 2, 3, 64, 0, 63, 1, 63));
+    shaped_window("short", shapes, SHAPED_WARM_CYCLES, SHAPED_WINDOW_CYCLES);
+
+    shapes.delete();
+    shapes.push_back(shape(93, 2, 2, 64, 16, 16, 32, 32));
+    shapes.push_back(shape(94, 2, 2, 64, 16, 16, 32, 32));
+    shaped_window("short16", shapes, SHORT16_WARM_CYCLES, SHORT16_WINDOW_CYCLES);
   endtask
 
   // INVAL
