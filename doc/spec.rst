@@ -272,12 +272,12 @@ as the beat's result is present:
   result's run of leaf slots starts exactly at the end (rule 1), repeats its
   leaf node when that node is the whole element (rule 2), and issues an
   early re-walk otherwise (rule 3). Only one early re-walk is issued for each
-  beat. A terminal beat with more than 32 bytes left after its own run may
-  need a second re-walk, from the end of the first one's run, and that one is
-  issued as soon as the first result arrives (see the pair check below).
-  Should a re-walk's leaf end inside the beat again in any other case, which
-  leaf nodes under 32 bytes can cause, a further re-walk is issued when the
-  prepare stage reaches it, and the pieces wait for it.
+  beat. A terminal beat whose rest after its own run looks like two further
+  runs also gets a second re-walk at the same decision, at the beat's last
+  byte (see the pairs below). Should a re-walk's leaf end inside the beat
+  where no second re-walk joins it, which leaf nodes under 32 bytes or of
+  differing lengths can cause, a further re-walk is issued when the prepare
+  stage reaches it, and the pieces wait for it.
 
 A beat's entry is freed only after its decision is made. This also holds for
 a beat that a piece of the beat before it covers completely, so that piece
@@ -301,7 +301,7 @@ end of a terminal beat is cut there. A beat taken as terminal because no
 request was waiting can therefore give two write beats for one block in one
 host line, once for each payload beat.
 
-Re-walk results are kept in a buffer of ``2 * LEVELS + 6`` entries (12 at
+Re-walk results are kept in a buffer of ``2 * LEVELS + 8`` entries (14 at
 three levels), allocated by the decider and taken in beat order. The
 sequencer keeps the element address of the beat that it prepares, and a
 re-walk result whose step flag is set adds the stride to it. A chain of
@@ -311,24 +311,42 @@ sequencer time to consume older entries, so it never waits for an entry
 that only it can free. Shorter leaf nodes need a chain of re-walks, and
 each further link costs a round trip of the walker.
 
-The early re-walk of a terminal beat with more than 32 bytes after its own
-run takes two entries in a row, a pair. A pair check passes the entries in
-the order of their allocation, one or a pair per cycle. At the first entry
-of a pair it waits for the result, and where that run ends inside the beat
-(its reach is below the bytes left after the beat's own run), it issues the
-second re-walk, from the end of the run, into the second entry. The prepare
-stage takes the first entry of a pair only once the check has passed it.
-It makes the same comparison: where the first run reaches the end of the
-beat, it passes over the second entry, which then holds no request, and
-otherwise it goes on to the second entry. A beat that is not terminal never
-needs a pair where leaf nodes cover 32 bytes or more: a re-walk run that
-ends inside the beat leaves less than 32 bytes of it, so the next leaf node
-also holds the start of the next beat, whose run then joins (rule 1).
+A terminal beat takes two entries in a row, a pair, where more than 32
+bytes follow its own run and a run as long as its own one (the bytes before
+and after its walk point) would not reach the end of the beat, in an element
+of 64 bytes or more. Both re-walks are requested at the decision: the first
+from the end of the beat's own run, into the first entry, and the second at
+the beat's last byte, into the second. The second needs no result of the
+first, so both walks run side by side. The prepare stage takes the first
+entry of a pair once both results are present. Where the first run reaches
+the end of the beat, it drops the second entry with the first. Where the
+second run starts where the first ends (the first run's reach and the second
+entry's bytes before its walk point add up to the bytes left less one), it
+takes the second entry from the start of its run in the next cycle, which
+ends the beat. Otherwise it chains a re-walk into the first entry, as for
+any re-walk, and compares again with its result. The walk at the last byte
+lies at most one element on, because the element holds 64 bytes or more, so
+its request is at the last byte less the extent where it passes the element
+end, and its step flag counts from the beat's own element. Its run therefore
+takes the next element only where no run of the beat before it has. A beat
+that is not terminal never needs a pair where leaf nodes cover 32 bytes or
+more: a re-walk run that ends inside the beat leaves less than 32 bytes of
+it, so the next leaf node also holds the start of the next beat, whose run
+then joins (rule 1).
+
+The test for a pair is a guess that the next run is as long as the beat's
+own. It holds for elements whose leaf runs are all of one length. Where the
+next run is longer, a pair's second walk may not be needed and takes a slot
+of the walk front for nothing. Where the next run is shorter than the bytes
+left and those are no more than the beat's own run, the beat gets no pair,
+chains its second re-walk, and the pieces wait for it about one walk, also
+in trees whose runs all cover 32 bytes or more (design review, RR-5).
 
 Three request registers feed the walk front: the prepare stage's chained
-request first, then the pair check's, then the decider's early request. The
+request first, then the pair's second request, then the decider's early
+request. A decision waits while a pair's second request is held, and the
 early request register is loaded again in the cycle in which the front
-takes it, so a re-walk can be decided in every cycle.
+takes it, so a re-walk can be decided in every cycle where no pair is held.
 
 Elements of one node never need the walker after the beat's own walk. A
 beat repeats the node in as many further elements as it reaches, one repeat
@@ -336,7 +354,15 @@ run per cycle, and then ends or joins the next beat's run as after a
 re-walk. Once the beat is decided, the prepare stage prepares one of its
 runs in every cycle, also where the beat's own run came with the beat
 before it (a continuation). Every run gives at least one piece, so the
-write channel stays busy. With one block per element and packets that
+write channel stays busy. Where an advance leaves the next beat's run
+prepared already (a continuation, or a run that reaches into the next beat)
+and that beat needs nothing after its run and ends with it (it is terminal
+or its run ends at its last byte), the advance passes that beat as well, so
+it costs no cycle without a run: a packet whose short last beat ends inside
+the block that the beat before it ran into takes one cycle for each run. The
+prepare stage reads the next entry's flags for this only where its count of
+entries pushed and not yet passed is two or more, a flag registered beside
+the count. With one block per element and packets that
 start inside a block, a beat gives one piece for each run (one 32-byte
 block per element at a stride of 64 bytes, packets 16 bytes into a block:
 two pieces in two cycles).
@@ -347,14 +373,15 @@ last beat at most two. A re-walk holds its buffer entry from its decision
 until the prepare stage takes its run. That is at least one walk,
 ``3 * LEVELS + 9`` cycles, and as long as the decider runs ahead of the
 prepare stage, up to the depth of the result queue, and a pair holds two
-entries. Where every beat needs one re-walk and gives two write beats, as
-with two leaf nodes of 32 bytes in each element and packets at element
-starts, a re-walk is decided in every other cycle and the buffer's
-``2 * LEVELS + 6`` entries keep the write channel busy; the walker then
+entries for one walk. Where every beat needs one re-walk and gives two write
+beats, as with two leaf nodes of 32 bytes in each element and packets at
+element starts, a re-walk is decided in every other cycle; the walker then
 takes one new request and one re-walk per payload beat, its own bound.
-Where such packets start inside an element, every last beat takes a pair,
-the decider stalls on a full buffer and the ingress with it, and the write
-channel falls short of one beat per cycle (design review, RR-3). The last beat of a packet whose bytes run into a further leaf
+Where one-beat packets start inside such elements, each takes a pair for
+three write beats, two entries every three cycles for about one walk and a
+few cycles more, about ``2 * (3 * LEVELS + 13) / 3`` entries; the buffer's
+``2 * LEVELS + 8`` entries keep the write channel busy there at ``LEVELS``
+2 to 4, where ``2 * LEVELS + 6`` leave it idle in some cycles. The last beat of a packet whose bytes run into a further leaf
 node is decided only when its own result arrives, and its re-walk run
 reaches the piece loop about one walk later; the beats queued ahead of it
 keep the write channel busy in that time (see the size of the result queue
@@ -425,15 +452,17 @@ neither, and the whole-element bit stays off the path of the decision.
 
 A re-walk starts at the element remainder where the run ends, the sum of
 the entry's element remainder and its reach. The decider adds them behind
-its one-hot read, a chained request behind the read of the re-walk buffer,
-and the pair check behind its own read of that buffer. The three adds are
+its one-hot read, and a chained request behind the read of the re-walk
+buffer. The decider also adds the beat's byte count less one to its
+element remainder, for a pair's second request. The three adds are
 prefix trees whose levels are kept through
 synthesis, because a ripple of carry cells behind the select does not fit
 in the cycle.
 
 The registers of the early, the pair and the chained request are loaded in
 every cycle in which that request is not held or is taken, so each holds the
-values of the cycle that set it. A chained request is issued only while none is held,
+values of the cycle that set it. The early and the pair request are set by
+the same decision. A chained request is issued only while none is held,
 which an assertion checks, so its 60 registers take no enable from the
 prepare stage's decision to issue it.
 

@@ -410,14 +410,14 @@ module block_sequencer #(
   logic [1:0]         rewalk_count_up;
   logic [1:0]         rewalk_count_down;
   logic [REWALK_BITS-1:0] take_index;
-  logic [RCOUNT_BITS-1:0] unchecked_next;  // entries allocated and not yet passed by the pair check, next
 
-  // A terminal beat's re-walk takes two entries in a row, a pair. Its result is checked on arrival, and
-  // where its run ends inside the beat, the chained re-walk from that end is issued at once into the
-  // second entry. The sequencer therefore finds it there without a further round trip of the walker.
-  logic [REWALKS-1:0] rewalk_pair;     // the entry is the first of a pair
-  logic [REWALKS-1:0] rewalk_checked;  // the first entry of a pair has been checked
-  logic [6:0]         rewalk_rest [REWALKS];  // beat bytes after the beat's own run, for a pair
+  // A terminal beat whose rest looks like two further runs takes two entries in a row, a pair, and both
+  // re-walks are requested at its decision: the first from the end of the beat's own run, the second at
+  // the beat's last byte. Where the first run ends where the second one starts, the sequencer takes the
+  // second from its start and needs no chained re-walk. Where the first run finishes the beat, the second
+  // entry is dropped, and where a gap is left, the first entry is chained as for any re-walk.
+  logic [REWALKS-1:0] rewalk_pair;  // the entry is the first of a pair
+  logic [REWALKS-1:0] rewalk_spec;  // the entry is the second of a pair, walked at the beat's last byte
 
   assign take_index = rewalk_take;
 
@@ -441,17 +441,27 @@ module block_sequencer #(
   end
 
   logic [15:0] take_reach;
-  logic        take_present;  // present, and checked where it is the first entry of a pair
+  logic        take_present;  // present, and where it is the first entry of a pair, its second too
   logic        take_pair;
+  logic        take_spec;
+  logic [15:0] spec_back;     // run bytes before the last byte, in the entry after the take
+  logic [REWALKS-1:0] spec_select;
+
+  assign spec_select = rotate_rewalk(take_select, 2'd1);
 
   always_comb begin
     take_reach   = 16'd0;
     take_present = 1'b0;
     take_pair    = 1'b0;
+    take_spec    = 1'b0;
+    spec_back    = 16'd0;
     for (int i = 0; i < REWALKS; i++) begin
       take_reach   = take_reach | (rewalk_entry[i].reach & {16{take_select[i]}});
-      take_present = take_present | (rewalk_present[i] & (~rewalk_pair[i] | rewalk_checked[i]) & take_select[i]);
+      take_present = take_present
+                   | (rewalk_present[i] & (~rewalk_pair[i] | rewalk_present[(i + 1) % REWALKS]) & take_select[i]);
       take_pair    = take_pair | (rewalk_pair[i] & take_select[i]);
+      take_spec    = take_spec | (rewalk_spec[i] & take_select[i]);
+      spec_back    = spec_back | (rewalk_entry[(i + 1) % REWALKS].back & {16{take_select[i]}});
     end
   end
 
@@ -483,7 +493,6 @@ module block_sequencer #(
   logic [16:0] decide_end;
   logic       request_free;
   logic       decide_pair;   // the re-walk takes a pair of entries
-  logic [6:0] decide_rest;   // beat bytes after the beat's own run
   logic       early_taken;  // the walk front takes the early request in this cycle
 
   // re-walk request registers: chain requests from the prepare stage go first
@@ -511,6 +520,7 @@ module block_sequencer #(
   logic [RESULTS-1:0] whole_node;  // the entry's leaf node is its whole element
   logic [RESULTS-1:0] repeat_once; // one repeat run reaches the end of the entry's beat
   logic [RESULTS-1:0] repeat_joins_next; // the next entry's run starts where one repeat run ends
+  logic [RESULTS-1:0] leaves_pair; // the rest of the entry's beat looks like two further runs
 
   assign decide_next_select = rotate(decide_select, 1);
 
@@ -521,11 +531,10 @@ module block_sequencer #(
     end
   end
 
-  // Re-walk ends of the decider and of a chained request: element_rem + reach behind the entry selects.
-  // The carries come from a prefix tree whose levels are kept, because synthesis otherwise maps the sum
-  // as a ripple of carry cells, and behind the one-hot read the ripple takes most of the cycle.
-  result_t     check_entry;  // the pair check's entry, read below with the check
-
+  // Re-walk ends of the decider and of a chained request, element_rem + reach, and the last byte of the
+  // decider's beat, element_rem + bytes - 1, behind the entry selects. The carries come from a prefix
+  // tree whose levels are kept, because synthesis otherwise maps the sum as a ripple of carry cells, and
+  // behind the one-hot read the ripple takes most of the cycle.
   logic [15:0] end_a [3];
   logic [15:0] end_b [3];
   logic [16:0] end_out [3];
@@ -534,8 +543,8 @@ module block_sequencer #(
   assign end_b[0] = decide_entry.reach;
   assign end_a[1] = rewalk_entry[take_index].element_rem;
   assign end_b[1] = rewalk_entry[take_index].reach;
-  assign end_a[2] = check_entry.element_rem;
-  assign end_b[2] = check_entry.reach;
+  assign end_a[2] = decide_entry.element_rem;
+  assign end_b[2] = {9'd0, bytes_at(decide_select) - 7'd1};
 
   for (genvar n = 0; n < 3; n++) begin : g_end
     (* keep *) logic [4:0][15:0] generated;  // level l: carry out of the group of 2**l bits ending here
@@ -567,6 +576,12 @@ module block_sequencer #(
     localparam int NEXT = (i + 1) % RESULTS;
 
     assign runs_short[i] = (entry[i].reach[15:7] == 9'd0) & (entry[i].reach[6:0] < entry_bytes[i]);
+    // More than 32 bytes follow the run, and a run as long as this one would not reach the beat end.
+    // Elements of 64 bytes or more, so that the beat's last byte lies at most one element on.
+    assign leaves_pair[i] = (entry[i].reach[15:7] == 9'd0) & (entry[i].back[15:7] == 9'd0)
+                          & (entry[i].extent[15:6] != 10'd0)
+                          & ({1'b0, entry[i].reach[6:0]} + 8'd33 <= {1'b0, entry_bytes[i]})
+                          & ({2'd0, entry[i].back[6:0]} + {1'b0, entry[i].reach[6:0], 1'b0} < {2'd0, entry_bytes[i]});
     assign whole_node[i] = entry[i].whole;
     assign joins_next[i] = (entry[NEXT].back[15:7] == 9'd0)
                          & sum_is({10'd0, entry[i].reach[6:0]}, {10'd0, entry[NEXT].back[6:0]}, 17'd64);
@@ -600,8 +615,9 @@ module block_sequencer #(
 
   assign need_more        = |(runs_short & decide_select);
   assign decide_end       = end_out[0];
-  // Two entries are kept free for a decision, so that a pair needs no late term
-  assign request_free     = (~early_valid | early_taken) & (rewalk_used < RCOUNT_BITS'(REWALKS - 1));
+  // Two entries are kept free for a decision, so that a pair needs no late term. A pair's second request
+  // goes first, so a decision waits while one is held.
+  assign request_free     = (~early_valid | early_taken) & ~pair_valid & (rewalk_used < RCOUNT_BITS'(REWALKS - 1));
 
   always_comb begin
     decide_known    = 1'b0;
@@ -631,40 +647,8 @@ module block_sequencer #(
   assign decide_beyond    = need_more & ~decide_continue & ~decide_discarded;
   assign decide_rewalk    = decide_beyond & ~(|(whole_node & decide_select));
   assign decide_go        = decide_present & decide_known & (~decide_beyond | request_free);
-  // Leaf nodes of 32 bytes or more end a beat with one re-walk where at most 32 bytes are left
-  assign decide_pair      = decide_terminal & (decide_rest > 7'd32);
-  assign decide_rest      = bytes_at(decide_select) - decide_entry.reach[6:0];
-
-  // PAIR CHECK
-  // Passes the re-walk entries in the order of their allocation. At the first entry of a pair it waits
-  // for the result and issues the chained re-walk where the run ends inside the beat.
-  logic [REWALKS-1:0]     check_select;
-  logic [REWALK_BITS-1:0] check_index;
-  logic [RCOUNT_BITS-1:0] unchecked;   // entries allocated and not yet passed by the check
-  logic                   check_owed;  // unchecked is nonzero, registered beside it
-  logic                   check_pair;
-  logic                   check_present;
-  logic                   check_need;
-  logic                   check_go;
-  logic                   check_issue;
-  logic [6:0]             check_rest;
-
-  always_comb begin
-    check_entry   = '0;
-    check_pair    = 1'b0;
-    check_present = 1'b0;
-    check_rest    = 7'd0;
-    for (int i = 0; i < REWALKS; i++) begin
-      check_entry   = check_entry | (rewalk_entry[i] & {$bits(result_t){check_select[i]}});
-      check_pair    = check_pair | (rewalk_pair[i] & check_select[i]);
-      check_present = check_present | (rewalk_present[i] & check_select[i]);
-      check_rest    = check_rest | (rewalk_rest[i] & {7{check_select[i]}});
-    end
-  end
-
-  assign check_need  = check_entry.reach < {9'd0, check_rest};
-  assign check_go    = check_owed & (~check_pair | (check_present & (~check_need | ~pair_valid | pair_taken)));
-  assign check_issue = check_go & check_pair & check_need;
+  // Only a terminal beat takes a pair, because a beat that its successor continues ends at that run
+  assign decide_pair      = decide_terminal & |(leaves_pair & decide_select);
 
   // PREPARE
   // Turns results into runs for the piece loop, in message order
@@ -693,8 +677,11 @@ module block_sequencer #(
   logic        prepare_discard;
   logic        prepare_advance;
   logic        prepare_fresh;
+  logic        prepare_skip;   // the advance passes the next beat too, whose run was prepared already
+  logic        prepare_spec;   // the run is a pair's second entry
   logic        rewalk_done;
   logic        rewalk_joins;
+  logic        spec_joins;     // the pair's second run starts where the taken run ends
   logic        chain_issue;
   logic        segment_space;
   logic [2:0]  segment_used;
@@ -707,6 +694,8 @@ module block_sequencer #(
   // an entry only while this count is nonzero.
   logic [SLOT_BITS:0] unprepared;
   logic        prepare_owed;  // unprepared is nonzero, registered beside it
+  logic        prepare_two;   // unprepared is two or more, registered beside it
+  logic [1:0]  prepare_passed;
 
   logic        prepare_present;
   logic        prepare_decided;
@@ -724,6 +713,7 @@ module block_sequencer #(
   logic [6:0]  next_bytes;
   logic [15:0] next_reach;
   logic        next_rewalked;    // the next beat is decided and needs a re-walk
+  logic        next_covered;     // the next beat is decided, needs nothing after its own run and ends it
   logic [7:0]  prepare_extent;   // extent of the entry, 128 for 128 bytes or more
   logic [7:0]  repeat_bytes;     // prepare_extent, registered for the repeat runs
   logic [7:0]  repeat_reach;     // bytes of the repeat runs up to and including the next one
@@ -747,6 +737,8 @@ module block_sequencer #(
   assign next_bytes          = bytes_at(prepare_next_select);
   assign next_reach          = reach_at(prepare_next_select);
   assign next_rewalked       = |(decided & beyond & ~whole_node & prepare_next_select);
+  assign next_covered        = |(decided & ~beyond & ~continued & prepare_next_select)
+                             & (|(terminal & prepare_next_select) | (next_reach == {9'd0, next_bytes}));
 
   assign prepare_extent      = extent_at(prepare_select);
 
@@ -756,6 +748,7 @@ module block_sequencer #(
   assign rewalk_done       = take_reach >= {9'd0, taken_rest};
   assign rewalk_joins      = ~prepare_terminal
                            & sum_is({1'b0, take_reach}, {1'b0, prepare_next_back}, {10'd0, taken_gap});
+  assign spec_joins        = sum_is({1'b0, take_reach}, {1'b0, spec_back}, {10'd0, taken_rest - 7'd1});
   assign repeat_done       = repeat_reach >= {1'b0, prepare_rest};
   assign repeat_joins      = ~prepare_terminal & (prepare_next_back[15:7] == 9'd0)
                            & sum_is({9'd0, repeat_reach}, {10'd0, prepare_next_back[6:0]}, {10'd0, prepare_gap});
@@ -768,7 +761,8 @@ module block_sequencer #(
   assign after_ready      = prepare_decided;
   assign after_simple     = ~prepare_beyond & ~prepare_continued;
   assign after_fresh      = prepare_terminal | (prepare_reach == {9'd0, prepare_bytes});
-  assign rewalk_ready_now = take_present & segment_space & (rewalk_done | rewalk_joins | take_pair | ~chain_valid);
+  assign rewalk_ready_now = take_present & segment_space
+                          & (rewalk_done | rewalk_joins | take_spec | (take_pair & spec_joins) | ~chain_valid);
 
   always_comb begin
     prepare_push           = 1'b0;
@@ -778,6 +772,7 @@ module block_sequencer #(
     prepare_discard        = 1'b0;
     prepare_advance        = 1'b0;
     prepare_fresh          = 1'b1;
+    prepare_spec           = 1'b0;
     chain_issue            = 1'b0;
     case (prepare_state)
       P_OWN: begin
@@ -810,10 +805,15 @@ module block_sequencer #(
         if (rewalk_ready_now) begin
           prepare_push       = 1'b1;
           prepare_use_rewalk = 1'b1;
-          if (rewalk_done) begin
+          if (take_spec) begin
+            prepare_from_start = 1'b1;
+            prepare_spec       = 1'b1;
+            prepare_advance    = 1'b1;
+            prepare_fresh      = 1'b1;
+          end else if (rewalk_done) begin
             prepare_advance = 1'b1;
             prepare_fresh   = 1'b1;
-          end else if (!rewalk_joins && !take_pair) begin
+          end else if (!rewalk_joins && !(take_pair && spec_joins)) begin
             chain_issue = 1'b1;
           end
         end
@@ -842,12 +842,21 @@ module block_sequencer #(
     endcase
   end
 
+  // An advance that leaves the next beat's run prepared passes that beat too where it needs nothing more
+  // and its successor starts afresh, so the beat costs no cycle without a run. The next entry's flags are
+  // read only where it has been pushed since the stage last passed it.
+  assign prepare_skip   = prepare_advance & ~prepare_fresh & prepare_two & next_covered;
+  assign prepare_passed = prepare_skip ? 2'd2 : {1'b0, prepare_advance};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prepare_state  <= P_OWN;
       prepare_select <= RESULTS'(1);
     end else begin
-      if (prepare_advance) begin
+      if (prepare_skip) begin
+        prepare_select <= rotate(prepare_select, 2);
+        prepare_state  <= P_OWN;
+      end else if (prepare_advance) begin
         prepare_select <= prepare_next_select;
         prepare_state  <= prepare_fresh ? P_OWN : next_rewalked ? P_REWALK : P_AFTER;
       end else begin
@@ -867,7 +876,7 @@ module block_sequencer #(
             end
           end
           P_REWALK: begin
-            // after the first entry of a pair, the second holds the chained re-walk
+            // after the first entry of a pair, the second entry is taken next
             if (prepare_push && !chain_issue && !take_pair) begin
               prepare_state <= P_CONTINUE;
             end
@@ -884,14 +893,41 @@ module block_sequencer #(
     end
   end
 
+  logic [SLOT_BITS:0] unprepared_next;
+
+  assign unprepared_next = unprepared + COUNT_BITS'(push) - COUNT_BITS'(prepare_passed);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unprepared   <= '0;
       prepare_owed <= 1'b0;
+      prepare_two  <= 1'b0;
     end else begin
-      unprepared   <= unprepared + COUNT_BITS'(push) - COUNT_BITS'(prepare_advance);
-      prepare_owed <= push | (unprepared > COUNT_BITS'(1)) | ((unprepared == COUNT_BITS'(1)) & ~prepare_advance);
+      unprepared   <= unprepared_next;
+      prepare_owed <= owed_next;
+      prepare_two  <= two_next;
     end
+  end
+
+  // The flags select among bounds formed from the count ahead of the late advance
+  logic owed_next;
+  logic two_next;
+
+  always_comb begin
+    case (prepare_passed)
+      2'd1: begin
+        owed_next = push | (unprepared >= COUNT_BITS'(2));
+        two_next  = push ? (unprepared >= COUNT_BITS'(2)) : (unprepared >= COUNT_BITS'(3));
+      end
+      2'd2: begin
+        owed_next = push | (unprepared >= COUNT_BITS'(3));
+        two_next  = push ? (unprepared >= COUNT_BITS'(3)) : (unprepared >= COUNT_BITS'(4));
+      end
+      default: begin
+        owed_next = push | (unprepared >= COUNT_BITS'(1));
+        two_next  = push ? (unprepared >= COUNT_BITS'(1)) : (unprepared >= COUNT_BITS'(2));
+      end
+    endcase
   end
 
   // The run counts are read only in P_REWALK and P_REPEAT. They load in every cycle of P_OWN and P_AFTER,
@@ -948,7 +984,9 @@ module block_sequencer #(
   logic               read_from_start;
   logic               read_repeat;
   logic               read_discard;
+  logic               read_spec;
   logic               build_carried;  // the element follows the segment built before (re-walk or repeat run)
+  logic               build_spec;
   logic               build_from_start;
   logic               build_discard;
 
@@ -967,7 +1005,9 @@ module block_sequencer #(
     read_from_start  <= prepare_from_start;
     read_repeat      <= prepare_repeat;
     read_discard     <= prepare_discard;
+    read_spec        <= prepare_spec;
     build_carried    <= read_valid & (read_rewalk | read_repeat);
+    build_spec       <= read_valid & read_spec;
     build_from_start <= read_valid & read_from_start;
     build_discard    <= read_valid & read_discard;
   end
@@ -1064,20 +1104,25 @@ module block_sequencer #(
   // Re-walks carry no address. Their element is the beat's own, plus one stride for each re-walk that
   // stepped into the next element, so the build stage keeps the element of the segment it built last,
   // and that element plus its stride. A repeat run is always one element on from the segment before
-  // it. A re-walk or repeat segment can be built in the next cycle.
+  // it. A re-walk or repeat segment can be built in the next cycle. A pair's second entry was walked
+  // from the beat's own element, and its elements are at least 64 bytes, so its beat steps at most once:
+  // it steps only where no run of the beat before it has.
   logic [63:0] prepare_element;
+  logic        beat_stepped;   // a run of this beat after its own one stepped into the next element
+  logic        carried_step;
   logic [16:0] stepped_low;
   logic [47:0] stepped_high;
   logic [63:0] stepped_element;
   logic [63:0] source_element;
   logic [5:0]  source_line_byte;
 
+  assign carried_step     = build_entry.step & ~(build_spec & beat_stepped);
   assign stepped_element  = {stepped_low[16] ? stepped_high : prepare_element[63:16], stepped_low[15:0]};
   assign source_element   = ~build_carried ? build_entry.element
-                          : build_entry.step ? stepped_element
+                          : carried_step ? stepped_element
                           : prepare_element;
   assign source_line_byte = ~build_carried ? build_entry.element[5:0]
-                          : build_entry.step ? stepped_low[5:0]
+                          : carried_step ? stepped_low[5:0]
                           : prepare_element[5:0];
 
   // The upper part steps by one, and each source is stepped ahead of the source select
@@ -1090,7 +1135,7 @@ module block_sequencer #(
   assign prepare_high_next = prepare_element[63:16] + 48'd1;
   assign stepped_high_next = stepped_high + 48'd1;
   assign source_high_next  = ~build_carried ? entry_high_next
-                           : build_entry.step && stepped_low[16] ? stepped_high_next
+                           : carried_step && stepped_low[16] ? stepped_high_next
                            : prepare_high_next;
 
   always_ff @(posedge clk) begin
@@ -1098,6 +1143,7 @@ module block_sequencer #(
       prepare_element <= source_element;
       stepped_low     <= {1'b0, source_element[15:0]} + {1'b0, build_entry.stride};
       stepped_high    <= source_high_next;
+      beat_stepped    <= build_carried & (beat_stepped | carried_step);
     end
   end
 
@@ -1538,7 +1584,7 @@ module block_sequencer #(
       if (decide_go && decide_rewalk) begin
         early_valid <= 1'b1;
       end
-      if (check_issue) begin
+      if (decide_go && decide_rewalk && decide_pair) begin
         pair_valid <= 1'b1;
       end
       if (chain_issue) begin
@@ -1573,7 +1619,7 @@ module block_sequencer #(
       if (decide_go && decide_rewalk) begin
         early_held <= 1'b1;
       end
-      if (check_issue) begin
+      if (decide_go && decide_rewalk && decide_pair) begin
         pair_held <= 1'b1;
       end
       if (chain_issue) begin
@@ -1586,7 +1632,8 @@ module block_sequencer #(
 
   // Each request is loaded in every cycle in which it is not held or is taken, so it holds the decision
   // that set it. A chain request is issued only while none is held, and its registers then need no enable
-  // from the prepare stage's late decision.
+  // from the prepare stage's late decision. A pair's two requests are loaded together, and the early one
+  // waits behind the pair's second.
   assign early_taken = early_valid & ~chain_valid & ~pair_valid & rewalk_ready;
   assign pair_taken  = pair_valid & ~chain_valid & rewalk_ready;
 
@@ -1597,8 +1644,8 @@ module block_sequencer #(
       early_end     <= decide_end;
     end
     if (!pair_valid || pair_taken) begin
-      pair_slot     <= rewalk_step_next(check_index);
-      pair_shape    <= {check_entry.extent, check_entry.root, check_entry.stored.stride};
+      pair_slot     <= rewalk_step_next(rewalk_alloc);
+      pair_shape    <= {decide_entry.extent, decide_entry.root, decide_entry.stored.stride};
       pair_end      <= end_out[2];
     end
     if (!chain_valid) begin
@@ -1609,17 +1656,29 @@ module block_sequencer #(
     end
   end
 
-  // At an element end the walk continues in the next element at remainder 0
+  // A run's end at the element end continues in the next element at remainder 0. A pair's second request,
+  // at the beat's last byte, lies at most one element on, so past the element end its remainder is the
+  // end less the extent. Each request's step and remainder are formed from its own registers, ahead of
+  // the select.
   logic [39:0] request_shape;
-  logic [16:0] request_end;
+  logic        chain_over;
+  logic        pair_over;
+  logic        early_over;
+  logic [16:0] pair_past;
+
+  assign chain_over = chain_end >= {1'b0, chain_shape[39:24]};
+  assign pair_over  = pair_end >= {1'b0, pair_shape[39:24]};
+  assign early_over = early_end >= {1'b0, early_shape[39:24]};
+  assign pair_past  = pair_end - {1'b0, pair_shape[39:24]};
 
   assign request_shape  = chain_valid ? chain_shape : pair_valid ? pair_shape : early_shape;
-  assign request_end    = chain_valid ? chain_end : pair_valid ? pair_end : early_end;
 
   assign rewalk_valid   = chain_valid | pair_valid | early_valid;
   assign rewalk_slot    = chain_valid ? chain_slot : pair_valid ? pair_slot : early_slot;
-  assign rewalk_step    = request_end >= {1'b0, request_shape[39:24]};
-  assign rewalk_rem     = rewalk_step ? 16'd0 : request_end[15:0];
+  assign rewalk_step    = chain_valid ? chain_over : pair_valid ? pair_over : early_over;
+  assign rewalk_rem     = chain_valid ? (chain_over ? 16'd0 : chain_end[15:0])
+                        : pair_valid ? (pair_over ? pair_past[15:0] : pair_end[15:0])
+                        : (early_over ? 16'd0 : early_end[15:0]);
   assign rewalk_root    = request_shape[23:16];
   assign rewalk_stride  = request_shape[15:0];
   assign rewalk_extent  = request_shape[39:24];
@@ -1646,11 +1705,7 @@ module block_sequencer #(
       take_select    <= REWALKS'(1);
       rewalk_used    <= '0;
       rewalk_pair    <= '0;
-      rewalk_checked <= '0;
-      check_index    <= '0;
-      check_select   <= REWALKS'(1);
-      unchecked      <= '0;
-      check_owed     <= 1'b0;
+      rewalk_spec    <= '0;
       rewalk_none    <= 1'b1;
     end else begin
       used <= used_next;
@@ -1702,28 +1757,21 @@ module block_sequencer #(
       if (result_valid && result_rewalk) begin
         rewalk_present[result_slot[REWALK_BITS-1:0]] <= 1'b1;
       end
+      // A pair whose first run finishes the beat drops its second entry with it
       if (prepare_use_rewalk) begin
         for (int i = 0; i < REWALKS; i++) begin
-          if (take_select[i]) begin
+          if (take_select[i] || (spec_select[i] && rewalk_count_down == 2'd2)) begin
             rewalk_present[i] <= 1'b0;
           end
         end
       end
       if (decide_go && decide_rewalk) begin
-        rewalk_alloc                               <= rewalk_step_by(rewalk_alloc, rewalk_count_up);
-        rewalk_pair[rewalk_alloc]                  <= decide_pair;
+        rewalk_alloc                                <= rewalk_step_by(rewalk_alloc, rewalk_count_up);
+        rewalk_pair[rewalk_alloc]                   <= decide_pair;
+        rewalk_spec[rewalk_alloc]                   <= 1'b0;
         rewalk_pair[rewalk_step_next(rewalk_alloc)] <= 1'b0;
-        rewalk_checked[rewalk_alloc]               <= 1'b0;
+        rewalk_spec[rewalk_step_next(rewalk_alloc)] <= decide_pair;
       end
-      if (check_go && check_pair) begin
-        rewalk_checked[check_index] <= 1'b1;
-      end
-      if (check_go) begin
-        check_index  <= rewalk_step_by(check_index, check_pair ? 2'd2 : 2'd1);
-        check_select <= rotate_rewalk(check_select, check_pair ? 2'd2 : 2'd1);
-      end
-      unchecked  <= unchecked_next;
-      check_owed <= unchecked_next != '0;
       if (rewalk_count_down != 2'd0) begin
         rewalk_take <= rewalk_step_by(rewalk_take, rewalk_count_down);
         take_select <= rotate_rewalk(take_select, rewalk_count_down);
@@ -1736,15 +1784,6 @@ module block_sequencer #(
   assign rewalk_count_up   = !(decide_go && decide_rewalk) ? 2'd0 : decide_pair ? 2'd2 : 2'd1;
   assign rewalk_count_down = !(prepare_use_rewalk && !chain_issue) ? 2'd0 : (take_pair && rewalk_done) ? 2'd2 : 2'd1;
   assign rewalk_used_next  = rewalk_used + RCOUNT_BITS'(rewalk_count_up) - RCOUNT_BITS'(rewalk_count_down);
-  assign unchecked_next    = unchecked + RCOUNT_BITS'(rewalk_count_up)
-                           - (!check_go ? RCOUNT_BITS'(0) : check_pair ? RCOUNT_BITS'(2) : RCOUNT_BITS'(1));
-
-  // The rest of a pair's beat is kept beside its first entry
-  always_ff @(posedge clk) begin
-    if (decide_go && decide_rewalk) begin
-      rewalk_rest[rewalk_alloc] <= decide_rest;
-    end
-  end
 
   // STATUS
   // The counters' zero flags stand for their compares, so the status is a narrow AND of flops.
@@ -1789,7 +1828,7 @@ module block_sequencer #(
 
   property owed_flag_matches;
     @(posedge clk) disable iff (!rst_n)
-      prepare_owed == (unprepared != '0);
+      (prepare_owed == (unprepared != '0)) && (prepare_two == (unprepared >= COUNT_BITS'(2)));
   endproperty
 
   assert property (owed_flag_matches)
@@ -1803,21 +1842,40 @@ module block_sequencer #(
   assert property (pair_only_terminal)
     else $error("pair of re-walk entries taken for a beat that is not terminal");
 
-  property pair_chain_issued;
+  property pair_in_order;
     @(posedge clk) disable iff (!rst_n)
-      prepare_use_rewalk && take_pair && !rewalk_done |-> rewalk_checked[take_index];
+      prepare_use_rewalk && take_pair |-> (spec_select & rewalk_spec) != '0;
   endproperty
 
-  assert property (pair_chain_issued)
-    else $error("first entry of a pair taken before its check");
+  assert property (pair_in_order)
+    else $error("first entry of a pair taken without its second entry after it");
 
-  property check_behind_allocation;
+  // The second entry of a pair is taken only right after its first entry's run joined it
+  logic spec_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spec_due <= 1'b0;
+    end else if (prepare_use_rewalk) begin
+      spec_due <= take_pair & spec_joins & ~rewalk_done;
+    end
+  end
+
+  property spec_after_first;
     @(posedge clk) disable iff (!rst_n)
-      (check_owed == (unchecked != '0)) && (unchecked <= rewalk_used);
+      prepare_use_rewalk && take_spec |-> spec_due && prepare_terminal;
   endproperty
 
-  assert property (check_behind_allocation)
-    else $error("pair check ahead of the re-walk allocation");
+  assert property (spec_after_first)
+    else $error("second entry of a pair taken out of turn");
+
+  property skip_pushed;
+    @(posedge clk) disable iff (!rst_n)
+      prepare_skip |-> unprepared >= COUNT_BITS'(2);
+  endproperty
+
+  assert property (skip_pushed)
+    else $error("prepare stage passed a beat that was not pushed");
 
   property chain_issued_free;
     @(posedge clk) disable iff (!rst_n)

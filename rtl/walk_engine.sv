@@ -54,11 +54,14 @@ module walk_engine #(
 
   localparam int QUEUE   = 8;
   // A last beat's result arrives one walk after its push and its re-walk's run is prepared one walk after
-  // that, so the results queued ahead of it cover two walks, about 6 * LEVELS + 20 cycles, and a few spare.
-  // Where every beat needs a re-walk, one is issued in every other cycle and each holds its entry for about
-  // one walk, so 2 * LEVELS + 6 entries cover it.
+  // that, so the results queued ahead of it cover two walks, about 6 * LEVELS + 20 cycles, and a few spare
+  // (6 * LEVELS + 20 leaves idle write cycles with two 64-byte leaf nodes per element).
+  // A re-walk holds its entry for about one walk and a few cycles. One-beat packets that start inside an
+  // element of two 32-byte leaf nodes take a pair of entries for three write beats, which asks for
+  // 2 * (3 * LEVELS + 13) / 3 entries; 2 * LEVELS + 8 keep the write channel busy at LEVELS 2 to 4, and
+  // 2 * LEVELS + 6 do not.
   localparam int RESULTS   = 6 * LEVELS + 24;
-  localparam int REWALKS   = 2 * LEVELS + 6;
+  localparam int REWALKS   = 2 * LEVELS + 8;
   localparam int SLOT_BITS = $clog2(RESULTS > REWALKS ? RESULTS : REWALKS);
   localparam int STAGES  = 3 * LEVELS + 6;  // last stage holds the walker output
 
