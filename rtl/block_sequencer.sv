@@ -105,8 +105,8 @@ module block_sequencer #(
     logic [15:0] extent;
     logic [7:0]  root;
     logic [15:0] element_rem;  // element remainder at the walk point
-    logic [15:0] back;         // run bytes before the walk point
-    logic [15:0] reach;        // run bytes from the walk point on
+    logic [7:0]  back;         // run bytes before the walk point, 128 to 255 for 128 or more
+    logic [7:0]  reach;        // run bytes from the walk point on, the same
     stored_t     stored;
   } result_t;
 
@@ -281,8 +281,8 @@ module block_sequencer #(
     incoming.extent             = result_extent;
     incoming.root               = result_root;
     incoming.element_rem        = result_element_rem;
-    incoming.back               = in_into[in_start];
-    incoming.reach              = in_after[2'(in_end - 3'd1)];
+    incoming.back               = {|in_into[in_start][15:7], in_into[in_start][6:0]};
+    incoming.reach              = {|in_after[2'(in_end - 3'd1)][15:7], in_after[2'(in_end - 3'd1)][6:0]};
     incoming.stored.stride      = result_stride;
     incoming.stored.element     = result_element;
     incoming.stored.step        = result_step;
@@ -379,14 +379,14 @@ module block_sequencer #(
   function automatic logic [15:0] reach_at(input logic [RESULTS-1:0] select);
     reach_at = 16'd0;
     for (int i = 0; i < RESULTS; i++) begin
-      reach_at = reach_at | (entry[i].reach & {16{select[i]}});
+      reach_at = reach_at | ({8'd0, entry[i].reach} & {16{select[i]}});
     end
   endfunction
 
   function automatic logic [15:0] back_at(input logic [RESULTS-1:0] select);
     back_at = 16'd0;
     for (int i = 0; i < RESULTS; i++) begin
-      back_at = back_at | (entry[i].back & {16{select[i]}});
+      back_at = back_at | ({8'd0, entry[i].back} & {16{select[i]}});
     end
   endfunction
 
@@ -456,12 +456,12 @@ module block_sequencer #(
     take_spec    = 1'b0;
     spec_back    = 16'd0;
     for (int i = 0; i < REWALKS; i++) begin
-      take_reach   = take_reach | (rewalk_entry[i].reach & {16{take_select[i]}});
+      take_reach   = take_reach | ({8'd0, rewalk_entry[i].reach} & {16{take_select[i]}});
       take_present = take_present
                    | (rewalk_present[i] & (~rewalk_pair[i] | rewalk_present[(i + 1) % REWALKS]) & take_select[i]);
       take_pair    = take_pair | (rewalk_pair[i] & take_select[i]);
       take_spec    = take_spec | (rewalk_spec[i] & take_select[i]);
-      spec_back    = spec_back | (rewalk_entry[(i + 1) % REWALKS].back & {16{take_select[i]}});
+      spec_back    = spec_back | ({8'd0, rewalk_entry[(i + 1) % REWALKS].back} & {16{take_select[i]}});
     end
   end
 
@@ -540,9 +540,9 @@ module block_sequencer #(
   logic [16:0] end_out [3];
 
   assign end_a[0] = decide_entry.element_rem;
-  assign end_b[0] = decide_entry.reach;
+  assign end_b[0] = {8'd0, decide_entry.reach};
   assign end_a[1] = rewalk_entry[take_index].element_rem;
-  assign end_b[1] = rewalk_entry[take_index].reach;
+  assign end_b[1] = {8'd0, rewalk_entry[take_index].reach};
   assign end_a[2] = decide_entry.element_rem;
   assign end_b[2] = {9'd0, bytes_at(decide_select) - 7'd1};
 
@@ -575,15 +575,15 @@ module block_sequencer #(
   for (genvar i = 0; i < RESULTS; i++) begin : g_decide_test
     localparam int NEXT = (i + 1) % RESULTS;
 
-    assign runs_short[i] = (entry[i].reach[15:7] == 9'd0) & (entry[i].reach[6:0] < entry_bytes[i]);
+    assign runs_short[i] = (~entry[i].reach[7]) & (entry[i].reach[6:0] < entry_bytes[i]);
     // More than 32 bytes follow the run, and a run as long as this one would not reach the beat end.
     // Elements of 64 bytes or more, so that the beat's last byte lies at most one element on.
-    assign leaves_pair[i] = (entry[i].reach[15:7] == 9'd0) & (entry[i].back[15:7] == 9'd0)
+    assign leaves_pair[i] = (~entry[i].reach[7]) & (~entry[i].back[7])
                           & (entry[i].extent[15:6] != 10'd0)
                           & ({1'b0, entry[i].reach[6:0]} + 8'd33 <= {1'b0, entry_bytes[i]})
                           & ({2'd0, entry[i].back[6:0]} + {1'b0, entry[i].reach[6:0], 1'b0} < {2'd0, entry_bytes[i]});
     assign whole_node[i] = entry[i].whole;
-    assign joins_next[i] = (entry[NEXT].back[15:7] == 9'd0)
+    assign joins_next[i] = (~entry[NEXT].back[7])
                          & sum_is({10'd0, entry[i].reach[6:0]}, {10'd0, entry[NEXT].back[6:0]}, 17'd64);
 
     // Registered, so its add is off the prepare stage's path. The prepare stage reads it only once the
@@ -602,7 +602,7 @@ module block_sequencer #(
     logic joins_q;
 
     always_ff @(posedge clk) begin
-      joins_q <= (entry[i].extent[15:7] == 9'd0) & (entry[NEXT].back[15:7] == 9'd0)
+      joins_q <= (entry[i].extent[15:7] == 9'd0) & (~entry[NEXT].back[7])
                & (({2'd0, entry[i].reach[6:0]} + {2'd0, entry[i].extent[6:0]} + {2'd0, entry[NEXT].back[6:0]})
                   == 9'd64);
     end
