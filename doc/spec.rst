@@ -272,12 +272,13 @@ as the beat's result is present:
   result's run of leaf slots starts exactly at the end (rule 1), repeats its
   leaf node when that node is the whole element (rule 2), and issues an
   early re-walk otherwise (rule 3). Only one early re-walk is issued for each
-  beat. A terminal beat whose rest after its own run looks like two further
-  runs also gets a second re-walk at the same decision, at the beat's last
-  byte (see the pairs below). Should a re-walk's leaf end inside the beat
-  where no second re-walk joins it, which leaf nodes under 32 bytes or of
-  differing lengths can cause, a further re-walk is issued when the prepare
-  stage reaches it, and the pieces wait for it.
+  beat. A terminal beat with more than 32 bytes after its own run gets a
+  second re-walk as well, at the same decision where its rest looks like two
+  further runs, and otherwise as soon as the first result shows that its run
+  ends inside the beat (see the pairs below). Should a re-walk's leaf end
+  inside the beat again, which leaf nodes under 32 bytes can cause, a
+  further re-walk is issued when the prepare stage reaches it, and the
+  pieces wait for it.
 
 A beat's entry is freed only after its decision is made. This also holds for
 a beat that a piece of the beat before it covers completely, so that piece
@@ -311,10 +312,10 @@ sequencer time to consume older entries, so it never waits for an entry
 that only it can free. Shorter leaf nodes need a chain of re-walks, and
 each further link costs a round trip of the walker.
 
-A terminal beat takes two entries in a row, a pair, where more than 32
-bytes follow its own run and a run as long as its own one (the bytes before
-and after its walk point) would not reach the end of the beat, in an element
-of 64 bytes or more. Both re-walks are requested at the decision: the first
+A terminal beat with more than 32 bytes after its own run takes two entries
+in a row, a pair. Where a run as long as its own one (the bytes before and
+after its walk point) would not reach the end of the beat, in an element of
+64 bytes or more, both re-walks are requested at the decision: the first
 from the end of the beat's own run, into the first entry, and the second at
 the beat's last byte, into the second. The second needs no result of the
 first, so both walks run side by side. The prepare stage takes the first
@@ -334,16 +335,29 @@ more: a re-walk run that ends inside the beat leaves less than 32 bytes of
 it, so the next leaf node also holds the start of the next beat, whose run
 then joins (rule 1).
 
-The test for a pair is a guess that the next run is as long as the beat's
-own. It holds for elements whose leaf runs are all of one length. Where the
-next run is longer, a pair's second walk may not be needed and takes a slot
-of the walk front for nothing. Where the next run is shorter than the bytes
-left and those are no more than the beat's own run, the beat gets no pair,
-chains its second re-walk, and the pieces wait for it about one walk, also
-in trees whose runs all cover 32 bytes or more (design review, RR-5).
+Otherwise the pair is checked. The first result is compared with the bytes
+left after the beat's own run, kept beside the first entry, as it leaves the
+walker, and where its run ends inside the beat, the second re-walk, from the
+end of that run, is requested at once into the second entry; its end is the
+result's element remainder less its remainder in the node plus the sum at
+the run's last slot, all registers of the walker's last stage. The prepare
+stage then takes the second entry after the first as a re-walk of its own.
+Where the request register for it is still held, the prepare stage requests
+the second re-walk itself when it takes the first entry, into the second.
 
-Three request registers feed the walk front: the prepare stage's chained
-request first, then the pair's second request, then the decider's early
+The choice between the two kinds of pair is a guess that the next run is as
+long as the beat's own. It holds for elements whose leaf runs are all of
+one length. Where the next run is longer, a requested second walk may not be
+needed and takes a slot of the walk front for nothing. Where the next run is
+shorter than the bytes left and those are no more than the beat's own run,
+the pair is checked, and the pieces wait for the second walk, which starts
+one walk after the decision; the write channel then falls short of a beat
+per cycle, also in trees whose runs all cover 32 bytes or more (design
+review, RR-5).
+
+Four request registers feed the walk front: the prepare stage's chained
+request first, then a checked pair's second request, then the second
+request of a pair requested at the decision, then the decider's early
 request. A decision waits while a pair's second request is held, and the
 early request register is loaded again in the cycle in which the front
 takes it, so a re-walk can be decided in every cycle where no pair is held.
@@ -433,14 +447,21 @@ queue, the piece queue and the re-walk buffer therefore each keep a zero flag,
 registered beside the count, and the status reads the flags, not the count
 bits that also drive the queues' own logic. An assertion checks that each
 flag matches its count.
-The three re-walk request flags drive the walk front's selects, so the idle
+The four re-walk request flags drive the walk front's selects, so the idle
 and empty outputs read copies of them, loaded by the same logic.
 
-The decider's tests do not read the 16-bit fields of its beat. Two tests
-are made beside every entry of the result queue: whether the entry's run
-ends inside its beat (its reach is below the beat's byte count), and whether
-the next entry's run starts where this one ends (the reach and the next
-entry's bytes before its walk point add up to 64). Whether the leaf node is
+The decider's tests do not read the 16-bit fields of its beat. As a result
+enters the queue, it is compared with the byte count that was pushed into
+its entry long before: whether its run ends inside the beat (its reach is
+below the byte count), whether it ends at the beat's last byte, whether more
+than 32 bytes follow it and whether they look like two further runs, and
+64 less its reach is kept. Each is one bit or a short field of the entry.
+Beside every entry, the test whether the next entry's run starts where
+this one ends compares that difference with the next entry's bytes before
+its walk point. The bytes before and after the walk point are kept as 8
+bits, any count of 128 or more as one value, because every test that reads
+them compares them with a beat's bytes, and a re-walk's end adds the reach
+only where the run ends inside the beat. Whether the leaf node is
 the whole element is found as the result enters the queue, from three
 compares of registered fields beside the subtracts, and is kept as one bit
 of the entry. The decider selects one bit of each, so its decision and the

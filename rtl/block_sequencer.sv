@@ -102,6 +102,11 @@ module block_sequencer #(
 
   typedef struct packed {
     logic        whole;        // the leaf node's slots are all leaf blocks and cover the element
+    logic        short_run;    // the run ends inside the beat: reach below the beat's bytes
+    logic        fills;        // the run ends at the beat's last byte
+    logic        leaves_more;  // more than 32 bytes of the beat follow the run
+    logic        leaves_pair;  // and they look like two further runs
+    logic [6:0]  gap;          // 64 less the reach, where the run ends inside the beat
     logic [15:0] extent;
     logic [7:0]  root;
     logic [15:0] element_rem;  // element remainder at the walk point
@@ -181,6 +186,9 @@ module block_sequencer #(
   function automatic logic ends_within(input logic [15:0] left, input logic [6:0] room);
     ends_within = left[15:7] == 9'd0 && left[6:0] <= room;
   endfunction
+
+  // Beat byte counts of the result queue, written at the push
+  logic [6:0]  entry_bytes [RESULTS];
 
   // RESULT FORMAT
   result_t incoming;
@@ -276,13 +284,38 @@ module block_sequencer #(
 
   assign in_whole = (in_leaf == 4'b1111) & (in_sum[3] == result_extent) & (result_element_rem == in_rem);
 
+  // The decider's and the prepare stage's tests of an entry's run against its beat's bytes are made as the
+  // result enters the queue, from the bytes pushed into its entry long before, so they read one bit later
+  logic [6:0]  in_bytes;
+  logic [7:0]  in_reach;   // run bytes from the walk point on, 128 to 255 for 128 or more
+  logic [7:0]  in_back;
+
+  always_comb begin
+    in_bytes = 7'd0;
+    for (int i = 0; i < RESULTS; i++) begin
+      in_bytes = in_bytes | (entry_bytes[i] & {7{result_slot == SLOT_BITS'(i)}});
+    end
+  end
+
+  assign in_reach = {|in_after[2'(in_end - 3'd1)][15:7], in_after[2'(in_end - 3'd1)][6:0]};
+  assign in_back  = {|in_into[in_start][15:7], in_into[in_start][6:0]};
+
   always_comb begin
     incoming.whole              = in_whole;
+    // More than 32 bytes follow the run, and a run as long as this one would not reach the beat end.
+    // Elements of 64 bytes or more, so that the beat's last byte lies at most one element on.
+    incoming.short_run          = ~in_reach[7] & (in_reach[6:0] < in_bytes);
+    incoming.fills              = in_reach == {1'b0, in_bytes};
+    incoming.leaves_more        = ~in_reach[7] & ({1'b0, in_reach[6:0]} + 8'd33 <= {1'b0, in_bytes});
+    incoming.leaves_pair        = ~in_reach[7] & ~in_back[7] & (result_extent[15:6] != 10'd0)
+                                & ({1'b0, in_reach[6:0]} + 8'd33 <= {1'b0, in_bytes})
+                                & ({2'd0, in_back[6:0]} + {1'b0, in_reach[6:0], 1'b0} < {2'd0, in_bytes});
+    incoming.gap                = 7'd64 - in_reach[6:0];
     incoming.extent             = result_extent;
     incoming.root               = result_root;
     incoming.element_rem        = result_element_rem;
-    incoming.back               = {|in_into[in_start][15:7], in_into[in_start][6:0]};
-    incoming.reach              = {|in_after[2'(in_end - 3'd1)][15:7], in_after[2'(in_end - 3'd1)][6:0]};
+    incoming.back               = in_back;
+    incoming.reach              = in_reach;
     incoming.stored.stride      = result_stride;
     incoming.stored.element     = result_element;
     incoming.stored.step        = result_step;
@@ -299,7 +332,6 @@ module block_sequencer #(
 
   // RESULT QUEUE
   result_t     entry [RESULTS];
-  logic [6:0]  entry_bytes [RESULTS];
   logic        entry_last [RESULTS];
   logic [8:0]  entry_beat [RESULTS];
   logic        entry_joined [RESULTS];
@@ -411,13 +443,21 @@ module block_sequencer #(
   logic [1:0]         rewalk_count_down;
   logic [REWALK_BITS-1:0] take_index;
 
-  // A terminal beat whose rest looks like two further runs takes two entries in a row, a pair, and both
-  // re-walks are requested at its decision: the first from the end of the beat's own run, the second at
-  // the beat's last byte. Where the first run ends where the second one starts, the sequencer takes the
-  // second from its start and needs no chained re-walk. Where the first run finishes the beat, the second
-  // entry is dropped, and where a gap is left, the first entry is chained as for any re-walk.
-  logic [REWALKS-1:0] rewalk_pair;  // the entry is the first of a pair
-  logic [REWALKS-1:0] rewalk_spec;  // the entry is the second of a pair, walked at the beat's last byte
+  // A terminal beat with more than 32 bytes after its own run takes two entries in a row, a pair. Where its
+  // rest looks like two further runs, both re-walks are requested at its decision: the first from the end
+  // of the beat's own run, the second at the beat's last byte. Where the first run ends where the second
+  // one starts, the sequencer takes the second from its start; where the first run finishes the beat, the
+  // second entry is dropped; where a gap is left, the first entry is chained as for any re-walk. Otherwise
+  // the pair is checked: the first result is compared with the beat's rest as it leaves the walker, and
+  // where its run ends inside the beat the second re-walk, from that end, is requested at once into the
+  // second entry. Where the request register for it is held, the prepare stage chains into the second
+  // entry when it takes the first.
+  logic [REWALKS-1:0] rewalk_pair;   // the entry is the first of a pair
+  logic [REWALKS-1:0] rewalk_spec;   // the entry is the second of a pair, walked at the beat's last byte
+  logic [REWALKS-1:0] rewalk_check;  // the first entry of a checked pair, its result not yet arrived
+  logic [REWALKS-1:0] rewalk_wait;   // the first entry of a pair whose second re-walk has been requested
+  logic [REWALKS-1:0] rewalk_late;   // the first entry of a checked pair whose second request waits
+  logic [6:0]         rewalk_rest [REWALKS];  // beat bytes after the beat's own run, for a checked pair
 
   assign take_index = rewalk_take;
 
@@ -446,8 +486,12 @@ module block_sequencer #(
   logic        take_spec;
   logic [15:0] spec_back;     // run bytes before the last byte, in the entry after the take
   logic [REWALKS-1:0] spec_select;
+  logic        take_checked;  // the first entry of a checked pair
+  logic        take_late;     // and its second request waits for the prepare stage
 
-  assign spec_select = rotate_rewalk(take_select, 2'd1);
+  assign spec_select  = rotate_rewalk(take_select, 2'd1);
+  assign take_checked = take_pair & ~(|(spec_select & rewalk_spec));
+  assign take_late    = |(take_select & rewalk_late);
 
   always_comb begin
     take_reach   = 16'd0;
@@ -458,7 +502,7 @@ module block_sequencer #(
     for (int i = 0; i < REWALKS; i++) begin
       take_reach   = take_reach | ({8'd0, rewalk_entry[i].reach} & {16{take_select[i]}});
       take_present = take_present
-                   | (rewalk_present[i] & (~rewalk_pair[i] | rewalk_present[(i + 1) % REWALKS]) & take_select[i]);
+                   | (rewalk_present[i] & (~rewalk_wait[i] | rewalk_present[(i + 1) % REWALKS]) & take_select[i]);
       take_pair    = take_pair | (rewalk_pair[i] & take_select[i]);
       take_spec    = take_spec | (rewalk_spec[i] & take_select[i]);
       spec_back    = spec_back | ({8'd0, rewalk_entry[(i + 1) % REWALKS].back} & {16{take_select[i]}});
@@ -493,6 +537,8 @@ module block_sequencer #(
   logic [16:0] decide_end;
   logic       request_free;
   logic       decide_pair;   // the re-walk takes a pair of entries
+  logic       decide_spec;   // and both are requested at once
+  logic [6:0] decide_rest;   // beat bytes after the beat's own run
   logic       early_taken;  // the walk front takes the early request in this cycle
 
   // re-walk request registers: chain requests from the prepare stage go first
@@ -506,6 +552,13 @@ module block_sequencer #(
   logic [16:0] chain_end;
   logic        pair_valid;
   logic        pair_taken;
+  logic        arrive_valid;   // a checked pair's second request, from its first result
+  logic        arrive_taken;
+  logic        arrive_need;    // a checked pair's first result leaves the beat unfinished
+  logic        arrive_load;
+  logic [REWALK_BITS-1:0] arrive_slot;
+  logic [39:0] arrive_shape;
+  logic [16:0] arrive_end;
   logic [REWALK_BITS-1:0] pair_slot;
   logic [39:0] pair_shape;
   logic [16:0] pair_end;
@@ -520,7 +573,9 @@ module block_sequencer #(
   logic [RESULTS-1:0] whole_node;  // the entry's leaf node is its whole element
   logic [RESULTS-1:0] repeat_once; // one repeat run reaches the end of the entry's beat
   logic [RESULTS-1:0] repeat_joins_next; // the next entry's run starts where one repeat run ends
-  logic [RESULTS-1:0] leaves_pair; // the rest of the entry's beat looks like two further runs
+  logic [RESULTS-1:0] leaves_more; // more than 32 bytes of the entry's beat follow its run
+  logic [RESULTS-1:0] leaves_pair; // and they look like two further runs
+  logic [RESULTS-1:0] fills_beat;  // the entry's run ends at its beat's last byte
 
   assign decide_next_select = rotate(decide_select, 1);
 
@@ -570,21 +625,18 @@ module block_sequencer #(
     assign end_out[n] = {generated[4][15], propagated[0] ^ {generated[4][14:0], 1'b0}};
   end
 
-  // Both tests are made beside every entry, so the decider selects single bits and not 16-bit fields.
-  // joins_next is used only where runs_short holds, so the reach is below 64 and the sum fits in 8 bits.
+  // The tests are made as the result enters the queue, or beside every entry, so the decider selects single
+  // bits and not 16-bit fields. joins_next is used only where runs_short holds, so the reach is below 64 and
+  // the gap is 1 to 64.
   for (genvar i = 0; i < RESULTS; i++) begin : g_decide_test
     localparam int NEXT = (i + 1) % RESULTS;
 
-    assign runs_short[i] = (~entry[i].reach[7]) & (entry[i].reach[6:0] < entry_bytes[i]);
-    // More than 32 bytes follow the run, and a run as long as this one would not reach the beat end.
-    // Elements of 64 bytes or more, so that the beat's last byte lies at most one element on.
-    assign leaves_pair[i] = (~entry[i].reach[7]) & (~entry[i].back[7])
-                          & (entry[i].extent[15:6] != 10'd0)
-                          & ({1'b0, entry[i].reach[6:0]} + 8'd33 <= {1'b0, entry_bytes[i]})
-                          & ({2'd0, entry[i].back[6:0]} + {1'b0, entry[i].reach[6:0], 1'b0} < {2'd0, entry_bytes[i]});
-    assign whole_node[i] = entry[i].whole;
-    assign joins_next[i] = (~entry[NEXT].back[7])
-                         & sum_is({10'd0, entry[i].reach[6:0]}, {10'd0, entry[NEXT].back[6:0]}, 17'd64);
+    assign runs_short[i]  = entry[i].short_run;
+    assign leaves_more[i] = entry[i].leaves_more;
+    assign leaves_pair[i] = entry[i].leaves_pair;
+    assign fills_beat[i]  = entry[i].fills;
+    assign whole_node[i]  = entry[i].whole;
+    assign joins_next[i]  = ~entry[NEXT].back[7] & (entry[i].gap == entry[NEXT].back[6:0]);
 
     // Registered, so its add is off the prepare stage's path. The prepare stage reads it only once the
     // entry is decided, which is at least one cycle after the entry's result and bytes were written.
@@ -648,7 +700,9 @@ module block_sequencer #(
   assign decide_rewalk    = decide_beyond & ~(|(whole_node & decide_select));
   assign decide_go        = decide_present & decide_known & (~decide_beyond | request_free);
   // Only a terminal beat takes a pair, because a beat that its successor continues ends at that run
-  assign decide_pair      = decide_terminal & |(leaves_pair & decide_select);
+  assign decide_pair      = decide_terminal & |(leaves_more & decide_select);
+  assign decide_spec      = decide_terminal & |(leaves_pair & decide_select);
+  assign decide_rest      = bytes_at(decide_select) - decide_entry.reach[6:0];
 
   // PREPARE
   // Turns results into runs for the piece loop, in message order
@@ -737,8 +791,7 @@ module block_sequencer #(
   assign next_bytes          = bytes_at(prepare_next_select);
   assign next_reach          = reach_at(prepare_next_select);
   assign next_rewalked       = |(decided & beyond & ~whole_node & prepare_next_select);
-  assign next_covered        = |(decided & ~beyond & ~continued & prepare_next_select)
-                             & (|(terminal & prepare_next_select) | (next_reach == {9'd0, next_bytes}));
+  assign next_covered        = |(decided & ~beyond & ~continued & (terminal | fills_beat) & prepare_next_select);
 
   assign prepare_extent      = extent_at(prepare_select);
 
@@ -760,9 +813,10 @@ module block_sequencer #(
 
   assign after_ready      = prepare_decided;
   assign after_simple     = ~prepare_beyond & ~prepare_continued;
-  assign after_fresh      = prepare_terminal | (prepare_reach == {9'd0, prepare_bytes});
+  assign after_fresh      = |((terminal | fills_beat) & prepare_select);
   assign rewalk_ready_now = take_present & segment_space
-                          & (rewalk_done | rewalk_joins | take_spec | (take_pair & spec_joins) | ~chain_valid);
+                          & (rewalk_done | rewalk_joins | take_spec | (take_pair & ~take_checked & spec_joins)
+                             | (take_checked & ~take_late) | ~chain_valid);
 
   always_comb begin
     prepare_push           = 1'b0;
@@ -813,7 +867,9 @@ module block_sequencer #(
           end else if (rewalk_done) begin
             prepare_advance = 1'b1;
             prepare_fresh   = 1'b1;
-          end else if (!rewalk_joins && !(take_pair && spec_joins)) begin
+          end else if (take_checked && !take_late) begin
+            // the second entry holds the run from the end of this one
+          end else if (!rewalk_joins && !(take_pair && !take_checked && spec_joins)) begin
             chain_issue = 1'b1;
           end
         end
@@ -894,8 +950,15 @@ module block_sequencer #(
   end
 
   logic [SLOT_BITS:0] unprepared_next;
+  logic [SLOT_BITS:0] unprepared_pushed;
+  logic               owed_next;
+  logic               two_next;
 
-  assign unprepared_next = unprepared + COUNT_BITS'(push) - COUNT_BITS'(prepare_passed);
+  // The sums for each pass count are formed ahead of the late advance, which only selects
+  assign unprepared_pushed = unprepared + COUNT_BITS'(push);
+  assign unprepared_next   = prepare_skip ? unprepared_pushed - COUNT_BITS'(2)
+                           : prepare_advance ? unprepared_pushed - COUNT_BITS'(1)
+                           : unprepared_pushed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -910,9 +973,6 @@ module block_sequencer #(
   end
 
   // The flags select among bounds formed from the count ahead of the late advance
-  logic owed_next;
-  logic two_next;
-
   always_comb begin
     case (prepare_passed)
       2'd1: begin
@@ -1571,10 +1631,13 @@ module block_sequencer #(
       early_valid <= 1'b0;
       chain_valid <= 1'b0;
       pair_valid  <= 1'b0;
+      arrive_valid <= 1'b0;
     end else begin
       if (rewalk_valid && rewalk_ready) begin
         if (chain_valid) begin
           chain_valid <= 1'b0;
+        end else if (arrive_valid) begin
+          arrive_valid <= 1'b0;
         end else if (pair_valid) begin
           pair_valid <= 1'b0;
         end else begin
@@ -1584,8 +1647,11 @@ module block_sequencer #(
       if (decide_go && decide_rewalk) begin
         early_valid <= 1'b1;
       end
-      if (decide_go && decide_rewalk && decide_pair) begin
+      if (decide_go && decide_rewalk && decide_spec) begin
         pair_valid <= 1'b1;
+      end
+      if (arrive_load) begin
+        arrive_valid <= 1'b1;
       end
       if (chain_issue) begin
         chain_valid <= 1'b1;
@@ -1599,6 +1665,7 @@ module block_sequencer #(
   logic early_held;
   logic chain_held;
   logic pair_held;
+  logic arrive_held;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -1606,10 +1673,13 @@ module block_sequencer #(
       early_held <= 1'b0;
       chain_held <= 1'b0;
       pair_held  <= 1'b0;
+      arrive_held <= 1'b0;
     end else begin
       if (rewalk_valid && rewalk_ready) begin
         if (chain_valid) begin
           chain_held <= 1'b0;
+        end else if (arrive_valid) begin
+          arrive_held <= 1'b0;
         end else if (pair_valid) begin
           pair_held <= 1'b0;
         end else begin
@@ -1619,8 +1689,11 @@ module block_sequencer #(
       if (decide_go && decide_rewalk) begin
         early_held <= 1'b1;
       end
-      if (decide_go && decide_rewalk && decide_pair) begin
+      if (decide_go && decide_rewalk && decide_spec) begin
         pair_held <= 1'b1;
+      end
+      if (arrive_load) begin
+        arrive_held <= 1'b1;
       end
       if (chain_issue) begin
         chain_held <= 1'b1;
@@ -1628,14 +1701,35 @@ module block_sequencer #(
     end
   end
 
-  assign rewalk_held = early_held | chain_held | pair_held;
+  assign rewalk_held = early_held | chain_held | pair_held | arrive_held;
 
   // Each request is loaded in every cycle in which it is not held or is taken, so it holds the decision
   // that set it. A chain request is issued only while none is held, and its registers then need no enable
   // from the prepare stage's late decision. A pair's two requests are loaded together, and the early one
   // waits behind the pair's second.
-  assign early_taken = early_valid & ~chain_valid & ~pair_valid & rewalk_ready;
-  assign pair_taken  = pair_valid & ~chain_valid & rewalk_ready;
+  assign early_taken  = early_valid & ~chain_valid & ~arrive_valid & ~pair_valid & rewalk_ready;
+  assign pair_taken   = pair_valid & ~chain_valid & ~arrive_valid & rewalk_ready;
+  assign arrive_taken = arrive_valid & ~chain_valid & rewalk_ready;
+
+  // A checked pair's first result as it leaves the walker. The run end in the element is the element
+  // remainder less the walk point's remainder in the node, plus the sum at the run's last slot, all of them
+  // registers of the walker's last stage.
+  logic        arrive_check;
+  logic [6:0]  arrive_rest;
+  logic [16:0] arrive_end_in;
+
+  always_comb begin
+    arrive_check = 1'b0;
+    arrive_rest  = 7'd0;
+    for (int i = 0; i < REWALKS; i++) begin
+      arrive_check = arrive_check | (rewalk_check[i] & (result_slot[REWALK_BITS-1:0] == REWALK_BITS'(i)));
+      arrive_rest  = arrive_rest | (rewalk_rest[i] & {7{result_slot[REWALK_BITS-1:0] == REWALK_BITS'(i)}});
+    end
+  end
+
+  assign arrive_need   = result_valid & result_rewalk & arrive_check & (in_reach < {1'b0, arrive_rest});
+  assign arrive_load   = arrive_need & (~arrive_valid | arrive_taken);
+  assign arrive_end_in = {1'b0, result_element_rem - in_rem} + {1'b0, in_sum[2'(in_end - 3'd1)]};
 
   always_ff @(posedge clk) begin
     if (!early_valid || early_taken) begin
@@ -1643,13 +1737,18 @@ module block_sequencer #(
       early_shape   <= {decide_entry.extent, decide_entry.root, decide_entry.stored.stride};
       early_end     <= decide_end;
     end
+    if (!arrive_valid || arrive_taken) begin
+      arrive_slot   <= rewalk_step_next(result_slot[REWALK_BITS-1:0]);
+      arrive_shape  <= {result_extent, result_root, result_stride};
+      arrive_end    <= arrive_end_in;
+    end
     if (!pair_valid || pair_taken) begin
       pair_slot     <= rewalk_step_next(rewalk_alloc);
       pair_shape    <= {decide_entry.extent, decide_entry.root, decide_entry.stored.stride};
       pair_end      <= end_out[2];
     end
     if (!chain_valid) begin
-      chain_slot    <= rewalk_take;
+      chain_slot    <= take_late ? rewalk_step_next(rewalk_take) : rewalk_take;
       chain_shape   <= {rewalk_entry[take_index].extent, rewalk_entry[take_index].root,
                         rewalk_entry[take_index].stored.stride};
       chain_end     <= end_out[1];
@@ -1662,21 +1761,24 @@ module block_sequencer #(
   // the select.
   logic [39:0] request_shape;
   logic        chain_over;
+  logic        arrive_over;
   logic        pair_over;
   logic        early_over;
   logic [16:0] pair_past;
 
   assign chain_over = chain_end >= {1'b0, chain_shape[39:24]};
   assign pair_over  = pair_end >= {1'b0, pair_shape[39:24]};
+  assign arrive_over = arrive_end >= {1'b0, arrive_shape[39:24]};
   assign early_over = early_end >= {1'b0, early_shape[39:24]};
   assign pair_past  = pair_end - {1'b0, pair_shape[39:24]};
 
-  assign request_shape  = chain_valid ? chain_shape : pair_valid ? pair_shape : early_shape;
+  assign request_shape  = chain_valid ? chain_shape : arrive_valid ? arrive_shape : pair_valid ? pair_shape : early_shape;
 
-  assign rewalk_valid   = chain_valid | pair_valid | early_valid;
-  assign rewalk_slot    = chain_valid ? chain_slot : pair_valid ? pair_slot : early_slot;
-  assign rewalk_step    = chain_valid ? chain_over : pair_valid ? pair_over : early_over;
+  assign rewalk_valid   = chain_valid | arrive_valid | pair_valid | early_valid;
+  assign rewalk_slot    = chain_valid ? chain_slot : arrive_valid ? arrive_slot : pair_valid ? pair_slot : early_slot;
+  assign rewalk_step    = chain_valid ? chain_over : arrive_valid ? arrive_over : pair_valid ? pair_over : early_over;
   assign rewalk_rem     = chain_valid ? (chain_over ? 16'd0 : chain_end[15:0])
+                        : arrive_valid ? (arrive_over ? 16'd0 : arrive_end[15:0])
                         : pair_valid ? (pair_over ? pair_past[15:0] : pair_end[15:0])
                         : (early_over ? 16'd0 : early_end[15:0]);
   assign rewalk_root    = request_shape[23:16];
@@ -1706,6 +1808,9 @@ module block_sequencer #(
       rewalk_used    <= '0;
       rewalk_pair    <= '0;
       rewalk_spec    <= '0;
+      rewalk_check   <= '0;
+      rewalk_wait    <= '0;
+      rewalk_late    <= '0;
       rewalk_none    <= 1'b1;
     end else begin
       used <= used_next;
@@ -1769,8 +1874,19 @@ module block_sequencer #(
         rewalk_alloc                                <= rewalk_step_by(rewalk_alloc, rewalk_count_up);
         rewalk_pair[rewalk_alloc]                   <= decide_pair;
         rewalk_spec[rewalk_alloc]                   <= 1'b0;
+        rewalk_check[rewalk_alloc]                  <= decide_pair & ~decide_spec;
+        rewalk_wait[rewalk_alloc]                   <= decide_spec;
+        rewalk_late[rewalk_alloc]                   <= 1'b0;
         rewalk_pair[rewalk_step_next(rewalk_alloc)] <= 1'b0;
-        rewalk_spec[rewalk_step_next(rewalk_alloc)] <= decide_pair;
+        rewalk_spec[rewalk_step_next(rewalk_alloc)] <= decide_spec;
+        rewalk_check[rewalk_step_next(rewalk_alloc)] <= 1'b0;
+        rewalk_wait[rewalk_step_next(rewalk_alloc)]  <= 1'b0;
+      end
+      // A checked pair's first result: the second request goes out now, or waits for the prepare stage
+      if (result_valid && result_rewalk && arrive_check) begin
+        rewalk_check[result_slot[REWALK_BITS-1:0]] <= 1'b0;
+        rewalk_wait[result_slot[REWALK_BITS-1:0]]  <= arrive_load;
+        rewalk_late[result_slot[REWALK_BITS-1:0]]  <= arrive_need & ~arrive_load;
       end
       if (rewalk_count_down != 2'd0) begin
         rewalk_take <= rewalk_step_by(rewalk_take, rewalk_count_down);
@@ -1782,8 +1898,18 @@ module block_sequencer #(
   end
 
   assign rewalk_count_up   = !(decide_go && decide_rewalk) ? 2'd0 : decide_pair ? 2'd2 : 2'd1;
-  assign rewalk_count_down = !(prepare_use_rewalk && !chain_issue) ? 2'd0 : (take_pair && rewalk_done) ? 2'd2 : 2'd1;
+  assign rewalk_count_down = !prepare_use_rewalk ? 2'd0
+                           : (take_pair && rewalk_done) ? 2'd2
+                           : (chain_issue && !take_late) ? 2'd0
+                           : 2'd1;
   assign rewalk_used_next  = rewalk_used + RCOUNT_BITS'(rewalk_count_up) - RCOUNT_BITS'(rewalk_count_down);
+
+  // The rest of a checked pair's beat is kept beside its first entry
+  always_ff @(posedge clk) begin
+    if (decide_go && decide_rewalk) begin
+      rewalk_rest[rewalk_alloc] <= decide_rest;
+    end
+  end
 
   // STATUS
   // The counters' zero flags stand for their compares, so the status is a narrow AND of flops.
@@ -1844,11 +1970,22 @@ module block_sequencer #(
 
   property pair_in_order;
     @(posedge clk) disable iff (!rst_n)
-      prepare_use_rewalk && take_pair |-> (spec_select & rewalk_spec) != '0;
+      prepare_use_rewalk && take_pair |-> (spec_select & rewalk_pair) == '0 && !take_spec;
   endproperty
 
   assert property (pair_in_order)
-    else $error("first entry of a pair taken without its second entry after it");
+    else $error("first entry of a pair taken with another first entry after it");
+
+  // A checked pair's first entry is taken only after its result has been checked, and its second entry
+  // is requested by then or left to the prepare stage
+  property checked_before_take;
+    @(posedge clk) disable iff (!rst_n)
+      prepare_use_rewalk && take_checked |-> (take_select & rewalk_check) == '0
+                                          && (rewalk_done || take_late || (take_select & rewalk_wait) != '0);
+  endproperty
+
+  assert property (checked_before_take)
+    else $error("checked pair taken before its check, or with its second re-walk neither requested nor due");
 
   // The second entry of a pair is taken only right after its first entry's run joined it
   logic spec_due;
@@ -1857,7 +1994,7 @@ module block_sequencer #(
     if (!rst_n) begin
       spec_due <= 1'b0;
     end else if (prepare_use_rewalk) begin
-      spec_due <= take_pair & spec_joins & ~rewalk_done;
+      spec_due <= take_pair & ~take_checked & spec_joins & ~rewalk_done;
     end
   end
 

@@ -56,12 +56,12 @@ module walk_engine #(
   // A last beat's result arrives one walk after its push and its re-walk's run is prepared one walk after
   // that, so the results queued ahead of it cover two walks, about 6 * LEVELS + 20 cycles, and a few spare
   // (6 * LEVELS + 20 leaves idle write cycles with two 64-byte leaf nodes per element).
-  // A re-walk holds its entry for about one walk and a few cycles. One-beat packets that start inside an
-  // element of two 32-byte leaf nodes take a pair of entries for three write beats, which asks for
-  // 2 * (3 * LEVELS + 13) / 3 entries; 2 * LEVELS + 8 keep the write channel busy at LEVELS 2 to 4, and
-  // 2 * LEVELS + 6 do not.
+  // A re-walk holds its entry for about one walk and a few cycles, and a terminal beat with more than 32
+  // bytes after its own run takes two. 2 * LEVELS + 12 keep the write channel busy in the bench's windows
+  // at LEVELS 2 to 4; 2 * LEVELS + 10 leave idle cycles with one-beat packets in elements of two 64-byte
+  // leaf nodes.
   localparam int RESULTS   = 6 * LEVELS + 24;
-  localparam int REWALKS   = 2 * LEVELS + 8;
+  localparam int REWALKS   = 2 * LEVELS + 12;
   localparam int SLOT_BITS = $clog2(RESULTS > REWALKS ? RESULTS : REWALKS);
   localparam int STAGES  = 3 * LEVELS + 6;  // last stage holds the walker output
 
