@@ -10,7 +10,9 @@ the plan was then fixed.
 Rows DR-1 to DR-17 are the findings of the Design review of the rx_dte plan.
 Rows C-1 to C-4 come from a second review of the fixed plan. Rows RR-1 and
 RR-2 come from a review of the block sequencer's repeat runs, given the
-specification, the interface document and the change. Rows R3-1 to
+specification, the interface document and the change; RR-3 and RR-4 from a
+review of the re-walk pairs, and RR-5 from the test of the mend of RR-3.
+Rows R3-1 to
 R3-13 come from a review of the plan as reworked after the first full pass
 (the spread macro band, the clock tree built from its stage delays, the
 strengthened grid and leaf runs of equal blocks), given the requirements and
@@ -412,17 +414,18 @@ yet" until then.
        4,108; two 64-byte leaf nodes, one-beat packets, 6,289), against
        8,000.
      - serious
-     - Open. A scratch copy with 42 entries reached 3,000 of 3,000 in most
-       such windows and 2,982 to 2,996 in the rest, and one with 24
-       entries fell to 2,828 with two 48-byte leaf nodes and one-beat
-       packets. The buffer size, or a bound on how far the decider runs
-       ahead of the prepare stage, is still to be derived, and either adds
-       to the 56.8% utilization.
+     - Where the rest looks like two further runs, a pair's two re-walks
+       are both requested at the decision, the second at the beat's last
+       byte, so they run side by side and a pair holds its entries for one
+       walk (6508279). Other pairs are checked as the first result leaves
+       the walker, with no pointer of their own. The buffer has
+       ``2 * LEVELS + 12`` entries.
      - ``small`` re-walk windows inside32 (packets of 2 to 30 beats at
        64k + 8 and 64k + 40) and single (one-beat packets in elements of
        two 32-byte and of two 64-byte leaf nodes), at ``LEVELS`` 3, and at
        2 and 4 through ``make levels``
-     - fails, scratch bench on the RTL of fc43738
+     - passed, 3,000 of 3,000 in both at ``LEVELS`` 2, 3 and 4 (2,316 and
+       1,541 at 3 on 369fb14)
    * - RR-4
      - An element of one 64-byte block (stride 128), packets of two or
        three beats whose last beat is short, starting 0 to 63 bytes into
@@ -432,8 +435,35 @@ yet" until then.
        2,838 on fc43738 with 30% of the last beats short, so the shortfall
        is older than the re-walk pairs.
      - moderate
-     - Open; cause not yet found.
+     - The cause: after a continuation the prepare stage entered the last
+       beat again in its waiting state, where a beat that needs nothing
+       after its run only advances, a cycle with no run. An advance that
+       leaves the next beat's run prepared now passes that beat as well
+       where it is decided, needs nothing more and ends with its run
+       (6508279).
      - ``small`` re-walk windows short (two or three beats, last beat of
        1 to 63 bytes, stride 128 and 64) and short16 (96-byte packets at
        64k + 16), at ``LEVELS`` 3, and at 2 and 4 through ``make levels``
-     - fails, scratch bench on the RTL of fc43738 and aadf152
+     - passed, 3,000 of 3,000 and 1,000 of 1,000 at ``LEVELS`` 2, 3 and 4
+       (2,559 and 667 at 3 on 369fb14)
+   * - RR-5
+     - A root over three leaf nodes of one block each, of 60, 32 and 32
+       bytes (extent 124, stride 192), one-beat packets starting 56 bytes
+       into an element, host always ready: each beat spans three runs, and
+       its rest after the first re-walk's run is shorter than its own run,
+       so no second re-walk is requested at the decision. 2,315 write
+       beats in 3,000 cycles at ``LEVELS`` 3 (2,480 at 2, 2,191 at 4), and
+       2,976 with packets of 2 to 30 beats, against 3,000; with three
+       32-byte leaf nodes, 3,000. 369fb14 gave 1,547 and 2,828, and
+       6508279, whose unguessed pairs chained from the prepare stage, 474
+       and 2,616.
+     - moderate
+     - Open. The choice between a pair requested at the decision and one
+       checked on the first result is a guess at the next run's length,
+       which only the walk of the level above the leaf node knows; the
+       second walk of a checked pair starts one walk after the decision.
+       Requesting the second walk for every such beat took a slot of the
+       walk front in elements of two 64-byte leaf nodes, where one run
+       covers the rest.
+     - a scratch window of the small run (not in the bench, since it fails)
+     - fails, scratch bench on the RTL of the change that adds this row

@@ -66,3 +66,7 @@ r43 grt,2026-12-29,61915b5,global route with repair,-40.6,,-22.4,0,,,,tree stage
 r43t grt,2026-12-30,aadf152,global route with repair (stopped in round 4),-33.0,,-78.2,0,,,,copy of r43 4_cts.odb with up to four GRT repair rounds in a scratch copy of the hook; rounds 1 and 2 as r43; after round 3 1 setup 10 hold 737 slew 0 cap (748); round 4 found 494 slew nets and inserted 20 buffers; the limit of two rounds stays
 r44 place,2026-12-30,0fa4c66,placement,-252.7,-29.91,-33.4,,,161137,,result queue 42 and re-walk buffer 12 entries; utilization 57.0%; worst paths the sequencer's empty status to walk_empty (wire through 12 buffers) then prepare_select to prepare_gap and prepare_rest (-149) and the decider (-124); stopped in the tree stage
 r45 place,2026-12-30,b488443,placement,-127.2,-28.31,-33.7,,,,,next beat's run counts in registers of their own (b488443); worst paths the decider to the pair check's counts (check_owed -127.2) and to rewalk_used, the ingress push to the entry writes (-105.0), the sequencer's empty flags to the fill unit's state (-94.3); utilization 57.0%
+r46 place,2026-12-31,6508279,placement,-157.1,-34.13,-33.7,,,166678,46634,pairs requested at the decision and the advance past a beat with nothing left (re-walk buffer 2 * LEVELS + 10 in that run); worst paths prepare_select through the skip's reach compare into unprepared and the decider's run tests; utilization 57.8%
+r47 place,2026-12-31,b534e26,placement,-157.8,-17.78,-33.7,,,162487,45922,r46 with the buffer at 2 * LEVELS + 8 and the run bytes kept as 8 bits; worst paths prepare_select through the skip into prepare_select; utilization 56.9%
+r48 place,2026-12-31,cc26aae with 2 * LEVELS + 10,placement,-158.0,-10.26,-33.7,,,161724,46083,run tests made as the result enters the queue; checked pairs; buffer 2 * LEVELS + 10; worst paths prepare_select through the re-walk state's decision into prepare_state and prepare_rest; decider off the list; utilization 57.1%
+r49s synth,2026-12-31,cc26aae,synthesis,,,,,,163005,46296,the RTL as committed (buffer 2 * LEVELS + 12); utilization 57.4%

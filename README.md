@@ -26,19 +26,17 @@ congestion-image`).
 
 ## Targets and results
 
-The routed figures below are of the RTL of 2fffe54 (r36 and r37). Six
-faults of the RTL found at the ports have since been mended, each with a
-test that fails before its mend (a fill's header address from two bases,
-two faults of `presetn` alone against the descriptor base, the result queue
-taken as empty when full, and idle write cycles around re-walks in elements
-of one node and of several nodes), and the walk levels' displacement adds
-became prefix trees after r40 placed at -194.4 ps on them
-(`runs/r40_rtl_faults.rst`, `runs/r44_rewalk_rate.rst`). The last mend
-grows the result queue and the re-walk buffer, so the current RTL (fc43738)
-fills 56.8% of the fixed core at synthesis. It has been taken through
-placement only: r44 (0fa4c66) placed at -252.7 ps and r45 (b488443) at
--127.2 ps, with the worst paths in the sequencer's decider and the pair
-check's counts, against -14.0 ps for r43 (61915b5), so no routed figure,
+The routed figures below are of the RTL of 2fffe54 (r36 and r37); the
+last finished layout is r36p, of that RTL, and the hand-off views are
+written from it. That layout still has the faults mended since: a fill's
+header address from two descriptor bases (8d29003), `presetn` alone
+clearing the descriptor base (8d29003, 3274d8c), a full result queue taken
+as empty (2114fa6), idle write cycles around re-walks in elements of one
+node and of several nodes (8d04c2e, 398ae42, 0fa4c66), packets that start
+inside an element of two leaf nodes (RR-3) and short last beats in
+elements of one node (RR-4), both mended by 6508279 and cc26aae. The
+current RTL (cc26aae) fills 57.4% of the fixed core at synthesis and has
+been taken through placement only (r48: -158.0 ps), so no routed figure,
 hand-off view or sign-off result below describes it, and the block is not
 signed off.
 
@@ -69,23 +67,23 @@ and are gone (r36m). The block is not signed off.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | current RTL: -127.2 ps (total -28.3 ns; r44 on 0fa4c66: -252.7 ps), worst paths in the sequencer's decider, pair check and idle flags; RTL of 2fffe54: -27.4 ps (total -0.56 ns, 73 endpoints) in the fixed outline and spread band, ideal clocks, no timing repair (old floorplan: -23.5 ps, r19) | r45, b488443; r27, 4aefea8 flow on 2fffe54 RTL | open for the current RTL |
+| Main clock at placement | 941 ps at SS, 5% OCV, 28 ps setup uncertainty; worst slack no worse than -47 ps before the tree | current RTL: -158.0 ps (total -10.3 ns, r48 on cc26aae with a re-walk buffer of 2 x `LEVELS` + 10), worst paths in the sequencer's re-walk state decision; r46 (6508279) -157.1 ps and r47 -157.8 ps; RTL of 2fffe54: -27.4 ps (total -0.56 ns, 73 endpoints) in the fixed outline and spread band, ideal clocks, no timing repair | r46 to r48 (`runs/r46_pair_requests.rst`); r27, 4aefea8 flow on 2fffe54 RTL | open for the current RTL |
 | Main clock after the tree | no negative slack | setup +0.17 ps, hold +5.0 ps (5 ps margin, 1,473 hold buffers), placement estimate | r27, 4aefea8 (RTL of 2fffe54; the current RTL has not reached the tree) | met before routing on 2fffe54 |
 | Ingress rate, aligned hits | at least 1,000 beats per 1,000 cycles | 1,000 | bench `workload`, 9e4b54e | met |
 | Write rate, mixed hits | at least 1,000 write beats per 1,000 cycles | 1,000 | bench `workload`, 9e4b54e | met |
-| Write rate around re-walks | a write beat in every cycle with the host ready and every handle cached, where no tree is deeper than `LEVELS` levels and each element is one node of leaf blocks or has every run of leaf blocks cover 32 bytes or more (interface, Latency and throughput) | 8,000 of 8,000 W beats in each of the windows a (64-byte blocks, packets at offsets 64k + r), b (one 32-byte block per element, stride 64), c (four 8-byte blocks per element, offsets 32k + 16), f (one 32-byte block per element, offsets 32k + 16) and g (16 bytes, offsets 16k + 8); 3,000 of 3,000 in pair32 (two leaf nodes of one 32-byte block each, stride 128) and pair64 (two leaf nodes of one 64-byte block each, offsets 64k + r); 1,000 in each of the 18 mixed windows (six draws of six trees of one to `LEVELS` levels); at `LEVELS` 3, 2 and 4. At aadf152 pair32 1,335, pair64 2,312 and a mixed window 993 at `LEVELS` 3, short at 2 and 4 too | bench `small`, `make levels`, 9e4b54e; aadf152 (`runs/r44_rewalk_rate.rst`) | met in the bench's windows; open where packets start inside an element of several nodes (two 32-byte leaf nodes, packets at 64k + 8: 6,270 of 8,000) and for short last beats in elements of one node (2,467 to 2,644 of 3,000), design review RR-3 and RR-4, review scratch bench |
+| Write rate around re-walks | a write beat in every cycle with the host ready and every handle cached, where no tree is deeper than `LEVELS` levels and each element is one node of leaf blocks or has every run of leaf blocks cover 32 bytes or more (interface, Latency and throughput) | 8,000 of 8,000 W beats in windows a, b, c, f and g; 3,000 of 3,000 in pair32, pair64, inside32 (two 32-byte leaf nodes, packets of 2 to 30 beats at 64k + 8 and 64k + 40), single (one-beat packets in elements of two 32-byte and two 64-byte leaf nodes) and short (short last beats in one-node elements), 1,000 of 1,000 in short16 and in each of the 18 mixed windows; at `LEVELS` 2, 3 and 4 (369fb14: inside32 2,316, single 1,541, short 2,559, short16 667 at 3). Elements whose runs differ in length, with a terminal beat over three runs, fall short: 2,315 of 3,000 (60-, 32- and 32-byte leaf nodes, one-beat packets 56 bytes in, scratch window) | bench `small`, `make levels`, cc26aae | met in the bench's windows; open for unequal runs (RR-5, `signoff/pending`) |
 | Hit latency | at most 19 + 3 x LEVELS = 28 cycles | 28 (25 at `LEVELS` 2, 31 at 4, each run checking its own bound) | bench `latency`, `make levels`, 9e4b54e | met |
 | Small blocks | one cycle per block below 64 bytes: at least 1,000 blocks per 1,000 cycles | 1,000 at every size from 1 to 32 bytes, one block per element (264 at 1 byte before the repeat runs); elements of several nodes with leaf nodes under 32 bytes stay below (a re-walk for each further leaf node) | bench `workload`, 9e4b54e | met for elements of one node |
 | Global route | no overflow | none on any layer, with M2 to M7 at 43.9, 43.7, 45.2, 24.0, 39.5 and 6.3% of their derated capacity (reserve 0.5, 0.4, 0.2 and 0.1 on M2, M3, M4 and M5 to M7); 0.25/0.15 before (r30, r31); old floorplan stopped on GRT-0229 (r12, r19) | r33, c578fcd | met |
 | Detailed route | no violation | 1 violation after 64 passes, 2 h 14 min at 14 threads, 47.8 GB, first pass 74,175: M4 spacing between the stacked handle-cache SRAMs, whose way-1 `rd_out[0]` pin lies 48 nm above the shared edge (as in r33f); with the repair tried in sessions of its own the route did not converge (r35: 17,377 in the fifth pass); r37, with the two macros 1 um apart: no violation after the 46th pass (4 h 14 min 53 s, 48.8 GB), its ECO, GDS and sign-off not yet run | r36, 29bbda8; r37, d7f92c4 | met by the router on r37; open until signed off |
-| Size | about 135,000 cells at `LEVELS` = 3 (the plan's estimate of 50,000, corrected after the first synthesis; sign-off's size check: 270,000 at synthesis) | 161,137 at synthesis with the larger result queue and re-walk buffer (r44, 0fa4c66; 138,820 at r43, 61915b5); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r44, 0fa4c66; r10, 72424fa | met |
+| Size | about 135,000 cells at `LEVELS` = 3 (the plan's estimate of 50,000, corrected after the first synthesis; sign-off's size check: 270,000 at synthesis) | 163,005 at synthesis (r49s, cc26aae; 161,137 at r44, 0fa4c66; 138,820 at r43, 61915b5); frozen RTL: 137,340 at synthesis, 149,988 after global route (27,351 um2) | r49s, cc26aae; r10, 72424fa | met |
 | SLVT share | at most 35% of cells | 9.3% of 138,841 logic cells on the routed block, after the ECO's 366 swaps | r36, baa7f47 | met |
-| Start utilization | 52% | 56.8% (45,823 um2 of synthesized cells and macros in the fixed core; 51.2% at r27 and 52.0% at r43 before the larger result queue and re-walk buffer); the die area is held by the limits | floorplan check, r44, fc43738 | open (`signoff/pending`) |
+| Start utilization | 52% | 57.4% (46,296 um2 of synthesized cells and macros in the fixed core; best 56.9% at r47 before the checked pairs; 52.0% at r43 before the larger result queue and re-walk buffer); the die area is held by the limits | r49s, cc26aae (`runs/r46_pair_requests.rst`) | open (`signoff/pending`) |
 | Outline | about 2.5:1, long side east-west; die at most 82,005 um2 | die 451.284 x 181.714 um (82,005 um2), core 449.226 x 179.550 um, 2.502:1, fixed in the flow | floorplan check, r27, 4aefea8 | met |
 | West column | 20 um | 20.003 um; pair channels 25.489 um, rows removed but a 4.968 um strip | floorplan check, r27, 4aefea8 | met |
 | Floorplan and scan targets | fixed outline, channels, channel blockage, halos, pin sides and layers, macro order and pins on the M4 tracks, 16 chains, pclk flops on chain 15 | 18 of 18 checks pass, on the routed block, the detailed placement and CI's global placement; on r37's detailed placement with the handle-cache gap, 18 of 18 | r36, baa7f47; r27, 4aefea8; CI of 29bbda8; r37, 1263d18 | met |
 | Clock insertion and skew | at most 350 ps and 80 ps over every sink, SRAM clock pins included | routed and extracted: 431.4 ps and 71.1 ps at SS, 318.4 ps and 60.2 ps at FF (SRAM clock pins 377.7 to 413.1 ps at SS), with the flow's own tree below the taps and the trunk at minimum width with double spacing; 446.2 ps estimated after the tree (h_clock4); old floorplan and tree: 675 ps and 210 ps at SS (r13) | r36, h_clock4 tree of 51732fa | skew met, insertion open at SS |
-| Testbench | every run passes under the sign-off | 16 of 16 items (50 s of simulation beside a placement and three other jobs, against the sign-off's 40; 34.2 s with the machine lightly loaded, bench of a791cd0 on 0fa4c66), the resets run from a random flop state (`runs/t01_reset_cases.rst`, Random start); at `LEVELS` 2 and 4 (`make levels`) the latency, miss, small, backpressure and resets runs pass, and the capacity run is left out because it fails at 2 on a bench prediction (`sixteen lists of depth 2 predicted a flush`) | `make bench` and `make levels`, 9e4b54e | met at `LEVELS` 3 |
+| Testbench | every run passes under the sign-off | 16 of 16 items at cc26aae (81 s of simulation beside a placement, a synthesis and the runs at `LEVELS` 2 and 4, against the sign-off's 40; 34.2 s with the machine lightly loaded, bench of a791cd0 on 0fa4c66), the resets run from a random flop state (`runs/t01_reset_cases.rst`, Random start); at `LEVELS` 2 and 4 (`make levels`) the latency, miss, small, backpressure and resets runs pass, and the capacity run is left out because it fails at 2 on a bench prediction (`sixteen lists of depth 2 predicted a flush`) | `make bench` and `make levels`, 9e4b54e | met at `LEVELS` 3 |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 (`runs/m04_mutants.rst`; one survivor unreachable, five as in earlier records) | `make mutants` (4 cores), 9e4b54e | met |
 | Coverage | 90% of lines and branches | 99.63% of lines, 99.22% of branches | `make coverage`, 9e4b54e | met |
 | Four-state reset simulation | no unknown control output after reset | passes, fails with a reset left out | `make four_state`, b488443 | met |
@@ -263,23 +261,20 @@ within the aim of 20 minutes on a quiet machine (17.5 minutes for 29bbda8),
 over it while the machine is shared (25.7 minutes for c65084a beside r37's
 global route and detailed route).
 
-Open beside the pending rows: the current RTL (fc43738) has not been
+Open beside the pending rows: the current RTL (cc26aae) has not been
 routed, and the pending rows' routed figures are of r36 and r37 on the RTL
 of 2fffe54; its layout, the ECO stage and the sign-off are the next run.
 ECO scripts and metal changes made for r36 and r37 are general stages of
-the flow and still serve; none is tied to the old RTL. The larger result
-queue and re-walk buffer fill 56.8% of the fixed core at synthesis, against
-the floorplan target of 52%, and the limits hold the die area, so the
+the flow and still serve; none is tied to the old RTL. The result queue and
+re-walk buffer fill 57.4% of the fixed core at synthesis, against the
+floorplan target of 52%, and the limits hold the die area, so the
 floorplan check's utilization item is open, and routing congestion and
 timing at that density are judged only once the current RTL is routed.
-Its placement misses timing by 127.2 ps (r45, `runs/r44_rewalk_rate.rst`),
-so the RTL needs a round of timing work on the decider, the pair check's
-counts, the ingress push and the idle flags before its layout. A review of
-the change found the write rate still short where packets start inside an
-element of several nodes, because the re-walk buffer fills (RR-3), and,
-older than the change, for short last beats in elements of one node (RR-4);
-neither case is in the bench yet, and the write-rate target stays open until they are
-mended, tested and laid out. `make levels`
+Its placement misses timing by 158.0 ps (r48, `runs/r46_pair_requests.rst`)
+in the prepare stage's re-walk state, so the RTL needs a round of timing
+work there before its layout. The write rate falls short where a terminal
+beat spans three runs of different lengths (RR-5, 2,315 of 3,000 in a
+scratch window), which is not in the bench because it fails. `make levels`
 leaves out the bench's capacity run, which fails at `LEVELS` 2 on the
 bench's own prediction of a flush for sixteen lists of depth 2. The bench's
 mixed windows draw their trees from the same random source as the bus
