@@ -302,13 +302,12 @@ module block_sequencer #(
 
   always_comb begin
     incoming.whole              = in_whole;
-    // More than 32 bytes follow the run, and a run as long as this one would not reach the beat end.
-    // Elements of 64 bytes or more, so that the beat's last byte lies at most one element on.
     incoming.short_run          = ~in_reach[7] & (in_reach[6:0] < in_bytes);
     incoming.fills              = in_reach == {1'b0, in_bytes};
     incoming.leaves_more        = ~in_reach[7] & ({1'b0, in_reach[6:0]} + 8'd33 <= {1'b0, in_bytes});
-    incoming.leaves_pair        = ~in_reach[7] & ~in_back[7] & (result_extent[15:6] != 10'd0)
-                                & ({1'b0, in_reach[6:0]} + 8'd33 <= {1'b0, in_bytes})
+    // A run as long as this one would not reach the beat end either. Elements of 64 bytes or more, so
+    // that the beat's last byte lies at most one element on.
+    incoming.leaves_pair        = incoming.leaves_more & ~in_back[7] & (result_extent[15:6] != 10'd0)
                                 & ({2'd0, in_back[6:0]} + {1'b0, in_reach[6:0], 1'b0} < {2'd0, in_bytes});
     incoming.gap                = 7'd64 - in_reach[6:0];
     incoming.extent             = result_extent;
