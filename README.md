@@ -19,7 +19,7 @@ the ECO stage's in-place round, fill, the path-end mend and GDS of 14ddd15:
 M2 blue, M3 orange, M4 green, M5 yellow, M6
 light blue, M7 grey, and the M8 and M9 supply straps purple and red. The
 macro band lies along the south edge. The detailed placement of the current
-RTL (r45, b488443), with its units, is in `doc/placement.png` (`make -C
+RTL (r48, cc26aae with a re-walk buffer of 2 x `LEVELS` + 10), with its units, is in `doc/placement.png` (`make -C
 flow image`), and the placer's congestion estimate (RUDY) over r27's
 placement of the RTL of 2fffe54 in `doc/congestion.png` (`make -C flow
 congestion-image`).
