@@ -34,8 +34,9 @@ per run, four runs at each ``LEVELS`` 2, 3 and 4, trees of one to
 around element ends, host pauses, misses mid-traffic) found no wrong,
 doubled or missing byte, no hang and no assertion; it counted about 7,000
 pairs a ``LEVELS`` value, of which 5,000 joined, 2,000 were dropped and
-1,500 chained, and about 4,500 beats passed by the advance. It was not run
-again on cc26aae.
+1,500 chained, and about 4,500 beats passed by the advance. Run again on
+the RTL of cc26aae (two runs at ``LEVELS`` 3 and two at 4, the same seeds),
+it passed as well.
 
 Area and placement
 ------------------
